@@ -1,0 +1,264 @@
+Gironde-PIFO interface
+======================
+
+Gironde-PIFO schedules four egress ports. Each port has a queue of up to
+``SUBLISTS`` x 32 entries (5,120 at ``SUBLISTS`` = 160), and each entry is a
+16-bit rank and a 16-bit flow ID. The smallest rank leaves first. This note
+gives what is seen at the pins of ``gpifo_top`` and of each partition
+``gpifo_part``, and the registers on the ring. All signals are active high
+unless their name ends in ``_n``. Every input is sampled on the rising edge of
+its clock.
+
+Top ports
+---------
+
+============================  ===  ======  ========  ==================================================
+port                          dir  width   clock     function
+============================  ===  ======  ========  ==================================================
+``clk``                       in   1       --        core clock, 833 ps
+``rst_n``                     in   1       async     core reset, active low
+``ring_clk``                  in   1       --        ring clock, 5 ns, asynchronous to ``clk``
+``ring_rst_n``                in   1       async     ring reset, active low
+``enq{i}_valid``              in   1       clk       link ``i`` (0 to 3) offers an entry
+``enq{i}_data``               in   34      clk       {egress port (2 b), rank (16 b), flow (16 b)}
+``enq{i}_credit``             out  4       clk       bit ``p``: one credit for lane (``i``, ``p``)
+``deq{p}_valid``              out  1       clk       port ``p`` (0 to 3) offers its next entry
+``deq{p}_data``               out  32      clk       {rank (16 b), flow (16 b)}
+``deq{p}_ready``              in   1       clk       the egress queue manager takes the entry
+``ring_in_valid``             in   1       ring_clk  a ring flit arrives
+``ring_in_data``              in   50      ring_clk  {op (2 b), address (16 b), data (32 b)}
+``ring_out_valid``            out  1       ring_clk  a ring flit leaves
+``ring_out_data``             out  50      ring_clk  {op (2 b), address (16 b), data (32 b)}
+``scan_en``                   in   1       --        scan shift enable, low in functional mode
+``scan_in``                   in   36      clk       chains 0 to 3 of the top, ``4 + 8p + c`` chain ``c`` of ``u_part{p}``
+``scan_out``                  out  36      clk       as ``scan_in``; tied low until scan insertion
+============================  ===  ======  ========  ==================================================
+
+Enqueue links
+-------------
+
+Link ``i`` is a valid line with credit return. Each link has a lane of eight
+entries in each port, so link ``i`` holds four credit counts, one for each
+egress port. The sender may raise ``enq{i}_valid`` for port ``p`` only while it
+holds a credit for lane (``i``, ``p``), and spends that credit in the same
+cycle. The top never refuses an entry, so an entry sent without a credit is
+outside this specification.
+
+* ``enq{i}_credit[p]`` is high for one cycle for each credit returned. At most
+  one credit a lane is returned in a cycle.
+* The sender holds no credits after reset. Asserting ``rst_n`` clears every
+  sender's credits and stops its ``enq{i}_valid``; the ingress pipes share
+  ``rst_n`` with the top for this reason.
+* ``CREDIT_START_DELAY`` (16) cycles of ``clk`` after the top's own reset
+  synchronizer releases, the top returns the eight initial credits of every
+  lane, one a cycle on all 16 lanes together. The top's synchronizer releases
+  two or three ``clk`` edges after ``rst_n`` rises, so the first initial credit
+  is seen between 18 and 20 cycles after release. Every sender must be out of
+  reset by then.
+* Later credits return as entries leave the lane. Credits owed to a lane are
+  counted and returned one a cycle, so no credit is lost when a return and an
+  initial credit fall in one cycle.
+
+Entries of one lane keep their order. The port arbiter serves the four lanes of
+a port round robin, one entry a cycle, whenever the partition has a credit.
+
+Dequeue links
+-------------
+
+``deq{p}_valid``, ``deq{p}_data`` and ``deq{p}_ready`` form a valid/ready
+handshake. An entry transfers in each cycle in which both are high. Once
+``deq{p}_valid`` is high, it and ``deq{p}_data`` hold until the transfer.
+``deq{p}_ready`` may change in any cycle, and ``deq{p}_valid`` does not wait for
+it. ``deq{p}_ready`` reaches no partition logic in the same cycle, because the
+top holds an eight-entry output FIFO per port.
+
+Order
+-----
+
+Each port's partition hands out the smallest rank it holds, and the order is
+fixed when an entry leaves the front into the partition's dequeue register.
+
+* An entry that has entered the partition and a later hand-out of a larger rank
+  never occur in that order, once the entry has had ``ORDER_WINDOW`` (128)
+  cycles from its enqueue pin cycle to reach the partition's sorted order. The
+  window covers the lane, the arbiter, the partition's input buffer, the
+  enqueue stage and an insert that waits for a sublist split.
+* Between the front and the dequeue pin an entry passes the partition's
+  dequeue register, the spine station and the eight-entry output FIFO. Up to
+  ``ORDER_SLACK`` (10) entries that left the front before a smaller rank
+  arrived can still leave the pin ahead of it.
+* Entries of equal rank leave in no guaranteed order.
+* No entry is lost, duplicated or changed. Every entry accepted at a pin leaves
+  its port's dequeue pin exactly once while ``deq{p}_ready`` is offered.
+
+A bench checks this as follows: when an entry Y leaves the dequeue pin of port
+``p`` at cycle ``t``, every entry X of port ``p`` still held, enqueued at cycle
+``a`` with ``a + 128 <= t`` and rank below Y's, counts Y as an overtaker. No X
+may have more than ten overtakers.
+
+Latency
+-------
+
+Into an empty queue, without contention and with ``deq{p}_ready`` high, let
+``t_enq`` be the edge of ``clk`` that samples ``enq{i}_valid`` with the entry and
+``t_deq`` the first edge that samples ``deq{p}_valid`` high with it. The latency is
+``t_deq - t_enq + 1`` cycles, which is the number of registers on the path. It is
+10 in this design, and the specification's bound is 11. The bench prints
+``FIGURE latency_cycles N``.
+
+Throughput
+----------
+
+Each port takes one enqueue and one dequeue a cycle. Splits and refills may
+cost at most one enqueue slot in 200 (5,000 per million) on the sustained
+workload: fill each port to 3,072 entries, then offer one enqueue and accept
+one dequeue on every port in every cycle for 20,000 cycles, each rank drawn
+uniformly from the 8,192 values at and above the port's last dequeued rank. A
+lost slot is a cycle in which a sender with an entry for the port holds no
+credit for it. The bench prints ``FIGURE enq_loss_ppm N`` for the worst port.
+
+Capacity
+--------
+
+A port accepts every entry up to ``SUBLISTS`` x 32 entries held (5,120), for
+rising, falling, equal and random ranks, though more slowly near the top. The
+front, the refill buffer and entries in flight count against the same total.
+Beyond capacity the partition withholds credits until entries leave.
+
+Ring
+----
+
+The register ring runs on ``ring_clk``. A flit is ``ring_in_data`` with
+``ring_in_valid`` high for one cycle.
+
+=========  ========  ==========================================================
+op         name      meaning
+=========  ========  ==========================================================
+``2'b00``  read      request: read the register at the address
+``2'b01``  write     request: write the data to the register at the address
+``2'b10``  ack       response: done; data holds the read value or the written one
+``2'b11``  error     response: not done; data is zero
+=========  ========  ==========================================================
+
+The address is {stop (4 b), register (12 b)}. Stop 0 is the top, and stop
+``1 + p`` is ``u_part{p}``. The flit visits the top's stop, then ``u_part2``,
+``u_part0``, ``u_part1`` and ``u_part3``, then leaves at ``ring_out``.
+
+* One request is outstanding at a time. The host sends the next request only
+  after the response, or the returned request, has left ``ring_out``. A
+  response arrives within 64 ``ring_clk`` cycles.
+* The addressed stop removes the request, performs it in the core domain and
+  puts the response on the ring in its place. Every other stop forwards a flit
+  unchanged, one ``ring_clk`` cycle a stop.
+* A request for a stop that does not exist (5 to 15) leaves ``ring_out``
+  unchanged, still a request.
+* A request for a register that the stop does not have, and a write to a
+  read-only register, gets an error response. The register is unchanged.
+* A response or an idle flit that enters ``ring_in`` passes unchanged.
+* A second request that reaches a stop that is still busy with one is
+  forwarded unchanged, as if the stop did not exist. The host that keeps to one
+  outstanding request never sees this.
+* While the core domain of the addressed stop is in reset, the stop answers
+  with an error response at once and performs nothing.
+
+Top registers (stop 0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Port ``p`` has six words at 0x010 + 8p. Each 48-bit counter is read as two
+words. Reading the low word latches the high 16 bits of that counter, and the
+high word returns the latched value, so a low read followed by a high read gives
+one consistent sample.
+
+============  ===================  ====  ===============================================================
+address       name                 type  content
+============  ===================  ====  ===============================================================
+0x000         ``TOP_INFO``         RO    [7:0] ``SUBLISTS``, [11:8] ports (4), others zero
+0x001         ``TOP_SCRATCH``      RW    32 bits, zero after ``rst_n``
+0x010 + 8p    ``ENQ_COUNT_LO[p]``  RO    entries accepted from the enqueue links for port ``p``, bits [31:0]
+0x011 + 8p    ``ENQ_COUNT_HI[p]``  RO    [15:0] bits [47:32] latched by the low read
+0x012 + 8p    ``DEQ_COUNT_LO[p]``  RO    transfers on ``deq{p}``, bits [31:0]
+0x013 + 8p    ``DEQ_COUNT_HI[p]``  RO    [15:0] latched bits [47:32]
+0x014 + 8p    ``WAIT_COUNT_LO[p]`` RO    cycles with an entry waiting for port ``p`` and no partition credit
+0x015 + 8p    ``WAIT_COUNT_HI[p]`` RO    [15:0] latched bits [47:32]
+============  ===================  ====  ===============================================================
+
+Counters clear on ``rst_n`` and wrap at 2^48.
+
+Partition registers (stop 1 + p)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ====================  ====  ===========================================================
+address    name                  type  content
+=========  ====================  ====  ===========================================================
+0x000      ``PART_INFO``         RO    [7:0] ``SUBLISTS``, [9:8] ``part_id``, others zero
+0x001      ``OCCUPANCY``         RO    [12:0] entries held by the partition
+0x002      ``FREE_SUBLISTS``     RO    [8:0] free sublist IDs
+0x003      ``SPLIT_COUNT``       RO    splits done, 32 bits, wraps
+0x004      ``REFILL_COUNT``      RO    refills started, 32 bits, wraps
+0x005      ``LOST_SLOTS``        RO    cycles in which an insert waited for a full sublist, 32 bits, wraps
+0x006      ``PART_SCRATCH``      RW    32 bits, zero after ``rst_n``
+0x007      ``RESERVED``          RO    reads zero; held for a later counter
+=========  ====================  ====  ===========================================================
+
+``OCCUPANCY`` counts entries from the partition's input buffer to its dequeue
+register. Counters clear on ``rst_n``.
+
+Resets
+------
+
+Both resets assert asynchronously and release through a synchronizer in each
+domain at each level.
+
+=====================  ===========================  =============================================================
+reset                  minimum length               effect of this reset alone
+=====================  ===========================  =============================================================
+``rst_n``              15 ns (3 ``ring_clk``,       clears every queue, lane, FIFO, credit and counter of the core
+                       18 ``clk`` cycles)           domain. ``deq{p}_valid`` and ``enq{i}_credit`` fall, entries in
+                                                    flight are dropped. The ring keeps running and answers requests
+                                                    to every stop with an error response while the core is in reset.
+``ring_rst_n``         15 ns (3 ``ring_clk``)       clears the ring stops' ring side. ``ring_out_valid`` falls,
+                                                    and a request in flight is lost without a response. Traffic and
+                                                    counters are unaffected.
+=====================  ===========================  =============================================================
+
+No port accepts a transfer while the logic behind it is in reset. The enqueue
+links carry no credits until the initial credits above. ``deq{p}_valid`` is low
+in reset and until the partition holds an entry. A ring flit that enters while
+``ring_rst_n`` is low is dropped.
+
+The request and response fields of a ring stop have no reset and load only on
+the handshake between the domains, so a reset on one side cannot change fields
+that the other side is reading. The stop starts a handshake only after the core
+side has dropped its acknowledge of the one before.
+
+Partition ports
+---------------
+
+=================  ===  =====  ========  ===============================================================
+port               dir  width  clock     function
+=================  ===  =====  ========  ===============================================================
+``clk``            in   1      --        core clock
+``rst_n``          in   1      async     core reset
+``ring_clk``       in   1      --        ring clock
+``ring_rst_n``     in   1      async     ring reset
+``enq_valid``      in   1      clk       an entry from the port arbiter, sent against a credit
+``enq_data``       in   32     clk       {rank, flow}
+``enq_credit``     out  1      clk       one credit returned as an entry leaves the input buffer
+``deq_valid``      out  1      clk       an entry for the output FIFO, sent against a credit
+``deq_data``       out  32     clk       {rank, flow}
+``deq_credit``     in   1      clk       one credit returned as an entry leaves the output FIFO
+``ring_in_valid``  in   1      ring_clk  ring flit in
+``ring_in_data``   in   50     ring_clk
+``ring_out_valid`` out  1      ring_clk  ring flit out
+``ring_out_data``  out  50     ring_clk
+``part_id``        in   2      static    the partition's port number, tied at the top
+``scan_en``        in   1      --        scan shift enable
+``scan_in``        in   8      clk       eight scan chains
+``scan_out``       out  8      clk       tied low until scan insertion
+=================  ===  =====  ========  ===============================================================
+
+Every partition port is registered inside the partition, and the top registers
+its side too. Both credit loops work alike: the receiver owns an eight-entry
+buffer, the sender starts with no credits, and the receiver returns eight
+initial credits, one a cycle, ``CREDIT_START_DELAY`` cycles after its own reset
+synchronizer releases, then one for each entry that leaves its buffer.
