@@ -378,54 +378,58 @@ Resets
 
 Both resets assert asynchronously and release through a ``gpifo_reset_sync``
 in each domain at each level, five for ``clk`` and five for ``ring_clk``. Each
-ring stop also samples ``rst_n`` through a two-flop synchronizer
-(``gpifo_sync``) on ``ring_clk``. What each reset clears, and its minimum
-length, are given in "Gironde-PIFO interface", Resets. The points below show
-why those lengths are enough.
+ring stop also passes ``rst_n`` through a reset synchronizer of its own on
+``ring_clk``, so its ring side learns at once that the core is in reset and
+learns of the release two or three ``ring_clk`` edges later. What each reset
+clears, and its minimum length, are given in "Gironde-PIFO interface", Resets.
+The points below show why those lengths are enough.
 
-Every flop that needs a reset takes the synchronized reset, which asserts
-asynchronously. The core and ring logic therefore clear within their reset
-tree delay, without a clock edge, and the length is set by what must be seen
-in the other domain and by the handshakes.
+Every flop that needs a reset takes the synchronized reset of its domain. The
+synchronized reset asserts at once and stays low for at least two edges of its
+clock after the pin rises, so every flop sees it on a clock edge, whether it
+resets asynchronously or on the edge. The length of the pin's pulse is
+therefore set by the handshakes between the domains.
 
 ``rst_n`` (15 ns, 3 ``ring_clk`` or 18 ``clk`` cycles):
 
-* Each ring stop learns from its sample of ``rst_n`` that its core side is in
-  reset. A low pulse of three ``ring_clk`` periods spans at least two
-  ``ring_clk`` edges clear of its own transitions, so the ring side sees it
-  whatever the phase, even if one edge goes metastable. A shorter pulse (4 ns,
-  for example) can fall between two edges. The stop then carries on with a
-  handshake whose core side has been cleared, and it either returns cleared
-  data as good or repeats the access.
-* While it sees the core in reset, the stop answers a request with an error at
-  once and withdraws its request line. After release, the core side accepts a
-  request only once it has seen the request line low, so a request that was
-  pending across the reset is never performed.
-* The core side's synchronizer releases two or three ``clk`` edges after
-  ``rst_n`` rises, and the ring side's sample rises two or three ``ring_clk``
-  edges after it, so the ring side treats the core as in reset for longer than
-  it is, never shorter.
-* In the core, the pipelines, lanes, FIFOs and credit counters clear at once.
-  The partition needs no walk after release, because the free list and the
-  pivot valid bits clear directly. The top returns its initial enqueue credits
-  ``CREDIT_START_DELAY`` (16) cycles after its release. By then both levels'
-  synchronizers have released, since their release edges differ by at most one
-  cycle, and the senders, which share ``rst_n``, hold no credits until then. The
-  partition returns its own initial credits to the top, and the top its dequeue
-  credits to the partition, after the same delay from their own release.
+* The ring side of each stop sees the core reset at once. On its next
+  ``ring_clk`` edge, at most 5 ns after ``rst_n`` falls, it withdraws a pending
+  request and answers it with an error, and it refuses new requests with an
+  error until its synchronizer releases.
+* The withdrawn request reaches the core side through two flops on ``clk``, at
+  most three ``clk`` edges (2.5 ns) later. The core side therefore stops seeing
+  the request at most 7.5 ns after ``rst_n`` falls, and it leaves reset no
+  earlier than two ``clk`` edges after ``rst_n`` rises. With 15 ns the request
+  has been gone for at least 7.5 ns when the core leaves reset, so a request
+  that was pending across the reset is never performed. A shorter pulse (4 ns,
+  for example) can release the core while it still sees the request, and the
+  core then performs an access that the ring has already answered with an
+  error.
+* The ring side releases two or three ``ring_clk`` edges after ``rst_n`` rises,
+  later than the core side, so the ring treats the core as in reset for longer
+  than it is, never shorter.
+* In the core, the pipelines, lanes, FIFOs and credit counters clear on the
+  first ``clk`` edge of the reset. The partition needs no walk after release,
+  because the free list and the pivot valid bits clear directly. The top
+  returns its initial enqueue credits ``CREDIT_START_DELAY`` (16) cycles after
+  its release. By then both levels' synchronizers have released, since their
+  release edges differ by at most one cycle, and the senders, which share
+  ``rst_n``, hold no credits until then. The partition returns its own initial
+  credits to the top, and the top its dequeue credits to the partition, after
+  the same delay from their own release.
 
 ``ring_rst_n`` (15 ns, 3 ``ring_clk``):
 
-* The ring side of every stop clears at once and ``ring_out_valid`` falls.
-* Each stop's core side samples the request line through two flops on ``clk``.
-  A ring reset holds that line low for at least 18 ``clk`` cycles, far beyond
-  the two the core side needs, so the core always sees the request withdrawn.
-  It completes an access already in progress with its field registers stable,
-  then drops its acknowledge.
-* After release, a stop starts a new handshake only once its synchronized view
-  of the core's acknowledge is low. The acknowledge synchronizer reloads within
-  two ``ring_clk`` cycles of release, so a stale acknowledge is never taken as
-  the answer to a new request.
+* The ring side of every stop clears on its next ``ring_clk`` edge: the stop
+  returns to idle, drops its request line and ``ring_out_valid`` falls. The
+  synchronized reset guarantees that edge for any pulse, and 15 ns gives three.
+* The core side sees the request line low through its two flops on ``clk``. It
+  has already performed an access in progress with its field registers stable,
+  and it drops its acknowledge. The response is lost, as the interface states.
+* The acknowledge synchronizer on the ring side has no reset and keeps tracking
+  the core's acknowledge. A stop accepts a new request only while it shows the
+  acknowledge low, so a stale acknowledge is never taken as the answer to a new
+  request.
 
 Both resets together clear both sides, and the rules above still hold because
 neither side starts a handshake until the other has shown its idle level.
