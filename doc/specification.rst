@@ -44,9 +44,9 @@ pivot, or no sublist exists yet) or to the slot's sublist.
 
 The array changes in three ways:
 
-* a split inserts a new pivot and shifts the slots above it up by one;
-* a refill removes the lowest slot and shifts the array down by one;
-* an eviction that joins the lowest sublist lowers that slot's pivot in place.
+* A split inserts a new pivot and shifts the slots above it up by one.
+* A refill removes the lowest slot and shifts the array down by one.
+* An eviction that joins the lowest sublist lowers that slot's pivot in place.
 
 In a cycle that changes the array, the match vector held between the stages
 shifts with the array. The ranks held in both stages are also compared with any
@@ -110,12 +110,13 @@ into a sorted refill buffer of 40 entries. The buffer appends up to eight
 entries a cycle to the front.
 
 The sublist leaves the pivot array when its read is issued, and the refill path
-keeps its pivot in a register. From the read until the buffer is empty:
+keeps its pivot in a register. From the read until the buffer is empty, the
+following holds:
 
-* an arriving rank at or above the refilled pivot and above the last appended
-  entry joins the buffer;
-* any other rank takes its sorted slot in the front;
-* the front and the buffer form one sorted sequence, and when that sequence
+* An arriving rank at or above the refilled pivot and above the last appended
+  entry joins the buffer.
+* Any other rank takes its sorted slot in the front.
+* The front and the buffer form one sorted sequence. When that sequence
   overflows, its largest entry (the buffer's last, or the arriving one if
   larger) goes to the lowest remaining sublist as an eviction.
 
