@@ -497,52 +497,50 @@ Port budgets
 ~~~~~~~~~~~~
 
 Every partition port is registered inside the partition and again on the top's
-side, so a crossing runs from one flop to one flop. We give each side half the
-period. When this note was written the timing work had not yet reported its
+side, so a crossing runs from one flop to one flop, and each side gets about
+half the period. When this note was written the timing work had not reported its
 chosen budgets, so the figures below are derived here.
+
+We give the outside of the partition a round 400 ps. Timed alone, the partition
+then keeps 833 - 25 - 400 = 408 ps for its own side, and the top's side of a
+crossing must fit in the 400 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 18 42
+   :widths: 34 10 22 34
 
    * - ports
      - mode
-     - budget a side
+     - budget
      - reason
-   * - enqueue, dequeue and credit ports
+   * - enqueue, dequeue, credit, ``part_id`` and scan ports
      - func
-     - 416 ps (50%)
+     - 400 ps outside, 408 ps inside
      - flop to flop across the boundary
    * - ``ring_in_*``, ``ring_out_*``
      - func
-     - 2.5 ns (50%)
+     - 2.5 ns (50%) outside
      - the same split on ``ring_clk``
-   * - ``part_id``
-     - func
-     - 416 ps (50%)
-     - tied at the top, timed like the other inputs
-   * - ``scan_in``, ``scan_out``, ``scan_en``
+   * - every clocked port
      - shift
-     - 4.0 ns (40%)
+     - 4.0 ns (40%) outside
      - the share the top's own pins have in shift
    * - ``rst_n``, ``ring_rst_n``
      - both
-     - none
-     - asynchronous, released by the synchronizer at each level
+     - at most 833 ps to every synchronizer
+     - asynchronous, and the release is resynchronized at each level
 
-Timed alone, each level sees the other side as 416 ps of input or output delay
-and applies its own 25 ps uncertainty, so its part of a crossing must fit in
-about 390 ps. A port register on the partition side is placed within about
-20 um of its pin, and its path is a clock-to-output of 70 to 90 ps at SS (LVT
-flop, moderate load), one buffer and the setup. The top's side runs from the
-spine register to the facing partition pin and is similar. Across both levels a
+A port register on the partition side is placed within about 20 um of its pin.
+Its path is a clock-to-output of 70 to 90 ps at SS (LVT flop, moderate load),
+one buffer and the setup, well inside 408 ps. The top's side runs from the spine
+register to the facing partition pin and is similar. Across both levels a
 crossing therefore uses about 200 ps of the 808 ps, and the flat run with both
-levels' parasitics checks that slack.
+levels' parasitics checks that slack. The reset pins have no clock, and one
+core period bounds their spread to the synchronizers so that all copies release
+within a cycle of each other.
 
-The reset pins are timed only into the reset pins of their synchronizers, where
-the release is resynchronized. The top's clock tree is balanced against the
-partition's insertion delay, so the skew between the two registers of a
-crossing stays within the uncertainty.
+The top's clock tree is balanced against the partition's insertion delay, so the
+skew between the two registers of a crossing stays within the uncertainty.
 
 FIFO and credit depths
 ~~~~~~~~~~~~~~~~~~~~~~
