@@ -353,11 +353,12 @@ length.
 
 The top runs an M8 and M9 mesh, with M7 straps over the partitions at a pitch of
 10.368 um for each supply (six grid steps). Each M7 strap drops onto every M6
-supply pin of its net that it crosses. The top's IR run takes its sources on M9
-at a bump array of 16 points for each supply, at the centres of a 4 by 4
-division of the die, each on the nearest M9 strap of its net. Chip integration
-must feed the block at that array or a denser one, and the top's IR run decides
-whether the array is dense enough.
+supply pin of its net that it crosses. The block is fed from a centred array of
+11 by 11 bumps, 16 um square at a 34.56 um pitch, with VDD where the column and
+row numbers add up to an even number and VSS elsewhere, so the bumps of one net
+are about 49 um apart. The top's IR run takes its sources on every M9 strap of
+the bump's net under each bump. Chip integration must feed the block at that
+array or a denser one.
 
 Clocks
 ------
