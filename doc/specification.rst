@@ -483,10 +483,13 @@ utilization (cells and macros over the core) the partition needs about
     (9,700 + 11,236) / 0.61 = 34,300 um2,
 
 or about 185 um square. We use 186.624 by 190.08 um (108 and 22 grid steps) as
-the working outline. It gives 59% at the estimate, and RTL freeze fixes the
-outline at 61% from the measured cell area. The macros take 92.9 um of the
-width (4 x 16.72 plus two 13 um channels), which leaves about 24,200 um2 for
-9,700 um2 of cells, a local density of about 40%.
+the working outline. Its core, 1.08 um (four rows) inside the outline on each
+side, is 184.464 by 187.92 um (34,660 um2), which gives 60.4% at the estimate.
+RTL freeze fixes the outline at 61% from the measured cell area. The macro
+columns take about 95 um of the width (four macros of 16.72 um, two 12.96 um
+channels and a 2.16 um gap between the backs of the middle columns), and the
+core keeps about 23,400 um2 outside the macros for 9,700 um2 of cells, a local
+density of about 41%.
 
 With that outline the die is 2 x 186.624 + 34.56 = 407.8 um wide and
 2 x 190.08 + 8.64 = 388.8 um high, about 408 by 389 um. The spine
