@@ -1,0 +1,47 @@
+# EQUIVALENCE OF THE PARTITION
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below.
+EQUIVALENCE_NETLIST ?= $(BUILD)/gpifo_part/synth.v
+EQUIVALENCE_STAGES ?= $(BUILD)/gpifo_part/stages
+EQUIVALENCE_DIR = $(BUILD)/gpifo_part/equivalence
+
+ASAP7_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+    OA_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+comma := ,
+space := $(empty) $(empty)
+
+define EQUIVALENCE_JOB
+input_paths:
+  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
+verilog_design1_top: 'gpifo_part'
+verilog_design2_top: 'gpifo_part'
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(ASAP7_LIBS)))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'ring_clk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['inputs/stages']
+threads: $(THREADS)
+budget_wall_s: 3600
+report_json: report.json
+log_file: eqcheck.log
+endef
+export EQUIVALENCE_JOB
+
+.PHONY: equivalence
+equivalence: $(EQUIVALENCE_NETLIST)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/inputs
+	gatesyn ref --top gpifo_part $(addprefix --lib ,$(ASAP7_LIBS)) --threads $(THREADS) \
+	    --findings $(EQUIVALENCE_DIR)/inputs/reference.findings \
+	    -o $(EQUIVALENCE_DIR)/inputs/reference.v $(SYNTH_PACKAGE) $(RTL_MODULES)
+	cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/netlist.v
+	cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_DIR)/inputs/stages
+	printf '%s\n' "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(cd $(EQUIVALENCE_DIR) && pwd -P) && eqcheck --config job.yaml
