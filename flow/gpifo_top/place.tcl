@@ -1,0 +1,61 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+top_read_views $place_corner
+stage_load power
+read_sdc $sdc_file
+set_layer_parasitics
+set_dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+flow_hook place_start
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# EDGE PINS
+# Enqueue links, clk and rst_n on the north edge over the spine, dequeue
+# links and scan on the south edge. clk comes in at the middle of the spine,
+# where its tree starts.
+set spine_west [[[$block findInst u_part0] getBBox] xMax]
+set spine_east [[[$block findInst u_part1] getBBox] xMin]
+set spine_x0 [expr {$spine_west / double($dbu) + $row_halo_x}]
+set spine_x1 [expr {$spine_east / double($dbu) - $row_halo_x}]
+set spine_middle [expr {($spine_west + $spine_east) / 2.0 / $dbu}]
+set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+
+place_pin -pin_name clk -layer $edge_pin_layer -location [list $spine_middle $die_top] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $edge_pin_layer -location [list [expr {$spine_middle + $grid_x}] $die_top] \
+  -force_to_die_boundary
+
+set north {}
+foreach port [get_ports $north_pins] {
+  if {[get_name $port] ni {clk rst_n}} {
+    lappend north [get_name $port]
+  }
+}
+set south {}
+foreach port [get_ports $south_pins] {
+  lappend south [get_name $port]
+}
+set_io_pin_constraint -pin_names $north -region top:$spine_x0-$spine_x1
+set_io_pin_constraint -pin_names $south -region bottom:$spine_x0-$spine_x1
+place_pins -hor_layers $reserved_layer -ver_layers $edge_pin_layer \
+  -min_distance 2 -min_distance_in_tracks
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+flow_hook place_end
+
+# REPORTS
+estimate_parasitics -placement
+stage_timing_report place
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+stage_save place
