@@ -43,6 +43,7 @@ set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
+set_reset_inputs {rst_n ring_rst_n}
 
 # DESIGN
 set sources $argv
