@@ -1,0 +1,91 @@
+LEVEL ?= gpifo_part
+LEVELS := gpifo_part gpifo_top
+BUILD ?= build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+LEVEL_DIR := $(BUILD)/$(LEVEL)
+SDC_FILES := constraints/$(LEVEL).func.sdc
+export LEVEL LEVEL_DIR FLOW_HOME
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include flow/$(LEVEL)/level.mk
+include tools/synthesis.mk
+include tools/layout.mk
+
+# EVERY LEVEL
+# Levels are built in order, the partition first, because the top reads the
+# partition's views.
+.PHONY: all level synth
+all:
+	$(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/level.mk),$(MAKE) LEVEL=$(level) level &&)) true
+
+level: $(RESULTS)
+
+synth: $(LEVEL_DIR)/synth.v
+
+# STAMPS
+# A stage runs again when the content of one of its inputs changes, whatever
+# the dates say. Each stamp holds the checksums of the inputs, and it is
+# rewritten only when they differ, so its date moves only then.
+FLOW_LIBRARY := $(sort $(wildcard flow/common/*.tcl))
+LEVEL_FILES := $(FLOW_LIBRARY) flow/$(LEVEL)/setup.tcl $(SDC_FILES) $(LAYOUT_INPUTS)
+
+previous := $(LEVEL_DIR)/synth.v
+$(foreach stage,$(STAGES),\
+  $(eval INPUTS_$(stage) := $(previous) flow/$(LEVEL)/$(stage).tcl $(LEVEL_FILES))\
+  $(eval previous := $(LEVEL_DIR)/$(stage).odb))
+
+.SECONDEXPANSION:
+$(LEVEL_DIR)/stamps/%.sum: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* has new inputs"; fi
+
+.PHONY: FORCE $(STAGES)
+FORCE:
+
+$(STAGES): %: $(LEVEL_DIR)/%.odb
+
+# VIEWS
+# The abstract and one timing view per corner, for the level above.
+ABSTRACT_FROM ?= $(lastword $(STAGES))
+VIEW_CORNERS := slow fast typical
+VIEWS := $(LEVEL_DIR)/views/$(LEVEL).lef $(VIEW_CORNERS:%=$(LEVEL_DIR)/views/$(LEVEL)_%.lib)
+export ABSTRACT_FROM
+
+$(foreach view,lef $(VIEW_CORNERS),\
+  $(eval INPUTS_views_$(view) := $(LEVEL_DIR)/$(ABSTRACT_FROM).odb $(LEVEL_FILES)))
+
+.PHONY: abstract
+abstract: $(VIEWS)
+
+# PICTURE
+PICTURE_FROM ?= $(lastword $(STAGES))
+INPUTS_picture := $(LEVEL_DIR)/$(PICTURE_FROM).def $(FLOW_LIBRARY)
+
+.PHONY: picture
+picture: $(LEVEL_DIR)/$(LEVEL).png
+
+$(LEVEL_DIR)/$(LEVEL).png: $(LEVEL_DIR)/stamps/picture.sum
+	PICTURE_FROM=$(PICTURE_FROM) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(LEVEL_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(LEVEL_DIR)/logs/picture.log; exit 1; }
+
+# CHECKS
+CHECK_FROM ?= place
+
+.PHONY: check_floorplan early
+check_floorplan: $(LEVEL_DIR)/$(CHECK_FROM).odb
+	CHECK_DEF=$(LEVEL_DIR)/$(CHECK_FROM).def openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  2>&1 | grep -v '^\[INFO ODB'; exit $${PIPESTATUS[0]}
+
+early: $(LEVEL_DIR)/$(CHECK_FROM).odb
+	signoff run signoff/$(LEVEL).toml --early $(LEVEL_DIR)/$(CHECK_FROM).def
+
+.PHONY: clean
+clean:
+	rm -rf $(LEVEL_DIR)/stamps $(LEVEL_DIR)/*.odb $(LEVEL_DIR)/*.def $(LEVEL_DIR)/views

@@ -1,0 +1,229 @@
+proc scan_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc scan_iterm_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Synchronizer wrappers are found by their first stage, and every register
+# under the same instance is left out of the chains.
+proc scan_synchronizers {block} {
+  set prefixes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set at [string first first_stage $name]
+    if {$at > 0 && [[$inst getMaster] isSequential]} {
+      lappend prefixes [string range $name 0 [expr {$at - 1}]]
+    }
+  }
+  return [lsort -unique $prefixes]
+}
+
+proc scan_is_synchronizer {name prefixes} {
+  foreach prefix $prefixes {
+    if {[string equal -length [string length $prefix] $prefix $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc scan_swap_flops {masters} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [scan_port_net $block scan_en]
+  set prefixes [scan_synchronizers $block]
+
+  set swap {}
+  set kept {}
+  set synchronizers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential]} {
+      continue
+    }
+    if {[scan_is_synchronizer [$inst getName] $prefixes]} {
+      incr synchronizers
+    } elseif {[dict exists $masters [$master getName]]} {
+      lappend swap $inst
+    } elseif {[$master findMTerm SI] eq "NULL"} {
+      lappend kept "[$inst getName] ([$master getName])"
+    }
+  }
+
+  # The scan flop has two more pins than the plain one, so swapMaster
+  # refuses it. Each flop is built again under its own name instead.
+  foreach inst $swap {
+    set name [$inst getName]
+    set scan_master [$db findMaster [dict get $masters [[$inst getMaster] getName]]]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    [$scan_flop findITerm SE] connect $enable
+  }
+
+  puts "scan: [llength $swap] flops swapped, $synchronizers synchronizer flops kept out"
+  puts "scan: [llength $kept] other sequential cells kept out"
+  foreach name [lrange $kept 0 19] {
+    puts "scan:   $name"
+  }
+}
+
+# The clock domain of a flop is the port that its clock pin traces back to,
+# through clock gates and buffers.
+proc scan_clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input $iterm
+          break
+        }
+      }
+    }
+    set net [$input getNet]
+  }
+  return unknown
+}
+
+proc scan_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Flops are ordered along a serpentine over horizontal bands, two a chain,
+# and cut into balanced chains. Domains follow one another, the largest
+# first, with a lockup latch wherever a chain crosses from one to the next.
+proc scan_order {flops bands} {
+  set core [[ord::get_db_block] getCoreArea]
+  set band_height [expr {double([$core dy]) / $bands}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [scan_center $inst] x y
+    set band [expr {min($bands - 1, int(($y - [$core yMin]) / $band_height))}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc scan_remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    scan_remove_unloaded $input
+  }
+}
+
+proc scan_stitch_chains {chains lockup_master} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+
+  set domains {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] ne "NULL" && [[$inst getMaster] isSequential]} {
+      dict lappend domains [scan_clock_root $inst] $inst
+    }
+  }
+  set sequence {}
+  foreach domain [lsort -command {apply {{a b} {
+      upvar domains domains
+      expr {[llength [dict get $domains $b]] - [llength [dict get $domains $a]]}
+    }}} [dict keys $domains]] {
+    set flops [dict get $domains $domain]
+    puts "scan: domain $domain, [llength $flops] flops"
+    lappend sequence {*}[scan_order $flops [expr {2 * $chains}]]
+  }
+
+  set total [llength $sequence]
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
+    set members [lrange $sequence $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    set net [scan_port_net $block "scan_in\[$chain\]"]
+    set previous ""
+    set latches 0
+    foreach inst $members {
+      if {$previous ne "" && [scan_clock_root $previous] ne [scan_clock_root $inst]} {
+        set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_${chain}_$latches"]
+        [$latch findITerm D] connect $net
+        [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+        set net [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
+        [$latch findITerm Q] connect $net
+        $latch setLocation {*}[scan_center $inst]
+        $latch setPlacementStatus PLACED
+        incr latches
+      }
+      [$inst findITerm SI] connect $net
+      set net [scan_iterm_net $block $inst QN]
+      set previous $inst
+    }
+
+    # scan_out is tied low in the RTL until now. The tie goes if nothing
+    # else uses it.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    if {$tied ne "NULL"} {
+      $port disconnect
+      scan_remove_unloaded $tied
+    }
+    $port connect $net
+    puts "scan: chain $chain, $length flops, $latches lockup latches, ends on [$previous getName]"
+  }
+}

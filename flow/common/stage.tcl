@@ -1,0 +1,36 @@
+set level $::env(LEVEL)
+set build $::env(LEVEL_DIR)
+set reports $build/reports
+file mkdir $reports
+
+proc flow_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    return
+  }
+  set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {[file exists $hook]} {
+    puts "flow: hook $hook"
+    uplevel #0 [list source $hook]
+  }
+}
+
+proc stage_load {stage} {
+  read_db $::build/$stage.odb
+}
+
+# The DEF goes beside every database, since the open tools cannot read the
+# router's own .odb.
+proc stage_save {stage} {
+  write_db $::build/$stage.odb.tmp
+  write_def $::build/$stage.def.tmp
+  file rename -force $::build/$stage.def.tmp $::build/$stage.def
+  file rename -force $::build/$stage.odb.tmp $::build/$stage.odb
+}
+
+proc stage_timing_report {stage} {
+  set file $::reports/$stage.timing.rpt
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file
+  report_tns -digits 1 >> $file
+  report_wns -digits 1 >> $file
+  puts "flow: $stage [sta::format_time [sta::worst_slack_cmd max] 1] ps worst setup slack, [sta::format_time [sta::total_negative_slack_cmd max] 1] ps total"
+}

@@ -1,0 +1,125 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+kit_read_lefs
+load_corners $place_corner
+read_verilog $build/synth.v
+link_design $design
+read_sdc $sdc_file
+set_dont_use_cells
+flow_hook floorplan_start
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_near {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+# OUTLINE
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_right $core_top]
+
+# TRACKS
+source $kit_dir/openRoad/make_tracks.tcl
+
+# Every third M6 track stays free for the top, so M6 takes two patterns of
+# three times the pitch, offset by one and two tracks from the kit's grid.
+set m6 [[ord::get_db_tech] findLayer $reserved_layer]
+set m6_grid [$block findTrackGrid $m6]
+set m6_offset [expr {round($reserved_track_offset * $dbu)}]
+set m6_pitch [lindex [$m6_grid getGridPatternY 0] 2]
+if {[lindex [$m6_grid getGridPatternY 0] 0] != $m6_offset} {
+  error "floorplan: the kit's first $reserved_layer track has moved"
+}
+set m6_x [$m6_grid getGridPatternX 0]
+odb::dbTrackGrid_destroy $m6_grid
+set m6_grid [odb::dbTrackGrid_create $block $m6]
+$m6_grid addGridPatternX {*}$m6_x
+set pattern_pitch [expr {$reserved_track_period * $m6_pitch}]
+for {set track 1} {$track < $reserved_track_period} {incr track} {
+  set start [expr {$m6_offset + $track * $m6_pitch}]
+  set count [expr {int(($die_height * $dbu - $start) / $pattern_pitch) + 1}]
+  $m6_grid addGridPatternY $start $count $pattern_pitch
+}
+
+# MACROS
+# Four columns of two on the west side. The pins of fakeram_256x128 lie on
+# its west edge in R0, so columns one and three are mirrored (MY) and face
+# columns two and four across the two logic channels. Each bank's pair of
+# macros sits at one height, either side of its channel.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
+set macros [lsort -dictionary $macros]
+if {[llength $macros] != 8} {
+  error "floorplan: expected 8 macros, found [llength $macros]"
+}
+set macro_master [[$block findInst [lindex $macros 0]] getMaster]
+set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
+
+set column_x {}
+set x [snap_up $core_margin $macro_grid_x]
+foreach gap [list $channel_width $column_gap $channel_width] {
+  lappend column_x $x
+  set x [snap_up [expr {$x + $macro_width + $gap}] $macro_grid_x]
+}
+lappend column_x $x
+set column_orient {MY R0 MY R0}
+
+set stack_height [expr {2 * $macro_height + 2 * $macro_halo}]
+set lower_y [snap_near [expr {$core_margin + ($core_top - $core_margin - $stack_height) / 2}] $macro_grid_y]
+set upper_y [snap_up [expr {$lower_y + $macro_height + 2 * $macro_halo}] $macro_grid_y]
+
+set index 0
+foreach channel {0 1} {
+  foreach row_y [list $upper_y $lower_y] {
+    foreach side {0 1} {
+      set column [expr {2 * $channel + $side}]
+      set name [lindex $macros $index]
+      place_macro -macro_name $name -location [list [lindex $column_x $column] $row_y] \
+        -orientation [lindex $column_orient $column]
+      puts "floorplan: $name column $column at [lindex $column_x $column] $row_y"
+      incr index
+    }
+  }
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+# All pins are on the east edge, which faces the spine, and on M4, whose
+# tracks keep their place when the top mirrors the partition.
+set third [expr {$die_height / 3.0}]
+set enqueue [get_ports $enqueue_pins]
+set dequeue [get_ports $dequeue_pins]
+set middle {}
+foreach port [get_ports *] {
+  set name [get_property $port name]
+  if {![string match $enqueue_pins $name] && ![string match $dequeue_pins $name]} {
+    lappend middle $name
+  }
+}
+set_io_pin_constraint -pin_names $enqueue -region right:[expr {2 * $third}]-$die_height
+set_io_pin_constraint -pin_names $middle -region right:$third-[expr {2 * $third}]
+set_io_pin_constraint -pin_names $dequeue -region right:0-$third
+place_pins -hor_layers $pin_layer -ver_layers M5 \
+  -exclude left:* -exclude top:* -exclude bottom:*
+
+# SCAN
+scan_swap_flops $scan_masters
+flow_hook floorplan_end
+
+stage_save floorplan

@@ -1,0 +1,2 @@
+STAGES := floorplan power place
+RESULTS := abstract picture check_floorplan

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+kit_read_lefs
+load_corners $place_corner
+stage_load power
+read_sdc $sdc_file
+set_layer_parasitics
+set_dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+flow_hook place_start
+
+# FIRST PLACEMENT
+# A quick placement without timing gives the flops a place, so that the
+# chains can be stitched by location and the pins ordered by their loads.
+global_placement -density $place_density -skip_io
+place_pins -hor_layers $pin_layer -ver_layers M5 \
+  -exclude left:* -exclude top:* -exclude bottom:*
+
+# SCAN CHAINS
+scan_stitch_chains $scan_chains $lockup_master
+
+# TIMED PLACEMENT
+global_placement -density $place_density -timing_driven -routability_driven
+estimate_parasitics -placement
+repair_design
+detailed_placement
+flow_hook place_repair
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement
+flow_hook place_end
+
+# REPORTS
+estimate_parasitics -placement
+stage_timing_report place
+report_design_area
+stage_save place

@@ -1,0 +1,60 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+foreach library {kit corners rc stage scan} {
+  source $flow_dir/common/$library.tcl
+}
+
+set design gpifo_part
+set sdc_file constraints/gpifo_part.func.sdc
+
+# OUTLINE
+set outline_grid_x 1.728
+set outline_grid_y 8.64
+set die_width 186.624     ;# 108 x 1.728 um
+set die_height 190.08     ;# 22 x 8.64 um
+set core_margin 1.08      ;# four rows
+
+# MACROS
+set macro_halo 1.08
+set channel_width 12.96   ;# pin edge to pin edge
+set column_gap 2.16       ;# between the backs of two columns
+set channel_tolerance 0.5
+set macro_grid_x 0.432    ;# sites and M5 tracks
+set macro_grid_y 2.16     ;# rows and M4 tracks
+
+# PINS
+set pin_layer M4
+set enqueue_pins {enq_*}
+set dequeue_pins {deq_*}
+
+# LAYERS
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_layer M6
+
+# The top routes its spine buses on M6 tracks 0, 3, 6 ... counted from the
+# partition's origin, so the partition keeps the other two of every three.
+set reserved_layer M6
+set reserved_track_period 3
+set reserved_track_offset 0.016   ;# the kit's first M6 track
+
+# TAPS
+set tap_distance 25
+
+# SCAN
+set scan_chains 8
+set scan_masters {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set lockup_master DLLx1_ASAP7_75t_L
+
+# STAGES
+set clock_tree_stages {clock route}
+
+# PLACEMENT
+set place_corner slow
+set place_density 0.65
+set utilization_target 61.0
+set utilization_tolerance 2.0
+set slvt_share_max 32.0
