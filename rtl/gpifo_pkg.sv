@@ -35,6 +35,9 @@ package gpifo_pkg;
   localparam int DEQ_FIFO_DEPTH = 8;
   localparam int CREDIT_START_DELAY = 16;  // cycles from reset release to the first initial credit
 
+  // STATISTICS
+  localparam int STAT_W = 48;
+
   // SCAN
   localparam int PART_CHAINS = 8;
   localparam int TOP_CHAINS = 4;
