@@ -102,9 +102,9 @@ Latency
 Into an empty queue, without contention and with ``deq{p}_ready`` high, let
 ``t_enq`` be the edge of ``clk`` that samples ``enq{i}_valid`` with the entry and
 ``t_deq`` the first edge that samples ``deq{p}_valid`` high with it. The latency is
-``t_deq - t_enq + 1`` cycles, which is the number of registers on the path. It is
-10 in this design, and the specification's bound is 11. The bench prints
-``FIGURE latency_cycles N``.
+``t_deq - t_enq`` cycles, which equals the number of registers on the path from
+the enqueue pin to the dequeue pin. It is 10 in this design, and the
+specification's bound is 11. The bench prints ``FIGURE latency_cycles N``.
 
 Throughput
 ----------
@@ -155,11 +155,16 @@ The address is {stop (4 b), register (12 b)}. Stop 0 is the top, and stop
 * A request for a register that the stop does not have, and a write to a
   read-only register, gets an error response. The register is unchanged.
 * A response or an idle flit that enters ``ring_in`` passes unchanged.
+* At the top, a flit passes two entry registers ahead of the top's stop, so a
+  flit takes seven ``ring_clk`` cycles from ``ring_in`` to ``ring_out`` when no
+  stop takes it.
 * A second request that reaches a stop that is still busy with one is
   forwarded unchanged, as if the stop did not exist. The host that keeps to one
   outstanding request never sees this.
 * While the core domain of the addressed stop is in reset, the stop answers
-  with an error response at once and performs nothing.
+  with an error response at once and performs nothing. The stop sees ``rst_n``
+  through a synchronizer, so a request that arrives within four ``ring_clk``
+  cycles of the release of ``rst_n`` can be performed and acknowledged instead.
 
 Top registers (stop 0)
 ~~~~~~~~~~~~~~~~~~~~~~
