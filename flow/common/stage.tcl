@@ -30,7 +30,11 @@ proc stage_save {stage} {
 proc stage_timing_report {stage} {
   set file $::reports/$stage.timing.rpt
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+  report_worst_slack -max -digits 1 >> $file
   report_tns -digits 1 >> $file
-  report_wns -digits 1 >> $file
-  puts "flow: $stage [sta::format_time [sta::worst_slack_cmd max] 1] ps worst setup slack, [sta::format_time [sta::total_negative_slack_cmd max] 1] ps total"
+  puts "flow: $stage timing"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
 }

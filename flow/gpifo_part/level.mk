@@ -1,2 +1,2 @@
-STAGES := floorplan power place
+STAGES := floorplan power place clock
 RESULTS := abstract picture check_floorplan

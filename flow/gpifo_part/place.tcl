@@ -26,6 +26,7 @@ repair_design
 detailed_placement
 flow_hook place_repair
 repair_timing -setup -repair_tns 100
+vt_limit_slvt_share $slvt_share_max
 detailed_placement
 optimize_mirroring
 check_placement

@@ -1,5 +1,5 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach library {kit corners rc stage scan} {
+foreach library {kit corners rc stage scan vt} {
   source $flow_dir/common/$library.tcl
 }
 
@@ -52,9 +52,20 @@ set lockup_master DLLx1_ASAP7_75t_L
 # STAGES
 set clock_tree_stages {clock route}
 
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_advance 50.0   ;# ps ahead of the flops
+set tap_ps_per_um 0.5
+set hold_margin 5.0
+
 # PLACEMENT
 set place_corner slow
 set place_density 0.65
 set utilization_target 61.0
 set utilization_tolerance 2.0
 set slvt_share_max 32.0
+
+# ROUTING
+set routing_adjustment 0.25
+set filler_cells {DECAPx10_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
