@@ -1,14 +1,14 @@
 if {![info exists ::env(LEVEL)]} {
   set ::env(LEVEL) gpifo_top
 }
-if {![info exists ::env(BUILD)]} {
-  set ::env(BUILD) build/gpifo_top
+if {![info exists ::env(LEVEL_DIR)]} {
+  set ::env(LEVEL_DIR) build/gpifo_top
 }
 source flow/gpifo_top/setup.tcl
 
 set def_file $build/place.def
-if {[info exists ::env(TOP_DEF)]} {
-  set def_file $::env(TOP_DEF)
+if {[info exists ::env(CHECK_DEF)]} {
+  set def_file $::env(CHECK_DEF)
 }
 foreach file [list $partition_lef $def_file] {
   if {![file exists $file]} {
@@ -18,7 +18,6 @@ foreach file [list $partition_lef $def_file] {
 }
 
 kit_read_lefs
-read_lef $partition_lef
 read_def $def_file
 
 set block [ord::get_db_block]

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-top_read_views $place_corner
+kit_read_lefs
+top_load_corners $place_corner
 read_verilog $build/synth.v
 link_design $design
 read_sdc $sdc_file
@@ -55,6 +56,15 @@ foreach {name column row orient} $partitions {
 }
 
 # ROWS AND TAPS
+# The rows along the north and south edges go, because their outer rails
+# would lie half outside the die.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == round($die_height * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # The y halo is half the channel, so the channel between the north and south
 # pair loses its rows and only the spine keeps any.
 tapcell -distance $tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap \
@@ -155,6 +165,9 @@ foreach name [lsort -dictionary $ring_ports] {
   place_pin -pin_name $name -layer $reserved_layer -location [list 0.2 $y] -pin_size {0.4 0.032}
   incr track $reserved_track_period
 }
+
+# SCAN
+scan_swap_flops $scan_masters
 flow_hook floorplan_end
 
 stage_save floorplan

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-top_read_views $place_corner
+kit_read_lefs
+top_load_corners $place_corner
 stage_load power
 read_sdc $sdc_file
 set_layer_parasitics
@@ -10,6 +11,11 @@ flow_hook place_start
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# FIRST PLACEMENT
+# Without timing, to give the flops a place for the chains and the pins an
+# order by their loads.
+global_placement -density $place_density -skip_io
 
 # EDGE PINS
 # Enqueue links, clk and rst_n on the north edge over the spine, dequeue
@@ -22,9 +28,10 @@ set spine_x1 [expr {$spine_east / double($dbu) - $row_halo_x}]
 set spine_middle [expr {($spine_west + $spine_east) / 2.0 / $dbu}]
 set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 
-place_pin -pin_name clk -layer $edge_pin_layer -location [list $spine_middle $die_top] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $edge_pin_layer -location [list [expr {$spine_middle + $grid_x}] $die_top] \
+place_pin -pin_name clk -layer $edge_pin_layer -location [list $spine_middle $die_top] \
   -force_to_die_boundary
+place_pin -pin_name rst_n -layer $edge_pin_layer \
+  -location [list [expr {$spine_middle + $grid_x}] $die_top] -force_to_die_boundary
 
 set north {}
 foreach port [get_ports $north_pins] {
@@ -41,14 +48,19 @@ set_io_pin_constraint -pin_names $south -region bottom:$spine_x0-$spine_x1
 place_pins -hor_layers $reserved_layer -ver_layers $edge_pin_layer \
   -min_distance 2 -min_distance_in_tracks
 
-# GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# SCAN CHAINS
+scan_stitch_chains $scan_chains $lockup_master
 
-# REPAIR AND LEGALIZATION
+# TIMED PLACEMENT
+global_placement -density $place_density -timing_driven
 estimate_parasitics -placement
 repair_design
 detailed_placement
-improve_placement
+flow_hook place_repair
+repair_timing -setup -repair_tns 100
+vt_limit_slvt_share $slvt_share_max
+detailed_placement
+optimize_mirroring
 check_placement
 flow_hook place_end
 
@@ -57,5 +69,4 @@ estimate_parasitics -placement
 stage_timing_report place
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
 stage_save place

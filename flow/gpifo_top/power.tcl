@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-top_read_views $place_corner
+kit_read_lefs
+top_load_corners $place_corner
 stage_load floorplan
 flow_hook power_start
 

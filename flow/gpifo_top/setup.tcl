@@ -1,5 +1,5 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach library {kit corners rc stage scan} {
+foreach library {kit corners rc stage scan vt} {
   source $flow_dir/common/$library.tcl
 }
 
@@ -8,12 +8,34 @@ set sdc_file constraints/gpifo_top.func.sdc
 
 # PARTITION VIEWS
 set partition gpifo_part
-set partition_views build/gpifo_part/views
+set partition_views [file join [file dirname $build] $partition views]
 if {[info exists ::env(PARTITION_VIEWS)]} {
   set partition_views $::env(PARTITION_VIEWS)
 }
 set partition_lef $partition_views/$partition.lef
-set partition_lib_pattern $partition_views/$partition.%s.lib
+
+# The partition abstract is read with the kit's LEFs, so that the library's
+# picture and view scripts see it too.
+if {[info procs kit_read_cell_lefs] ne ""} {
+  rename kit_read_cell_lefs ""
+}
+rename kit_read_lefs kit_read_cell_lefs
+proc kit_read_lefs {} {
+  kit_read_cell_lefs
+  read_lef $::partition_lef
+}
+
+proc top_load_corners {corners} {
+  load_corners $corners
+  foreach corner $corners {
+    set view $::partition_views/${::partition}_$corner.lib
+    if {[llength $corners] == 1} {
+      read_liberty $view
+    } else {
+      read_liberty -corner $corner $view
+    }
+  }
+}
 
 # OUTLINE
 # The die follows the partition outline, read from its LEF.
@@ -56,6 +78,20 @@ set ring_first_track 69   ;# 4.4 um above the die corner
 # TAPS
 set tap_distance 25
 
+# SCAN
+# Chains 0 to 3 of scan_in and scan_out are the top's own. The partitions'
+# chains pass straight through to their pins.
+set scan_chains 4
+set scan_masters {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set lockup_master DLLx1_ASAP7_75t_L
+
+# STAGES
+set clock_tree_stages {clock route}
+
 # POWER
 set rail_width 0.018
 set m7_strap_width 0.544
@@ -70,11 +106,4 @@ set bump_size 16.0
 # PLACEMENT
 set place_corner slow
 set place_density 0.6
-
-proc top_read_views {corner} {
-  global partition_lef partition_lib_pattern
-  kit_read_lefs
-  read_lef $partition_lef
-  load_corners $corner
-  read_liberty [format $partition_lib_pattern $corner]
-}
+set slvt_share_max 32.0

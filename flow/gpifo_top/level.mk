@@ -1,0 +1,7 @@
+STAGES := floorplan power place
+RESULTS := picture check_top_floorplan
+
+.PHONY: check_top_floorplan
+check_top_floorplan: $(LEVEL_DIR)/place.odb
+	CHECK_DEF=$(LEVEL_DIR)/place.def openroad -no_splash -exit scripts/check_top_floorplan.tcl \
+	  2>&1 | grep -v '^\[INFO ODB'; exit $${PIPESTATUS[0]}
