@@ -200,23 +200,6 @@ judge top_signal_layer [lindex [split $signal_layers -] 1] \
   [expr {[lindex [split $signal_layers -] 1] eq $top_layer}] $top_layer
 judge top_clock_layer [lindex [split $clock_layers -] 1] \
   [expr {[lindex [split $clock_layers -] 1] eq $top_layer}] $top_layer
-set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach layer_name [list M7 M8 M9 Pad] {
-      set layer [[ord::get_db_tech] findLayer $layer_name]
-      if {[$wire getLength $layer] > 0} {
-        incr high_wires
-      }
-    }
-  }
-}
-judge nets_above_top_layer $high_wires [expr {$high_wires == 0}] 0
 
 # RESERVED M6 TRACKS
 # Track k of the reserved layer, counted from the kit's first track at the
@@ -259,6 +242,38 @@ foreach net_name {VDD VSS} {
 }
 judge "$reserved_layer straps off free tracks" $straps_off [expr {$straps > 0 && $straps_off == 0}] \
   "0 of $straps"
+
+# Signal wires are read from the DEF's nets. None may run above the top
+# layer, and those on the reserved layer must keep to free tracks.
+set above_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]} {
+    lappend above_layers [$layer getName]
+  }
+}
+set high_wires 0
+set wires 0
+set wires_off 0
+set in_nets 0
+set def [open $::env(CHECK_DEF)]
+while {[gets $def line] >= 0} {
+  if {[string match "NETS *" $line]} {
+    set in_nets 1
+  } elseif {[string match "END NETS*" $line]} {
+    break
+  } elseif {$in_nets && [regexp "(?:ROUTED|NEW) $reserved_layer \\( \\S+ (\\d+) " $line -> y]} {
+    incr wires
+    set track [expr {($y - $origin) / double($pitch)}]
+    if {abs($track - round($track)) > 1e-6 || round($track) % $reserved_track_period == 0} {
+      incr wires_off
+    }
+  } elseif {$in_nets && [regexp {(?:ROUTED|NEW) (\S+) } $line -> layer_name] && $layer_name in $above_layers} {
+    incr high_wires
+  }
+}
+close $def
+judge nets_above_top_layer $high_wires [expr {$high_wires == 0}] 0
+judge "$reserved_layer wires off free tracks" $wires_off [expr {$wires_off == 0}] "0 of $wires"
 
 # SCAN CHAINS
 # Each chain is followed from scan_in[c] through SI and QN, lockup latches

@@ -22,5 +22,11 @@ set_layer_parasitics
 if {$::env(ABSTRACT_FROM) in $clock_tree_stages} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$::env(ABSTRACT_FROM) in $routed_stages} {
+  extract_parasitics -ext_model_file $kit_rc_rules
+  write_spef $build/views/$level.spef
+  read_spef $build/views/$level.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$view $build/views/${level}_$view.lib

@@ -1,2 +1,2 @@
-STAGES := floorplan power place clock
+STAGES := floorplan power place clock route
 RESULTS := abstract picture check_floorplan

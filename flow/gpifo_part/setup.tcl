@@ -51,6 +51,7 @@ set lockup_master DLLx1_ASAP7_75t_L
 
 # STAGES
 set clock_tree_stages {clock route}
+set routed_stages {route}
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -68,4 +69,9 @@ set slvt_share_max 32.0
 
 # ROUTING
 set routing_adjustment 0.25
-set filler_cells {DECAPx10_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
