@@ -27,6 +27,11 @@ detailed_placement
 flow_hook place_repair
 repair_timing -setup -repair_tns 100
 vt_limit_slvt_share $slvt_share_max
+
+# SPARES
+foreach {name prefix} $spare_clusters {
+  spares_place_cluster $name $prefix $spare_gates
+}
 detailed_placement
 optimize_mirroring
 check_placement

@@ -1,5 +1,5 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach library {kit corners rc stage scan vt} {
+foreach library {kit corners rc stage scan vt spares} {
   source $flow_dir/common/$library.tcl
 }
 
@@ -65,6 +65,20 @@ set place_corner slow
 set place_density 0.65
 set utilization_target 61.0
 set utilization_tolerance 2.0
+
+# SPARES
+set spare_clusters {
+  spare_front u_front.
+  spare_ring u_ring_stop.
+}
+set spare_gates {
+  NAND2x1_ASAP7_75t_L 6
+  NOR2x1_ASAP7_75t_L 6
+  INVx1_ASAP7_75t_L 6
+  AO22x1_ASAP7_75t_L 4
+  XOR2x2_ASAP7_75t_L 4
+  BUFx2_ASAP7_75t_L 4
+}
 set slvt_share_max 32.0
 
 # ROUTING
