@@ -1,4 +1,4 @@
-STAGES := floorplan power place
+STAGES := floorplan power place clock
 RESULTS := picture check_top_floorplan
 
 .PHONY: check_top_floorplan

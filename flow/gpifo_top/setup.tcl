@@ -92,6 +92,13 @@ set lockup_master DLLx1_ASAP7_75t_L
 # STAGES
 set clock_tree_stages {clock route}
 
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set partition_clock_pins {clk ring_clk}
+set insertion_slew_index 3    ;# 20 ps on the slew axis of the partition view
+set hold_margin 5.0
+
 # POWER
 set rail_width 0.018
 set m7_strap_width 0.544
