@@ -1,0 +1,460 @@
+// Pivot array and two-stage search that route each entry to the front, a sublist or the refill buffer.
+module gpifo_enq
+  import gpifo_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    head_valid,
+  input  entry_t                  head_entry,
+  output logic                    head_pop,
+
+  output logic                    route_valid,
+  output entry_t                  route_entry,
+  output logic [1:0]              route_dest,
+  output logic [SUBLIST_ID_W-1:0] route_id,
+  output logic [4:0]              route_pos,
+  input  logic                    route_taken,
+
+  input  logic                    evict_valid,
+  input  logic [RANK_W-1:0]       evict_rank,
+  input  logic                    evict_redirect,
+  input  logic                    evict_allow,
+  output logic                    evict_accept,
+  output logic [SUBLIST_ID_W-1:0] evict_id,
+  output logic [4:0]              evict_pos,
+
+  input  logic                    refill_want,
+  output logic                    refill_grant,
+  output logic [SUBLIST_ID_W-1:0] refill_id,
+  output logic [5:0]              refill_count,
+  output logic [RANK_W-1:0]       refill_pivot,
+  input  logic                    refill_active,
+  input  logic [RANK_W-1:0]       refill_kept_pivot,
+  input  logic                    refill_appended_any,
+  input  logic [RANK_W-1:0]       refill_last_rank,
+  input  logic                    refill_room,
+  output logic                    join_candidate,
+  output logic                    join_load,
+
+  input  logic                    split_idle,
+  input  logic                    split_busy,
+  input  logic [SUBLIST_ID_W-1:0] split_low_id,
+  input  logic [SUBLIST_ID_W-1:0] split_high_id,
+  output logic                    split_claim,
+  output logic [SUBLIST_ID_W-1:0] split_claim_id,
+  output logic [5:0]              split_claim_count,
+  output logic [SUBLIST_ID_W-1:0] split_claim_new_id,
+  input  logic                    split_pivot_valid,
+  input  logic [RANK_W-1:0]       split_pivot,
+  input  logic [5:0]              split_low_count,
+  input  logic [5:0]              split_high_count,
+  output logic                    split_pivot_accept,
+
+  input  logic                    release_valid,
+  input  logic [SUBLIST_ID_W-1:0] release_id,
+
+  output logic                    pivot0_valid,
+  output logic [RANK_W-1:0]       pivot0,
+  output logic [8:0]              free_count,
+  output logic                    lost_slot
+);
+
+  localparam int N = SUBLISTS;
+  localparam logic [1:0] DEST_FRONT = 2'd0;
+  localparam logic [1:0] DEST_SUBLIST = 2'd1;
+  localparam logic [1:0] DEST_BUFFER = 2'd2;
+
+  // PIVOT ARRAY
+  logic [N-1:0]              slot_valid;
+  logic [RANK_W-1:0]         slot_pivot [N];
+  logic [SUBLIST_ID_W-1:0]   slot_id [N];
+  logic [5:0]                slot_count [N];
+  logic [RANK_W-1:0]         top_max;           // upper bound of the ranks in the highest sublist
+
+  // FREE LIST
+  logic [N-1:0]              free_map;
+  logic                      free_any;
+  logic [SUBLIST_ID_W-1:0]   free_id;
+
+  // SEARCH STAGES
+  logic                      match_valid;
+  entry_t                    match_entry;
+  logic [N-1:0]              match_vec;
+  logic [N-1:0]              compare_vec;
+
+  // COMPARE STAGE
+  always_comb begin
+    for (int i = 0; i < N; i++)
+      compare_vec[i] = slot_valid[i] && slot_pivot[i] <= head_entry.rank;
+  end
+
+  // ENCODE STAGE
+  logic [N-1:0]            onehot;
+  logic [N-1:0]            top_mask;
+  logic                    any_match;
+  logic [SUBLIST_ID_W-1:0] sel_id;
+  logic [5:0]              sel_count;
+  logic                    sel_top;
+  logic                    sel_slot0;
+
+  always_comb begin
+    sel_id = '0;
+    sel_count = '0;
+    sel_top = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      onehot[i] = match_vec[i] && (i == N - 1 || !match_vec[(i + 1) % N]);
+      top_mask[i] = slot_valid[i] && (i == N - 1 || !slot_valid[(i + 1) % N]);
+      sel_id |= onehot[i] ? slot_id[i] : '0;
+      sel_count |= onehot[i] ? slot_count[i] : '0;
+      sel_top |= onehot[i] && top_mask[i];
+    end
+  end
+
+  assign any_match = match_vec[0];
+  assign sel_slot0 = onehot[0];
+
+  // ARRAY OPERATIONS
+  // One change a cycle, evictions first because their rank is already the lowest pivot.
+  logic op_drop0;
+  logic op_open_bottom;
+  logic op_remove;
+  logic op_split;
+  logic op_open_top;
+  logic drop0_ok;
+  logic [N-1:0] split_hit;
+  logic [N-1:0] split_keep;                      // slots at or below the split sublist
+  logic [N-1:0] split_new;                       // slot that takes the new pivot
+  logic [N-1:0] top_new;
+
+  assign drop0_ok = slot_valid[0] && slot_count[0] < 6'd32;
+  assign evict_accept = evict_valid && evict_allow && (drop0_ok || (!evict_redirect && free_any));
+  assign op_drop0 = evict_accept && drop0_ok;
+  assign op_open_bottom = evict_accept && !drop0_ok;
+  assign evict_id = drop0_ok ? slot_id[0] : free_id;
+  assign evict_pos = drop0_ok ? slot_count[0][4:0] : 5'd0;
+
+  // R4: a refill never takes a sublist that the split engine holds.
+  assign op_remove = !evict_accept && refill_want && slot_valid[0]
+                     && !(split_busy && (slot_id[0] == split_low_id || slot_id[0] == split_high_id));
+  assign refill_grant = op_remove;
+  assign refill_id = slot_id[0];
+  assign refill_count = slot_count[0];
+  assign refill_pivot = slot_pivot[0];
+
+  assign op_split = !evict_accept && !op_remove && split_pivot_valid;
+  assign split_pivot_accept = op_split;
+
+  always_comb begin
+    for (int i = 0; i < N; i++)
+      split_hit[i] = slot_valid[i] && slot_id[i] == split_low_id;
+    split_keep[N-1] = split_hit[N-1];
+    for (int i = N - 2; i >= 0; i--)
+      split_keep[i] = split_keep[i+1] || split_hit[i];
+    split_new[0] = 1'b0;
+    for (int i = 1; i < N; i++)
+      split_new[i] = split_hit[i-1];
+    top_new[0] = !slot_valid[0];
+    for (int i = 1; i < N; i++)
+      top_new[i] = slot_valid[i-1] && !slot_valid[i];
+  end
+
+  // ROUTE DECISION
+  logic       route_free;
+  logic       split_redirect;
+  logic       redirect_high;
+  logic [5:0] sel_count_eff;
+  logic       sel_full;
+  logic       decide_join;
+  logic       want_open_top;
+  logic       can_go;
+  logic       route_load;
+  logic [1:0] next_dest;
+  logic [SUBLIST_ID_W-1:0] next_id;
+  logic [4:0] next_pos;
+
+  assign route_free = !route_valid || route_taken;
+  assign sel_count_eff = sel_count + 6'(sel_slot0 && op_drop0);
+  assign sel_full = sel_count_eff >= 6'd32;
+
+  // R1: a route decided on the old array follows a split written in this cycle.
+  assign split_redirect = op_split && match_valid && any_match && |(onehot & split_hit);
+  assign redirect_high = match_entry.rank >= split_pivot;
+
+  // R2: ranks at or above the refilled pivot and above the last appended entry join the buffer.
+  assign decide_join = (!any_match && refill_active && match_entry.rank >= refill_kept_pivot
+                        && (!refill_appended_any || match_entry.rank > refill_last_rank))
+                       || (any_match && sel_slot0 && op_remove);
+  assign join_candidate = match_valid && refill_active && refill_room && !any_match
+                          && match_entry.rank >= refill_kept_pivot
+                          && (!refill_appended_any || match_entry.rank > refill_last_rank);
+
+  // R6: a full highest sublist takes a rank at or above its largest entry by opening a new ID.
+  assign want_open_top = any_match && !decide_join && !split_redirect && sel_full && sel_top
+                         && match_entry.rank >= top_max;
+  assign op_open_top = match_valid && want_open_top && free_any && route_free
+                       && !evict_accept && !op_remove && !op_split;
+
+  always_comb begin
+    next_dest = DEST_FRONT;
+    next_id = sel_id;
+    next_pos = sel_count_eff[4:0];
+    can_go = 1'b1;
+    if (decide_join) begin
+      next_dest = DEST_BUFFER;
+      can_go = refill_room || op_remove;
+    end else if (any_match) begin
+      next_dest = DEST_SUBLIST;
+      if (split_redirect) begin
+        next_id = redirect_high ? split_high_id : split_low_id;
+        next_pos = redirect_high ? split_high_count[4:0] : split_low_count[4:0];
+      end else if (op_open_top) begin
+        next_id = free_id;
+        next_pos = 5'd0;
+      end else begin
+        can_go = !sel_full;
+      end
+    end
+  end
+
+  assign route_load = match_valid && can_go && route_free;
+  assign join_load = route_load && next_dest == DEST_BUFFER;
+  assign head_pop = head_valid && (!match_valid || route_load);
+
+  // R5: an insert to a full sublist waits and counts as a lost slot.
+  assign lost_slot = match_valid && any_match && !decide_join && !split_redirect && sel_full && !op_open_top;
+
+  // SEARCH CORRECTION
+  // R1: both search stages compare their ranks with a pivot written in this cycle, and the match vector shifts with the array.
+  logic [RANK_W-1:0] new_pivot;
+  logic              head_new_match;
+  logic              held_new_match;
+  logic [N-1:0]      compare_fixed;
+  logic [N-1:0]      held_fixed;
+
+  assign new_pivot = evict_accept ? evict_rank : (op_split ? split_pivot : match_entry.rank);
+  assign head_new_match = new_pivot <= head_entry.rank;
+  assign held_new_match = new_pivot <= match_entry.rank;
+
+  always_comb begin
+    compare_fixed = compare_vec;
+    held_fixed = match_vec;
+    if (op_drop0) begin
+      compare_fixed[0] = compare_vec[0] || head_new_match;
+      held_fixed[0] = match_vec[0] || held_new_match;
+    end else if (op_open_bottom) begin
+      compare_fixed = {compare_vec[N-2:0], head_new_match};
+      held_fixed = {match_vec[N-2:0], held_new_match};
+    end else if (op_remove) begin
+      compare_fixed = {1'b0, compare_vec[N-1:1]};
+      held_fixed = {1'b0, match_vec[N-1:1]};
+    end else if (op_split) begin
+      for (int i = 0; i < N; i++) begin
+        compare_fixed[i] = split_keep[i] ? compare_vec[i] : (split_new[i] ? head_new_match : compare_vec[(i + N - 1) % N]);
+        held_fixed[i] = split_keep[i] ? match_vec[i] : (split_new[i] ? held_new_match : match_vec[(i + N - 1) % N]);
+      end
+    end else if (op_open_top) begin
+      for (int i = 0; i < N; i++) begin
+        compare_fixed[i] = top_new[i] ? head_new_match : compare_vec[i];
+        held_fixed[i] = top_new[i] ? held_new_match : match_vec[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      match_valid <= 1'b0;
+    else if (head_pop)
+      match_valid <= 1'b1;
+    else if (route_load)
+      match_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      match_vec <= compare_fixed;
+      match_entry <= head_entry;
+    end else begin
+      match_vec <= held_fixed;
+    end
+  end
+
+  // ROUTE REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      route_valid <= 1'b0;
+    else if (route_free)
+      route_valid <= route_load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (route_load) begin
+      route_entry <= match_entry;
+      route_dest <= next_dest;
+      route_id <= next_id;
+      route_pos <= next_pos;
+    end
+  end
+
+  // ARRAY UPDATE
+  logic              route_to_sublist;
+  logic [5:0]        base_count [N];
+  logic [RANK_W-1:0] base_pivot0;
+
+  assign route_to_sublist = route_load && next_dest == DEST_SUBLIST && !op_open_top && !split_redirect;
+
+  always_comb begin
+    for (int i = 0; i < N; i++)
+      base_count[i] = slot_count[i] + 6'(route_to_sublist && onehot[i]) + 6'(i == 0 && op_drop0);
+    base_pivot0 = (op_drop0 && evict_rank < slot_pivot[0]) ? evict_rank : slot_pivot[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else if (op_remove) begin
+      slot_valid <= {1'b0, slot_valid[N-1:1]};
+    end else if (op_open_bottom || op_split || op_open_top) begin
+      slot_valid <= {slot_valid[N-2:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (op_open_bottom) begin
+        if (i == 0) begin
+          slot_pivot[i] <= evict_rank;
+          slot_id[i] <= free_id;
+          slot_count[i] <= 6'd1;
+        end else begin
+          slot_pivot[i] <= slot_pivot[i-1];
+          slot_id[i] <= slot_id[i-1];
+          slot_count[i] <= base_count[i-1];
+        end
+      end else if (op_remove) begin
+        if (i < N - 1) begin
+          slot_pivot[i] <= slot_pivot[(i + 1) % N];
+          slot_id[i] <= slot_id[(i + 1) % N];
+          slot_count[i] <= base_count[(i + 1) % N];
+        end
+      end else if (op_split) begin
+        if (split_hit[i]) begin
+          slot_count[i] <= split_low_count + 6'(split_redirect && route_load && !redirect_high);
+        end else if (split_new[i]) begin
+          slot_pivot[i] <= split_pivot;
+          slot_id[i] <= split_high_id;
+          slot_count[i] <= split_high_count + 6'(split_redirect && route_load && redirect_high);
+        end else if (!split_keep[i]) begin
+          slot_pivot[i] <= slot_pivot[(i + N - 1) % N];
+          slot_id[i] <= slot_id[(i + N - 1) % N];
+          slot_count[i] <= base_count[(i + N - 1) % N];
+        end else begin
+          slot_count[i] <= base_count[i];
+        end
+      end else if (op_open_top && top_new[i]) begin
+        slot_pivot[i] <= match_entry.rank;
+        slot_id[i] <= free_id;
+        slot_count[i] <= 6'd1;
+      end else begin
+        slot_count[i] <= base_count[i];
+        if (i == 0)
+          slot_pivot[i] <= base_pivot0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_open_top)
+      top_max <= match_entry.rank;
+    else if (op_open_bottom && !slot_valid[0])
+      top_max <= evict_rank;
+    else if (route_load && next_dest == DEST_SUBLIST && sel_top && match_entry.rank > top_max)
+      top_max <= match_entry.rank;
+  end
+
+  // SPLIT CANDIDATE
+  // The sublist that holds up the search is split first. Otherwise the lowest slot at the split
+  // threshold is offered, so a split request never gets lost.
+  logic [N-1:0]            candidate_vec;
+  logic [N-1:0]            lowest_candidate;
+  logic [N-1:0]            waiting_candidate;
+  logic [N-1:0]            candidate_onehot;
+  logic                    candidate_any;
+  logic [SUBLIST_ID_W-1:0] candidate_id;
+  logic [5:0]              candidate_count;
+  logic                    waited;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    candidate_id = '0;
+    candidate_count = '0;
+    for (int i = 0; i < N; i++) begin
+      candidate_vec[i] = slot_valid[i] && slot_count[i] >= 6'(SPLIT_THRESHOLD);
+      lowest_candidate[i] = candidate_vec[i] && !seen;
+      seen = seen || candidate_vec[i];
+    end
+    waiting_candidate = waited ? (onehot & candidate_vec) : '0;
+    candidate_onehot = waiting_candidate != '0 ? waiting_candidate : lowest_candidate;
+    for (int i = 0; i < N; i++) begin
+      candidate_id |= candidate_onehot[i] ? slot_id[i] : '0;
+      candidate_count |= candidate_onehot[i] ? slot_count[i] : '0;
+    end
+    candidate_any = seen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      waited <= 1'b0;
+    else
+      waited <= lost_slot;
+  end
+
+  assign split_claim = split_idle && candidate_any && free_any && !op_open_bottom && !op_open_top
+                       && !(candidate_onehot[0] && op_remove);
+  assign split_claim_id = candidate_id;
+  assign split_claim_count = candidate_count;
+  assign split_claim_new_id = free_id;
+
+  // FREE LIST UPDATE
+  logic                    allocate;
+  logic [N-1:0]            free_map_next;
+  logic [SUBLIST_ID_W-1:0] free_id_next;
+  logic                    free_any_next;
+
+  assign allocate = op_open_bottom || op_open_top || split_claim;
+
+  always_comb begin
+    free_map_next = free_map;
+    if (allocate)
+      free_map_next[free_id] = 1'b0;
+    if (release_valid)
+      free_map_next[release_id] = 1'b1;
+    free_id_next = '0;
+    free_any_next = 1'b0;
+    for (int i = N - 1; i >= 0; i--) begin
+      if (free_map_next[i]) begin
+        free_id_next = SUBLIST_ID_W'(i);
+        free_any_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= '1;
+      free_id <= '0;
+      free_any <= 1'b1;
+      free_count <= 9'(N);
+    end else begin
+      free_map <= free_map_next;
+      free_id <= free_id_next;
+      free_any <= free_any_next;
+      free_count <= free_count - 9'(allocate) + 9'(release_valid);
+    end
+  end
+
+  assign pivot0_valid = slot_valid[0];
+  assign pivot0 = slot_pivot[0];
+
+endmodule

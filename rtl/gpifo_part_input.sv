@@ -1,0 +1,76 @@
+// Eight-entry input buffer of the partition with its enqueue credit return.
+module gpifo_part_input
+  import gpifo_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         enq_valid,
+  input  logic [31:0]  enq_data,
+  output logic         enq_credit,
+  input  logic [12:0]  occupancy,
+  output logic         head_valid,
+  output entry_t       head_entry,
+  input  logic         head_pop
+);
+
+  localparam int PTR_W = $clog2(PART_CREDITS);
+  localparam int DELAY_W = $clog2(CREDIT_START_DELAY + 1);
+
+  entry_t             slots [PART_CREDITS];
+  logic [PTR_W-1:0]   write_ptr;
+  logic [PTR_W-1:0]   read_ptr;
+  logic [PTR_W:0]     fill;
+  logic [DELAY_W-1:0] start_delay;
+  logic               started;
+  logic [4:0]         owed;                  // credits earned but not yet returned
+  logic [3:0]         sender_credits;        // credits the arbiter holds
+  logic               credit_now;
+
+  // BUFFER
+  // The slots load straight from the pins, so they are the boundary register.
+  always_ff @(posedge clk) begin
+    if (enq_valid)
+      slots[write_ptr] <= enq_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      fill <= '0;
+    end else begin
+      if (enq_valid)
+        write_ptr <= write_ptr + 1'b1;
+      if (head_pop)
+        read_ptr <= read_ptr + 1'b1;
+      fill <= fill + (PTR_W+1)'(enq_valid) - (PTR_W+1)'(head_pop);
+    end
+  end
+
+  assign head_valid = fill != '0;
+  assign head_entry = slots[read_ptr];
+
+  // CREDITS
+  // A credit goes out only while the entries held and the credits at the sender stay within capacity.
+  assign credit_now = owed != '0 && (32'(occupancy) + 32'(sender_credits)) < CAPACITY;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_delay <= '0;
+      started <= 1'b0;
+      owed <= '0;
+      sender_credits <= '0;
+      enq_credit <= 1'b0;
+    end else begin
+      if (!started)
+        start_delay <= start_delay + 1'b1;
+      if (!started && start_delay == DELAY_W'(CREDIT_START_DELAY - 1))
+        started <= 1'b1;
+      owed <= owed + 5'(head_pop) + ((!started && start_delay == DELAY_W'(CREDIT_START_DELAY - 1)) ? 5'(PART_CREDITS) : 5'd0)
+            - 5'(credit_now);
+      sender_credits <= sender_credits + 4'(credit_now) - 4'(enq_valid);
+      enq_credit <= credit_now;
+    end
+  end
+
+endmodule

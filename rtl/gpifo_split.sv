@@ -1,0 +1,468 @@
+// Split engine: divides a sublist at the split threshold around a new pivot into its own ID and a free one.
+module gpifo_split
+  import gpifo_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  output logic                    idle,
+  output logic                    busy,
+  output logic [SUBLIST_ID_W-1:0] low_id,
+  output logic [SUBLIST_ID_W-1:0] high_id,
+  input  logic                    claim,
+  input  logic [SUBLIST_ID_W-1:0] claim_id,
+  input  logic [5:0]              claim_count,
+  input  logic [SUBLIST_ID_W-1:0] claim_new_id,
+  input  logic                    low_pending,
+  input  logic                    low_outside,
+
+  output logic [7:0]              read_mask,
+  input  logic [7:0]              read_grant,
+  input  logic [1:0]              read_kind [8],
+  input  logic [127:0]            read_data [8],
+
+  output logic                    pivot_valid,
+  output logic [RANK_W-1:0]       pivot,
+  output logic [5:0]              low_count,
+  output logic [5:0]              high_count,
+  input  logic                    pivot_accept,
+
+  input  logic                    route_valid,
+  input  logic [SUBLIST_ID_W-1:0] route_id,
+  input  logic [4:0]              route_pos,
+  input  entry_t                  route_entry,
+  output logic                    divert_route,
+  output logic                    route_ready,
+  input  logic                    evict_valid,
+  input  logic [SUBLIST_ID_W-1:0] evict_id,
+  input  logic [4:0]              evict_pos,
+  input  entry_t                  evict_entry,
+  output logic                    divert_evict,
+  output logic [3:0]              hold_count,
+
+  output logic [1:0]              write_valid,
+  output logic [2:0]              write_macro [2],
+  output logic [SUBLIST_ID_W-1:0] write_addr [2],
+  output logic [127:0]            write_data [2],
+  input  logic [1:0]              write_grant,
+
+  output logic                    release_valid,
+  output logic [SUBLIST_ID_W-1:0] release_id,
+  output logic [4:0]              release_pos,
+  output entry_t                  release_entry,
+  input  logic                    release_ready,
+  output logic                    done
+);
+
+  localparam int E = SUBLIST_ENTRIES;
+  localparam int HOLD = 8;
+  localparam logic [1:0] KIND_SPLIT = 2'd2;
+
+  typedef enum logic [2:0] {
+    IDLE, DRAIN, READ, SAMPLE, COUNT, DIST, FLUSH, RELEASE
+  } state_t;
+
+  state_t     state;
+  logic [5:0] first_count;                   // entries counted when the sublist was claimed
+  logic [5:0] total;                         // entries including inserts held since the claim
+  logic [7:0] words_wanted;
+  logic [7:0] words_due;
+
+  assign idle = state == IDLE;
+  assign busy = state != IDLE;
+
+  function automatic logic [7:0] words_of(input logic [1:0] first_bank, input logic [5:0] count);
+    logic [7:0] mask;
+    logic [1:0] bank;
+    mask = '0;
+    for (int r = 0; r < ROWS_PER_SUBLIST; r++) begin
+      bank = first_bank + 2'(r);
+      if (32'(count) > 8 * r)
+        mask[2 * bank] = 1'b1;
+      if (32'(count) > 8 * r + 4)
+        mask[2 * bank + 1] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [2:0] macro_of(input logic [1:0] first_bank, input logic [2:0] word);
+    logic [1:0] bank;
+    bank = first_bank + word[2:1];
+    return {bank, word[0]};
+  endfunction
+
+  // INTAKE
+  // Until the new pivot is in, inserts for the sublist are kept at their positions in the word
+  // store. After it, inserts for either half wait in the hold queue until the halves are written.
+  logic before_pivot;
+  logic after_pivot;
+  logic store_route;
+  logic store_evict;
+  logic hold_route;
+  logic hold_evict;
+
+  assign before_pivot = state inside {DRAIN, READ, SAMPLE, COUNT};
+  assign after_pivot = state inside {DIST, FLUSH};
+  assign store_route = before_pivot && route_valid && route_id == low_id;
+  assign store_evict = before_pivot && evict_valid && evict_id == low_id;
+  assign hold_route = after_pivot && route_valid && (route_id == low_id || route_id == high_id);
+  assign hold_evict = after_pivot && evict_valid && (evict_id == low_id || evict_id == high_id);
+  assign divert_route = store_route || hold_route;
+  assign divert_evict = store_evict || hold_evict;
+  assign route_ready = store_route || hold_count <= 4'(HOLD - 2);
+
+  // WORD STORE
+  entry_t       store [E];
+  logic [E-1:0] filled;
+  logic [E-1:0] capture_slot;
+  logic [7:0]   captured;
+  entry_t       capture_entry [E];
+  logic         store_write;
+  logic         store_clk;
+
+  always_comb begin
+    logic [1:0] row;
+    logic [4:0] slot;
+    row = '0;
+    slot = '0;
+    capture_slot = '0;
+    for (int m = 0; m < 8; m++)
+      captured[m] = words_due[m] && read_kind[m] == KIND_SPLIT;
+    for (int i = 0; i < E; i++)
+      capture_entry[i] = store[i];
+    for (int m = 0; m < 8; m++) begin
+      if (captured[m]) begin
+        row = 2'(m / 2) - low_id[1:0];
+        for (int l = 0; l < 4; l++) begin
+          slot = {row, 1'(m % 2), 2'(l)};
+          if (6'(slot) < first_count) begin
+            if (!filled[slot])
+              capture_slot[slot] = 1'b1;
+            capture_entry[slot] = read_data[m][32 * l +: 32];
+          end
+        end
+      end
+    end
+  end
+
+  assign store_write = |capture_slot || store_route || store_evict;
+
+  logic [5:0] total_next;
+
+  always_comb begin
+    total_next = total;
+    if (store_route && 6'(route_pos) >= total_next)
+      total_next = 6'(route_pos) + 6'd1;
+    if (store_evict && 6'(evict_pos) >= total_next)
+      total_next = 6'(evict_pos) + 6'd1;
+  end
+
+  gpifo_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store_write),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    for (int i = 0; i < E; i++) begin
+      if (store_route && route_pos == 5'(i))
+        store[i] <= route_entry;
+      else if (store_evict && evict_pos == 5'(i))
+        store[i] <= evict_entry;
+      else if (capture_slot[i])
+        store[i] <= capture_entry[i];
+    end
+  end
+
+  // PIVOT SAMPLE
+  // The middle of the first sorted row is taken as the new pivot.
+  logic [RANK_W-1:0] sample_in [ROW_ENTRIES];
+  logic [RANK_W-1:0] sample_out [ROW_ENTRIES];
+  logic [1:0]        sample_wait;
+
+  always_comb begin
+    for (int k = 0; k < ROW_ENTRIES; k++)
+      sample_in[k] = store[k].rank;
+  end
+
+  gpifo_sort8 #(.WIDTH(RANK_W), .KEY_W(RANK_W)) u_sample (
+    .clk       (clk),
+    .advance   (state == SAMPLE),
+    .in_words  (sample_in),
+    .out_words (sample_out)
+  );
+
+  // SIDE COUNTS
+  // Ties with the pivot are dealt to the low half up to half of the entries, so equal ranks split too.
+  logic [E-1:0] below;
+  logic [E-1:0] equal;
+  logic [5:0]   below_count;
+  logic [5:0]   equal_count;
+  logic [5:0]   tie_quota;
+  logic [2:0]   settle;
+  logic [5:0]   below_sum;
+  logic [5:0]   equal_sum;
+  logic [5:0]   half_gap;
+
+  always_comb begin
+    below_sum = '0;
+    equal_sum = '0;
+    for (int i = 0; i < E; i++) begin
+      below_sum += 6'(below[i] && 6'(i) < total);
+      equal_sum += 6'(equal[i] && 6'(i) < total);
+    end
+    half_gap = (total >> 1) > below_count ? (total >> 1) - below_count : 6'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < E; i++) begin
+      below[i] <= store[i].rank < pivot;
+      equal[i] <= store[i].rank == pivot;
+    end
+    below_count <= below_sum;
+    equal_count <= equal_sum;
+    tie_quota <= equal_count < half_gap ? equal_count : half_gap;
+    low_count <= below_count + tie_quota;
+    high_count <= total - below_count - tie_quota;
+  end
+
+  assign pivot_valid = state == COUNT && settle == 3'd0 && !low_outside && !store_route && !store_evict;
+
+  // DISTRIBUTION
+  logic [2:0]   word;
+  logic [5:0]   ties_low;
+  entry_t       low_buf [3];
+  logic [1:0]   low_fill;
+  logic [2:0]   low_word;
+  entry_t       high_buf [3];
+  logic [1:0]   high_fill;
+  logic [2:0]   high_word;
+
+  entry_t       cat_low [7];
+  entry_t       cat_high [7];
+  logic [2:0]   cat_low_n;
+  logic [2:0]   cat_high_n;
+  logic [5:0]   ties_next;
+  logic         last_word;
+  logic         emit_low;
+  logic         emit_high;
+  logic         advance;
+  logic [1:0]   pend_valid;
+  logic         flush_low;
+  logic         flush_high;
+
+  always_comb begin
+    logic [4:0] slot;
+    logic       goes_low;
+    slot = '0;
+    goes_low = 1'b0;
+    for (int i = 0; i < 7; i++) begin
+      cat_low[i] = i < 3 ? low_buf[i] : low_buf[0];
+      cat_high[i] = i < 3 ? high_buf[i] : high_buf[0];
+    end
+    cat_low_n = 3'(low_fill);
+    cat_high_n = 3'(high_fill);
+    ties_next = ties_low;
+    for (int l = 0; l < 4; l++) begin
+      slot = {word, 2'(l)};
+      if (6'(slot) < total) begin
+        goes_low = below[slot] || (equal[slot] && ties_next < tie_quota);
+        if (equal[slot] && goes_low)
+          ties_next = ties_next + 6'd1;
+        if (goes_low) begin
+          cat_low[cat_low_n] = store[slot];
+          cat_low_n = cat_low_n + 3'd1;
+        end else begin
+          cat_high[cat_high_n] = store[slot];
+          cat_high_n = cat_high_n + 3'd1;
+        end
+      end
+    end
+    last_word = {word, 2'b11} >= 5'(total - 6'd1);
+    emit_low = state == DIST && cat_low_n >= 3'd4;
+    emit_high = state == DIST && cat_high_n >= 3'd4;
+    flush_low = state == FLUSH && low_fill != 2'd0;
+    flush_high = state == FLUSH && high_fill != 2'd0;
+    advance = (!(emit_low || flush_low) || !pend_valid[0] || write_grant[0])
+              && (!(emit_high || flush_high) || !pend_valid[1] || write_grant[1]);
+  end
+
+  assign write_valid = pend_valid;
+
+  always_ff @(posedge clk) begin
+    if (state == DIST && advance) begin
+      for (int i = 0; i < 3; i++) begin
+        low_buf[i] <= emit_low ? cat_low[i + 4] : cat_low[i];
+        high_buf[i] <= emit_high ? cat_high[i + 4] : cat_high[i];
+      end
+    end
+    if ((emit_low || flush_low) && advance) begin
+      write_addr[0] <= low_id;
+      write_macro[0] <= macro_of(low_id[1:0], low_word);
+      write_data[0] <= {cat_low[3], cat_low[2], cat_low[1], cat_low[0]};
+    end
+    if ((emit_high || flush_high) && advance) begin
+      write_addr[1] <= high_id;
+      write_macro[1] <= macro_of(high_id[1:0], high_word);
+      write_data[1] <= {cat_high[3], cat_high[2], cat_high[1], cat_high[0]};
+    end
+  end
+
+  // HOLD QUEUE
+  logic [SUBLIST_ID_W-1:0] hold_id [HOLD];
+  logic [4:0]              hold_pos [HOLD];
+  entry_t                  hold_entry [HOLD];
+  logic                    take_hold_route;
+  logic [3:0]              hold_base;
+
+  assign take_hold_route = hold_route && route_ready;
+  assign release_valid = state == RELEASE && hold_count != 4'd0;
+  assign release_id = hold_id[0];
+  assign release_pos = hold_pos[0];
+  assign release_entry = hold_entry[0];
+  assign hold_base = hold_count - 4'(release_valid && release_ready);
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < HOLD; j++) begin
+      if (take_hold_route && hold_base == 4'(j)) begin
+        hold_id[j] <= route_id;
+        hold_pos[j] <= route_pos;
+        hold_entry[j] <= route_entry;
+      end else if (hold_evict && hold_base + 4'(take_hold_route) == 4'(j)) begin
+        hold_id[j] <= evict_id;
+        hold_pos[j] <= evict_pos;
+        hold_entry[j] <= evict_entry;
+      end else if (release_valid && release_ready && j < HOLD - 1) begin
+        hold_id[j] <= hold_id[j+1];
+        hold_pos[j] <= hold_pos[j+1];
+        hold_entry[j] <= hold_entry[j+1];
+      end
+    end
+  end
+
+  // CONTROL
+  assign read_mask = state == READ ? words_wanted : '0;
+  assign done = state == RELEASE && hold_count == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      filled <= '0;
+      words_wanted <= '0;
+      words_due <= '0;
+      pend_valid <= '0;
+      hold_count <= '0;
+    end else begin
+      hold_count <= hold_base + 4'(take_hold_route) + 4'(hold_evict);
+      words_due <= (words_due & ~captured) | (read_mask & read_grant);
+      filled <= filled | capture_slot;
+      if (store_route)
+        filled[route_pos] <= 1'b1;
+      if (store_evict)
+        filled[evict_pos] <= 1'b1;
+      for (int c = 0; c < 2; c++) begin
+        if (write_grant[c])
+          pend_valid[c] <= 1'b0;
+      end
+      if ((emit_low || flush_low) && advance)
+        pend_valid[0] <= 1'b1;
+      if ((emit_high || flush_high) && advance)
+        pend_valid[1] <= 1'b1;
+
+      case (state)
+        IDLE: begin
+          if (claim) begin
+            state <= DRAIN;
+            filled <= '0;
+          end
+        end
+        DRAIN: begin
+          if (!low_pending) begin
+            state <= READ;
+            words_wanted <= words_of(low_id[1:0], first_count);
+          end
+        end
+        READ: begin
+          words_wanted <= words_wanted & ~read_grant;
+          if (words_wanted == '0 && words_due == '0)
+            state <= SAMPLE;
+        end
+        SAMPLE: begin
+          if (sample_wait == 2'd2)
+            state <= COUNT;
+        end
+        COUNT: begin
+          if (pivot_accept)
+            state <= DIST;
+        end
+        DIST: begin
+          if (advance && last_word)
+            state <= FLUSH;
+        end
+        FLUSH: begin
+          if (advance && pend_valid == '0 && !flush_low && !flush_high)
+            state <= RELEASE;
+        end
+        RELEASE: begin
+          if (hold_count == 4'd0)
+            state <= IDLE;
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && claim) begin
+      low_id <= claim_id;
+      high_id <= claim_new_id;
+      first_count <= claim_count;
+      total <= claim_count;
+    end else begin
+      total <= total_next;
+    end
+
+    if (state == SAMPLE)
+      sample_wait <= sample_wait + 2'd1;
+    else
+      sample_wait <= '0;
+    if (state == SAMPLE && sample_wait == 2'd2)
+      pivot <= sample_out[ROW_ENTRIES / 2];
+
+    // Each change to the store takes five cycles to reach the side counts.
+    if (state != COUNT || store_write)
+      settle <= 3'd5;
+    else if (settle != 3'd0)
+      settle <= settle - 3'd1;
+
+    if (state == COUNT) begin
+      word <= '0;
+      ties_low <= '0;
+      low_fill <= '0;
+      high_fill <= '0;
+      low_word <= '0;
+      high_word <= '0;
+    end else if (state == DIST && advance) begin
+      word <= word + 3'd1;
+      ties_low <= ties_next;
+      low_fill <= emit_low ? 2'(cat_low_n - 3'd4) : 2'(cat_low_n);
+      high_fill <= emit_high ? 2'(cat_high_n - 3'd4) : 2'(cat_high_n);
+      if (emit_low)
+        low_word <= low_word + 3'd1;
+      if (emit_high)
+        high_word <= high_word + 3'd1;
+    end else if (state == FLUSH && advance) begin
+      if (flush_low) begin
+        low_fill <= '0;
+        low_word <= low_word + 3'd1;
+      end
+      if (flush_high) begin
+        high_fill <= '0;
+        high_word <= high_word + 3'd1;
+      end
+    end
+  end
+
+endmodule
