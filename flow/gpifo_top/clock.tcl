@@ -67,4 +67,5 @@ foreach clock $partition_clock_pins {
   }
 }
 stage_timing_report clock
+report_spine_utilization
 stage_save clock

@@ -1,4 +1,4 @@
-STAGES := floorplan power place clock
+STAGES := floorplan power place clock route
 RESULTS := picture check_top_floorplan
 
 .PHONY: check_top_floorplan

@@ -67,6 +67,6 @@ flow_hook place_end
 # REPORTS
 estimate_parasitics -placement
 stage_timing_report place
-report_design_area
+report_spine_utilization
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 stage_save place

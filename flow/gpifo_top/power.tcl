@@ -45,6 +45,14 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition 
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# GRID CHECK
+# The kit gives M8 and M9 no resistance, which stops the grid analysis. The
+# values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+check_power_grid -net VDD
+check_power_grid -net VSS
 flow_hook power_end
 
 # BUMPS

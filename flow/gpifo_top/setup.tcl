@@ -114,3 +114,34 @@ set bump_size 16.0
 set place_corner slow
 set place_density 0.6
 set slvt_share_max 32.0
+
+# ROUTING
+# Each Vt has its own implant, so each gets fillers of its own.
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# All standard cells stand in the spine, so utilization is counted over its
+# rows alone.
+proc report_spine_utilization {} {
+  set row_area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  }
+  set cell_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match FILLER* [$master getName]]
+        && ![string match DECAP* [$master getName]]} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set dbu2 [expr {pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
+  puts [format "flow: spine rows %.0f um2, cells and taps %.0f um2, utilization %.1f%%" \
+    [expr {$row_area / $dbu2}] [expr {$cell_area / $dbu2}] [expr {100.0 * $cell_area / $row_area}]]
+}
+
