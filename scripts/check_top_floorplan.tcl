@@ -96,6 +96,41 @@ foreach inst [$block getInsts] {
 }
 figure cells_outside_spine $outside "0 of $cells" [expr {$outside == 0}]
 
+# ROUTING OVER THE PARTITIONS
+# M1 to M5 must be closed over each partition but for a strip along its pin
+# edge, and M6 must be closed on some tracks and open on every reserved one.
+set m6 [$tech findLayer $reserved_layer]
+set m6_pitch [$m6 getPitch]
+set m6_first [lindex [[$block findTrackGrid $m6] getGridPatternY 0] 0]
+set strip_limit [expr {round(2.0 * $dbu)}]
+foreach {name column row orient} $partitions {
+  lassign [dict get $boxes $name] px0 py0 px1 py1
+  set closed {}
+  set m6_closed 0
+  set m6_on_reserved 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {[$box xMin] < $px0 || [$box xMax] > $px1 || [$box yMin] < $py0 || [$box yMax] > $py1} {
+      continue
+    }
+    if {$layer eq $reserved_layer} {
+      incr m6_closed
+      set track [expr {(([$box yMin] + [$box yMax]) / 2 - $py0 - $m6_first) / double($m6_pitch)}]
+      if {$track == round($track) && round($track) % $reserved_track_period == 0} {
+        incr m6_on_reserved
+      }
+    } elseif {[$box yMin] == $py0 && [$box yMax] == $py1
+              && ($px1 - $px0) - ([$box xMax] - [$box xMin]) <= $strip_limit} {
+      lappend closed $layer
+    }
+  }
+  set closed [lsort -unique $closed]
+  figure ${name}_closed_layers [join $closed ,] "M1 to M5" [expr {$closed eq {M1 M2 M3 M4 M5}}]
+  figure ${name}_m6_closed_tracks $m6_closed "> 0, none reserved" \
+    [expr {$m6_closed > 0 && $m6_on_reserved == 0}]
+}
+
 # PIN SIDES
 proc pin_box {bterm} {
   set box ""
@@ -107,9 +142,6 @@ proc pin_box {bterm} {
   return $box
 }
 
-set m6 [$tech findLayer $reserved_layer]
-set m6_pitch [$m6 getPitch]
-set m6_first [lindex [[$block findTrackGrid $m6] getGridPatternY 0] 0]
 set ring_origin [lindex [dict get $boxes u_part2] 1]
 set ring_limit [expr {$ring_origin + ([lindex [dict get $boxes u_part2] 3] - $ring_origin) / 4}]
 
