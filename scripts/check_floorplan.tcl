@@ -299,7 +299,7 @@ proc repeater_output {inst} {
 # cells, nearest first.
 proc next_in_chain {net} {
   set front [list $net]
-  for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $front] > 0} {incr depth} {
     set further {}
     foreach net $front {
       foreach iterm [$net getITerms] {
@@ -328,7 +328,7 @@ proc next_in_chain {net} {
 
 proc reaches_port {net port_net} {
   set front [list $net]
-  for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $front] > 0} {incr depth} {
     if {$port_net in $front} {
       return 1
     }

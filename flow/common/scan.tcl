@@ -62,7 +62,7 @@ proc scan_swap_flops {masters} {
       incr synchronizers
     } elseif {[dict exists $masters [$master getName]]} {
       lappend swap $inst
-    } elseif {[$master findMTerm SI] eq "NULL"} {
+    } elseif {[$master findMTerm SI] eq "NULL" && [$master findMTerm D] ne "NULL"} {
       lappend kept "[$inst getName] ([$master getName])"
     }
   }
@@ -87,7 +87,7 @@ proc scan_swap_flops {masters} {
   }
 
   puts "scan: [llength $swap] flops swapped, $synchronizers synchronizer flops kept out"
-  puts "scan: [llength $kept] other sequential cells kept out"
+  puts "scan: [llength $kept] other flops and latches kept out"
   foreach name [lrange $kept 0 19] {
     puts "scan:   $name"
   }
