@@ -94,7 +94,8 @@ foreach mterm [$part_master getMTerms] {
 }
 set edge_strip [expr {$pin_depth + round(0.5 * $dbu)}]
 
-# The partition's own M6 shapes, as y spans from its origin
+# Tracks near an M6 pin of the partition stay open, because an obstruction
+# over a pin would short it. Its other M6 shapes are obstructions already.
 set m6_taken {}
 foreach mterm [$part_master getMTerms] {
   foreach mpin [$mterm getMPins] {
@@ -103,11 +104,6 @@ foreach mterm [$part_master getMTerms] {
         lappend m6_taken [$box yMin] [$box yMax]
       }
     }
-  }
-}
-foreach box [$part_master getObstructions] {
-  if {[$box getTechLayer] eq $m6} {
-    lappend m6_taken [$box yMin] [$box yMax]
   }
 }
 
