@@ -94,14 +94,16 @@ foreach mterm [$part_master getMTerms] {
 }
 set edge_strip [expr {$pin_depth + round(0.5 * $dbu)}]
 
-# Tracks near an M6 pin of the partition stay open, because an obstruction
-# over a pin would short it. Its other M6 shapes are obstructions already.
-set m6_taken {}
+# An obstruction over an M6 pin of the partition would short it, so the
+# tracks near its pins stay open along the pins and are closed beyond their
+# ends. The partition's other M6 shapes are obstructions already.
+set m6_end_clearance [expr {round(0.1 * $dbu)}]
+set m6_pins {}
 foreach mterm [$part_master getMTerms] {
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       if {[$box getTechLayer] eq $m6} {
-        lappend m6_taken [$box yMin] [$box yMax]
+        lappend m6_pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
@@ -132,15 +134,31 @@ foreach {name column row orient} $partitions {
       continue
     }
     set y [expr {$m6_first + $track * $m6_pitch}]
-    set free 1
-    foreach {low high} $m6_taken {
-      if {$low < $y + $m6_reach && $high > $y - $m6_reach} {
-        set free 0
-        break
+    set open {}
+    foreach pin $m6_pins {
+      lassign $pin low_x low_y high_x high_y
+      if {$low_y < $y + $m6_reach && $high_y > $y - $m6_reach} {
+        if {$orient eq "MY"} {
+          lassign [list [expr {[$box xMax] - $high_x}] [expr {[$box xMax] - $low_x}]] low_x high_x
+        } else {
+          lassign [list [expr {[$box xMin] + $low_x}] [expr {[$box xMin] + $high_x}]] low_x high_x
+        }
+        lappend open [list [expr {$low_x - $m6_end_clearance}] [expr {$high_x + $m6_end_clearance}]]
       }
     }
-    if {$free} {
-      odb::dbObstruction_create $block $m6 $x0 [expr {$y0 + $y - $m6_half}] $x1 [expr {$y0 + $y + $m6_half}]
+    set start $x0
+    foreach span [lsort -integer -index 0 $open] {
+      lassign $span low_x high_x
+      if {$low_x > $start} {
+        odb::dbObstruction_create $block $m6 $start [expr {$y0 + $y - $m6_half}] \
+          [expr {min($low_x, $x1)}] [expr {$y0 + $y + $m6_half}]
+        incr obstructions
+      }
+      set start [expr {max($start, $high_x)}]
+    }
+    if {$start < $x1} {
+      odb::dbObstruction_create $block $m6 $start [expr {$y0 + $y - $m6_half}] \
+        $x1 [expr {$y0 + $y + $m6_half}]
       incr obstructions
     }
   }
