@@ -28,6 +28,10 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x128.lef
 flow_source $platform/setRC.tcl
 
+# Port delays count from the mean clock arrival at the registers, so the depth
+# of the clock tree is neither gained at inputs nor lost at outputs.
+set_layout_estimate -figures {latency 0}
+
 # CELLS
 # DFFHQx4 and DFFLQx4 have no scan twin, and scan flops are swapped in by the
 # scan step, never by mapping.
@@ -54,6 +58,7 @@ if {$top eq "gpifo_top" && $partition_view ne ""} {
     lappend read_options -blackbox gpifo_part
 }
 read_rtl {*}$read_options {*}$sources
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # An always-enabled clock gate would otherwise be removed.
