@@ -16,11 +16,11 @@ define layout_run
 	echo "layout: $(1) took $$(( $$(date +%s) - start )) s" | tee $(LEVEL_DIR)/logs/$(1).time
 endef
 
-$(LEVEL_DIR)/%.odb: $(LEVEL_DIR)/stamps/%.sum
+$(STAGES:%=$(LEVEL_DIR)/%.odb): $(LEVEL_DIR)/%.odb: $(LEVEL_DIR)/stamps/%.sum
 	$(call layout_run,$*,flow/$(LEVEL)/$*.tcl)
 
 $(LEVEL_DIR)/views/$(LEVEL).lef: $(LEVEL_DIR)/stamps/views_lef.sum
 	$(call layout_run,views_lef,flow/common/views.tcl,VIEW=lef)
 
-$(LEVEL_DIR)/views/$(LEVEL)_%.lib: $(LEVEL_DIR)/stamps/views_%.sum
+$(VIEW_CORNERS:%=$(LEVEL_DIR)/views/$(LEVEL)_%.lib): $(LEVEL_DIR)/views/$(LEVEL)_%.lib: $(LEVEL_DIR)/stamps/views_%.sum
 	$(call layout_run,views_$*,flow/common/views.tcl,VIEW=$*)
