@@ -12,6 +12,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
+VIEW_CORNERS := slow fast typical
+
 include flow/$(LEVEL)/level.mk
 include tools/synthesis.mk
 include tools/layout.mk
@@ -39,21 +41,17 @@ $(foreach stage,$(STAGES),\
   $(eval INPUTS_$(stage) := $(previous) flow/$(LEVEL)/$(stage).tcl $(LEVEL_FILES))\
   $(eval previous := $(LEVEL_DIR)/$(stage).odb))
 
-.SECONDEXPANSION:
-$(LEVEL_DIR)/stamps/%.sum: $$(INPUTS_$$*) FORCE
-	@mkdir -p $(@D)
-	@sha1sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* has new inputs"; fi
-
 .PHONY: FORCE $(STAGES)
 FORCE:
 
 $(STAGES): %: $(LEVEL_DIR)/%.odb
 
+# Each stage writes its DEF beside its database.
+$(STAGES:%=$(LEVEL_DIR)/%.def): $(LEVEL_DIR)/%.def: $(LEVEL_DIR)/%.odb ;
+
 # VIEWS
 # The abstract and one timing view per corner, for the level above.
 ABSTRACT_FROM ?= $(lastword $(STAGES))
-VIEW_CORNERS := slow fast typical
 VIEWS := $(LEVEL_DIR)/views/$(LEVEL).lef $(VIEW_CORNERS:%=$(LEVEL_DIR)/views/$(LEVEL)_%.lib)
 export ABSTRACT_FROM
 
@@ -74,6 +72,30 @@ $(LEVEL_DIR)/$(LEVEL).png: $(LEVEL_DIR)/stamps/picture.sum
 	PICTURE_FROM=$(PICTURE_FROM) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/common/picture.tcl > $(LEVEL_DIR)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(LEVEL_DIR)/logs/picture.log; exit 1; }
+
+# FINAL
+# The sign-off files: the last stage's DEF and the GDS merged from it.
+FINAL_FROM ?= $(lastword $(STAGES))
+INPUTS_final := $(LEVEL_DIR)/$(FINAL_FROM).def flow/common/gds.py
+
+.PHONY: final
+final: $(LEVEL_DIR)/final.gds
+
+$(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/stamps/final.sum
+	cp $(LEVEL_DIR)/$(FINAL_FROM).def $(LEVEL_DIR)/final.def
+	GDS_FROM=final klayout -zz -r flow/common/gds.py > $(LEVEL_DIR)/logs/final.log 2>&1 \
+	  || { tail -n 20 $(LEVEL_DIR)/logs/final.log; exit 1; }
+
+# STAMP RULE
+# The stamps are explicit targets, since make uses an implicit rule only
+# once in a chain and a stamp can stand behind a stage behind a stamp.
+STAMPS := $(foreach name,$(STAGES) $(VIEW_CORNERS:%=views_%) views_lef picture final,$(LEVEL_DIR)/stamps/$(name).sum)
+
+.SECONDEXPANSION:
+$(STAMPS): $(LEVEL_DIR)/stamps/%.sum: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* has new inputs"; fi
 
 # CHECKS
 CHECK_FROM ?= place

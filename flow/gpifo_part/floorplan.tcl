@@ -101,22 +101,39 @@ tapcell -distance $tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap
 
 # PINS
 # All pins are on the east edge, which faces the spine, and on M4, whose
-# tracks keep their place when the top mirrors the partition.
+# tracks keep their place when the top mirrors the partition. Each group is
+# spread evenly over its third of the edge, bus bits in order, so that the
+# placer draws the pivot array up to the enqueue pins and the front down to
+# the dequeue pins.
 set third [expr {$die_height / 3.0}]
-set enqueue [get_ports $enqueue_pins]
-set dequeue [get_ports $dequeue_pins]
-set middle {}
-foreach port [get_ports *] {
-  set name [get_property $port name]
-  if {![string match $enqueue_pins $name] && ![string match $dequeue_pins $name]} {
-    lappend middle $name
+set groups [dict create enqueue {} middle {} dequeue {}]
+foreach port [lsort -dictionary [lmap port [get_ports *] {get_property $port name}]] {
+  if {[string match $enqueue_pins $port]} {
+    dict lappend groups enqueue $port
+  } elseif {[string match $dequeue_pins $port]} {
+    dict lappend groups dequeue $port
+  } else {
+    dict lappend groups middle $port
   }
 }
-set_io_pin_constraint -pin_names $enqueue -region right:[expr {2 * $third}]-$die_height
-set_io_pin_constraint -pin_names $middle -region right:$third-[expr {2 * $third}]
-set_io_pin_constraint -pin_names $dequeue -region right:0-$third
-place_pins -hor_layers $pin_layer -ver_layers M5 \
-  -exclude left:* -exclude top:* -exclude bottom:*
+
+set m4 [[ord::get_db_tech] findLayer $pin_layer]
+set track_pitch [expr {[$m4 getPitch] / double($dbu)}]
+set track_offset [expr {[lindex [[$block findTrackGrid $m4] getGridPatternY 0] 0] / double($dbu)}]
+set pin_size [list [expr {3.5 * [$m4 getWidth] / double($dbu)}] [expr {[$m4 getWidth] / double($dbu)}]]
+foreach {group bottom} [list enqueue [expr {2 * $third}] middle $third dequeue 0.0] {
+  set ports [dict get $groups $group]
+  set step [expr {($third - 2 * $pin_margin) / [llength $ports]}]
+  set index 0
+  foreach port [lreverse $ports] {
+    set y [expr {$bottom + $pin_margin + ($index + 0.5) * $step}]
+    set y [expr {$track_offset + round(($y - $track_offset) / $track_pitch) * $track_pitch}]
+    place_pin -pin_name $port -layer $pin_layer -location [list $die_width $y] \
+      -pin_size $pin_size -force_to_die_boundary
+    incr index
+  }
+  puts "floorplan: [llength $ports] $group pins, [format %.2f $step] um apart"
+}
 
 # SCAN
 scan_swap_flops $scan_masters

@@ -1,2 +1,2 @@
 STAGES := floorplan power place clock route
-RESULTS := abstract picture check_floorplan
+RESULTS := abstract final picture check_floorplan

@@ -11,10 +11,8 @@ flow_hook place_start
 
 # FIRST PLACEMENT
 # A quick placement without timing gives the flops a place, so that the
-# chains can be stitched by location and the pins ordered by their loads.
-global_placement -density $place_density -skip_io
-place_pins -hor_layers $pin_layer -ver_layers M5 \
-  -exclude left:* -exclude top:* -exclude bottom:*
+# chains can be stitched by location.
+global_placement -density $place_density
 
 # SCAN CHAINS
 scan_stitch_chains $scan_chains $lockup_master

@@ -23,6 +23,7 @@ set macro_grid_y 2.16     ;# rows and M4 tracks
 
 # PINS
 set pin_layer M4
+set pin_margin 2.0         ;# from the ends of each third
 set enqueue_pins {enq_*}
 set dequeue_pins {deq_*}
 
