@@ -73,9 +73,37 @@ module gpifo_enq
   logic [RANK_W-1:0]         top_max;           // upper bound of the ranks in the highest sublist
 
   // FREE LIST
+  // The lowest free ID is kept in a register. Its successor is found from the map ahead of
+  // time, so an allocation only picks between two IDs.
   logic [N-1:0]              free_map;
   logic                      free_any;
   logic [SUBLIST_ID_W-1:0]   free_id;
+  logic [SUBLIST_ID_W-1:0]   second_id;
+  logic                      second_any;
+
+  function automatic logic [N-1:0] lowest_of(input logic [N-1:0] vec);
+    logic [N-1:0] below;
+    below = vec;
+    for (int d = 1; d < N; d = 2 * d) begin
+      for (int i = N - 1; i >= d; i--)
+        below[i] = below[i] || below[i-d];
+    end
+    return vec & ~{below[N-2:0], 1'b0};
+  endfunction
+
+  function automatic logic [SUBLIST_ID_W-1:0] id_of(input logic [N-1:0] onehot_vec);
+    logic [SUBLIST_ID_W-1:0] id;
+    id = '0;
+    for (int i = 0; i < N; i++)
+      id |= onehot_vec[i] ? SUBLIST_ID_W'(i) : '0;
+    return id;
+  endfunction
+
+  logic [N-1:0] second_free;
+
+  assign second_free = lowest_of(free_map & ~lowest_of(free_map));
+  assign second_id = id_of(second_free);
+  assign second_any = second_free != '0;
 
   // SEARCH STAGES
   logic                      match_valid;
@@ -97,19 +125,26 @@ module gpifo_enq
   logic [5:0]              sel_count;
   logic                    sel_top;
   logic                    sel_slot0;
+  logic                    sel_full;
+  logic                    drop0_fills;
 
+  // A count of 32 has bit 5 set, so the full test needs no compare after the select.
   always_comb begin
     sel_id = '0;
     sel_count = '0;
     sel_top = 1'b0;
+    sel_full = 1'b0;
     for (int i = 0; i < N; i++) begin
       onehot[i] = match_vec[i] && (i == N - 1 || !match_vec[(i + 1) % N]);
       top_mask[i] = slot_valid[i] && (i == N - 1 || !slot_valid[(i + 1) % N]);
       sel_id |= onehot[i] ? slot_id[i] : '0;
       sel_count |= onehot[i] ? slot_count[i] : '0;
       sel_top |= onehot[i] && top_mask[i];
+      sel_full |= onehot[i] && (i == 0 ? (slot_count[0][5] || drop0_fills) : slot_count[i][5]);
     end
   end
+
+  assign drop0_fills = op_drop0 && slot_count[0] == 6'd31;
 
   assign any_match = match_vec[0];
   assign sel_slot0 = onehot[0];
@@ -134,23 +169,29 @@ module gpifo_enq
   assign evict_id = drop0_ok ? slot_id[0] : free_id;
   assign evict_pos = drop0_ok ? slot_count[0][4:0] : 5'd0;
 
-  // R4: a refill never takes a sublist that the split engine holds.
-  assign op_remove = !evict_accept && refill_want && slot_valid[0]
-                     && !(split_busy && (slot_id[0] == split_low_id || slot_id[0] == split_high_id));
+  // R4: a refill never takes a sublist that the split engine holds. The ID test and the search
+  // for the split sublist are registered, so both operations wait for a cycle without changes.
+  logic         slot0_claimed;
+  logic [N-1:0] split_hit_next;
+  logic [N-1:0] split_keep_next;
+  logic         open_top_wanted;
+  logic         array_changed;
+
+  assign op_remove = !evict_accept && refill_want && slot_valid[0] && !array_changed && !slot0_claimed;
   assign refill_grant = op_remove;
   assign refill_id = slot_id[0];
   assign refill_count = slot_count[0];
   assign refill_pivot = slot_pivot[0];
 
-  assign op_split = !evict_accept && !op_remove && split_pivot_valid;
+  assign op_split = !evict_accept && !op_remove && split_pivot_valid && !array_changed;
   assign split_pivot_accept = op_split;
 
   always_comb begin
     for (int i = 0; i < N; i++)
-      split_hit[i] = slot_valid[i] && slot_id[i] == split_low_id;
-    split_keep[N-1] = split_hit[N-1];
+      split_hit_next[i] = slot_valid[i] && slot_id[i] == split_low_id;
+    split_keep_next[N-1] = split_hit_next[N-1];
     for (int i = N - 2; i >= 0; i--)
-      split_keep[i] = split_keep[i+1] || split_hit[i];
+      split_keep_next[i] = split_keep_next[i+1] || split_hit_next[i];
     split_new[0] = 1'b0;
     for (int i = 1; i < N; i++)
       split_new[i] = split_hit[i-1];
@@ -163,8 +204,7 @@ module gpifo_enq
   logic       route_free;
   logic       split_redirect;
   logic       redirect_high;
-  logic [5:0] sel_count_eff;
-  logic       sel_full;
+  logic [4:0] sel_count_eff;
   logic       decide_join;
   logic       want_open_top;
   logic       can_go;
@@ -174,8 +214,7 @@ module gpifo_enq
   logic [4:0] next_pos;
 
   assign route_free = !route_valid || route_taken;
-  assign sel_count_eff = sel_count + 6'(sel_slot0 && op_drop0);
-  assign sel_full = sel_count_eff >= 6'd32;
+  assign sel_count_eff = sel_count[4:0] + 5'(sel_slot0 && op_drop0);
 
   // R1: a route decided on the old array follows a split written in this cycle.
   assign split_redirect = op_split && match_valid && any_match && |(onehot & split_hit);
@@ -190,15 +229,37 @@ module gpifo_enq
                           && (!refill_appended_any || match_entry.rank > refill_last_rank);
 
   // R6: a full highest sublist takes a rank at or above its largest entry by opening a new ID.
+  // The new ID is opened a cycle after the wait is seen, while the array has not changed since.
+
   assign want_open_top = any_match && !decide_join && !split_redirect && sel_full && sel_top
                          && match_entry.rank >= top_max;
-  assign op_open_top = match_valid && want_open_top && free_any && route_free
+  assign op_open_top = match_valid && open_top_wanted && !array_changed && free_any && route_free
                        && !evict_accept && !op_remove && !op_split;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_top_wanted <= 1'b0;
+      array_changed <= 1'b0;
+    end else begin
+      open_top_wanted <= match_valid && want_open_top && !route_load;
+      array_changed <= evict_accept || op_remove || op_split || op_open_top;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    split_hit <= split_hit_next;
+    split_keep <= split_keep_next;
+    if (!rst_n)
+      slot0_claimed <= 1'b0;
+    else
+      slot0_claimed <= (split_busy && (slot_id[0] == split_low_id || slot_id[0] == split_high_id))
+                       || (split_claim && chosen[0]);
+  end
 
   always_comb begin
     next_dest = DEST_FRONT;
     next_id = sel_id;
-    next_pos = sel_count_eff[4:0];
+    next_pos = sel_count_eff;
     can_go = 1'b1;
     if (decide_join) begin
       next_dest = DEST_BUFFER;
@@ -373,11 +434,9 @@ module gpifo_enq
   end
 
   // SPLIT CANDIDATE
-  // The sublist that holds up the search is split first. Otherwise the lowest slot at the split
-  // threshold is offered, so a split request never gets lost.
+  // The sublist that holds up the search is split first, then the fullest, lowest first. Every
+  // slot at the split threshold stays a candidate, so a split request never gets lost.
   logic [N-1:0]            candidate_vec;
-  logic [N-1:0]            lowest_candidate;
-  logic [N-1:0]            waiting_candidate;
   logic [N-1:0]            candidate_onehot;
   logic                    candidate_any;
   logic [SUBLIST_ID_W-1:0] candidate_id;
@@ -385,22 +444,42 @@ module gpifo_enq
   logic                    waited;
 
   always_comb begin
-    logic seen;
-    seen = 1'b0;
+    logic [N-1:0] full_vec;
+    logic [N-1:0] near_vec;
+    for (int i = 0; i < N; i++) begin
+      candidate_vec[i] = slot_valid[i] && slot_count[i] >= 6'(SPLIT_THRESHOLD);
+      full_vec[i] = slot_valid[i] && slot_count[i][5];
+      near_vec[i] = slot_valid[i] && slot_count[i] >= 6'(SPLIT_THRESHOLD + 2);
+    end
+    if (waited && (onehot & candidate_vec) != '0)
+      candidate_onehot = onehot & candidate_vec;
+    else if (full_vec != '0)
+      candidate_onehot = lowest_of(full_vec);
+    else if (near_vec != '0)
+      candidate_onehot = lowest_of(near_vec);
+    else
+      candidate_onehot = lowest_of(candidate_vec);
+  end
+
+  // The choice is registered and taken up only while the array keeps its order, so the count
+  // read at the claim is current.
+  logic [N-1:0] chosen;
+
+  always_ff @(posedge clk) begin
+    chosen <= candidate_onehot;
+    if (!rst_n)
+      candidate_any <= 1'b0;
+    else
+      candidate_any <= candidate_vec != '0;
+  end
+
+  always_comb begin
     candidate_id = '0;
     candidate_count = '0;
     for (int i = 0; i < N; i++) begin
-      candidate_vec[i] = slot_valid[i] && slot_count[i] >= 6'(SPLIT_THRESHOLD);
-      lowest_candidate[i] = candidate_vec[i] && !seen;
-      seen = seen || candidate_vec[i];
+      candidate_id |= chosen[i] ? slot_id[i] : '0;
+      candidate_count |= chosen[i] ? slot_count[i] : '0;
     end
-    waiting_candidate = waited ? (onehot & candidate_vec) : '0;
-    candidate_onehot = waiting_candidate != '0 ? waiting_candidate : lowest_candidate;
-    for (int i = 0; i < N; i++) begin
-      candidate_id |= candidate_onehot[i] ? slot_id[i] : '0;
-      candidate_count |= candidate_onehot[i] ? slot_count[i] : '0;
-    end
-    candidate_any = seen;
   end
 
   always_ff @(posedge clk) begin
@@ -410,46 +489,44 @@ module gpifo_enq
       waited <= lost_slot;
   end
 
-  assign split_claim = split_idle && candidate_any && free_any && !op_open_bottom && !op_open_top
-                       && !(candidate_onehot[0] && op_remove);
+  assign split_claim = split_idle && candidate_any && free_any && !array_changed && !op_open_bottom
+                       && !op_open_top && !(chosen[0] && op_remove);
   assign split_claim_id = candidate_id;
   assign split_claim_count = candidate_count;
   assign split_claim_new_id = free_id;
 
   // FREE LIST UPDATE
-  logic                    allocate;
-  logic [N-1:0]            free_map_next;
-  logic [SUBLIST_ID_W-1:0] free_id_next;
-  logic                    free_any_next;
+  logic allocate;
 
   assign allocate = op_open_bottom || op_open_top || split_claim;
 
+  logic [SUBLIST_ID_W-1:0] next_free_id;
+  logic                    next_free_any;
+
   always_comb begin
-    free_map_next = free_map;
-    if (allocate)
-      free_map_next[free_id] = 1'b0;
-    if (release_valid)
-      free_map_next[release_id] = 1'b1;
-    free_id_next = '0;
-    free_any_next = 1'b0;
-    for (int i = N - 1; i >= 0; i--) begin
-      if (free_map_next[i]) begin
-        free_id_next = SUBLIST_ID_W'(i);
-        free_any_next = 1'b1;
-      end
+    next_free_id = allocate ? second_id : free_id;
+    next_free_any = allocate ? second_any : free_any;
+    if (release_valid && (!next_free_any || release_id < next_free_id)) begin
+      next_free_id = release_id;
+      next_free_any = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_map <= '1;
+      free_count <= 9'(N);
       free_id <= '0;
       free_any <= 1'b1;
-      free_count <= 9'(N);
     end else begin
-      free_map <= free_map_next;
-      free_id <= free_id_next;
-      free_any <= free_any_next;
+      free_id <= next_free_id;
+      free_any <= next_free_any;
+      for (int i = 0; i < N; i++) begin
+        if (allocate && free_id == SUBLIST_ID_W'(i))
+          free_map[i] <= 1'b0;
+        if (release_valid && release_id == SUBLIST_ID_W'(i))
+          free_map[i] <= 1'b1;
+      end
       free_count <= free_count - 9'(allocate) + 9'(release_valid);
     end
   end

@@ -1,7 +1,9 @@
 // Sorted front of the 64 smallest entries with pop, one insert, tail append and evictions.
 module gpifo_front
   import gpifo_pkg::*;
-(
+#(
+  parameter int APPEND_MAX = 4
+) (
   input  logic              clk,
   input  logic              rst_n,
 
@@ -24,8 +26,8 @@ module gpifo_front
 
   input  logic              append_allowed,
   input  logic [5:0]        append_avail,
-  input  entry_t            append_entries [ROW_ENTRIES],
-  output logic [3:0]        append_count,
+  input  entry_t            append_entries [APPEND_MAX],
+  output logic [2:0]        append_count,
 
   output logic [6:0]        fill
 );
@@ -132,7 +134,7 @@ module gpifo_front
   // The append takes the free tail after the insert. An insert that lands on the first tail slot
   // collides with it, and then the insert is written and the append waits a cycle.
   logic [6:0]   room;
-  logic [3:0]   append_want;
+  logic [2:0]   append_want;
   logic         collision;
   logic [S-1:0] tail_start;
 
@@ -140,16 +142,16 @@ module gpifo_front
     room = 7'(S - 1) - fill;
     if (fill == 7'(S))
       room = 7'd0;
-    append_want = 4'd0;
+    append_want = 3'd0;
     if (append_allowed) begin
-      append_want = 4'(ROW_ENTRIES);
+      append_want = 3'(APPEND_MAX);
       if (32'(append_avail) < 32'(append_want))
-        append_want = append_avail[3:0];
+        append_want = append_avail[2:0];
       if (32'(room) < 32'(append_want))
-        append_want = room[3:0];
+        append_want = room[2:0];
     end
     collision = write_insert && !shifted_valid[S-1] && (shifted_valid == shifted_below);
-    append_count = collision ? 4'd0 : append_want;
+    append_count = collision ? 3'd0 : append_want;
     for (int i = 0; i < S; i++)
       tail_start[i] = !inserted_valid[i] && (i == 0 || inserted_valid[(i + S - 1) % S]);
   end
@@ -161,7 +163,7 @@ module gpifo_front
     for (int i = 0; i < S; i++) begin
       next_slots[i] = inserted[i];
       next_valid[i] = inserted_valid[i];
-      for (int j = 0; j < ROW_ENTRIES; j++) begin
+      for (int j = 0; j < APPEND_MAX; j++) begin
         if (i >= j && tail_start[(i - j + S) % S] && j < 32'(append_count)) begin
           next_slots[i] = append_entries[j];
           next_valid[i] = 1'b1;

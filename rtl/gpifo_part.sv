@@ -53,6 +53,7 @@ module gpifo_part
   entry_t      head_entry;
   logic        head_pop;
   logic [12:0] occupancy;
+  logic        entry_seen;
 
   gpifo_part_input u_input (
     .clk        (clk),
@@ -60,6 +61,7 @@ module gpifo_part
     .enq_valid  (enq_valid),
     .enq_data   (enq_data),
     .enq_credit (enq_credit),
+    .entry_seen (entry_seen),
     .occupancy  (occupancy),
     .head_valid (head_valid),
     .head_entry (head_entry),
@@ -171,8 +173,8 @@ module gpifo_part
   entry_t     pop_entry;
   logic       append_allowed;
   logic [5:0] append_avail;
-  entry_t     append_entries [ROW_ENTRIES];
-  logic [3:0] append_count;
+  entry_t     append_entries [4];
+  logic [2:0] append_count;
   logic [6:0] front_fill;
 
   gpifo_front u_front (
@@ -231,11 +233,11 @@ module gpifo_part
   logic                    split_route_ready;
   logic                    divert_evict;
   logic [3:0]              hold_count;
-  logic [1:0]              split_write_valid;
-  logic [2:0]              split_write_macro [2];
-  logic [SUBLIST_ID_W-1:0] split_write_addr [2];
-  logic [127:0]            split_write_data [2];
-  logic [1:0]              split_write_grant;
+  logic [3:0]              split_write_valid;
+  logic [2:0]              split_write_macro [4];
+  logic [SUBLIST_ID_W-1:0] split_write_addr [4];
+  logic [127:0]            split_write_data [4];
+  logic [3:0]              split_write_grant;
   logic                    split_release_valid;
   logic [SUBLIST_ID_W-1:0] split_release_id;
   logic [4:0]              split_release_pos;
@@ -416,7 +418,7 @@ module gpifo_part
     .clk          (clk),
     .rst_n        (rst_sync_n),
     .part_id      (part_id),
-    .entry_in     (enq_valid),
+    .entry_in     (entry_seen),
     .entry_out    (deq_valid),
     .free_count   (free_count),
     .split_done   (split_done),

@@ -7,6 +7,7 @@ module gpifo_part_input
   input  logic         enq_valid,
   input  logic [31:0]  enq_data,
   output logic         enq_credit,
+  output logic         entry_seen,
   input  logic [12:0]  occupancy,
   output logic         head_valid,
   output entry_t       head_entry,
@@ -52,6 +53,7 @@ module gpifo_part_input
 
   // CREDITS
   // A credit goes out only while the entries held and the credits at the sender stay within capacity.
+  // Both counts take an arriving entry from its registered valid, a cycle after the pin.
   assign credit_now = owed != '0 && (32'(occupancy) + 32'(sender_credits)) < CAPACITY;
 
   always_ff @(posedge clk) begin
@@ -61,14 +63,16 @@ module gpifo_part_input
       owed <= '0;
       sender_credits <= '0;
       enq_credit <= 1'b0;
+      entry_seen <= 1'b0;
     end else begin
+      entry_seen <= enq_valid;
       if (!started)
         start_delay <= start_delay + 1'b1;
       if (!started && start_delay == DELAY_W'(CREDIT_START_DELAY - 1))
         started <= 1'b1;
       owed <= owed + 5'(head_pop) + ((!started && start_delay == DELAY_W'(CREDIT_START_DELAY - 1)) ? 5'(PART_CREDITS) : 5'd0)
             - 5'(credit_now);
-      sender_credits <= sender_credits + 4'(credit_now) - 4'(enq_valid);
+      sender_credits <= sender_credits + 4'(credit_now) - 4'(entry_seen);
       enq_credit <= credit_now;
     end
   end

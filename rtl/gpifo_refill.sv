@@ -1,7 +1,9 @@
-// Refill path: reads the lowest sublist, sorts each row and merges it into the sorted refill buffer.
+// Refill path: reads the lowest sublist into a sorted buffer, which then appends to the front.
 module gpifo_refill
   import gpifo_pkg::*;
-(
+#(
+  parameter int APPEND_MAX = 4
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
@@ -34,30 +36,28 @@ module gpifo_refill
 
   output logic                    append_allowed,
   output logic [5:0]              append_avail,
-  output entry_t                  append_entries [ROW_ENTRIES],
-  input  logic [3:0]              append_count
+  output entry_t                  append_entries [APPEND_MAX],
+  input  logic [2:0]              append_count
 );
 
   localparam int B = REFILL_SLOTS;
   localparam int KEY_W = RANK_W + 1;
-  localparam int WORD_W = KEY_W + FLOW_W;
   localparam logic [1:0] KIND_REFILL = 2'd3;
 
-  // CLAIM
-  logic [5:0] entry_count;
-  logic       draining;
-  logic [7:0] words_wanted;                  // macros still to be read
-  logic [7:0] words_due;                     // macros read and not yet captured
-  logic [2:0] rows_total;
-  logic [2:0] rows_merged;
-  logic [5:0] reserved;                      // entries owed to the buffer and the front
-  logic [5:0] buffer_fill;
+  logic [SUBLIST_ID_W-1:0] sublist_id_q;
+  logic [5:0]              entry_count;
+  logic                    draining;
+  logic [7:0]              words_wanted;
+  logic [5:0]              loaded;               // sublist entries placed in the buffer
+  logic [5:0]              reserved;             // entries owed to the buffer and the front
+  logic [5:0]              buffer_fill;
+  logic                    released;
 
   // Start when the front runs low, and raise the reads above inserts when it is nearly empty.
   assign want = !active && front_fill < 7'd32;
   assign read_urgent = front_fill < 7'd16;
-  assign read_mask = (active && !draining) ? words_wanted : '0;
   assign room = reserved < 6'(B);
+  assign sublist_id = sublist_id_q;
 
   function automatic logic [7:0] words_of(input logic [1:0] first_bank, input logic [5:0] count);
     logic [7:0] mask;
@@ -73,171 +73,222 @@ module gpifo_refill
     return mask;
   endfunction
 
-  // ROW GATHER
-  logic [127:0] row_words [ROWS_PER_SUBLIST][2];
-  logic [ROWS_PER_SUBLIST-1:0] row_ready;
-  logic [ROWS_PER_SUBLIST-1:0] row_sent;
-  logic [7:0] captured;
+  // WORD READS
+  // Words are read one at a time into a two-word queue. Reads stay ahead of the queue by at
+  // most its depth, so a word always finds a place when it arrives.
+  logic [7:0]   read_pick;
+  logic [7:0]   captured;
+  logic [127:0] word_data [2];
+  logic [2:0]   word_valid [2];               // entries of the word that belong to the sublist
+  logic [1:0]   word_count;
+  logic [1:0]   reads_out;
+  logic         word_arrives;
+  logic [127:0] arriving_data;
+  logic [2:0]   arriving_valid;
+  logic         take_word;
 
   always_comb begin
-    for (int m = 0; m < 8; m++)
-      captured[m] = words_due[m] && read_kind[m] == KIND_REFILL;
+    logic seen;
+    seen = 1'b0;
+    for (int m = 0; m < 8; m++) begin
+      read_pick[m] = words_wanted[m] && !seen;
+      seen = seen || words_wanted[m];
+    end
+  end
+
+  assign read_mask = (active && !draining && (word_count + reads_out - 2'(take_word)) <= 2'd1) ? read_pick : '0;
+
+  always_comb begin
+    logic [1:0] row;
+    logic [5:0] first;
+    row = '0;
+    first = '0;
+    arriving_data = read_data[0];
+    arriving_valid = '0;
+    for (int m = 0; m < 8; m++) begin
+      captured[m] = reads_out != 2'd0 && read_kind[m] == KIND_REFILL;
+      if (captured[m]) begin
+        row = 2'(m / 2) - sublist_id_q[1:0];
+        first = {1'b0, row, 1'(m % 2), 2'b00};
+        arriving_data = read_data[m];
+        arriving_valid = entry_count - first >= 6'd4 ? 3'd4 : 3'(entry_count - first);
+      end
+    end
+    word_arrives = |captured;
+  end
+
+  // The word is sorted as it arrives, its unused lanes last.
+  logic [127:0] arriving_sorted;
+
+  always_comb begin
+    logic [RANK_W:0] key [4];
+    entry_t          lane [4];
+    entry_t          swap_entry;
+    logic [RANK_W:0] swap_key;
+    swap_entry = '0;
+    swap_key = '0;
+    for (int k = 0; k < 4; k++) begin
+      lane[k] = arriving_data[32 * k +: 32];
+      key[k] = {3'(k) >= arriving_valid, lane[k].rank};
+    end
+    for (int layer = 0; layer < 3; layer++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int j = k + 1; j < 4; j++) begin
+          if (((layer == 0 && (k % 2 == 0) && j == k + 1) || (layer == 1 && j == k + 2)
+               || (layer == 2 && k == 1 && j == 2)) && key[k] > key[j]) begin
+            swap_entry = lane[k];
+            lane[k] = lane[j];
+            lane[j] = swap_entry;
+            swap_key = key[k];
+            key[k] = key[j];
+            key[j] = swap_key;
+          end
+        end
+      end
+    end
+    arriving_sorted = {lane[3], lane[2], lane[1], lane[0]};
+  end
+
+  // GROUP
+  // A join is registered and goes in alone. Otherwise the oldest word goes in whole, sorted.
+  entry_t     group [4];
+  logic [3:0] group_valid;
+  logic       join_held;
+  entry_t     join_held_entry;
+
+  assign take_word = !join_held && word_count != 2'd0;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      group[k] = join_held ? join_held_entry : word_data[0][32 * k +: 32];
+      group_valid[k] = join_held ? k == 0 : (take_word && 3'(k) < word_valid[0]);
+    end
   end
 
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 8; m++) begin
-      if (captured[m])
-        row_words[2'(m / 2) - sublist_id[1:0]][m % 2] <= read_data[m];
+    if (!rst_n)
+      join_held <= 1'b0;
+    else
+      join_held <= join_valid;
+    if (join_valid)
+      join_held_entry <= join_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_count <= '0;
+      reads_out <= '0;
+    end else begin
+      word_count <= word_count + 2'(word_arrives) - 2'(take_word);
+      reads_out <= reads_out + 2'((read_mask & read_grant) != '0) - 2'(word_arrives);
     end
   end
 
-  always_comb begin
-    logic [1:0] bank;
-    for (int r = 0; r < ROWS_PER_SUBLIST; r++) begin
-      bank = sublist_id[1:0] + 2'(r);
-      row_ready[r] = r < 32'(rows_total) && !row_sent[r] && !words_wanted[2 * bank] && !words_wanted[2 * bank + 1]
-                     && !words_due[2 * bank] && !words_due[2 * bank + 1];
+  // The arriving word goes behind the words that stay in the queue.
+  logic [1:0] staying;
+
+  assign staying = word_count - 2'(take_word);
+
+  always_ff @(posedge clk) begin
+    if (take_word) begin
+      word_data[0] <= word_data[1];
+      word_valid[0] <= word_valid[1];
+    end
+    if (word_arrives && staying == 2'd0) begin
+      word_data[0] <= arriving_sorted;
+      word_valid[0] <= arriving_valid;
+    end
+    if (word_arrives && staying == 2'd1) begin
+      word_data[1] <= arriving_sorted;
+      word_valid[1] <= arriving_valid;
     end
   end
 
-  // SORT
-  logic             merge_row;
-  logic             sort_advance;
-  logic [1:0]       sort_row;
-  logic             sort_take;
-  logic [WORD_W-1:0] sort_in [ROW_ENTRIES];
-  logic [WORD_W-1:0] sorted [ROW_ENTRIES];
-  logic [1:0]       sort_stage_valid;
+  // SORTED BUFFER
+  // A sorted group of up to four entries goes in a cycle. Each buffer entry moves up by the
+  // number of new entries below it, and new entry k lands k places after the last buffer entry
+  // at or below it.
+  entry_t           buffer [B];
+  logic [KEY_W-1:0] buffer_key [B];
+  logic [KEY_W-1:0] group_key [4];
+  logic [B-1:0]     ahead [4];
+  logic [2:0]       moved [B];
+  entry_t           inserted [B];
 
   always_comb begin
-    sort_take = 1'b0;
-    sort_row = '0;
-    for (int r = ROWS_PER_SUBLIST - 1; r >= 0; r--) begin
-      if (row_ready[r]) begin
-        sort_take = 1'b1;
-        sort_row = 2'(r);
-      end
-    end
-    for (int k = 0; k < ROW_ENTRIES; k++) begin
-      sort_in[k] = {32'(entry_count) <= 8 * 32'(sort_row) + k,
-                    row_words[sort_row][k / 4][32 * (k % 4) +: ENTRY_W]};
-    end
-  end
-
-  // A join uses the merge in its cycle, so the sorter holds its rows until the merge is free.
-  assign merge_row = sort_stage_valid[1] && !join_valid;
-  assign sort_advance = !sort_stage_valid[1] || merge_row;
-
-  gpifo_sort8 #(.WIDTH(WORD_W), .KEY_W(KEY_W)) u_sort8 (
-    .clk       (clk),
-    .advance   (sort_advance),
-    .in_words  (sort_in),
-    .out_words (sorted)
-  );
-
-  // MERGE
-  // Rows and joins merge by counting, for each entry, the entries of the other list that rank
-  // below it. Buffer entries go first among equal keys.
-  logic [WORD_W-1:0] buffer [B];
-  logic [WORD_W-1:0] group [ROW_ENTRIES];
-  logic [KEY_W-1:0]  buffer_key [B];
-  logic [KEY_W-1:0]  group_key [ROW_ENTRIES];
-  logic [ROW_ENTRIES-1:0] group_below [B];
-  logic [3:0]        group_valid_count;
-  logic [WORD_W-1:0] merged [B];
-
-  always_comb begin
-    for (int k = 0; k < ROW_ENTRIES; k++) begin
-      if (join_valid)
-        group[k] = k == 0 ? {1'b0, join_entry} : '1;
-      else
-        group[k] = sorted[k];
-      group_key[k] = group[k][WORD_W-1 -: KEY_W];
-    end
-    group_valid_count = '0;
-    for (int k = 0; k < ROW_ENTRIES; k++)
-      group_valid_count += 4'(!group[k][WORD_W-1]);
+    for (int k = 0; k < 4; k++)
+      group_key[k] = {!group_valid[k], group[k].rank};
     for (int j = 0; j < B; j++) begin
-      buffer_key[j] = {32'(buffer_fill) <= j, buffer[j][WORD_W-2 -: RANK_W]};
-      for (int k = 0; k < ROW_ENTRIES; k++)
-        group_below[j][k] = group_key[k] < buffer_key[j];
+      buffer_key[j] = {32'(buffer_fill) <= j, buffer[j].rank};
+      moved[j] = '0;
+      for (int k = 0; k < 4; k++) begin
+        ahead[k][j] = group_key[k] < buffer_key[j];
+        moved[j] = moved[j] + 3'(ahead[k][j]);
+      end
     end
   end
 
   always_comb begin
     for (int i = 0; i < B; i++) begin
-      merged[i] = '1;
-      for (int d = 0; d <= ROW_ENTRIES; d++) begin
-        if (i >= d) begin
-          if (d == 0 ? !group_below[i][0]
-                     : (group_below[i-d][d-1] && (d == ROW_ENTRIES || !group_below[i-d][d % ROW_ENTRIES])))
-            merged[i] = buffer[i-d];
-        end
+      inserted[i] = buffer[i];
+      for (int d = 1; d <= 4; d++) begin
+        if (i >= d && moved[(i - d + B) % B] == 3'(d))
+          inserted[i] = buffer[(i - d + B) % B];
       end
-      for (int k = 0; k < ROW_ENTRIES; k++) begin
-        if (i >= k) begin
-          if ((i - k == 0 ? 1'b1 : !group_below[i-k-1][k]) && (i - k == B ? 1'b1 : group_below[(i - k) % B][k]))
-            merged[i] = group[k];
-        end
+      for (int k = 0; k < 4; k++) begin
+        if (i >= k && group_valid[k] && (i - k == 0 || !ahead[k][(i - k - 1 + B) % B]) && ahead[k][(i - k) % B])
+          inserted[i] = group[k];
       end
     end
   end
 
   // APPEND
-  // Appends start once every row is merged. R2 and rule 3: an append waits in any cycle in which
-  // a join is written or a rank that may join waits in the route stage.
-  logic merging;
+  // Appends start once the whole sublist is in the buffer. R2 and rule 3: an append waits in
+  // any cycle in which a join is written or a rank that may join waits in the route stage.
+  logic inserting;
   logic appending;
 
-  assign merging = join_valid || merge_row;
-  assign append_allowed = active && rows_merged == rows_total && !draining && !join_valid && !join_candidate;
+  assign inserting = group_valid != '0;
+  assign appending = append_count != 3'd0;
+  assign append_allowed = active && !draining && loaded == entry_count && !inserting && !join_valid
+                          && !join_candidate;
   assign append_avail = buffer_fill;
-  assign appending = append_count != 4'd0;
 
-  for (genvar k = 0; k < ROW_ENTRIES; k++) begin : g_append
-    assign append_entries[k] = buffer[k][ENTRY_W-1:0];
+  for (genvar k = 0; k < APPEND_MAX; k++) begin : g_append
+    assign append_entries[k] = buffer[k];
   end
 
-  // BUFFER
   logic buffer_clk;
 
   gpifo_clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (merging || appending),
+    .enable      (inserting || appending),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );
 
   always_ff @(posedge buffer_clk) begin
     for (int i = 0; i < B; i++) begin
-      if (merging)
-        buffer[i] <= merged[i];
-      else
-        buffer[i] <= (i + 32'(append_count) < B) ? buffer[(i + 32'(append_count)) % B] : buffer[i];
+      if (inserting)
+        buffer[i] <= inserted[i];
+      else if (i + 32'(append_count) < B)
+        buffer[i] <= buffer[(i + 32'(append_count)) % B];
     end
   end
 
   // CONTROL
   logic done;
 
-  assign done = active && !draining && rows_merged == rows_total && words_wanted == '0 && words_due == '0
-                && buffer_fill == '0 && !join_valid && !join_candidate && !sort_stage_valid[0] && !sort_stage_valid[1];
-  logic [SUBLIST_ID_W-1:0] sublist_id_q;
-  logic                    released;
-
-  assign release_valid = active && words_wanted == '0 && words_due == '0 && !draining && !released;
-  assign sublist_id = sublist_id_q;
+  assign done = active && !draining && loaded == entry_count && buffer_fill == '0
+                && !join_valid && !join_held && !join_candidate;
+  assign release_valid = active && !draining && words_wanted == '0 && reads_out == '0 && !released;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
       draining <= 1'b0;
       words_wanted <= '0;
-      words_due <= '0;
-      rows_total <= '0;
-      rows_merged <= '0;
-      row_sent <= '0;
-      sort_stage_valid <= '0;
+      loaded <= '0;
       buffer_fill <= '0;
       reserved <= '0;
       appended_any <= 1'b0;
@@ -247,20 +298,16 @@ module gpifo_refill
         active <= 1'b1;
         draining <= 1'b1;
         words_wanted <= words_of(grant_id[1:0], grant_count);
-        rows_total <= 3'((grant_count + 6'd7) >> 3);
-        rows_merged <= '0;
-        row_sent <= '0;
+        loaded <= '0;
         reserved <= grant_count + 6'(join_load);
         appended_any <= 1'b0;
         released <= 1'b0;
       end else begin
         if (draining && !sublist_pending)
           draining <= 1'b0;
-        words_wanted <= words_wanted & ~read_grant;
-        if (sort_take && sort_advance)
-          row_sent[sort_row] <= 1'b1;
-        if (merge_row)
-          rows_merged <= rows_merged + 3'd1;
+        words_wanted <= words_wanted & ~(read_mask & read_grant);
+        if (take_word)
+          loaded <= loaded + 6'(word_valid[0]);
         if (release_valid)
           released <= 1'b1;
         if (appending)
@@ -269,13 +316,8 @@ module gpifo_refill
         if (done)
           active <= 1'b0;
       end
-      words_due <= (words_due & ~captured) | (read_mask & read_grant);
-      if (sort_advance)
-        sort_stage_valid <= {sort_stage_valid[0], sort_take};
-      if (merging)
-        buffer_fill <= buffer_fill + 6'(group_valid_count);
-      else
-        buffer_fill <= buffer_fill - 6'(append_count);
+      buffer_fill <= buffer_fill + 6'(group_valid[0]) + 6'(group_valid[1]) + 6'(group_valid[2])
+                     + 6'(group_valid[3]) - 6'(append_count);
     end
   end
 
@@ -286,7 +328,7 @@ module gpifo_refill
       kept_pivot <= grant_pivot;
     end
     if (appending)
-      last_rank <= buffer[6'(3'(append_count - 4'd1))][ENTRY_W-1 -: RANK_W];
+      last_rank <= buffer[6'(append_count - 3'd1)].rank;
   end
 
 endmodule

@@ -41,11 +41,11 @@ module gpifo_split
   output logic                    divert_evict,
   output logic [3:0]              hold_count,
 
-  output logic [1:0]              write_valid,
-  output logic [2:0]              write_macro [2],
-  output logic [SUBLIST_ID_W-1:0] write_addr [2],
-  output logic [127:0]            write_data [2],
-  input  logic [1:0]              write_grant,
+  output logic [3:0]              write_valid,
+  output logic [2:0]              write_macro [4],
+  output logic [SUBLIST_ID_W-1:0] write_addr [4],
+  output logic [127:0]            write_data [4],
+  input  logic [3:0]              write_grant,
 
   output logic                    release_valid,
   output logic [SUBLIST_ID_W-1:0] release_id,
@@ -60,7 +60,7 @@ module gpifo_split
   localparam logic [1:0] KIND_SPLIT = 2'd2;
 
   typedef enum logic [2:0] {
-    IDLE, DRAIN, READ, SAMPLE, COUNT, DIST, FLUSH, RELEASE
+    IDLE, DRAIN, READ, COUNT, DIST, FLUSH, RELEASE
   } state_t;
 
   state_t     state;
@@ -69,7 +69,7 @@ module gpifo_split
   logic [7:0] words_wanted;
   logic [7:0] words_due;
 
-  assign idle = state == IDLE;
+  assign idle = state == IDLE || done;
   assign busy = state != IDLE;
 
   function automatic logic [7:0] words_of(input logic [1:0] first_bank, input logic [5:0] count);
@@ -102,7 +102,7 @@ module gpifo_split
   logic hold_route;
   logic hold_evict;
 
-  assign before_pivot = state inside {DRAIN, READ, SAMPLE, COUNT};
+  assign before_pivot = state inside {DRAIN, READ, COUNT};
   assign after_pivot = state inside {DIST, FLUSH};
   assign store_route = before_pivot && route_valid && route_id == low_id;
   assign store_evict = before_pivot && evict_valid && evict_id == low_id;
@@ -177,116 +177,128 @@ module gpifo_split
   end
 
   // PIVOT SAMPLE
-  // The middle of the first sorted row is taken as the new pivot.
+  // The middle of the first sorted row is taken as the new pivot. It is sorted as soon as the
+  // first row is in, while the other words are still being read.
   logic [RANK_W-1:0] sample_in [ROW_ENTRIES];
   logic [RANK_W-1:0] sample_out [ROW_ENTRIES];
-  logic [1:0]        sample_wait;
+  logic [1:0]        sample_stage;
+  logic              sample_start;
 
   always_comb begin
     for (int k = 0; k < ROW_ENTRIES; k++)
       sample_in[k] = store[k].rank;
   end
 
+  assign sample_start = state == READ && sample_stage == 2'd0 && filled[ROW_ENTRIES-1:0] == '1;
+
   gpifo_sort8 #(.WIDTH(RANK_W), .KEY_W(RANK_W)) u_sample (
     .clk       (clk),
-    .advance   (state == SAMPLE),
+    .advance   (sample_start || sample_stage == 2'd1),
     .in_words  (sample_in),
     .out_words (sample_out)
   );
 
   // SIDE COUNTS
-  // Ties with the pivot are dealt to the low half up to half of the entries, so equal ranks split too.
+  // Entries that tie with the pivot go low and high by turns, the first one low, so a sublist of
+  // equal ranks still splits and neither half is ever empty.
   logic [E-1:0] below;
   logic [E-1:0] equal;
-  logic [5:0]   below_count;
-  logic [5:0]   equal_count;
-  logic [5:0]   tie_quota;
-  logic [2:0]   settle;
-  logic [5:0]   below_sum;
-  logic [5:0]   equal_sum;
-  logic [5:0]   half_gap;
+  logic [E-1:0] goes_low;
+  logic [E-1:0] odd_ties;                      // an odd number of ties lies below the slot
+  logic [1:0]   settle;
+  logic [5:0]   low_sum;
 
   always_comb begin
-    below_sum = '0;
-    equal_sum = '0;
-    for (int i = 0; i < E; i++) begin
-      below_sum += 6'(below[i] && 6'(i) < total);
-      equal_sum += 6'(equal[i] && 6'(i) < total);
+    logic [E-1:0] parity;
+    parity = equal;
+    for (int d = 1; d < E; d = 2 * d) begin
+      for (int i = E - 1; i >= d; i--)
+        parity[i] = parity[i] ^ parity[i-d];
     end
-    half_gap = (total >> 1) > below_count ? (total >> 1) - below_count : 6'd0;
+    odd_ties = {parity[E-2:0], 1'b0};
+    low_sum = '0;
+    for (int i = 0; i < E; i++)
+      low_sum += 6'(goes_low[i] && 6'(i) < total);
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < E; i++) begin
       below[i] <= store[i].rank < pivot;
-      equal[i] <= store[i].rank == pivot;
+      equal[i] <= store[i].rank == pivot && 6'(i) < total;
+      goes_low[i] <= below[i] || (equal[i] && !odd_ties[i]);
     end
-    below_count <= below_sum;
-    equal_count <= equal_sum;
-    tie_quota <= equal_count < half_gap ? equal_count : half_gap;
-    low_count <= below_count + tie_quota;
-    high_count <= total - below_count - tie_quota;
+    low_count <= low_sum;
+    high_count <= total - low_sum;
   end
 
-  assign pivot_valid = state == COUNT && settle == 3'd0 && !low_outside && !store_route && !store_evict;
+  assign pivot_valid = state == COUNT && settle == 2'd0 && !low_outside && !store_route && !store_evict;
 
   // DISTRIBUTION
-  logic [2:0]   word;
-  logic [5:0]   ties_low;
+  // Eight entries a cycle are packed into the words of the low and the high half. Each half
+  // keeps up to three entries for its next word, and sends up to two full words a cycle.
+  logic [1:0]   step;
   entry_t       low_buf [3];
   logic [1:0]   low_fill;
   logic [2:0]   low_word;
   entry_t       high_buf [3];
   logic [1:0]   high_fill;
   logic [2:0]   high_word;
-
-  entry_t       cat_low [7];
-  entry_t       cat_high [7];
-  logic [2:0]   cat_low_n;
-  logic [2:0]   cat_high_n;
-  logic [5:0]   ties_next;
-  logic         last_word;
-  logic         emit_low;
-  logic         emit_high;
+  entry_t       cat_low [11];
+  entry_t       cat_high [11];
+  logic [3:0]   cat_low_n;
+  logic [3:0]   cat_high_n;
+  logic         last_step;
+  logic [1:0]   low_words;                   // full words sent by each half this cycle
+  logic [1:0]   high_words;
   logic         advance;
-  logic [1:0]   pend_valid;
-  logic         flush_low;
-  logic         flush_high;
+  logic [3:0]   pend_valid;
+  logic [3:0]   needed;
 
   always_comb begin
     logic [4:0] slot;
-    logic       goes_low;
-    slot = '0;
-    goes_low = 1'b0;
-    for (int i = 0; i < 7; i++) begin
-      cat_low[i] = i < 3 ? low_buf[i] : low_buf[0];
-      cat_high[i] = i < 3 ? high_buf[i] : high_buf[0];
+    for (int i = 0; i < 11; i++) begin
+      cat_low[i] = low_buf[0];
+      cat_high[i] = high_buf[0];
     end
-    cat_low_n = 3'(low_fill);
-    cat_high_n = 3'(high_fill);
-    ties_next = ties_low;
-    for (int l = 0; l < 4; l++) begin
-      slot = {word, 2'(l)};
+    for (int i = 0; i < 3; i++) begin
+      cat_low[i] = low_buf[i];
+      cat_high[i] = high_buf[i];
+    end
+    cat_low_n = 4'(low_fill);
+    cat_high_n = 4'(high_fill);
+    slot = '0;
+    for (int k = 0; k < ROW_ENTRIES; k++) begin
+      slot = {step, 3'(k)};
       if (6'(slot) < total) begin
-        goes_low = below[slot] || (equal[slot] && ties_next < tie_quota);
-        if (equal[slot] && goes_low)
-          ties_next = ties_next + 6'd1;
-        if (goes_low) begin
+        if (goes_low[slot]) begin
           cat_low[cat_low_n] = store[slot];
-          cat_low_n = cat_low_n + 3'd1;
+          cat_low_n = cat_low_n + 4'd1;
         end else begin
           cat_high[cat_high_n] = store[slot];
-          cat_high_n = cat_high_n + 3'd1;
+          cat_high_n = cat_high_n + 4'd1;
         end
       end
     end
-    last_word = {word, 2'b11} >= 5'(total - 6'd1);
-    emit_low = state == DIST && cat_low_n >= 3'd4;
-    emit_high = state == DIST && cat_high_n >= 3'd4;
-    flush_low = state == FLUSH && low_fill != 2'd0;
-    flush_high = state == FLUSH && high_fill != 2'd0;
-    advance = (!(emit_low || flush_low) || !pend_valid[0] || write_grant[0])
-              && (!(emit_high || flush_high) || !pend_valid[1] || write_grant[1]);
+    last_step = {step, 3'b111} >= 5'(total - 6'd1);
+    low_words = '0;
+    high_words = '0;
+    // The last step also sends a partly filled word when a channel is left for it.
+    if (state == DIST && last_step) begin
+      low_words = cat_low_n > 4'd4 ? 2'd2 : 2'(cat_low_n != 4'd0);
+      high_words = cat_high_n > 4'd4 ? 2'd2 : 2'(cat_high_n != 4'd0);
+    end else if (state == DIST) begin
+      low_words = cat_low_n >= 4'd8 ? 2'd2 : (cat_low_n >= 4'd4 ? 2'd1 : 2'd0);
+      high_words = cat_high_n >= 4'd8 ? 2'd2 : (cat_high_n >= 4'd4 ? 2'd1 : 2'd0);
+    end else if (state == FLUSH) begin
+      low_words = 2'(low_fill != 2'd0);
+      high_words = 2'(high_fill != 2'd0);
+    end
+    needed = {high_words == 2'd2, high_words != 2'd0, low_words == 2'd2, low_words != 2'd0};
+    advance = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      if (needed[c] && pend_valid[c] && !write_grant[c])
+        advance = 1'b0;
+    end
   end
 
   assign write_valid = pend_valid;
@@ -294,19 +306,23 @@ module gpifo_split
   always_ff @(posedge clk) begin
     if (state == DIST && advance) begin
       for (int i = 0; i < 3; i++) begin
-        low_buf[i] <= emit_low ? cat_low[i + 4] : cat_low[i];
-        high_buf[i] <= emit_high ? cat_high[i + 4] : cat_high[i];
+        low_buf[i] <= cat_low[4 * 32'(low_words) + i];
+        high_buf[i] <= cat_high[4 * 32'(high_words) + i];
       end
     end
-    if ((emit_low || flush_low) && advance) begin
-      write_addr[0] <= low_id;
-      write_macro[0] <= macro_of(low_id[1:0], low_word);
-      write_data[0] <= {cat_low[3], cat_low[2], cat_low[1], cat_low[0]};
-    end
-    if ((emit_high || flush_high) && advance) begin
-      write_addr[1] <= high_id;
-      write_macro[1] <= macro_of(high_id[1:0], high_word);
-      write_data[1] <= {cat_high[3], cat_high[2], cat_high[1], cat_high[0]};
+    if (advance) begin
+      for (int w = 0; w < 2; w++) begin
+        if (needed[w]) begin
+          write_addr[w] <= low_id;
+          write_macro[w] <= macro_of(low_id[1:0], low_word + 3'(w));
+          write_data[w] <= {cat_low[4*w+3], cat_low[4*w+2], cat_low[4*w+1], cat_low[4*w]};
+        end
+        if (needed[2+w]) begin
+          write_addr[2+w] <= high_id;
+          write_macro[2+w] <= macro_of(high_id[1:0], high_word + 3'(w));
+          write_data[2+w] <= {cat_high[4*w+3], cat_high[4*w+2], cat_high[4*w+1], cat_high[4*w]};
+        end
+      end
     end
   end
 
@@ -362,14 +378,12 @@ module gpifo_split
         filled[route_pos] <= 1'b1;
       if (store_evict)
         filled[evict_pos] <= 1'b1;
-      for (int c = 0; c < 2; c++) begin
+      for (int c = 0; c < 4; c++) begin
         if (write_grant[c])
           pend_valid[c] <= 1'b0;
+        if (needed[c] && advance)
+          pend_valid[c] <= 1'b1;
       end
-      if ((emit_low || flush_low) && advance)
-        pend_valid[0] <= 1'b1;
-      if ((emit_high || flush_high) && advance)
-        pend_valid[1] <= 1'b1;
 
       case (state)
         IDLE: begin
@@ -386,11 +400,7 @@ module gpifo_split
         end
         READ: begin
           words_wanted <= words_wanted & ~read_grant;
-          if (words_wanted == '0 && words_due == '0)
-            state <= SAMPLE;
-        end
-        SAMPLE: begin
-          if (sample_wait == 2'd2)
+          if (words_wanted == '0 && words_due == '0 && sample_stage >= 2'd2)
             state <= COUNT;
         end
         COUNT: begin
@@ -398,16 +408,18 @@ module gpifo_split
             state <= DIST;
         end
         DIST: begin
-          if (advance && last_word)
+          if (advance && last_step)
             state <= FLUSH;
         end
         FLUSH: begin
-          if (advance && pend_valid == '0 && !flush_low && !flush_high)
+          if (advance && pend_valid == '0 && needed == '0)
             state <= RELEASE;
         end
         RELEASE: begin
           if (hold_count == 4'd0)
-            state <= IDLE;
+            state <= claim ? DRAIN : IDLE;
+          if (claim)
+            filled <= '0;
         end
         default: state <= IDLE;
       endcase
@@ -415,7 +427,7 @@ module gpifo_split
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDLE && claim) begin
+    if (idle && claim) begin
       low_id <= claim_id;
       high_id <= claim_new_id;
       first_count <= claim_count;
@@ -424,44 +436,33 @@ module gpifo_split
       total <= total_next;
     end
 
-    if (state == SAMPLE)
-      sample_wait <= sample_wait + 2'd1;
-    else
-      sample_wait <= '0;
-    if (state == SAMPLE && sample_wait == 2'd2)
+    if (idle)
+      sample_stage <= '0;
+    else if (sample_start || sample_stage == 2'd1)
+      sample_stage <= sample_stage + 2'd1;
+    else if (sample_stage == 2'd2) begin
+      sample_stage <= 2'd3;
       pivot <= sample_out[ROW_ENTRIES / 2];
+    end
 
-    // Each change to the store takes five cycles to reach the side counts.
+    // A change to the store takes three cycles to reach the sides and the counts.
     if (state != COUNT || store_write)
-      settle <= 3'd5;
-    else if (settle != 3'd0)
-      settle <= settle - 3'd1;
+      settle <= 2'd3;
+    else if (settle != 2'd0)
+      settle <= settle - 2'd1;
 
     if (state == COUNT) begin
-      word <= '0;
-      ties_low <= '0;
+      step <= '0;
       low_fill <= '0;
       high_fill <= '0;
       low_word <= '0;
       high_word <= '0;
-    end else if (state == DIST && advance) begin
-      word <= word + 3'd1;
-      ties_low <= ties_next;
-      low_fill <= emit_low ? 2'(cat_low_n - 3'd4) : 2'(cat_low_n);
-      high_fill <= emit_high ? 2'(cat_high_n - 3'd4) : 2'(cat_high_n);
-      if (emit_low)
-        low_word <= low_word + 3'd1;
-      if (emit_high)
-        high_word <= high_word + 3'd1;
-    end else if (state == FLUSH && advance) begin
-      if (flush_low) begin
-        low_fill <= '0;
-        low_word <= low_word + 3'd1;
-      end
-      if (flush_high) begin
-        high_fill <= '0;
-        high_word <= high_word + 3'd1;
-      end
+    end else if (advance && (state == DIST || state == FLUSH)) begin
+      step <= step + 2'd1;
+      low_fill <= (state == DIST && cat_low_n > 4'd4 * 4'(low_words)) ? 2'(cat_low_n - 4'd4 * 4'(low_words)) : 2'd0;
+      high_fill <= (state == DIST && cat_high_n > 4'd4 * 4'(high_words)) ? 2'(cat_high_n - 4'd4 * 4'(high_words)) : 2'd0;
+      low_word <= low_word + 3'(low_words);
+      high_word <= high_word + 3'(high_words);
     end
   end
 

@@ -33,11 +33,11 @@ module gpifo_sublist_ctl
   input  logic [7:0]              split_read_mask,
   input  logic [SUBLIST_ID_W-1:0] split_read_addr,
   output logic [7:0]              split_read_grant,
-  input  logic [1:0]              split_write_valid,
-  input  logic [2:0]              split_write_macro [2],
-  input  logic [SUBLIST_ID_W-1:0] split_write_addr [2],
-  input  logic [127:0]            split_write_data [2],
-  output logic [1:0]              split_write_grant,
+  input  logic [3:0]              split_write_valid,
+  input  logic [2:0]              split_write_macro [4],
+  input  logic [SUBLIST_ID_W-1:0] split_write_addr [4],
+  input  logic [127:0]            split_write_data [4],
+  output logic [3:0]              split_write_grant,
 
   output logic [1:0]              read_kind [8],
   output logic [127:0]            read_data [8]
@@ -88,8 +88,16 @@ module gpifo_sublist_ctl
   logic              issue1;
   logic [MACROS-1:0] insert_read;
   logic [MACROS-1:0] busy_split_write;
-  logic [MACROS-1:0] split_write_onehot [2];
+  logic [MACROS-1:0] split_write_onehot [4];
+  logic [MACROS-1:0] split_write_any;
   logic [MACROS-1:0] busy_split_read;
+
+  // The split engine goes ahead of insert reads while the queue is short, so that a split is not
+  // starved by a steady stream of inserts. A queued insert loses at most a cycle to it.
+  logic              split_first;
+  logic [MACROS-1:0] busy_before_insert;
+
+  assign split_first = queue_count < 5'd6;
 
   always_comb begin
     for (int m = 0; m < MACROS; m++)
@@ -99,27 +107,52 @@ module gpifo_sublist_ctl
 
     macro0 = macro_of(queue_id[0][1:0], queue_pos[0][4:2]);
     macro1 = macro_of(queue_id[1][1:0], queue_pos[1][4:2]);
-    issue0 = queue_count != 5'd0 && !busy_insert[macro0];
-    issue1 = queue_count > 5'd1 && !busy_insert[macro1] && !(issue0 && macro1 == macro0);
+
+    split_write_grant = '0;
+    split_write_any = '0;
+    split_read_grant = '0;
+    for (int c = 0; c < 4; c++)
+      split_write_onehot[c] = '0;
     insert_read = '0;
+    issue0 = 1'b0;
+    issue1 = 1'b0;
+    busy_split_write = busy_insert;
+    busy_before_insert = busy_insert;
+
+    if (split_first) begin
+      for (int c = 0; c < 4; c++) begin
+        if (split_write_valid[c] && !busy_split_write[split_write_macro[c]]) begin
+          split_write_grant[c] = 1'b1;
+          split_write_onehot[c][split_write_macro[c]] = 1'b1;
+          split_write_any[split_write_macro[c]] = 1'b1;
+          busy_split_write[split_write_macro[c]] = 1'b1;
+        end
+      end
+      split_read_grant = split_read_mask & ~busy_split_write;
+      busy_before_insert = busy_split_write | split_read_grant;
+    end
+
+    issue0 = queue_count != 5'd0 && !busy_before_insert[macro0];
+    issue1 = queue_count > 5'd1 && !busy_before_insert[macro1] && !(issue0 && macro1 == macro0);
     if (issue0)
       insert_read[macro0] = 1'b1;
     if (issue1)
       insert_read[macro1] = 1'b1;
 
-    split_write_grant = '0;
-    busy_split_write = busy_insert | insert_read;
-    for (int c = 0; c < 2; c++) begin
-      split_write_onehot[c] = '0;
-      if (split_write_valid[c] && !busy_split_write[split_write_macro[c]]) begin
-        split_write_grant[c] = 1'b1;
-        split_write_onehot[c][split_write_macro[c]] = 1'b1;
-        busy_split_write[split_write_macro[c]] = 1'b1;
+    if (!split_first) begin
+      busy_split_write = busy_insert | insert_read;
+      for (int c = 0; c < 4; c++) begin
+        if (split_write_valid[c] && !busy_split_write[split_write_macro[c]]) begin
+          split_write_grant[c] = 1'b1;
+          split_write_onehot[c][split_write_macro[c]] = 1'b1;
+          split_write_any[split_write_macro[c]] = 1'b1;
+          busy_split_write[split_write_macro[c]] = 1'b1;
+        end
       end
+      split_read_grant = split_read_mask & ~busy_split_write;
     end
 
-    split_read_grant = split_read_mask & ~busy_split_write;
-    busy_split_read = busy_split_write | split_read_grant;
+    busy_split_read = busy_before_insert | insert_read | busy_split_write | split_read_grant;
     refill_read_grant = refill_first | (refill_urgent ? '0 : (refill_read_mask & ~busy_split_read));
   end
 
@@ -142,10 +175,16 @@ module gpifo_sublist_ctl
       merged[m] = (last_valid[m] && last_addr[m] == insert_addr_held[m]) ? last_data[m] : read_data[m];
       merged[m][32 * insert_lane_held[m] +: 32] = insert_entry_held[m];
 
-      macro_write[m] = write_back[m] || split_write_onehot[0][m] || split_write_onehot[1][m];
-      write_data[m] = write_back[m] ? merged[m] : (split_write_onehot[0][m] ? split_write_data[0] : split_write_data[1]);
-      kind_next[m] = KIND_NONE;
+      macro_write[m] = write_back[m] || split_write_any[m];
+      write_data[m] = merged[m];
       macro_addr[m] = 8'(split_read_addr);
+      for (int c = 0; c < 4; c++) begin
+        if (split_write_onehot[c][m]) begin
+          write_data[m] = split_write_data[c];
+          macro_addr[m] = 8'(split_write_addr[c]);
+        end
+      end
+      kind_next[m] = KIND_NONE;
       if (write_back[m])
         macro_addr[m] = 8'(insert_addr_held[m]);
       else if (refill_read_grant[m]) begin
@@ -154,12 +193,10 @@ module gpifo_sublist_ctl
       end else if (insert_read[m]) begin
         macro_addr[m] = 8'((issue0 && macro0 == 3'(m)) ? queue_id[0] : queue_id[1]);
         kind_next[m] = KIND_INSERT;
-      end else if (split_write_onehot[0][m])
-        macro_addr[m] = 8'(split_write_addr[0]);
-      else if (split_write_onehot[1][m])
-        macro_addr[m] = 8'(split_write_addr[1]);
-      else if (split_read_grant[m])
+      end else if (split_read_grant[m] && !split_write_any[m]) begin
+        macro_addr[m] = 8'(split_read_addr);
         kind_next[m] = KIND_SPLIT;
+      end
     end
   end
 
