@@ -1,5 +1,5 @@
 # A cluster of spare gates for later metal changes, at the middle of the
-# cells whose names start with prefix. Their inputs are tied low and they
+# cells of the instance prefix, with either hierarchy separator. Their inputs are tied low and they
 # are kept from repair, which would otherwise remove them as unloaded.
 proc spares_place_cluster {name prefix masters} {
   set db [ord::get_db]
@@ -8,7 +8,7 @@ proc spares_place_cluster {name prefix masters} {
   set y 0
   set count 0
   foreach inst [$block getInsts] {
-    if {[string match $prefix* [$inst getName]] && [$inst isPlaced]} {
+    if {[string match "$prefix\[./\]*" [$inst getName]] && [$inst isPlaced]} {
       set box [$inst getBBox]
       incr x [expr {([$box xMin] + [$box xMax]) / 2}]
       incr y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -89,7 +89,7 @@ foreach channel {0 1} {
       set name [lindex $macros $index]
       place_macro -macro_name $name -location [list [lindex $column_x $column] $row_y] \
         -orientation [lindex $column_orient $column]
-      puts "floorplan: $name column $column at [lindex $column_x $column] $row_y"
+      puts [format "floorplan: %s, column %d at %.3f %.3f um" $name $column [lindex $column_x $column] $row_y]
       incr index
     }
   }

@@ -69,8 +69,8 @@ set utilization_tolerance 2.0
 
 # SPARES
 set spare_clusters {
-  spare_front u_front.
-  spare_ring u_ring_stop.
+  spare_front u_front
+  spare_ring u_ring_stop
 }
 set spare_gates {
   NAND2x1_ASAP7_75t_L 6
