@@ -433,9 +433,33 @@ module gpifo_enq
       top_max <= match_entry.rank;
   end
 
+  // R6: a highest sublist opened for a rising rank, while it takes only rising ranks, and a
+  // lowest one opened for an eviction, while it takes only evictions, fill to 32 and then open
+  // a new ID, so they are not split at the threshold.
+  logic top_rising;
+  logic bottom_falling;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      top_rising <= 1'b0;
+      bottom_falling <= 1'b0;
+    end else begin
+      if (op_open_top || (op_open_bottom && !slot_valid[0]))
+        top_rising <= 1'b1;
+      else if (route_load && next_dest == DEST_SUBLIST && sel_top && match_entry.rank < top_max)
+        top_rising <= 1'b0;
+      if (op_open_bottom)
+        bottom_falling <= 1'b1;
+      else if (op_remove || (route_to_sublist && sel_slot0) || (op_drop0 && evict_redirect))
+        bottom_falling <= 1'b0;
+    end
+  end
+
   // SPLIT CANDIDATE
-  // The sublist that holds up the search is split first, then the fullest, lowest first. Every
-  // slot at the split threshold stays a candidate, so a split request never gets lost.
+  // The full sublist that holds up the search is split first, then those nearest to full,
+  // lowest first. Every slot from the split threshold up to 31 stays a candidate, so a split
+  // request never gets lost. A full sublist is split only when an insert waits for it, because
+  // one that was closed by a new ID may never take another entry.
   logic [N-1:0]            candidate_vec;
   logic [N-1:0]            candidate_onehot;
   logic                    candidate_any;
@@ -444,17 +468,14 @@ module gpifo_enq
   logic                    waited;
 
   always_comb begin
-    logic [N-1:0] full_vec;
     logic [N-1:0] near_vec;
     for (int i = 0; i < N; i++) begin
-      candidate_vec[i] = slot_valid[i] && slot_count[i] >= 6'(SPLIT_THRESHOLD);
-      full_vec[i] = slot_valid[i] && slot_count[i][5];
-      near_vec[i] = slot_valid[i] && slot_count[i] >= 6'(SPLIT_THRESHOLD + 2);
+      candidate_vec[i] = slot_valid[i] && slot_count[i] >= 6'(SPLIT_THRESHOLD) && !slot_count[i][5]
+                         && !(top_mask[i] && top_rising) && !(i == 0 && bottom_falling);
+      near_vec[i] = candidate_vec[i] && slot_count[i] >= 6'(SPLIT_THRESHOLD + 2);
     end
-    if (waited && (onehot & candidate_vec) != '0)
-      candidate_onehot = onehot & candidate_vec;
-    else if (full_vec != '0)
-      candidate_onehot = lowest_of(full_vec);
+    if (waited && (onehot & slot_valid) != '0)
+      candidate_onehot = onehot & slot_valid;
     else if (near_vec != '0)
       candidate_onehot = lowest_of(near_vec);
     else
@@ -470,7 +491,7 @@ module gpifo_enq
     if (!rst_n)
       candidate_any <= 1'b0;
     else
-      candidate_any <= candidate_vec != '0;
+      candidate_any <= candidate_vec != '0 || (waited && (onehot & slot_valid) != '0);
   end
 
   always_comb begin
@@ -486,7 +507,7 @@ module gpifo_enq
     if (!rst_n)
       waited <= 1'b0;
     else
-      waited <= lost_slot;
+      waited <= lost_slot && !want_open_top;
   end
 
   assign split_claim = split_idle && candidate_any && free_any && !array_changed && !op_open_bottom
