@@ -15,10 +15,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails and the M5 and M6 straps reach only the spine and the channel,
-# because the partitions block M1 to M6. The M7 straps cross the whole die
-# and drop onto every M6 supply pin of a partition that they cross. M8 and
-# M9 form the mesh under the bumps.
+# Rails and the M5 to M7 straps reach only the spine and the channel,
+# because the partitions block M1 to M6 and have M7 straps of their own.
+# M8 and M9 form the mesh under the bumps.
 define_pdn_grid -name core -voltage_domains CORE -pins [lindex $supply_layers end]
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -40,9 +39,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION DROPS
+# Each M7 strap over a partition drops onto every M6 supply pin of its net.
+# The straps are twice as dense as in the spine, because those pins are
+# minimum-width wires and carry the partition's whole current to the drops.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition \
   -halo [list $row_halo_x $row_halo_x $row_halo_x $row_halo_x]
+add_pdn_stripe -grid partitions -layer M7 -width $m7_strap_width -pitch $drop_pitch \
+  -offset [expr {$drop_pitch / 4}]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
 

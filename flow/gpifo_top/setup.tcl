@@ -102,7 +102,8 @@ set hold_margin 5.0
 # POWER
 set rail_width 0.018
 set m7_strap_width 0.544
-set m7_strap_pitch 10.368  ;# one VDD and one VSS drop per pitch on every partition pin
+set m7_strap_pitch 10.368
+set drop_pitch 5.184      ;# M7 over the partitions, one VDD and one VSS strap per pitch
 set mesh_strap_width 1.6
 set mesh_strap_pitch 8.64
 set bump_columns 11
