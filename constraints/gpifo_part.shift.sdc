@@ -34,7 +34,7 @@ source /opt/signoff/sdc.tcl
 
 # CORE PORTS
 set core_clock [at_mean_arrival clk]
-set core_inputs [get_ports {enq_valid enq_data[*] deq_credit part_id[*] scan_in[*]}]
+set core_inputs [get_ports {enq_valid enq_data[*] deq_credit scan_in[*]}]
 set core_outputs [get_ports {enq_credit deq_valid deq_data[*] scan_out[*]}]
 set_input_delay {*}$core_clock -max 4000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
@@ -49,3 +49,9 @@ set_input_delay {*}$ring_clock -max 4000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# PARTITION NUMBER
+# part_id is tied at the top and never changes, so it has no clock. It reaches
+# registers of both domains, and one core period bounds it into either.
+set_max_delay 833 -ignore_clock_latency -from [get_ports {part_id[*]}]
+set_false_path -hold -from [get_ports {part_id[*]}]
