@@ -50,6 +50,7 @@ place_pins -hor_layers $reserved_layer -ver_layers $edge_pin_layer \
 
 # SCAN CHAINS
 scan_stitch_chains $scan_chains $lockup_master
+global_connect
 
 # TIMED PLACEMENT
 global_placement -density $place_density -timing_driven
