@@ -41,6 +41,9 @@ module gpifo_enq
   input  logic                    split_busy,
   input  logic [SUBLIST_ID_W-1:0] split_low_id,
   input  logic [SUBLIST_ID_W-1:0] split_high_id,
+  input  logic                    split_back_busy,
+  input  logic [SUBLIST_ID_W-1:0] split_back_low_id,
+  input  logic [SUBLIST_ID_W-1:0] split_back_high_id,
   output logic                    split_claim,
   output logic [SUBLIST_ID_W-1:0] split_claim_id,
   output logic [5:0]              split_claim_count,
@@ -253,6 +256,7 @@ module gpifo_enq
       slot0_claimed <= 1'b0;
     else
       slot0_claimed <= (split_busy && (slot_id[0] == split_low_id || slot_id[0] == split_high_id))
+                       || (split_back_busy && (slot_id[0] == split_back_low_id || slot_id[0] == split_back_high_id))
                        || (split_claim && chosen[0]);
   end
 
@@ -510,8 +514,10 @@ module gpifo_enq
       waited <= lost_slot && !want_open_top;
   end
 
+  // A sublist whose halves are still being written is not claimed again.
   assign split_claim = split_idle && candidate_any && free_any && !array_changed && !op_open_bottom
-                       && !op_open_top && !(chosen[0] && op_remove);
+                       && !op_open_top && !(chosen[0] && op_remove)
+                       && !(split_back_busy && (candidate_id == split_back_low_id || candidate_id == split_back_high_id));
   assign split_claim_id = candidate_id;
   assign split_claim_count = candidate_count;
   assign split_claim_new_id = free_id;

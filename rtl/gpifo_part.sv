@@ -95,6 +95,9 @@ module gpifo_part
   logic                    split_busy;
   logic [SUBLIST_ID_W-1:0] split_low_id;
   logic [SUBLIST_ID_W-1:0] split_high_id;
+  logic                    split_back_busy;
+  logic [SUBLIST_ID_W-1:0] split_back_low_id;
+  logic [SUBLIST_ID_W-1:0] split_back_high_id;
   logic                    split_claim;
   logic [SUBLIST_ID_W-1:0] split_claim_id;
   logic [5:0]              split_claim_count;
@@ -149,6 +152,9 @@ module gpifo_part
     .split_busy          (split_busy),
     .split_low_id        (split_low_id),
     .split_high_id       (split_high_id),
+    .split_back_busy     (split_back_busy),
+    .split_back_low_id   (split_back_low_id),
+    .split_back_high_id  (split_back_high_id),
     .split_claim         (split_claim),
     .split_claim_id      (split_claim_id),
     .split_claim_count   (split_claim_count),
@@ -258,6 +264,9 @@ module gpifo_part
     .busy          (split_busy),
     .low_id        (split_low_id),
     .high_id       (split_high_id),
+    .back_busy     (split_back_busy),
+    .back_low_id   (split_back_low_id),
+    .back_high_id  (split_back_high_id),
     .claim         (split_claim),
     .claim_id      (split_claim_id),
     .claim_count   (split_claim_count),

@@ -10,6 +10,9 @@ module gpifo_split
   output logic                    busy,
   output logic [SUBLIST_ID_W-1:0] low_id,
   output logic [SUBLIST_ID_W-1:0] high_id,
+  output logic                    back_busy,
+  output logic [SUBLIST_ID_W-1:0] back_low_id,
+  output logic [SUBLIST_ID_W-1:0] back_high_id,
   input  logic                    claim,
   input  logic [SUBLIST_ID_W-1:0] claim_id,
   input  logic [5:0]              claim_count,
@@ -59,18 +62,27 @@ module gpifo_split
   localparam int HOLD = 8;
   localparam logic [1:0] KIND_SPLIT = 2'd2;
 
-  typedef enum logic [2:0] {
-    IDLE, DRAIN, READ, COUNT, DIST, FLUSH, RELEASE
-  } state_t;
+  // The engine works on two splits at once. The front half claims a sublist, reads it, picks
+  // the pivot and counts the halves. At the pivot write it hands the words to the back half,
+  // which writes the two halves and then releases the inserts held for them.
+  typedef enum logic [1:0] {
+    FRONT_IDLE, FRONT_DRAIN, FRONT_READ, FRONT_COUNT
+  } front_state_t;
 
-  state_t     state;
-  logic [5:0] first_count;                   // entries counted when the sublist was claimed
-  logic [5:0] total;                         // entries including inserts held since the claim
-  logic [7:0] words_wanted;
-  logic [7:0] words_due;
+  typedef enum logic [1:0] {
+    BACK_IDLE, BACK_DIST, BACK_FLUSH, BACK_RELEASE
+  } back_state_t;
 
-  assign idle = state == IDLE || done;
-  assign busy = state != IDLE;
+  front_state_t front;
+  back_state_t  back;
+  logic [5:0]   first_count;                 // entries counted when the sublist was claimed
+  logic [5:0]   total;                       // entries including inserts held since the claim
+  logic [7:0]   words_wanted;
+  logic [7:0]   words_due;
+
+  assign idle = front == FRONT_IDLE;
+  assign busy = front != FRONT_IDLE;
+  assign back_busy = back != BACK_IDLE;
 
   function automatic logic [7:0] words_of(input logic [1:0] first_bank, input logic [5:0] count);
     logic [7:0] mask;
@@ -102,12 +114,12 @@ module gpifo_split
   logic hold_route;
   logic hold_evict;
 
-  assign before_pivot = state inside {DRAIN, READ, COUNT};
-  assign after_pivot = state inside {DIST, FLUSH};
+  assign before_pivot = front != FRONT_IDLE;
+  assign after_pivot = back inside {BACK_DIST, BACK_FLUSH};
   assign store_route = before_pivot && route_valid && route_id == low_id;
   assign store_evict = before_pivot && evict_valid && evict_id == low_id;
-  assign hold_route = after_pivot && route_valid && (route_id == low_id || route_id == high_id);
-  assign hold_evict = after_pivot && evict_valid && (evict_id == low_id || evict_id == high_id);
+  assign hold_route = after_pivot && route_valid && (route_id == back_low_id || route_id == back_high_id);
+  assign hold_evict = after_pivot && evict_valid && (evict_id == back_low_id || evict_id == back_high_id);
   assign divert_route = store_route || hold_route;
   assign divert_evict = store_evict || hold_evict;
   assign route_ready = store_route || hold_count <= 4'(HOLD - 2);
@@ -177,19 +189,22 @@ module gpifo_split
   end
 
   // PIVOT SAMPLE
-  // The middle of the first sorted row is taken as the new pivot. It is sorted as soon as the
-  // first row is in, while the other words are still being read.
+  // The middle of the first sorted row is taken as the new pivot. The row is sorted in the
+  // cycle its words arrive, while the other words may still be out.
   logic [RANK_W-1:0] sample_in [ROW_ENTRIES];
   logic [RANK_W-1:0] sample_out [ROW_ENTRIES];
   logic [1:0]        sample_stage;
   logic              sample_start;
+  logic [E-1:0]      filled_next;
+
+  assign filled_next = filled | capture_slot;
 
   always_comb begin
     for (int k = 0; k < ROW_ENTRIES; k++)
-      sample_in[k] = store[k].rank;
+      sample_in[k] = capture_entry[k].rank;
   end
 
-  assign sample_start = state == READ && sample_stage == 2'd0 && filled[ROW_ENTRIES-1:0] == '1;
+  assign sample_start = front == FRONT_READ && sample_stage == 2'd0 && filled_next[ROW_ENTRIES-1:0] == '1;
 
   gpifo_sort8 #(.WIDTH(RANK_W), .KEY_W(RANK_W)) u_sample (
     .clk       (clk),
@@ -204,7 +219,7 @@ module gpifo_split
   logic [E-1:0] below;
   logic [E-1:0] equal;
   logic [E-1:0] goes_low;
-  logic [E-1:0] odd_ties;                      // an odd number of ties lies below the slot
+  logic [E-1:0] sides;
   logic [1:0]   settle;
   logic [5:0]   low_sum;
 
@@ -215,213 +230,63 @@ module gpifo_split
       for (int i = E - 1; i >= d; i--)
         parity[i] = parity[i] ^ parity[i-d];
     end
-    odd_ties = {parity[E-2:0], 1'b0};
+    sides = below | (equal & ~{parity[E-2:0], 1'b0});
     low_sum = '0;
     for (int i = 0; i < E; i++)
-      low_sum += 6'(goes_low[i] && 6'(i) < total);
+      low_sum += 6'(sides[i] && 6'(i) < total);
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < E; i++) begin
       below[i] <= store[i].rank < pivot;
       equal[i] <= store[i].rank == pivot && 6'(i) < total;
-      goes_low[i] <= below[i] || (equal[i] && !odd_ties[i]);
     end
+    goes_low <= sides;
     low_count <= low_sum;
     high_count <= total - low_sum;
   end
 
-  assign pivot_valid = state == COUNT && settle == 2'd0 && !low_outside && !store_route && !store_evict;
+  assign pivot_valid = front == FRONT_COUNT && settle == 2'd0 && back == BACK_IDLE && !low_outside
+                       && !store_route && !store_evict;
 
-  // DISTRIBUTION
-  // Eight entries a cycle are packed into the words of the low and the high half. Each half
-  // keeps up to three entries for its next word, and sends up to two full words a cycle.
-  logic [1:0]   step;
-  entry_t       low_buf [3];
-  logic [1:0]   low_fill;
-  logic [2:0]   low_word;
-  entry_t       high_buf [3];
-  logic [1:0]   high_fill;
-  logic [2:0]   high_word;
-  entry_t       cat_low [11];
-  entry_t       cat_high [11];
-  logic [3:0]   cat_low_n;
-  logic [3:0]   cat_high_n;
-  logic         last_step;
-  logic [1:0]   low_words;                   // full words sent by each half this cycle
-  logic [1:0]   high_words;
-  logic         advance;
-  logic [3:0]   pend_valid;
-  logic [3:0]   needed;
-
-  always_comb begin
-    logic [4:0] slot;
-    for (int i = 0; i < 11; i++) begin
-      cat_low[i] = low_buf[0];
-      cat_high[i] = high_buf[0];
-    end
-    for (int i = 0; i < 3; i++) begin
-      cat_low[i] = low_buf[i];
-      cat_high[i] = high_buf[i];
-    end
-    cat_low_n = 4'(low_fill);
-    cat_high_n = 4'(high_fill);
-    slot = '0;
-    for (int k = 0; k < ROW_ENTRIES; k++) begin
-      slot = {step, 3'(k)};
-      if (6'(slot) < total) begin
-        if (goes_low[slot]) begin
-          cat_low[cat_low_n] = store[slot];
-          cat_low_n = cat_low_n + 4'd1;
-        end else begin
-          cat_high[cat_high_n] = store[slot];
-          cat_high_n = cat_high_n + 4'd1;
-        end
-      end
-    end
-    last_step = {step, 3'b111} >= 5'(total - 6'd1);
-    low_words = '0;
-    high_words = '0;
-    // The last step also sends a partly filled word when a channel is left for it.
-    if (state == DIST && last_step) begin
-      low_words = cat_low_n > 4'd4 ? 2'd2 : 2'(cat_low_n != 4'd0);
-      high_words = cat_high_n > 4'd4 ? 2'd2 : 2'(cat_high_n != 4'd0);
-    end else if (state == DIST) begin
-      low_words = cat_low_n >= 4'd8 ? 2'd2 : (cat_low_n >= 4'd4 ? 2'd1 : 2'd0);
-      high_words = cat_high_n >= 4'd8 ? 2'd2 : (cat_high_n >= 4'd4 ? 2'd1 : 2'd0);
-    end else if (state == FLUSH) begin
-      low_words = 2'(low_fill != 2'd0);
-      high_words = 2'(high_fill != 2'd0);
-    end
-    needed = {high_words == 2'd2, high_words != 2'd0, low_words == 2'd2, low_words != 2'd0};
-    advance = 1'b1;
-    for (int c = 0; c < 4; c++) begin
-      if (needed[c] && pend_valid[c] && !write_grant[c])
-        advance = 1'b0;
-    end
-  end
-
-  assign write_valid = pend_valid;
-
-  always_ff @(posedge clk) begin
-    if (state == DIST && advance) begin
-      for (int i = 0; i < 3; i++) begin
-        low_buf[i] <= cat_low[4 * 32'(low_words) + i];
-        high_buf[i] <= cat_high[4 * 32'(high_words) + i];
-      end
-    end
-    if (advance) begin
-      for (int w = 0; w < 2; w++) begin
-        if (needed[w]) begin
-          write_addr[w] <= low_id;
-          write_macro[w] <= macro_of(low_id[1:0], low_word + 3'(w));
-          write_data[w] <= {cat_low[4*w+3], cat_low[4*w+2], cat_low[4*w+1], cat_low[4*w]};
-        end
-        if (needed[2+w]) begin
-          write_addr[2+w] <= high_id;
-          write_macro[2+w] <= macro_of(high_id[1:0], high_word + 3'(w));
-          write_data[2+w] <= {cat_high[4*w+3], cat_high[4*w+2], cat_high[4*w+1], cat_high[4*w]};
-        end
-      end
-    end
-  end
-
-  // HOLD QUEUE
-  logic [SUBLIST_ID_W-1:0] hold_id [HOLD];
-  logic [4:0]              hold_pos [HOLD];
-  entry_t                  hold_entry [HOLD];
-  logic                    take_hold_route;
-  logic [3:0]              hold_base;
-
-  assign take_hold_route = hold_route && route_ready;
-  assign release_valid = state == RELEASE && hold_count != 4'd0;
-  assign release_id = hold_id[0];
-  assign release_pos = hold_pos[0];
-  assign release_entry = hold_entry[0];
-  assign hold_base = hold_count - 4'(release_valid && release_ready);
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < HOLD; j++) begin
-      if (take_hold_route && hold_base == 4'(j)) begin
-        hold_id[j] <= route_id;
-        hold_pos[j] <= route_pos;
-        hold_entry[j] <= route_entry;
-      end else if (hold_evict && hold_base + 4'(take_hold_route) == 4'(j)) begin
-        hold_id[j] <= evict_id;
-        hold_pos[j] <= evict_pos;
-        hold_entry[j] <= evict_entry;
-      end else if (release_valid && release_ready && j < HOLD - 1) begin
-        hold_id[j] <= hold_id[j+1];
-        hold_pos[j] <= hold_pos[j+1];
-        hold_entry[j] <= hold_entry[j+1];
-      end
-    end
-  end
-
-  // CONTROL
-  assign read_mask = state == READ ? words_wanted : '0;
-  assign done = state == RELEASE && hold_count == 4'd0;
+  // FRONT CONTROL
+  assign read_mask = front == FRONT_READ ? words_wanted : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
+      front <= FRONT_IDLE;
       filled <= '0;
       words_wanted <= '0;
       words_due <= '0;
-      pend_valid <= '0;
-      hold_count <= '0;
     end else begin
-      hold_count <= hold_base + 4'(take_hold_route) + 4'(hold_evict);
       words_due <= (words_due & ~captured) | (read_mask & read_grant);
-      filled <= filled | capture_slot;
+      filled <= filled_next;
       if (store_route)
         filled[route_pos] <= 1'b1;
       if (store_evict)
         filled[evict_pos] <= 1'b1;
-      for (int c = 0; c < 4; c++) begin
-        if (write_grant[c])
-          pend_valid[c] <= 1'b0;
-        if (needed[c] && advance)
-          pend_valid[c] <= 1'b1;
-      end
-
-      case (state)
-        IDLE: begin
+      case (front)
+        FRONT_IDLE: begin
           if (claim) begin
-            state <= DRAIN;
+            front <= FRONT_DRAIN;
             filled <= '0;
           end
         end
-        DRAIN: begin
+        FRONT_DRAIN: begin
           if (!low_pending) begin
-            state <= READ;
+            front <= FRONT_READ;
             words_wanted <= words_of(low_id[1:0], first_count);
           end
         end
-        READ: begin
+        FRONT_READ: begin
           words_wanted <= words_wanted & ~read_grant;
           if (words_wanted == '0 && words_due == '0 && sample_stage >= 2'd2)
-            state <= COUNT;
+            front <= FRONT_COUNT;
         end
-        COUNT: begin
+        default: begin
           if (pivot_accept)
-            state <= DIST;
+            front <= FRONT_IDLE;
         end
-        DIST: begin
-          if (advance && last_step)
-            state <= FLUSH;
-        end
-        FLUSH: begin
-          if (advance && pend_valid == '0 && needed == '0)
-            state <= RELEASE;
-        end
-        RELEASE: begin
-          if (hold_count == 4'd0)
-            state <= claim ? DRAIN : IDLE;
-          if (claim)
-            filled <= '0;
-        end
-        default: state <= IDLE;
       endcase
     end
   end
@@ -445,22 +310,207 @@ module gpifo_split
       pivot <= sample_out[ROW_ENTRIES / 2];
     end
 
-    // A change to the store takes three cycles to reach the sides and the counts.
-    if (state != COUNT || store_write)
-      settle <= 2'd3;
+    // A change to the store takes two cycles to reach the sides and the counts.
+    if (front != FRONT_COUNT || store_write)
+      settle <= 2'd2;
     else if (settle != 2'd0)
       settle <= settle - 2'd1;
+  end
 
-    if (state == COUNT) begin
+  // HANDOVER
+  entry_t       back_store [E];
+  logic [E-1:0] back_low;
+  logic [5:0]   back_total;
+  logic         back_clk;
+
+  gpifo_clock_gate u_back_gate (
+    .clk         (clk),
+    .enable      (pivot_accept),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
+
+  always_ff @(posedge back_clk) begin
+    back_store <= store;
+    back_low <= goes_low;
+    back_total <= total;
+    back_low_id <= low_id;
+    back_high_id <= high_id;
+  end
+
+  // DISTRIBUTION
+  // Eight entries a cycle are packed into the words of the low and the high half. Each half
+  // keeps up to three entries for its next word, and sends up to two full words a cycle.
+  logic [1:0]   step;
+  entry_t       low_buf [3];
+  logic [1:0]   low_fill;
+  logic [2:0]   low_word;
+  entry_t       high_buf [3];
+  logic [1:0]   high_fill;
+  logic [2:0]   high_word;
+  entry_t       cat_low [11];
+  entry_t       cat_high [11];
+  logic [3:0]   cat_low_n;
+  logic [3:0]   cat_high_n;
+  logic         last_step;
+  logic [1:0]   low_words;                   // words sent by each half this cycle
+  logic [1:0]   high_words;
+  logic         advance;
+  logic [3:0]   pend_valid;
+  logic [3:0]   needed;
+
+  always_comb begin
+    logic [4:0] slot;
+    for (int i = 0; i < 11; i++) begin
+      cat_low[i] = low_buf[0];
+      cat_high[i] = high_buf[0];
+    end
+    for (int i = 0; i < 3; i++) begin
+      cat_low[i] = low_buf[i];
+      cat_high[i] = high_buf[i];
+    end
+    cat_low_n = 4'(low_fill);
+    cat_high_n = 4'(high_fill);
+    slot = '0;
+    for (int k = 0; k < ROW_ENTRIES; k++) begin
+      slot = {step, 3'(k)};
+      if (6'(slot) < back_total) begin
+        if (back_low[slot]) begin
+          cat_low[cat_low_n] = back_store[slot];
+          cat_low_n = cat_low_n + 4'd1;
+        end else begin
+          cat_high[cat_high_n] = back_store[slot];
+          cat_high_n = cat_high_n + 4'd1;
+        end
+      end
+    end
+    last_step = {step, 3'b111} >= 5'(back_total - 6'd1);
+    low_words = '0;
+    high_words = '0;
+    // The last step also sends a partly filled word when a channel is left for it.
+    if (back == BACK_DIST && last_step) begin
+      low_words = cat_low_n > 4'd4 ? 2'd2 : 2'(cat_low_n != 4'd0);
+      high_words = cat_high_n > 4'd4 ? 2'd2 : 2'(cat_high_n != 4'd0);
+    end else if (back == BACK_DIST) begin
+      low_words = cat_low_n >= 4'd8 ? 2'd2 : (cat_low_n >= 4'd4 ? 2'd1 : 2'd0);
+      high_words = cat_high_n >= 4'd8 ? 2'd2 : (cat_high_n >= 4'd4 ? 2'd1 : 2'd0);
+    end else if (back == BACK_FLUSH) begin
+      low_words = 2'(low_fill != 2'd0);
+      high_words = 2'(high_fill != 2'd0);
+    end
+    needed = {high_words == 2'd2, high_words != 2'd0, low_words == 2'd2, low_words != 2'd0};
+    advance = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      if (needed[c] && pend_valid[c] && !write_grant[c])
+        advance = 1'b0;
+    end
+  end
+
+  assign write_valid = pend_valid;
+
+  always_ff @(posedge clk) begin
+    if (back == BACK_DIST && advance) begin
+      for (int i = 0; i < 3; i++) begin
+        low_buf[i] <= cat_low[4 * 32'(low_words) + i];
+        high_buf[i] <= cat_high[4 * 32'(high_words) + i];
+      end
+    end
+    if (advance) begin
+      for (int w = 0; w < 2; w++) begin
+        if (needed[w]) begin
+          write_addr[w] <= back_low_id;
+          write_macro[w] <= macro_of(back_low_id[1:0], low_word + 3'(w));
+          write_data[w] <= {cat_low[4*w+3], cat_low[4*w+2], cat_low[4*w+1], cat_low[4*w]};
+        end
+        if (needed[2+w]) begin
+          write_addr[2+w] <= back_high_id;
+          write_macro[2+w] <= macro_of(back_high_id[1:0], high_word + 3'(w));
+          write_data[2+w] <= {cat_high[4*w+3], cat_high[4*w+2], cat_high[4*w+1], cat_high[4*w]};
+        end
+      end
+    end
+  end
+
+  // HOLD QUEUE
+  logic [SUBLIST_ID_W-1:0] hold_id [HOLD];
+  logic [4:0]              hold_pos [HOLD];
+  entry_t                  hold_entry [HOLD];
+  logic                    take_hold_route;
+  logic [3:0]              hold_base;
+
+  assign take_hold_route = hold_route && route_ready;
+  assign release_valid = back == BACK_RELEASE && hold_count != 4'd0;
+  assign release_id = hold_id[0];
+  assign release_pos = hold_pos[0];
+  assign release_entry = hold_entry[0];
+  assign hold_base = hold_count - 4'(release_valid && release_ready);
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < HOLD; j++) begin
+      if (take_hold_route && hold_base == 4'(j)) begin
+        hold_id[j] <= route_id;
+        hold_pos[j] <= route_pos;
+        hold_entry[j] <= route_entry;
+      end else if (hold_evict && hold_base + 4'(take_hold_route) == 4'(j)) begin
+        hold_id[j] <= evict_id;
+        hold_pos[j] <= evict_pos;
+        hold_entry[j] <= evict_entry;
+      end else if (release_valid && release_ready && j < HOLD - 1) begin
+        hold_id[j] <= hold_id[j+1];
+        hold_pos[j] <= hold_pos[j+1];
+        hold_entry[j] <= hold_entry[j+1];
+      end
+    end
+  end
+
+  // BACK CONTROL
+  assign done = back == BACK_RELEASE && hold_count == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      back <= BACK_IDLE;
+      pend_valid <= '0;
+      hold_count <= '0;
+    end else begin
+      hold_count <= hold_base + 4'(take_hold_route) + 4'(hold_evict);
+      for (int c = 0; c < 4; c++) begin
+        if (write_grant[c])
+          pend_valid[c] <= 1'b0;
+        if (needed[c] && advance)
+          pend_valid[c] <= 1'b1;
+      end
+      case (back)
+        BACK_IDLE: begin
+          if (pivot_accept)
+            back <= BACK_DIST;
+        end
+        BACK_DIST: begin
+          if (advance && last_step)
+            back <= BACK_FLUSH;
+        end
+        BACK_FLUSH: begin
+          if (advance && pend_valid == '0 && needed == '0)
+            back <= BACK_RELEASE;
+        end
+        default: begin
+          if (hold_count == 4'd0)
+            back <= BACK_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pivot_accept) begin
       step <= '0;
       low_fill <= '0;
       high_fill <= '0;
       low_word <= '0;
       high_word <= '0;
-    end else if (advance && (state == DIST || state == FLUSH)) begin
+    end else if (advance && back inside {BACK_DIST, BACK_FLUSH}) begin
       step <= step + 2'd1;
-      low_fill <= (state == DIST && cat_low_n > 4'd4 * 4'(low_words)) ? 2'(cat_low_n - 4'd4 * 4'(low_words)) : 2'd0;
-      high_fill <= (state == DIST && cat_high_n > 4'd4 * 4'(high_words)) ? 2'(cat_high_n - 4'd4 * 4'(high_words)) : 2'd0;
+      low_fill <= (back == BACK_DIST && cat_low_n > 4'd4 * 4'(low_words)) ? 2'(cat_low_n - 4'd4 * 4'(low_words)) : 2'd0;
+      high_fill <= (back == BACK_DIST && cat_high_n > 4'd4 * 4'(high_words)) ? 2'(cat_high_n - 4'd4 * 4'(high_words)) : 2'd0;
       low_word <= low_word + 3'(low_words);
       high_word <= high_word + 3'(high_words);
     end
