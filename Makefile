@@ -5,7 +5,8 @@ THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 LEVEL_DIR := $(BUILD)/$(LEVEL)
 SDC_FILES := constraints/$(LEVEL).func.sdc
-export LEVEL LEVEL_DIR FLOW_HOME
+OUTLINE ?=
+export LEVEL LEVEL_DIR FLOW_HOME OUTLINE
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
@@ -94,7 +95,7 @@ STAMPS := $(foreach name,$(STAGES) $(VIEW_CORNERS:%=views_%) views_lef picture f
 .SECONDEXPANSION:
 $(STAMPS): $(LEVEL_DIR)/stamps/%.sum: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@{ sha1sum $(filter-out FORCE,$^); echo "OUTLINE $(OUTLINE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* has new inputs"; fi
 
 # CHECKS

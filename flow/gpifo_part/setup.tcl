@@ -11,6 +11,9 @@ set outline_grid_x 1.728
 set outline_grid_y 8.64
 set die_width 186.624     ;# 108 x 1.728 um
 set die_height 190.08     ;# 22 x 8.64 um
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  lassign $::env(OUTLINE) die_width die_height
+}
 set core_margin 1.08      ;# four rows
 
 # MACROS
