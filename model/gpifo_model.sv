@@ -42,14 +42,14 @@ module gpifo_model (
 );
 
   // SIZES
-  localparam int SUBLISTS = 160;
+  localparam int SUBLISTS = gpifo_pkg::SUBLISTS;
   localparam int CAPACITY = SUBLISTS * 32;
   localparam int FRONT_SLOTS = 64;
   localparam int SPLIT_THRESHOLD = 28;
   localparam int LANE_DEPTH = 8;
   localparam int OUT_DEPTH = 8;
   localparam int CREDIT_START_DELAY = 16;
-  localparam int PART_STAGES = 3;          // input buffer, pivot compare, encode and route
+  localparam int PART_STAGES = 4;          // arbiter output, partition input, pivot compare, encode and route
   localparam int HANDSHAKE_CYCLES = 4;     // ring cycles from request capture to response
 
   assign scan_out = '0;
