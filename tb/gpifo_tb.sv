@@ -1,0 +1,1606 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of gpifo_top, one run per +test plusarg.
+module gpifo_tb;
+
+  // LIMITS OF THE INTERFACE NOTE
+  localparam int SUBLISTS = gpifo_pkg::SUBLISTS;
+  localparam int CAPACITY = SUBLISTS * 32;
+  localparam logic [31:0] TOP_INFO = {20'd0, 4'd4, 8'(SUBLISTS)};
+  localparam int LANE_CREDITS = 8;
+  localparam int OUT_FIFO_DEPTH = 8;
+  localparam int ORDER_WINDOW = 128;
+  localparam int ORDER_SLACK = 10;
+  localparam int LATENCY_BOUND = 11;
+  localparam int LOSS_BOUND_PPM = 5000;
+  localparam int RING_TIMEOUT = 64;
+  localparam int FIRST_CREDIT_EARLY = 18;
+  localparam int FIRST_CREDIT_LATE = 20;
+  localparam real RESET_MIN_NS = 15.0;
+
+  localparam logic [1:0] OP_READ = 2'b00;
+  localparam logic [1:0] OP_WRITE = 2'b01;
+  localparam logic [1:0] OP_ACK = 2'b10;
+  localparam logic [1:0] OP_ERROR = 2'b11;
+
+  // CLOCKS
+  real  period_ns = 0.833;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The odd start keeps ring edges off the core edges for most of the run.
+  initial begin
+    #1.37;
+    forever #2.5 ring_clk = ~ring_clk;
+  end
+
+  // DUT
+  logic        rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
+  logic [3:0]  enq_valid = '0;
+  logic [33:0] enq_data [4] = '{default: '0};
+  wire  [3:0]  enq_credit [4];
+  wire  [3:0]  deq_valid;
+  wire  [31:0] deq_data [4];
+  logic [3:0]  deq_ready = '0;
+  logic        ring_in_valid = 1'b0;
+  logic [49:0] ring_in_data = '0;
+  wire         ring_out_valid;
+  wire  [49:0] ring_out_data;
+  logic        scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire  [35:0] scan_out;
+
+  gpifo_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .enq0_valid     (enq_valid[0]),
+    .enq0_data      (enq_data[0]),
+    .enq0_credit    (enq_credit[0]),
+    .enq1_valid     (enq_valid[1]),
+    .enq1_data      (enq_data[1]),
+    .enq1_credit    (enq_credit[1]),
+    .enq2_valid     (enq_valid[2]),
+    .enq2_data      (enq_data[2]),
+    .enq2_credit    (enq_credit[2]),
+    .enq3_valid     (enq_valid[3]),
+    .enq3_data      (enq_data[3]),
+    .enq3_credit    (enq_credit[3]),
+    .deq0_valid     (deq_valid[0]),
+    .deq0_data      (deq_data[0]),
+    .deq0_ready     (deq_ready[0]),
+    .deq1_valid     (deq_valid[1]),
+    .deq1_data      (deq_data[1]),
+    .deq1_ready     (deq_ready[1]),
+    .deq2_valid     (deq_valid[2]),
+    .deq2_data      (deq_data[2]),
+    .deq2_ready     (deq_ready[2]),
+    .deq3_valid     (deq_valid[3]),
+    .deq3_data      (deq_data[3]),
+    .deq3_ready     (deq_ready[3]),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ERRORS
+  string test_name = "workload";
+  int    seed = 1;
+  int    errors = 0;
+  int    cycle = 0;
+  int    shown = 30;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= shown)
+      $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  // STIMULUS STATE
+  typedef enum int {GEN_NONE, GEN_WINDOW, GEN_RANGE, GEN_RISE, GEN_FALL, GEN_EQUAL} gen_mode_t;
+  typedef enum int {READY_OFF, READY_ON, READY_RANDOM, READY_BURSTS} ready_mode_t;
+  typedef enum int {LINK_ROTATE, LINK_ANY} link_mode_t;
+
+  link_mode_t  link_mode = LINK_ANY;
+  logic [3:0]  link_enable = 4'hf;
+  gen_mode_t   gen_mode [4] = '{default: GEN_NONE};
+  int          gen_left [4] = '{default: 0};
+  int          gen_low [4] = '{default: 0};
+  int          gen_span [4] = '{default: 8192};
+  int          gen_step [4] = '{default: 1};
+  int          gen_next [4] = '{default: 0};
+  logic [15:0] pend [4][$];
+  ready_mode_t ready_mode [4] = '{default: READY_OFF};
+  int          ready_pct [4] = '{default: 100};
+  int          burst_left [4] = '{default: 0};
+  int          credits [4][4] = '{default: '{default: 0}};
+  logic [15:0] flow_next [4] = '{default: '0};
+  logic [15:0] last_rank [4] = '{default: '0};
+  bit          measuring = 1'b0;
+  longint      offered_slots [4] = '{default: 0};
+  longint      lost_slots [4] = '{default: 0};
+  longint      accepted [4] = '{default: 0};
+  longint      delivered [4] = '{default: 0};
+  longint      total_accepted = 0;
+
+  // SCOREBOARD
+  // Entries are keyed by {rank, flow}. Flows are numbered per port, so a key is unique
+  // among the entries held, and the key order is the rank order.
+  typedef logic [31:0] key_t;
+
+  int unsigned held [4][key_t];               // enqueue cycle of every entry held
+  int          overtakers [4][key_t];         // held entries past the order window
+  int          rank_count [4][logic [15:0]];
+  int          lane_exit [4][key_t];          // cycle of the credit that the entry's lane returned for it
+  key_t        lane_keys [4][4][$];
+  int          lane_returns [4][4] = '{default: '{default: 0}};
+  key_t        young_key [4][$];
+  int unsigned young_cycle [4][$];
+
+  typedef struct {
+    int   port;
+    key_t key;
+    int   enqueued;
+    int   start;
+    int   limit;
+    int   count;
+    bit   smaller_first;
+  } watch_t;
+
+  watch_t watches [$];
+
+  typedef struct {
+    int          port;
+    logic [15:0] first;
+    logic [15:0] second;
+  } pair_t;
+
+  pair_t pairs [$];
+
+  function automatic bit holds_rank(int p, logic [15:0] rank);
+    return rank_count[p].exists(rank) && rank_count[p][rank] > 0;
+  endfunction
+
+  function automatic void book_enqueue(int p, key_t k);
+    held[p][k] = cycle;
+    rank_count[p][k[31:16]] = rank_count[p].exists(k[31:16]) ? rank_count[p][k[31:16]] + 1 : 1;
+    young_key[p].push_back(k);
+    young_cycle[p].push_back(cycle);
+    accepted[p]++;
+    total_accepted++;
+  endfunction
+
+  function automatic void age_entries(int p);
+    while (young_cycle[p].size() > 0 && young_cycle[p][0] + ORDER_WINDOW <= cycle) begin
+      key_t k = young_key[p].pop_front();
+      int unsigned enqueued = young_cycle[p].pop_front();
+      if (held[p].exists(k) && held[p][k] == enqueued)
+        overtakers[p][k] = 0;
+    end
+  endfunction
+
+  function automatic void book_dequeue(int p, key_t y);
+    key_t k;
+    if (!held[p].exists(y)) begin
+      fail($sformatf("port %0d: entry rank %0d flow %0d left but is not held (lost, duplicated or changed)",
+                     p, y[31:16], y[15:0]));
+      return;
+    end
+
+    // overtaken entries
+    if (overtakers[p].first(k)) begin
+      do begin
+        if (k[31:16] >= y[31:16])
+          break;
+        overtakers[p][k]++;
+        if (overtakers[p][k] == ORDER_SLACK + 1)
+          fail($sformatf("port %0d: rank %0d flow %0d enqueued at %0d (left its lane at %0d) has %0d overtakers, the last rank %0d flow %0d",
+                         p, k[31:16], k[15:0], held[p][k], lane_exit[p].exists(k) ? lane_exit[p][k] : -1,
+                         overtakers[p][k], y[31:16], y[15:0]));
+      end while (overtakers[p].next(k));
+    end
+
+    // watched entries
+    foreach (watches[w]) begin
+      if (watches[w].port != p || !held[p].exists(watches[w].key))
+        continue;
+      if (watches[w].key == y) begin
+        if (watches[w].smaller_first && held[p].first(k)) begin
+          do begin
+            if (k[31:16] >= y[31:16])
+              break;
+            if (held[p][k] < watches[w].enqueued)
+              fail($sformatf("port %0d: rank %0d left ahead of the smaller rank %0d held before it",
+                             p, y[31:16], k[31:16]));
+          end while (held[p].next(k));
+        end
+      end else if (y[31:16] > watches[w].key[31:16] && cycle >= watches[w].enqueued + watches[w].start) begin
+        watches[w].count++;
+        if (watches[w].count == watches[w].limit + 1)
+          fail($sformatf("port %0d: rank %0d enqueued at %0d overtaken by %0d larger entries, the last rank %0d",
+                         p, watches[w].key[31:16], watches[w].enqueued, watches[w].count, y[31:16]));
+      end
+    end
+
+    // pairs with a fixed order
+    foreach (pairs[n])
+      if (pairs[n].port == p && pairs[n].second == y[31:16] && holds_rank(p, pairs[n].first))
+        fail($sformatf("port %0d: rank %0d left before rank %0d", p, y[31:16], pairs[n].first));
+
+    held[p].delete(y);
+    rank_count[p][y[31:16]]--;
+    if (lane_exit[p].exists(y))
+      lane_exit[p].delete(y);
+    if (overtakers[p].exists(y))
+      overtakers[p].delete(y);
+    last_rank[p] = y[31:16];
+    delivered[p]++;
+  endfunction
+
+  function automatic void flush_books();
+    for (int p = 0; p < 4; p++) begin
+      held[p].delete();
+      rank_count[p].delete();
+      lane_exit[p].delete();
+      for (int i = 0; i < 4; i++) begin
+        lane_keys[i][p].delete();
+        lane_returns[i][p] = 0;
+      end
+      overtakers[p].delete();
+      young_key[p].delete();
+      young_cycle[p].delete();
+      accepted[p] = 0;
+      delivered[p] = 0;
+    end
+    watches.delete();
+    pairs.delete();
+  endfunction
+
+  function automatic int held_count(int p);
+    return held[p].num();
+  endfunction
+
+  // RANK GENERATORS
+  function automatic bit has_entry(int p);
+    return pend[p].size() > 0 || gen_left[p] > 0;
+  endfunction
+
+  function automatic logic [15:0] next_rank(int p);
+    int rank;
+    if (pend[p].size() > 0)
+      return pend[p].pop_front();
+    gen_left[p]--;
+    case (gen_mode[p])
+      GEN_WINDOW: rank = int'(last_rank[p]) + gen_low[p] + $urandom_range(gen_span[p] - 1);
+      GEN_RANGE:  rank = gen_low[p] + $urandom_range(gen_span[p] - 1);
+      GEN_RISE:   begin rank = gen_next[p]; gen_next[p] += gen_step[p]; end
+      GEN_FALL:   begin rank = gen_next[p]; gen_next[p] -= gen_step[p]; end
+      default:    rank = gen_low[p];
+    endcase
+    if (rank > 65535)
+      rank = 65535;
+    if (rank < 0)
+      rank = 0;
+    return 16'(rank);
+  endfunction
+
+  // RESET WATCH
+  bit core_judged = 1'b0;          // outputs are judged once the first reset has acted
+  int release_edges = 0;           // core edges since rst_n rose, the first one counting as 1
+  int credit_phase = 0;            // initial credits seen after the last release
+  int core_resets = 0;
+  int first_credit_edge = 0;
+
+  always @(negedge rst_n) begin
+    enq_valid = '0;
+    for (int i = 0; i < 4; i++)
+      for (int p = 0; p < 4; p++)
+        credits[i][p] = 0;
+    flush_books();
+    release_edges = 0;
+    credit_phase = 0;
+    core_resets++;
+  end
+
+  // CORE SAMPLING
+  logic [3:0]  sent_valid = '0;
+  int          sent_port [4];
+  key_t        sent_key [4];
+  logic [3:0]  prev_valid = '0;
+  logic [3:0]  prev_ready = '0;
+  logic [31:0] prev_data [4];
+  bit          hold_armed = 1'b0;
+  int          valid_rise [4] = '{default: 0};
+  int          reset_edges = 0;
+
+  // The core clears on the first clk edge of a reset, so outputs are judged from the second.
+  always @(posedge clk) begin
+    cycle++;
+
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges >= 2)
+        core_judged = 1'b1;
+      if (core_judged && reset_edges >= 2) begin
+        for (int i = 0; i < 4; i++)
+          if (enq_credit[i] !== 4'b0000)
+            fail($sformatf("enq%0d_credit is %b in reset", i, enq_credit[i]));
+        if (deq_valid !== 4'b0000)
+          fail($sformatf("deq_valid is %b in reset", deq_valid));
+      end
+      hold_armed = 1'b0;
+      sent_valid = '0;
+    end else begin
+      reset_edges = 0;
+      release_edges++;
+
+      // credits
+      if (core_judged) begin
+        bit any_credit;
+        bit all_credit;
+        any_credit = 1'b0;
+        all_credit = 1'b1;
+        for (int i = 0; i < 4; i++)
+          for (int p = 0; p < 4; p++) begin
+            if (enq_credit[i][p] === 1'b1)
+              any_credit = 1'b1;
+            else
+              all_credit = 1'b0;
+            if ($isunknown(enq_credit[i][p]))
+              fail($sformatf("enq%0d_credit[%0d] is unknown", i, p));
+          end
+
+        if (credit_phase == 0 && any_credit) begin
+          if (release_edges < FIRST_CREDIT_EARLY || release_edges > FIRST_CREDIT_LATE)
+            fail($sformatf("first initial credit %0d edges after release, expected %0d to %0d",
+                           release_edges, FIRST_CREDIT_EARLY, FIRST_CREDIT_LATE));
+          credit_phase = 1;
+          first_credit_edge = release_edges;
+        end
+        if (credit_phase >= 1 && credit_phase <= LANE_CREDITS) begin
+          if (!all_credit)
+            fail($sformatf("initial credit %0d of %0d missing on some lane (%b %b %b %b)", credit_phase,
+                           LANE_CREDITS, enq_credit[0], enq_credit[1], enq_credit[2], enq_credit[3]));
+          credit_phase++;
+        end
+
+        for (int i = 0; i < 4; i++)
+          for (int p = 0; p < 4; p++)
+            if (enq_credit[i][p] === 1'b1) begin
+              credits[i][p]++;
+              lane_returns[i][p]++;
+              if (lane_returns[i][p] > LANE_CREDITS && lane_keys[i][p].size() > 0)
+                lane_exit[p][lane_keys[i][p].pop_front()] = cycle;
+              if (credits[i][p] > LANE_CREDITS)
+                fail($sformatf("lane (%0d, %0d) returned more than %0d credits", i, p, LANE_CREDITS));
+            end
+      end
+
+      // enqueues sampled at this edge
+      for (int i = 0; i < 4; i++)
+        if (sent_valid[i])
+        begin
+          book_enqueue(sent_port[i], sent_key[i]);
+          lane_keys[i][sent_port[i]].push_back(sent_key[i]);
+        end
+      sent_valid = '0;
+
+      // dequeues
+      for (int p = 0; p < 4; p++) begin
+        age_entries(p);
+        if (core_judged) begin
+          if ($isunknown(deq_valid[p]))
+            fail($sformatf("deq%0d_valid is unknown", p));
+          if (deq_valid[p] === 1'b1 && $isunknown(deq_data[p]))
+            fail($sformatf("deq%0d_data is unknown while valid", p));
+          if (hold_armed && prev_valid[p] && !prev_ready[p] && (deq_valid[p] !== 1'b1 || deq_data[p] !== prev_data[p]))
+            fail($sformatf("deq%0d dropped or changed an offered entry: had %h, now valid %b data %h",
+                           p, prev_data[p], deq_valid[p], deq_data[p]));
+          if (deq_valid[p] === 1'b1 && deq_ready[p])
+            book_dequeue(p, deq_data[p]);
+        end
+        if (deq_valid[p] === 1'b1 && !prev_valid[p])
+          valid_rise[p] = cycle;
+        prev_valid[p] = deq_valid[p] === 1'b1;
+        prev_ready[p] = deq_ready[p];
+        prev_data[p] = deq_data[p];
+      end
+      hold_armed = core_judged;
+    end
+  end
+
+  // CORE DRIVING
+  // Inputs change on the falling edge so that netlists with zero-delay clock trees see no race.
+  always @(negedge clk) begin
+    enq_valid = '0;
+
+    if (rst_n) begin
+      bit [3:0] port_taken;
+      port_taken = '0;
+
+      if (measuring)
+        for (int p = 0; p < 4; p++)
+          if (has_entry(p)) begin
+            offered_slots[p]++;
+            if (credits[(p - cycle % 4 + 4) % 4][p] == 0)
+              lost_slots[p]++;
+          end
+
+      for (int i = 0; i < 4; i++) begin
+        for (int k = 0; k < 4 && link_enable[i]; k++) begin
+          int p;
+          p = (i + cycle + k) % 4;
+          if (link_mode == LINK_ROTATE && k > 0)
+            break;
+          if (link_mode == LINK_ROTATE && port_taken[p])
+            continue;
+          if (has_entry(p) && credits[i][p] > 0) begin
+            logic [15:0] rank;
+            rank = next_rank(p);
+            credits[i][p]--;
+            enq_valid[i] = 1'b1;
+            enq_data[i] = {2'(p), rank, flow_next[p]};
+            sent_valid[i] = 1'b1;
+            sent_port[i] = p;
+            sent_key[i] = {rank, flow_next[p]};
+            flow_next[p]++;
+            port_taken[p] = 1'b1;
+            break;
+          end
+        end
+        if (!enq_valid[i])
+          enq_data[i] = {$urandom(), $urandom()};
+      end
+    end
+
+    for (int p = 0; p < 4; p++)
+      case (ready_mode[p])
+        READY_ON:     deq_ready[p] = 1'b1;
+        READY_RANDOM: deq_ready[p] = $urandom_range(99) < ready_pct[p];
+        READY_BURSTS: begin
+          if (burst_left[p] == 0) begin
+            deq_ready[p] = !deq_ready[p];
+            burst_left[p] = deq_ready[p] ? $urandom_range(40, 1) : $urandom_range(30, 1);
+          end
+          burst_left[p]--;
+        end
+        default:      deq_ready[p] = 1'b0;
+      endcase
+  end
+
+  // RING SAMPLING
+  logic [49:0] ring_rx [$];
+  bit          ring_waiting = 1'b0;
+  int          ring_cycle = 0;
+  bit          ring_judged = 1'b0;
+  int          ring_reset_edges = 0;
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      ring_reset_edges++;
+      if (ring_reset_edges >= 2)
+        ring_judged = 1'b1;
+      if (ring_judged && ring_reset_edges >= 2 && ring_out_valid !== 1'b0)
+        fail($sformatf("ring_out_valid is %b in ring reset", ring_out_valid));
+    end else begin
+      ring_reset_edges = 0;
+      if (ring_judged && $isunknown(ring_out_valid))
+        fail("ring_out_valid is unknown");
+      if (ring_judged && ring_out_valid === 1'b1) begin
+        if ($isunknown(ring_out_data))
+          fail($sformatf("ring_out_data is unknown: %h", ring_out_data));
+        if (ring_waiting)
+          ring_rx.push_back(ring_out_data);
+        else
+          fail($sformatf("unexpected ring flit %h", ring_out_data));
+      end
+    end
+  end
+
+  always @(negedge ring_rst_n)
+    ring_in_valid = 1'b0;
+
+  // RING HOST
+  // Sends one flit and collects what leaves ring_out within the response time. A ring reset
+  // ends the wait, because the request is then lost.
+  task automatic ring_send(input logic [49:0] flit, input int expected, output logic [49:0] seen [$],
+                           input bit at_once = 1'b0);
+    int waited = 0;
+    if (!at_once)
+      @(negedge ring_clk);
+    ring_rx.delete();
+    ring_waiting = 1'b1;
+    ring_in_valid = 1'b1;
+    ring_in_data = flit;
+    @(posedge ring_clk);
+    #1.0;
+    ring_in_valid = 1'b0;
+    ring_in_data = {$urandom(), $urandom()};
+    while (ring_rx.size() < expected && waited < RING_TIMEOUT && ring_rst_n) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (expected == 0)
+      repeat (RING_TIMEOUT) @(negedge ring_clk);
+    seen = ring_rx;
+    ring_rx.delete();
+    ring_waiting = 1'b0;
+  endtask
+
+  task automatic ring_access(input logic [1:0] op, input logic [15:0] address, input logic [31:0] data,
+                             output logic [1:0] response_op, output logic [31:0] response_data, output bit answered,
+                             input bit at_once = 1'b0);
+    logic [49:0] seen [$];
+    ring_send({op, address, data}, 1, seen, at_once);
+    answered = seen.size() > 0;
+    response_op = 2'b00;
+    response_data = '0;
+    if (!answered) begin
+      if (ring_rst_n)
+        fail($sformatf("no response to request op %0d address %h in %0d ring cycles", op, address, RING_TIMEOUT));
+      return;
+    end
+    response_op = seen[0][49:48];
+    response_data = seen[0][31:0];
+    if (seen[0][47:32] !== address)
+      fail($sformatf("response to address %h carries address %h", address, seen[0][47:32]));
+    if (response_op == OP_ERROR && response_data !== '0)
+      fail($sformatf("error response to address %h carries data %h", address, response_data));
+    if (response_op == OP_READ || response_op == OP_WRITE)
+      fail($sformatf("request to address %h came back unanswered: %h", address, seen[0]));
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected);
+    logic [1:0] op;
+    logic [31:0] data;
+    bit answered;
+    ring_access(OP_READ, address, 32'h0, op, data, answered);
+    if (answered && (op !== OP_ACK || data !== expected))
+      fail($sformatf("read %h: expected ack %h, seen op %0d data %h", address, expected, op, data));
+  endtask
+
+  task automatic expect_write(input logic [15:0] address, input logic [31:0] value);
+    logic [1:0] op;
+    logic [31:0] data;
+    bit answered;
+    ring_access(OP_WRITE, address, value, op, data, answered);
+    if (answered && (op !== OP_ACK || data !== value))
+      fail($sformatf("write %h: expected ack %h, seen op %0d data %h", address, value, op, data));
+  endtask
+
+  task automatic expect_error(input logic [1:0] request, input logic [15:0] address, input logic [31:0] value);
+    logic [1:0] op;
+    logic [31:0] data;
+    bit answered;
+    ring_access(request, address, value, op, data, answered);
+    if (answered && op !== OP_ERROR)
+      fail($sformatf("op %0d at %h: expected an error response, seen op %0d data %h", request, address, op, data));
+  endtask
+
+  task automatic expect_passing(input logic [49:0] flit);
+    logic [49:0] seen [$];
+    ring_send(flit, 1, seen);
+    if (seen.size() != 1 || seen[0] !== flit)
+      fail($sformatf("flit %h should leave the ring unchanged, seen %0d flits, first %h",
+                     flit, seen.size(), seen.size() > 0 ? seen[0] : 50'h0));
+  endtask
+
+  task automatic ring_read(input logic [15:0] address, output logic [31:0] value);
+    logic [1:0] op;
+    bit answered;
+    ring_access(OP_READ, address, 32'h0, op, value, answered);
+    if (answered && op !== OP_ACK)
+      fail($sformatf("read %h: expected ack, seen op %0d", address, op));
+  endtask
+
+  task automatic ring_read_counter(input logic [15:0] address, output longint value);
+    logic [31:0] low;
+    logic [31:0] high;
+    ring_read(address, low);
+    ring_read(address + 16'd1, high);
+    if (high[31:16] !== 16'h0)
+      fail($sformatf("counter high word %h has bits above 15 set: %h", address + 1, high));
+    value = {16'h0, high[15:0], low};
+  endtask
+
+  function automatic logic [15:0] part_address(int p, int register);
+    return {4'(p + 1), 12'(register)};
+  endfunction
+
+  // TRAFFIC HELPERS
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic send(int p, logic [15:0] rank);
+    pend[p].push_back(rank);
+  endtask
+
+  task automatic send_range(int p, int first, int last, int step = 1);
+    for (int rank = first; step > 0 ? rank <= last : rank >= last; rank += step)
+      pend[p].push_back(16'(rank));
+  endtask
+
+  task automatic wait_sent(int p, int limit = 20000);
+    int waited = 0;
+    while (has_entry(p) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (has_entry(p))
+      fail($sformatf("port %0d: %0d entries still unsent after %0d cycles", p, pend[p].size() + gen_left[p], limit));
+    @(posedge clk);
+  endtask
+
+  task automatic wait_all_sent(int limit = 20000);
+    int waited = 0;
+    while ((has_entry(0) || has_entry(1) || has_entry(2) || has_entry(3)) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int p = 0; p < 4; p++)
+      if (has_entry(p))
+        fail($sformatf("port %0d: %0d entries still unsent after %0d cycles", p, pend[p].size() + gen_left[p], limit));
+    @(posedge clk);
+  endtask
+
+  task automatic wait_held(int p, int count, int limit);
+    int waited = 0;
+    while (held_count(p) < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic pop_once(int p);
+    @(negedge clk);
+    ready_mode[p] = READY_ON;
+    @(negedge clk);
+    ready_mode[p] = READY_OFF;
+  endtask
+
+  function automatic void watch(int p, key_t k, int start, int limit, bit smaller_first);
+    watch_t w;
+    w.port = p;
+    w.key = k;
+    w.enqueued = held[p].exists(k) ? int'(held[p][k]) : cycle;
+    w.start = start;
+    w.limit = limit;
+    w.count = 0;
+    w.smaller_first = smaller_first;
+    watches.push_back(w);
+  endfunction
+
+  // Sends one rank and returns its key once the entry is accepted.
+  task automatic send_one(int p, logic [15:0] rank, output key_t k);
+    logic [15:0] flow = flow_next[p] + 16'(pend[p].size());
+    pend[p].push_back(rank);
+    wait_sent(p);
+    k = {rank, flow};
+    for (int n = 0; n < 8 && !held[p].exists(k); n++)
+      @(posedge clk);
+  endtask
+
+  // Drains every port and checks that nothing is lost and every credit comes back.
+  task automatic drain_all(int limit = 30000);
+    int waited = 0;
+    for (int p = 0; p < 4; p++)
+      ready_mode[p] = READY_ON;
+    while (waited < limit) begin
+      bit busy = 1'b0;
+      for (int p = 0; p < 4; p++)
+        if (has_entry(p) || held_count(p) > 0)
+          busy = 1'b1;
+      if (!busy)
+        break;
+      @(posedge clk);
+      waited++;
+    end
+    cycles(40);
+    for (int p = 0; p < 4; p++) begin
+      if (has_entry(p))
+        fail($sformatf("port %0d: %0d entries never sent", p, pend[p].size() + gen_left[p]));
+      if (held_count(p) > 0) begin
+        key_t k;
+        void'(held[p].first(k));
+        fail($sformatf("port %0d: %0d entries never left, the smallest rank %0d flow %0d enqueued at %0d",
+                       p, held_count(p), k[31:16], k[15:0], held[p][k]));
+      end
+      for (int i = 0; i < 4; i++)
+        if (credits[i][p] != LANE_CREDITS)
+          fail($sformatf("lane (%0d, %0d) holds %0d credits after the drain, expected %0d",
+                         i, p, credits[i][p], LANE_CREDITS));
+    end
+  endtask
+
+  // Compares the top's counters and the partitions' occupancy with the bench's own count.
+  task automatic check_counts();
+    longint value;
+    logic [31:0] word;
+    for (int p = 0; p < 4; p++) begin
+      ring_read_counter(16'h010 + 16'(8 * p), value);
+      if (value != accepted[p])
+        fail($sformatf("ENQ_COUNT[%0d] is %0d, the bench counted %0d", p, value, accepted[p]));
+      ring_read_counter(16'h012 + 16'(8 * p), value);
+      if (value != delivered[p])
+        fail($sformatf("DEQ_COUNT[%0d] is %0d, the bench counted %0d", p, value, delivered[p]));
+      ring_read(part_address(p, 1), word);
+      if (word !== 32'(held_count(p) > OUT_FIFO_DEPTH ? held_count(p) - OUT_FIFO_DEPTH : 0))
+        fail($sformatf("OCCUPANCY of port %0d is %0d with %0d held and %0d in the output FIFO",
+                       p, word, held_count(p), OUT_FIFO_DEPTH));
+    end
+  endtask
+
+  task automatic report_partitions(string label);
+    logic [31:0] splits;
+    logic [31:0] refills;
+    logic [31:0] lost;
+    for (int p = 0; p < 4; p++) begin
+      ring_read(part_address(p, 3), splits);
+      ring_read(part_address(p, 4), refills);
+      ring_read(part_address(p, 5), lost);
+      $display("%s port %0d: SPLIT_COUNT %0d REFILL_COUNT %0d LOST_SLOTS %0d", label, p, splits, refills, lost);
+    end
+  endtask
+
+  task automatic expect_partition_counter(int register, string name);
+    logic [31:0] value;
+    for (int p = 0; p < 4; p++) begin
+      ring_read(part_address(p, register), value);
+      if (value == 0)
+        fail($sformatf("port %0d: %s stayed zero, so the run missed its case", p, name));
+    end
+  endtask
+
+  // RESET DRIVERS
+  task automatic core_reset(real length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(real length_ns);
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_credits();
+    int waited = 0;
+    while (credit_phase <= LANE_CREDITS && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (credit_phase <= LANE_CREDITS)
+      fail("initial credits did not arrive after reset");
+  endtask
+
+  task automatic start_up(real length_ns);
+    #0.3;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+    wait_credits();
+  endtask
+
+  function automatic void finish_run();
+    $display("%s: %0d cycles, %0d entries enqueued, %0d core resets, last initial credit at edge %0d after release",
+             test_name, cycle, total_accepted, core_resets, first_credit_edge);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // RUNS
+  task automatic drain_port(int p, int limit = 20000);
+    int waited = 0;
+    @(posedge clk);
+    ready_mode[p] = READY_ON;
+    while ((has_entry(p) || held_count(p) > 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (held_count(p) > 0)
+      fail($sformatf("port %0d: %0d entries still held after %0d cycles of draining", p, held_count(p), limit));
+    ready_mode[p] = READY_OFF;
+    cycles(2);
+  endtask
+
+  task automatic send_shuffled_even(int p, int first, int count);
+    logic [15:0] ranks [$];
+    for (int n = 0; n < count; n++)
+      ranks.push_back(16'(first + 2 * n));
+    ranks.shuffle();
+    foreach (ranks[n])
+      pend[p].push_back(ranks[n]);
+  endtask
+
+  task automatic start_traffic(int span, int pct);
+    for (int p = 0; p < 4; p++) begin
+      gen_mode[p] = GEN_WINDOW;
+      gen_low[p] = 0;
+      gen_span[p] = span;
+      gen_left[p] = 1 << 30;
+      ready_mode[p] = READY_RANDOM;
+      ready_pct[p] = pct;
+    end
+  endtask
+
+  task automatic stop_traffic();
+    @(posedge clk);
+    for (int p = 0; p < 4; p++)
+      gen_left[p] = 0;
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    longint splits [4];
+    longint refills [4];
+    longint lost [4];
+    longint worst_ppm = 0;
+    logic [31:0] value;
+
+    watchdog_cycles = 70000;
+    start_up(30.0);
+
+    // fill
+    for (int p = 0; p < 4; p++) begin
+      gen_mode[p] = GEN_WINDOW;
+      gen_low[p] = 0;
+      gen_span[p] = 8192;
+      gen_left[p] = 3072;
+    end
+    wait_all_sent(20000);
+    for (int p = 0; p < 4; p++)
+      wait_held(p, 3072, 200);
+    cycles(50);
+    for (int p = 0; p < 4; p++) begin
+      ring_read(part_address(p, 3), value);
+      splits[p] = value;
+      ring_read(part_address(p, 4), value);
+      refills[p] = value;
+      ring_read(part_address(p, 5), value);
+      lost[p] = value;
+    end
+
+    // one enqueue and one dequeue per port and cycle
+    @(posedge clk);
+    link_mode = LINK_ROTATE;
+    for (int p = 0; p < 4; p++) begin
+      gen_left[p] = 1 << 30;
+      ready_mode[p] = READY_ON;
+    end
+    measuring = 1'b1;
+    cycles(20000);
+    measuring = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      gen_left[p] = 0;
+      ready_mode[p] = READY_OFF;
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      longint ppm = offered_slots[p] > 0 ? lost_slots[p] * 1000000 / offered_slots[p] : 1000000;
+      longint inserts = offered_slots[p] - lost_slots[p];
+      ring_read(part_address(p, 3), value);
+      splits[p] = longint'(value) - splits[p];
+      ring_read(part_address(p, 4), value);
+      refills[p] = longint'(value) - refills[p];
+      ring_read(part_address(p, 5), value);
+      lost[p] = longint'(value) - lost[p];
+      if (ppm > worst_ppm)
+        worst_ppm = ppm;
+      $display("workload port %0d: offered %0d lost %0d (%0d ppm), splits %0d refills %0d LOST_SLOTS %0d, inserts into sublists about %0d%% (14 per split)",
+               p, offered_slots[p], lost_slots[p], ppm, splits[p], refills[p], lost[p],
+               inserts > 0 ? splits[p] * 14 * 100 / inserts : 0);
+    end
+    $display("FIGURE enq_loss_ppm %0d", worst_ppm);
+    if (worst_ppm > LOSS_BOUND_PPM)
+      fail($sformatf("enq_loss_ppm %0d is above the bound of %0d", worst_ppm, LOSS_BOUND_PPM));
+
+    drain_all();
+    check_counts();
+  endtask
+
+  // LATENCY
+  task automatic run_latency();
+    int worst = 0;
+    key_t k;
+    longint value;
+
+    watchdog_cycles = 10000;
+    start_up(30.0);
+    for (int p = 0; p < 4; p++)
+      ready_mode[p] = READY_ON;
+    cycles(5);
+
+    for (int trial = 0; trial < 16; trial++) begin
+      int p = trial % 4;
+      int latency;
+      int enqueued;
+      @(posedge clk);
+      link_enable = 4'(1 << (trial / 4));
+      send_one(p, 16'($urandom()), k);
+      enqueued = held[p][k];
+      for (int n = 0; n < 40 && held[p].exists(k); n++)
+        @(posedge clk);
+      if (held[p].exists(k)) begin
+        fail($sformatf("port %0d: entry from link %0d did not leave in 40 cycles", p, trial / 4));
+        continue;
+      end
+      // The edge that loads deq_valid high is the one before the first edge that sees it,
+      // so the count of registers is valid_rise - enqueued.
+      latency = valid_rise[p] - enqueued;
+      if (latency > worst)
+        worst = latency;
+      cycles(3);
+    end
+    link_enable = 4'hf;
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > LATENCY_BOUND)
+      fail($sformatf("latency %0d cycles is above the bound of %0d", worst, LATENCY_BOUND));
+    cycles(20);
+    for (int p = 0; p < 4; p++) begin
+      ring_read_counter(16'h014 + 16'(8 * p), value);
+      if (value != 0)
+        fail($sformatf("WAIT_COUNT[%0d] is %0d without contention", p, value));
+    end
+    check_counts();
+  endtask
+
+  // CAPACITY
+  task automatic run_capacity();
+    logic [31:0] value;
+    longint waits;
+
+    watchdog_cycles = 100000;
+    start_up(30.0);
+    gen_mode[0] = GEN_RISE;
+    gen_next[0] = 1000;
+    gen_mode[1] = GEN_FALL;
+    gen_next[1] = 60000;
+    gen_mode[2] = GEN_EQUAL;
+    gen_low[2] = 30000;
+    gen_mode[3] = GEN_RANGE;
+    gen_low[3] = 0;
+    gen_span[3] = 65536;
+    for (int p = 0; p < 4; p++) begin
+      gen_step[p] = 1;
+      gen_left[p] = CAPACITY;
+    end
+    wait_all_sent(60000);
+    for (int p = 0; p < 4; p++) begin
+      wait_held(p, CAPACITY, 100);
+      if (held_count(p) != CAPACITY)
+        fail($sformatf("port %0d holds %0d entries, expected %0d", p, held_count(p), CAPACITY));
+    end
+    cycles(100);
+    check_counts();
+
+    // Entries beyond capacity wait in the lanes outside the order window, so they take the
+    // largest rank, which nothing can overtake.
+    for (int p = 0; p < 4; p++) begin
+      gen_mode[p] = GEN_EQUAL;
+      gen_low[p] = 65535;
+      gen_left[p] = 64;
+    end
+    cycles(600);
+    for (int p = 0; p < 4; p++) begin
+      ring_read(part_address(p, 1), value);
+      if (value > CAPACITY)
+        fail($sformatf("OCCUPANCY of port %0d is %0d, above the capacity", p, value));
+      ring_read_counter(16'h014 + 16'(8 * p), waits);
+      if (waits == 0)
+        fail($sformatf("WAIT_COUNT[%0d] stayed zero beyond capacity", p));
+    end
+
+    drain_all(40000);
+    check_counts();
+  endtask
+
+  // BOTTOM RANKS WITH THE EGRESS STALLED
+  task automatic run_bottom();
+    watchdog_cycles = 100000;
+    start_up(30.0);
+    for (int p = 0; p < 4; p++) begin
+      gen_mode[p] = GEN_RANGE;
+      gen_low[p] = 32768;
+      gen_span[p] = 8192;
+      gen_left[p] = 3000;
+    end
+    wait_all_sent(10000);
+
+    @(posedge clk);
+    gen_mode[0] = GEN_FALL;
+    gen_next[0] = 32767;
+    gen_step[0] = 1;
+    gen_mode[1] = GEN_FALL;
+    gen_next[1] = 32767;
+    gen_step[1] = 3;
+    gen_mode[2] = GEN_EQUAL;
+    gen_low[2] = 100;
+    gen_mode[3] = GEN_RANGE;
+    gen_low[3] = 0;
+    gen_span[3] = 32768;
+    for (int p = 0; p < 4; p++)
+      gen_left[p] = CAPACITY - 3000;
+    wait_all_sent(60000);
+    for (int p = 0; p < 4; p++) begin
+      wait_held(p, CAPACITY, 100);
+      if (held_count(p) != CAPACITY)
+        fail($sformatf("port %0d stopped at %0d entries with bottom ranks, expected %0d", p, held_count(p), CAPACITY));
+    end
+    cycles(100);
+    check_counts();
+    drain_all(40000);
+    check_counts();
+  endtask
+
+  // SPLITS AND EVICTIONS WITH SEARCHES IN FLIGHT
+  task automatic scenario_split(int p);
+    // front full of 100 to 163 behind ten entries for the output path, a sublist at 500
+    for (int trial = 0; trial < 4; trial++) begin
+      send_range(p, 90, 163);
+      send_range(p, 500, 530);
+      wait_sent(p);
+      cycles(ORDER_WINDOW + 20);
+      send(p, 300);
+      send_range(p, 200, 215);
+      cycles(p + 4 * trial);
+      pop_once(p);
+      wait_sent(p);
+      cycles(ORDER_WINDOW + 20);
+      drain_port(p);
+    end
+
+    // a full front ending at 500, pivot 600, then 100, a pop and 550
+    send_range(p, 90, 99);
+    send_range(p, 437, 500);
+    wait_sent(p);
+    cycles(ORDER_WINDOW + 20);
+    send_range(p, 600, 620);
+    wait_sent(p);
+    cycles(ORDER_WINDOW + 20);
+    pairs.push_back('{port: p, first: 16'd500, second: 16'd550});
+    send(p, 100);
+    cycles(p);
+    pop_once(p);
+    send(p, 550);
+    wait_sent(p);
+    cycles(ORDER_WINDOW + 20);
+    drain_port(p);
+
+    // splits with an insert every cycle, then dequeues start with the front full
+    gen_mode[p] = GEN_RANGE;
+    gen_low[p] = 1000;
+    gen_span[p] = 1000;
+    gen_left[p] = 1200;
+    wait_sent(p);
+    @(posedge clk);
+    ready_mode[p] = READY_ON;
+    gen_span[p] = 2000;
+    gen_left[p] = 800;
+    wait_sent(p);
+    drain_port(p);
+  endtask
+
+  task automatic run_split();
+    watchdog_cycles = 30000;
+    start_up(30.0);
+    link_mode = LINK_ROTATE;
+    fork
+      scenario_split(0);
+      scenario_split(1);
+      scenario_split(2);
+      scenario_split(3);
+    join
+    drain_all();
+    expect_partition_counter(3, "SPLIT_COUNT");
+    check_counts();
+  endtask
+
+  // INSERTS DURING REFILLS
+  task automatic scenario_refill(int p);
+    key_t k;
+    send_shuffled_even(p, 0, 3000);
+    wait_sent(p);
+    cycles(ORDER_WINDOW + 20);
+
+    // one insert a cycle below, inside and above the range being refilled
+    @(posedge clk);
+    ready_mode[p] = READY_ON;
+    gen_mode[p] = GEN_WINDOW;
+    gen_low[p] = 0;
+    gen_span[p] = 160;
+    gen_left[p] = 3000;
+    wait_sent(p);
+
+    // single odd ranks among the appended entries
+    for (int n = 0; n < 100 && held_count(p) > 300; n++) begin
+      send_one(p, 16'(int'(last_rank[p]) + 60 + 2 * $urandom_range(30) + 1), k);
+      watch(p, k, LATENCY_BOUND + ORDER_SLACK, 0, 1'b1);
+      cycles(12);
+    end
+    drain_port(p);
+  endtask
+
+  task automatic run_refill();
+    watchdog_cycles = 30000;
+    start_up(30.0);
+    link_mode = LINK_ROTATE;
+    fork
+      scenario_refill(0);
+      scenario_refill(1);
+      scenario_refill(2);
+      scenario_refill(3);
+    join
+    drain_all();
+    expect_partition_counter(4, "REFILL_COUNT");
+    check_counts();
+  endtask
+
+  // EGRESS STALLS
+  task automatic scenario_stall(int p);
+    key_t k;
+    send_shuffled_even(p, 0, 2000);
+    wait_sent(p);
+    cycles(20);
+
+    @(posedge clk);
+    ready_mode[p] = READY_BURSTS;
+    gen_mode[p] = GEN_WINDOW;
+    gen_low[p] = 0;
+    gen_span[p] = 200;
+    gen_left[p] = 3000;
+    wait_sent(p);
+    drain_port(p);
+
+    // a full output path of rank 1000, then rank 1
+    for (int n = 0; n < (p < 2 ? 8 : 12); n++)
+      send(p, 16'd1000);
+    wait_sent(p);
+    cycles(ORDER_WINDOW + 20);
+    send_one(p, 16'd1, k);
+    watch(p, k, 0, ORDER_SLACK, 1'b0);
+    cycles(ORDER_WINDOW + 20);
+    drain_port(p);
+  endtask
+
+  task automatic run_stall();
+    watchdog_cycles = 40000;
+    start_up(30.0);
+    fork
+      scenario_stall(0);
+      scenario_stall(1);
+      scenario_stall(2);
+      scenario_stall(3);
+    join
+    drain_all();
+    expect_partition_counter(4, "REFILL_COUNT");
+    check_counts();
+  endtask
+
+  // SPLITS AT THE BOTTOM AND BACK TO BACK
+  task automatic scenario_sublists(int p);
+    // the lowest sublist fills while the front drains
+    send_range(p, 0, 146, 2);
+    send_shuffled_even(p, 148, 240);
+    wait_sent(p);
+    cycles(ORDER_WINDOW + 20);
+    @(posedge clk);
+    ready_mode[p] = READY_ON;
+    gen_mode[p] = GEN_WINDOW;
+    gen_low[p] = 100 + 8 * p;
+    gen_span[p] = 80;
+    gen_left[p] = 1500;
+    wait_sent(p);
+    drain_port(p);
+
+    // two full neighbours take inserts in turn
+    send_range(p, 0, 73);
+    send_range(p, 10000, 10000 + 32 * 24 - 1);
+    wait_sent(p);
+    cycles(ORDER_WINDOW + 20);
+    for (int boundary = 10000 + 32 * 4; boundary < 10000 + 32 * 22; boundary += 32 * 4) begin
+      for (int n = 0; n < 20; n++) begin
+        send(p, 16'(boundary - 32 + $urandom_range(31)));
+        send(p, 16'(boundary + $urandom_range(31)));
+      end
+      wait_sent(p);
+      cycles(20);
+    end
+    cycles(ORDER_WINDOW + 20);
+    drain_port(p);
+  endtask
+
+  task automatic run_sublists();
+    watchdog_cycles = 30000;
+    start_up(30.0);
+    link_mode = LINK_ROTATE;
+    fork
+      scenario_sublists(0);
+      scenario_sublists(1);
+      scenario_sublists(2);
+      scenario_sublists(3);
+    join
+    drain_all();
+    report_partitions("sublists");
+    expect_partition_counter(3, "SPLIT_COUNT");
+    check_counts();
+  endtask
+
+  // CORE RESET
+  // A read in the first ring cycle after the release may meet the core still in reset, so
+  // an error response is accepted as well as the right value.
+  task automatic read_after_release(logic [15:0] address, logic [31:0] expected);
+    logic [1:0] op;
+    logic [31:0] data;
+    bit answered;
+    ring_access(OP_READ, address, 32'h0, op, data, answered, 1'b1);
+    if (answered && !(op === OP_ERROR || (op === OP_ACK && data === expected)))
+      fail($sformatf("read %h after reset: expected ack %h or an error, seen op %0d data %h",
+                     address, expected, op, data));
+  endtask
+
+  task automatic run_reset_core();
+    watchdog_cycles = 40000;
+    start_up(30.0);
+    start_traffic(2000, 70);
+
+    for (int r = 0; r < 4; r++) begin
+      real length = r == 2 ? 40.0 : RESET_MIN_NS;
+      cycles(1200 + 150 * r);
+      #(period_ns * (0.1 + 0.2 * r));
+      ready_mode = '{default: READY_ON};
+      core_reset(length);
+      read_after_release(r % 2 == 0 ? 16'h0000 : part_address(r, 0),
+                         r % 2 == 0 ? TOP_INFO : {22'd0, 2'(r), 8'(SUBLISTS)});
+      wait_credits();
+      ready_mode = '{default: READY_RANDOM};
+    end
+
+    // the ring answers every stop with an error during a long reset
+    rst_n = 1'b0;
+    expect_error(OP_READ, 16'h0000, 32'h0);
+    for (int p = 0; p < 4; p++)
+      expect_error(OP_WRITE, part_address(p, 6), 32'h1234);
+    expect_passing({OP_READ, 16'h6001, 32'h0});
+    #(3.3);
+    rst_n = 1'b1;
+    wait_credits();
+    expect_read(16'h0001, 32'h0);
+    expect_read(part_address(1, 6), 32'h0);
+
+    cycles(1500);
+    stop_traffic();
+    drain_all();
+    check_counts();
+  endtask
+
+  // RING RESET
+  logic [31:0] scratch [5];
+
+  function automatic logic [15:0] scratch_address(int stop);
+    return stop == 0 ? 16'h0001 : part_address(stop - 1, 6);
+  endfunction
+
+  task automatic write_scratches();
+    for (int stop = 0; stop < 5; stop++) begin
+      scratch[stop] = $urandom();
+      expect_write(scratch_address(stop), scratch[stop]);
+    end
+  endtask
+
+  task automatic check_scratches();
+    for (int stop = 0; stop < 5; stop++)
+      expect_read(scratch_address(stop), scratch[stop]);
+  endtask
+
+  // Reads a scratch register whose value is one of two after an interrupted write.
+  task automatic settle_scratch(int stop, logic [31:0] first, logic [31:0] second, bit at_once);
+    logic [1:0] op;
+    logic [31:0] data;
+    bit answered;
+    ring_access(OP_READ, scratch_address(stop), 32'h0, op, data, answered, at_once);
+    if (!answered)
+      return;
+    if (op !== OP_ACK || (data !== first && data !== second))
+      fail($sformatf("scratch of stop %0d after an interrupted write: expected %h or %h, seen op %0d data %h",
+                     stop, first, second, op, data));
+    scratch[stop] = data;
+  endtask
+
+  task automatic run_reset_ring();
+    logic [49:0] seen [$];
+
+    watchdog_cycles = 40000;
+    start_up(30.0);
+    start_traffic(2000, 70);
+    write_scratches();
+
+    for (int k = 0; k < 28; k++) begin
+      int stop = k % 5;
+      logic [31:0] old_value = scratch[stop];
+      logic [31:0] new_value = $urandom();
+      logic [1:0] op;
+      logic [31:0] data;
+      bit answered;
+      fork
+        ring_access(OP_WRITE, scratch_address(stop), new_value, op, data, answered);
+        begin
+          #(k * 2.5 + 0.7);
+          ring_reset(RESET_MIN_NS);
+          #(0.1);
+        end
+      join
+      if (answered && (op !== OP_ACK || data !== new_value))
+        fail($sformatf("write to stop %0d: expected ack %h, seen op %0d data %h", stop, new_value, op, data));
+      settle_scratch(stop, answered ? new_value : old_value, new_value, 1'b1);
+    end
+
+    // a flit sent during a ring reset is dropped
+    fork
+      ring_reset(60.0);
+      begin
+        #(12.0);
+        ring_send({OP_READ, 16'h0000, 32'h0}, 0, seen, 1'b1);
+        if (seen.size() != 0)
+          fail($sformatf("a request sent in ring reset was answered: %h", seen[0]));
+      end
+    join
+    check_scratches();
+
+    stop_traffic();
+    drain_all();
+    check_counts();
+    check_scratches();
+  endtask
+
+  // BOTH RESETS
+  task automatic run_reset_both();
+    watchdog_cycles = 60000;
+
+    // minimum length from the start state, then an access in the first cycle
+    #0.3;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    ring_rst_n = 1'b1;
+    rst_n = 1'b1;
+    read_after_release(16'h0000, TOP_INFO);
+    wait_credits();
+    start_traffic(2000, 70);
+    for (int stop = 0; stop < 5; stop++)
+      scratch[stop] = 0;
+    check_scratches();
+
+    // the core reset in each cycle of a ring transfer
+    for (int k = 0; k < 48; k++) begin
+      int stop = k % 5;
+      logic [31:0] new_value = $urandom();
+      logic [1:0] op;
+      logic [31:0] data;
+      bit answered;
+      cycles(30);
+      fork
+        ring_access(OP_WRITE, scratch_address(stop), new_value, op, data, answered);
+        begin
+          #(k * 1.25 + 0.3);
+          core_reset(RESET_MIN_NS);
+        end
+      join
+      if (!answered)
+        fail($sformatf("write to stop %0d with a core reset %0d steps in got no response", stop, k));
+      else if (op === OP_ACK && data !== new_value)
+        fail($sformatf("write to stop %0d acknowledged with data %h, expected %h", stop, data, new_value));
+      wait_credits();
+      for (int other = 0; other < 5; other++)
+        scratch[other] = 0;
+      if (answered && op === OP_ACK)
+        settle_scratch(stop, 32'h0, new_value, 1'b0);
+      else
+        settle_scratch(stop, 32'h0, 32'h0, 1'b0);
+    end
+    check_scratches();
+
+    // both resets in each cycle of a ring transfer
+    for (int k = 0; k < 24; k++) begin
+      int stop = k % 5;
+      logic [31:0] new_value = $urandom();
+      logic [1:0] op;
+      logic [31:0] data;
+      bit answered;
+      cycles(30);
+      fork
+        ring_access(OP_WRITE, scratch_address(stop), new_value, op, data, answered);
+        begin
+          #(k * 2.5 + 0.9);
+          fork
+            core_reset(RESET_MIN_NS);
+            ring_reset(RESET_MIN_NS);
+          join
+        end
+      join
+      if (answered && op === OP_ACK && data !== new_value)
+        fail($sformatf("write to stop %0d acknowledged with data %h, expected %h", stop, data, new_value));
+      wait_credits();
+      for (int other = 0; other < 5; other++)
+        scratch[other] = 0;
+      settle_scratch(stop, 32'h0, new_value, 1'b0);
+    end
+    check_scratches();
+
+    cycles(500);
+    stop_traffic();
+    drain_all();
+    check_counts();
+  endtask
+
+  // REGISTER RING
+  task automatic run_ring();
+    logic [1:0] op;
+    logic [31:0] data;
+    logic [49:0] seen [$];
+    longint value;
+    logic [15:0] top_unmapped [$] = '{16'h0002, 16'h000f, 16'h0016, 16'h0017, 16'h002e, 16'h0030, 16'h0100, 16'h0fff};
+    logic [15:0] part_unmapped [$] = '{16'h0008, 16'h000f, 16'h0010, 16'h0800, 16'h0fff};
+    int counts [4] = '{40, 90, 150, 230};
+
+    watchdog_cycles = 40000;
+    start_up(30.0);
+
+    // values after reset
+    expect_read(16'h0000, TOP_INFO);
+    expect_read(16'h0001, 32'h0);
+    for (int p = 0; p < 4; p++)
+      for (int w = 0; w < 6; w++)
+        expect_read(16'h0010 + 16'(8 * p + w), 32'h0);
+    for (int p = 0; p < 4; p++) begin
+      expect_read(part_address(p, 0), {22'd0, 2'(p), 8'(SUBLISTS)});
+      expect_read(part_address(p, 1), 32'h0);
+      expect_read(part_address(p, 2), 32'(SUBLISTS));
+      for (int w = 3; w < 8; w++)
+        expect_read(part_address(p, w), 32'h0);
+    end
+
+    // scratch registers
+    foreach (scratch[stop]) begin
+      expect_write(scratch_address(stop), 32'hffff_ffff);
+      expect_read(scratch_address(stop), 32'hffff_ffff);
+      expect_write(scratch_address(stop), 32'h0);
+      expect_read(scratch_address(stop), 32'h0);
+    end
+    write_scratches();
+    check_scratches();
+
+    // read-only registers refuse writes and keep their value
+    expect_error(OP_WRITE, 16'h0000, 32'hffff_ffff);
+    expect_read(16'h0000, TOP_INFO);
+    for (int p = 0; p < 4; p++)
+      for (int w = 0; w < 6; w++) begin
+        expect_error(OP_WRITE, 16'h0010 + 16'(8 * p + w), 32'hffff_ffff);
+        expect_read(16'h0010 + 16'(8 * p + w), 32'h0);
+      end
+    for (int p = 0; p < 4; p++) begin
+      for (int w = 0; w < 8; w++)
+        if (w != 6)
+          expect_error(OP_WRITE, part_address(p, w), 32'hffff_ffff);
+      expect_read(part_address(p, 0), {22'd0, 2'(p), 8'(SUBLISTS)});
+      expect_read(part_address(p, 2), 32'(SUBLISTS));
+      for (int w = 3; w < 8; w++)
+        if (w != 6)
+          expect_read(part_address(p, w), 32'h0);
+    end
+    check_scratches();
+
+    // registers that do not exist
+    foreach (top_unmapped[n]) begin
+      expect_error(OP_READ, top_unmapped[n], 32'h0);
+      expect_error(OP_WRITE, top_unmapped[n], 32'h5555_aaaa);
+    end
+    for (int p = 0; p < 4; p++)
+      foreach (part_unmapped[n]) begin
+        expect_error(OP_READ, part_address(p, int'(part_unmapped[n])), 32'h0);
+        expect_error(OP_WRITE, part_address(p, int'(part_unmapped[n])), 32'h5555_aaaa);
+      end
+    check_scratches();
+
+    // stops that do not exist, responses and a request to a busy stop
+    for (int stop = 5; stop < 16; stop++) begin
+      expect_passing({OP_READ, 4'(stop), 12'($urandom()), 32'($urandom())});
+      expect_passing({OP_WRITE, 4'(stop), 12'h001, 32'($urandom())});
+    end
+    for (int stop = 0; stop < 5; stop++) begin
+      expect_passing({OP_ACK, 4'(stop), 12'h001, 32'($urandom())});
+      expect_passing({OP_ERROR, 4'(stop), 12'h000, 32'h0});
+    end
+    for (int stop = 0; stop < 5; stop++) begin
+      logic [49:0] second = {OP_READ, 4'(stop), 12'h000, 32'h0};
+      @(negedge ring_clk);
+      ring_waiting = 1'b1;
+      ring_in_valid = 1'b1;
+      ring_in_data = {OP_READ, 4'(stop), 12'h000, 32'h0};
+      @(posedge ring_clk);
+      #1.0;
+      ring_send(second, 2, seen, 1'b1);
+      if (seen.size() != 2)
+        fail($sformatf("two requests to busy stop %0d gave %0d flits", stop, seen.size()));
+      else if (!(seen[0] === second && seen[1][49:48] === OP_ACK) && !(seen[1] === second && seen[0][49:48] === OP_ACK))
+        fail($sformatf("two requests to busy stop %0d gave %h and %h", stop, seen[0], seen[1]));
+    end
+    check_scratches();
+
+    // counters against the traffic sent
+    for (int p = 0; p < 4; p++) begin
+      gen_mode[p] = GEN_RANGE;
+      gen_low[p] = 0;
+      gen_span[p] = 4096;
+      gen_left[p] = counts[p];
+    end
+    wait_all_sent(2000);
+    cycles(100);
+    check_counts();
+    drain_all();
+    check_counts();
+    for (int p = 0; p < 4; p++) begin
+      ring_read_counter(16'h014 + 16'(8 * p), value);
+      if (value > cycle)
+        fail($sformatf("WAIT_COUNT[%0d] is %0d after %0d cycles", p, value, cycle));
+      ring_read(16'h0011 + 16'(8 * p), data);
+      if (data !== 32'h0)
+        fail($sformatf("ENQ_COUNT_HI[%0d] read again is %h", p, data));
+    end
+    check_scratches();
+  endtask
+
+  // WATCHDOG
+  longint watchdog_cycles = 200000;
+
+  always @(posedge clk)
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("show=%d", shown));
+    void'($urandom(seed));
+    $display("run %s seed %0d clock %.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":   run_workload();
+      "latency":    run_latency();
+      "capacity":   run_capacity();
+      "bottom":     run_bottom();
+      "split":      run_split();
+      "refill":     run_refill();
+      "stall":      run_stall();
+      "sublists":   run_sublists();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      "ring":       run_ring();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
