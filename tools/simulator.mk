@@ -1,0 +1,40 @@
+# Testbench runs and the four-state check in Poppy: make -f tools/simulator.mk sim-bench sim-xcheck
+# File lists and runs come from tb/bench.mk.
+
+include tb/bench.mk
+
+SIM_DIR ?= $(BENCH_DIR)/poppy
+SIM_OPTIONS ?= --threads 2 --build-threads 2
+
+.PHONY: sim-bench sim-xcheck
+
+$(SIM_DIR)/bench.f: $(BENCH_FILES)
+	@mkdir -p $(SIM_DIR)
+	printf '%s\n' $(BENCH_FILES) > $@
+
+$(SIM_DIR)/xcheck.f: $(BENCH_RTL) $(BENCH_CELLS) tb/gpifo_xcheck_tb.sv
+	@mkdir -p $(SIM_DIR)
+	printf '%s\n' $(BENCH_RTL) $(BENCH_CELLS) tb/gpifo_xcheck_tb.sv > $@
+
+sim-bench: $(SIM_DIR)/bench.f
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(SIM_DIR)/$$run.log; \
+	  timeout 1200 poppy sim $(SIM_OPTIONS) -f $(SIM_DIR)/bench.f --top gpifo_tb --seed $(BENCH_SEED) \
+	    +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -v '^$$' $$log | grep -v '^poppy: ' | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); result=pass; \
+	  else \
+	    failed=$$((failed + 1)); result=FAIL; \
+	  fi; \
+	  printf '%-12s %s %s\n' $$run $$result "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+sim-xcheck: $(SIM_DIR)/xcheck.f
+	timeout 600 poppy sim $(SIM_OPTIONS) -f $(SIM_DIR)/xcheck.f --top gpifo_xcheck_tb --seed $(BENCH_SEED) > $(SIM_DIR)/xcheck.log 2>&1; \
+	status=$$?; tail -5 $(SIM_DIR)/xcheck.log; \
+	[ $$status -eq 0 ] && [ "$$(grep -v '^$$' $(SIM_DIR)/xcheck.log | grep -v '^poppy: ' | tail -1)" = "BENCH PASS" ]
