@@ -48,11 +48,16 @@ module gpifo_enq
   output logic [SUBLIST_ID_W-1:0] split_claim_id,
   output logic [5:0]              split_claim_count,
   output logic [SUBLIST_ID_W-1:0] split_claim_new_id,
+  output logic [1:0]              split_claim_mode,
+  output logic [5:0]              split_claim_neighbour_count,
   input  logic                    split_pivot_valid,
   input  logic [RANK_W-1:0]       split_pivot,
   input  logic [5:0]              split_low_count,
   input  logic [5:0]              split_high_count,
+  input  logic [1:0]              split_pivot_mode,
   output logic                    split_pivot_accept,
+  output logic                    split_move_fit,
+  output logic [5:0]              split_move_base,
 
   input  logic                    release_valid,
   input  logic [SUBLIST_ID_W-1:0] release_id,
@@ -67,6 +72,9 @@ module gpifo_enq
   localparam logic [1:0] DEST_FRONT = 2'd0;
   localparam logic [1:0] DEST_SUBLIST = 2'd1;
   localparam logic [1:0] DEST_BUFFER = 2'd2;
+  localparam logic [1:0] MODE_SPLIT = 2'd0;
+  localparam logic [1:0] MODE_UP = 2'd1;
+  localparam logic [1:0] MODE_DOWN = 2'd2;
 
   // PIVOT ARRAY
   logic [N-1:0]              slot_valid;
@@ -157,12 +165,20 @@ module gpifo_enq
   logic op_drop0;
   logic op_open_bottom;
   logic op_remove;
+  logic op_pivot;
   logic op_split;
+  logic op_move_up;
+  logic op_move_down;
   logic op_open_top;
   logic drop0_ok;
   logic [N-1:0] split_hit;
   logic [N-1:0] split_keep;                      // slots at or below the split sublist
   logic [N-1:0] split_new;                       // slot that takes the new pivot
+  logic [N-1:0] split_below;
+  logic [N-1:0] move_neighbour;
+  logic [5:0]   neighbour_count;
+  logic [5:0]   neighbour_seen;                  // its count a cycle ago
+  logic         move_fit;
   logic [N-1:0] top_new;
 
   assign drop0_ok = slot_valid[0] && slot_count[0] < 6'd32;
@@ -186,8 +202,27 @@ module gpifo_enq
   assign refill_count = slot_count[0];
   assign refill_pivot = slot_pivot[0];
 
-  assign op_split = !evict_accept && !op_remove && split_pivot_valid && !array_changed;
-  assign split_pivot_accept = op_split;
+  // Rule 1: with no free ID, part of a full sublist moves into a neighbour, whose count the move
+  // takes at once. The move goes ahead only if it still fits, counted with a margin for the
+  // inserts of the last cycle and of this one; else the sublist keeps its entries.
+  assign op_pivot = !evict_accept && !op_remove && split_pivot_valid && !array_changed;
+  assign op_split = op_pivot && split_pivot_mode == MODE_SPLIT;
+  assign move_fit = 7'(neighbour_seen) + 7'(split_pivot_mode == MODE_UP ? split_high_count : split_low_count) <= 7'd29;
+  assign op_move_up = op_pivot && split_pivot_mode == MODE_UP && move_fit;
+  assign op_move_down = op_pivot && split_pivot_mode == MODE_DOWN && move_fit;
+  assign split_pivot_accept = op_pivot;
+  assign split_move_fit = move_fit;
+  assign split_move_base = neighbour_count;
+
+  always_comb begin
+    neighbour_count = '0;
+    for (int i = 0; i < N; i++)
+      neighbour_count |= move_neighbour[i] ? slot_count[i] : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    neighbour_seen <= neighbour_count;
+  end
 
   always_comb begin
     for (int i = 0; i < N; i++)
@@ -198,6 +233,8 @@ module gpifo_enq
     split_new[0] = 1'b0;
     for (int i = 1; i < N; i++)
       split_new[i] = split_hit[i-1];
+    split_below = {1'b0, split_hit[N-1:1]};
+    move_neighbour = split_pivot_mode == MODE_UP ? split_new : split_below;
     top_new[0] = !slot_valid[0];
     for (int i = 1; i < N; i++)
       top_new[i] = slot_valid[i-1] && !slot_valid[i];
@@ -207,6 +244,8 @@ module gpifo_enq
   logic       route_free;
   logic       split_redirect;
   logic       redirect_high;
+  logic       move_redirect;
+  logic       to_neighbour;
   logic [4:0] sel_count_eff;
   logic       decide_join;
   logic       want_open_top;
@@ -222,6 +261,9 @@ module gpifo_enq
   // R1: a route decided on the old array follows a split written in this cycle.
   assign split_redirect = op_split && match_valid && any_match && |(onehot & split_hit);
   assign redirect_high = match_entry.rank >= split_pivot;
+  assign move_redirect = (op_move_up || op_move_down) && match_valid && any_match
+                         && |(onehot & (split_hit | move_neighbour));
+  assign to_neighbour = |(onehot & move_neighbour) || (|(onehot & split_hit) && (op_move_up == redirect_high));
 
   // R2: ranks at or above the refilled pivot and above the last appended entry join the buffer.
   assign decide_join = (!any_match && refill_active && match_entry.rank >= refill_kept_pivot
@@ -234,10 +276,10 @@ module gpifo_enq
   // R6: a full highest sublist takes a rank at or above its largest entry by opening a new ID.
   // The new ID is opened a cycle after the wait is seen, while the array has not changed since.
 
-  assign want_open_top = any_match && !decide_join && !split_redirect && sel_full && sel_top
+  assign want_open_top = any_match && !decide_join && !split_redirect && !move_redirect && sel_full && sel_top
                          && match_entry.rank >= top_max;
   assign op_open_top = match_valid && open_top_wanted && !array_changed && free_any && route_free
-                       && !evict_accept && !op_remove && !op_split;
+                       && !evict_accept && !op_remove && !op_pivot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -245,7 +287,7 @@ module gpifo_enq
       array_changed <= 1'b0;
     end else begin
       open_top_wanted <= match_valid && want_open_top && !route_load;
-      array_changed <= evict_accept || op_remove || op_split || op_open_top;
+      array_changed <= evict_accept || op_remove || op_split || op_move_up || op_move_down || op_open_top;
     end
   end
 
@@ -273,6 +315,12 @@ module gpifo_enq
       if (split_redirect) begin
         next_id = redirect_high ? split_high_id : split_low_id;
         next_pos = redirect_high ? split_high_count[4:0] : split_low_count[4:0];
+      end else if (move_redirect) begin
+        next_id = to_neighbour ? split_high_id : split_low_id;
+        if (to_neighbour)
+          next_pos = neighbour_count[4:0] + (op_move_up ? split_high_count[4:0] : split_low_count[4:0]);
+        else
+          next_pos = op_move_up ? split_low_count[4:0] : split_high_count[4:0];
       end else if (op_open_top) begin
         next_id = free_id;
         next_pos = 5'd0;
@@ -287,7 +335,8 @@ module gpifo_enq
   assign head_pop = head_valid && (!match_valid || route_load);
 
   // R5: an insert to a full sublist waits and counts as a lost slot.
-  assign lost_slot = match_valid && any_match && !decide_join && !split_redirect && sel_full && !op_open_top;
+  assign lost_slot = match_valid && any_match && !decide_join && !split_redirect && !move_redirect && sel_full
+                     && !op_open_top;
 
   // SEARCH CORRECTION
   // R1: both search stages compare their ranks with a pivot written in this cycle, and the match vector shifts with the array.
@@ -297,7 +346,7 @@ module gpifo_enq
   logic [N-1:0]      compare_fixed;
   logic [N-1:0]      held_fixed;
 
-  assign new_pivot = evict_accept ? evict_rank : (op_split ? split_pivot : match_entry.rank);
+  assign new_pivot = evict_accept ? evict_rank : (op_pivot ? split_pivot : match_entry.rank);
   assign head_new_match = new_pivot <= head_entry.rank;
   assign held_new_match = new_pivot <= match_entry.rank;
 
@@ -317,6 +366,16 @@ module gpifo_enq
       for (int i = 0; i < N; i++) begin
         compare_fixed[i] = split_keep[i] ? compare_vec[i] : (split_new[i] ? head_new_match : compare_vec[(i + N - 1) % N]);
         held_fixed[i] = split_keep[i] ? match_vec[i] : (split_new[i] ? held_new_match : match_vec[(i + N - 1) % N]);
+      end
+    end else if (op_move_up) begin
+      for (int i = 0; i < N; i++) begin
+        compare_fixed[i] = compare_vec[i] || (move_neighbour[i] && head_new_match);
+        held_fixed[i] = match_vec[i] || (move_neighbour[i] && held_new_match);
+      end
+    end else if (op_move_down) begin
+      for (int i = 0; i < N; i++) begin
+        compare_fixed[i] = split_hit[i] ? head_new_match : compare_vec[i];
+        held_fixed[i] = split_hit[i] ? held_new_match : match_vec[i];
       end
     end else if (op_open_top) begin
       for (int i = 0; i < N; i++) begin
@@ -366,7 +425,8 @@ module gpifo_enq
   logic [5:0]        base_count [N];
   logic [RANK_W-1:0] base_pivot0;
 
-  assign route_to_sublist = route_load && next_dest == DEST_SUBLIST && !op_open_top && !split_redirect;
+  assign route_to_sublist = route_load && next_dest == DEST_SUBLIST && !op_open_top && !split_redirect
+                            && !move_redirect;
 
   always_comb begin
     for (int i = 0; i < N; i++)
@@ -416,6 +476,16 @@ module gpifo_enq
         end else begin
           slot_count[i] <= base_count[i];
         end
+      end else if (op_move_up && split_hit[i]) begin
+        slot_count[i] <= split_low_count + 6'(move_redirect && route_load && !to_neighbour);
+      end else if (op_move_up && move_neighbour[i]) begin
+        slot_pivot[i] <= split_pivot;
+        slot_count[i] <= neighbour_count + split_high_count + 6'(move_redirect && route_load && to_neighbour);
+      end else if (op_move_down && split_hit[i]) begin
+        slot_pivot[i] <= split_pivot;
+        slot_count[i] <= split_high_count + 6'(move_redirect && route_load && !to_neighbour);
+      end else if (op_move_down && move_neighbour[i]) begin
+        slot_count[i] <= neighbour_count + split_low_count + 6'(move_redirect && route_load && to_neighbour);
       end else if (op_open_top && top_new[i]) begin
         slot_pivot[i] <= match_entry.rank;
         slot_id[i] <= free_id;
@@ -470,6 +540,74 @@ module gpifo_enq
   logic [SUBLIST_ID_W-1:0] candidate_id;
   logic [5:0]              candidate_count;
   logic                    waited;
+  logic                    evict_waited;        // an eviction waits for a full lowest sublist
+  logic [N-1:0]            wait_target;
+
+  // Rule 1: when the waiting sublist has no free ID and no neighbour with room, the sublist next
+  // to the nearest one with room moves first, so entries pass along towards it. The search is
+  // registered over two cycles while the insert waits.
+  logic [N-1:0] room_vec;
+  logic [N-1:0] chain_up;                        // mover below the nearest room above the wait
+  logic [N-1:0] chain_down;                      // mover above the nearest room below it
+  logic [N-1:0] chain_pick;
+  logic         direct_room;
+
+  function automatic logic [N-1:0] highest_of(input logic [N-1:0] vec);
+    logic [N-1:0] above;
+    above = vec;
+    for (int d = 1; d < N; d = 2 * d) begin
+      for (int i = 0; i < N - d; i++)
+        above[i] = above[i] || above[i+d];
+    end
+    return vec & ~{1'b0, above[N-1:1]};
+  endfunction
+
+  always_comb begin
+    wait_target = '0;
+    if (waited)
+      wait_target = onehot & slot_valid;
+    else if (evict_waited)
+      wait_target[0] = slot_valid[0];
+    for (int i = 0; i < N; i++)
+      room_vec[i] = slot_valid[i] && slot_count[i] <= 6'(SUBLIST_ENTRIES - 5);
+    direct_room = ((({wait_target[N-2:0], 1'b0} | {1'b0, wait_target[N-1:1]}) & room_vec) != '0) || free_any;
+  end
+
+  logic [N-1:0] up_room;
+  logic [N-1:0] down_room;
+
+  always_comb begin
+    logic [N-1:0] above_wait;
+    logic [N-1:0] below_wait;
+    above_wait = wait_target;
+    below_wait = wait_target;
+    for (int d = 1; d < N; d = 2 * d) begin
+      for (int i = N - 1; i >= d; i--)
+        above_wait[i] = above_wait[i] || above_wait[i-d];
+      for (int i = 0; i < N - d; i++)
+        below_wait[i] = below_wait[i] || below_wait[i+d];
+    end
+    up_room = lowest_of(room_vec & above_wait & ~wait_target);
+    down_room = highest_of(room_vec & below_wait & ~wait_target);
+  end
+
+  always_ff @(posedge clk) begin
+    chain_up <= up_room >> 1;
+    chain_down <= down_room << 1;
+  end
+
+  always_comb begin
+    logic [SUBLIST_ID_W-1:0] wait_at;
+    logic [SUBLIST_ID_W-1:0] up_at;
+    logic [SUBLIST_ID_W-1:0] down_at;
+    wait_at = id_of(wait_target);
+    up_at = id_of(chain_up);
+    down_at = id_of(chain_down);
+    if (chain_down == '0 || (chain_up != '0 && up_at - wait_at <= wait_at - down_at))
+      chain_pick = chain_up;
+    else
+      chain_pick = chain_down;
+  end
 
   always_comb begin
     logic [N-1:0] near_vec;
@@ -478,8 +616,10 @@ module gpifo_enq
                          && !(top_mask[i] && top_rising) && !(i == 0 && bottom_falling);
       near_vec[i] = candidate_vec[i] && slot_count[i] >= 6'(SPLIT_THRESHOLD + 2);
     end
-    if (waited && (onehot & slot_valid) != '0)
-      candidate_onehot = onehot & slot_valid;
+    if (wait_target != '0 && direct_room)
+      candidate_onehot = wait_target;
+    else if (wait_target != '0 && chain_pick != '0)
+      candidate_onehot = chain_pick;
     else if (near_vec != '0)
       candidate_onehot = lowest_of(near_vec);
     else
@@ -495,7 +635,21 @@ module gpifo_enq
     if (!rst_n)
       candidate_any <= 1'b0;
     else
-      candidate_any <= candidate_vec != '0 || (waited && (onehot & slot_valid) != '0);
+      candidate_any <= candidate_vec != '0 || wait_target != '0;
+  end
+
+  // A claim needs a full first row, because the pivot sample is taken from it.
+  logic candidate_rows;
+  logic candidate_rows_next;
+
+  always_comb begin
+    candidate_rows_next = 1'b0;
+    for (int i = 0; i < N; i++)
+      candidate_rows_next |= candidate_onehot[i] && slot_count[i] >= 6'(ROW_ENTRIES);
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_rows <= candidate_rows_next;
   end
 
   always_comb begin
@@ -508,24 +662,77 @@ module gpifo_enq
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       waited <= 1'b0;
-    else
+      evict_waited <= 1'b0;
+    end else begin
       waited <= lost_slot && !want_open_top;
+      evict_waited <= evict_valid && !evict_accept && slot_valid[0] && slot_count[0][5] && !free_any;
+    end
   end
 
-  // A sublist whose halves are still being written is not claimed again.
-  assign split_claim = split_idle && candidate_any && free_any && !array_changed && !op_open_bottom
-                       && !op_open_top && !(chosen[0] && op_remove)
-                       && !(split_back_busy && (candidate_id == split_back_low_id || candidate_id == split_back_high_id));
+  // Rule 1: with no free ID the claim names the neighbour with more room instead, and it is made
+  // only once such a neighbour exists. A sublist whose halves are still being written is not
+  // claimed again, neither as the one to split nor as a neighbour.
+  logic [N-1:0]            up_vec;
+  logic [N-1:0]            down_vec;
+  logic [5:0]              up_count;
+  logic [5:0]              down_count;
+  logic [SUBLIST_ID_W-1:0] up_id;
+  logic [SUBLIST_ID_W-1:0] down_id;
+  logic                    up_ok;
+  logic                    down_ok;
+  logic [SUBLIST_ID_W-1:0] neighbour_id;
+  logic                    claim_ok;
+
+  function automatic logic held_back(input logic [SUBLIST_ID_W-1:0] id);
+    return split_back_busy && (id == split_back_low_id || id == split_back_high_id);
+  endfunction
+
+  always_comb begin
+    up_vec = {chosen[N-2:0], 1'b0} & slot_valid;
+    down_vec = {1'b0, chosen[N-1:1]};
+    up_count = '0;
+    down_count = '0;
+    up_id = '0;
+    down_id = '0;
+    for (int i = 0; i < N; i++) begin
+      up_count |= up_vec[i] ? slot_count[i] : '0;
+      up_id |= up_vec[i] ? slot_id[i] : '0;
+      down_count |= down_vec[i] ? slot_count[i] : '0;
+      down_id |= down_vec[i] ? slot_id[i] : '0;
+    end
+    up_ok = up_vec != '0 && up_count <= 6'(SUBLIST_ENTRIES - 5) && !held_back(up_id);
+    down_ok = down_vec != '0 && down_count <= 6'(SUBLIST_ENTRIES - 5) && !held_back(down_id)
+              && !(down_vec[0] && op_remove);
+    if (free_any) begin
+      split_claim_mode = MODE_SPLIT;
+      neighbour_id = free_id;
+      split_claim_neighbour_count = '0;
+      claim_ok = 1'b1;
+    end else if (up_ok && (!down_ok || up_count <= down_count)) begin
+      split_claim_mode = MODE_UP;
+      neighbour_id = up_id;
+      split_claim_neighbour_count = up_count;
+      claim_ok = 1'b1;
+    end else begin
+      split_claim_mode = MODE_DOWN;
+      neighbour_id = down_id;
+      split_claim_neighbour_count = down_count;
+      claim_ok = down_ok;
+    end
+  end
+
+  assign split_claim = split_idle && candidate_any && candidate_rows && claim_ok && !array_changed && !op_open_bottom
+                       && !op_open_top && !(chosen[0] && op_remove) && !held_back(candidate_id);
   assign split_claim_id = candidate_id;
   assign split_claim_count = candidate_count;
-  assign split_claim_new_id = free_id;
+  assign split_claim_new_id = neighbour_id;
 
   // FREE LIST UPDATE
   logic allocate;
 
-  assign allocate = op_open_bottom || op_open_top || split_claim;
+  assign allocate = op_open_bottom || op_open_top || (split_claim && split_claim_mode == MODE_SPLIT);
 
   logic [SUBLIST_ID_W-1:0] next_free_id;
   logic                    next_free_any;

@@ -102,6 +102,11 @@ module gpifo_part
   logic [SUBLIST_ID_W-1:0] split_claim_id;
   logic [5:0]              split_claim_count;
   logic [SUBLIST_ID_W-1:0] split_claim_new_id;
+  logic [1:0]              split_claim_mode;
+  logic [5:0]              split_claim_neighbour_count;
+  logic [1:0]              split_pivot_mode;
+  logic                    split_move_fit;
+  logic [5:0]              split_move_base;
   logic                    split_pivot_valid;
   logic [RANK_W-1:0]       split_pivot;
   logic [5:0]              split_low_count;
@@ -159,11 +164,16 @@ module gpifo_part
     .split_claim_id      (split_claim_id),
     .split_claim_count   (split_claim_count),
     .split_claim_new_id  (split_claim_new_id),
+    .split_claim_mode    (split_claim_mode),
+    .split_claim_neighbour_count (split_claim_neighbour_count),
     .split_pivot_valid   (split_pivot_valid),
     .split_pivot         (split_pivot),
     .split_low_count     (split_low_count),
     .split_high_count    (split_high_count),
+    .split_pivot_mode    (split_pivot_mode),
     .split_pivot_accept  (split_pivot_accept),
+    .split_move_fit      (split_move_fit),
+    .split_move_base     (split_move_base),
     .release_valid       (release_valid),
     .release_id          (refill_sublist),
     .pivot0_valid        (pivot0_valid),
@@ -271,6 +281,8 @@ module gpifo_part
     .claim_id      (split_claim_id),
     .claim_count   (split_claim_count),
     .claim_new_id  (split_claim_new_id),
+    .claim_mode    (split_claim_mode),
+    .claim_neighbour_count (split_claim_neighbour_count),
     .low_pending   (split_low_pending),
     .low_outside   (split_low_outside),
     .read_mask     (split_read_mask),
@@ -281,7 +293,10 @@ module gpifo_part
     .pivot         (split_pivot),
     .low_count     (split_low_count),
     .high_count    (split_high_count),
+    .pivot_mode    (split_pivot_mode),
     .pivot_accept  (split_pivot_accept),
+    .move_fit      (split_move_fit),
+    .move_base     (split_move_base),
     .route_valid   (route_to_sublist),
     .route_id      (route_id),
     .route_pos     (route_pos),

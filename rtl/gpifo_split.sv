@@ -1,4 +1,4 @@
-// Split engine: divides a sublist at the split threshold around a new pivot into its own ID and a free one.
+// Split engine: divides a sublist around a new pivot, or moves part of it into a neighbour when no ID is free.
 module gpifo_split
   import gpifo_pkg::*;
 (
@@ -17,6 +17,8 @@ module gpifo_split
   input  logic [SUBLIST_ID_W-1:0] claim_id,
   input  logic [5:0]              claim_count,
   input  logic [SUBLIST_ID_W-1:0] claim_new_id,
+  input  logic [1:0]              claim_mode,
+  input  logic [5:0]              claim_neighbour_count,
   input  logic                    low_pending,
   input  logic                    low_outside,
 
@@ -29,7 +31,10 @@ module gpifo_split
   output logic [RANK_W-1:0]       pivot,
   output logic [5:0]              low_count,
   output logic [5:0]              high_count,
+  output logic [1:0]              pivot_mode,
   input  logic                    pivot_accept,
+  input  logic                    move_fit,
+  input  logic [5:0]              move_base,
 
   input  logic                    route_valid,
   input  logic [SUBLIST_ID_W-1:0] route_id,
@@ -61,6 +66,9 @@ module gpifo_split
   localparam int E = SUBLIST_ENTRIES;
   localparam int HOLD = 8;
   localparam logic [1:0] KIND_SPLIT = 2'd2;
+  localparam logic [1:0] MODE_SPLIT = 2'd0;
+  localparam logic [1:0] MODE_UP = 2'd1;      // the entries above the pivot go to the next sublist up
+  localparam logic [1:0] MODE_DOWN = 2'd2;    // the entries below it go to the next sublist down
 
   // The engine works on two splits at once. The front half claims a sublist, reads it, picks
   // the pivot and counts the halves. At the pivot write it hands the words to the back half,
@@ -75,12 +83,17 @@ module gpifo_split
 
   front_state_t front;
   back_state_t  back;
+  logic [1:0]   front_mode;
+  logic [2:0]   sample_index;                // which entry of the sorted first row is the pivot
+  logic [5:0]   move_room;                   // room in the neighbour at the claim
+  logic         extreme_used;
   logic [5:0]   first_count;                 // entries counted when the sublist was claimed
   logic [5:0]   total;                       // entries including inserts held since the claim
   logic [7:0]   words_wanted;
   logic [7:0]   words_due;
 
   assign idle = front == FRONT_IDLE;
+  assign pivot_mode = front_mode;
   assign busy = front != FRONT_IDLE;
   assign back_busy = back != BACK_IDLE;
 
@@ -189,22 +202,63 @@ module gpifo_split
   end
 
   // PIVOT SAMPLE
-  // The middle of the first sorted row is taken as the new pivot. The row is sorted in the
-  // cycle its words arrive, while the other words may still be out.
+  // The middle of the first sorted row is taken as the new pivot of a split. A move takes an
+  // entry nearer the end that leaves, the nearer the less room the neighbour has. The row is
+  // sorted as soon as it is in the store, while the other words may still be out.
+  logic [5:0] claim_room;
+  logic [2:0] move_depth;
+
+  always_comb begin
+    claim_room = claim_neighbour_count <= 6'd29 ? 6'd29 - claim_neighbour_count : 6'd0;
+    if (claim_room >= 6'd16)
+      move_depth = 3'd3;
+    else if (claim_room >= 6'd12)
+      move_depth = 3'd2;
+    else if (claim_room >= 6'd8)
+      move_depth = 3'd1;
+    else
+      move_depth = 3'd0;
+  end
+
+  // When too many entries would move, the largest (or smallest) entry becomes the pivot. It comes
+  // from a two-stage tree over the store.
+  logic [RANK_W-1:0] group_extreme [8];
+  logic [RANK_W-1:0] store_extreme;
+
+  function automatic logic [RANK_W-1:0] pick(input logic [RANK_W-1:0] a, input logic [RANK_W-1:0] b,
+                                             input logic up);
+    return (up ? (b > a) : (b < a)) ? b : a;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic [RANK_W-1:0] best;
+    for (int g = 0; g < 8; g++) begin
+      best = store[4*g].rank;
+      for (int k = 1; k < 4; k++) begin
+        if (6'(4*g + k) < total)
+          best = pick(best, store[4*g+k].rank, front_mode == MODE_UP);
+      end
+      group_extreme[g] <= best;
+    end
+    best = group_extreme[0];
+    for (int g = 1; g < 8; g++) begin
+      if (6'(4*g) < total)
+        best = pick(best, group_extreme[g], front_mode == MODE_UP);
+    end
+    store_extreme <= best;
+  end
+
   logic [RANK_W-1:0] sample_in [ROW_ENTRIES];
   logic [RANK_W-1:0] sample_out [ROW_ENTRIES];
   logic [1:0]        sample_stage;
   logic              sample_start;
-  logic [E-1:0]      filled_next;
-
-  assign filled_next = filled | capture_slot;
 
   always_comb begin
     for (int k = 0; k < ROW_ENTRIES; k++)
-      sample_in[k] = capture_entry[k].rank;
+      sample_in[k] = store[k].rank;
   end
 
-  assign sample_start = front == FRONT_READ && sample_stage == 2'd0 && filled_next[ROW_ENTRIES-1:0] == '1;
+  assign sample_start = front == FRONT_READ && sample_stage == 2'd0 && filled[ROW_ENTRIES-1:0] == '1;
 
   gpifo_sort8 #(.WIDTH(RANK_W), .KEY_W(RANK_W)) u_sample (
     .clk       (clk),
@@ -214,8 +268,11 @@ module gpifo_split
   );
 
   // SIDE COUNTS
-  // Entries that tie with the pivot go low and high by turns, the first one low, so a sublist of
-  // equal ranks still splits and neither half is ever empty.
+  // In a split, entries that tie with the pivot go low and high by turns, the first one low, so a
+  // sublist of equal ranks still splits and neither half is ever empty. In a move they leave
+  // with the pivot, so that every move takes at least one entry. A move at the largest or the
+  // smallest entry takes exactly one copy of it, so that it fits whenever the neighbour has any
+  // room at all.
   logic [E-1:0] below;
   logic [E-1:0] equal;
   logic [E-1:0] goes_low;
@@ -223,14 +280,25 @@ module gpifo_split
   logic [1:0]   settle;
   logic [5:0]   low_sum;
 
+  logic [E-1:0] first_tie;
+
   always_comb begin
     logic [E-1:0] parity;
+    logic [E-1:0] tie_seen;
     parity = equal;
+    tie_seen = equal;
     for (int d = 1; d < E; d = 2 * d) begin
-      for (int i = E - 1; i >= d; i--)
+      for (int i = E - 1; i >= d; i--) begin
         parity[i] = parity[i] ^ parity[i-d];
+        tie_seen[i] = tie_seen[i] || tie_seen[i-d];
+      end
     end
-    sides = below | (equal & ~{parity[E-2:0], 1'b0});
+    first_tie = equal & ~{tie_seen[E-2:0], 1'b0};
+    case (front_mode)
+      MODE_UP:   sides = extreme_used ? (below | (equal & ~first_tie)) : below;
+      MODE_DOWN: sides = extreme_used ? first_tie : (below | equal);
+      default:   sides = below | (equal & ~{parity[E-2:0], 1'b0});
+    endcase
     low_sum = '0;
     for (int i = 0; i < E; i++)
       low_sum += 6'(sides[i] && 6'(i) < total);
@@ -246,8 +314,12 @@ module gpifo_split
     high_count <= total - low_sum;
   end
 
+  logic too_many;
+
+  assign too_many = front == FRONT_COUNT && settle == 2'd0 && front_mode != MODE_SPLIT && !extreme_used
+                    && (front_mode == MODE_UP ? high_count : low_count) > move_room;
   assign pivot_valid = front == FRONT_COUNT && settle == 2'd0 && back == BACK_IDLE && !low_outside
-                       && !store_route && !store_evict;
+                       && !store_route && !store_evict && !too_many;
 
   // FRONT CONTROL
   assign read_mask = front == FRONT_READ ? words_wanted : '0;
@@ -260,7 +332,7 @@ module gpifo_split
       words_due <= '0;
     end else begin
       words_due <= (words_due & ~captured) | (read_mask & read_grant);
-      filled <= filled_next;
+      filled <= filled | capture_slot;
       if (store_route)
         filled[route_pos] <= 1'b1;
       if (store_evict)
@@ -295,6 +367,13 @@ module gpifo_split
     if (idle && claim) begin
       low_id <= claim_id;
       high_id <= claim_new_id;
+      front_mode <= claim_mode;
+      move_room <= claim_room;
+      case (claim_mode)
+        MODE_UP:   sample_index <= 3'(ROW_ENTRIES - 1) - move_depth;
+        MODE_DOWN: sample_index <= move_depth;
+        default:   sample_index <= 3'(ROW_ENTRIES / 2);
+      endcase
       first_count <= claim_count;
       total <= claim_count;
     end else begin
@@ -307,21 +386,35 @@ module gpifo_split
       sample_stage <= sample_stage + 2'd1;
     else if (sample_stage == 2'd2) begin
       sample_stage <= 2'd3;
-      pivot <= sample_out[ROW_ENTRIES / 2];
+      pivot <= sample_out[sample_index];
+    end
+    if (idle)
+      extreme_used <= 1'b0;
+    else if (too_many) begin
+      extreme_used <= 1'b1;
+      pivot <= store_extreme;
     end
 
     // A change to the store takes two cycles to reach the sides and the counts.
-    if (front != FRONT_COUNT || store_write)
+    if (front != FRONT_COUNT || store_write || too_many)
       settle <= 2'd2;
     else if (settle != 2'd0)
       settle <= settle - 2'd1;
   end
 
   // HANDOVER
+  // The back half writes the side that stays as words. In a move the other side goes to the
+  // neighbour as single inserts after its last entry. A move that no longer fits the neighbour
+  // keeps every entry in place.
   entry_t       back_store [E];
   logic [E-1:0] back_low;
   logic [5:0]   back_total;
   logic         back_clk;
+  logic [1:0]   back_mode;
+  logic [5:0]   back_base;
+  logic         move_kept;
+
+  assign move_kept = front_mode != MODE_SPLIT && !move_fit;
 
   gpifo_clock_gate u_back_gate (
     .clk         (clk),
@@ -332,10 +425,32 @@ module gpifo_split
 
   always_ff @(posedge back_clk) begin
     back_store <= store;
-    back_low <= goes_low;
+    back_low <= move_kept ? '1 : goes_low;
     back_total <= total;
     back_low_id <= low_id;
     back_high_id <= high_id;
+    back_mode <= move_kept ? MODE_SPLIT : front_mode;
+    back_base <= move_base;
+  end
+
+  // Entries that move to the neighbour, one insert a cycle.
+  logic [E-1:0] push_left;
+  logic [E-1:0] push_pick;
+  logic [4:0]   push_slot;
+  logic [5:0]   pushed;
+  logic         push_valid;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    push_slot = '0;
+    for (int i = 0; i < E; i++) begin
+      push_pick[i] = push_left[i] && !seen;
+      if (push_pick[i])
+        push_slot = 5'(i);
+      seen = seen || push_left[i];
+    end
+    push_valid = seen;
   end
 
   // DISTRIBUTION
@@ -398,6 +513,10 @@ module gpifo_split
       low_words = 2'(low_fill != 2'd0);
       high_words = 2'(high_fill != 2'd0);
     end
+    if (back_mode == MODE_DOWN)
+      low_words = '0;
+    if (back_mode == MODE_UP)
+      high_words = '0;
     needed = {high_words == 2'd2, high_words != 2'd0, low_words == 2'd2, low_words != 2'd0};
     advance = 1'b1;
     for (int c = 0; c < 4; c++) begin
@@ -423,8 +542,8 @@ module gpifo_split
           write_data[w] <= {cat_low[4*w+3], cat_low[4*w+2], cat_low[4*w+1], cat_low[4*w]};
         end
         if (needed[2+w]) begin
-          write_addr[2+w] <= back_high_id;
-          write_macro[2+w] <= macro_of(back_high_id[1:0], high_word + 3'(w));
+          write_addr[2+w] <= back_mode == MODE_DOWN ? back_low_id : back_high_id;
+          write_macro[2+w] <= macro_of(back_mode == MODE_DOWN ? back_low_id[1:0] : back_high_id[1:0], high_word + 3'(w));
           write_data[2+w] <= {cat_high[4*w+3], cat_high[4*w+2], cat_high[4*w+1], cat_high[4*w]};
         end
       end
@@ -438,12 +557,15 @@ module gpifo_split
   logic                    take_hold_route;
   logic [3:0]              hold_base;
 
+  logic hold_release;
+
   assign take_hold_route = hold_route && route_ready;
-  assign release_valid = back == BACK_RELEASE && hold_count != 4'd0;
-  assign release_id = hold_id[0];
-  assign release_pos = hold_pos[0];
-  assign release_entry = hold_entry[0];
-  assign hold_base = hold_count - 4'(release_valid && release_ready);
+  assign hold_release = back == BACK_RELEASE && !push_valid && hold_count != 4'd0;
+  assign release_valid = (back != BACK_IDLE && push_valid) || hold_release;
+  assign release_id = push_valid ? back_high_id : hold_id[0];
+  assign release_pos = push_valid ? 5'(back_base + pushed) : hold_pos[0];
+  assign release_entry = push_valid ? back_store[push_slot] : hold_entry[0];
+  assign hold_base = hold_count - 4'(hold_release && release_ready);
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < HOLD; j++) begin
@@ -455,7 +577,7 @@ module gpifo_split
         hold_id[j] <= evict_id;
         hold_pos[j] <= evict_pos;
         hold_entry[j] <= evict_entry;
-      end else if (release_valid && release_ready && j < HOLD - 1) begin
+      end else if (hold_release && release_ready && j < HOLD - 1) begin
         hold_id[j] <= hold_id[j+1];
         hold_pos[j] <= hold_pos[j+1];
         hold_entry[j] <= hold_entry[j+1];
@@ -464,7 +586,7 @@ module gpifo_split
   end
 
   // BACK CONTROL
-  assign done = back == BACK_RELEASE && hold_count == 4'd0;
+  assign done = back == BACK_RELEASE && hold_count == 4'd0 && !push_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -493,11 +615,28 @@ module gpifo_split
             back <= BACK_RELEASE;
         end
         default: begin
-          if (hold_count == 4'd0)
+          if (done)
             back <= BACK_IDLE;
         end
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_left <= '0;
+    end else if (pivot_accept) begin
+      for (int i = 0; i < E; i++) begin
+        push_left[i] <= !move_kept && 6'(i) < total
+                        && ((front_mode == MODE_UP && !goes_low[i]) || (front_mode == MODE_DOWN && goes_low[i]));
+      end
+    end else if (release_ready && push_valid && back != BACK_IDLE) begin
+      push_left <= push_left & ~push_pick;
+    end
+    if (pivot_accept)
+      pushed <= '0;
+    else if (release_ready && push_valid && back != BACK_IDLE)
+      pushed <= pushed + 6'd1;
   end
 
   always_ff @(posedge clk) begin
