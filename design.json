@@ -62,7 +62,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload +seed=1",
+   "+test=latency +seed=1",
+   "+test=capacity +seed=1",
+   "+test=bottom +seed=1",
+   "+test=split +seed=1",
+   "+test=refill +seed=1",
+   "+test=stall +seed=1",
+   "+test=sublists +seed=1",
+   "+test=reset_core +seed=1",
+   "+test=reset_ring +seed=1",
+   "+test=reset_both +seed=1",
+   "+test=ring +seed=1"
   ]
  },
  "spec": "doc/specification.rst",
