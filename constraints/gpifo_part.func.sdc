@@ -27,7 +27,7 @@ source /opt/signoff/sdc.tcl
 # CORE PORTS
 # The top registers its side of every port too, so each side gets half the period.
 set core_clock [at_mean_arrival clk]
-set core_inputs [get_ports {enq_valid enq_data[*] deq_credit scan_en scan_in[*]}]
+set core_inputs [get_ports {enq_valid enq_data[*] deq_credit scan_in[*]}]
 set core_outputs [get_ports {enq_credit deq_valid deq_data[*] scan_out[*]}]
 set_input_delay {*}$core_clock -max 416 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
@@ -42,6 +42,13 @@ set_input_delay {*}$ring_clock -max 2500 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 2500 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# SCAN ENABLE
+# scan_en is low for the whole of functional operation and changes only with
+# the clocks stopped or slowed for test, so it has no clock here. It reaches
+# clock gates and scan flops of both domains, and one core period bounds it.
+set_max_delay 833 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # PARTITION NUMBER
 # part_id is tied at the top and never changes, so it has no clock. It reaches

@@ -37,9 +37,8 @@ set_output_delay {*}$core_clock -max 330 $dequeue_outputs
 set_output_delay {*}$core_clock -min 0 $dequeue_outputs
 
 # SCAN PORTS
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_clock -max 416.5 $scan_inputs
-set_input_delay {*}$core_clock -min 0 $scan_inputs
+set_input_delay {*}$core_clock -max 416.5 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 416.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
@@ -50,6 +49,13 @@ set_input_delay {*}$ring_clock -max 2500 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 2500 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# SCAN ENABLE
+# scan_en is low for the whole of functional operation and changes only with
+# the clocks stopped or slowed for test, so it has no clock here. It reaches
+# clock gates and scan flops of both domains, and one core period bounds it.
+set_max_delay 833 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # RESETS
 # Both resets assert asynchronously and release through the synchronizers of
