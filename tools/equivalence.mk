@@ -1,6 +1,8 @@
 # EQUIVALENCE OF THE PARTITION
 # The checker refuses paths through links and inputs in its own folder, so it
-# runs in the real build folder with its inputs one folder below.
+# runs in the real build folder with its inputs one folder below. scan_out is
+# taken off both designs, because the RTL ties it low and a stitched netlist
+# drives it from its chains.
 EQUIVALENCE_NETLIST ?= $(BUILD)/gpifo_part/synth.v
 EQUIVALENCE_STAGES ?= $(BUILD)/gpifo_part/stages
 EQUIVALENCE_DIR = $(BUILD)/gpifo_part/equivalence
@@ -39,9 +41,11 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/inputs
 	gatesyn ref --top gpifo_part $(addprefix --lib ,$(ASAP7_LIBS)) --threads $(THREADS) \
-	    --findings $(EQUIVALENCE_DIR)/inputs/reference.findings \
+	    --findings $(EQUIVALENCE_DIR)/inputs/reference.findings --remove-port scan_out \
 	    -o $(EQUIVALENCE_DIR)/inputs/reference.v $(SYNTH_PACKAGE) $(RTL_MODULES)
-	cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/netlist.v
+	perl -0pe 's/(module gpifo_part\s*\([^;]*?)\s*,\s*scan_out\b/$$1/; s/\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
+	    $(EQUIVALENCE_NETLIST) > $(EQUIVALENCE_DIR)/inputs/netlist.v
+	! grep -q 'output.*scan_out' $(EQUIVALENCE_DIR)/inputs/netlist.v
 	cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_DIR)/inputs/stages
 	printf '%s\n' "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_DIR)/job.yaml
 	cd $$(cd $(EQUIVALENCE_DIR) && pwd -P) && eqcheck --config job.yaml
