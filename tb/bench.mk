@@ -30,6 +30,7 @@ bench: $(BENCH_BIN)
 	@passed=0; failed=0; start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/logs/$$run.log; \
+	  run_start=$$(date +%s.%N); \
 	  timeout 120 $(BENCH_BIN) +test=$$run +seed=$(BENCH_SEED) +verilator+rand+reset+2 \
 	    +verilator+seed+$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
@@ -38,7 +39,8 @@ bench: $(BENCH_BIN)
 	  else \
 	    failed=$$((failed + 1)); result=FAIL; \
 	  fi; \
-	  printf '%-12s %s %s\n' $$run $$result "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  seconds=$$(awk -v a=$$run_start -v b=$$(date +%s.%N) 'BEGIN { printf "%.1f", b - a }'); \
+	  printf '%-12s %s %5s s  %s\n' $$run $$result $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "run time %.1f s\n", b - a }'; \
 	echo "$$passed passed, $$failed failed"; \

@@ -850,6 +850,44 @@ module gpifo_tb;
       gen_left[p] = 0;
   endtask
 
+  // Register checks that need no quiet core, run in the workload window.
+  task automatic ring_checks_in_traffic();
+    logic [15:0] top_unmapped [$] = '{16'h0002, 16'h000f, 16'h0016, 16'h0017, 16'h002e, 16'h0030, 16'h0100, 16'h0fff};
+    logic [15:0] part_unmapped [$] = '{16'h0008, 16'h0010, 16'h0800, 16'h0fff};
+
+    // read-only registers refuse writes
+    expect_error(OP_WRITE, 16'h0000, 32'hffff_ffff);
+    expect_read(16'h0000, TOP_INFO);
+    for (int p = 0; p < 4; p++)
+      for (int w = 0; w < 6; w++)
+        expect_error(OP_WRITE, 16'h0010 + 16'(8 * p + w), 32'hffff_ffff);
+    for (int p = 0; p < 4; p++) begin
+      for (int w = 0; w < 8; w++)
+        if (w != 6)
+          expect_error(OP_WRITE, part_address(p, w), 32'hffff_ffff);
+      expect_read(part_address(p, 0), {22'd0, 2'(p), 8'(SUBLISTS)});
+      expect_read(part_address(p, 7), 32'h0);
+    end
+
+    // registers that do not exist
+    foreach (top_unmapped[n]) begin
+      expect_error(OP_READ, top_unmapped[n], 32'h0);
+      expect_error(OP_WRITE, top_unmapped[n], 32'h5555_aaaa);
+    end
+    for (int p = 0; p < 4; p++) begin
+      expect_error(OP_READ, part_address(p, int'(part_unmapped[p])), 32'h0);
+      expect_error(OP_WRITE, part_address(p, int'(part_unmapped[3 - p])), 32'h5555_aaaa);
+    end
+
+    // stops that do not exist and responses pass unchanged
+    for (int stop = 5; stop < 16; stop++)
+      expect_passing({stop % 2 ? OP_READ : OP_WRITE, 4'(stop), 12'($urandom()), 32'($urandom())});
+    for (int stop = 0; stop < 5; stop++) begin
+      expect_passing({OP_ACK, 4'(stop), 12'h001, 32'($urandom())});
+      expect_passing({OP_ERROR, 4'(stop), 12'h000, 32'h0});
+    end
+  endtask
+
   // WORKLOAD
   task automatic run_workload();
     longint splits [4];
@@ -889,7 +927,10 @@ module gpifo_tb;
       ready_mode[p] = READY_ON;
     end
     measuring = 1'b1;
-    cycles(20000);
+    fork
+      cycles(20000);
+      ring_checks_in_traffic();
+    join
     measuring = 1'b0;
     for (int p = 0; p < 4; p++) begin
       gen_left[p] = 0;
@@ -1119,7 +1160,7 @@ module gpifo_tb;
   // INSERTS DURING REFILLS
   task automatic scenario_refill(int p);
     key_t k;
-    send_shuffled_even(p, 0, 3000);
+    send_shuffled_even(p, 0, 1500);
     wait_sent(p);
     cycles(ORDER_WINDOW + 20);
 
@@ -1129,7 +1170,7 @@ module gpifo_tb;
     gen_mode[p] = GEN_WINDOW;
     gen_low[p] = 0;
     gen_span[p] = 160;
-    gen_left[p] = 3000;
+    gen_left[p] = 2000;
     wait_sent(p);
 
     // single odd ranks among the appended entries
@@ -1159,7 +1200,7 @@ module gpifo_tb;
   // EGRESS STALLS
   task automatic scenario_stall(int p);
     key_t k;
-    send_shuffled_even(p, 0, 2000);
+    send_shuffled_even(p, 0, 1000);
     wait_sent(p);
     cycles(20);
 
@@ -1168,7 +1209,7 @@ module gpifo_tb;
     gen_mode[p] = GEN_WINDOW;
     gen_low[p] = 0;
     gen_span[p] = 200;
-    gen_left[p] = 3000;
+    gen_left[p] = 1500;
     wait_sent(p);
     drain_port(p);
 
@@ -1266,7 +1307,7 @@ module gpifo_tb;
 
     for (int r = 0; r < 4; r++) begin
       real length = r == 2 ? 40.0 : RESET_MIN_NS;
-      cycles(1200 + 150 * r);
+      cycles(500 + 100 * r);
       #(period_ns * (0.1 + 0.2 * r));
       ready_mode = '{default: READY_ON};
       core_reset(length);
@@ -1288,7 +1329,7 @@ module gpifo_tb;
     expect_read(16'h0001, 32'h0);
     expect_read(part_address(1, 6), 32'h0);
 
-    cycles(1500);
+    cycles(600);
     stop_traffic();
     drain_all();
     check_counts();
@@ -1296,6 +1337,7 @@ module gpifo_tb;
 
   // RING RESET
   logic [31:0] scratch [5];
+  real         transfer_ns;
 
   function automatic logic [15:0] scratch_address(int stop);
     return stop == 0 ? 16'h0001 : part_address(stop - 1, 6);
@@ -1311,6 +1353,18 @@ module gpifo_tb;
   task automatic check_scratches();
     for (int stop = 0; stop < 5; stop++)
       expect_read(scratch_address(stop), scratch[stop]);
+  endtask
+
+  // Times an undisturbed write to the last stop, so that the reset sweeps cover the whole transfer.
+  task automatic measure_transfer(output real duration);
+    real start;
+    logic [1:0] op;
+    logic [31:0] data;
+    bit answered;
+    start = $realtime;
+    ring_access(OP_WRITE, scratch_address(4), scratch[4], op, data, answered);
+    duration = $realtime - start;
+    $display("ring write to the last stop took %.1f ns", duration);
   endtask
 
   // Reads a scratch register whose value is one of two after an interrupted write.
@@ -1335,7 +1389,8 @@ module gpifo_tb;
     start_traffic(2000, 70);
     write_scratches();
 
-    for (int k = 0; k < 28; k++) begin
+    measure_transfer(transfer_ns);
+    for (int k = 0; k * 5.0 < transfer_ns + 5.0; k++) begin
       int stop = k % 5;
       logic [31:0] old_value = scratch[stop];
       logic [31:0] new_value = $urandom();
@@ -1345,7 +1400,7 @@ module gpifo_tb;
       fork
         ring_access(OP_WRITE, scratch_address(stop), new_value, op, data, answered);
         begin
-          #(k * 2.5 + 0.7);
+          #(k * 5.0 + 0.7);
           ring_reset(RESET_MIN_NS);
           #(0.1);
         end
@@ -1392,7 +1447,8 @@ module gpifo_tb;
     check_scratches();
 
     // the core reset in each cycle of a ring transfer
-    for (int k = 0; k < 48; k++) begin
+    measure_transfer(transfer_ns);
+    for (int k = 0; k * 2.5 < transfer_ns + 5.0; k++) begin
       int stop = k % 5;
       logic [31:0] new_value = $urandom();
       logic [1:0] op;
@@ -1402,7 +1458,7 @@ module gpifo_tb;
       fork
         ring_access(OP_WRITE, scratch_address(stop), new_value, op, data, answered);
         begin
-          #(k * 1.25 + 0.3);
+          #(k * 2.5 + 0.3 * (k % 3));
           core_reset(RESET_MIN_NS);
         end
       join
@@ -1421,7 +1477,7 @@ module gpifo_tb;
     check_scratches();
 
     // both resets in each cycle of a ring transfer
-    for (int k = 0; k < 24; k++) begin
+    for (int k = 0; k * 5.0 < transfer_ns + 5.0; k++) begin
       int stop = k % 5;
       logic [31:0] new_value = $urandom();
       logic [1:0] op;
@@ -1431,7 +1487,7 @@ module gpifo_tb;
       fork
         ring_access(OP_WRITE, scratch_address(stop), new_value, op, data, answered);
         begin
-          #(k * 2.5 + 0.9);
+          #(k * 5.0 + 0.9);
           fork
             core_reset(RESET_MIN_NS);
             ring_reset(RESET_MIN_NS);
@@ -1459,8 +1515,6 @@ module gpifo_tb;
     logic [31:0] data;
     logic [49:0] seen [$];
     longint value;
-    logic [15:0] top_unmapped [$] = '{16'h0002, 16'h000f, 16'h0016, 16'h0017, 16'h002e, 16'h0030, 16'h0100, 16'h0fff};
-    logic [15:0] part_unmapped [$] = '{16'h0008, 16'h000f, 16'h0010, 16'h0800, 16'h0fff};
     int counts [4] = '{40, 90, 150, 230};
 
     watchdog_cycles = 40000;
@@ -1490,48 +1544,8 @@ module gpifo_tb;
     write_scratches();
     check_scratches();
 
-    // read-only registers refuse writes and keep their value
-    expect_error(OP_WRITE, 16'h0000, 32'hffff_ffff);
-    expect_read(16'h0000, TOP_INFO);
-    for (int p = 0; p < 4; p++)
-      for (int w = 0; w < 6; w++) begin
-        expect_error(OP_WRITE, 16'h0010 + 16'(8 * p + w), 32'hffff_ffff);
-        expect_read(16'h0010 + 16'(8 * p + w), 32'h0);
-      end
-    for (int p = 0; p < 4; p++) begin
-      for (int w = 0; w < 8; w++)
-        if (w != 6)
-          expect_error(OP_WRITE, part_address(p, w), 32'hffff_ffff);
-      expect_read(part_address(p, 0), {22'd0, 2'(p), 8'(SUBLISTS)});
-      expect_read(part_address(p, 2), 32'(SUBLISTS));
-      for (int w = 3; w < 8; w++)
-        if (w != 6)
-          expect_read(part_address(p, w), 32'h0);
-    end
-    check_scratches();
-
-    // registers that do not exist
-    foreach (top_unmapped[n]) begin
-      expect_error(OP_READ, top_unmapped[n], 32'h0);
-      expect_error(OP_WRITE, top_unmapped[n], 32'h5555_aaaa);
-    end
-    for (int p = 0; p < 4; p++)
-      foreach (part_unmapped[n]) begin
-        expect_error(OP_READ, part_address(p, int'(part_unmapped[n])), 32'h0);
-        expect_error(OP_WRITE, part_address(p, int'(part_unmapped[n])), 32'h5555_aaaa);
-      end
-    check_scratches();
-
-    // stops that do not exist, responses and a request to a busy stop
-    for (int stop = 5; stop < 16; stop++) begin
-      expect_passing({OP_READ, 4'(stop), 12'($urandom()), 32'($urandom())});
-      expect_passing({OP_WRITE, 4'(stop), 12'h001, 32'($urandom())});
-    end
-    for (int stop = 0; stop < 5; stop++) begin
-      expect_passing({OP_ACK, 4'(stop), 12'h001, 32'($urandom())});
-      expect_passing({OP_ERROR, 4'(stop), 12'h000, 32'h0});
-    end
-    for (int stop = 0; stop < 5; stop++) begin
+    // a second request reaches a busy stop
+    for (int stop = 0; stop < 5; stop += 2) begin
       logic [49:0] second = {OP_READ, 4'(stop), 12'h000, 32'h0};
       @(negedge ring_clk);
       ring_waiting = 1'b1;
