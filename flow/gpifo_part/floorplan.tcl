@@ -77,9 +77,11 @@ foreach gap [list $channel_width $column_gap $channel_width] {
 lappend column_x $x
 set column_orient {MY R0 MY R0}
 
-set stack_height [expr {2 * $macro_height + 2 * $macro_halo}]
+# The two rows of macros leave a street between them, through which the
+# channels reach the east half on the lower layers.
+set stack_height [expr {2 * $macro_height + $macro_street}]
 set lower_y [snap_near [expr {$core_margin + ($core_top - $core_margin - $stack_height) / 2}] $macro_grid_y]
-set upper_y [snap_up [expr {$lower_y + $macro_height + 2 * $macro_halo}] $macro_grid_y]
+set upper_y [snap_up [expr {$lower_y + $macro_height + $macro_street}] $macro_grid_y]
 
 set index 0
 foreach channel {0 1} {
@@ -94,6 +96,25 @@ foreach channel {0 1} {
     }
   }
 }
+
+# CHANNELS
+# The channels are for the bank logic, the read registers and the hold
+# buffers of the macro inputs. Without a cap the placer fills them, and the
+# rows above, below and between the macros, with other logic, whose nets
+# then need more tracks across the macro block than it has. These caps steer
+# global placement only.
+foreach channel {0 1} {
+  set left [expr {[lindex $column_x [expr {2 * $channel}]] + $macro_width}]
+  set right [lindex $column_x [expr {2 * $channel + 1}]]
+  create_blockage -region [list $left $lower_y $right [expr {$upper_y + $macro_height}]] \
+    -max_density $channel_density
+}
+set block_right [expr {[lindex $column_x 3] + $macro_width + $macro_halo}]
+set stack_bottom [expr {$lower_y - $macro_halo}]
+set stack_top [expr {$upper_y + $macro_height + $macro_halo}]
+create_blockage -region [list $core_margin $core_margin $block_right $stack_bottom]
+create_blockage -region [list $core_margin [expr {$lower_y + $macro_height}] $block_right $upper_y]
+create_blockage -region [list $core_margin $stack_top $block_right $core_top]
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap \

@@ -19,6 +19,12 @@ scan_stitch_chains $scan_chains $lockup_master
 
 # TIMED PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven
+
+# The channel caps steer global placement only. The channels' taps lie under
+# them, which check_placement refuses, and repair may use the room.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

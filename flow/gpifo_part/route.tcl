@@ -12,7 +12,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 flow_hook route_start
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $reports/route.congestion.rpt
 estimate_parasitics -global_routing
 repair_design

@@ -20,7 +20,9 @@ set core_margin 1.08      ;# four rows
 set macro_halo 1.08
 set channel_width 12.96   ;# pin edge to pin edge
 set column_gap 2.16       ;# between the backs of two columns
+set macro_street 10.8     ;# between the two rows of macros
 set channel_tolerance 0.5
+set channel_density 40     ;# percent of a channel that cells may take
 set macro_grid_x 0.432    ;# sites and M5 tracks
 set macro_grid_y 2.16     ;# rows and M4 tracks
 
@@ -86,7 +88,9 @@ set spare_gates {
 set slvt_share_max 32.0
 
 # ROUTING
-set routing_adjustment 0.25
+# M2 keeps more in hand than the layers above, where the channels' nets
+# leave between the macros.
+set routing_adjustments {M2 0.25 M3 0.1 M4 0.1 M5 0.1 M6 0.1}
 set filler_cells {}
 foreach vt {L SL} {
   foreach cell {DECAPx10 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
