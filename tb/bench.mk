@@ -1,5 +1,3 @@
-# Top-level testbench in Verilator: make -f tb/bench.mk bench
-
 BENCH_DIR ?= build/tb
 BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.833

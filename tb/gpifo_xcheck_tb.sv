@@ -65,6 +65,15 @@ module gpifo_xcheck_tb;
     .scan_out       (scan_out)
   );
 
+  // CREDITS OF LANE (i, i)
+  int credits [4] = '{default: 0};
+  int sent [4] = '{default: 0};
+
+  always @(posedge clk)
+    for (int i = 0; i < 4; i++)
+      if (enq_credit[i][i] === 1'b1)
+        credits[i]++;
+
   // CORE OUTPUTS
   always @(posedge clk)
     if (judged) begin
@@ -97,15 +106,22 @@ module gpifo_xcheck_tb;
     rst_n = 1'b1;
     judged = 1'b1;
 
-    // one entry per port and a ring read, so that data is seen while valid
+    // 80 entries a port with the egress stalled, then a drain, so that data is seen while valid
     repeat (40) @(posedge clk);
-    @(negedge clk);
-    for (int i = 0; i < 4; i++) begin
-      enq_valid[i] = 1'b1;
-      enq_data[i] = {2'(i), 16'(100 + i), 16'(i)};
+    while (sent[0] < 80 || sent[1] < 80 || sent[2] < 80 || sent[3] < 80) begin
+      @(negedge clk);
+      for (int i = 0; i < 4; i++) begin
+        enq_valid[i] = credits[i] > 0 && sent[i] < 80;
+        enq_data[i] = {2'(i), 16'(1000 - 7 * sent[i]), 16'(sent[i])};
+        if (enq_valid[i]) begin
+          credits[i]--;
+          sent[i]++;
+        end
+      end
     end
     @(negedge clk);
     enq_valid = '0;
+    repeat (200) @(posedge clk);
     deq_ready = '1;
     @(negedge ring_clk);
     ring_in_valid = 1'b1;
