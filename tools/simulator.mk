@@ -1,10 +1,10 @@
-# Testbench runs and the four-state check in Poppy: make -f tools/simulator.mk sim-bench sim-xcheck
-# File lists and runs come from tb/bench.mk.
-
 include tb/bench.mk
 
 SIM_DIR ?= $(BENCH_DIR)/poppy
 SIM_OPTIONS ?= --threads 2 --build-threads 2
+# The bench runs with the design in two states from a random start, as in Verilator.
+# Unknowns after reset are the job of sim-xcheck.
+SIM_BENCH_OPTIONS ?= --two-state=random:$(BENCH_SEED) --two-state-module gpifo_top
 
 .PHONY: sim-bench sim-xcheck
 
@@ -20,7 +20,7 @@ sim-bench: $(SIM_DIR)/bench.f
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(SIM_DIR)/$$run.log; \
-	  timeout 1200 poppy sim $(SIM_OPTIONS) -f $(SIM_DIR)/bench.f --top gpifo_tb --seed $(BENCH_SEED) \
+	  timeout 1200 poppy sim $(SIM_OPTIONS) $(SIM_BENCH_OPTIONS) -f $(SIM_DIR)/bench.f --top gpifo_tb --seed $(BENCH_SEED) \
 	    +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  last=$$(grep -v '^$$' $$log | grep -v '^poppy: ' | tail -1); \
