@@ -24,8 +24,8 @@ if {$::env(ABSTRACT_FROM) in $clock_tree_stages} {
 }
 if {$::env(ABSTRACT_FROM) in $routed_stages} {
   extract_parasitics -ext_model_file $kit_rc_rules
-  write_spef $build/views/$level.spef
-  read_spef $build/views/$level.spef
+  write_spef $build/views/${level}_$view.spef
+  read_spef $build/views/${level}_$view.spef
 } else {
   estimate_parasitics -placement
 }

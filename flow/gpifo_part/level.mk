@@ -1,2 +1,3 @@
 STAGES := floorplan power place clock route
 RESULTS := abstract final picture check_floorplan
+PICTURE_FROM := place
