@@ -1011,7 +1011,7 @@ module gpifo_tb;
     logic [31:0] value;
     longint waits;
 
-    watchdog_cycles = 100000;
+    watchdog_cycles = 50000;
     start_up(30.0);
     gen_mode[0] = GEN_RISE;
     gen_next[0] = 1000;
@@ -1026,7 +1026,7 @@ module gpifo_tb;
       gen_step[p] = 1;
       gen_left[p] = CAPACITY;
     end
-    wait_all_sent(60000);
+    wait_all_sent(30000);
     for (int p = 0; p < 4; p++) begin
       wait_held(p, CAPACITY, 100);
       if (held_count(p) != CAPACITY)
@@ -1058,7 +1058,7 @@ module gpifo_tb;
 
   // BOTTOM RANKS WITH THE EGRESS STALLED
   task automatic run_bottom();
-    watchdog_cycles = 100000;
+    watchdog_cycles = 50000;
     start_up(30.0);
     for (int p = 0; p < 4; p++) begin
       gen_mode[p] = GEN_RANGE;
@@ -1082,7 +1082,7 @@ module gpifo_tb;
     gen_span[3] = 32768;
     for (int p = 0; p < 4; p++)
       gen_left[p] = CAPACITY - 3000;
-    wait_all_sent(60000);
+    wait_all_sent(25000);
     for (int p = 0; p < 4; p++) begin
       wait_held(p, CAPACITY, 100);
       if (held_count(p) != CAPACITY)
