@@ -27,12 +27,22 @@ source /opt/signoff/sdc.tcl
 # CORE PORTS
 # The top registers its side of every port too, so each side gets half the period.
 set core_clock [at_mean_arrival clk]
-set core_inputs [get_ports {enq_valid enq_data[*] deq_credit scan_in[*]}]
-set core_outputs [get_ports {enq_credit deq_valid deq_data[*] scan_out[*]}]
+set core_inputs [get_ports {enq_valid enq_data[*] deq_credit}]
+set core_outputs [get_ports {enq_credit deq_valid deq_data[*]}]
 set_input_delay {*}$core_clock -max 416 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 416 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# SCAN PORTS
+# scan_in and scan_out run straight to the top's pins on the south edge with
+# no register between, so the outside holds the top's own 416.5 ps pin budget
+# and about 200 ps of wire to the north pair (300 um). The chains must start
+# and end at flops beside these pins.
+set_input_delay {*}$core_clock -max 616 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 616 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
 # RING PORTS
 set ring_clock [at_mean_arrival ring_clk]
