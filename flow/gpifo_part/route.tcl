@@ -28,6 +28,7 @@ flow_hook route_global
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route.drc.rpt
+flow_hook route_detailed
 filler_placement $filler_cells
 check_placement
 flow_hook route_end

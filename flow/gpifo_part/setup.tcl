@@ -63,7 +63,7 @@ set routed_stages {route}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_advance 50.0   ;# ps ahead of the flops
-set tap_ps_per_um 0.5
+set tap_ps_per_um 0.2
 set hold_margin 5.0
 
 # PLACEMENT
