@@ -1,4 +1,4 @@
-// Behavioural reference of gpifo_top at its pins, with the cycle timing of the interface note.
+// Behavioural reference of gpifo_top at its pins, cycle by cycle.
 module gpifo_model (
   input  logic        clk,
   input  logic        rst_n,

@@ -2,7 +2,7 @@
 // Self-checking top-level testbench of gpifo_top, one run per +test plusarg.
 module gpifo_tb;
 
-  // LIMITS OF THE INTERFACE NOTE
+  // LIMITS
   localparam int SUBLISTS = gpifo_pkg::SUBLISTS;
   localparam int CAPACITY = SUBLISTS * 32;
   localparam logic [31:0] TOP_INFO = {20'd0, 4'd4, 8'(SUBLISTS)};
