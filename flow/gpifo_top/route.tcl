@@ -23,9 +23,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement
+flow_hook route_global
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route.drc.rpt
+flow_hook route_detailed
 filler_placement $fill_cells
 global_connect
 check_placement
