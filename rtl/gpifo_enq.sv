@@ -203,16 +203,24 @@ module gpifo_enq
   assign refill_pivot = slot_pivot[0];
 
   // Rule 1: with no free ID, part of a full sublist moves into a neighbour, whose count the move
-  // takes at once. The move goes ahead only if it still fits, counted with a margin for the
-  // inserts of the last cycle and of this one; else the sublist keeps its entries.
-  assign op_pivot = !evict_accept && !op_remove && split_pivot_valid && !array_changed;
+  // takes at once. The neighbour's count is registered, so a move waits for a cycle in which the
+  // neighbour took no entry. The move goes ahead only if it still fits with a margin; else the
+  // sublist keeps its entries.
+  logic neighbour_touched;
+  logic neighbour_settled;                       // no change to the array or the neighbour for two cycles
+  logic array_changed_before;
+  logic fit_seen;                                // the move fits, by the counts of the last cycle
+
+  assign neighbour_settled = !neighbour_touched && !array_changed_before;
+  assign op_pivot = !evict_accept && !op_remove && split_pivot_valid && !array_changed
+                    && (split_pivot_mode == MODE_SPLIT || neighbour_settled);
   assign op_split = op_pivot && split_pivot_mode == MODE_SPLIT;
-  assign move_fit = 7'(neighbour_seen) + 7'(split_pivot_mode == MODE_UP ? split_high_count : split_low_count) <= 7'd29;
+  assign move_fit = fit_seen;
   assign op_move_up = op_pivot && split_pivot_mode == MODE_UP && move_fit;
   assign op_move_down = op_pivot && split_pivot_mode == MODE_DOWN && move_fit;
   assign split_pivot_accept = op_pivot;
   assign split_move_fit = move_fit;
-  assign split_move_base = neighbour_count;
+  assign split_move_base = neighbour_seen;
 
   always_comb begin
     neighbour_count = '0;
@@ -222,6 +230,14 @@ module gpifo_enq
 
   always_ff @(posedge clk) begin
     neighbour_seen <= neighbour_count;
+    fit_seen <= 7'(neighbour_count) + 7'(split_pivot_mode == MODE_UP ? split_high_count : split_low_count) <= 7'd31;
+    if (!rst_n) begin
+      neighbour_touched <= 1'b1;
+      array_changed_before <= 1'b1;
+    end else begin
+      neighbour_touched <= (route_to_sublist && |(onehot & move_neighbour)) || (op_drop0 && move_neighbour[0]);
+      array_changed_before <= array_changed;
+    end
   end
 
   always_comb begin
@@ -275,6 +291,9 @@ module gpifo_enq
 
   // R6: a full highest sublist takes a rank at or above its largest entry by opening a new ID.
   // The new ID is opened a cycle after the wait is seen, while the array has not changed since.
+  // Its pivot comes from a copy of the waiting rank, which keeps the fanout to the pivot array
+  // off the search register.
+  logic [RANK_W-1:0] open_top_rank;
 
   assign want_open_top = any_match && !decide_join && !split_redirect && !move_redirect && sel_full && sel_top
                          && match_entry.rank >= top_max;
@@ -292,6 +311,7 @@ module gpifo_enq
   end
 
   always_ff @(posedge clk) begin
+    open_top_rank <= match_entry.rank;
     split_hit <= split_hit_next;
     split_keep <= split_keep_next;
     if (!rst_n)
@@ -318,7 +338,7 @@ module gpifo_enq
       end else if (move_redirect) begin
         next_id = to_neighbour ? split_high_id : split_low_id;
         if (to_neighbour)
-          next_pos = neighbour_count[4:0] + (op_move_up ? split_high_count[4:0] : split_low_count[4:0]);
+          next_pos = neighbour_seen[4:0] + (op_move_up ? split_high_count[4:0] : split_low_count[4:0]);
         else
           next_pos = op_move_up ? split_low_count[4:0] : split_high_count[4:0];
       end else if (op_open_top) begin
@@ -334,8 +354,17 @@ module gpifo_enq
   assign join_load = route_load && next_dest == DEST_BUFFER;
   assign head_pop = head_valid && (!match_valid || route_load);
 
-  // R5: an insert to a full sublist waits and counts as a lost slot.
-  assign lost_slot = match_valid && any_match && !decide_join && !split_redirect && !move_redirect && sel_full
+  // R5: an insert to a full sublist waits and counts as a lost slot, a cycle later.
+  logic waiting_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lost_slot <= 1'b0;
+    else
+      lost_slot <= waiting_full;
+  end
+
+  assign waiting_full = match_valid && any_match && !decide_join && !split_redirect && !move_redirect && sel_full
                      && !op_open_top;
 
   // SEARCH CORRECTION
@@ -346,7 +375,7 @@ module gpifo_enq
   logic [N-1:0]      compare_fixed;
   logic [N-1:0]      held_fixed;
 
-  assign new_pivot = evict_accept ? evict_rank : (op_pivot ? split_pivot : match_entry.rank);
+  assign new_pivot = evict_accept ? evict_rank : (op_pivot ? split_pivot : open_top_rank);
   assign head_new_match = new_pivot <= head_entry.rank;
   assign held_new_match = new_pivot <= match_entry.rank;
 
@@ -480,14 +509,14 @@ module gpifo_enq
         slot_count[i] <= split_low_count + 6'(move_redirect && route_load && !to_neighbour);
       end else if (op_move_up && move_neighbour[i]) begin
         slot_pivot[i] <= split_pivot;
-        slot_count[i] <= neighbour_count + split_high_count + 6'(move_redirect && route_load && to_neighbour);
+        slot_count[i] <= neighbour_seen + split_high_count + 6'(move_redirect && route_load && to_neighbour);
       end else if (op_move_down && split_hit[i]) begin
         slot_pivot[i] <= split_pivot;
         slot_count[i] <= split_high_count + 6'(move_redirect && route_load && !to_neighbour);
       end else if (op_move_down && move_neighbour[i]) begin
-        slot_count[i] <= neighbour_count + split_low_count + 6'(move_redirect && route_load && to_neighbour);
+        slot_count[i] <= neighbour_seen + split_low_count + 6'(move_redirect && route_load && to_neighbour);
       end else if (op_open_top && top_new[i]) begin
-        slot_pivot[i] <= match_entry.rank;
+        slot_pivot[i] <= open_top_rank;
         slot_id[i] <= free_id;
         slot_count[i] <= 6'd1;
       end else begin
@@ -500,7 +529,7 @@ module gpifo_enq
 
   always_ff @(posedge clk) begin
     if (op_open_top)
-      top_max <= match_entry.rank;
+      top_max <= open_top_rank;
     else if (op_open_bottom && !slot_valid[0])
       top_max <= evict_rank;
     else if (route_load && next_dest == DEST_SUBLIST && sel_top && match_entry.rank > top_max)
@@ -570,7 +599,12 @@ module gpifo_enq
       wait_target[0] = slot_valid[0];
     for (int i = 0; i < N; i++)
       room_vec[i] = slot_valid[i] && slot_count[i] <= 6'(SUBLIST_ENTRIES - 5);
-    direct_room = ((({wait_target[N-2:0], 1'b0} | {1'b0, wait_target[N-1:1]}) & room_vec) != '0) || free_any;
+  end
+
+  // Whether the waiting sublist can split or move at once is known a cycle late, which a wait of
+  // many cycles does not notice.
+  always_ff @(posedge clk) begin
+    direct_room <= ((({wait_target[N-2:0], 1'b0} | {1'b0, wait_target[N-1:1]}) & room_vec) != '0) || free_any;
   end
 
   logic [N-1:0] up_room;
@@ -596,17 +630,18 @@ module gpifo_enq
     chain_down <= down_room << 1;
   end
 
-  always_comb begin
-    logic [SUBLIST_ID_W-1:0] wait_at;
+  logic [SUBLIST_ID_W-1:0] wait_at;
+
+  always_ff @(posedge clk) begin
     logic [SUBLIST_ID_W-1:0] up_at;
     logic [SUBLIST_ID_W-1:0] down_at;
-    wait_at = id_of(wait_target);
     up_at = id_of(chain_up);
     down_at = id_of(chain_down);
+    wait_at <= id_of(wait_target);
     if (chain_down == '0 || (chain_up != '0 && up_at - wait_at <= wait_at - down_at))
-      chain_pick = chain_up;
+      chain_pick <= chain_up;
     else
-      chain_pick = chain_down;
+      chain_pick <= chain_down;
   end
 
   always_comb begin
@@ -640,16 +675,11 @@ module gpifo_enq
 
   // A claim needs a full first row, because the pivot sample is taken from it.
   logic candidate_rows;
-  logic candidate_rows_next;
 
   always_comb begin
-    candidate_rows_next = 1'b0;
+    candidate_rows = 1'b0;
     for (int i = 0; i < N; i++)
-      candidate_rows_next |= candidate_onehot[i] && slot_count[i] >= 6'(ROW_ENTRIES);
-  end
-
-  always_ff @(posedge clk) begin
-    candidate_rows <= candidate_rows_next;
+      candidate_rows |= chosen[i] && slot_count[i] >= 6'(ROW_ENTRIES);
   end
 
   always_comb begin
@@ -666,7 +696,7 @@ module gpifo_enq
       waited <= 1'b0;
       evict_waited <= 1'b0;
     end else begin
-      waited <= lost_slot && !want_open_top;
+      waited <= waiting_full && !want_open_top;
       evict_waited <= evict_valid && !evict_accept && slot_valid[0] && slot_count[0][5] && !free_any;
     end
   end

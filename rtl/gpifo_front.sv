@@ -132,11 +132,19 @@ module gpifo_front
 
   // APPEND
   // The append takes the free tail after the insert. An insert that lands on the first tail slot
-  // collides with it, and then the insert is written and the append waits a cycle.
-  logic [6:0]   room;
-  logic [2:0]   append_want;
-  logic         collision;
-  logic [S-1:0] tail_start;
+  // collides with it, and then the insert is written and the append waits a cycle. The test
+  // compares the insert with the last entry, which is shorter than waiting for the insert slot.
+  logic [6:0]        room;
+  logic [2:0]        append_want;
+  logic              collision;
+  logic [S-1:0]      tail_start;
+  logic [RANK_W-1:0] tail_rank;
+
+  always_comb begin
+    tail_rank = '0;
+    for (int i = 0; i < S; i++)
+      tail_rank |= (7'(i) == fill - 7'd1) ? slots[i].rank : '0;
+  end
 
   always_comb begin
     room = 7'(S - 1) - fill;
@@ -150,7 +158,7 @@ module gpifo_front
       if (32'(room) < 32'(append_want))
         append_want = room[2:0];
     end
-    collision = write_insert && !shifted_valid[S-1] && (shifted_valid == shifted_below);
+    collision = insert_valid && !above_lowest && (fill <= 7'd1 || insert_entry.rank >= tail_rank);
     append_count = collision ? 3'd0 : append_want;
     for (int i = 0; i < S; i++)
       tail_start[i] = !inserted_valid[i] && (i == 0 || inserted_valid[(i + S - 1) % S]);

@@ -74,12 +74,12 @@ module gpifo_refill
   endfunction
 
   // WORD READS
-  // Words are read one at a time into a two-word queue. Reads stay ahead of the queue by at
+  // Words are read one at a time into a three-word queue. Reads stay ahead of the queue by at
   // most its depth, so a word always finds a place when it arrives.
   logic [7:0]   read_pick;
   logic [7:0]   captured;
-  logic [127:0] word_data [2];
-  logic [2:0]   word_valid [2];               // entries of the word that belong to the sublist
+  logic [127:0] word_data [3];
+  logic [2:0]   word_valid [3];               // entries of the word that belong to the sublist
   logic [1:0]   word_count;
   logic [1:0]   reads_out;
   logic         word_arrives;
@@ -96,7 +96,8 @@ module gpifo_refill
     end
   end
 
-  assign read_mask = (active && !draining && (word_count + reads_out - 2'(take_word)) <= 2'd1) ? read_pick : '0;
+  // The read request depends on registers only, because it enters the macro arbitration.
+  assign read_mask = (active && !draining && (3'(word_count) + 3'(reads_out)) <= 3'd2) ? read_pick : '0;
 
   always_comb begin
     logic [1:0] row;
@@ -193,6 +194,8 @@ module gpifo_refill
     if (take_word) begin
       word_data[0] <= word_data[1];
       word_valid[0] <= word_valid[1];
+      word_data[1] <= word_data[2];
+      word_valid[1] <= word_valid[2];
     end
     if (word_arrives && staying == 2'd0) begin
       word_data[0] <= arriving_sorted;
@@ -201,6 +204,10 @@ module gpifo_refill
     if (word_arrives && staying == 2'd1) begin
       word_data[1] <= arriving_sorted;
       word_valid[1] <= arriving_valid;
+    end
+    if (word_arrives && staying == 2'd2) begin
+      word_data[2] <= arriving_sorted;
+      word_valid[2] <= arriving_valid;
     end
   end
 

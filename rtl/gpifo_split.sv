@@ -223,29 +223,45 @@ module gpifo_split
   // When too many entries would move, the largest (or smallest) entry becomes the pivot. It comes
   // from a two-stage tree over the store.
   logic [RANK_W-1:0] group_extreme [8];
+  logic [RANK_W-1:0] pair_extreme [2];
   logic [RANK_W-1:0] store_extreme;
+  logic [7:0]        group_used;
+  logic              upper_used;                 // slots 16 and up hold entries
 
   function automatic logic [RANK_W-1:0] pick(input logic [RANK_W-1:0] a, input logic [RANK_W-1:0] b,
                                              input logic up);
     return (up ? (b > a) : (b < a)) ? b : a;
   endfunction
 
-  always_ff @(posedge clk) begin
-    logic [RANK_W-1:0] best;
-    for (int g = 0; g < 8; g++) begin
-      best = store[4*g].rank;
-      for (int k = 1; k < 4; k++) begin
-        if (6'(4*g + k) < total)
-          best = pick(best, store[4*g+k].rank, front_mode == MODE_UP);
+  logic [RANK_W-1:0] slot_rank [E];
+  logic [RANK_W-1:0] group_next [8];
+  logic [RANK_W-1:0] pair_next [2];
+
+  // Unused slots repeat the first slot of their group, so they never win.
+  always_comb begin
+    for (int i = 0; i < E; i++)
+      slot_rank[i] = 6'(i) < total ? store[i].rank : store[i & ~3].rank;
+    for (int g = 0; g < 8; g++)
+      group_next[g] = pick(pick(slot_rank[4*g], slot_rank[4*g+1], front_mode == MODE_UP),
+                           pick(slot_rank[4*g+2], slot_rank[4*g+3], front_mode == MODE_UP), front_mode == MODE_UP);
+    for (int p = 0; p < 2; p++) begin
+      pair_next[p] = group_extreme[4*p];
+      for (int g = 1; g < 4; g++) begin
+        if (group_used[4*p+g])
+          pair_next[p] = pick(pair_next[p], group_extreme[4*p+g], front_mode == MODE_UP);
       end
-      group_extreme[g] <= best;
     end
-    best = group_extreme[0];
-    for (int g = 1; g < 8; g++) begin
-      if (6'(4*g) < total)
-        best = pick(best, group_extreme[g], front_mode == MODE_UP);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 8; g++) begin
+      group_extreme[g] <= group_next[g];
+      group_used[g] <= 6'(4*g) < total;
     end
-    store_extreme <= best;
+    for (int p = 0; p < 2; p++)
+      pair_extreme[p] <= pair_next[p];
+    upper_used <= group_used[4];
+    store_extreme <= upper_used ? pick(pair_extreme[0], pair_extreme[1], front_mode == MODE_UP) : pair_extreme[0];
   end
 
   logic [RANK_W-1:0] sample_in [ROW_ENTRIES];
@@ -277,7 +293,7 @@ module gpifo_split
   logic [E-1:0] equal;
   logic [E-1:0] goes_low;
   logic [E-1:0] sides;
-  logic [1:0]   settle;
+  logic [2:0]   settle;
   logic [5:0]   low_sum;
 
   logic [E-1:0] first_tie;
@@ -301,7 +317,7 @@ module gpifo_split
     endcase
     low_sum = '0;
     for (int i = 0; i < E; i++)
-      low_sum += 6'(sides[i] && 6'(i) < total);
+      low_sum += 6'(goes_low[i] && 6'(i) < total);
   end
 
   always_ff @(posedge clk) begin
@@ -316,9 +332,9 @@ module gpifo_split
 
   logic too_many;
 
-  assign too_many = front == FRONT_COUNT && settle == 2'd0 && front_mode != MODE_SPLIT && !extreme_used
+  assign too_many = front == FRONT_COUNT && settle == 3'd0 && front_mode != MODE_SPLIT && !extreme_used
                     && (front_mode == MODE_UP ? high_count : low_count) > move_room;
-  assign pivot_valid = front == FRONT_COUNT && settle == 2'd0 && back == BACK_IDLE && !low_outside
+  assign pivot_valid = front == FRONT_COUNT && settle == 3'd0 && back == BACK_IDLE && !low_outside
                        && !store_route && !store_evict && !too_many;
 
   // FRONT CONTROL
@@ -395,11 +411,12 @@ module gpifo_split
       pivot <= store_extreme;
     end
 
-    // A change to the store takes two cycles to reach the sides and the counts.
+    // A change to the store takes three cycles to reach the counts. A move waits one more, for
+    // the fit test of the pivot array, which reads the counts of the cycle before.
     if (front != FRONT_COUNT || store_write || too_many)
-      settle <= 2'd2;
-    else if (settle != 2'd0)
-      settle <= settle - 2'd1;
+      settle <= front_mode == MODE_SPLIT ? 3'd3 : 3'd4;
+    else if (settle != 3'd0)
+      settle <= settle - 3'd1;
   end
 
   // HANDOVER

@@ -93,8 +93,11 @@ module gpifo_sublist_ctl
   logic [MACROS-1:0] busy_split_read;
 
   // The split engine goes ahead of insert reads while the queue is short, so that a split is not
-  // starved by a steady stream of inserts. A queued insert loses at most a cycle to it.
+  // starved by a steady stream of inserts. A queued insert loses at most a cycle to it. The
+  // macros that the split engine asks for are reserved from its registered requests, so the
+  // insert issue does not wait for the split grants.
   logic              split_first;
+  logic [MACROS-1:0] split_wanted;
   logic [MACROS-1:0] busy_before_insert;
 
   assign split_first = queue_count < 5'd6;
@@ -105,54 +108,39 @@ module gpifo_sublist_ctl
     refill_first = refill_urgent ? (refill_read_mask & ~write_back) : '0;
     busy_insert = write_back | refill_first;
 
+    split_wanted = split_read_mask;
+    for (int c = 0; c < 4; c++) begin
+      if (split_write_valid[c])
+        split_wanted[split_write_macro[c]] = 1'b1;
+    end
+    busy_before_insert = split_first ? (busy_insert | split_wanted) : busy_insert;
+
     macro0 = macro_of(queue_id[0][1:0], queue_pos[0][4:2]);
     macro1 = macro_of(queue_id[1][1:0], queue_pos[1][4:2]);
-
-    split_write_grant = '0;
-    split_write_any = '0;
-    split_read_grant = '0;
-    for (int c = 0; c < 4; c++)
-      split_write_onehot[c] = '0;
-    insert_read = '0;
-    issue0 = 1'b0;
-    issue1 = 1'b0;
-    busy_split_write = busy_insert;
-    busy_before_insert = busy_insert;
-
-    if (split_first) begin
-      for (int c = 0; c < 4; c++) begin
-        if (split_write_valid[c] && !busy_split_write[split_write_macro[c]]) begin
-          split_write_grant[c] = 1'b1;
-          split_write_onehot[c][split_write_macro[c]] = 1'b1;
-          split_write_any[split_write_macro[c]] = 1'b1;
-          busy_split_write[split_write_macro[c]] = 1'b1;
-        end
-      end
-      split_read_grant = split_read_mask & ~busy_split_write;
-      busy_before_insert = busy_split_write | split_read_grant;
-    end
-
     issue0 = queue_count != 5'd0 && !busy_before_insert[macro0];
     issue1 = queue_count > 5'd1 && !busy_before_insert[macro1] && !(issue0 && macro1 == macro0);
+    insert_read = '0;
     if (issue0)
       insert_read[macro0] = 1'b1;
     if (issue1)
       insert_read[macro1] = 1'b1;
 
-    if (!split_first) begin
-      busy_split_write = busy_insert | insert_read;
-      for (int c = 0; c < 4; c++) begin
-        if (split_write_valid[c] && !busy_split_write[split_write_macro[c]]) begin
-          split_write_grant[c] = 1'b1;
-          split_write_onehot[c][split_write_macro[c]] = 1'b1;
-          split_write_any[split_write_macro[c]] = 1'b1;
-          busy_split_write[split_write_macro[c]] = 1'b1;
-        end
+    split_write_grant = '0;
+    split_write_any = '0;
+    for (int c = 0; c < 4; c++)
+      split_write_onehot[c] = '0;
+    busy_split_write = busy_insert | insert_read;
+    for (int c = 0; c < 4; c++) begin
+      if (split_write_valid[c] && !busy_split_write[split_write_macro[c]]) begin
+        split_write_grant[c] = 1'b1;
+        split_write_onehot[c][split_write_macro[c]] = 1'b1;
+        split_write_any[split_write_macro[c]] = 1'b1;
+        busy_split_write[split_write_macro[c]] = 1'b1;
       end
-      split_read_grant = split_read_mask & ~busy_split_write;
     end
+    split_read_grant = split_read_mask & ~busy_split_write;
 
-    busy_split_read = busy_before_insert | insert_read | busy_split_write | split_read_grant;
+    busy_split_read = busy_split_write | split_read_grant;
     refill_read_grant = refill_first | (refill_urgent ? '0 : (refill_read_mask & ~busy_split_read));
   end
 
