@@ -715,9 +715,6 @@ module gpifo_enq
   logic [SUBLIST_ID_W-1:0] neighbour_id;
   logic                    claim_ok;
 
-  function automatic logic held_back(input logic [SUBLIST_ID_W-1:0] id);
-    return split_back_busy && (id == split_back_low_id || id == split_back_high_id);
-  endfunction
 
   always_comb begin
     up_vec = {chosen[N-2:0], 1'b0} & slot_valid;
@@ -732,8 +729,8 @@ module gpifo_enq
       down_count |= down_vec[i] ? slot_count[i] : '0;
       down_id |= down_vec[i] ? slot_id[i] : '0;
     end
-    up_ok = up_vec != '0 && up_count <= 6'(SUBLIST_ENTRIES - 5) && !held_back(up_id);
-    down_ok = down_vec != '0 && down_count <= 6'(SUBLIST_ENTRIES - 5) && !held_back(down_id)
+    up_ok = up_vec != '0 && up_count <= 6'(SUBLIST_ENTRIES - 5) && !(split_back_busy && (up_id == split_back_low_id || up_id == split_back_high_id));
+    down_ok = down_vec != '0 && down_count <= 6'(SUBLIST_ENTRIES - 5) && !(split_back_busy && (down_id == split_back_low_id || down_id == split_back_high_id))
               && !(down_vec[0] && op_remove);
     if (free_any) begin
       split_claim_mode = MODE_SPLIT;
@@ -754,7 +751,7 @@ module gpifo_enq
   end
 
   assign split_claim = split_idle && candidate_any && candidate_rows && claim_ok && !array_changed && !op_open_bottom
-                       && !op_open_top && !(chosen[0] && op_remove) && !held_back(candidate_id);
+                       && !op_open_top && !(chosen[0] && op_remove) && !(split_back_busy && (candidate_id == split_back_low_id || candidate_id == split_back_high_id));
   assign split_claim_id = candidate_id;
   assign split_claim_count = candidate_count;
   assign split_claim_new_id = neighbour_id;

@@ -335,7 +335,7 @@ module gpifo_refill
       kept_pivot <= grant_pivot;
     end
     if (appending)
-      last_rank <= buffer[6'(append_count - 3'd1)].rank;
+      last_rank <= append_entries[2'(append_count - 3'd1)].rank;
   end
 
 endmodule

@@ -480,8 +480,8 @@ module gpifo_split
   entry_t       high_buf [3];
   logic [1:0]   high_fill;
   logic [2:0]   high_word;
-  entry_t       cat_low [11];
-  entry_t       cat_high [11];
+  entry_t       cat_low [16];
+  entry_t       cat_high [16];
   logic [3:0]   cat_low_n;
   logic [3:0]   cat_high_n;
   logic         last_step;
@@ -493,7 +493,7 @@ module gpifo_split
 
   always_comb begin
     logic [4:0] slot;
-    for (int i = 0; i < 11; i++) begin
+    for (int i = 0; i < 16; i++) begin
       cat_low[i] = low_buf[0];
       cat_high[i] = high_buf[0];
     end
