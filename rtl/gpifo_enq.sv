@@ -181,6 +181,8 @@ module gpifo_enq
   logic         move_fit;
   logic [N-1:0] top_new;
 
+  // Rule 2: an accepted eviction lowers the lowest pivot to its rank in the next cycle, before
+  // its write reaches the banks. R6: a full lowest sublist, or none, opens a free ID for it.
   assign drop0_ok = slot_valid[0] && slot_count[0] < 6'd32;
   assign evict_accept = evict_valid && evict_allow && (drop0_ok || (!evict_redirect && free_any));
   assign op_drop0 = evict_accept && drop0_ok;
@@ -368,7 +370,8 @@ module gpifo_enq
                      && !op_open_top;
 
   // SEARCH CORRECTION
-  // R1: both search stages compare their ranks with a pivot written in this cycle, and the match vector shifts with the array.
+  // R1: both search stages compare their ranks with a pivot written in this cycle, and the
+  // match vector shifts with the array.
   logic [RANK_W-1:0] new_pivot;
   logic              head_new_match;
   logic              held_new_match;
