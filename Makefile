@@ -112,3 +112,10 @@ early: $(LEVEL_DIR)/$(CHECK_FROM).odb
 .PHONY: clean
 clean:
 	rm -rf $(LEVEL_DIR)/stamps $(LEVEL_DIR)/*.odb $(LEVEL_DIR)/*.def $(LEVEL_DIR)/views
+
+# CONTINUOUS INTEGRATION
+# The README's test command: bench at both levels, both levels placed at full
+# size with their floorplan, early sign-off, slack and equivalence checks.
+.PHONY: ci
+ci:
+	scripts/ci.sh

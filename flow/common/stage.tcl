@@ -32,6 +32,7 @@ proc stage_timing_report {stage} {
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
   report_worst_slack -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
   report_tns -digits 1 >> $file
   puts "flow: $stage timing"
   report_worst_slack -max -digits 1

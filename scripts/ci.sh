@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+LOGS=build/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "=== $name: $*"
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($(( $(date +%s) - start )) s)"
+    tail -n 40 "$LOGS/$name.log"
+  fi
+}
+
+# LOCK, DESIGN AND BENCH
+step lock signoff lock
+step bench_top signoff run signoff/gpifo_top.toml --only lock,design,bench --out build/signoff/ci_top_bench
+step bench_part signoff run signoff/gpifo_part.toml --only lock,design,bench --out build/signoff/ci_part_bench
+
+# PARTITION LAYOUT
+step flow_part make LEVEL=gpifo_part THREADS=$THREADS place abstract picture
+step floorplan_part make LEVEL=gpifo_part check_floorplan
+step early_part make LEVEL=gpifo_part early
+step slack_part tclsh scripts/check_slack.tcl gpifo_part place
+step equivalence_part make THREADS=$THREADS equivalence
+
+# TOP LAYOUT
+step flow_top make LEVEL=gpifo_top THREADS=$THREADS place picture
+step floorplan_top make LEVEL=gpifo_top check_floorplan check_top_floorplan
+step early_top make LEVEL=gpifo_top early
+step slack_top tclsh scripts/check_slack.tcl gpifo_top place
+
+echo "ci: $passed passed, $failed failed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
