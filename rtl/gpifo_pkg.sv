@@ -2,7 +2,7 @@
 package gpifo_pkg;
 
   // SIZING
-  localparam int SUBLISTS = 160;          // accepted range 32 to 176
+  localparam int SUBLISTS = 32;           // accepted range 32 to 176; set by the cell count at first synthesis
   localparam int SUBLIST_ID_W = 8;
   localparam int SUBLIST_ENTRIES = 32;
   localparam int SPLIT_THRESHOLD = 28;
