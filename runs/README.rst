@@ -1,0 +1,14 @@
+Runs
+====
+
+One row per run that decided something; each has a record beside this table.
+WNS, TNS and hold are at the SS corner in the functional mode. A dash means
+the run did not reach that stage.
+
+=========================  ========  ============  =========  ========  =======  ========  =====  ==================
+run                        commit    stage         WNS (ps)   TNS (ns)  hold     overflow  DRC    area (um2)
+=========================  ========  ============  =========  ========  =======  ========  =====  ==================
+sublists-sizing            4951b59   synthesis     -220       --        --       --        --     24,080 (at 32)
+partition-trial-160        trial     routing       -191       -601      +5.3     none      0      50,463 core
+bench-first                1060260   RTL bench     --         --        --       --        --     --
+=========================  ========  ============  =========  ========  =======  ========  =====  ==================
