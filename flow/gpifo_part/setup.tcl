@@ -9,8 +9,10 @@ set sdc_file constraints/gpifo_part.func.sdc
 # OUTLINE
 set outline_grid_x 1.728
 set outline_grid_y 8.64
-set die_width 186.624     ;# 108 x 1.728 um
-set die_height 190.08     ;# 22 x 8.64 um
+# The trial outline puts the 25,291 um2 of scan cells and macros at
+# SUBLISTS = 32 on 61% of a 41,398 um2 core, and is fixed at RTL freeze.
+set die_width 203.904     ;# 118 x 1.728 um
+set die_height 207.36     ;# 24 x 8.64 um
 if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
   lassign $::env(OUTLINE) die_width die_height
 }
