@@ -43,7 +43,8 @@ proc view_insertion {view pin} {
     return 0.0
   }
   regexp -start $arc {values\s*\(\s*"([^"]*)"} $text -> values
-  return [lindex [split $values ,] $::insertion_slew_index]
+  set values [split $values ,]
+  return [lindex $values [expr {min($::insertion_slew_index, [llength $values] - 1)}]]
 }
 
 estimate_parasitics -placement
