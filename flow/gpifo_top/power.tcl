@@ -61,13 +61,19 @@ check_power_grid -net VSS
 flow_hook power_end
 
 # BUMPS
-# The die is fed from a centred array of 16 um bumps at 34.56 um pitch, VDD
-# where column and row add up to an even number and VSS elsewhere, so bumps
-# of one net are about 49 um apart. Every M9 strap of the bump's net under
-# its pad is one source point for the static IR analysis.
+# The die is fed from a centred array of 16 um bumps at 34.56 um pitch, as
+# many as fit in each direction, VDD where column and row add up to an even
+# number and VSS elsewhere, so bumps of one net are about 49 um apart. Every
+# M9 strap of the bump's net under its pad is one source point for the
+# static IR analysis.
 set die [$block getDieArea]
-set bump_x0 [expr {([$die xMax] / double($dbu) - ($bump_columns - 1) * $bump_pitch) / 2}]
-set bump_y0 [expr {([$die yMax] / double($dbu) - ($bump_rows - 1) * $bump_pitch) / 2}]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set bump_columns [expr {int($die_width / $bump_pitch)}]
+set bump_rows [expr {int($die_height / $bump_pitch)}]
+set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+puts "power: $bump_columns x $bump_rows bumps at $bump_pitch um pitch"
 set top_supply [[ord::get_db_tech] findLayer [lindex $supply_layers end]]
 
 set sources [open $build/power_sources.tsv w]

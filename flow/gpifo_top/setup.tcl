@@ -106,8 +106,6 @@ set m7_strap_pitch 10.368
 set drop_pitch 5.184      ;# M7 over the partitions, one VDD and one VSS strap per pitch
 set mesh_strap_width 1.6
 set mesh_strap_pitch 8.64
-set bump_columns 11
-set bump_rows 11
 set bump_pitch 34.56
 set bump_size 16.0
 
