@@ -41,7 +41,6 @@ module gpifo_refill
 );
 
   localparam int B = REFILL_SLOTS;
-  localparam int KEY_W = RANK_W + 1;
   localparam logic [1:0] KIND_REFILL = 2'd3;
 
   logic [SUBLIST_ID_W-1:0] sublist_id_q;
@@ -118,7 +117,8 @@ module gpifo_refill
     word_arrives = |captured;
   end
 
-  // The word is sorted as it arrives, its unused lanes last.
+  // The word is sorted as it arrives, its unused lanes last. Those lanes may never have been
+  // written in the macro, so they are cleared first to keep unknowns out of the compares.
   logic [127:0] arriving_sorted;
 
   always_comb begin
@@ -129,7 +129,7 @@ module gpifo_refill
     swap_entry = '0;
     swap_key = '0;
     for (int k = 0; k < 4; k++) begin
-      lane[k] = arriving_data[32 * k +: 32];
+      lane[k] = 3'(k) < arriving_valid ? arriving_data[32 * k +: 32] : '0;
       key[k] = {3'(k) >= arriving_valid, lane[k].rank};
     end
     for (int layer = 0; layer < 3; layer++) begin
@@ -216,20 +216,15 @@ module gpifo_refill
   // number of new entries below it, and new entry k lands k places after the last buffer entry
   // at or below it.
   entry_t           buffer [B];
-  logic [KEY_W-1:0] buffer_key [B];
-  logic [KEY_W-1:0] group_key [4];
   logic [B-1:0]     ahead [4];
   logic [2:0]       moved [B];
   entry_t           inserted [B];
 
   always_comb begin
-    for (int k = 0; k < 4; k++)
-      group_key[k] = {!group_valid[k], group[k].rank};
     for (int j = 0; j < B; j++) begin
-      buffer_key[j] = {32'(buffer_fill) <= j, buffer[j].rank};
       moved[j] = '0;
       for (int k = 0; k < 4; k++) begin
-        ahead[k][j] = group_key[k] < buffer_key[j];
+        ahead[k][j] = group_valid[k] && (32'(buffer_fill) <= j || group[k].rank < buffer[j].rank);
         moved[j] = moved[j] + 3'(ahead[k][j]);
       end
     end
@@ -300,8 +295,10 @@ module gpifo_refill
       reserved <= '0;
       appended_any <= 1'b0;
       released <= 1'b0;
+      sublist_id_q <= '0;
     end else begin
       if (grant) begin
+        sublist_id_q <= grant_id;
         active <= 1'b1;
         draining <= 1'b1;
         words_wanted <= words_of(grant_id[1:0], grant_count);
@@ -330,7 +327,6 @@ module gpifo_refill
 
   always_ff @(posedge clk) begin
     if (grant) begin
-      sublist_id_q <= grant_id;
       entry_count <= grant_count;
       kept_pivot <= grant_pivot;
     end

@@ -380,9 +380,17 @@ module gpifo_split
   end
 
   always_ff @(posedge clk) begin
-    if (idle && claim) begin
+    if (!rst_n) begin
+      low_id <= '0;
+      high_id <= '0;
+    end else if (idle && claim) begin
       low_id <= claim_id;
       high_id <= claim_new_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (idle && claim) begin
       front_mode <= claim_mode;
       move_room <= claim_room;
       case (claim_mode)
