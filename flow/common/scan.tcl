@@ -129,22 +129,52 @@ proc scan_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Flops are ordered along a serpentine over horizontal bands, two a chain,
-# and cut into balanced chains. Domains follow one another, the largest
-# first, with a lockup latch wherever a chain crosses from one to the next.
-proc scan_order {flops bands} {
-  set core [[ord::get_db_block] getCoreArea]
-  set band_height [expr {double([$core dy]) / $bands}]
-  set keyed {}
-  foreach inst $flops {
-    lassign [scan_center $inst] x y
-    set band [expr {min($bands - 1, int(($y - [$core yMin]) / $band_height))}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $inst]
+# The edge that a port lies on, by the nearest side of the die
+proc scan_port_side {block name} {
+  set bterm [$block findBTerm $name]
+  set die [$block getDieArea]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set gaps [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+        south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+      return [lindex [lsort -stride 2 -index 1 -real $gaps] 0]
+    }
   }
+  error "scan: port $name has no pin shape"
+}
+
+# Across runs parallel to the port edge, along away from it.
+proc scan_axes {inst side} {
+  set die [[ord::get_db_block] getDieArea]
+  lassign [scan_center $inst] x y
+  switch $side {
+    east  {return [list $y [expr {[$die xMax] - $x}]]}
+    west  {return [list $y [expr {$x - [$die xMin]}]]}
+    north {return [list $x [expr {[$die yMax] - $y}]]}
+    south {return [list $x [expr {$y - [$die yMin]}]]}
+  }
+}
+
+proc scan_sort_across {flops side} {
+  set keyed [lmap inst $flops {list [lindex [scan_axes $inst $side] 0] $inst}]
+  return [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+}
+
+# A run of flops of one domain goes out from the port edge over its first
+# half and comes back over its second, so that both ends of a chain lie by
+# its scan ports. Without the turn a chain ended 139 um from scan_out, and
+# its last flop missed the port budget by 36 ps.
+proc scan_order {flops side} {
+  set flops [scan_sort_across $flops $side]
+  set half [expr {[llength $flops] / 2}]
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach part [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] direction {-increasing -decreasing} {
+    set keyed [lmap inst $part {list [lindex [scan_axes $inst $side] 1] $inst}]
+    foreach item [lsort -real $direction -index 0 $keyed] {
+      lappend ordered [lindex $item 1]
+    }
   }
   return $ordered
 }
@@ -179,22 +209,41 @@ proc scan_stitch_chains {chains lockup_master} {
       dict lappend domains [scan_clock_root $inst] $inst
     }
   }
+  # Each chain takes a strip parallel to the port edge. Domains follow one
+  # another, the largest first, with a lockup latch wherever a chain crosses
+  # from one to the next.
+  set side [scan_port_side $block "scan_in\[0\]"]
   set sequence {}
+  set domain_of {}
   foreach domain [lsort -command {apply {{a b} {
       upvar domains domains
       expr {[llength [dict get $domains $b]] - [llength [dict get $domains $a]]}
     }}} [dict keys $domains]] {
     set flops [dict get $domains $domain]
     puts "scan: domain $domain, [llength $flops] flops"
-    lappend sequence {*}[scan_order $flops [expr {2 * $chains}]]
+    lappend sequence {*}[scan_sort_across $flops $side]
+    foreach inst $flops {
+      dict set domain_of $inst $domain
+    }
   }
 
   set total [llength $sequence]
   set start 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
-    set members [lrange $sequence $start [expr {$start + $length - 1}]]
+    set strip [lrange $sequence $start [expr {$start + $length - 1}]]
     incr start $length
+
+    set members {}
+    set run {}
+    foreach inst $strip {
+      if {[llength $run] > 0 && [dict get $domain_of $inst] ne [dict get $domain_of [lindex $run 0]]} {
+        lappend members {*}[scan_order $run $side]
+        set run {}
+      }
+      lappend run $inst
+    }
+    lappend members {*}[scan_order $run $side]
 
     set net [scan_port_net $block "scan_in\[$chain\]"]
     set previous ""
