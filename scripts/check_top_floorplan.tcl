@@ -216,19 +216,27 @@ foreach net [$block getNets] {
       incr high_signal
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_routing} {
-        incr high_signal
-      }
-    }
-  }
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
       if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_routing} {
         incr high_signal
       }
+    }
+  }
+}
+
+# Routed signal wires are counted from the DEF's NETS section, whose layer
+# names are plain text.
+set file [open $def_file]
+set text [read $file]
+close $file
+set start [string first "\nNETS " $text]
+set end [string first "\nEND NETS" $text]
+if {$start >= 0 && $end > $start} {
+  foreach {match layer_name} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} [string range $text $start $end]] {
+    set layer [$tech findLayer $layer_name]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_routing} {
+      incr high_signal
     }
   }
 }
