@@ -9,9 +9,11 @@ set sdc_file constraints/gpifo_part.func.sdc
 # OUTLINE
 set outline_grid_x 1.728
 set outline_grid_y 8.64
-# The trial outline puts the 25,291 um2 of scan cells and macros at
-# SUBLISTS = 32 on 61% of a 41,398 um2 core, and is fixed at RTL freeze.
-set die_width 203.904     ;# 118 x 1.728 um
+# The trial outline holds the placed partition at 61% of the core. At
+# SUBLISTS = 32 the scan cells, taps and macros take 25,570 um2 and placement
+# adds about 1,140 um2 of buffers and larger cells, so 26,712 um2 go on a
+# 43,880 um2 core. The outline is fixed at RTL freeze.
+set die_width 216.0       ;# 125 x 1.728 um
 set die_height 207.36     ;# 24 x 8.64 um
 if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
   lassign $::env(OUTLINE) die_width die_height
