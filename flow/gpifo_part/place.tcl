@@ -32,6 +32,11 @@ flow_hook place_repair
 repair_timing -setup -repair_tns 100
 vt_limit_slvt_share $slvt_share_max
 
+# Each chain starts at a flop beside its scan_in pin, which misses hold by
+# up to 9 ps under ideal clocks. These few port paths are the only hold
+# misses here, and the clock stage repairs hold again on the built tree.
+repair_timing -hold
+
 # SPARES
 foreach {name prefix} $spare_clusters {
   spares_place_cluster $name $prefix $spare_gates
