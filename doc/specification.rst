@@ -4,13 +4,17 @@ Gironde-PIFO specification
 Gironde-PIFO is the push-in first-out scheduler for four 800GbE egress ports.
 Each port owns one hardened partition, ``gpifo_part`` (instances ``u_part0`` to
 ``u_part3``), which holds up to ``SUBLISTS`` x 32 entries and always offers its
-smallest rank. The top, ``gpifo_top``, steers enqueues from four ingress links
-to the partitions, returns dequeues to four egress links, counts traffic and
-carries the register ring. The kit is ASAP7, and the core clock ``clk`` runs at
-1.2 GHz (833 ps) at SS, 0.63 V, 100 C.
+smallest rank. ``SUBLISTS`` is 32, so a port holds up to 1,024 entries. The top,
+``gpifo_top``, steers enqueues from four ingress links to the partitions,
+returns dequeues to four egress links, counts traffic and carries the register
+ring. The kit is ASAP7, and the core clock ``clk`` runs at 1.2 GHz (833 ps) at
+SS, 0.63 V, 100 C.
 
 The pins, the link handshakes, the order rule, the register map and the effect
 of each reset are given in "Gironde-PIFO interface" and are not repeated here.
+This note describes the RTL as built. Where it departs from the implementation
+plan or from a fix of "Gironde-PIFO design review", the text says so, and the
+open departures are collected under "Rules not met".
 
 Partition
 ---------
@@ -26,7 +30,7 @@ Enqueue stage and pivot array
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The enqueue stage (``gpifo_enq``) holds the pivot array, a register array of
-``SUBLISTS`` slots sorted by pivot.
+``SUBLISTS`` slots sorted by pivot, and the free list of sublist IDs.
 
 =================  =====  =====================================================
 field              width  content
@@ -37,19 +41,33 @@ sublist ID         8      the sublist's address in the banks
 fill count         6      entries in the sublist, 0 to 32
 =================  =====  =====================================================
 
+A separate register holds the largest rank of the highest sublist. The free
+list is a bit vector of ``SUBLISTS`` bits, all set by reset. The lowest free ID
+is kept in a register and its successor is found ahead of time, so an
+allocation only picks between two IDs.
+
 The search takes two stages. The first compares the arriving rank with every
 pivot and registers the match vector. The second encodes the vector, selects
-the slot and routes the entry either to the front (its rank is below the lowest
-pivot, or no sublist exists yet) or to the slot's sublist.
+the slot and routes the entry to one of three places:
 
-The array changes in three ways:
+* the front, when its rank is below the lowest pivot or no sublist exists,
+* the refill buffer, when it joins a refill (see Refill path),
+* the selected sublist, through the insert queue of the banks.
 
-* A split inserts a new pivot and shifts the slots above it up by one.
-* A refill removes the lowest slot and shifts the array down by one.
+The array changes in one way a cycle, an accepted eviction first:
+
 * An eviction that joins the lowest sublist lowers that slot's pivot in place.
+* An eviction into a full lowest sublist opens a new lowest slot from the free
+  list and shifts the array up by one.
+* A refill removes the lowest slot and shifts the array down by one.
+* A split inserts a new pivot above its sublist and shifts the slots above it
+  up by one.
+* A move between neighbours rewrites the pivot between them in place.
+* A rank at or above the largest entry of a full highest sublist opens a new
+  highest slot.
 
 In a cycle that changes the array, the match vector held between the stages
-shifts with the array. The ranks held in both stages are also compared with any
+shifts with the array. The ranks held in both stages are also compared with the
 pivot written in that cycle (two extra comparators), so no entry is routed by a
 stale pivot. Every operation in flight names its sublist by ID, never by slot
 index, because slot indices move.
@@ -58,27 +76,42 @@ Front
 ~~~~~
 
 The front (``gpifo_front``) holds 64 slots sorted by rank. In each cycle it can
-pop slot 0, insert one entry at its sorted place, and append up to eight sorted
-entries from the refill path at its tail. The arriving rank is compared with all
-64 slots in the cycle in which it is written, so compare, slot select and shift
-form a one-cycle loop beside the pop.
+pop slot 0, insert one entry at its sorted place, and append up to four sorted
+entries from the refill buffer at its tail. The arriving rank is compared with
+all 64 slots in the cycle in which it is written, so compare, slot select and
+shift form a one-cycle loop beside the pop.
 
-Each entry is checked against the lowest pivot when it is written. An entry
-that ranks above it goes to that sublist as an eviction instead. When an insert
-finds the front full, the larger of the new entry and the last slot leaves as an
-eviction to the lowest sublist, and that sublist's pivot drops to the evicted
-rank. With no sublist yet, the eviction opens one from the free list.
+Each entry is checked against the lowest pivot when it is written. While an
+eviction from a full front waits in the eviction register, its rank stands in
+for the lowest pivot. An entry that ranks above it leaves as an eviction instead of
+being written.
 
-An insert whose slot is the first slot of a same-cycle append collides with the
-append. The insert is written and the append waits one cycle. This case is
-decoded as its own signal, so that the priority can be changed without moving
-other logic.
+When an insert finds the front full and no refill is in flight, the larger of
+the new entry and the last slot leaves as an eviction. While a refill is in
+flight the front never evicts, and an insert into a full front waits in the
+route register until a pop makes room. The plan had the front and the refill
+buffer overflow as one sequence instead (see Rules not met).
+
+The eviction register holds one entry. The pivot array accepts it while the
+insert queue holds at most 10 entries and the split engine's hold queue at most
+four. It joins the lowest sublist when that has room, and the pivot drops to its
+rank. A full front's eviction into a full lowest sublist, or into an empty
+array, opens a new lowest sublist instead. An entry evicted because it ranks
+above the lowest pivot waits until the lowest sublist has room.
+
+An insert at or after the front's last entry, or into a front of at most one
+entry, lands on the first slot of a same-cycle append. The insert is written
+and the append waits one cycle. The case is decoded as its own signal
+(``collision``), so that the priority can be changed without moving other
+logic. It compares the insert with the last entry, which is a shorter path than
+the insert slot.
 
 SRAM banks
 ~~~~~~~~~~
 
 Each of the four banks (``gpifo_bank``) is two ``fakeram_256x128`` macros behind
-``gpifo_sram``. A 128-bit word holds four entries.
+``gpifo_sram``, each with a read register beside it. A 128-bit word holds four
+entries.
 
 * Row ``r`` (0 to 3) of sublist ``s`` is placed in bank ``(s + r) mod 4`` at
   address ``s``.
@@ -87,96 +120,167 @@ Each of the four banks (``gpifo_bank``) is two ``fakeram_256x128`` macros behind
 * Entry ``f`` of a sublist (its fill count before the insert) is in row
   ``f / 8``, position ``f mod 8``.
 
-Each macro has its own enable, so an insert is a read-modify-write of one word
-in one macro. The macros have no write mask. The rotation spreads the inserts
-into rows 2 and 3, where most inserts land, over all four banks, and it lets a
-refill or a split reach the four rows of one sublist in the same cycle. At
-``SUBLISTS`` = 160 addresses 160 to 255 are unused.
+At ``SUBLISTS`` = 32 addresses 0 to 31 are used and 32 to 255 are not. The
+rotation spreads the inserts into rows 2 and 3, where most inserts land, over
+all four banks, and it lets a refill or a split reach the four rows of one
+sublist without waiting on one bank.
 
-A word has at most one operation in flight. A later access to the same word
-takes the modified word by forwarding from the bank controller, or waits.
-Inserts have priority at the macros. Splits and refills use the free cycles,
-except that a refill goes first while the front holds fewer than 16 entries.
+The bank controller (``gpifo_sublist_ctl``) holds an insert queue of 16
+entries. It takes routed inserts, accepted evictions and the entries that the
+split engine releases, and it issues up to two inserts a cycle to different
+macros. The macros have no write mask, so an insert is a read-modify-write of
+one word. The word is read, registered beside the macro and written back two
+cycles after the read. The controller keeps the last word written to each macro
+and forwards it when a held read has the same address, so a later insert to
+the same word sees the earlier one.
+
+Each macro serves one access a cycle, in this order:
+
+1. an insert's write-back, which owns its cycle,
+2. refill reads, while the front holds fewer than 16 entries,
+3. split reads and writes, while the insert queue holds fewer than six entries,
+4. insert reads,
+5. split writes, then split reads,
+6. refill reads.
+
+The split engine goes ahead of insert reads while the queue is short, so that a
+steady stream of inserts cannot starve a split. Its requests come from
+registers, so the insert issue does not wait for the split grants.
 
 Refill path
 ~~~~~~~~~~~
 
-The refill path (``gpifo_refill``) starts when the front and the entries
-already in flight towards it fall below 32. It reads every used row of the
-lowest sublist, all in one cycle where the banks are free. Each row is
-registered beside its macro, sorted by an eight-entry sorting network (19
-compare-exchange cells in two pipeline stages) and merged, one row a cycle,
-into a sorted refill buffer of 40 entries. The buffer appends up to eight
-entries a cycle to the front.
+The refill path (``gpifo_refill``) asks for the lowest sublist when the front
+holds fewer than 32 entries. The grant waits for a cycle in which the pivot
+array did not change and the split engine holds neither the lowest sublist nor
+its other half. At the grant the sublist leaves the pivot array, and the refill
+path keeps its ID, count and pivot in registers.
 
-The sublist leaves the pivot array when its read is issued, and the refill path
-keeps its pivot in a register. From the read until the buffer is empty, the
-following holds:
+The path first waits until no insert for that ID is queued or in a
+read-modify-write. It then reads the sublist's words one a cycle, with no more
+than three words in flight or waiting, into a three-word queue. Each word is
+sorted as it arrives by a four-entry network (five compare-exchange cells), its
+unused lanes cleared and placed last. The oldest word is then merged into the
+sorted refill buffer of 40 entries, four entries a cycle. Once every word has
+been read, the ID returns to the free list.
+
+Appends start when the whole sublist is in the buffer, up to four entries a
+cycle. An append waits in any cycle in which a joining rank is written to the
+buffer or a rank that may join waits in the route stage.
+
+From the grant until the buffer is empty, the following holds:
 
 * An arriving rank at or above the refilled pivot and above the last appended
-  entry joins the buffer.
+  entry joins the buffer. A rank that matched the lowest sublist in the cycle
+  of the grant joins as well.
+* A joining rank is registered and goes into the buffer alone in its cycle. It
+  waits while the buffer and the entries owed to it reach 40.
 * Any other rank takes its sorted slot in the front.
-* The front and the buffer form one sorted sequence. When that sequence
-  overflows, its largest entry (the buffer's last, or the arriving one if
-  larger) goes to the lowest remaining sublist as an eviction.
+
+The plan read all rows in one cycle, sorted rows of eight and appended eight a
+cycle. The eight-entry sorting network ``gpifo_sort8`` now serves only the
+split engine's pivot sample.
 
 Split engine
 ~~~~~~~~~~~~
 
-A sublist asks for a split when its fill count reaches 28, so four more inserts
-still fit while the engine finishes another split. The split engine
-(``gpifo_split``) reads the sublist's eight words and takes a new pivot near the
-median, using the middle of one sorted row as the sample. It writes the entries
-below the new pivot back to the same ID and the rest to a free ID, then inserts
-the new pivot into the array. Entries equal to the new pivot are dealt to both
-halves, so a sublist of equal ranks still splits.
+A sublist becomes a split candidate at 28 entries, so four more inserts still
+fit while the engine finishes another split. Candidates hold 28 to 31 entries.
+A full sublist is split only when an insert waits for it, because a sublist
+closed by a new ID may never take another entry. The engine takes the waiting
+sublist first, then those holding 30 or more, lowest first, then the rest,
+lowest first.
 
-An insert to a sublist under split is held by the engine and written with the
-halves. An insert to a full sublist that the engine has not reached waits with
+The split engine (``gpifo_split``) works on two splits at once. The front half
+claims a sublist, waits for the inserts already queued for it, reads its words
+into a 32-entry store, sorts the first row with ``gpifo_sort8`` (19
+compare-exchange cells in two stages) and takes its middle entry as the new
+pivot. A claim therefore needs a full first row. It then counts the two halves.
+When the pivot array takes the new pivot, the front half hands the store to the
+back half, which packs the halves into words, writes up to two words of each
+half a cycle, and then releases the inserts held for them. The entries below the
+new pivot stay at the old ID and the rest go to a free ID.
+
+In a split, entries that tie with the pivot go to the two halves by turns, the
+first one low, so a sublist of equal ranks still splits and neither half is
+empty.
+
+Inserts to a sublist under split are handled in two ways:
+
+* Until the new pivot is in the array, an insert or eviction for the sublist
+  is written into the engine's store at its position.
+* After that, inserts for either half wait in an eight-entry hold queue and
+  are released into the insert queue once the halves are written.
+
+An insert to a full sublist that the engine has not reached waits with
 ``enq_credit`` withheld. Each cycle of such a wait is a lost slot and counts in
 ``LOST_SLOTS``.
 
 Sublist ownership
 ~~~~~~~~~~~~~~~~~
 
-A split, a refill and an eviction each claim their sublist by ID and hold the
-claim until they finish. Another split, refill or eviction for a claimed ID
-waits, and a move between neighbours claims both of them.
+The split engine holds a sublist and its destination from the claim until the
+back half has released the held inserts. Inserts and evictions for either ID go
+to the engine in that time.
 
-* A refill whose sublist is under split waits until the new pivot is in the
-  array, then takes the new lowest half.
-* A queued split is dropped when a refill claims its sublist.
+* A refill never takes a lowest sublist that either half of the engine holds.
+  It waits until the halves are written and then takes the new lowest sublist.
+  The plan let it go as soon as the new pivot was in the array.
+* The engine never claims the lowest sublist in the cycle of a refill grant,
+  and the candidate is chosen afresh each cycle, so no queued split outlives a
+  refill of its sublist.
 * A split claims its sublist only once its destination is secured, either a
-  free ID or room in a neighbour. Until then the sublist stays unclaimed and a
-  refill can take it.
+  free ID or a neighbour with room. Until then the sublist stays unclaimed and
+  a refill can take it.
+* A refill reads its sublist only after the inserts queued for it are written.
 
 Capacity
 ~~~~~~~~
 
-Capacity is ``SUBLISTS`` x 32 entries in SRAM, and the front, the refill buffer
-and entries in flight count against the same total. Every entry up to capacity
-is accepted, more slowly near the top. Three rules keep sublist IDs from running
-out before that.
+Capacity is ``SUBLISTS`` x 32 entries (1,024), and the front, the refill buffer
+and entries in flight count against the same total. The partition returns an
+enqueue credit only while the entries it holds and the credits the top holds
+stay below capacity. The plan requires every entry up to capacity to be
+accepted, more slowly near the top, and three rules are meant to keep sublist
+IDs from running out before that.
 
 * A full highest sublist that receives a rank at or above its largest entry
-  opens a free ID holding only the new entry instead of splitting. The largest
-  rank of the highest sublist is kept in a register for this test.
-* A full lowest sublist that receives an eviction opens a free ID in the same
-  way.
+  opens a free ID instead of splitting. The new pivot is the rank, or one above
+  the old largest entry when the rank is higher, so a rank that the lanes
+  deliver late still finds room above the full sublist.
+* A full front's eviction into a full lowest sublist opens a free ID in the
+  same way.
 * With no free ID, the split engine moves the lowest entries of a full sublist
   into its lower neighbour, or its highest entries into its upper neighbour,
-  whichever has room, and moves the pivot between them. When both neighbours
-  are full, entries pass from sublist to sublist towards the nearest one with
-  room, one move at a time, each move freeing room for the one behind it.
+  and moves the pivot between them. The moved entries go to the neighbour as
+  single inserts after its last entry.
 
-The first two rules make rising, falling and equal ranks fill sublists to 32
-instead of leaving 16 behind at each split. While fewer than capacity entries
-are held, some sublist has room, so a chain of moves always ends and no insert
-waits forever.
+A highest sublist opened for a rising rank, and a lowest one opened for an
+eviction, fill to 32 before they are split, so rising, falling and equal ranks
+fill sublists to 32 instead of leaving 16 behind at each split.
 
-The free list is a bit vector of ``SUBLISTS`` bits, all set by reset, so no
-memory is walked after reset. SRAM contents are never cleared, because a word is
-read only below the fill count.
+The moves are limited as built:
+
+* A neighbour takes a move only while it holds 27 entries or fewer, and the move
+  goes ahead only if the neighbour then holds at most 31. Otherwise the sublist
+  keeps its entries.
+* The pivot of a move is chosen nearer the end that leaves, the less room the
+  neighbour has. When too many entries would still move, the largest (or
+  smallest) entry becomes the pivot and exactly one copy of it moves.
+* When neither neighbour has room, the sublist next to the nearest one with
+  room moves first, so entries pass along towards it.
+* While three or fewer IDs are free, a sublist at the threshold moves entries
+  into a neighbour holding 20 or fewer instead of taking an ID, which keeps IDs
+  for sublists with no such neighbour.
+
+The plan's argument that a chain of moves always ends rests on some sublist
+having room while fewer than capacity entries are held. A sublist with one to
+four free places has room but cannot take a move, so the argument does not hold
+for the design as built, and the capacity runs confirm it (see Rules not met).
+
+SRAM contents are never cleared, because a word is read only below the fill
+count, and unused lanes of a word read by the refill path are cleared before
+they are sorted.
 
 Hazard rules
 ------------
@@ -190,20 +294,19 @@ review".
   array.
 * **Write-time check.** The front compares every written entry with the lowest
   pivot and evicts one that ranks above it.
-* **Pending eviction.** From the cycle after an entry leaves the front as an
-  eviction, its rank is used as the lowest pivot by the search and by the
-  front's write-time check, even while the eviction waits for its sublist's
-  claim. Without this, a rank between the evicted rank and the old pivot would
-  enter the front and leave ahead of the evicted entry.
-* **Ownership by ID.** Splits, refills and evictions hold their sublist's ID as
-  described above, and a split claims only with its destination secured.
-* **Refill join.** The join rule of the refill path applies from the read, not
+* **Pending eviction.** While an eviction from a full front waits in the
+  eviction register, its rank is the lowest pivot for the front's write-time check, and
+  once accepted it lowers the lowest pivot in the next cycle, before its write
+  reaches the banks. Without this, a rank between the evicted rank and the old
+  pivot would enter the front and leave ahead of the evicted entry.
+* **Ownership by ID.** Splits and refills hold their sublist's ID as described
+  above, and a split claims only with its destination secured.
+* **Refill join.** The join rule of the refill path applies from the grant, not
   from the first append, and compares with the refilled pivot.
-* **Refill append race.** When an arriving rank at or above the refilled pivot
-  is below the last entry about to be appended in the same cycle, the append is
-  held for that cycle and the rank goes into the buffer.
-* **Refill overflow.** The front and the refill buffer overflow as one sorted
-  sequence, largest entry first.
+* **Refill append race.** An append waits in any cycle in which a rank that may
+  join the buffer is in the route stage or is being written to the buffer.
+* **Front full during a refill.** The front never evicts while a refill is in
+  flight, and an insert into a full front waits for a pop.
 * **Eviction.** An eviction lowers the lowest sublist's pivot to its rank, or
   opens a sublist when none exists or the lowest is full.
 * **Split at 28.** Splits are asked for at 28 entries, and an insert to a full
@@ -218,6 +321,27 @@ review".
   Up to ten entries that left earlier (in the dequeue register, the spine
   station and the output FIFO) can precede a smaller rank that arrives later.
   The bench rule is in "Gironde-PIFO interface", Order.
+
+Rules not met
+-------------
+
+The RTL does not yet meet these rules of the plan and the review. The results
+are those of the first bench runs, taken at ``SUBLISTS`` = 160 (see "First bench
+runs on the full RTL" in the runs folder). No bench result at ``SUBLISTS`` = 32
+is recorded yet.
+
+* **Capacity.** Not every entry up to capacity is accepted. Rising ranks
+  stopped at 2,631 of 5,120 entries and random ranks at 4,314, and bottom ranks
+  after a fill of 3,000 reached only 3,284 to 3,384 entries at about four
+  accepted per thousand cycles. Inserts wait on full sublists while the free ID
+  pool is nearly empty, because a move needs a neighbour with 27 entries or
+  fewer (R6 and S1).
+* **Throughput.** The sustained workload lost 51,450 slots per million against
+  the limit of 5,000, for the same reason (R5 and R7).
+* **Refill overflow.** The front and the refill buffer do not overflow as one
+  sorted sequence. The front stops taking inserts instead, so the order is kept
+  but enqueues stop while the egress is stalled during a refill, even below
+  capacity (R3).
 
 Top
 ---
@@ -265,17 +389,17 @@ cycle  level      register
 1      top        north-edge input register
 2      top        lane FIFO entry, beside the partition
 3      top        arbiter output register
-4      partition  partition input register
+4      partition  input buffer slot, loaded from the pins
 5      partition  pivot compare (match vector)
-6      partition  encode and route
+6      partition  route register
 7      partition  front slot
 8      partition  partition dequeue register
 9      top        spine station
 10     top        output FIFO head, south edge
 =====  =========  ======================================
 
-The count is measured as ``FIGURE latency_cycles`` by the latency run, defined
-in "Gironde-PIFO interface", Latency.
+The latency run measures the count as ``FIGURE latency_cycles``, defined in
+"Gironde-PIFO interface", Latency. It gave 10 in the first bench runs.
 
 Floorplan
 ---------
@@ -299,13 +423,16 @@ orientations. The partitions sit flush with the die edges. The channel between
 the north and south pairs is 8.64 um, within the 12 um limit. The spine is
 34.56 um wide and holds all of the top's logic.
 
-* Enqueue pins and ``clk`` are on the north edge over the spine.
+* Enqueue pins, ``clk`` and ``rst_n`` are on the north edge over the spine.
 * Dequeue and scan pins are on the south edge over the spine.
 * The ring pins and ``ring_clk`` are at the southwest corner, and the ring runs
   to the spine over ``u_part2`` on the reserved M6 tracks.
 * No spine wire is longer than 300 um within one cycle. The longest run, from
-  the north-edge input registers to the lanes of the south pair, is about
-  250 um.
+  the north-edge input registers to the lanes beside the enqueue pins of the
+  south pair, is about 250 um.
+* The scan pins have no register on the top. From the south edge to the north
+  pair they run about 300 um, which the partition's scan budget allows for (see
+  Port budgets).
 
 Partition
 ~~~~~~~~~
@@ -314,14 +441,19 @@ The partition is drawn in R0 with the spine to its east.
 
 * The eight macros stand in four columns of two on the west side. A macro has
   all its pins on one long edge, so the columns face each other in pairs across
-  two logic channels about 13 um wide, and every pin edge faces a channel or the
+  two logic channels 12.96 um wide, and every pin edge faces a channel or the
   logic region. The bank controllers, hold buffers and read registers are placed
-  in the channels.
-* The pivot array is placed near the enqueue pins in the upper third of the
-  spine edge, and the front near the dequeue pins in the lower third.
+  in the channels. A street of 10.8 um separates the two rows of macros.
+* During global placement, cells may take at most 40% of each channel, and the
+  rows above and below the macros are kept clear. Without this the placer
+  filled the macro block and the design did not route (see "Partition layout
+  trial at 160 sublists" in the runs folder).
+* Every pin is on M4 on the spine edge. The enqueue pins are spread over the
+  upper third, the dequeue pins over the lower third, and the ring, clock,
+  reset, scan and ``part_id`` pins over the middle third. The pivot array is
+  thereby drawn to the enqueue pins and the front to the dequeue pins.
 * The refill path and the split engine sit between the macros and those two
   units.
-* Ring, clock, reset and scan pins are in the middle third of the spine edge.
 * Small clusters of spare cells are placed near the front and the ring stop.
 
 Grid and layers
@@ -351,14 +483,20 @@ tracks. The M6 straps are the partition's supply pins. Only a minimum-width M6
 wire fits between two reserved tracks, so these pins are resistive along their
 length.
 
-The top runs an M8 and M9 mesh, with M7 straps over the partitions at a pitch of
-10.368 um for each supply (six grid steps). Each M7 strap drops onto every M6
-supply pin of its net that it crosses. The block is fed from a centred array of
-11 by 11 bumps, 16 um square at a 34.56 um pitch, with VDD where the column and
-row numbers add up to an even number and VSS elsewhere, so the bumps of one net
-are about 49 um apart. The top's IR run takes its sources on every M9 strap of
-the bump's net under each bump. Chip integration must feed the block at that
-array or a denser one.
+The top runs an M8 and M9 mesh of 1.6 um straps at an 8.64 um pitch. Over the
+spine its M7 straps have a pitch of 10.368 um for each supply. Over the
+partitions the M7 straps are twice as dense, 5.184 um for each supply, because
+the partitions' minimum-width pins carry the whole partition current to the
+drops. Each of these straps drops onto every M6 supply pin of its net that it
+crosses.
+
+The block is fed from a centred array of 16 um bumps at a 34.56 um pitch, as
+many as fit in each direction, which is 12 by 12 at the current outline. A bump
+is VDD where its column and row numbers add up to an even number and VSS
+elsewhere, so the bumps of one net are about 49 um apart. The top's power stage
+lists every M9 strap of the bump's net under each bump as a source point for
+the static IR run. Chip integration must feed the block at that array or a
+denser one.
 
 Clocks
 ------
@@ -449,102 +587,113 @@ mode        clocks                               setting
 Every flop is a scan flop except the synchronizers. A partition has eight
 balanced chains and the top four. A chain crosses between the two clock domains
 only through a lockup latch, and no chain ends on a synchronizer's first stage.
-The scan ports are present in the RTL, with ``scan_out`` tied low until scan
+Each partition chain starts and ends at a flop beside its pin, because the
+partition's scan ports have little of the period left (see Port budgets). The
+scan ports are present in the RTL, with ``scan_out`` tied low until scan
 insertion.
 
 Sizes and margins
 -----------------
 
+Cell count
+~~~~~~~~~~
+
+Flat synthesis of the partition at the SS corner ("Sizing synthesis of the
+partition" in the runs folder) gave these counts:
+
+========  =======  =========  ========================
+SUBLISTS  cells    registers  area with macros (um2)
+========  =======  =========  ========================
+32        93,303   13,481     24,080
+64        102,376  14,729     not recorded
+96        117,462  15,977     not recorded
+160       139,484  18,473     29,940
+========  =======  =========  ========================
+
+The pivot array grows by about 290 cells a sublist, and the rest of the
+partition is about 84,000 cells, 1.1 times the plan's estimate of 76,000 for the
+whole partition. At 160 sublists the pivot array took 58,500 cells against
+18,000 planned, the split engine 21,200 against 9,000 and the refill path
+20,800 against 12,000. With the top at its estimate of 28,000 cells, the chip
+comes to about 4 x 93,300 + 28,000 = 401,000 cells and 32 macros, above the
+statement of work's estimate of about 330,000. The top has not been
+synthesized with a partition view yet.
+
+The largest register groups at ``SUBLISTS`` = 32 are the front (64 x 32 = 2,048
+bits), the split engine's two word stores (2 x 32 x 32 = 2,048), the refill
+buffer and its word queue (40 x 32 + 3 x 128 = 1,664), the read registers and
+last written words of the banks (2 x 8 x 128 = 2,048), the pivot array
+(``SUBLISTS`` x 31 = 992) and the insert queue (16 x 45 = 720).
+
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-=========================================  ==========================
-unit                                       cells (estimate)
-=========================================  ==========================
-front                                      12,000
-enqueue stage and pivot array              18,000
-refill path                                12,000
-split engine                               9,000
-four bank controllers                      8,000
-input, output, ring stop, counters         5,000
-buffers, hold cells, clock tree            12,000
-partition                                  76,000
-top                                        28,000
-chip                                       332,000 and 32 macros
-=========================================  ==========================
+At ``SUBLISTS`` = 32 the partition synthesizes to 12,844 um2 of cells and
+11,236 um2 of macros (eight of 16.72 by 84.0 um). With its registers swapped to
+scan flops it comes to about 25,291 um2. At 61% utilization (cells and macros
+over the core) it needs
 
-A partition holds about 9,600 scan flops. The largest groups are the pivot
-array (160 x 31 = 4,960 bits), the front (64 x 32 = 2,048) and the refill buffer
-(40 x 32 = 1,280). At 0.38 um2 a scan flop and 0.09 um2 for the other 66,400
-cells, the cell area is 3,648 + 5,976 = 9,624 um2, which we carry as about
-9,700 um2. A macro is 16.72 by 84.0 um, so eight of them take 11,236 um2. At 61%
-utilization (cells and macros over the core) the partition needs about
+    25,291 / 0.61 = 41,460 um2.
 
-    (9,700 + 11,236) / 0.61 = 34,300 um2,
+We use 203.904 by 207.36 um (118 and 24 grid steps) as the trial outline. Its
+core, 1.08 um (four rows) inside the outline on each side, is 201.744 by
+205.2 um (41,398 um2), which gives 61.1%. RTL freeze fixes the outline at 61%
+from the cell area measured then. The macro columns take about 95 um of the
+width (four macros of 16.72 um, two 12.96 um channels and a 2.16 um gap between
+the backs of the middle columns), and the core keeps about 30,160 um2 outside
+the macros for 14,055 um2 of cells, a local density of about 47%.
 
-or about 185 um square. We use 186.624 by 190.08 um (108 and 22 grid steps) as
-the working outline. Its core, 1.08 um (four rows) inside the outline on each
-side, is 184.464 by 187.92 um (34,660 um2), which gives 60.4% at the estimate.
-RTL freeze fixes the outline at 61% from the measured cell area. The macro
-columns take about 95 um of the width (four macros of 16.72 um, two 12.96 um
-channels and a 2.16 um gap between the backs of the middle columns), and the
-core keeps about 23,400 um2 outside the macros for 9,700 um2 of cells, a local
-density of about 41%.
+The first working outline, 186.624 by 190.08 um, was sized for the plan's
+76,000 cells and did not place at 160 sublists.
 
-With that outline the die is 2 x 186.624 + 34.56 = 407.8 um wide and
-2 x 190.08 + 8.64 = 388.8 um high, about 408 by 389 um. The spine
-(34.56 x 388.8 = 13,400 um2) holds the top's 28,000 cells. Its 5,700 flops are
-mostly the lanes (16 x 8 x 32 bits), the output FIFOs (4 x 8 x 32) and the
-counters (12 x 48). That gives about 4,200 um2 of cells, 31% of the spine.
+With the trial outline the die is 2 x 203.904 + 34.56 = 442.4 um wide and
+2 x 207.36 + 8.64 = 423.4 um high. The spine (34.56 x 423.36 = 14,630 um2)
+holds the top's 28,000 cells. Its 5,700 flops are mostly the lanes
+(16 x 8 x 32 bits), the output FIFOs (4 x 8 x 32) and the counters (12 x 48).
+That gives about 4,200 um2 of cells, 29% of the spine, an estimate until the
+top is synthesized.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Every partition port is registered inside the partition and again on the top's
-side, so a crossing runs from one flop to one flop, and each side gets about
-half the period. When this note was written the timing work had not reported its
-chosen budgets, so the figures below are derived here.
+Every partition port except the scan ports is registered inside the partition
+and again on the top's side, so a crossing runs from one flop to one flop. The
+outside of the partition gets 416 ps, half the period. Each level is timed alone
+with its own 25 ps of uncertainty, so each side of a crossing keeps
+833 - 416 - 25 = 392 ps for its own path, and the flat run with both levels'
+parasitics checks the crossing as a whole.
 
-We give the outside of the partition a round 400 ps. Timed alone, the partition
-then keeps 833 - 25 - 400 = 408 ps for its own side, and the top's side of a
-crossing must fit in the 400 ps.
+=====================================================  ========  ==========================  ==================================================
+ports                                                  mode      outside budget (max / min)  reason
+=====================================================  ========  ==========================  ==================================================
+``enq_valid``, ``enq_data``, ``enq_credit``,           func      416 / 0 ps on ``clk``       flop to flop across the boundary
+``deq_valid``, ``deq_data``, ``deq_credit``
+``scan_in``, ``scan_out``                              func      616 / 0 ps on ``clk``       no register on the top, see below
+``ring_in_*``, ``ring_out_*``                          func      2.5 ns / 0 on ``ring_clk``  the same half-period split on ``ring_clk``
+every clocked port                                     shift     4.0 ns / 0                  40% of 10 ns, the share of the top's own pins
+``part_id``                                            both      833 ps, hold check cut      tied at the top, reaches both clock domains
+``scan_en``                                            func      833 ps, hold check cut      static in functional operation, both domains
+``rst_n``, ``ring_rst_n``                              func      833 ps, hold check cut      asynchronous, released through synchronizers
+``scan_en``, ``rst_n``, ``ring_rst_n``                 shift     held at 1                   case analysis for the whole shift
+=====================================================  ========  ==========================  ==================================================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 10 22 34
+The scan ports run straight from the top's south-edge pins to the partitions.
+The outside holds the top's own pin budget of 416.5 ps and about 200 ps of wire
+to the north pair (300 um), 616 ps in all. That leaves the partition side
+833 - 25 - 616 = 192 ps, which is met by starting and ending each chain at a
+flop beside its pin. Two half-period budgets left nothing for the top's wire,
+and the placed top missed by 21 ps on ``scan_out[12]``.
 
-   * - ports
-     - mode
-     - budget
-     - reason
-   * - enqueue, dequeue, credit, ``part_id`` and scan ports
-     - func
-     - 400 ps outside, 408 ps inside
-     - flop to flop across the boundary
-   * - ``ring_in_*``, ``ring_out_*``
-     - func
-     - 2.5 ns (50%) outside
-     - the same split on ``ring_clk``
-   * - every clocked port
-     - shift
-     - 4.0 ns (40%) outside
-     - the share the top's own pins have in shift
-   * - ``rst_n``, ``ring_rst_n``
-     - both
-     - at most 833 ps to every synchronizer
-     - asynchronous, and the release is resynchronized at each level
+The ports without a budget reach registers of both clock domains, so they have
+no clock of their own. One core period bounds their spread, which also makes
+every copy of a reset release within a cycle of the others.
 
 A port register on the partition side is placed within about 20 um of its pin.
 Its path is a clock-to-output of 70 to 90 ps at SS (LVT flop, moderate load),
-one buffer and the setup, well inside 408 ps. The top's side runs from the spine
-register to the facing partition pin and is similar. Across both levels a
-crossing therefore uses about 200 ps of the 808 ps, and the flat run with both
-levels' parasitics checks that slack. The reset pins have no clock, and one
-core period bounds their spread to the synchronizers so that all copies release
-within a cycle of each other.
-
-The top's clock tree is balanced against the partition's insertion delay, so the
-skew between the two registers of a crossing stays within the uncertainty.
+one buffer and the setup, well inside 392 ps. The top's side runs from the spine
+register to the facing partition pin and is similar. The top's clock tree is
+balanced against the partition's insertion delay, so the skew between the two
+registers of a crossing stays within the uncertainty.
 
 FIFO and credit depths
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -584,12 +733,16 @@ cycles.
 * The dequeue loop is six cycles, and eight credits keep one dequeue a cycle
   with two to spare. ``deq{p}_ready`` acts only on the output FIFO.
 
-The refill buffer holds 40 entries, a full sublist of 32 plus one row of
-arrivals that join it. The front holds 64, and a refill starts when it falls
-below 32. A refill reaches its first append about six cycles after the read
-(read, read register, two sort stages, merge, append), and its last entry about
-ten cycles after, so 32 entries in hand cover a refill at one dequeue a cycle.
-The priority rule at 16 entries covers a refill that had to wait for the banks.
+The refill buffer holds 40 entries, a full sublist of 32 plus eight arrivals
+that join it. The front holds 64, and a refill starts when it falls below 32.
+The refill queue admits no more than three words in flight or waiting, so reads
+go out three in every four cycles and the eight words of a full sublist are read
+in about ten cycles. With the banks free, the first append follows about 14
+cycles after the first read and the last about eight cycles later. Counting two
+cycles for the grant and the wait for queued inserts, the 31 entries in the
+front at the request cover that with about 15 to spare at one dequeue a cycle.
+The read priority below 16 entries covers a refill that had to wait for the
+banks.
 
 Macro operation budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -609,10 +762,12 @@ total                                                           about 3.7 (46%)
 
 A split leaves two halves of about 14 entries, which reach 28 again after 14
 inserts, so 16 operations are spread over 14 inserts. With the expected share of
-95% of inserts reaching sublists the total is about 3.5. The load per macro is
-under one half, and the rotation of rows over banks keeps any one bank from
-taking a sublist's whole traffic. These figures count macro accesses only and
-do not rest on the macro's timing view.
+95% of inserts reaching sublists the total is about 3.5. A move adds a read and
+a write for each entry that leaves, because the moved entries go to the
+neighbour as single inserts. The load per macro is under one half, and the
+rotation of rows over banks keeps any one bank from taking a sublist's whole
+traffic. These figures count macro accesses only and do not rest on the macro's
+timing view.
 
 Throughput workload
 ~~~~~~~~~~~~~~~~~~~
@@ -622,20 +777,29 @@ interface", Throughput. The limit is 5,000 lost slots per million, and our own
 target is 1,000, a fifth of it. The bench prints the share of inserts that
 reached a sublist beside the figure.
 
-Ranks are drawn from the 8,192 values at and above the port's last dequeued
-rank. With ranks uniform over the whole 16-bit range and the minimum removed
-each cycle, the queue drifts to its largest ranks, most arrivals then land below
-the lowest pivot and pass through the front alone. Worked through, the share of
-inserts reaching sublists falls to about 13% by cycle 20,000, and that workload
-would understate the loss about threefold. The moving window is expected to
-keep about 95% of inserts in sublists throughout the run, and the ranks stay below 65,536 for the
-20,000 cycles.
+Each partition is filled to 60% of capacity, 614 entries at ``SUBLISTS`` = 32.
+Ranks are then drawn from the 8,192 values at and above the port's last
+dequeued rank. With ranks uniform over the whole 16-bit range and the minimum
+removed each cycle, the queue drifts to its largest ranks, and most arrivals
+then land below the lowest pivot and pass through the front alone. Worked
+through, the share of inserts reaching sublists falls to about 13% by cycle
+20,000, and that workload would understate the loss about threefold. The moving
+window is expected to keep about 95% of inserts in sublists throughout the run,
+and the ranks stay below 65,536 for the 20,000 cycles.
 
-The throughput limit applies up to 3,072 entries held per port (60% of
-capacity), the occupancy of that workload. Above it, and in particular once no
-free ID is left (near three quarters of capacity with random ranks), inserts
-can wait for neighbour moves. Every entry up to capacity is still accepted, but
-no rate is specified there.
+The throughput limit applies up to 60% of capacity, the occupancy of that
+workload. Above it, and in particular once no free ID is left, inserts can wait
+for neighbour moves. No rate is specified there.
+
+At ``SUBLISTS`` = 32 the workload holds about 550 entries in sublists besides
+the 64 in the front. At the 17 to 19 entries a sublist seen in the first
+workload run (at 160 sublists) that takes about 30 of the 32 IDs, so we expect
+the workload to run close to the point where no ID is free.
+
+The first workload run gave ``enq_loss_ppm`` 51,450, ten times the limit, with
+86 to 92% of inserts reaching sublists. The loss matched each partition's
+``LOST_SLOTS``, so it comes from inserts waiting on full sublists while the free
+ID pool is nearly empty, not from the credit loops.
 
 IR drop
 ~~~~~~~
@@ -646,14 +810,15 @@ and each partition 1.0%. Each SRAM counts as 3 mW. Its view gives about 3.3 mW
 at 1.2 GHz from the clock pin alone, and the IR runs add the difference wherever
 a workload gives less.
 
-The partition's IR run takes its sources at the points where the top's M7
-straps drop onto its M6 pins, so its 1.0% includes the drop along those
+The partition's IR run must take its sources at the points where the top's M7
+straps drop onto its M6 pins, so that its 1.0% includes the drop along those
 resistive pins. Fed from both ends, that drop grows with the square of the drop
-pitch. Worked through, a pitch of 20 um costs about 1.2% along the pin, more than the whole
-partition share. At 10.368 um it is about 1.2 x (10.368 / 20)^2 = 0.32%, which
-leaves about 0.7% for the rails, the M5 straps and the vias. The sign-off IR run
-with those sources decides. The figures rest on the SRAM power of its
-typical-only view and are estimates.
+pitch. Worked through, a pitch of 20 um costs about 1.2% along the pin, more
+than the whole partition share. At 5.184 um it is about
+1.2 x (5.184 / 20)^2 = 0.08%, which leaves about 0.9% for the rails, the M5
+straps and the vias. The figures rest on the SRAM power of its typical-only view
+and are estimates. Neither level's IR run has been made, and the partition's
+sign-off configuration does not give these sources yet.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -675,16 +840,24 @@ therefore an estimate.
   FF covers that, and hold buffers in the channels cover the spread of the
   tapped clock.
 
+In the partition layout trial at 160 sublists the SRAM clock taps arrived only
+14 to 36 ps ahead of the flops, and hold repair placed most of its buffers on
+the macro inputs. The taps may now reach further up the tree. The advance
+reached in the current layout has not been measured.
+
 Sizing parameter
 ----------------
 
 ``SUBLISTS`` in ``gpifo_pkg`` sets the sublists per partition: planned 160,
 accepted 32 to 176. It sets the capacity (``SUBLISTS`` x 32), the pivot array
-width and the free list, and it fits the 8-bit sublist ID and the 256 words of a
+and the free list, and it must fit the 8-bit sublist ID and the 256 words of a
 macro. The pivot array is the largest part of the partition that scales with
 it.
 
-The cell count at first synthesis decides the value. The sign-off command fits
-about 110,000 synthesized cells in one level on ASAP7, and if a partition comes
-out larger the parameter may go below its range. The measured count and the
-value chosen are recorded here at first synthesis.
+``SUBLISTS`` is 32, chosen from the first synthesis counts above. Every value in
+the accepted range gives more than the planned 76,000 cells, so 32 comes
+nearest. It also keeps the partition within the roughly 110,000 synthesized
+cells that the sign-off command fits in one level on this machine, which 96 and
+above do not. Capacity is then 1,024 entries a port. Area reduction in the
+pivot array, the split engine and the refill path could let ``SUBLISTS`` rise
+again before RTL freeze.
