@@ -2,7 +2,7 @@ Gironde-PIFO interface
 ======================
 
 Gironde-PIFO schedules four egress ports. Each port has a queue of up to
-``SUBLISTS`` x 32 entries (5,120 at ``SUBLISTS`` = 160), and each entry is a
+``SUBLISTS`` x 32 entries (1,024 at ``SUBLISTS`` = 32), and each entry is a
 16-bit rank and a 16-bit flow ID. The smallest rank leaves first. This note
 gives what is seen at the pins of ``gpifo_top`` and of each partition
 ``gpifo_part``, and the registers on the ring. All signals are active high
@@ -111,19 +111,28 @@ Throughput
 
 Each port takes one enqueue and one dequeue a cycle. Splits and refills may
 cost at most one enqueue slot in 200 (5,000 per million) on the sustained
-workload: fill each port to 3,072 entries, then offer one enqueue and accept
-one dequeue on every port in every cycle for 20,000 cycles, each rank drawn
-uniformly from the 8,192 values at and above the port's last dequeued rank. A
-lost slot is a cycle in which a sender with an entry for the port holds no
+workload, which runs in two parts:
+
+1. Fill each port to 60% of capacity (614 entries at ``SUBLISTS`` = 32).
+2. Offer one enqueue and accept one dequeue on every port in every cycle for
+   20,000 cycles, each rank drawn uniformly from the 8,192 values at and above
+   the port's last dequeued rank.
+
+A lost slot is a cycle in which a sender with an entry for the port holds no
 credit for it. The bench prints ``FIGURE enq_loss_ppm N`` for the worst port.
+The limit applies up to 60% of capacity. No rate is specified above it.
 
 Capacity
 --------
 
-A port accepts every entry up to ``SUBLISTS`` x 32 entries held (5,120), for
-rising, falling, equal and random ranks, though more slowly near the top. The
-front, the refill buffer and entries in flight count against the same total.
-Beyond capacity the partition withholds credits until entries leave.
+A port accepts every entry up to ``SUBLISTS`` x 32 entries held (1,024 at
+``SUBLISTS`` = 32), for rising, falling, equal and random ranks, though more
+slowly near the top. The same holds when the last entries up to capacity rank
+below those already held, with the egress stalled. The front, the refill buffer
+and entries in flight count against the same total. The partition returns an
+enqueue credit only while the entries it holds and the credits held by the top
+stay below capacity, so beyond capacity entries wait in the lanes until entries
+leave.
 
 Ring
 ----
@@ -174,18 +183,18 @@ words. Reading the low word latches the high 16 bits of that counter, and the
 high word returns the latched value, so a low read followed by a high read gives
 one consistent sample.
 
-============  ===================  ====  ===============================================================
-address       name                 type  content
-============  ===================  ====  ===============================================================
-0x000         ``TOP_INFO``         RO    [7:0] ``SUBLISTS``, [11:8] ports (4), others zero
-0x001         ``TOP_SCRATCH``      RW    32 bits, zero after ``rst_n``
-0x010 + 8p    ``ENQ_COUNT_LO[p]``  RO    entries accepted from the enqueue links for port ``p``, bits [31:0]
-0x011 + 8p    ``ENQ_COUNT_HI[p]``  RO    [15:0] bits [47:32] latched by the low read
-0x012 + 8p    ``DEQ_COUNT_LO[p]``  RO    transfers on ``deq{p}``, bits [31:0]
-0x013 + 8p    ``DEQ_COUNT_HI[p]``  RO    [15:0] latched bits [47:32]
-0x014 + 8p    ``WAIT_COUNT_LO[p]`` RO    cycles with an entry waiting for port ``p`` and no partition credit
-0x015 + 8p    ``WAIT_COUNT_HI[p]`` RO    [15:0] latched bits [47:32]
-============  ===================  ====  ===============================================================
+============  =====================  ====  ===============================================================
+address       name                   type  content
+============  =====================  ====  ===============================================================
+0x000         ``TOP_INFO``           RO    [7:0] ``SUBLISTS``, [11:8] ports (4), others zero
+0x001         ``TOP_SCRATCH``        RW    32 bits, zero after ``rst_n``
+0x010 + 8p    ``ENQ_COUNT_LO[p]``    RO    entries accepted from the enqueue links for port ``p``, bits [31:0]
+0x011 + 8p    ``ENQ_COUNT_HI[p]``    RO    [15:0] bits [47:32] latched by the low read
+0x012 + 8p    ``DEQ_COUNT_LO[p]``    RO    transfers on ``deq{p}``, bits [31:0]
+0x013 + 8p    ``DEQ_COUNT_HI[p]``    RO    [15:0] latched bits [47:32]
+0x014 + 8p    ``WAIT_COUNT_LO[p]``   RO    cycles with an entry waiting for port ``p`` and no partition credit
+0x015 + 8p    ``WAIT_COUNT_HI[p]``   RO    [15:0] latched bits [47:32]
+============  =====================  ====  ===============================================================
 
 Counters clear on ``rst_n`` and wrap at 2^48.
 
@@ -239,31 +248,32 @@ side has dropped its acknowledge of the one before.
 Partition ports
 ---------------
 
-=================  ===  =====  ========  ===============================================================
-port               dir  width  clock     function
-=================  ===  =====  ========  ===============================================================
-``clk``            in   1      --        core clock
-``rst_n``          in   1      async     core reset
-``ring_clk``       in   1      --        ring clock
-``ring_rst_n``     in   1      async     ring reset
-``enq_valid``      in   1      clk       an entry from the port arbiter, sent against a credit
-``enq_data``       in   32     clk       {rank, flow}
-``enq_credit``     out  1      clk       one credit returned as an entry leaves the input buffer
-``deq_valid``      out  1      clk       an entry for the output FIFO, sent against a credit
-``deq_data``       out  32     clk       {rank, flow}
-``deq_credit``     in   1      clk       one credit returned as an entry leaves the output FIFO
-``ring_in_valid``  in   1      ring_clk  ring flit in
-``ring_in_data``   in   50     ring_clk
-``ring_out_valid`` out  1      ring_clk  ring flit out
-``ring_out_data``  out  50     ring_clk
-``part_id``        in   2      static    the partition's port number, tied at the top
-``scan_en``        in   1      --        scan shift enable
-``scan_in``        in   8      clk       eight scan chains
-``scan_out``       out  8      clk       tied low until scan insertion
-=================  ===  =====  ========  ===============================================================
+===================  ===  =====  ========  ===============================================================
+port                 dir  width  clock     function
+===================  ===  =====  ========  ===============================================================
+``clk``              in   1      --        core clock
+``rst_n``            in   1      async     core reset
+``ring_clk``         in   1      --        ring clock
+``ring_rst_n``       in   1      async     ring reset
+``enq_valid``        in   1      clk       an entry from the port arbiter, sent against a credit
+``enq_data``         in   32     clk       {rank, flow}
+``enq_credit``       out  1      clk       one credit returned as an entry leaves the input buffer
+``deq_valid``        out  1      clk       an entry for the output FIFO, sent against a credit
+``deq_data``         out  32     clk       {rank, flow}
+``deq_credit``       in   1      clk       one credit returned as an entry leaves the output FIFO
+``ring_in_valid``    in   1      ring_clk  ring flit in
+``ring_in_data``     in   50     ring_clk
+``ring_out_valid``   out  1      ring_clk  ring flit out
+``ring_out_data``    out  50     ring_clk
+``part_id``          in   2      static    the partition's port number, tied at the top
+``scan_en``          in   1      --        scan shift enable
+``scan_in``          in   8      clk       eight scan chains
+``scan_out``         out  8      clk       tied low until scan insertion
+===================  ===  =====  ========  ===============================================================
 
-Every partition port is registered inside the partition, and the top registers
-its side too. Both credit loops work alike: the receiver owns an eight-entry
+Every enqueue, dequeue and ring port is registered inside the partition, and
+the top registers its side too. The scan ports pass straight to the top's pins.
+Both credit loops work alike: the receiver owns an eight-entry
 buffer, the sender starts with no credits, and the receiver returns eight
 initial credits, one a cycle, ``CREDIT_START_DELAY`` cycles after its own reset
 synchronizer releases, then one for each entry that leaves its buffer.
