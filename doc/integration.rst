@@ -1,0 +1,189 @@
+Gironde-PIFO integration notes
+==============================
+
+``gpifo_top`` is one hard block that schedules four egress ports. It contains
+four instances of the hardened partition ``gpifo_part`` in mirrored pairs about
+a central spine, which holds the top's own logic. The block runs on ``clk`` at
+833 ps and on the asynchronous ring clock ``ring_clk`` at 5 ns, in ASAP7 at SS,
+0.63 V, 100 C. Its pins, handshakes, registers and resets are specified in
+"Gironde-PIFO interface", and its floorplan and budgets in "Gironde-PIFO
+specification". These notes cover what chip integration receives and how the
+block is hooked up.
+
+Deliverables
+------------
+
+``make`` builds every level, the partition first, under ``build/`` (or the
+folder given as ``BUILD``). ``make LEVEL=gpifo_part level`` and
+``make LEVEL=gpifo_top level`` build one level. The tools that run each step
+are listed in ``tools/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - deliverable
+     - file
+     - target
+   * - partition abstract
+     - ``build/gpifo_part/views/gpifo_part.lef``
+     - ``make LEVEL=gpifo_part abstract``
+   * - partition timing views
+     - ``build/gpifo_part/views/gpifo_part_slow.lib``, ``_typical.lib`` and
+       ``_fast.lib``
+     - ``make LEVEL=gpifo_part abstract``
+   * - partition parasitics by corner
+     - ``build/gpifo_part/views/gpifo_part_slow.spef``, ``_typical.spef`` and
+       ``_fast.spef``
+     - written with the timing views when they come from the routed stage
+   * - partition budgets
+     - ``constraints/gpifo_part.func.sdc`` and ``constraints/gpifo_part.shift.sdc``
+     - in the repository
+   * - SDC of the block by mode
+     - ``constraints/gpifo_top.func.sdc`` and ``constraints/gpifo_top.shift.sdc``
+     - in the repository
+   * - synthesized netlists
+     - ``build/gpifo_part/synth.v`` and ``build/gpifo_top/synth.v``
+     - ``make LEVEL=LEVEL synth``
+   * - layout databases
+     - ``build/LEVEL/STAGE.odb`` with ``STAGE.def`` beside it, for the stages
+       floorplan, power, place, clock and route
+     - ``make LEVEL=LEVEL STAGE``
+   * - extracted parasitics
+     - ``build/LEVEL/route.spef``
+     - ``make LEVEL=LEVEL route``
+   * - partition DEF and GDS
+     - ``build/gpifo_part/final.def`` and ``build/gpifo_part/final.gds``
+     - ``make LEVEL=gpifo_part final``
+   * - assembled top
+     - ``build/gpifo_top/final.def`` and ``build/gpifo_top/final.gds``
+     - ``make LEVEL=gpifo_top final``
+   * - layout picture
+     - ``build/LEVEL/LEVEL.png``
+     - ``make LEVEL=LEVEL picture``
+
+A few points about these files:
+
+* The top reads the partition's abstract and timing views from
+  ``build/gpifo_part/views``, so the partition must be built first.
+* The top's GDS holds ``gpifo_part`` and ``fakeram_256x128`` as empty cells of
+  those names. The partition's own GDS fills the first at the chip merge. The
+  kit has no layout for the SRAM, so it stays empty.
+* The flow writes no netlist after layout yet. The synthesized netlists have
+  neither the scan stitching nor the buffers that the layout adds.
+* The SDC files source the sign-off installation's helper for clock arrival
+  times (``/opt/signoff/sdc.tcl``). A tool that reads them elsewhere needs that
+  helper or its own ``at_mean_arrival``.
+* The partition outline (203.904 by 207.36 um) is a trial until RTL freeze. The
+  die follows it and is now 442.368 by 423.36 um.
+
+Clocks and resets
+-----------------
+
+==============  ===================  ============================================================
+pin             place                hook-up
+==============  ===================  ============================================================
+``clk``         north edge, spine    core clock, 833 ps, balanced inside the block
+``rst_n``       north edge, spine    core reset, active low, at least 15 ns, shared with the ingress pipes
+``ring_clk``    southwest corner     ring clock, 5 ns, asynchronous to ``clk``
+``ring_rst_n``  southwest corner     ring reset, active low, at least 15 ns
+``scan_en``     south edge, spine    low in functional operation
+==============  ===================  ============================================================
+
+Both resets may assert at any time. Each level releases them through its own
+synchronizers, so the chip needs no synchronizer of its own in front of them.
+Either reset may be asserted alone, and what each one clears is given in
+"Gironde-PIFO interface", Resets. For scan shift both clock pins are driven in
+phase at 10 ns, with ``scan_en`` high and both resets held high.
+
+Enqueue credits at start-up
+---------------------------
+
+Each ingress pipe keeps four credit counts, one for its lane into each egress
+port. We rely on three rules at reset:
+
+* Asserting ``rst_n`` must clear every ingress pipe's credit counts and stop its
+  ``enq{i}_valid``. The simplest way is to reset the pipes with the same
+  ``rst_n`` as the block.
+* After reset a pipe holds no credits. The block returns the eight initial
+  credits of every lane, one a cycle on all 16 lanes together,
+  ``CREDIT_START_DELAY`` (16) cycles after its own synchronizer releases. The
+  first of them reaches the pins 18 to 20 ``clk`` cycles after ``rst_n`` rises.
+* Every pipe must be out of reset by then, and it sends only against a credit
+  that it holds.
+
+The egress side needs no start-up rule. ``deq{p}_ready`` may be low for any
+time, and ``deq{p}_valid`` is low until an entry is held.
+
+Register ring host
+------------------
+
+The ring host sits on ``ring_clk`` at the southwest corner and must keep to
+these rules, which are given in full in "Gironde-PIFO interface", Ring:
+
+* It keeps one request outstanding, and sends the next only after the response,
+  or the returned request, has left ``ring_out``.
+* It waits up to 64 ``ring_clk`` cycles for the response.
+* A request that comes back unchanged addressed a stop that does not exist
+  (stops 5 to 15).
+* An error response means that the register does not exist, that a write
+  went to a read-only register, or that the addressed stop's core was in reset.
+  In the last case the request can be sent again after the reset.
+* A request in flight when ``ring_rst_n`` is asserted is lost without a
+  response, and a flit sent while ``ring_rst_n`` is low is dropped.
+
+Scan ports
+----------
+
+The block has 36 scan chains. The top's four chains are its own, and each
+partition's eight chains pass straight through the top to the south-edge pins,
+with no register on the way.
+
+=================================  ==============================================
+``scan_in`` and ``scan_out`` bit   chain
+=================================  ==============================================
+0 to 3                             chains 0 to 3 of the top
+``4 + 8p + c``                     chain ``c`` (0 to 7) of ``u_part{p}`` (0 to 3)
+=================================  ==============================================
+
+Bit 12, for example, is chain 0 of ``u_part1``. The RTL ties ``scan_out`` low,
+and the layout flow swaps the flops to scan flops and stitches the chains by
+location.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Its top power grid is an M8 and M9
+mesh of 1.6 um straps at an 8.64 um pitch over the whole core, built by
+``flow/gpifo_top/power.tcl``. It is fed from a centred array of 16 um bumps at a
+34.56 um pitch, as many as fit in each direction (12 by 12 at the trial
+outline). A bump is VDD where its column and row numbers add up to an even
+number and VSS elsewhere. Chip integration must feed the block at that array or
+a denser one.
+
+The static drop limit of 3% a rail is used up inside the block, 2.0% at the top
+and 1.0% in each partition, with each SRAM counted at 3 mW. The drop budget
+therefore starts at the bumps. The top's power stage lists the source points of
+its IR run, every M9 strap of the bump's net under each bump, in
+``build/gpifo_top/power_sources.tsv``.
+
+Not signed off yet
+------------------
+
+The block is not signed off. The runs so far are listed in ``runs/README.rst``,
+and the open bench results in ``tb/pending``.
+
+* No level has been through the sign-off command, and no IR run has been made.
+  The partition's IR sources at the top's drop points are not configured yet.
+* No layout of the partition at ``SUBLISTS`` = 32, and no layout of the top, is
+  recorded. The only routed partition was a trial at 160 sublists, which missed
+  the clock by 191 ps after routing (601 ns total negative slack).
+* Flat timing across both levels with extracted parasitics has no script yet.
+* The workload, capacity and bottom-rank bench runs fail. The workload lost
+  51,450 slots per million against the limit of 5,000, and the capacity runs
+  stopped below capacity. These results are from 160 sublists, and no bench
+  result at 32 is recorded.
+* The split run deadlocked with seed 2, and the four-state check showed unknown
+  dequeue data while valid after a stalled fill.
+* SRAM timing and power rest on a typical-only view, so every figure through a
+  macro is an estimate.
