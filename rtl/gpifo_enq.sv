@@ -293,8 +293,9 @@ module gpifo_enq
 
   // R6: a full highest sublist takes a rank at or above its largest entry by opening a new ID.
   // The new ID is opened a cycle after the wait is seen, while the array has not changed since.
-  // Its pivot comes from a copy of the waiting rank, which keeps the fanout to the pivot array
-  // off the search register.
+  // Its pivot is one above the largest entry of the old top rather than the waiting rank, so a
+  // rank that the lanes deliver late still finds room above the full sublist. The pivot is a
+  // register, which keeps the fanout to the pivot array off the search register.
   logic [RANK_W-1:0] open_top_rank;
 
   assign want_open_top = any_match && !decide_join && !split_redirect && !move_redirect && sel_full && sel_top
@@ -313,7 +314,7 @@ module gpifo_enq
   end
 
   always_ff @(posedge clk) begin
-    open_top_rank <= match_entry.rank;
+    open_top_rank <= match_entry.rank > top_max ? top_max + 1'b1 : match_entry.rank;
     split_hit <= split_hit_next;
     split_keep <= split_keep_next;
     if (!rst_n)
@@ -530,10 +531,13 @@ module gpifo_enq
     end
   end
 
+  // A redirected eviction into a lowest sublist that is also the highest can raise the bound.
   always_ff @(posedge clk) begin
     if (op_open_top)
-      top_max <= open_top_rank;
+      top_max <= match_entry.rank;
     else if (op_open_bottom && !slot_valid[0])
+      top_max <= evict_rank;
+    else if (op_drop0 && !slot_valid[1] && evict_rank > top_max)
       top_max <= evict_rank;
     else if (route_load && next_dest == DEST_SUBLIST && sel_top && match_entry.rank > top_max)
       top_max <= match_entry.rank;
@@ -541,9 +545,25 @@ module gpifo_enq
 
   // R6: a highest sublist opened for a rising rank, while it takes only rising ranks, and a
   // lowest one opened for an eviction, while it takes only evictions, fill to 32 and then open
-  // a new ID, so they are not split at the threshold.
-  logic top_rising;
-  logic bottom_falling;
+  // a new ID, so they are not split at the threshold. The four lanes reorder a rising sequence
+  // slightly, so the highest one stops counting as rising only when a rank lands in the lower
+  // half of its range.
+  logic              top_rising;
+  logic              bottom_falling;
+  logic [RANK_W-1:0] top_low;                    // pivot of the highest sublist when it opened
+  logic [RANK_W-1:0] top_middle;
+
+  always_ff @(posedge clk) begin
+    if (op_open_top) begin
+      top_low <= open_top_rank;
+      top_middle <= open_top_rank;
+    end else if (op_open_bottom && !slot_valid[0]) begin
+      top_low <= evict_rank;
+      top_middle <= evict_rank;
+    end else begin
+      top_middle <= RANK_W'(({1'b0, top_low} + {1'b0, top_max}) >> 1);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -552,7 +572,7 @@ module gpifo_enq
     end else begin
       if (op_open_top || (op_open_bottom && !slot_valid[0]))
         top_rising <= 1'b1;
-      else if (route_load && next_dest == DEST_SUBLIST && sel_top && match_entry.rank < top_max)
+      else if (route_load && next_dest == DEST_SUBLIST && sel_top && match_entry.rank < top_middle)
         top_rising <= 1'b0;
       if (op_open_bottom)
         bottom_falling <= 1'b1;
@@ -601,7 +621,7 @@ module gpifo_enq
     else if (evict_waited)
       wait_target[0] = slot_valid[0];
     for (int i = 0; i < N; i++)
-      room_vec[i] = slot_valid[i] && slot_count[i] <= 6'(SUBLIST_ENTRIES - 5);
+      room_vec[i] = slot_valid[i] && slot_count[i] <= 6'(SUBLIST_ENTRIES - 3);
   end
 
   // Whether the waiting sublist can split or move at once is known a cycle late, which a wait of
@@ -699,7 +719,8 @@ module gpifo_enq
       waited <= 1'b0;
       evict_waited <= 1'b0;
     end else begin
-      waited <= waiting_full && !want_open_top;
+      // A full highest sublist with no ID free for a new one is split or moved like any other.
+      waited <= waiting_full && !(want_open_top && free_any);
       evict_waited <= evict_valid && !evict_accept && slot_valid[0] && slot_count[0][5] && !free_any;
     end
   end
@@ -732,8 +753,8 @@ module gpifo_enq
       down_count |= down_vec[i] ? slot_count[i] : '0;
       down_id |= down_vec[i] ? slot_id[i] : '0;
     end
-    up_ok = up_vec != '0 && up_count <= 6'(SUBLIST_ENTRIES - 5) && !(split_back_busy && (up_id == split_back_low_id || up_id == split_back_high_id));
-    down_ok = down_vec != '0 && down_count <= 6'(SUBLIST_ENTRIES - 5) && !(split_back_busy && (down_id == split_back_low_id || down_id == split_back_high_id))
+    up_ok = up_vec != '0 && up_count <= 6'(SUBLIST_ENTRIES - 3) && !(split_back_busy && (up_id == split_back_low_id || up_id == split_back_high_id));
+    down_ok = down_vec != '0 && down_count <= 6'(SUBLIST_ENTRIES - 3) && !(split_back_busy && (down_id == split_back_low_id || down_id == split_back_high_id))
               && !(down_vec[0] && op_remove);
     if (free_any) begin
       split_claim_mode = MODE_SPLIT;

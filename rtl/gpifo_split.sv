@@ -209,7 +209,7 @@ module gpifo_split
   logic [2:0] move_depth;
 
   always_comb begin
-    claim_room = claim_neighbour_count <= 6'd29 ? 6'd29 - claim_neighbour_count : 6'd0;
+    claim_room = claim_neighbour_count <= 6'd31 ? 6'd31 - claim_neighbour_count : 6'd0;
     if (claim_room >= 6'd16)
       move_depth = 3'd3;
     else if (claim_room >= 6'd12)
