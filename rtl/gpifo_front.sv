@@ -140,10 +140,11 @@ module gpifo_front
   logic [S-1:0]      tail_start;
   logic [RANK_W-1:0] tail_rank;
 
+  // The last entry is found from the valid bits, which are a prefix, rather than by decoding fill.
   always_comb begin
     tail_rank = '0;
     for (int i = 0; i < S; i++)
-      tail_rank |= (7'(i) == fill - 7'd1) ? slots[i].rank : '0;
+      tail_rank |= (slot_valid[i] && (i == S - 1 || !slot_valid[(i + 1) % S])) ? slots[i].rank : '0;
   end
 
   always_comb begin

@@ -18,7 +18,7 @@ module gpifo_part_input
   localparam int DELAY_W = $clog2(CREDIT_START_DELAY + 1);
 
   entry_t             slots [PART_CREDITS];
-  logic [PTR_W-1:0]   write_ptr;
+  logic [PART_CREDITS-1:0] write_slot;       // one-hot, so the pin valid only gates each slot
   logic [PTR_W-1:0]   read_ptr;
   logic [PTR_W:0]     fill;
   logic [DELAY_W-1:0] start_delay;
@@ -30,18 +30,20 @@ module gpifo_part_input
   // BUFFER
   // The slots load straight from the pins, so they are the boundary register.
   always_ff @(posedge clk) begin
-    if (enq_valid)
-      slots[write_ptr] <= enq_data;
+    for (int i = 0; i < PART_CREDITS; i++) begin
+      if (enq_valid && write_slot[i])
+        slots[i] <= enq_data;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
+      write_slot <= PART_CREDITS'(1);
       read_ptr <= '0;
       fill <= '0;
     end else begin
       if (enq_valid)
-        write_ptr <= write_ptr + 1'b1;
+        write_slot <= {write_slot[PART_CREDITS-2:0], write_slot[PART_CREDITS-1]};
       if (head_pop)
         read_ptr <= read_ptr + 1'b1;
       fill <= fill + (PTR_W+1)'(enq_valid) - (PTR_W+1)'(head_pop);

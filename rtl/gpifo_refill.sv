@@ -117,37 +117,37 @@ module gpifo_refill
     word_arrives = |captured;
   end
 
-  // The word is sorted as it arrives, its unused lanes last. Those lanes may never have been
-  // written in the macro, so they are cleared first to keep unknowns out of the compares.
+  // The word is sorted as it arrives, its unused lanes last. All six rank compares run side by
+  // side and each lane goes straight to its place, which is shorter than a three-layer network.
+  // Unused lanes may never have been written in the macro, so they are cleared and kept out of
+  // the counts to keep unknowns out of the sorted word.
   logic [127:0] arriving_sorted;
 
   always_comb begin
-    logic [RANK_W:0] key [4];
-    entry_t          lane [4];
-    entry_t          swap_entry;
-    logic [RANK_W:0] swap_key;
-    swap_entry = '0;
-    swap_key = '0;
+    entry_t     lane [4];
+    logic [3:0] lane_valid;
+    logic [1:0] place [4];
     for (int k = 0; k < 4; k++) begin
-      lane[k] = 3'(k) < arriving_valid ? arriving_data[32 * k +: 32] : '0;
-      key[k] = {3'(k) >= arriving_valid, lane[k].rank};
+      lane_valid[k] = 3'(k) < arriving_valid;
+      lane[k] = lane_valid[k] ? arriving_data[32 * k +: 32] : '0;
     end
-    for (int layer = 0; layer < 3; layer++) begin
-      for (int k = 0; k < 4; k++) begin
-        for (int j = k + 1; j < 4; j++) begin
-          if (((layer == 0 && (k % 2 == 0) && j == k + 1) || (layer == 1 && j == k + 2)
-               || (layer == 2 && k == 1 && j == 2)) && key[k] > key[j]) begin
-            swap_entry = lane[k];
-            lane[k] = lane[j];
-            lane[j] = swap_entry;
-            swap_key = key[k];
-            key[k] = key[j];
-            key[j] = swap_key;
-          end
+    for (int k = 0; k < 4; k++) begin
+      place[k] = 2'(k);
+      if (lane_valid[k]) begin
+        place[k] = '0;
+        for (int j = 0; j < 4; j++) begin
+          if (j < k)
+            place[k] += 2'(lane_valid[j] && arriving_data[32 * j + 16 +: 16] <= arriving_data[32 * k + 16 +: 16]);
+          else if (j > k)
+            place[k] += 2'(lane_valid[j] && arriving_data[32 * j + 16 +: 16] < arriving_data[32 * k + 16 +: 16]);
         end
       end
     end
-    arriving_sorted = {lane[3], lane[2], lane[1], lane[0]};
+    arriving_sorted = '0;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 4; k++)
+        arriving_sorted[32 * p +: 32] |= place[k] == 2'(p) ? lane[k] : '0;
+    end
   end
 
   // GROUP
