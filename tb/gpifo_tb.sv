@@ -5,6 +5,7 @@ module gpifo_tb;
   // LIMITS
   localparam int SUBLISTS = gpifo_pkg::SUBLISTS;
   localparam int CAPACITY = SUBLISTS * 32;
+  localparam int SUSTAINED = CAPACITY * 6 / 10;   // fill of the sustained workload, 60% of capacity
   localparam logic [31:0] TOP_INFO = {20'd0, 4'd4, 8'(SUBLISTS)};
   localparam int LANE_CREDITS = 8;
   localparam int OUT_FIFO_DEPTH = 8;
@@ -682,6 +683,22 @@ module gpifo_tb;
     watches.push_back(w);
   endfunction
 
+  task automatic wait_lanes_empty(int p, int limit);
+    int waited = 0;
+    int owed;
+    do begin
+      owed = 0;
+      for (int i = 0; i < 4; i++)
+        owed += LANE_CREDITS - credits[i][p];
+      if (owed > 0) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (owed > 0 && waited < limit);
+    if (owed > 0)
+      fail($sformatf("port %0d: %0d entries still wait in the lanes %0d cycles after the last was sent", p, owed, limit));
+  endtask
+
   // Sends one rank and returns its key once the entry is accepted.
   task automatic send_one(int p, logic [15:0] rank, output key_t k);
     logic [15:0] flow = flow_next[p] + 16'(pend[p].size());
@@ -894,7 +911,7 @@ module gpifo_tb;
     longint worst_ppm = 0;
     logic [31:0] value;
 
-    watchdog_cycles = 70000;
+    watchdog_cycles = 40000;
     start_up(30.0);
 
     // fill
@@ -902,11 +919,11 @@ module gpifo_tb;
       gen_mode[p] = GEN_WINDOW;
       gen_low[p] = 0;
       gen_span[p] = 8192;
-      gen_left[p] = 3072;
+      gen_left[p] = SUSTAINED;
     end
     wait_all_sent(20000);
     for (int p = 0; p < 4; p++)
-      wait_held(p, 3072, 200);
+      wait_held(p, SUSTAINED, 200);
     cycles(50);
     for (int p = 0; p < 4; p++) begin
       ring_read(part_address(p, 3), value);
@@ -964,7 +981,7 @@ module gpifo_tb;
     key_t k;
     longint value;
 
-    watchdog_cycles = 10000;
+    watchdog_cycles = 6000;
     start_up(30.0);
     for (int p = 0; p < 4; p++)
       ready_mode[p] = READY_ON;
@@ -1009,7 +1026,7 @@ module gpifo_tb;
     logic [31:0] value;
     longint waits;
 
-    watchdog_cycles = 50000;
+    watchdog_cycles = 45000;
     start_up(30.0);
     gen_mode[0] = GEN_RISE;
     gen_next[0] = 1000;
@@ -1056,13 +1073,13 @@ module gpifo_tb;
 
   // BOTTOM RANKS WITH THE EGRESS STALLED
   task automatic run_bottom();
-    watchdog_cycles = 50000;
+    watchdog_cycles = 40000;
     start_up(30.0);
     for (int p = 0; p < 4; p++) begin
       gen_mode[p] = GEN_RANGE;
       gen_low[p] = 32768;
       gen_span[p] = 8192;
-      gen_left[p] = 3000;
+      gen_left[p] = SUSTAINED;
     end
     wait_all_sent(10000);
 
@@ -1079,7 +1096,7 @@ module gpifo_tb;
     gen_low[3] = 0;
     gen_span[3] = 32768;
     for (int p = 0; p < 4; p++)
-      gen_left[p] = CAPACITY - 3000;
+      gen_left[p] = CAPACITY - SUSTAINED;
     wait_all_sent(25000);
     for (int p = 0; p < 4; p++) begin
       wait_held(p, CAPACITY, 100);
@@ -1093,6 +1110,27 @@ module gpifo_tb;
   endtask
 
   // SPLITS AND EVICTIONS WITH SEARCHES IN FLIGHT
+  // Ranks of the seed 2 random fill that left port 0 stuck with its credits withheld after
+  // 198 entries. They are replayed on every port, so the case is run under any seed.
+  localparam int STUCK_FILL = 198;
+  localparam logic [15:0] STUCK_RANKS [STUCK_FILL] = '{
+    1046, 1511, 1355, 1479, 1858, 1429, 1284, 1895, 1222, 1230, 1104, 1974, 1205, 1407,
+    1177, 1880, 1907, 1065, 1757, 1599, 1768, 1748, 1889, 1116, 1692, 1211, 1985, 1129,
+    1007, 1160, 1709, 1649, 1223, 1671, 1408, 1192, 1007, 1715, 1282, 1386, 1675, 1012,
+    1710, 1692, 1396, 1911, 1559, 1074, 1840, 1176, 1396, 1600, 1179, 1285, 1229, 1532,
+    1800, 1502, 1844, 1783, 1165, 1311, 1588, 1188, 1843, 1446, 1576, 1356, 1921, 1545,
+    1660, 1366, 1906, 1383, 1358, 1498, 1846, 1196, 1944, 1460, 1187, 1851, 1203, 1528,
+    1261, 1194, 1392, 1035, 1321, 1067, 1417, 1577, 1973, 1956, 1973, 1972, 1934, 1084,
+    1134, 1489, 1494, 1050, 1708, 1676, 1249, 1687, 1890, 1576, 1662, 1003, 1583, 1279,
+    1116, 1942, 1662, 1395, 1454, 1407, 1528, 1719, 1803, 1477, 1283, 1761, 1631, 1733,
+    1811, 1662, 1355, 1578, 1853, 1362, 1774, 1454, 1126, 1536, 1264, 1102, 1359, 1502,
+    1503, 1221, 1535, 1054, 1693, 1505, 1528, 1847, 1160, 1006, 1219, 1117, 1468, 1784,
+    1395, 1872, 1441, 1056, 1978, 1519, 1605, 1363, 1638, 1791, 1191, 1265, 1467, 1459,
+    1848, 1736, 1077, 1271, 1105, 1739, 1198, 1164, 1640, 1300, 1514, 1574, 1960, 1830,
+    1299, 1419, 1275, 1423, 1334, 1209, 1660, 1905, 1604, 1701, 1038, 1104, 1174, 1745,
+    1600, 1751
+  };
+
   task automatic scenario_split(int p);
     // front full of 100 to 163 behind ten entries for the output path, a sublist at 500
     for (int trial = 0; trial < 4; trial++) begin
@@ -1126,11 +1164,19 @@ module gpifo_tb;
     cycles(ORDER_WINDOW + 20);
     drain_port(p);
 
+    // the fill that stuck under seed 2
+    foreach (STUCK_RANKS[n])
+      send(p, STUCK_RANKS[n]);
+    wait_sent(p, 2000);
+    wait_lanes_empty(p, ORDER_WINDOW);
+    cycles(20);
+    drain_port(p);
+
     // splits with an insert every cycle, then dequeues start with the front full
     gen_mode[p] = GEN_RANGE;
     gen_low[p] = 1000;
     gen_span[p] = 1000;
-    gen_left[p] = 1200;
+    gen_left[p] = CAPACITY / 2;
     wait_sent(p);
     @(posedge clk);
     ready_mode[p] = READY_ON;
@@ -1141,7 +1187,7 @@ module gpifo_tb;
   endtask
 
   task automatic run_split();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 20000;
     start_up(30.0);
     link_mode = LINK_ROTATE;
     fork
@@ -1158,7 +1204,7 @@ module gpifo_tb;
   // INSERTS DURING REFILLS
   task automatic scenario_refill(int p);
     key_t k;
-    send_shuffled_even(p, 0, 1500);
+    send_shuffled_even(p, 0, CAPACITY / 2);
     wait_sent(p);
     cycles(ORDER_WINDOW + 20);
 
@@ -1181,7 +1227,7 @@ module gpifo_tb;
   endtask
 
   task automatic run_refill();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 15000;
     start_up(30.0);
     link_mode = LINK_ROTATE;
     fork
@@ -1198,7 +1244,7 @@ module gpifo_tb;
   // EGRESS STALLS
   task automatic scenario_stall(int p);
     key_t k;
-    send_shuffled_even(p, 0, 1000);
+    send_shuffled_even(p, 0, CAPACITY / 4);
     wait_sent(p);
     cycles(20);
 
@@ -1207,7 +1253,7 @@ module gpifo_tb;
     gen_mode[p] = GEN_WINDOW;
     gen_low[p] = 0;
     gen_span[p] = 200;
-    gen_left[p] = 1500;
+    gen_left[p] = CAPACITY;
     wait_sent(p);
     drain_port(p);
 
@@ -1223,7 +1269,7 @@ module gpifo_tb;
   endtask
 
   task automatic run_stall();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 12000;
     start_up(30.0);
     fork
       scenario_stall(0);
@@ -1254,10 +1300,10 @@ module gpifo_tb;
 
     // two full neighbours take inserts in turn
     send_range(p, 0, 73);
-    send_range(p, 10000, 10000 + 32 * 24 - 1);
+    send_range(p, 10000, 10000 + 32 * SUBLISTS / 2 - 1);
     wait_sent(p);
     cycles(ORDER_WINDOW + 20);
-    for (int boundary = 10000 + 32 * 4; boundary < 10000 + 32 * 22; boundary += 32 * 4) begin
+    for (int boundary = 10000 + 32 * 4; boundary < 10000 + 32 * (SUBLISTS / 2 - 2); boundary += 32 * 4) begin
       for (int n = 0; n < 20; n++) begin
         send(p, 16'(boundary - 32 + $urandom_range(31)));
         send(p, 16'(boundary + $urandom_range(31)));
@@ -1270,7 +1316,7 @@ module gpifo_tb;
   endtask
 
   task automatic run_sublists();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 20000;
     start_up(30.0);
     link_mode = LINK_ROTATE;
     fork
@@ -1299,7 +1345,7 @@ module gpifo_tb;
   endtask
 
   task automatic run_reset_core();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 15000;
     start_up(30.0);
     start_traffic(2000, 70);
 
@@ -1382,7 +1428,7 @@ module gpifo_tb;
   task automatic run_reset_ring();
     logic [49:0] seen [$];
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 15000;
     start_up(30.0);
     start_traffic(2000, 70);
     write_scratches();
@@ -1428,7 +1474,7 @@ module gpifo_tb;
 
   // BOTH RESETS
   task automatic run_reset_both();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 30000;
 
     // minimum length from the start state, then an access in the first cycle
     #0.3;
@@ -1515,7 +1561,7 @@ module gpifo_tb;
     longint value;
     int counts [4] = '{40, 90, 150, 230};
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 30000;
     start_up(30.0);
 
     // values after reset
