@@ -4,6 +4,11 @@ RESULTS := picture check_top_floorplan
 # Each stage writes its DEF beside its database.
 $(LEVEL_DIR)/%.def: $(LEVEL_DIR)/%.odb ;
 
+# The partition views are inputs of every stage, so a new abstract or timing
+# view builds the top again.
+PARTITION_VIEW_FILES := $(wildcard $(BUILD)/gpifo_part/views/gpifo_part.lef $(BUILD)/gpifo_part/views/gpifo_part_*.lib)
+$(STAGES:%=$(LEVEL_DIR)/stamps/%.sum): $(PARTITION_VIEW_FILES)
+
 .PHONY: check_top_floorplan
 check_top_floorplan: $(LEVEL_DIR)/place.odb
 	CHECK_DEF=$(LEVEL_DIR)/place.def openroad -no_splash -exit scripts/check_top_floorplan.tcl \
