@@ -621,7 +621,7 @@ module gpifo_enq
     else if (evict_waited)
       wait_target[0] = slot_valid[0];
     for (int i = 0; i < N; i++)
-      room_vec[i] = slot_valid[i] && slot_count[i] <= 6'(SUBLIST_ENTRIES - 3);
+      room_vec[i] = slot_valid[i] && slot_count[i] <= 6'(SUBLIST_ENTRIES - 5);
   end
 
   // Whether the waiting sublist can split or move at once is known a cycle late, which a wait of
@@ -753,8 +753,8 @@ module gpifo_enq
       down_count |= down_vec[i] ? slot_count[i] : '0;
       down_id |= down_vec[i] ? slot_id[i] : '0;
     end
-    up_ok = up_vec != '0 && up_count <= 6'(SUBLIST_ENTRIES - 3) && !(split_back_busy && (up_id == split_back_low_id || up_id == split_back_high_id));
-    down_ok = down_vec != '0 && down_count <= 6'(SUBLIST_ENTRIES - 3) && !(split_back_busy && (down_id == split_back_low_id || down_id == split_back_high_id))
+    up_ok = up_vec != '0 && up_count <= 6'(SUBLIST_ENTRIES - 5) && !(split_back_busy && (up_id == split_back_low_id || up_id == split_back_high_id));
+    down_ok = down_vec != '0 && down_count <= 6'(SUBLIST_ENTRIES - 5) && !(split_back_busy && (down_id == split_back_low_id || down_id == split_back_high_id))
               && !(down_vec[0] && op_remove);
     if (free_any) begin
       split_claim_mode = MODE_SPLIT;

@@ -220,11 +220,24 @@ module gpifo_refill
   logic [2:0]       moved [B];
   entry_t           inserted [B];
 
+  // The held join and the oldest word are compared with the buffer side by side, and join_held
+  // picks the result, which keeps its fanout off the compares.
+  logic [B-1:0] buffer_empty;
+  logic [B-1:0] join_ahead;
+
+  always_comb begin
+    for (int j = 0; j < B; j++) begin
+      buffer_empty[j] = 32'(buffer_fill) <= j;
+      join_ahead[j] = buffer_empty[j] || join_held_entry.rank < buffer[j].rank;
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < B; j++) begin
       moved[j] = '0;
       for (int k = 0; k < 4; k++) begin
-        ahead[k][j] = group_valid[k] && (32'(buffer_fill) <= j || group[k].rank < buffer[j].rank);
+        ahead[k][j] = join_held ? (k == 0 && join_ahead[j])
+                                : (word_count != 2'd0 && 3'(k) < word_valid[0] && (buffer_empty[j] || word_data[0][32 * k + 16 +: 16] < buffer[j].rank));
         moved[j] = moved[j] + 3'(ahead[k][j]);
       end
     end

@@ -209,7 +209,7 @@ module gpifo_split
   logic [2:0] move_depth;
 
   always_comb begin
-    claim_room = claim_neighbour_count <= 6'd31 ? 6'd31 - claim_neighbour_count : 6'd0;
+    claim_room = claim_neighbour_count <= 6'd29 ? 6'd29 - claim_neighbour_count : 6'd0;
     if (claim_room >= 6'd16)
       move_depth = 3'd3;
     else if (claim_room >= 6'd12)
@@ -493,6 +493,8 @@ module gpifo_split
   logic [3:0]   cat_low_n;
   logic [3:0]   cat_high_n;
   logic         last_step;
+  logic [7:0]   step_used;                   // entries of the current step that exist
+  logic [7:0]   step_low;                    // and that go to the low half
   logic [1:0]   low_words;                   // words sent by each half this cycle
   logic [1:0]   high_words;
   logic         advance;
@@ -514,8 +516,8 @@ module gpifo_split
     slot = '0;
     for (int k = 0; k < ROW_ENTRIES; k++) begin
       slot = {step, 3'(k)};
-      if (6'(slot) < back_total) begin
-        if (back_low[slot]) begin
+      if (step_used[k]) begin
+        if (step_low[k]) begin
           cat_low[cat_low_n] = back_store[slot];
           cat_low_n = cat_low_n + 4'd1;
         end else begin
@@ -524,7 +526,6 @@ module gpifo_split
         end
       end
     end
-    last_step = {step, 3'b111} >= 5'(back_total - 6'd1);
     low_words = '0;
     high_words = '0;
     // The last step also sends a partly filled word when a channel is left for it.
@@ -662,6 +663,24 @@ module gpifo_split
       pushed <= '0;
     else if (release_ready && push_valid && back != BACK_IDLE)
       pushed <= pushed + 6'd1;
+  end
+
+  // The sides and the last-step flag of each step are registered with the step, which keeps the
+  // step count off the packing logic.
+  always_ff @(posedge clk) begin
+    if (pivot_accept) begin
+      for (int k = 0; k < ROW_ENTRIES; k++) begin
+        step_used[k] <= 6'(k) < total;
+        step_low[k] <= move_kept || goes_low[k];
+      end
+      last_step <= 5'd7 >= 5'(total - 6'd1);
+    end else if (advance && back inside {BACK_DIST, BACK_FLUSH}) begin
+      for (int k = 0; k < ROW_ENTRIES; k++) begin
+        step_used[k] <= 6'({step + 2'd1, 3'(k)}) < back_total;
+        step_low[k] <= back_low[{step + 2'd1, 3'(k)}];
+      end
+      last_step <= {step + 2'd1, 3'b111} >= 5'(back_total - 6'd1);
+    end
   end
 
   always_ff @(posedge clk) begin
