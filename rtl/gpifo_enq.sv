@@ -82,6 +82,9 @@ module gpifo_enq
   logic [SUBLIST_ID_W-1:0]   slot_id [N];
   logic [5:0]                slot_count [N];
   logic [RANK_W-1:0]         top_max;           // upper bound of the ranks in the highest sublist
+  logic                      op_drop0;
+  logic                      route_to_sublist;  // routed into a sublist this cycle
+  logic [N-1:0]              chosen;            // registered split candidate
 
   // FREE LIST
   // The lowest free ID is kept in a register. Its successor is found from the map ahead of
@@ -162,7 +165,6 @@ module gpifo_enq
 
   // ARRAY OPERATIONS
   // One change a cycle, evictions first because their rank is already the lowest pivot.
-  logic op_drop0;
   logic op_open_bottom;
   logic op_remove;
   logic op_pivot;
@@ -454,7 +456,6 @@ module gpifo_enq
   end
 
   // ARRAY UPDATE
-  logic              route_to_sublist;
   logic [5:0]        base_count [N];
   logic [RANK_W-1:0] base_pivot0;
 
@@ -686,7 +687,6 @@ module gpifo_enq
 
   // The choice is registered and taken up only while the array keeps its order, so the count
   // read at the claim is current.
-  logic [N-1:0] chosen;
 
   always_ff @(posedge clk) begin
     chosen <= candidate_onehot;
