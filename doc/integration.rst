@@ -74,8 +74,8 @@ A few points about these files:
 * The SDC files source the sign-off installation's helper for clock arrival
   times (``/opt/signoff/sdc.tcl``). A tool that reads them elsewhere needs that
   helper or its own ``at_mean_arrival``.
-* The partition outline (203.904 by 207.36 um) is a trial until RTL freeze. The
-  die follows it and is now 442.368 by 423.36 um.
+* The partition outline (216.0 by 207.36 um) is a trial until RTL freeze. The
+  die follows it and is now 466.56 by 423.36 um.
 
 Clocks and resets
 -----------------
@@ -156,7 +156,7 @@ Power
 The block has one supply pair, VDD and VSS. Its top power grid is an M8 and M9
 mesh of 1.6 um straps at an 8.64 um pitch over the whole core, built by
 ``flow/gpifo_top/power.tcl``. It is fed from a centred array of 16 um bumps at a
-34.56 um pitch, as many as fit in each direction (12 by 12 at the trial
+34.56 um pitch, as many as fit in each direction (13 by 12 at the trial
 outline). A bump is VDD where its column and row numbers add up to an even
 number and VSS elsewhere. Chip integration must feed the block at that array or
 a denser one.
