@@ -11,4 +11,7 @@ run                        commit    stage         WNS (ps)   TNS (ns)  hold    
 sublists-sizing            4951b59   synthesis     -220       --        --       --        --     24,080 (at 32)
 partition-trial-160        trial     routing       -191       -601      +5.3     none      0      50,463 core
 bench-first                1060260   RTL bench     --         --        --       --        --     --
+ci-dry-run                 29b21aa   placement     -10.7      -0.47     +5.7     --        --     44,790 core
+partition-routed-ci        9a3b1d9   routing       -64.2      --        +5.1     none      0      44,790 core
+top-routed-ci              9a3b1d9   routing       +4.5       0         +10.1    none      0      --
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================

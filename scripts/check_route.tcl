@@ -1,0 +1,32 @@
+# ROUTER REPORT
+lassign $argv level
+set report build/$level/reports/route.drc.rpt
+if {![file exists $report]} {
+  puts "check_route: FAIL $report is missing"
+  exit 1
+}
+set channel [open $report]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+
+# PENDING ROWS
+set listed {}
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] "\n"] {
+    lappend listed [lindex [split $line "\t "] 0]
+  }
+  close $channel
+}
+
+set key "${level}_route_violations"
+if {$violations == 0} {
+  puts "check_route: pass $key 0"
+  exit 0
+}
+if {$key in $listed} {
+  puts "check_route: listed $key $violations (signoff/pending)"
+  exit 0
+}
+puts "check_route: FAIL $key $violations, not listed in signoff/pending"
+exit 1
