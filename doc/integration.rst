@@ -171,7 +171,7 @@ Not signed off yet
 ------------------
 
 The block is not signed off. The runs so far are listed in ``runs/README.rst``,
-and the open bench results in ``tb/pending``.
+and the open bench results in ``signoff/pending``.
 
 * No level has been through the sign-off command, and no IR run has been made.
   The partition's IR sources at the top's drop points are not configured yet.
