@@ -14,7 +14,7 @@ The fix column says what the RTL does, and "not yet" where it does not meet the
 fix. A bench run is named by its ``+test=`` argument, and sign-off runs each
 with seed 1. The results are those of the first bench runs on the full RTL at
 ``SUBLISTS`` = 160 ("First bench runs on the full RTL" in the runs folder), and
-the failures are those listed in ``tb/pending``. No bench result at
+the failures are those listed in ``signoff/pending``. No bench result at
 ``SUBLISTS`` = 32 is recorded yet.
 
 .. list-table::
