@@ -14,4 +14,5 @@ bench-first                1060260   RTL bench     --         --        --      
 ci-dry-run                 29b21aa   placement     -10.7      -0.47     +5.7     --        --     44,790 core
 partition-routed-ci        9a3b1d9   routing       -64.2      --        +5.1     none      0      44,790 core
 top-routed-ci              9a3b1d9   routing       +4.5       0         +10.1    none      0      --
+partition-32-routed        725644a   routing       +8.9       0         +5.0     none      0      44,790 core
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================
