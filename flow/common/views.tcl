@@ -4,6 +4,54 @@ set view $::env(VIEW)
 file mkdir $build/views
 kit_read_lefs
 
+# OBSTRUCTION EDITS
+# Rewrites the OBS rectangles of one layer in a written abstract. Each one
+# is passed to the clip command, which returns the rectangles to keep, and
+# the extra rectangles are added at the end.
+proc abstract_edit_layer {lef_file layer_name clip extra} {
+  set channel [open $lef_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set out {}
+  set in_obs 0
+  set on_layer 0
+  set edited 0
+  foreach line $lines {
+    set word [lindex $line 0]
+    if {$in_obs && $word eq "END"} {
+      if {[llength $extra] > 0} {
+        lappend out "    LAYER $layer_name ;"
+        foreach rect $extra {
+          lappend out [format "      RECT %.3f %.3f %.3f %.3f ;" {*}$rect]
+        }
+      }
+      set in_obs 0
+      set on_layer 0
+      set edited 1
+    } elseif {$in_obs && $word eq "LAYER"} {
+      set on_layer [expr {[lindex $line 1] eq $layer_name}]
+    } elseif {$in_obs && $on_layer && $word eq "RECT"} {
+      foreach rect [{*}$clip [lrange $line 1 4]] {
+        lappend out [format "      RECT %.3f %.3f %.3f %.3f ;" {*}$rect]
+      }
+      continue
+    } elseif {$word eq "OBS"} {
+      set in_obs 1
+    }
+    lappend out $line
+  }
+  if {!$edited} {
+    error "views: no OBS section in $lef_file"
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel [join $out "\n"]
+  close $channel
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 # RESERVED TRACKS
 # The abstract's bloated obstructions merge across the tracks that the level
 # leaves free for the level above. The reserved layer is obstructed track by
@@ -11,52 +59,152 @@ kit_read_lefs
 # reserved one, so the top can route over the partition on those tracks.
 proc abstract_open_reserved_tracks {lef_file layer_name} {
   set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set half [expr {[$layer getWidth] / 2}]
   set die [$block getDieArea]
-  set x_min [expr {[$die xMin] / double($dbu)}]
-  set x_max [expr {[$die xMax] / double($dbu)}]
-  set rects {}
+  set tracks {}
   foreach y [[$block findTrackGrid $layer] getGridY] {
-    lappend rects [format "      RECT %.3f %.3f %.3f %.3f ;" $x_min [expr {($y - $half) / double($dbu)}] $x_max [expr {($y + $half) / double($dbu)}]]
+    lappend tracks [list [microns [$die xMin]] [microns [expr {$y - $half}]] \
+      [microns [$die xMax]] [microns [expr {$y + $half}]]]
   }
-  if {[llength $rects] == 0} {
+  if {[llength $tracks] == 0} {
     error "views: no $layer_name tracks to obstruct"
   }
+  abstract_edit_layer $lef_file $layer_name {apply {{rect} {return {}}}} $tracks
+}
 
-  set channel [open $lef_file]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set out {}
-  set in_obs 0
-  set skipping 0
-  set replaced 0
-  foreach line $lines {
-    set word [lindex $line 0]
-    if {$in_obs && $word eq "END"} {
-      lappend out "    LAYER $layer_name ;" {*}$rects
-      set in_obs 0
-      set skipping 0
-      set replaced 1
-    } elseif {$in_obs && $word eq "LAYER"} {
-      set skipping [expr {[lindex $line 1] eq $layer_name}]
-      if {$skipping} {
-        continue
+# PIN EDGE
+# The bloated obstructions wrap the pin column and stop one spacing short of
+# each pin. Being wide, they ask the top's wires for the wide-metal spacing
+# (72 nm on M4), so a via that the top drops onto a pin from the mirrored
+# side broke it. Along every edge that holds pins, the pin layer is
+# obstructed by the level's own wires and vias instead, shape by shape,
+# as deep as the top leaves open beside its pins.
+proc abstract_pin_edge_strips {layer depth} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set strips {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        set gaps [dict create \
+          west [expr {[$box xMax] - [$die xMin]}] east [expr {[$die xMax] - [$box xMin]}] \
+          south [expr {[$box yMax] - [$die yMin]}] north [expr {[$die yMax] - [$box yMin]}]]
+        lassign [lsort -stride 2 -index 1 -integer $gaps] edge reach
+        if {![dict exists $strips $edge] || [dict get $strips $edge] < $reach} {
+          dict set strips $edge $reach
+        }
       }
-    } elseif {$word eq "OBS"} {
-      set in_obs 1
-    }
-    if {!$skipping} {
-      lappend out $line
     }
   }
-  if {!$replaced} {
-    error "views: no OBS section in $lef_file"
+  set rects {}
+  dict for {edge reach} $strips {
+    set reach [expr {$reach + $depth}]
+    switch $edge {
+      west  {lappend rects [list [$die xMin] [$die yMin] [expr {[$die xMin] + $reach}] [$die yMax]]}
+      east  {lappend rects [list [expr {[$die xMax] - $reach}] [$die yMin] [$die xMax] [$die yMax]]}
+      south {lappend rects [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $reach}]]}
+      north {lappend rects [list [$die xMin] [expr {[$die yMax] - $reach}] [$die xMax] [$die yMax]]}
+    }
   }
-  set channel [open $lef_file w]
-  puts -nonewline $channel [join $out "\n"]
-  close $channel
+  return $rects
+}
+
+proc clip_to_box {rect box} {
+  lassign $rect x0 y0 x1 y1
+  lassign $box bx0 by0 bx1 by1
+  set x0 [expr {max($x0, $bx0)}]
+  set y0 [expr {max($y0, $by0)}]
+  set x1 [expr {min($x1, $bx1)}]
+  set y1 [expr {min($y1, $by1)}]
+  if {$x0 >= $x1 || $y0 >= $y1} {
+    return {}
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# Each strip spans a whole edge, so a rectangle keeps one piece at most.
+proc clip_out_of_strips {strips rect} {
+  lassign $rect x0 y0 x1 y1
+  foreach strip $strips {
+    lassign $strip sx0 sy0 sx1 sy1
+    if {$x0 >= $sx1 || $x1 <= $sx0 || $y0 >= $sy1 || $y1 <= $sy0} {
+      continue
+    }
+    if {$sy0 <= $y0 && $sy1 >= $y1} {
+      if {$sx0 > $x0} {
+        set x1 $sx0
+      } else {
+        set x0 $sx1
+      }
+    } else {
+      if {$sy0 > $y0} {
+        set y1 $sy0
+      } else {
+        set y0 $sy1
+      }
+    }
+    if {$x0 >= $x1 || $y0 >= $y1} {
+      return {}
+    }
+  }
+  return [list [list $x0 $y0 $x1 $y1]]
+}
+
+proc abstract_exact_pin_edges {lef_file layer_name depth} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set strips [abstract_pin_edge_strips $layer [expr {round($depth * [$block getDbUnitsPerMicron])}]]
+  if {[llength $strips] == 0} {
+    error "views: no $layer_name pins"
+  }
+
+  set boxes {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $layer} {
+              lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          }
+        } elseif {[$shape getTechLayer] eq $layer} {
+          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $layer} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+
+  set exact {}
+  foreach box $boxes {
+    foreach strip $strips {
+      set piece [clip_to_box $box $strip]
+      if {[llength $piece] > 0} {
+        lappend exact [lmap value $piece {microns $value}]
+      }
+    }
+  }
+  set strips_um [lmap strip $strips {lmap value $strip {microns $value}}]
+  abstract_edit_layer $lef_file $layer_name [list clip_out_of_strips $strips_um] [lsort -unique $exact]
+  puts "views: $layer_name obstructed by [llength $exact] shapes along [llength $strips] pin edges"
 }
 
 # ABSTRACT
@@ -65,6 +213,9 @@ if {$view eq "lef"} {
   write_abstract_lef $build/views/$level.lef.tmp
   if {[info exists reserved_layer]} {
     abstract_open_reserved_tracks $build/views/$level.lef.tmp $reserved_layer
+  }
+  if {[info exists pin_layer]} {
+    abstract_exact_pin_edges $build/views/$level.lef.tmp $pin_layer $pin_edge_depth
   }
   file rename -force $build/views/$level.lef.tmp $build/views/$level.lef
   exit
