@@ -1,5 +1,5 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach library {kit corners rc stage scan vt spares} {
+foreach library {kit corners rc stage scan vt spares eco} {
   source $flow_dir/common/$library.tcl
 }
 
@@ -33,6 +33,7 @@ set macro_grid_y 2.16     ;# rows and M4 tracks
 # PINS
 set pin_layer M4
 set pin_margin 2.0         ;# from the ends of each third
+set pin_edge_depth 0.5     ;# beyond the pins, as the top leaves open beside them
 set enqueue_pins {enq_*}
 set dequeue_pins {deq_*}
 
@@ -60,8 +61,8 @@ set scan_masters {
 set lockup_master DLLx1_ASAP7_75t_L
 
 # STAGES
-set clock_tree_stages {clock route}
-set routed_stages {route}
+set clock_tree_stages {clock route eco}
+set routed_stages {route eco}
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -95,6 +96,9 @@ set slvt_share_max 32.0
 # M2 keeps more in hand than the layers above, where the channels' nets
 # leave between the macros.
 set routing_adjustments {M2 0.25 M3 0.1 M4 0.1 M5 0.1 M6 0.1}
+set eco_rounds 3
+set eco_reach 1.0          ;# um around a marker taken up after the first round
+
 set filler_cells {}
 foreach vt {L SL} {
   foreach cell {DECAPx10 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

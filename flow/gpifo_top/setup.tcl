@@ -1,5 +1,5 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach library {kit corners rc stage scan vt} {
+foreach library {kit corners rc stage scan vt eco} {
   source $flow_dir/common/$library.tcl
 }
 
@@ -90,7 +90,7 @@ set scan_masters {
 set lockup_master DLLx1_ASAP7_75t_L
 
 # STAGES
-set clock_tree_stages {clock route}
+set clock_tree_stages {clock route eco}
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -115,6 +115,9 @@ set place_density 0.6
 set slvt_share_max 32.0
 
 # ROUTING
+set eco_rounds 3
+set eco_reach 1.0          ;# um around a marker taken up after the first round
+
 # Each Vt has its own implant, so each gets fillers of its own.
 set fill_cells {}
 foreach vt {L SL} {

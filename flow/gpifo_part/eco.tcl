@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+kit_read_lefs
+load_corners {slow fast}
+stage_load route
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+set_dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+flow_hook eco_start
+
+# ROUTER ECO
+eco_route_markers $reports $eco_rounds $eco_reach
+flow_hook eco_end
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+stage_save eco
+write_verilog $build/eco.v
+
+# REPORTS
+extract_parasitics -ext_model_file $kit_rc_rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
+stage_timing_report eco
