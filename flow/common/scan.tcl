@@ -210,14 +210,16 @@ proc scan_stitch_chains {chains lockup_master} {
     }
   }
   # Each chain takes a strip parallel to the port edge. Domains follow one
-  # another, the largest first, with a lockup latch wherever a chain crosses
-  # from one to the next.
+  # another, the smallest first, with a lockup latch wherever a chain crosses
+  # from one to the next. The last chain so ends in the largest domain, the
+  # core clock's, which also times scan_out; ending on a ring_clk flop made
+  # scan_out a crossing in func mode.
   set side [scan_port_side $block "scan_in\[0\]"]
   set sequence {}
   set domain_of {}
   foreach domain [lsort -command {apply {{a b} {
       upvar domains domains
-      expr {[llength [dict get $domains $b]] - [llength [dict get $domains $a]]}
+      expr {[llength [dict get $domains $a]] - [llength [dict get $domains $b]]}
     }}} [dict keys $domains]] {
     set flops [dict get $domains $domain]
     puts "scan: domain $domain, [llength $flops] flops"
