@@ -29,6 +29,21 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "both resets assert asynchronously and release through a synchronizer in their own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_stop.request", "u_ring_stop.acknowledge"]
+reason = "the ring stop's request and acknowledge pass between ring_clk and clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.field_addr", "u_ring_stop.field_write", "u_ring_stop.field_wdata"]
+reason = "the ring side holds the request fields from the request until the acknowledge returns, and the core reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.result_data", "u_ring_stop.result_error"]
+reason = "the core holds the result while the acknowledge is up, and the ring side takes it only after the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
