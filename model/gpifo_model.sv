@@ -75,23 +75,26 @@ module gpifo_model (
   logic [3:0][3:0]   credit_q;
   logic [3:0]        out_valid_q;
   logic [3:0][31:0]  out_data_q;
+  logic [3:0][3:0]   credit_pin;
+  logic [3:0]        out_valid_pin;
+  logic [3:0][31:0]  out_data_pin;
 
   assign enq_valid_pin = {enq3_valid, enq2_valid, enq1_valid, enq0_valid};
   assign enq_data_pin = {enq3_data, enq2_data, enq1_data, enq0_data};
   assign deq_ready_pin = {deq3_ready, deq2_ready, deq1_ready, deq0_ready};
 
-  assign enq0_credit = credit_q[0];
-  assign enq1_credit = credit_q[1];
-  assign enq2_credit = credit_q[2];
-  assign enq3_credit = credit_q[3];
-  assign deq0_valid = out_valid_q[0];
-  assign deq1_valid = out_valid_q[1];
-  assign deq2_valid = out_valid_q[2];
-  assign deq3_valid = out_valid_q[3];
-  assign deq0_data = out_data_q[0];
-  assign deq1_data = out_data_q[1];
-  assign deq2_data = out_data_q[2];
-  assign deq3_data = out_data_q[3];
+  assign enq0_credit = credit_pin[0];
+  assign enq1_credit = credit_pin[1];
+  assign enq2_credit = credit_pin[2];
+  assign enq3_credit = credit_pin[3];
+  assign deq0_valid = out_valid_pin[0];
+  assign deq1_valid = out_valid_pin[1];
+  assign deq2_valid = out_valid_pin[2];
+  assign deq3_valid = out_valid_pin[3];
+  assign deq0_data = out_data_pin[0];
+  assign deq1_data = out_data_pin[1];
+  assign deq2_data = out_data_pin[2];
+  assign deq3_data = out_data_pin[3];
 
   // CORE STATE
   logic [3:0]       in_valid;
@@ -279,6 +282,12 @@ module gpifo_model (
         out_data_q[p] = out_valid_q[p] ? out_fifo[p][0] : '0;
       end
     end
+
+    // Pins load through nonblocking assignments, as flops do. The state above changes with
+    // blocking ones, and a bench that samples on the same edge would otherwise race with it.
+    credit_pin <= credit_q;
+    out_valid_pin <= out_valid_q;
+    out_data_pin <= out_data_q;
   end
 
   // CORE RESET SEEN FROM THE RING
@@ -349,8 +358,10 @@ module gpifo_model (
   localparam int STOPS = 5;
   localparam int STOP_ORDER [STOPS] = '{0, 3, 1, 2, 4};   // top, u_part2, u_part0, u_part1, u_part3
 
-  logic        ring_in_q_valid;
-  logic [49:0] ring_in_q_data;
+  logic        ring_in_q_valid [2];             // two entry registers ahead of the top's stop
+  logic [49:0] ring_in_q_data [2];
+  logic        ring_out_valid_pin;
+  logic [49:0] ring_out_data_pin;
   logic        stop_valid [STOPS];
   logic [49:0] stop_data [STOPS];
   logic        stop_busy [STOPS];
@@ -359,7 +370,7 @@ module gpifo_model (
 
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      ring_in_q_valid = 1'b0;
+      ring_in_q_valid = '{default: 1'b0};
       for (int k = 0; k < STOPS; k++) begin
         stop_valid[k] = 1'b0;
         stop_busy[k] = 1'b0;
@@ -371,8 +382,8 @@ module gpifo_model (
         int          stop;
         logic        mine;
 
-        flit_valid = k == 0 ? ring_in_q_valid : stop_valid[k-1];
-        flit = k == 0 ? ring_in_q_data : stop_data[k-1];
+        flit_valid = k == 0 ? ring_in_q_valid[1] : stop_valid[k-1];
+        flit = k == 0 ? ring_in_q_data[1] : stop_data[k-1];
         stop = STOP_ORDER[k];
         mine = flit_valid && !flit[49] && int'(flit[47:44]) == stop;
 
@@ -403,12 +414,17 @@ module gpifo_model (
           end
         end
       end
-      ring_in_q_valid = ring_in_valid;
-      ring_in_q_data = ring_in_data;
+      ring_in_q_valid[1] = ring_in_q_valid[0];
+      ring_in_q_data[1] = ring_in_q_data[0];
+      ring_in_q_valid[0] = ring_in_valid;
+      ring_in_q_data[0] = ring_in_data;
     end
+    // ring pins
+    ring_out_valid_pin <= stop_valid[STOPS-1];
+    ring_out_data_pin <= stop_data[STOPS-1];
   end
 
-  assign ring_out_valid = stop_valid[STOPS-1];
-  assign ring_out_data = stop_data[STOPS-1];
+  assign ring_out_valid = ring_out_valid_pin;
+  assign ring_out_data = ring_out_data_pin;
 
 endmodule
