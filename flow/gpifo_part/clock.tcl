@@ -13,8 +13,7 @@ set block [ord::get_db_block]
 
 # SRAM CLOCKS
 # The macros' clock pins stay off the tree while it is built, so they do not
-# join a macro tree of their own, and are tapped afterwards from an ungated
-# branch that reaches them about sram_clock_advance ahead of the flops.
+# join a macro tree of their own, and get their own buffers afterwards.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -29,77 +28,39 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 set_propagated_clock [all_clocks]
 flow_hook clock_built
 
-proc tree_nets {root} {
-  set nets [list $root]
-  set front [list $root]
-  while {[llength $front] > 0} {
-    set further {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $::clock_buffers} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend further [$output getNet]
-            }
-          }
-        }
-      }
-    }
-    lappend nets {*}$further
-    set front $further
-  }
-  return $nets
-}
-
-proc net_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      return [get_property $pin arrival_max_rise]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    return 0.0
-  }
-  return ""
-}
-
 estimate_parasitics -placement
 set flop_arrivals {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
-  if {![get_property [get_cells -of_objects $pin] is_macro]} {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ni $kit_macros} {
     lappend flop_arrivals [get_property $pin arrival_max_rise]
   }
 }
 set flop_arrivals [lsort -real $flop_arrivals]
 set flop_median [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
 set tap_target [expr {$flop_median - $sram_clock_advance}]
-puts "clock: flops at $flop_median ps (median), SRAM taps aimed at $tap_target ps"
+puts [format "clock: flops at %.1f ps (median), SRAM clock pins aimed at %.1f ps" $flop_median $tap_target]
 
+# SRAM TAPS
+# Each macro gets a buffer of its own beside its clock pin, so that no tree
+# net carries the macro's 25 fF. The net that it hangs on is often three or
+# four levels up the tree and 70 um away.
+set dbu [$block getDbUnitsPerMicron]
+set options [dict create buffers $clock_buffers master $sram_clock_buffer \
+  delay $sram_buffer_delay ps_per_um $tap_ps_per_um trials $tap_trials]
+set index 0
 dict for {inst root} $sram_clocks {
-  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-  set best ""
-  set best_cost 1e30
-  foreach net [tree_nets $root] {
-    set arrival [net_arrival $net]
-    if {$arrival eq ""} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set box [[$iterm getInst] getBBox]
-        set distance [expr {(abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)) / 1000.0}]
-        set cost [expr {abs($arrival - $tap_target) + $tap_ps_per_um * $distance}]
-        if {$cost < $best_cost} {
-          set best $net
-          set best_cost $cost
-        }
-      }
-    }
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set gap [expr {round(($macro_halo + 0.5) * $dbu)}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    dict set options x [expr {[$box xMin] - $gap - round(1.0 * $dbu)}]
+  } else {
+    dict set options x [expr {[$box xMax] + $gap}]
   }
-  [$inst findITerm clk] connect $best
-  puts "clock: [$inst getName] tapped from [$best getName] ([net_arrival $best] ps)"
+  dict set options y $pin_y
+  tap_sink $pin $root sram_clock_$index $tap_target $options
+  incr index
 }
 
 # POST-TREE TIMING

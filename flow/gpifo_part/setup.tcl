@@ -1,5 +1,5 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach library {kit corners rc stage scan vt spares eco} {
+foreach library {kit corners rc stage scan vt spares eco taps} {
   source $flow_dir/common/$library.tcl
 }
 
@@ -68,7 +68,10 @@ set routed_stages {route eco}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_advance 50.0   ;# ps ahead of the flops
-set tap_ps_per_um 0.2
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_buffer_delay 35.0    ;# ps of that buffer into a macro clock pin at SS
+set tap_ps_per_um 0.3         ;# ps of tap wire, both estimated on the placed design
+set tap_trials 4
 set hold_margin 5.0
 
 # PLACEMENT

@@ -17,6 +17,57 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 set_propagated_clock [all_clocks]
 flow_hook clock_built
 
+# PARTITION BALANCE
+# The partition's registers see the edge at its clock pin plus the view's
+# clock tree path. Where the builder brings a pin in earlier than the
+# spine's median less that path, by more than the tolerance, buffers in
+# front of the pin make up the difference.
+proc view_insertion {view pin} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  set next [string first "pin(" $text [expr {$start + 1}]]
+  set arc [string first "max_clock_tree_path" $text $start]
+  if {$start < 0 || $arc < 0 || ($next > 0 && $arc > $next)} {
+    error "clock: $view has no clock tree path for $pin"
+  }
+  regexp -start $arc {values\s*\(\s*"([^"]*)"} $text -> values
+  set values [split $values ,]
+  return [lindex $values [expr {min($::insertion_slew_index, [llength $values] - 1)}]]
+}
+
+proc spine_median {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set view $partition_views/${partition}_$place_corner.lib
+estimate_parasitics -placement
+foreach clock $partition_clock_pins {
+  set median [spine_median $clock]
+  set insertion [view_insertion $view $clock]
+  set target [expr {$median - $insertion}]
+  foreach {name column row orient} $partitions {
+    set pin [[$block findInst $name] findITerm $clock]
+    puts [format "clock: %s/%s at %.1f ps, aimed at %.1f ps (spine %.1f ps, view %.1f ps)" \
+      $name $clock [tap_pin_arrival $pin] $target $median $insertion]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set reach [expr {round(($row_halo_x + 1.0) * $dbu)}]
+    set x [expr {$column eq "west" ? $pin_x + $reach : $pin_x - $reach - round(1.0 * $dbu)}]
+    tap_delay_sink $pin ${name}_$clock $target $partition_clock_tolerance $partition_delay_buffers \
+      [dict create x $x y $pin_y]
+  }
+}
+
 # POST-TREE TIMING
 # Port delays count from the tree's mean arrival once the tree is built, so
 # the constraints are read again.
@@ -32,33 +83,10 @@ check_placement
 flow_hook clock_end
 
 # BALANCE REPORT
-proc view_insertion {view pin} {
-  set file [open $view]
-  set text [read $file]
-  close $file
-  set start [string first "pin(\"$pin\")" $text]
-  set next [string first "pin(" $text [expr {$start + 1}]]
-  set arc [string first "max_clock_tree_path" $text $start]
-  if {$start < 0 || $arc < 0 || ($next > 0 && $arc > $next)} {
-    return 0.0
-  }
-  regexp -start $arc {values\s*\(\s*"([^"]*)"} $text -> values
-  set values [split $values ,]
-  return [lindex $values [expr {min($::insertion_slew_index, [llength $values] - 1)}]]
-}
-
 estimate_parasitics -placement
 report_clock_latency -clock clk > $reports/clock.latency.rpt
-set view $partition_views/${partition}_$place_corner.lib
 foreach clock $partition_clock_pins {
-  set arrivals {}
-  foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
-    if {![get_property [get_cells -of_objects $pin] is_macro]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set median [spine_median $clock]
   set insertion [view_insertion $view $clock]
   puts [format "clock: %s spine flops %.1f ps (median), partition tree %.1f ps" $clock $median $insertion]
   foreach {name column row orient} $partitions {

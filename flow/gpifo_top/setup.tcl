@@ -1,5 +1,5 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach library {kit corners rc stage scan vt eco} {
+foreach library {kit corners rc stage scan vt eco taps} {
   source $flow_dir/common/$library.tcl
 }
 
@@ -97,6 +97,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set partition_clock_pins {clk ring_clk}
 set insertion_slew_index 3    ;# 20 ps on the slew axis of the partition view
+set partition_clock_tolerance 5.0   ;# ps
+set partition_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set hold_margin 5.0
 
 # POWER
