@@ -81,10 +81,13 @@ entries from the refill buffer at its tail. The arriving rank is compared with
 all 64 slots in the cycle in which it is written, so compare, slot select and
 shift form a one-cycle loop beside the pop.
 
-Each entry is checked against the lowest pivot when it is written. While an
-eviction from a full front waits in the eviction register, its rank stands in
-for the lowest pivot. An entry that ranks above it leaves as an eviction instead of
-being written.
+Each entry is checked against the lowest pivot when it is written, and an
+entry that ranks above it leaves as an eviction instead of being written. While
+an eviction from a full front waits in the eviction register, its rank stands
+in for the lowest pivot, so a later rank between the two cannot enter the front
+and leave ahead of it. An entry evicted because it ranks above the pivot does
+not stand in, since the pivot already bounds the front below it. An insert
+that would evict while the register is occupied waits in the route register.
 
 When an insert finds the front full and no refill is in flight, the larger of
 the new entry and the last slot leaves as an eviction. While a refill is in
@@ -94,10 +97,14 @@ buffer overflow as one sequence instead (see Rules not met).
 
 The eviction register holds one entry. The pivot array accepts it while the
 insert queue holds at most 10 entries and the split engine's hold queue at most
-four. It joins the lowest sublist when that has room, and the pivot drops to its
-rank. A full front's eviction into a full lowest sublist, or into an empty
-array, opens a new lowest sublist instead. An entry evicted because it ranks
-above the lowest pivot waits until the lowest sublist has room.
+four, and an accepted eviction lowers the lowest pivot in the next cycle, before
+its write reaches the banks. It joins the lowest sublist when that has room,
+and the pivot drops to its rank if that is lower. A full front's eviction into
+a full lowest sublist, or into an empty array, opens a new lowest sublist from
+a free ID instead. An entry evicted because it ranks above the lowest pivot
+waits until the lowest sublist has room. An eviction that waits on a full
+lowest sublist with no free ID makes that sublist the split engine's waiting
+candidate, as an insert does (see Split engine).
 
 An insert at or after the front's last entry, or into a front of at most one
 entry, lands on the first slot of a same-cycle append. The insert is written
@@ -159,14 +166,24 @@ path keeps its ID, count and pivot in registers.
 The path first waits until no insert for that ID is queued or in a
 read-modify-write. It then reads the sublist's words one a cycle, with no more
 than three words in flight or waiting, into a three-word queue. Each word is
-sorted as it arrives by a four-entry network (five compare-exchange cells), its
-unused lanes cleared and placed last. The oldest word is then merged into the
-sorted refill buffer of 40 entries, four entries a cycle. Once every word has
-been read, the ID returns to the free list.
+sorted as it arrives. Its unused lanes are cleared and placed last, because
+they may never have been written. The sort makes the six rank compares of four
+lanes side by side and sends each lane straight to its place, one compare level
+instead of a three-level network (commit 1ff8b7a). The oldest word is then
+merged into the sorted refill buffer of 40 entries, four entries a cycle. Once
+every word has been read, the ID returns to the free list.
 
-Appends start when the whole sublist is in the buffer, up to four entries a
-cycle. An append waits in any cycle in which a joining rank is written to the
-buffer or a rank that may join waits in the route stage.
+Appends start when the whole sublist is in the buffer. The front takes up to
+four entries a cycle at its tail, fewer when the buffer or the free tail holds
+fewer. An append waits in any cycle in which
+
+* a word or a held join is merged into the buffer,
+* a join waits in the route register, or
+* a rank that may join (see below) is in the encode stage.
+
+Without the hold, a rank that joins the buffer could be compared with the last
+appended entry while entries above it are written to the front in the same
+cycle, and it would then leave after them.
 
 From the grant until the buffer is empty, the following holds:
 
@@ -178,18 +195,37 @@ From the grant until the buffer is empty, the following holds:
 * Any other rank takes its sorted slot in the front.
 
 The plan read all rows in one cycle, sorted rows of eight and appended eight a
-cycle. The eight-entry sorting network ``gpifo_sort8`` now serves only the
-split engine's pivot sample.
+cycle. The refill path as built appends four a cycle, which the 31 entries
+left in the front at the request cover (see FIFO and credit depths). The
+eight-entry sorting network ``gpifo_sort8`` serves only the split engine's
+pivot sample.
 
 Split engine
 ~~~~~~~~~~~~
 
 A sublist becomes a split candidate at 28 entries, so four more inserts still
-fit while the engine finishes another split. Candidates hold 28 to 31 entries.
-A full sublist is split only when an insert waits for it, because a sublist
-closed by a new ID may never take another entry. The engine takes the waiting
-sublist first, then those holding 30 or more, lowest first, then the rest,
-lowest first.
+fit while the engine finishes another split. Candidates hold 28 to 31 entries,
+except a highest sublist that is still taking rising ranks and a lowest one
+that is still taking only evictions (see Capacity). A full sublist is split
+only when an insert or an eviction waits for it, because a sublist closed by a
+new ID may never take another entry.
+
+The candidate is chosen afresh every cycle, in this order:
+
+1. the sublist that an insert or eviction waits for, when it can be split or
+   moved at once (a free ID, or a neighbour with 27 entries or fewer),
+2. otherwise, while something waits, the sublist next to the nearest one with
+   room, on the side of the waiting sublist, so that entries pass along
+   towards the room (the nearer side first, upwards on a tie),
+3. sublists holding 30 or 31 entries, lowest first,
+4. the other candidates, lowest first.
+
+The choice is registered, and the claim is made in a later cycle in which the
+pivot array did not change, so the count that the claim reads is current. A
+claim needs a full first row (eight entries) and a secured destination: a free
+ID for a split, or else the neighbour with more room of the two that hold 27
+or fewer and are not being written by the back half. Without a destination
+the sublist stays unclaimed.
 
 The split engine (``gpifo_split``) works on two splits at once. The front half
 claims a sublist, waits for the inserts already queued for it, reads its words
@@ -241,8 +277,8 @@ Capacity is ``SUBLISTS`` x 32 entries (1,024), and the front, the refill buffer
 and entries in flight count against the same total. The partition returns an
 enqueue credit only while the entries it holds and the credits the top holds
 stay below capacity. The plan requires every entry up to capacity to be
-accepted, more slowly near the top, and three rules are meant to keep sublist
-IDs from running out before that.
+accepted, more slowly near the top. Sublist IDs must not run out before that,
+and the pivot array has these rules for it:
 
 * A full highest sublist that receives a rank at or above its largest entry
   opens a free ID instead of splitting. The new pivot is the rank, or one above
@@ -250,28 +286,33 @@ IDs from running out before that.
   deliver late still finds room above the full sublist.
 * A full front's eviction into a full lowest sublist opens a free ID in the
   same way.
+* A highest sublist opened for a rising rank is not split at the threshold
+  while it keeps taking rising ranks, and it fills to 32 before the next ID is
+  opened. Because the four lanes reorder a rising sequence slightly, it stops
+  counting as rising only when a rank lands in the lower half of its range. A
+  lowest sublist opened for an eviction is treated the same way while it takes
+  only evictions. Rising, falling and equal ranks therefore fill sublists to 32
+  instead of leaving 16 behind at each split.
 * With no free ID, the split engine moves the lowest entries of a full sublist
   into its lower neighbour, or its highest entries into its upper neighbour,
   and moves the pivot between them. The moved entries go to the neighbour as
-  single inserts after its last entry.
-
-A highest sublist opened for a rising rank, and a lowest one opened for an
-eviction, fill to 32 before they are split, so rising, falling and equal ranks
-fill sublists to 32 instead of leaving 16 behind at each split.
+  single inserts after its last entry. A full highest sublist with no free ID
+  is moved like any other (commit 852e2f3).
+* When neither neighbour of the waiting sublist has room, the sublist next to
+  the nearest one with room moves first, so entries pass along towards it
+  (see the candidate order under Split engine).
 
 The moves are limited as built:
 
 * A neighbour takes a move only while it holds 27 entries or fewer, and the move
-  goes ahead only if the neighbour then holds at most 31. Otherwise the sublist
-  keeps its entries.
+  goes ahead only if the neighbour then holds at most 31. The test reads the
+  counts of the cycle before, so a move waits for a cycle in which the
+  neighbour took no entry. Otherwise the sublist keeps its entries. Commit
+  852e2f3 raised the margin to 29, and commit 725644a restored 27 because 29
+  pushed the ring reset run past the order window.
 * The pivot of a move is chosen nearer the end that leaves, the less room the
   neighbour has. When too many entries would still move, the largest (or
   smallest) entry becomes the pivot and exactly one copy of it moves.
-* When neither neighbour has room, the sublist next to the nearest one with
-  room moves first, so entries pass along towards it.
-* While three or fewer IDs are free, a sublist at the threshold moves entries
-  into a neighbour holding 20 or fewer instead of taking an ID, which keeps IDs
-  for sublists with no such neighbour.
 
 The plan's argument that a chain of moves always ends rests on some sublist
 having room while fewer than capacity entries are held. A sublist with one to
@@ -294,17 +335,18 @@ review".
   array.
 * **Write-time check.** The front compares every written entry with the lowest
   pivot and evicts one that ranks above it.
-* **Pending eviction.** While an eviction from a full front waits in the
-  eviction register, its rank is the lowest pivot for the front's write-time check, and
-  once accepted it lowers the lowest pivot in the next cycle, before its write
-  reaches the banks. Without this, a rank between the evicted rank and the old
-  pivot would enter the front and leave ahead of the evicted entry.
+* **Pending eviction.** While an eviction from a full front waits, its rank
+  stands in for the lowest pivot in the write-time check, and once accepted it
+  lowers the lowest pivot in the next cycle, before its write reaches the
+  banks. Without this, a rank between the evicted rank and the old pivot would
+  enter the front and leave ahead of the evicted entry.
 * **Ownership by ID.** Splits and refills hold their sublist's ID as described
   above, and a split claims only with its destination secured.
 * **Refill join.** The join rule of the refill path applies from the grant, not
   from the first append, and compares with the refilled pivot.
 * **Refill append race.** An append waits in any cycle in which a rank that may
-  join the buffer is in the route stage or is being written to the buffer.
+  join the buffer is in the encode stage or the route register, or anything is
+  merged into the buffer.
 * **Front full during a refill.** The front never evicts while a refill is in
   flight, and an insert into a full front waits for a pop.
 * **Eviction.** An eviction lowers the lowest sublist's pivot to its rank, or
@@ -318,26 +360,34 @@ review".
   start ``CREDIT_START_DELAY`` cycles after its own release, as "Gironde-PIFO
   interface", Enqueue links, states.
 * **Order after the front.** Order is fixed when an entry leaves the front.
-  Up to ten entries that left earlier (in the dequeue register, the spine
+  An entry leaves the front only against one of the eight dequeue credits, so
+  at most eight entries that left earlier (in the dequeue register, the spine
   station and the output FIFO) can precede a smaller rank that arrives later.
   The bench rule is in "Gironde-PIFO interface", Order.
 
 Rules not met
 -------------
 
-The RTL does not yet meet these rules of the plan and the review. The results
-are those of the first bench runs, taken at ``SUBLISTS`` = 160 (see "First bench
-runs on the full RTL" in the runs folder). No bench result at ``SUBLISTS`` = 32
-is recorded yet.
+The RTL does not meet the rules below. The results are those that
+``signoff/pending`` lists for the bench's seed 1 at ``SUBLISTS`` = 32, taken on
+the RTL of commit ad63ec2, and the later figures that RTL commits give.
 
-* **Capacity.** Not every entry up to capacity is accepted. Rising ranks
-  stopped at 2,631 of 5,120 entries and random ranks at 4,314, and bottom ranks
-  after a fill of 3,000 reached only 3,284 to 3,384 entries at about four
-  accepted per thousand cycles. Inserts wait on full sublists while the free ID
-  pool is nearly empty, because a move needs a neighbour with 27 entries or
-  fewer (R6 and S1).
-* **Throughput.** The sustained workload lost 51,450 slots per million against
-  the limit of 5,000, for the same reason (R5 and R7).
+* **Throughput.** The sustained workload lost 200,650 slots per million on the
+  worst port against the limit of 5,000. Ports 0 and 1 lost about 4,000 of
+  20,000 slots and ports 2 and 3 about 610, while ``LOST_SLOTS`` counted 620 to
+  1,030, so most of the loss on ports 0 and 1 is not inserts waiting on full
+  sublists (R5, R7).
+* **Capacity.** Rising ranks on port 0 reached 1,020 of 1,024 entries in 30,000
+  cycles, while the other ports reached 1,024. With the egress stalled, bottom
+  ranks after a fill of 614 random ranks stopped at 855 to 898 entries on every
+  port within 25,000 cycles, and commit 725644a measured 819 to 874 on its own
+  bench. Inserts wait on full sublists with no free ID, because a move needs a
+  neighbour with 27 entries or fewer, so a sublist with one to four free
+  places takes no move (R6, S1).
+* **Progress with no free ID.** In the split run, the 198 ranks of the seed 2
+  random fill stop every partition with its last 32 entries still in the lanes
+  128 cycles later, and they move only when dequeues start. Enqueues wait past
+  the order window (S1).
 * **Refill overflow.** The front and the refill buffer do not overflow as one
   sorted sequence. The front stops taking inserts instead, so the order is kept
   but enqueues stop while the egress is stalled during a refill, even below
@@ -419,9 +469,12 @@ u_part3    southeast   MY
 =========  ==========  ===========
 
 Each partition's pins are on its spine edge, so the same abstract works in both
-orientations. The partitions sit flush with the die edges. The channel between
-the north and south pairs is 8.64 um, within the 12 um limit. The spine is
-34.56 um wide and holds all of the top's logic.
+orientations. The pairs are mirrored about the spine, and the partitions sit
+flush with the die edges. The spine between the west and east pairs is
+34.56 um wide (20 x 1.728 um) and holds all of the top's logic. The channel
+between the north and south pairs is 8.64 um, one row of the grid and within
+the 12 um limit. With the trial partition outline of 216.0 by 207.36 um the die
+is 466.56 by 423.36 um (see Area and outline).
 
 * Enqueue pins, ``clk`` and ``rst_n`` are on the north edge over the spine.
 * Dequeue and scan pins are on the south edge over the spine.
@@ -437,7 +490,9 @@ the north and south pairs is 8.64 um, within the 12 um limit. The spine is
 Partition
 ~~~~~~~~~
 
-The partition is drawn in R0 with the spine to its east.
+The partition is drawn in R0 with the spine to its east. Its trial outline is
+216.0 by 207.36 um (125 x 1.728 um by 24 x 8.64 um) with the core 1.08 um
+inside each edge, and it holds the placed design at 61% (see Area and outline).
 
 * The eight macros stand in four columns of two on the west side. A macro has
   all its pins on one long edge, so the columns face each other in pairs across
@@ -501,17 +556,49 @@ denser one.
 Clocks
 ------
 
-* ``clk`` enters at the north edge above the spine. The top's tree runs down the
-  spine to the four partition clock pins and the spine registers, and it is
-  balanced against each partition's own insertion delay, read from the
-  partition's timing views.
-* Inside a partition, the SRAM clock pins are tapped about 50 ps ahead of the
-  flops. The read path gains that time and most of the macros' input hold is
-  covered (see SRAM timing).
-* ``ring_clk`` enters at the southwest corner with the ring and is asynchronous
-  to ``clk``. Only the ring stops' synchronizers cross between the two.
-* Clock gates are ``gpifo_clock_gate`` instances on ``ICGx*`` cells, with
-  ``scan_en`` as test enable.
+``clk`` enters at the north edge above the spine, and ``ring_clk`` at the
+southwest corner with the ring. The two are asynchronous, and only the ring
+stops' synchronizers and held fields cross between them. Clock gates are
+``gpifo_clock_gate`` instances on ``ICGx*`` cells, with ``scan_en`` as test
+enable.
+
+Partition tree
+~~~~~~~~~~~~~~
+
+The tree is built for the flops with the macros' clock pins left off it, so
+that they do not form a macro tree of their own. Each SRAM clock pin is then
+driven by a ``BUFx12f`` of its own beside the pin, so that no tree net carries
+a macro's 25 fF. The buffer hangs on the tree net whose timed arrival at the
+macro pin comes nearest the flops' median arrival less 50 ps. The likeliest
+nets by a simple delay model are tried in turn, each timed with its wire. The
+read path gains the 50 ps, and most of the macros' input hold is covered (see
+SRAM timing).
+
+Before these buffers, up to three macro pins hung on one tree net and routed
+about 5 ps behind the flops. By the figures in commit 89d5768, from the same
+placement:
+
+================================  ==============  ==============
+routed partition at SS            pins on tree    own buffers
+================================  ==============  ==============
+SRAM clock pins against flops     5 ps behind     55 ps ahead
+spread of the flops' arrivals     80 ps           47 ps
+setup slack                       +8.9 ps         +19.7 ps
+hold slack                        +5.0 ps         +5.4 ps
+================================  ==============  ==============
+
+Top tree
+~~~~~~~~
+
+The top's tree runs down the spine to the spine registers and the clock pins
+of the four partitions. The tree builder balances each partition pin against
+the partition's own insertion delay, which the partition's slow timing view
+gives as its clock tree path. After the tree is built, each partition's
+``clk`` and ``ring_clk`` pins are checked against the spine flops' median less
+that path. Where a pin arrives early by more than 5 ps, up to two buffers in
+front of it delay it, as long as that brings it nearer. On the current views
+the builder leaves the pins 7 to 10 ps early, which no buffer brings nearer,
+so none was added (commit 89d5768).
 
 Resets
 ------
@@ -584,13 +671,30 @@ mode        clocks                               setting
 ``shift``   both clock pins at 10 ns             ``scan_en`` high, both resets held high
 ==========  ===================================  =======================================
 
-Every flop is a scan flop except the synchronizers. A partition has eight
-balanced chains and the top four. A chain crosses between the two clock domains
-only through a lockup latch, and no chain ends on a synchronizer's first stage.
-Each partition chain starts and ends at a flop beside its pin, because the
-partition's scan ports have little of the period left (see Port budgets). The
-scan ports are present in the RTL, with ``scan_out`` tied low until scan
-insertion.
+Every flop is a scan flop except the synchronizers, whose registers are
+left out of the chains. The RTL has the scan ports with ``scan_out`` tied low,
+and the layout flow swaps the flops to scan flops and stitches the chains by
+location after placement. A partition has eight chains and the top four, of
+equal length to within one flop.
+
+* The flops are grouped by the clock pin that they trace back to. The domains
+  are laid out one after the other, the smallest first, and cut into the
+  chains in strips parallel to the edge that holds the scan ports.
+* A chain that passes from one domain to the next does so through a lockup
+  latch (``DLLx1``) clocked by the last flop before it.
+* Because the ``ring_clk`` flops come first, every chain ends in the ``clk``
+  domain. A chain that ended on a ``ring_clk`` flop made ``scan_out`` a
+  crossing in functional mode (commit 7535315).
+* Within a strip, each run of one domain goes out from the port edge over half
+  of its flops and comes back over the other half, so both ends of a chain lie
+  beside its scan ports. The partition's scan ports have little of the period
+  left (see Port budgets), and a chain that ended 139 um from its pin missed
+  its budget by 36 ps.
+
+The scan shift simulation (``scan_shift`` in ``checks.mk``) traces the chains
+in each level's routed layout and shifts through them in a four-state
+simulation of the routed netlist, so a chain that carries an unknown to
+``scan_out`` fails. No run record holds its result yet.
 
 Sizes and margins
 -----------------
@@ -616,8 +720,13 @@ whole partition. At 160 sublists the pivot array took 58,500 cells against
 18,000 planned, the split engine 21,200 against 9,000 and the refill path
 20,800 against 12,000. With the top at its estimate of 28,000 cells, the chip
 comes to about 4 x 93,300 + 28,000 = 401,000 cells and 32 macros, above the
-statement of work's estimate of about 330,000. The top has not been
-synthesized with a partition view yet.
+statement of work's estimate of about 330,000. The top has been built through
+routing against the partition's views, but its cell count is not recorded in
+the runs.
+
+The timing work on the RTL since then has kept the partition between 94,000
+and 96,000 cells. Synthesis gave 94,071 before commit 1ff8b7a, 95,996 after
+it, and 94,708 at commit 725644a, by the counts in those commits.
 
 The largest register groups at ``SUBLISTS`` = 32 are the front (64 x 32 = 2,048
 bits), the split engine's two word stores (2 x 32 x 32 = 2,048), the refill
@@ -628,30 +737,62 @@ last written words of the banks (2 x 8 x 128 = 2,048), the pivot array
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-At ``SUBLISTS`` = 32 the partition synthesizes to 12,844 um2 of cells and
-11,236 um2 of macros (eight of 16.72 by 84.0 um). With its registers swapped to
-scan flops it comes to about 25,291 um2. At 61% utilization (cells and macros
-over the core) it needs
+Utilization counts standard cells and macros over the core. The macros are
+eight of 16.72 by 84.0 um, 11,236 um2 at their LEF size. The run records give
+three measures of the partition at ``SUBLISTS`` = 32:
 
-    25,291 / 0.61 = 41,460 um2.
+=====================================  ==========  =================  ==============================
+content                                area (um2)  core at 61% (um2)  record
+=====================================  ==========  =================  ==============================
+synthesized cells with scan, macros    25,291      41,460             first outline (RTL ad63ec2)
+the same with taps, floorplan DEF      25,570      41,918             wider outline (RTL ae810d0)
+placed design                          26,712      43,790             wider outline (RTL ae810d0)
+=====================================  ==========  =================  ==============================
 
-We use 203.904 by 207.36 um (118 and 24 grid steps) as the trial outline. Its
-core, 1.08 um (four rows) inside the outline on each side, is 201.744 by
-205.2 um (41,398 um2), which gives 61.1%. RTL freeze fixes the outline at 61%
-from the cell area measured then. The macro columns take about 95 um of the
-width (four macros of 16.72 um, two 12.96 um channels and a 2.16 um gap between
-the backs of the middle columns), and the core keeps about 30,160 um2 outside
-the macros for 14,055 um2 of cells, a local density of about 47%.
+The first line is the synthesized 24,080 um2, less the macros at their
+Liberty area (8 x 1,375.9 = 11,008 um2), plus the macros at their LEF size and
+the 982 um2 that the scan flops add:
 
-The first working outline, 186.624 by 190.08 um, was sized for the plan's
-76,000 cells and did not place at 160 sublists.
+    24,080 - 11,008 + 11,236 + 982 = 25,290 um2, and 25,290 / 0.61 = 41,460 um2.
 
-With the trial outline the die is 2 x 203.904 + 34.56 = 442.4 um wide and
-2 x 207.36 + 8.64 = 423.4 um high. The spine (34.56 x 423.36 = 14,630 um2)
-holds the top's 28,000 cells. Its 5,700 flops are mostly the lanes
-(16 x 8 x 32 bits), the output FIFOs (4 x 8 x 32) and the counters (12 x 48).
-That gives about 4,200 um2 of cells, 29% of the spine, an estimate until the
-top is synthesized.
+The first trial outline was cut to that figure, and the placed design read
+64.1% on it. Placement keeps about 1,140 um2 of buffers and larger cells from
+its timing repair, and that growth did not shrink as the timing improved, so we
+size the core for the placed design instead:
+
+    26,712 / 0.61 = 43,790 um2.
+
+The height stays at 207.36 um (24 x 8.64 um), so the top's rows and die height
+do not move. The core lies 1.08 um (four rows) inside the outline on each side,
+so it is 205.2 um high and must be 43,790 / 205.2 = 213.4 um wide. The next
+width on the grid is 216.0 um (125 x 1.728 um). The trial outline is therefore
+216.0 by 207.36 um with a core of 213.84 by 205.2 um (43,880 um2).
+
+================================================  ===========  ==============================
+measure on the 216.0 by 207.36 um outline         utilization  record
+================================================  ===========  ==============================
+synthesized cells with scan and macros            57.9%        wider outline (RTL ae810d0)
+placed design, floorplan check                    61.0%        partition-32-routed
+after the clock tree, detailed placer             61.9%        partition-32-routed
+after routing, detailed placer                    62.7%        partition-32-routed
+================================================  ===========  ==============================
+
+The floorplan check holds the placed design to 61 +- 2%. The outline is a
+trial until RTL freeze, which fixes it at 61% from the area measured then.
+
+The macro columns take about 95 um of the width (four macros of 16.72 um, two
+12.96 um channels and a 2.16 um gap between the backs of the middle columns),
+and in the routed run the macro block ends 98 um from the west edge. All of the
+width added for the second outline went to the logic east of the macros. The
+core keeps 43,880 - 11,236 = 32,644 um2 outside the macros for 15,476 um2 of
+placed cells, a local density of about 47%.
+
+The die is 2 x 216.0 + 34.56 = 466.56 um wide and 2 x 207.36 + 8.64 =
+423.36 um high. The spine (34.56 x 423.36 = 14,631 um2) holds all of the top's
+cells. The top's cell count is not recorded in the runs. At the estimate of
+28,000 cells, with 5,700 flops that are mostly the lanes (16 x 8 x 32 bits),
+the output FIFOs (4 x 8 x 32) and the counters (12 x 48), the spine would hold
+about 4,200 um2 of cells, 29% of its area.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -796,10 +937,10 @@ the 64 in the front. At the 17 to 19 entries a sublist seen in the first
 workload run (at 160 sublists) that takes about 30 of the 32 IDs, so we expect
 the workload to run close to the point where no ID is free.
 
-The first workload run gave ``enq_loss_ppm`` 51,450, ten times the limit, with
-86 to 92% of inserts reaching sublists. The loss matched each partition's
-``LOST_SLOTS``, so it comes from inserts waiting on full sublists while the free
-ID pool is nearly empty, not from the credit loops.
+The first workload run, at 160 sublists, gave ``enq_loss_ppm`` 51,450 with 86
+to 92% of inserts reaching sublists, and the loss matched each partition's
+``LOST_SLOTS``. At 32 sublists the loss is 200,650 and exceeds ``LOST_SLOTS``
+on two ports (see Rules not met).
 
 IR drop
 ~~~~~~~
@@ -817,8 +958,14 @@ pitch. Worked through, a pitch of 20 um costs about 1.2% along the pin, more
 than the whole partition share. At 5.184 um it is about
 1.2 x (5.184 / 20)^2 = 0.08%, which leaves about 0.9% for the rails, the M5
 straps and the vias. The figures rest on the SRAM power of its typical-only view
-and are estimates. Neither level's IR run has been made, and the partition's
-sign-off configuration does not give these sources yet.
+and are estimates.
+
+The partition's sign-off configuration takes as its sources the 3,154 drops
+(1,558 on VDD and 1,596 on VSS) that the top's routed layout places on
+``u_part0``, a grid of 5.184 um along the pins by 5.376 um between them
+(commit 5fcbf8b). The mirrored copies are folded back onto the same
+coordinates, and one that differs is reported. Neither level's IR run has been
+made.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -840,10 +987,13 @@ therefore an estimate.
   FF covers that, and hold buffers in the channels cover the spread of the
   tapped clock.
 
-In the partition layout trial at 160 sublists the SRAM clock taps arrived only
-14 to 36 ps ahead of the flops, and hold repair placed most of its buffers on
-the macro inputs. The taps may now reach further up the tree. The advance
-reached in the current layout has not been measured.
+The advance is what the layout reaches, not what it aims at. In the first
+routed build at ``SUBLISTS`` = 32 the macro clock pins hung straight on tree
+nets and arrived about level with the flops (305 to 337 ps against a median
+of 322 ps). With a buffer of its own for each pin (commit 89d5768) the routed
+partition has its SRAM clock pins 55 ps ahead of the flops' median (248
+against 304 ps at SS), by the figures in that commit. No run record holds that
+build yet.
 
 Sizing parameter
 ----------------
