@@ -1,13 +1,13 @@
 BENCH_DIR ?= build/tb
 BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.833
-BENCH_JOBS ?= 3
+BENCH_JOBS ?= 4
 
 BENCH_RUNS ?= workload latency capacity bottom split refill stall sublists reset_core reset_ring reset_both ring
 
 BENCH_RTL ?= rtl/gpifo_pkg.sv $(filter-out rtl/gpifo_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_CELLS ?= $(wildcard tb/cells/*.v)
-BENCH_FILES ?= $(BENCH_RTL) $(BENCH_CELLS) tb/gpifo_tb.sv
+BENCH_FILES ?= $(BENCH_RTL) $(BENCH_CELLS) model/gpifo_model.sv tb/gpifo_tb.sv
 
 BENCH_BIN := $(BENCH_DIR)/verilator/gpifo_tb
 
@@ -19,7 +19,7 @@ bench-build: $(BENCH_BIN)
 $(BENCH_BIN): $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  --x-initial unique --x-assign unique \
+	  --x-initial unique --x-assign unique --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  --top-module gpifo_tb -Mdir $(BENCH_DIR)/verilator -o gpifo_tb \
 	  $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1 || (tail -40 $(BENCH_DIR)/verilator.log; exit 1)
 

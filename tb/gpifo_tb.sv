@@ -14,6 +14,7 @@ module gpifo_tb;
   localparam int LATENCY_BOUND = 11;
   localparam int LOSS_BOUND_PPM = 5000;
   localparam int RING_TIMEOUT = 64;
+  localparam int RING_PASS_CYCLES = 7;
   localparam int FIRST_CREDIT_EARLY = 18;
   localparam int FIRST_CREDIT_LATE = 20;
   localparam real RESET_MIN_NS = 15.0;
@@ -94,6 +95,52 @@ module gpifo_tb;
     .scan_out       (scan_out)
   );
 
+  // REFERENCE MODEL
+  wire  [3:0]  model_credit [4];
+  wire  [3:0]  model_deq_valid;
+  wire  [31:0] model_deq_data [4];
+  wire         model_ring_out_valid;
+  wire  [49:0] model_ring_out_data;
+  wire  [35:0] model_scan_out;
+
+  gpifo_model model (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .enq0_valid     (enq_valid[0]),
+    .enq0_data      (enq_data[0]),
+    .enq0_credit    (model_credit[0]),
+    .enq1_valid     (enq_valid[1]),
+    .enq1_data      (enq_data[1]),
+    .enq1_credit    (model_credit[1]),
+    .enq2_valid     (enq_valid[2]),
+    .enq2_data      (enq_data[2]),
+    .enq2_credit    (model_credit[2]),
+    .enq3_valid     (enq_valid[3]),
+    .enq3_data      (enq_data[3]),
+    .enq3_credit    (model_credit[3]),
+    .deq0_valid     (model_deq_valid[0]),
+    .deq0_data      (model_deq_data[0]),
+    .deq0_ready     (deq_ready[0]),
+    .deq1_valid     (model_deq_valid[1]),
+    .deq1_data      (model_deq_data[1]),
+    .deq1_ready     (deq_ready[1]),
+    .deq2_valid     (model_deq_valid[2]),
+    .deq2_data      (model_deq_data[2]),
+    .deq2_ready     (deq_ready[2]),
+    .deq3_valid     (model_deq_valid[3]),
+    .deq3_data      (model_deq_data[3]),
+    .deq3_ready     (deq_ready[3]),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (model_ring_out_valid),
+    .ring_out_data  (model_ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (model_scan_out)
+  );
+
   // ERRORS
   string test_name = "workload";
   int    seed = 1;
@@ -168,12 +215,140 @@ module gpifo_tb;
 
   pair_t pairs [$];
 
+  // MODEL COMPARISON
+  // Transfers of the DUT and of the model are paired by position. Their ranks must agree where
+  // the documents fix the order: both sides settled in the same stretch without enqueues, past
+  // the entries that may have left the front before the stretch, and both earlier prefixes
+  // holding the same ranks. Entries are compared as multisets whenever both ports are empty.
+  typedef struct {
+    logic [15:0] rank;
+    int          stretch;
+    bit          settled;
+  } turn_t;
+
+  turn_t       dut_turns [4][$];
+  turn_t       model_turns [4][$];
+  int          entry_balance [4][key_t];      // DUT transfers less model transfers
+  int          rank_balance [4][logic [15:0]];
+  int          ranks_apart [4] = '{default: 0};
+  int          stretch [4] = '{default: 0};
+  int          last_enqueue [4] = '{default: 0};
+  int          settled_turns [2][4] = '{default: '{default: 0}};
+  longint      model_delivered [4] = '{default: 0};
+  int          lane_sent [4][4] = '{default: '{default: 0}};
+  int          model_returns [4][4] = '{default: '{default: 0}};
+  int          order_compared = 0;
+  int          model_ranks [4][logic [15:0]];  // ranks accepted and not yet handed out by the model
+
+  function automatic turn_t take_turn(int side, int p, logic [15:0] rank);
+    turn_t turn;
+    if (cycle >= last_enqueue[p] + ORDER_WINDOW)
+      settled_turns[side][p]++;
+    turn.rank = rank;
+    turn.stretch = stretch[p];
+    turn.settled = settled_turns[side][p] > ORDER_SLACK;
+    return turn;
+  endfunction
+
+  function automatic void shift_rank(int p, logic [15:0] rank, int step);
+    int count = rank_balance[p].exists(rank) ? rank_balance[p][rank] : 0;
+    if (count == 0)
+      ranks_apart[p]++;
+    else if (count + step == 0)
+      ranks_apart[p]--;
+    if (count + step == 0)
+      rank_balance[p].delete(rank);
+    else
+      rank_balance[p][rank] = count + step;
+  endfunction
+
+  function automatic void count_model_rank(int p, logic [15:0] rank, int step);
+    int count = model_ranks[p].exists(rank) ? model_ranks[p][rank] : 0;
+    if (count + step == 0)
+      model_ranks[p].delete(rank);
+    else
+      model_ranks[p][rank] = count + step;
+  endfunction
+
+  // Past the slack of a settled stretch, each side hands out the least rank that it holds.
+  function automatic void check_least(int p, turn_t turn, logic [15:0] least, string side);
+    if (turn.settled && turn.rank != least)
+      fail($sformatf("port %0d: %s handed out rank %0d while it held rank %0d", p, side, turn.rank, least));
+  endfunction
+
+  function automatic void shift_entry(int p, key_t k, int step);
+    int count = entry_balance[p].exists(k) ? entry_balance[p][k] : 0;
+    if (count + step == 0)
+      entry_balance[p].delete(k);
+    else
+      entry_balance[p][k] = count + step;
+  endfunction
+
+  function automatic void pair_turns(int p);
+    while (dut_turns[p].size() > 0 && model_turns[p].size() > 0) begin
+      turn_t mine = dut_turns[p].pop_front();
+      turn_t theirs = model_turns[p].pop_front();
+      if (ranks_apart[p] == 0 && mine.settled && theirs.settled && mine.stretch == theirs.stretch) begin
+        order_compared++;
+        if (mine.rank != theirs.rank)
+          fail($sformatf("port %0d: rank %0d left where the model gives rank %0d", p, mine.rank, theirs.rank));
+      end
+      shift_rank(p, mine.rank, 1);
+      shift_rank(p, theirs.rank, -1);
+    end
+  endfunction
+
+  function automatic void flush_model_books();
+    for (int p = 0; p < 4; p++) begin
+      dut_turns[p].delete();
+      model_turns[p].delete();
+      entry_balance[p].delete();
+      rank_balance[p].delete();
+      model_ranks[p].delete();
+      ranks_apart[p] = 0;
+      model_delivered[p] = 0;
+      settled_turns[0][p] = 0;
+      settled_turns[1][p] = 0;
+      for (int i = 0; i < 4; i++) begin
+        lane_sent[i][p] = 0;
+        model_returns[i][p] = 0;
+      end
+    end
+  endfunction
+
+  function automatic int model_held(int p);
+    return int'(accepted[p] - model_delivered[p]);
+  endfunction
+
+  // Both sides have handed out every entry of port p, so they must have handed out the same ones.
+  function automatic void compare_entries(int p);
+    key_t k;
+    int shown_here = 0;
+    if (entry_balance[p].first(k))
+      do begin
+        if (shown_here++ < 4)
+          fail($sformatf("port %0d: rank %0d flow %0d left the DUT %0d times more than the model",
+                         p, k[31:16], k[15:0], entry_balance[p][k]));
+      end while (entry_balance[p].next(k));
+  endfunction
+
+  function automatic void compare_credits(int p);
+    for (int i = 0; i < 4; i++)
+      if (lane_returns[i][p] != model_returns[i][p] || lane_returns[i][p] != LANE_CREDITS + lane_sent[i][p])
+        fail($sformatf("lane (%0d, %0d) returned %0d credits since the reset, the model %0d, for %0d entries sent",
+                       i, p, lane_returns[i][p], model_returns[i][p], lane_sent[i][p]));
+  endfunction
+
   function automatic bit holds_rank(int p, logic [15:0] rank);
     return rank_count[p].exists(rank) && rank_count[p][rank] > 0;
   endfunction
 
   function automatic void book_enqueue(int p, key_t k);
     held[p][k] = cycle;
+    stretch[p]++;
+    last_enqueue[p] = cycle;
+    settled_turns[0][p] = 0;
+    settled_turns[1][p] = 0;
     rank_count[p][k[31:16]] = rank_count[p].exists(k[31:16]) ? rank_count[p][k[31:16]] + 1 : 1;
     young_key[p].push_back(k);
     young_cycle[p].push_back(cycle);
@@ -308,6 +483,7 @@ module gpifo_tb;
       for (int p = 0; p < 4; p++)
         credits[i][p] = 0;
     flush_books();
+    flush_model_books();
     release_edges = 0;
     credit_phase = 0;
     core_resets++;
@@ -377,6 +553,11 @@ module gpifo_tb;
 
         for (int i = 0; i < 4; i++)
           for (int p = 0; p < 4; p++)
+            if (model_credit[i][p] === 1'b1)
+              model_returns[i][p]++;
+
+        for (int i = 0; i < 4; i++)
+          for (int p = 0; p < 4; p++)
             if (enq_credit[i][p] === 1'b1) begin
               credits[i][p]++;
               lane_returns[i][p]++;
@@ -393,6 +574,8 @@ module gpifo_tb;
         begin
           book_enqueue(sent_port[i], sent_key[i]);
           lane_keys[i][sent_port[i]].push_back(sent_key[i]);
+          lane_sent[i][sent_port[i]]++;
+          count_model_rank(sent_port[i], sent_key[i][31:16], 1);
         end
       sent_valid = '0;
 
@@ -407,8 +590,28 @@ module gpifo_tb;
           if (hold_armed && prev_valid[p] && !prev_ready[p] && (deq_valid[p] !== 1'b1 || deq_data[p] !== prev_data[p]))
             fail($sformatf("deq%0d dropped or changed an offered entry: had %h, now valid %b data %h",
                            p, prev_data[p], deq_valid[p], deq_data[p]));
-          if (deq_valid[p] === 1'b1 && deq_ready[p])
+          if (deq_valid[p] === 1'b1 && deq_ready[p]) begin
+            turn_t turn;
+            key_t least;
+            turn = take_turn(0, p, deq_data[p][31:16]);
+            if (held[p].first(least))
+              check_least(p, turn, least[31:16], "the DUT");
             book_dequeue(p, deq_data[p]);
+            dut_turns[p].push_back(turn);
+            shift_entry(p, deq_data[p], 1);
+          end
+          if (model_deq_valid[p] === 1'b1 && deq_ready[p]) begin
+            turn_t turn;
+            logic [15:0] least;
+            turn = take_turn(1, p, model_deq_data[p][31:16]);
+            if (model_ranks[p].first(least))
+              check_least(p, turn, least, "the model");
+            count_model_rank(p, turn.rank, -1);
+            model_turns[p].push_back(turn);
+            shift_entry(p, model_deq_data[p], -1);
+            model_delivered[p]++;
+          end
+          pair_turns(p);
         end
         if (deq_valid[p] === 1'b1 && !prev_valid[p])
           valid_rise[p] = cycle;
@@ -417,6 +620,8 @@ module gpifo_tb;
         prev_data[p] = deq_data[p];
       end
       hold_armed = core_judged;
+      if (core_judged && scan_out !== model_scan_out)
+        fail($sformatf("scan_out is %h, the model drives %h", scan_out, model_scan_out));
     end
   end
 
@@ -486,8 +691,37 @@ module gpifo_tb;
   bit          ring_judged = 1'b0;
   int          ring_reset_edges = 0;
 
+  // model flits
+  localparam real RESET_GUARD_NS = 40.0;
+  logic [49:0] model_ring_rx [$];
+  int          ring_sent_cycle = 0;
+  int          ring_first [2] = '{default: 0};
+  int          reset_events = 0;
+  realtime     last_reset_edge = 0.0;
+  bit          counts_settled = 1'b0;
+  bit          scratch_unsure [5] = '{default: 1'b0};
+  int          ring_compared = 0;
+
+  always @(rst_n or ring_rst_n) begin
+    reset_events++;
+    last_reset_edge = $realtime;
+  end
+
+  always @(negedge rst_n)
+    if (!ring_waiting)
+      scratch_unsure = '{default: 1'b0};
+
   always @(posedge ring_clk) begin
     ring_cycle++;
+    if (ring_rst_n && ring_judged && model_ring_out_valid === 1'b1) begin
+      if (ring_waiting) begin
+        if (model_ring_rx.size() == 0)
+          ring_first[1] = ring_cycle - ring_sent_cycle;
+        model_ring_rx.push_back(model_ring_out_data);
+      end else begin
+        fail($sformatf("unexpected ring flit from the model %h", model_ring_out_data));
+      end
+    end
     if (!ring_rst_n) begin
       ring_reset_edges++;
       if (ring_reset_edges >= 2)
@@ -501,9 +735,11 @@ module gpifo_tb;
       if (ring_judged && ring_out_valid === 1'b1) begin
         if ($isunknown(ring_out_data))
           fail($sformatf("ring_out_data is unknown: %h", ring_out_data));
-        if (ring_waiting)
+        if (ring_waiting) begin
+          if (ring_rx.size() == 0)
+            ring_first[0] = ring_cycle - ring_sent_cycle;
           ring_rx.push_back(ring_out_data);
-        else
+        end else
           fail($sformatf("unexpected ring flit %h", ring_out_data));
       end
     end
@@ -512,54 +748,134 @@ module gpifo_tb;
   always @(negedge ring_rst_n)
     ring_in_valid = 1'b0;
 
+  // RING COMPARISON
+  function automatic int scratch_stop(logic [15:0] address);
+    if (address == 16'h0001)
+      return 0;
+    if (address[15:12] >= 1 && address[15:12] <= 4 && address[11:0] == 12'h006)
+      return int'(address[15:12]);
+    return -1;
+  endfunction
+
+  // Counters and occupancy follow the traffic, so the model's values count only once both sides
+  // have handed out the same entries. The model's sublist figures are estimates.
+  function automatic bit exact_register(logic [15:0] address);
+    int register = int'(address[11:0]);
+    if (address[15:12] == 0)
+      return register <= 1 || register >= 'h30 || register[2:0] > 5 || (counts_settled && register >= 'h10 && register[2:0] < 4);
+    if (address[15:12] <= 4)
+      return register == 0 || register >= 6 || (counts_settled && register == 1);
+    return 1'b1;
+  endfunction
+
+  // The model is compared when no reset edge falls near the access.
+  task automatic compare_ring(logic [49:0] flit, logic [49:0] seen [$], logic [49:0] model_seen [$], bit checked);
+    int stop = scratch_stop(flit[47:32]);
+    bit exact = flit[49:48] != OP_READ || exact_register(flit[47:32]);
+    bit same = seen.size() == model_seen.size();
+    if (!checked) begin
+      if (stop >= 0 && flit[49:48] == OP_WRITE)
+        scratch_unsure[stop] = 1'b1;
+      return;
+    end
+    if (stop >= 0 && flit[49:48] == OP_READ && scratch_unsure[stop])
+      return;
+    ring_compared++;
+    foreach (seen[n])
+      if (same && (seen[n][49:32] !== model_seen[n][49:32] || (exact && seen[n][31:0] !== model_seen[n][31:0])))
+        same = 1'b0;
+    if (!same)
+      fail($sformatf("flit %h: the DUT gave %0d flits, the first %h, the model %0d, the first %h", flit,
+                     seen.size(), seen.size() > 0 ? seen[0] : 50'h0, model_seen.size(), model_seen.size() > 0 ? model_seen[0] : 50'h0));
+    else if (stop >= 0 && flit[49:48] == OP_WRITE)
+      scratch_unsure[stop] = 1'b0;
+  endtask
+
   // RING HOST
   // Sends one flit and collects what leaves ring_out within the response time. A ring reset
-  // ends the wait, because the request is then lost.
-  task automatic ring_send(input logic [49:0] flit, input int expected, output logic [49:0] seen [$],
-                           input bit at_once = 1'b0);
-    int waited = 0;
-    if (!at_once)
+  // ends the wait, because the request is then lost. One process does this for every task
+  // below, which only hands it the request, so that the compiled bench stays small.
+  logic [49:0] host_flit;
+  int          host_expected = 0;
+  bit          host_at_once = 1'b0;
+  bit          host_request = 1'b0;
+  bit          host_busy = 1'b0;
+  logic [49:0] host_seen [$];
+
+  initial forever begin
+    int waited;
+    int events;
+    realtime start;
+    logic [1:0] op;
+    logic [15:0] address;
+
+    wait (host_busy);
+    waited = 0;
+    if (!host_at_once)
       @(negedge ring_clk);
+    events = reset_events;
+    start = $realtime;
     ring_rx.delete();
+    model_ring_rx.delete();
     ring_waiting = 1'b1;
     ring_in_valid = 1'b1;
-    ring_in_data = flit;
+    ring_in_data = host_flit;
     @(posedge ring_clk);
     #1.0;
+    ring_sent_cycle = ring_cycle;
     ring_in_valid = 1'b0;
     ring_in_data = {$urandom(), $urandom()};
-    while (ring_rx.size() < expected && waited < RING_TIMEOUT && ring_rst_n) begin
+    while ((ring_rx.size() < host_expected || model_ring_rx.size() < host_expected) && waited < RING_TIMEOUT && ring_rst_n) begin
       @(negedge ring_clk);
       waited++;
     end
-    if (expected == 0)
+    if (host_expected == 0)
       repeat (RING_TIMEOUT) @(negedge ring_clk);
-    seen = ring_rx;
+    host_seen = ring_rx;
+    if (host_expected <= 1)
+      compare_ring(host_flit, host_seen, model_ring_rx, events == reset_events && start - last_reset_edge >= RESET_GUARD_NS);
+
+    // responses to requests
+    op = host_flit[49:48];
+    address = host_flit[47:32];
+    if (host_request && host_seen.size() == 0 && ring_rst_n)
+      fail($sformatf("no response to request op %0d address %h in %0d ring cycles", op, address, RING_TIMEOUT));
+    if (host_request && host_seen.size() > 0) begin
+      if (host_seen[0][47:32] !== address)
+        fail($sformatf("response to address %h carries address %h", address, host_seen[0][47:32]));
+      if (host_seen[0][49:48] == OP_ERROR && host_seen[0][31:0] !== '0)
+        fail($sformatf("error response to address %h carries data %h", address, host_seen[0][31:0]));
+      if (host_seen[0][49:48] == OP_READ || host_seen[0][49:48] == OP_WRITE)
+        fail($sformatf("request to address %h came back unanswered: %h", address, host_seen[0]));
+    end
+
     ring_rx.delete();
+    model_ring_rx.delete();
     ring_waiting = 1'b0;
+    host_busy = 1'b0;
+  end
+
+  task automatic ring_send(input logic [49:0] flit, input int expected, output logic [49:0] seen [$],
+                           input bit at_once = 1'b0, input bit request = 1'b0);
+    while (host_busy)
+      @(host_busy);
+    host_flit = flit;
+    host_expected = expected;
+    host_at_once = at_once;
+    host_request = request;
+    host_busy = 1'b1;
+    wait (!host_busy);
+    seen = host_seen;
   endtask
 
   task automatic ring_access(input logic [1:0] op, input logic [15:0] address, input logic [31:0] data,
                              output logic [1:0] response_op, output logic [31:0] response_data, output bit answered,
                              input bit at_once = 1'b0);
     logic [49:0] seen [$];
-    ring_send({op, address, data}, 1, seen, at_once);
+    ring_send({op, address, data}, 1, seen, at_once, 1'b1);
     answered = seen.size() > 0;
-    response_op = 2'b00;
-    response_data = '0;
-    if (!answered) begin
-      if (ring_rst_n)
-        fail($sformatf("no response to request op %0d address %h in %0d ring cycles", op, address, RING_TIMEOUT));
-      return;
-    end
-    response_op = seen[0][49:48];
-    response_data = seen[0][31:0];
-    if (seen[0][47:32] !== address)
-      fail($sformatf("response to address %h carries address %h", address, seen[0][47:32]));
-    if (response_op == OP_ERROR && response_data !== '0)
-      fail($sformatf("error response to address %h carries data %h", address, response_data));
-    if (response_op == OP_READ || response_op == OP_WRITE)
-      fail($sformatf("request to address %h came back unanswered: %h", address, seen[0]));
+    response_op = answered ? seen[0][49:48] : 2'b00;
+    response_data = answered ? seen[0][31:0] : '0;
   endtask
 
   task automatic expect_read(input logic [15:0] address, input logic [31:0] expected);
@@ -595,6 +911,9 @@ module gpifo_tb;
     if (seen.size() != 1 || seen[0] !== flit)
       fail($sformatf("flit %h should leave the ring unchanged, seen %0d flits, first %h",
                      flit, seen.size(), seen.size() > 0 ? seen[0] : 50'h0));
+    else if (ring_first[0] != RING_PASS_CYCLES || ring_first[1] != RING_PASS_CYCLES)
+      fail($sformatf("flit %h passed the ring in %0d ring cycles, the model in %0d, expected %0d",
+                     flit, ring_first[0], ring_first[1], RING_PASS_CYCLES));
   endtask
 
   task automatic ring_read(input logic [15:0] address, output logic [31:0] value);
@@ -717,7 +1036,7 @@ module gpifo_tb;
     while (waited < limit) begin
       bit busy = 1'b0;
       for (int p = 0; p < 4; p++)
-        if (has_entry(p) || held_count(p) > 0)
+        if (has_entry(p) || held_count(p) > 0 || model_held(p) > 0)
           busy = 1'b1;
       if (!busy)
         break;
@@ -736,6 +1055,10 @@ module gpifo_tb;
         if (credits[i][p] != LANE_CREDITS)
           fail($sformatf("lane (%0d, %0d) holds %0d credits after the drain, expected %0d",
                          i, p, credits[i][p], LANE_CREDITS));
+      if (model_held(p) > 0)
+        fail($sformatf("port %0d: the model still holds %0d entries after the drain", p, model_held(p)));
+      compare_entries(p);
+      compare_credits(p);
     end
   endtask
 
@@ -743,6 +1066,10 @@ module gpifo_tb;
   task automatic check_counts();
     longint value;
     logic [31:0] word;
+    counts_settled = 1'b1;
+    for (int p = 0; p < 4; p++)
+      if (delivered[p] != model_delivered[p])
+        counts_settled = 1'b0;
     for (int p = 0; p < 4; p++) begin
       ring_read_counter(16'h010 + 16'(8 * p), value);
       if (value != accepted[p])
@@ -755,6 +1082,7 @@ module gpifo_tb;
         fail($sformatf("OCCUPANCY of port %0d is %0d with %0d held and %0d in the output FIFO",
                        p, word, held_count(p), OUT_FIFO_DEPTH));
     end
+    counts_settled = 1'b0;
   endtask
 
   task automatic report_partitions(string label);
@@ -815,6 +1143,7 @@ module gpifo_tb;
   function automatic void finish_run();
     $display("%s: %0d cycles, %0d entries enqueued, %0d core resets, last initial credit at edge %0d after release",
              test_name, cycle, total_accepted, core_resets, first_credit_edge);
+    $display("%s: %0d transfers and %0d ring accesses compared with the model", test_name, order_compared, ring_compared);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -829,12 +1158,15 @@ module gpifo_tb;
     int waited = 0;
     @(posedge clk);
     ready_mode[p] = READY_ON;
-    while ((has_entry(p) || held_count(p) > 0) && waited < limit) begin
+    while ((has_entry(p) || held_count(p) > 0 || model_held(p) > 0) && waited < limit) begin
       @(posedge clk);
       waited++;
     end
     if (held_count(p) > 0)
       fail($sformatf("port %0d: %0d entries still held after %0d cycles of draining", p, held_count(p), limit));
+    if (model_held(p) > 0)
+      fail($sformatf("port %0d: the model still holds %0d entries after %0d cycles of draining", p, model_held(p), limit));
+    compare_entries(p);
     ready_mode[p] = READY_OFF;
     cycles(2);
   endtask
@@ -1147,22 +1479,29 @@ module gpifo_tb;
       drain_port(p);
     end
 
-    // a full front ending at 500, pivot 600, then 100, a pop and 550
-    send_range(p, 90, 99);
-    send_range(p, 437, 500);
-    wait_sent(p);
-    cycles(ORDER_WINDOW + 20);
-    send_range(p, 600, 620);
-    wait_sent(p);
-    cycles(ORDER_WINDOW + 20);
-    pairs.push_back('{port: p, first: 16'd500, second: 16'd550});
-    send(p, 100);
-    cycles(p);
-    pop_once(p);
-    send(p, 550);
-    wait_sent(p);
-    cycles(ORDER_WINDOW + 20);
-    drain_port(p);
+    // A full front ending at 500 and a lowest sublist at 600 that reaches the split threshold.
+    // Rank 100 evicts 500, a pop makes room and 550 to 553 follow in the next cycles, so they
+    // meet the eviction while it waits. The gap sweeps the eviction across the split.
+    for (int trial = 0; trial < 4; trial++) begin
+      send_range(p, 90, 99);
+      send_range(p, 437, 500);
+      wait_sent(p);
+      cycles(ORDER_WINDOW + 20);
+      send_range(p, 600, 626);
+      wait_sent(p);
+      cycles(ORDER_WINDOW + 20);
+      for (int rank = 550; rank < 554; rank++)
+        pairs.push_back('{port: p, first: 16'd500, second: 16'(rank)});
+      send(p, 627);
+      cycles(p + 4 * trial);
+      send(p, 100);
+      cycles(1);
+      pop_once(p);
+      send_range(p, 550, 553);
+      wait_sent(p);
+      cycles(ORDER_WINDOW + 20);
+      drain_port(p);
+    end
 
     // the fill that stuck under seed 2
     foreach (STUCK_RANKS[n])
@@ -1217,7 +1556,33 @@ module gpifo_tb;
     gen_left[p] = 2000;
     wait_sent(p);
 
+    // A refilled sublist of even ranks behind a front of 1000 to 1072, and one odd rank sent
+    // as the drain reaches it. The lead sweeps the arrival over the appends, and the rank is
+    // taken from the batch expected at that time.
+    drain_port(p);
+    for (int trial = 0; trial < 4; trial++) begin
+      int lead = 36 + 2 * (p + 4 * trial);
+      int batch = lead < 44 ? 0 : lead > 51 ? 7 : lead - 44;
+      logic [15:0] odd = 16'(2000 + 8 * batch + 3);
+      send_range(p, 1000, 1072);
+      send_range(p, 2000, 2062, 2);
+      wait_sent(p);
+      cycles(ORDER_WINDOW + 20);
+      pairs.push_back('{port: p, first: odd, second: odd + 16'd1});
+      @(posedge clk);
+      ready_mode[p] = READY_ON;
+      cycles(lead);
+      send_one(p, odd, k);
+      watch(p, k, LATENCY_BOUND + ORDER_SLACK, 0, 1'b1);
+      drain_port(p);
+    end
+
     // single odd ranks among the appended entries
+    send_shuffled_even(p, 0, CAPACITY / 2);
+    wait_sent(p);
+    cycles(ORDER_WINDOW + 20);
+    @(posedge clk);
+    ready_mode[p] = READY_ON;
     for (int n = 0; n < 100 && held_count(p) > 300; n++) begin
       send_one(p, 16'(int'(last_rank[p]) + 60 + 2 * $urandom_range(30) + 1), k);
       watch(p, k, LATENCY_BOUND + ORDER_SLACK, 0, 1'b1);
@@ -1257,15 +1622,25 @@ module gpifo_tb;
     wait_sent(p);
     drain_port(p);
 
-    // a full output path of rank 1000, then rank 1
-    for (int n = 0; n < (p < 2 ? 8 : 12); n++)
-      send(p, 16'd1000);
-    wait_sent(p);
-    cycles(ORDER_WINDOW + 20);
-    send_one(p, 16'd1, k);
-    watch(p, k, 0, ORDER_SLACK, 1'b0);
-    cycles(ORDER_WINDOW + 20);
-    drain_port(p);
+    // N larger entries with the egress stalled, then rank 1. Exactly those that had left the
+    // partition, and the one in its dequeue register, may leave ahead of it, never more than ten.
+    for (int trial = 0; trial < 4; trial++) begin
+      int larger = 1 + p + 4 * trial;
+      int index;
+      logic [31:0] occupancy;
+      send_range(p, 1000, 1000 + larger - 1);
+      wait_sent(p);
+      cycles(ORDER_WINDOW + 20);
+      ring_read(part_address(p, 1), occupancy);
+      send_one(p, 16'd1, k);
+      index = watches.size();
+      watch(p, k, 0, ORDER_SLACK, 1'b0);
+      cycles(ORDER_WINDOW + 20);
+      drain_port(p);
+      if (watches[index].count < larger - int'(occupancy) || watches[index].count > larger - int'(occupancy) + 1)
+        fail($sformatf("port %0d: %0d of %0d larger entries left ahead of rank 1, with %0d of them still in the partition",
+                       p, watches[index].count, larger, occupancy));
+    end
   endtask
 
   task automatic run_stall();
@@ -1354,10 +1729,23 @@ module gpifo_tb;
       cycles(500 + 100 * r);
       #(period_ns * (0.1 + 0.2 * r));
       ready_mode = '{default: READY_ON};
+      if (r % 2 == 1)
+        link_enable = 4'h0;
       core_reset(length);
       read_after_release(r % 2 == 0 ? 16'h0000 : part_address(r, 0),
                          r % 2 == 0 ? TOP_INFO : {22'd0, 2'(r), 8'(SUBLISTS)});
       wait_credits();
+
+      // With the senders idle since the reset, every lane holds exactly its initial credits.
+      if (r % 2 == 1) begin
+        cycles(12);
+        for (int i = 0; i < 4; i++)
+          for (int p = 0; p < 4; p++)
+            if (credits[i][p] != LANE_CREDITS || model_returns[i][p] != LANE_CREDITS)
+              fail($sformatf("lane (%0d, %0d) holds %0d credits after a reset in traffic, the model %0d, expected %0d",
+                             i, p, credits[i][p], model_returns[i][p], LANE_CREDITS));
+        link_enable = 4'hf;
+      end
       ready_mode = '{default: READY_RANDOM};
     end
 
@@ -1592,6 +1980,8 @@ module gpifo_tb;
     for (int stop = 0; stop < 5; stop += 2) begin
       logic [49:0] second = {OP_READ, 4'(stop), 12'h000, 32'h0};
       @(negedge ring_clk);
+      ring_rx.delete();
+      model_ring_rx.delete();
       ring_waiting = 1'b1;
       ring_in_valid = 1'b1;
       ring_in_data = {OP_READ, 4'(stop), 12'h000, 32'h0};
