@@ -31,7 +31,7 @@ port                          dir  width   clock     function
 ``ring_out_data``             out  50      ring_clk  {op (2 b), address (16 b), data (32 b)}
 ``scan_en``                   in   1       --        scan shift enable, low in functional mode
 ``scan_in``                   in   36      clk       chains 0 to 3 of the top, ``4 + 8p + c`` chain ``c`` of ``u_part{p}``
-``scan_out``                  out  36      clk       as ``scan_in``; tied low until scan insertion
+``scan_out``                  out  36      clk       as ``scan_in``, tied low in the RTL until the chains are stitched
 ============================  ===  ======  ========  ==================================================
 
 Enqueue links
@@ -75,26 +75,29 @@ top holds an eight-entry output FIFO per port.
 Order
 -----
 
-Each port's partition hands out the smallest rank it holds, and the order is
-fixed when an entry leaves the front into the partition's dequeue register.
+Each port's partition hands out the smallest rank it holds. Order is fixed
+when an entry leaves the front into the partition's dequeue register, and the
+entry then passes the dequeue register, the spine station and the eight-entry
+output FIFO to the pin. The partition moves an entry out of the front only
+against one of its eight dequeue credits, so at most eight entries are past
+the front at any time.
 
 * An entry that has entered the partition and a later hand-out of a larger rank
-  never occur in that order, once the entry has had ``ORDER_WINDOW`` (128)
-  cycles from its enqueue pin cycle to reach the partition's sorted order. The
-  window covers the lane, the arbiter, the partition's input buffer, the
-  enqueue stage and an insert that waits for a sublist split.
-* Between the front and the dequeue pin an entry passes the partition's
-  dequeue register, the spine station and the eight-entry output FIFO. Up to
-  ``ORDER_SLACK`` (10) entries that left the front before a smaller rank
-  arrived can still leave the pin ahead of it.
+  from the front never occur in that order, once the entry has had
+  ``ORDER_WINDOW`` (128) cycles from its enqueue pin cycle to reach the
+  partition's sorted order. The window covers the lane, the arbiter, the
+  partition's input buffer, the enqueue stage and an insert that waits for a
+  sublist split.
+* At most eight entries that left the front before a smaller rank arrived can
+  leave the dequeue pin ahead of it.
 * Entries of equal rank leave in no guaranteed order.
 * No entry is lost, duplicated or changed. Every entry accepted at a pin leaves
   its port's dequeue pin exactly once while ``deq{p}_ready`` is offered.
 
-A bench checks this as follows: when an entry Y leaves the dequeue pin of port
+A bench checks this as follows. When an entry Y leaves the dequeue pin of port
 ``p`` at cycle ``t``, every entry X of port ``p`` still held, enqueued at cycle
 ``a`` with ``a + 128 <= t`` and rank below Y's, counts Y as an overtaker. No X
-may have more than ten overtakers.
+may have more than eight overtakers.
 
 Latency
 -------
@@ -268,7 +271,7 @@ port                 dir  width  clock     function
 ``part_id``          in   2      static    the partition's port number, tied at the top
 ``scan_en``          in   1      --        scan shift enable
 ``scan_in``          in   8      clk       eight scan chains
-``scan_out``         out  8      clk       tied low until scan insertion
+``scan_out``         out  8      clk       eight chains, tied low in the RTL until stitching
 ===================  ===  =====  ========  ===============================================================
 
 Every enqueue, dequeue and ring port is registered inside the partition, and
