@@ -691,10 +691,7 @@ equal length to within one flop.
   left (see Port budgets), and a chain that ended 139 um from its pin missed
   its budget by 36 ps.
 
-The scan shift simulation (``scan_shift`` in ``checks.mk``) traces the chains
-in each level's routed layout and shifts through them in a four-state
-simulation of the routed netlist, so a chain that carries an unknown to
-``scan_out`` fails. No run record holds its result yet.
+No scan shift simulation of the stitched chains has been run yet.
 
 Sizes and margins
 -----------------
