@@ -15,8 +15,10 @@ Deliverables
 
 ``make`` builds every level, the partition first, under ``build/`` (or the
 folder given as ``BUILD``). ``make LEVEL=gpifo_part level`` and
-``make LEVEL=gpifo_top level`` build one level. The tools that run each step
-are listed in ``tools/README.rst``.
+``make LEVEL=gpifo_top level`` build one level. A level runs through the
+stages floorplan, power, place, clock, route and eco, and the eco stage gives
+the final files of the level. The tools that run each step are listed in
+``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,7 @@ are listed in ``tools/README.rst``.
    * - partition parasitics by corner
      - ``build/gpifo_part/views/gpifo_part_slow.spef``, ``_typical.spef`` and
        ``_fast.spef``
-     - written with the timing views when they come from the routed stage
+     - written with the timing views, which read the eco stage
    * - partition budgets
      - ``constraints/gpifo_part.func.sdc`` and ``constraints/gpifo_part.shift.sdc``
      - in the repository
@@ -46,12 +48,11 @@ are listed in ``tools/README.rst``.
      - ``build/gpifo_part/synth.v`` and ``build/gpifo_top/synth.v``
      - ``make LEVEL=LEVEL synth``
    * - layout databases
-     - ``build/LEVEL/STAGE.odb`` with ``STAGE.def`` beside it, for the stages
-       floorplan, power, place, clock and route
+     - ``build/LEVEL/STAGE.odb`` with ``STAGE.def`` beside it, for each stage
      - ``make LEVEL=LEVEL STAGE``
-   * - extracted parasitics
-     - ``build/LEVEL/route.spef``
-     - ``make LEVEL=LEVEL route``
+   * - routed netlist and parasitics
+     - ``build/LEVEL/eco.v`` and ``build/LEVEL/eco.spef``
+     - ``make LEVEL=LEVEL eco``
    * - partition DEF and GDS
      - ``build/gpifo_part/final.def`` and ``build/gpifo_part/final.gds``
      - ``make LEVEL=gpifo_part final``
@@ -65,12 +66,15 @@ are listed in ``tools/README.rst``.
 A few points about these files:
 
 * The top reads the partition's abstract and timing views from
-  ``build/gpifo_part/views``, so the partition must be built first.
+  ``build/gpifo_part/views``, so the partition must be built first. A new view
+  builds the top again.
 * The top's GDS holds ``gpifo_part`` and ``fakeram_256x128`` as empty cells of
   those names. The partition's own GDS fills the first at the chip merge. The
   kit has no layout for the SRAM, so it stays empty.
-* The flow writes no netlist after layout yet. The synthesized netlists have
-  neither the scan stitching nor the buffers that the layout adds.
+* The routed netlist ``eco.v`` holds the scan chains and the buffers of the
+  layout. The synthesized netlists have neither.
+* The route stage also writes ``route.spef``, which the eco stage replaces
+  with ``eco.spef`` after its repairs.
 * The SDC files source the sign-off installation's helper for clock arrival
   times (``/opt/signoff/sdc.tcl``). A tool that reads them elsewhere needs that
   helper or its own ``at_mean_arrival``.
@@ -165,25 +169,31 @@ The static drop limit of 3% a rail is used up inside the block, 2.0% at the top
 and 1.0% in each partition, with each SRAM counted at 3 mW. The drop budget
 therefore starts at the bumps. The top's power stage lists the source points of
 its IR run, every M9 strap of the bump's net under each bump, in
-``build/gpifo_top/power_sources.tsv``.
+``build/gpifo_top/power_sources.tsv``. The partition's own IR run is fed at the
+points where the top's M7 straps drop onto its M6 supply pins, which
+``scripts/power_sources.tcl`` reads from the top's routed DEF into the
+partition's sign-off configuration.
 
 Not signed off yet
 ------------------
 
 The block is not signed off. The runs so far are listed in ``runs/README.rst``,
-and the open bench results in ``signoff/pending``.
+and every open item stands in ``signoff/pending`` with its figure. In short:
 
-* No level has been through the sign-off command, and no IR run has been made.
-  The partition's IR sources at the top's drop points are not configured yet.
-* No layout of the partition at ``SUBLISTS`` = 32, and no layout of the top, is
-  recorded. The only routed partition was a trial at 160 sublists, which missed
-  the clock by 191 ps after routing (601 ns total negative slack).
-* Flat timing across both levels with extracted parasitics has no script yet.
-* The workload, capacity and bottom-rank bench runs fail. The workload lost
-  51,450 slots per million against the limit of 5,000, and the capacity runs
-  stopped below capacity. These results are from 160 sublists, and no bench
-  result at 32 is recorded.
-* The split run deadlocked with seed 2, and the four-state check showed unknown
-  dequeue data while valid after a stalled fill.
+* No level has been through the whole sign-off command, and no IR run has been
+  made at either level.
+* The workload, capacity, bottom-rank and split bench runs fail on the RTL of
+  ad63ec2. The worst port lost 200,650 enqueue slots per million against the
+  limit of 5,000, port 0 took 1,020 of 1,024 rising ranks, bottom ranks
+  stopped at 855 to 898 entries, and the replayed seed 2 fill left entries in
+  the lanes past the order window.
+* The partition's routed setup slack stands in the list at -64.2 ps from the
+  RTL of ae810d0. The reworked RTL of 725644a routed at +8.9 ps in the layout
+  flow, and the row is kept until CI confirms it.
+* The top's router left two M4 spacing violations beside ``ring_out_data[20]``
+  of the mirrored ``u_part1`` and ``u_part3``. Commit 170f207 reports none on
+  the partition abstract that it changed, and the row is still listed.
+* Flat timing across both levels with extracted parasitics, the scan shift
+  simulation and the equivalence of the routed netlist have not been run.
 * SRAM timing and power rest on a typical-only view, so every figure through a
   macro is an estimate.
