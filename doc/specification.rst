@@ -210,23 +210,6 @@ that is still taking only evictions (see Capacity). A full sublist is split
 only when an insert or an eviction waits for it, because a sublist closed by a
 new ID may never take another entry.
 
-The candidate is chosen afresh every cycle, in this order:
-
-1. the sublist that an insert or eviction waits for, when it can be split or
-   moved at once (a free ID, or a neighbour with 27 entries or fewer),
-2. otherwise, while something waits, the sublist next to the nearest one with
-   room, on the side of the waiting sublist, so that entries pass along
-   towards the room (the nearer side first, upwards on a tie),
-3. sublists holding 30 or 31 entries, lowest first,
-4. the other candidates, lowest first.
-
-The choice is registered, and the claim is made in a later cycle in which the
-pivot array did not change, so the count that the claim reads is current. A
-claim needs a full first row (eight entries) and a secured destination: a free
-ID for a split, or else the neighbour with more room of the two that hold 27
-or fewer and are not being written by the back half. Without a destination
-the sublist stays unclaimed.
-
 The split engine (``gpifo_split``) works on two splits at once. The front half
 claims a sublist, waits for the inserts already queued for it, reads its words
 into a 32-entry store, sorts the first row with ``gpifo_sort8`` (19
@@ -251,6 +234,22 @@ Inserts to a sublist under split are handled in two ways:
 An insert to a full sublist that the engine has not reached waits with
 ``enq_credit`` withheld. Each cycle of such a wait is a lost slot and counts in
 ``LOST_SLOTS``.
+
+The candidate is chosen afresh every cycle, in this order:
+
+1. the sublist that an insert or eviction waits for, when it can be split or
+   moved at once (a free ID, or a neighbour with 27 entries or fewer),
+2. otherwise, while something waits, the sublist next to the nearest one with
+   room, on the side of the waiting sublist, so that entries pass along
+   towards the room (the nearer side first, upwards on a tie),
+3. sublists holding 30 or 31 entries, lowest first,
+4. the other candidates, lowest first.
+
+The choice is registered, and the claim is made in a later cycle in which the
+pivot array did not change, so the count that the claim reads is current. A
+claim also needs a secured destination: a free ID for a split, or else the
+neighbour with more room of the two that hold 27 or fewer and are not being
+written by the back half. Without a destination the sublist stays unclaimed.
 
 Sublist ownership
 ~~~~~~~~~~~~~~~~~
