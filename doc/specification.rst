@@ -545,12 +545,12 @@ drops. Each of these straps drops onto every M6 supply pin of its net that it
 crosses.
 
 The block is fed from a centred array of 16 um bumps at a 34.56 um pitch, as
-many as fit in each direction, which is 12 by 12 at the current outline. A bump
-is VDD where its column and row numbers add up to an even number and VSS
-elsewhere, so the bumps of one net are about 49 um apart. The top's power stage
-lists every M9 strap of the bump's net under each bump as a source point for
-the static IR run. Chip integration must feed the block at that array or a
-denser one.
+many as fit in each direction, which is 13 by 12 on the 466.56 by 423.36 um
+die. A bump is VDD where its column and row numbers add up to an even number
+and VSS elsewhere, so the bumps of one net are about 49 um apart. The top's
+power stage lists every M9 strap of the bump's net under each bump as a source
+point for the static IR run. Chip integration must feed the block at that
+array or a denser one.
 
 Clocks
 ------
