@@ -690,7 +690,22 @@ equal length to within one flop.
   left (see Port budgets), and a chain that ended 139 um from its pin missed
   its budget by 36 ps.
 
-No scan shift simulation of the stitched chains has been run yet.
+The scan shift check (``make scan_shift``) traces every chain in the routed
+layout of each level and shifts through it in a four-state simulation of the
+routed netlist, at the top with the partition's netlist in its four places. It
+fails on a broken, unbalanced or unlatched chain and on a wrong length or
+parity. Both levels passed it (commit 222fd30):
+
+============  ======  ===============  ==============  ==========
+level         chains  flops per chain  lockup latches  scan flops
+============  ======  ===============  ==============  ==========
+gpifo_part    8       1,690 to 1,691   1 (chain 7)     13,525
+gpifo_top     4       1,724 to 1,725   1 (chain 3)     6,897
+============  ======  ===============  ==============  ==========
+
+The latch in the last chain shows that these layouts were stitched with the
+larger domain first, before commit 7535315. The chain order described above
+has not been through the scan shift check yet.
 
 Sizes and margins
 -----------------
@@ -785,10 +800,12 @@ placed cells, a local density of about 47%.
 
 The die is 2 x 216.0 + 34.56 = 466.56 um wide and 2 x 207.36 + 8.64 =
 423.36 um high. The spine (34.56 x 423.36 = 14,631 um2) holds all of the top's
-cells. The top's cell count is not recorded in the runs. At the estimate of
-28,000 cells, with 5,700 flops that are mostly the lanes (16 x 8 x 32 bits),
-the output FIFOs (4 x 8 x 32) and the counters (12 x 48), the spine would hold
-about 4,200 um2 of cells, 29% of its area.
+cells. The top's cell count is not recorded in the runs, but its routed layout
+holds 6,897 scan flops (commit 222fd30), mostly the lanes (16 x 8 x 32 bits),
+the output FIFOs (4 x 8 x 32) and the counters (12 x 48). At the plan's
+0.38 um2 a scan flop and 0.09 um2 for each of the other cells of the 28,000
+estimated, the spine holds about 6,897 x 0.38 + 21,100 x 0.09 = 4,520 um2 of
+cells, 31% of its area. This is an estimate until the top's area is recorded.
 
 Port budgets
 ~~~~~~~~~~~~
