@@ -168,8 +168,10 @@ a denser one.
 The static drop limit of 3% a rail is used up inside the block, 2.0% at the top
 and 1.0% in each partition, with each SRAM counted at 3 mW. The drop budget
 therefore starts at the bumps. The top's power stage lists the source points of
-its IR run, every M9 strap of the bump's net under each bump, in
-``build/gpifo_top/power_sources.tsv``. The partition's own IR run is fed at the
+its IR run, the M9 straps of the bump's net under each bump, in
+``build/gpifo_top/power_sources.tsv``. The top's sign-off configuration takes
+them as its sources, two straps under each of the 78 VDD and 78 VSS bumps. The
+partition's own IR run is fed at the
 points where the top's M7 straps drop onto its M6 supply pins, which
 ``scripts/power_sources.tcl`` reads from the top's routed DEF into the
 partition's sign-off configuration.
@@ -193,7 +195,9 @@ and every open item stands in ``signoff/pending`` with its figure. In short:
 * The top's router left two M4 spacing violations beside ``ring_out_data[20]``
   of the mirrored ``u_part1`` and ``u_part3``. Commit 170f207 reports none on
   the partition abstract that it changed, and the row is still listed.
-* Flat timing across both levels with extracted parasitics, the scan shift
-  simulation and the equivalence of the routed netlist have not been run.
+* Flat timing across both levels with extracted parasitics and the
+  equivalence of the routed netlist have not been run.
+* The scan shift check passed at both levels on layouts stitched before the
+  present chain order, which has not been checked yet.
 * SRAM timing and power rest on a typical-only view, so every figure through a
   macro is an estimate.
