@@ -977,8 +977,9 @@ The partition's sign-off configuration takes as its sources the 3,154 drops
 (1,558 on VDD and 1,596 on VSS) that the top's routed layout places on
 ``u_part0``, a grid of 5.184 um along the pins by 5.376 um between them
 (commit 5fcbf8b). The mirrored copies are folded back onto the same
-coordinates, and one that differs is reported. Neither level's IR run has been
-made.
+coordinates, and one that differs is reported. The top's configuration takes
+two M9 straps under each of its 78 VDD and 78 VSS bumps (commit 35e202a).
+Neither level's IR run has been made.
 
 SRAM timing
 ~~~~~~~~~~~
