@@ -1060,6 +1060,14 @@ module gpifo_tb;
       compare_entries(p);
       compare_credits(p);
     end
+
+    // an empty partition has refilled every sublist and returned its ID
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] free;
+      ring_read(part_address(p, 2), free);
+      if (free !== 32'(SUBLISTS))
+        fail($sformatf("port %0d: FREE_SUBLISTS is %0d after the drain, expected %0d", p, free, SUBLISTS));
+    end
   endtask
 
   // Compares the top's counters and the partitions' occupancy with the bench's own count.
