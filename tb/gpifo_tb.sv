@@ -1711,6 +1711,7 @@ module gpifo_tb;
     drain_all();
     report_partitions("sublists");
     expect_partition_counter(3, "SPLIT_COUNT");
+    expect_partition_counter(5, "LOST_SLOTS");
     check_counts();
   endtask
 
