@@ -209,7 +209,8 @@ module gpifo_tb;
 
   typedef struct {
     int          port;
-    logic [15:0] first;
+    logic [15:0] first;                    // every rank from first to last leaves before second
+    logic [15:0] last;
     logic [15:0] second;
   } pair_t;
 
@@ -410,8 +411,10 @@ module gpifo_tb;
 
     // pairs with a fixed order
     foreach (pairs[n])
-      if (pairs[n].port == p && pairs[n].second == y[31:16] && holds_rank(p, pairs[n].first))
-        fail($sformatf("port %0d: rank %0d left before rank %0d", p, y[31:16], pairs[n].first));
+      if (pairs[n].port == p && pairs[n].second == y[31:16])
+        for (int rank = int'(pairs[n].first); rank <= int'(pairs[n].last); rank++)
+          if (holds_rank(p, 16'(rank)))
+            fail($sformatf("port %0d: rank %0d left before rank %0d", p, y[31:16], rank));
 
     held[p].delete(y);
     rank_count[p][y[31:16]]--;
@@ -1487,23 +1490,24 @@ module gpifo_tb;
       drain_port(p);
     end
 
-    // A full front ending at 500 and a lowest sublist at 600 that reaches the split threshold.
-    // Rank 100 evicts 500, a pop makes room and 550 to 553 follow in the next cycles, so they
-    // meet the eviction while it waits. The gap sweeps the eviction across the split.
+    // A front kept full by ranks below 500, whose overflow forms the lowest sublist, and a burst
+    // from 600 that takes that sublist through a split. Rank 100 comes within the burst and
+    // evicts the front's last entry, then a pop makes room and 550 to 553 follow, so they meet
+    // the eviction while the split holds its sublist. Burst length and delay sweep the timing.
     for (int trial = 0; trial < 4; trial++) begin
       send_range(p, 90, 99);
       send_range(p, 437, 500);
       wait_sent(p);
       cycles(ORDER_WINDOW + 20);
-      send_range(p, 600, 626);
+      send_range(p, 430, 436);
       wait_sent(p);
       cycles(ORDER_WINDOW + 20);
       for (int rank = 550; rank < 554; rank++)
-        pairs.push_back('{port: p, first: 16'd500, second: 16'(rank)});
-      send(p, 627);
-      cycles(p + 4 * trial);
+        pairs.push_back('{port: p, first: 16'd430, last: 16'd500, second: 16'(rank)});
+      send_range(p, 600, 620 + p);
       send(p, 100);
-      cycles(1);
+      send_range(p, 621 + p, 640);
+      cycles(28 + 4 * trial);
       pop_once(p);
       send_range(p, 550, 553);
       wait_sent(p);
@@ -1569,14 +1573,14 @@ module gpifo_tb;
     // taken from the batch expected at that time.
     drain_port(p);
     for (int trial = 0; trial < 4; trial++) begin
-      int lead = 36 + 2 * (p + 4 * trial);
-      int batch = lead < 44 ? 0 : lead > 51 ? 7 : lead - 44;
+      int lead = 42 + p + 4 * trial;
+      int batch = lead < 46 ? 0 : lead > 53 ? 7 : lead - 46;
       logic [15:0] odd = 16'(2000 + 8 * batch + 3);
       send_range(p, 1000, 1072);
       send_range(p, 2000, 2062, 2);
       wait_sent(p);
       cycles(ORDER_WINDOW + 20);
-      pairs.push_back('{port: p, first: odd, second: odd + 16'd1});
+      pairs.push_back('{port: p, first: odd, last: odd, second: odd + 16'd1});
       @(posedge clk);
       ready_mode[p] = READY_ON;
       cycles(lead);
