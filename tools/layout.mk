@@ -24,3 +24,37 @@ $(LEVEL_DIR)/views/$(LEVEL).lef: $(LEVEL_DIR)/stamps/views_lef.sum
 
 $(VIEW_CORNERS:%=$(LEVEL_DIR)/views/$(LEVEL)_%.lib): $(LEVEL_DIR)/views/$(LEVEL)_%.lib: $(LEVEL_DIR)/stamps/views_%.sum
 	$(call layout_run,views_$*,flow/common/views.tcl,VIEW=$*)
+
+# REPORTS ACROSS LEVELS
+# Clock figures of each level and of the flat design, and flat timing at
+# each corner and mode, all from the last stage of both levels, each in a
+# laypnr session of its own. A flat session peaked at 2.6 GB, so none takes
+# the heavy lock.
+REPORT_FROM ?= $(lastword $(STAGES))
+REPORT_LOGS := $(BUILD)/gpifo_top/logs
+report_run = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit -log $(REPORT_LOGS)/$(1).log $(2) > /dev/null 2>&1
+
+.PHONY: clock_report flat_timing
+clock_report:
+	@mkdir -p $(REPORT_LOGS)
+	@export BUILD=$(BUILD) REPORT_FROM=$(REPORT_FROM); \
+	for scope in part top flat; do \
+	  CLOCK_SCOPE=$$scope $(call report_run,clock_$$scope,scripts/clock_report.tcl) \
+	    || { tail -n 20 $(REPORT_LOGS)/clock_$$scope.log; exit 1; }; \
+	done; \
+	CLOCK_SCOPE=table laypnr -no_splash -exit scripts/clock_report.tcl | grep -v '^generated-by'; \
+	exit $${PIPESTATUS[0]}
+
+flat_timing:
+	@mkdir -p $(REPORT_LOGS)
+	@export BUILD=$(BUILD) REPORT_FROM=$(REPORT_FROM); status=0; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    start=$$(date +%s); \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode $(call report_run,flat_$${mode}_$$corner,scripts/flat_timing.tcl) \
+	      || { tail -n 5 $(REPORT_LOGS)/flat_$${mode}_$$corner.log; status=1; }; \
+	    echo "flat_timing: $$corner $$mode took $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	done; \
+	FLAT_CORNER=summary laypnr -no_splash -exit scripts/flat_timing.tcl | grep -v '^generated-by'; \
+	[ $${PIPESTATUS[0]} -eq 0 ] && [ $$status -eq 0 ]
