@@ -247,9 +247,8 @@ module gpifo_enq
   always_comb begin
     for (int i = 0; i < N; i++)
       split_hit_next[i] = slot_valid[i] && slot_id[i] == split_low_id;
-    split_keep_next[N-1] = split_hit_next[N-1];
-    for (int i = N - 2; i >= 0; i--)
-      split_keep_next[i] = split_keep_next[i+1] || split_hit_next[i];
+    for (int i = 0; i < N; i++)
+      split_keep_next[i] = |(split_hit_next >> i);
     split_new[0] = 1'b0;
     for (int i = 1; i < N; i++)
       split_new[i] = split_hit[i-1];
@@ -299,24 +298,33 @@ module gpifo_enq
   // rank that the lanes deliver late still finds room above the full sublist. The pivot is a
   // register, which keeps the fanout to the pivot array off the search register.
   logic [RANK_W-1:0] open_top_rank;
+  logic              preopen;
+  logic              open_top_fits;
 
   assign want_open_top = any_match && !decide_join && !split_redirect && !move_redirect && sel_full && sel_top
                          && match_entry.rank >= top_max;
   assign op_open_top = match_valid && open_top_wanted && !array_changed && free_any && route_free
-                       && !evict_accept && !op_remove && !op_pivot;
+                       && !evict_accept && !op_remove && !op_pivot && open_top_fits;
+
+  // A rising or equal rank that fills the highest sublist opens the next one in the following
+  // cycle, with its own rank as the pivot, so the next such rank finds room without a wait. The
+  // opening goes ahead only if the entry then in the route stage belongs above that pivot.
+  assign preopen = any_match && !decide_join && !split_redirect && !move_redirect && sel_top && !sel_full
+                   && sel_count[4:0] == 5'd31 && top_rising && match_entry.rank >= top_max;
+  assign open_top_fits = |(match_vec & top_mask) && match_entry.rank >= open_top_rank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_top_wanted <= 1'b0;
       array_changed <= 1'b0;
     end else begin
-      open_top_wanted <= match_valid && want_open_top && !route_load;
+      open_top_wanted <= match_valid && ((want_open_top && !route_load) || (preopen && route_load));
       array_changed <= evict_accept || op_remove || op_split || op_move_up || op_move_down || op_open_top;
     end
   end
 
   always_ff @(posedge clk) begin
-    open_top_rank <= match_entry.rank > top_max ? top_max + 1'b1 : match_entry.rank;
+    open_top_rank <= (match_entry.rank > top_max && !preopen) ? top_max + 1'b1 : match_entry.rank;
     split_hit <= split_hit_next;
     split_keep <= split_keep_next;
     if (!rst_n)
@@ -548,7 +556,9 @@ module gpifo_enq
   // lowest one opened for an eviction, while it takes only evictions, fill to 32 and then open
   // a new ID, so they are not split at the threshold. The four lanes reorder a rising sequence
   // slightly, so the highest one stops counting as rising only when a rank lands in the lower
-  // half of its range.
+  // half of its range, or more than RISE_REORDER below its largest entry.
+  localparam int RISE_REORDER = 64;
+
   logic              top_rising;
   logic              bottom_falling;
   logic [RANK_W-1:0] top_low;                    // pivot of the highest sublist when it opened
@@ -561,6 +571,8 @@ module gpifo_enq
     end else if (op_open_bottom && !slot_valid[0]) begin
       top_low <= evict_rank;
       top_middle <= evict_rank;
+    end else if (top_max >= RANK_W'(2 * RISE_REORDER) + top_low) begin
+      top_middle <= top_max - RANK_W'(RISE_REORDER);
     end else begin
       top_middle <= RANK_W'(({1'b0, top_low} + {1'b0, top_max}) >> 1);
     end

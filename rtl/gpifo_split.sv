@@ -269,12 +269,25 @@ module gpifo_split
   logic [1:0]        sample_stage;
   logic              sample_start;
 
+  // A sublist of 28 or more is sampled once in each word up to slot 27 rather than in its first
+  // row. The first row holds the oldest entries, which sit low in a range that is still rising,
+  // so its middle split such sublists far off their median.
+  localparam int SPREAD_COUNT = 28;
+
+  logic spread;
+  logic sample_filled;
+
   always_comb begin
-    for (int k = 0; k < ROW_ENTRIES; k++)
-      sample_in[k] = store[k].rank;
+    logic [4:0] slot;
+    sample_filled = 1'b1;
+    for (int k = 0; k < ROW_ENTRIES; k++) begin
+      slot = k == ROW_ENTRIES - 1 ? 5'(SPREAD_COUNT - 1) : 5'(4 * k);
+      sample_in[k] = spread ? store[slot].rank : store[k].rank;
+      sample_filled &= spread ? filled[slot] : filled[k];
+    end
   end
 
-  assign sample_start = front == FRONT_READ && sample_stage == 2'd0 && filled[ROW_ENTRIES-1:0] == '1;
+  assign sample_start = front == FRONT_READ && sample_stage == 2'd0 && sample_filled;
 
   gpifo_sort8 #(.WIDTH(RANK_W), .KEY_W(RANK_W)) u_sample (
     .clk       (clk),
@@ -400,6 +413,7 @@ module gpifo_split
       endcase
       first_count <= claim_count;
       total <= claim_count;
+      spread <= claim_count >= 6'(SPREAD_COUNT);
     end else begin
       total <= total_next;
     end

@@ -102,6 +102,31 @@ module gpifo_sublist_ctl
 
   assign split_first = queue_count < 5'd6;
 
+  // An insert to the word that the previous cycle's insert read needs no read of its own. Its
+  // write-back follows that insert's and takes the word from the forwarding register, so a run
+  // of inserts into one word issues one a cycle instead of one in two.
+  logic                    chain0;
+  logic [MACROS-1:0]       chain_blocked;
+  logic [1:0]              issued_valid;         // inserts issued in the last cycle
+  logic [SUBLIST_ID_W-1:0] issued_id [2];
+  logic [2:0]              issued_word [2];
+
+  // The test compares the queue head with the registered IDs and words of the last issues, so it
+  // waits for no macro decode.
+  assign chain0 = (issued_valid[0] && issued_id[0] == queue_id[0] && issued_word[0] == queue_pos[0][4:2])
+                  || (issued_valid[1] && issued_id[1] == queue_id[0] && issued_word[1] == queue_pos[0][4:2]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      issued_valid <= '0;
+    else
+      issued_valid <= {issue1, issue0};
+    issued_id[0] <= queue_id[0];
+    issued_word[0] <= queue_pos[0][4:2];
+    issued_id[1] <= queue_id[1];
+    issued_word[1] <= queue_pos[1][4:2];
+  end
+
   always_comb begin
     for (int m = 0; m < MACROS; m++)
       write_back[m] = kind_held[m] == KIND_INSERT;
@@ -114,10 +139,11 @@ module gpifo_sublist_ctl
         split_wanted[split_write_macro[c]] = 1'b1;
     end
     busy_before_insert = split_first ? (busy_insert | split_wanted) : busy_insert;
+    chain_blocked = split_first ? (refill_first | split_wanted) : refill_first;
 
     macro0 = macro_of(queue_id[0][1:0], queue_pos[0][4:2]);
     macro1 = macro_of(queue_id[1][1:0], queue_pos[1][4:2]);
-    issue0 = queue_count != 5'd0 && !busy_before_insert[macro0];
+    issue0 = queue_count != 5'd0 && (!busy_before_insert[macro0] || (chain0 && !chain_blocked[macro0]));
     issue1 = queue_count > 5'd1 && !busy_before_insert[macro1] && !(issue0 && macro1 == macro0);
     insert_read = '0;
     if (issue0)
@@ -154,6 +180,7 @@ module gpifo_sublist_ctl
   logic [127:0] merged [MACROS];
   logic [127:0] write_data [MACROS];
   logic [7:0]   macro_addr [MACROS];
+  logic [SUBLIST_ID_W-1:0] write_addr [MACROS];    // kept apart from the read address, off the issue path
   logic [MACROS-1:0] macro_write;
   logic [1:0]   kind_next [MACROS];
 
@@ -165,17 +192,22 @@ module gpifo_sublist_ctl
 
       macro_write[m] = write_back[m] || split_write_any[m];
       write_data[m] = merged[m];
+      write_addr[m] = insert_addr_held[m];
       macro_addr[m] = 8'(split_read_addr);
       for (int c = 0; c < 4; c++) begin
         if (split_write_onehot[c][m]) begin
           write_data[m] = split_write_data[c];
           macro_addr[m] = 8'(split_write_addr[c]);
+          if (!write_back[m])
+            write_addr[m] = split_write_addr[c];
         end
       end
       kind_next[m] = KIND_NONE;
-      if (write_back[m])
+      if (write_back[m]) begin
         macro_addr[m] = 8'(insert_addr_held[m]);
-      else if (refill_read_grant[m]) begin
+        if (insert_read[m])
+          kind_next[m] = KIND_INSERT;
+      end else if (refill_read_grant[m]) begin
         macro_addr[m] = 8'(refill_read_addr);
         kind_next[m] = KIND_REFILL;
       end else if (insert_read[m]) begin
@@ -248,7 +280,7 @@ module gpifo_sublist_ctl
         insert_entry_held[m] <= insert_entry_read[m];
       end
       if (macro_write[m]) begin
-        last_addr[m] <= macro_addr[m][SUBLIST_ID_W-1:0];
+        last_addr[m] <= write_addr[m];
         last_data[m] <= write_data[m];
       end
     end
