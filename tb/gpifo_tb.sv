@@ -218,9 +218,9 @@ module gpifo_tb;
 
   // MODEL COMPARISON
   // Transfers of the DUT and of the model are paired by position. Their ranks must agree where
-  // the documents fix the order: both sides settled in the same stretch without enqueues, past
-  // the entries that may have left the front before the stretch, and both earlier prefixes
-  // holding the same ranks. Entries are compared as multisets whenever both ports are empty.
+  // the order is fixed: both sides settled in the same stretch without enqueues, past the
+  // entries that may have left the front before the stretch, and both earlier prefixes holding
+  // the same ranks. Entries are compared as multisets whenever both ports are empty.
   typedef struct {
     logic [15:0] rank;
     int          stretch;
