@@ -4,7 +4,7 @@ BUILD ?= build
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 LEVEL_DIR := $(BUILD)/$(LEVEL)
-SDC_FILES := constraints/$(LEVEL).func.sdc
+SDC_FILES := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
 OUTLINE ?=
 export LEVEL LEVEL_DIR FLOW_HOME OUTLINE
 

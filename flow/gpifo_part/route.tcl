@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 kit_read_lefs
 load_corners {slow fast}
-stage_load clock
+stage_load shift
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

@@ -5,6 +5,7 @@ foreach library {kit corners rc stage scan vt spares eco taps} {
 
 set design gpifo_part
 set sdc_file constraints/gpifo_part.func.sdc
+set shift_sdc_file constraints/gpifo_part.shift.sdc
 
 # OUTLINE
 set outline_grid_x 1.728
@@ -61,7 +62,7 @@ set scan_masters {
 set lockup_master DLLx1_ASAP7_75t_L
 
 # STAGES
-set clock_tree_stages {clock route eco}
+set clock_tree_stages {clock shift route eco}
 set routed_stages {route eco}
 
 # CLOCK TREE

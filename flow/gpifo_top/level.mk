@@ -1,4 +1,4 @@
-STAGES := floorplan power place clock route eco
+STAGES := floorplan power place clock shift route eco
 RESULTS := picture check_top_floorplan
 
 # Each stage writes its DEF beside its database.

@@ -5,6 +5,7 @@ foreach library {kit corners rc stage scan vt eco taps} {
 
 set design gpifo_top
 set sdc_file constraints/gpifo_top.func.sdc
+set shift_sdc_file constraints/gpifo_top.shift.sdc
 
 # PARTITION VIEWS
 set partition gpifo_part
@@ -90,7 +91,7 @@ set scan_masters {
 set lockup_master DLLx1_ASAP7_75t_L
 
 # STAGES
-set clock_tree_stages {clock route eco}
+set clock_tree_stages {clock shift route eco}
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
