@@ -16,8 +16,8 @@ Deliverables
 ``make`` builds every level, the partition first, under ``build/`` (or the
 folder given as ``BUILD``). ``make LEVEL=gpifo_part level`` and
 ``make LEVEL=gpifo_top level`` build one level. A level runs through the
-stages floorplan, power, place, clock, route and eco, and the eco stage gives
-the final files of the level. The tools that run each step are listed in
+stages floorplan, power, place, clock, shift, route and eco, and the eco stage
+gives the final files of the level. The tools that run each step are listed in
 ``tools/README.rst``.
 
 .. list-table::
@@ -195,8 +195,12 @@ and every open item stands in ``signoff/pending`` with its figure. In short:
 * The top's router left two M4 spacing violations beside ``ring_out_data[20]``
   of the mirrored ``u_part1`` and ``u_part3``. Commit 170f207 reports none on
   the partition abstract that it changed, and the row is still listed.
+* Hold in the shift mode, where both clock pins run in phase, is not met on
+  the routed layouts of commit 6f9e5b3. The top stands at -10 ps at SS and
+  -34 ps at FF on ``scan_in`` ports whose chains start on ``ring_clk`` flops,
+  and the partition at +3.9 ps at SS and -11 ps at FF.
 * Flat timing across both levels with extracted parasitics and the
-  equivalence of the routed netlist have not been run.
+  equivalence of the routed netlist have no recorded result.
 * The scan shift check passed at both levels on layouts stitched before the
   present chain order, which has not been checked yet.
 * SRAM timing and power rest on a typical-only view, so every figure through a
