@@ -707,6 +707,23 @@ The latch in the last chain shows that these layouts were stitched with the
 larger domain first, before commit 7535315. The chain order described above
 has not been through the scan shift check yet.
 
+In shift both clock pins run in phase, so the paths between the two domains
+have hold checks there that func cuts, and the ``ring_clk`` tree ends up to
+110 ps after the core's. A layout stage between the clock tree and routing
+therefore repairs hold against the shift constraints alone. By commit 6f9e5b3
+it added 434 hold buffers in the partition and 202 at the top, and the routed
+layouts still miss shift hold:
+
+===========  ==========  ==========
+level        SS          FF
+===========  ==========  ==========
+gpifo_part   +3.9 ps     -11 ps
+gpifo_top    -10 ps      -34 ps
+===========  ==========  ==========
+
+The top's misses are on ``scan_in`` ports whose chains now start on
+``ring_clk`` flops.
+
 Sizes and margins
 -----------------
 
