@@ -545,12 +545,15 @@ drops. Each of these straps drops onto every M6 supply pin of its net that it
 crosses.
 
 The block is fed from a centred array of 16 um bumps at a 34.56 um pitch, as
-many as fit in each direction, which is 13 by 12 on the 466.56 by 423.36 um
-die. A bump is VDD where its column and row numbers add up to an even number
-and VSS elsewhere, so the bumps of one net are about 49 um apart. The top's
-power stage lists every M9 strap of the bump's net under each bump as a source
-point for the static IR run. Chip integration must feed the block at that
-array or a denser one.
+many as fit in each direction. The pitch is four mesh pitches and twenty
+sites, so every bump sits over the same strap pattern. The 466.56 by
+423.36 um die takes 13 columns and 12 rows (156 bumps) with margins of 25.92
+and 21.60 um. A bump is VDD where its column and row numbers add up to an even
+number and VSS elsewhere, so the nearest bump of the same net is 48.9 um away
+on the diagonal, and each of the 78 bumps of a net feeds about 2,530 um2 of
+die. The two M9 straps of its net under each pad are the source points of the
+top's static IR run. Chip integration must feed the block at that array or a
+denser one.
 
 Clocks
 ------
@@ -976,10 +979,24 @@ IR drop
 ~~~~~~~
 
 The static drop limit of 3% a rail is shared between the levels because their
-drops add. The top carries the whole current from the bumps, so it gets 2.0%,
-and each partition 1.0%. Each SRAM counts as 3 mW. Its view gives about 3.3 mW
-at 1.2 GHz from the clock pin alone, and the IR runs add the difference wherever
-a workload gives less.
+drops add. The top carries the whole current from the bumps, so it gets 2.0%
+and each partition 1.0%. On the 0.70 V typical supply that is 14 mV at the top
+and 7 mV in the partition. Each SRAM counts as at least 3 mW. Its view gives
+about 3.3 mW at 1.2 GHz from the clock pin alone, and the IR runs add the
+difference wherever a workload gives less. The sign-off configurations do not
+set that SRAM power yet.
+
+The bump array is sized against the top's share:
+
+* The sign-off analysis takes 0.40 ohm a square for M8 and M9. With 1.6 um
+  straps every 8.64 um, the mesh of one net acts as a sheet of
+  0.40 x 8.64 / 1.6 = 2.17 ohm a square in each direction.
+* The bumps of one net form a lattice spaced a = 48.9 um, each fed over a
+  radius of about 8 um (half the pad). Such a lattice drops about
+  (I R / 2 pi)(ln(a / 8 um) - 0.6), which is 0.41 ohm times the current I of
+  one bump.
+* The 14 mV share then allows 34 mA a bump, or 2.6 A on the 78 bumps of a net,
+  which is 1.8 W at 0.70 V.
 
 The partition's IR run must take its sources at the points where the top's M7
 straps drop onto its M6 pins, so that its 1.0% includes the drop along those
@@ -990,12 +1007,19 @@ than the whole partition share. At 5.184 um it is about
 straps and the vias. The figures rest on the SRAM power of its typical-only view
 and are estimates.
 
-The partition's sign-off configuration takes as its sources the 3,154 drops
-(1,558 on VDD and 1,596 on VSS) that the top's routed layout places on
-``u_part0``, a grid of 5.184 um along the pins by 5.376 um between them
-(commit 5fcbf8b). The mirrored copies are folded back onto the same
-coordinates, and one that differs is reported. The top's configuration takes
-two M9 straps under each of its 78 VDD and 78 VSS bumps (commit 35e202a).
+The sources of the two sign-off configurations are:
+
+==========  =============================================================  ==============
+level       sources                                                        commit
+==========  =============================================================  ==============
+gpifo_part  the 3,154 drops (1,558 VDD, 1,596 VSS) of the top's M7 straps  5fcbf8b
+            onto ``u_part0``, 5.184 um apart along the pins and
+            5.376 um between pins of one net
+gpifo_top   two M9 straps under each of the 78 VDD and 78 VSS bumps        35e202a
+==========  =============================================================  ==============
+
+The mirrored copies have the same number of drops, shifted by 0.864 um along
+the pins, and the partition is analysed once with the drops of ``u_part0``.
 Neither level's IR run has been made.
 
 SRAM timing
