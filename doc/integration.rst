@@ -162,19 +162,19 @@ mesh of 1.6 um straps at an 8.64 um pitch over the whole core, built by
 ``flow/gpifo_top/power.tcl``. It is fed from a centred array of 16 um bumps at a
 34.56 um pitch, as many as fit in each direction (13 by 12 at the trial
 outline). A bump is VDD where its column and row numbers add up to an even
-number and VSS elsewhere. Chip integration must feed the block at that array or
-a denser one.
+number and VSS elsewhere. Within the top's share of the drop, the 78 bumps of a
+net carry about 2.6 A, 1.8 W at 0.70 V, as derived in the specification. Chip
+integration must feed the block at that array or a denser one.
 
 The static drop limit of 3% a rail is used up inside the block, 2.0% at the top
-and 1.0% in each partition, with each SRAM counted at 3 mW. The drop budget
-therefore starts at the bumps. The top's power stage lists the source points of
+and 1.0% in each partition, with each SRAM counted at 3 mW or more. The drop
+budget therefore starts at the bumps. The top's power stage lists the source points of
 its IR run, the M9 straps of the bump's net under each bump, in
 ``build/gpifo_top/power_sources.tsv``. The top's sign-off configuration takes
 them as its sources, two straps under each of the 78 VDD and 78 VSS bumps. The
-partition's own IR run is fed at the
-points where the top's M7 straps drop onto its M6 supply pins, which
-``scripts/power_sources.tcl`` reads from the top's routed DEF into the
-partition's sign-off configuration.
+partition's own IR run is fed at the points where the top's M7 straps drop onto
+its M6 supply pins, which ``scripts/power_sources.tcl`` reads from the top's
+routed DEF into the partition's sign-off configuration.
 
 Not signed off yet
 ------------------
