@@ -154,6 +154,12 @@ The split engine goes ahead of insert reads while the queue is short, so that a
 steady stream of inserts cannot starve a split. Its requests come from
 registers, so the insert issue does not wait for the split grants.
 
+An insert into the word that the previous cycle's insert read needs no read of
+its own. Its write-back follows the earlier one and takes the word from the
+forwarding register, so a run of inserts into one word issues every cycle
+instead of every second one (commit 5b3fea1). Such an insert still gives way
+to an urgent refill read and, while the queue is short, to the split engine.
+
 Refill path
 ~~~~~~~~~~~
 
@@ -211,10 +217,15 @@ only when an insert or an eviction waits for it, because a sublist closed by a
 new ID may never take another entry.
 
 The split engine (``gpifo_split``) works on two splits at once. The front half
-claims a sublist, waits for the inserts already queued for it, reads its words
-into a 32-entry store, sorts the first row with ``gpifo_sort8`` (19
-compare-exchange cells in two stages) and takes its middle entry as the new
-pivot. A claim therefore needs a full first row. It then counts the two halves.
+claims a sublist, waits for the inserts already queued for it and reads its
+words into a 32-entry store. It sorts a sample of eight ranks with
+``gpifo_sort8`` (19 compare-exchange cells in two stages) and takes the middle
+one as the new pivot. A sublist of 28 entries or more, which every candidate
+is, is sampled once a word (slots 0, 4, 8 and so on to 24, and slot 27). The
+first row holds the oldest entries, which sit low in a range that is still
+rising, and its middle split such sublists far off their median (commit
+5b3fea1). A smaller sublist is sampled in its first row, so a claim needs at
+least eight entries. The engine then counts the two halves.
 When the pivot array takes the new pivot, the front half hands the store to the
 back half, which packs the halves into words, writes up to two words of each
 half a cycle, and then releases the inserts held for them. The entries below the
@@ -288,10 +299,15 @@ and the pivot array has these rules for it:
 * A highest sublist opened for a rising rank is not split at the threshold
   while it keeps taking rising ranks, and it fills to 32 before the next ID is
   opened. Because the four lanes reorder a rising sequence slightly, it stops
-  counting as rising only when a rank lands in the lower half of its range. A
-  lowest sublist opened for an eviction is treated the same way while it takes
-  only evictions. Rising, falling and equal ranks therefore fill sublists to 32
-  instead of leaving 16 behind at each split.
+  counting as rising when a rank lands in the lower half of its range or more
+  than 64 below its largest entry. A lowest sublist opened for an eviction is treated the same way while
+  it takes only evictions. Rising, falling and equal ranks therefore fill
+  sublists to 32 instead of leaving 16 behind at each split.
+* A rising or equal rank that fills the highest sublist to 32 opens the next
+  one in the following cycle, with its own rank as the pivot, so the next such
+  rank finds room without a wait (commit 5b3fea1). The opening goes ahead only
+  if the rank then in the encode stage matches the highest sublist and lies at
+  or above that pivot.
 * With no free ID, the split engine moves the lowest entries of a full sublist
   into its lower neighbour, or its highest entries into its upper neighbour,
   and moves the pivot between them. The moved entries go to the neighbour as
@@ -757,7 +773,8 @@ the runs.
 
 The timing work on the RTL since then has kept the partition between 94,000
 and 96,000 cells. Synthesis gave 94,071 before commit 1ff8b7a, 95,996 after
-it, and 94,708 at commit 725644a, by the counts in those commits.
+it, 94,708 at commit 725644a and 94,974 at commit 5b3fea1, by the counts in
+those commits.
 
 The largest register groups at ``SUBLISTS`` = 32 are the front (64 x 32 = 2,048
 bits), the split engine's two word stores (2 x 32 x 32 = 2,048), the refill
