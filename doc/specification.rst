@@ -383,30 +383,28 @@ review".
 Rules not met
 -------------
 
-The RTL does not meet the rules below. The results are those that
-``signoff/pending`` lists for the bench's seed 1 at ``SUBLISTS`` = 32, taken on
-the RTL of commit ad63ec2, and the later figures that RTL commits give.
+The RTL does not meet the rules below. ``signoff/pending`` lists the bench
+failures for seed 1 on the RTL of commit ad63ec2, and commit 5b3fea1, the last
+change to the partition's function, gives newer figures for some of them.
 
-* **Throughput.** The sustained workload lost 200,650 slots per million on the
-  worst port against the limit of 5,000. Ports 0 and 1 lost about 4,000 of
-  20,000 slots and ports 2 and 3 about 610, while ``LOST_SLOTS`` counted 620 to
-  1,030, so most of the loss on ports 0 and 1 is not inserts waiting on full
-  sublists (R5, R7).
-* **Capacity.** Rising ranks on port 0 reached 1,020 of 1,024 entries in 30,000
-  cycles, while the other ports reached 1,024. With the egress stalled, bottom
-  ranks after a fill of 614 random ranks stopped at 855 to 898 entries on every
-  port within 25,000 cycles, and commit 725644a measured 819 to 874 on its own
-  bench. Inserts wait on full sublists with no free ID, because a move needs a
-  neighbour with 27 entries or fewer, so a sublist with one to four free
-  places takes no move (R6, S1).
-* **Progress with no free ID.** In the split run, the 198 ranks of the seed 2
-  random fill stop every partition with its last 32 entries still in the lanes
-  128 cycles later, and they move only when dequeues start. Enqueues wait past
-  the order window (S1).
+* **Throughput.** The sustained workload lost 28,500 slots per million on the
+  worst port at commit 5b3fea1 against the limit of 5,000. The list still
+  holds 200,650 from ad63ec2, where ports 0 and 1 lost about 4,000 of 20,000
+  slots while ``LOST_SLOTS`` counted 620 to 1,030 (R5, R7).
+* **Capacity.** At commit 5b3fea1 rising, falling and equal ranks reach 1,024
+  entries, but random ranks stop at 1,001. With the egress stalled, bottom
+  ranks after a fill of 614 random ranks stopped at 855 to 898 entries within
+  25,000 cycles at ad63ec2, and no later figure is recorded. Inserts wait on
+  full sublists with no free ID, because a move needs a neighbour with 27
+  entries or fewer, so a sublist with one to four free places takes no move
+  (R6, S1).
 * **Refill overflow.** The front and the refill buffer do not overflow as one
   sorted sequence. The front stops taking inserts instead, so the order is kept
   but enqueues stop while the egress is stalled during a refill, even below
   capacity (R3).
+
+The split run, whose replayed seed 2 fill left every partition stuck at
+ad63ec2, passes at commit 5b3fea1. The list still holds its row.
 
 Top
 ---
