@@ -11,11 +11,12 @@ specification" and "Gironde-PIFO interface".
 
 Each row points at the bench run or layout run that covers it. A bench run is
 named by its ``+test=`` argument, and sign-off runs each with seed 1. The
-failures are those that ``signoff/pending`` lists, on the RTL of ad63ec2. A run
-that it does not list is shown as a pass, since CI fails on any other failure.
-The checks that the testbench gained for the second review (commit 72b607d)
-have no recorded result yet. "Not yet shown" means that no passing run shows
-the fix.
+failures are those that ``signoff/pending`` lists, on the RTL of ad63ec2, with
+the newer figures that commit 5b3fea1 gives for some of them. A run that the
+list does not hold is shown as a pass, since CI fails on any other failure.
+The checks that the testbench gained for the second review (commits 72b607d
+and 2591beb) have a recorded result only where 5b3fea1 names their run. "Not
+yet shown" means that no passing run shows the fix.
 
 First review
 ------------
@@ -39,8 +40,8 @@ First review
      - Both search stages compare their ranks with any pivot written in the
        cycle, and the match vector shifts with the array. The front checks each
        written entry against the lowest pivot and evicts one above it.
-     - ``split``: FAIL on the replayed seed 2 fill (see S1), so the fix is not
-       yet shown at 32 sublists. It passed at 160 sublists.
+     - ``split``: pass at 5b3fea1. The list still holds the failure of
+       ad63ec2 on the replayed seed 2 fill.
    * - R2
      - The refill join opens too late and uses the wrong bound. Rank 1500
        arrives after sublist 1000 to 1019 left the array but before its rows
@@ -70,8 +71,8 @@ First review
      - The split engine holds a sublist and its destination by ID until the
        halves are written. A refill never takes a sublist it holds, and a
        split is never claimed in the cycle of a refill grant.
-     - ``sublists`` (the lowest sublist filling while the front drains): pass.
-       ``split``: FAIL, see R1.
+     - ``sublists`` (the lowest sublist filling while the front drains) and
+       ``split``: pass, ``split`` at 5b3fea1
    * - R5
      - A 33rd insert reaches a full sublist whose split is queued behind
        another. It has no place, and stalling the enqueue stage for it costs
@@ -88,8 +89,9 @@ First review
      - serious
      - Partly. New IDs for rising, falling and equal ranks are built. With no
        free ID, entries move into a neighbour only while it holds 27 or fewer.
-     - ``capacity``: FAIL, rising ranks on port 0 reach 1,020 of 1,024.
-       ``bottom``: FAIL, 855 to 898 of 1,024 in 25,000 cycles.
+     - ``capacity``: FAIL, random ranks reach 1,001 of 1,024 at 5b3fea1,
+       while rising, falling and equal ranks reach 1,024. ``bottom``: FAIL,
+       855 to 898 of 1,024 in 25,000 cycles at ad63ec2.
    * - R7
      - The throughput workload drifts. With uniform 16-bit ranks and the
        minimum removed, the queue moves to its largest ranks, the share of
@@ -99,8 +101,8 @@ First review
      - Ranks are drawn from the 8,192 values at and above the last dequeued
        rank, and the bench prints the share of inserts that reach sublists
        beside the loss.
-     - ``workload``: FAIL, ``enq_loss_ppm`` 200,650 against 5,000 at 614
-       entries a port
+     - ``workload``: FAIL, ``enq_loss_ppm`` 28,500 against 5,000 at 614
+       entries a port (5b3fea1, 200,650 at ad63ec2)
    * - R8
      - A reset of one domain breaks the ring handshake. A ring reset clears
        request fields that the core is still reading, so the core writes
@@ -126,9 +128,9 @@ First review
        cycles, 200,000 lost slots per million.
      - moderate
      - Eight-entry partition input buffer and eight credits.
-     - ``latency`` (no wait without contention): pass. On ``workload`` the loss
-       of ports 0 and 1 exceeds their ``LOST_SLOTS``, and its cause is not
-       settled, so the workload does not show this fix yet.
+     - ``latency`` (no wait without contention): pass. At ad63ec2 the
+       ``workload`` loss of ports 0 and 1 exceeded their ``LOST_SLOTS``, and
+       its cause is not settled, so the workload does not show this fix yet.
    * - R11
      - The partition's M6 supply pins are minimum-width wires between reserved
        tracks. The partition's IR run fed them along their length and the top's
@@ -174,7 +176,8 @@ design as built handles them as follows.
        secured, so a refill is never blocked, and entries pass along towards
        the nearest sublist with room. A sublist with one to four free places
        takes no move, so the chain can still stop.
-     - ``split`` (the replayed seed 2 fill), ``capacity`` and ``bottom``: FAIL
+     - ``split`` (the replayed seed 2 fill): pass at 5b3fea1. ``capacity``
+       (random ranks, 1,001 of 1,024) and ``bottom``: FAIL
    * - S2
      - The front is full and evicts rank 300 while the lowest sublist (pivot
        500) cannot take it yet. A pop makes room, rank 400 is compared with
@@ -183,8 +186,8 @@ design as built handles them as follows.
      - Fixed. While the eviction waits, its rank stands in for the lowest
        pivot in the front's write-time check, and once accepted it lowers the
        lowest pivot in the next cycle.
-     - ``split`` (an eviction meeting later ranks while it waits): not yet
-       shown, because the run fails on S1
+     - ``split`` (an eviction meeting later ranks while it waits, built to
+       meet its hazard in 2591beb): pass at 5b3fea1
    * - S3
      - During a refill, entries 1010 to 1017 are appended in the cycle in which
        rank 1012 arrives. It is above the last appended entry (1009) and joins
@@ -193,8 +196,9 @@ design as built handles them as follows.
      - Fixed. An append waits in any cycle in which a rank that may join is in
        the encode stage or the route register, or anything is merged into the
        buffer.
-     - ``refill`` (single ranks among the appended entries): not yet shown,
-       the case is new in 72b607d
+     - ``refill`` (an odd rank sent in each cycle of the appends, 2591beb):
+       not listed as failing, but no commit records a run of the case, so
+       not yet shown
    * - S4
      - A sender keeps its credits through a reset of the top in mid-traffic
        and then also receives the initial eight, so it holds up to sixteen
@@ -204,7 +208,8 @@ design as built handles them as follows.
        their valid, and the top's initial credits start
        ``CREDIT_START_DELAY`` (16) cycles after its own release.
      - ``reset_core`` (exactly eight credits a lane after a reset in
-       traffic): not yet shown, the check is new in 72b607d
+       traffic, 72b607d): not listed as failing, but no commit records a run
+       of the check, so not yet shown
    * - S5
      - The order rule did not say where order is fixed. A small rank that
        arrives after larger entries have left the front, while they are still
@@ -216,8 +221,9 @@ design as built handles them as follows.
        entry leaves the front and allows at most eight entries past it to
        precede a smaller later rank, the number of dequeue credits.
      - ``stall`` (exactly the entries past the partition leave ahead of rank
-       1): not yet shown, the check is new in 72b607d. The bench's overtaker
-       check still allows ten entries, not eight.
+       1, 72b607d): not listed as failing, but no commit records a run of the
+       check, so not yet shown. The bench's overtaker check still allows ten
+       entries, not eight.
 
 Without a fault
 ---------------
