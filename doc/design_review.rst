@@ -248,6 +248,9 @@ The RTL departs from the plan in ways that neither reading has seen:
 * the split engine works on two splits at once,
 * neighbour moves are limited as the specification describes, and the
   candidate order passes entries towards the nearest sublist with room,
-* a highest sublist that takes rising ranks is not split at the threshold.
+* a highest sublist that takes rising ranks is not split at the threshold,
+  and the next one opens as soon as it fills,
+* the split pivot is sampled across the sublist instead of from its first row,
+* an insert into the word that the previous insert read skips its own read.
 
 These changes have not been through the same review yet.
