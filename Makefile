@@ -18,6 +18,7 @@ VIEW_CORNERS := slow fast typical
 include flow/$(LEVEL)/level.mk
 include tools/synthesis.mk
 include tools/layout.mk
+include checks.mk
 
 # EVERY LEVEL
 # Levels are built in order, the partition first, because the top reads the
@@ -77,14 +78,15 @@ $(LEVEL_DIR)/$(LEVEL).png: $(LEVEL_DIR)/stamps/picture.sum
 # FINAL
 # The sign-off files: the last stage's DEF and the GDS merged from it.
 FINAL_FROM ?= $(lastword $(STAGES))
-INPUTS_final := $(LEVEL_DIR)/$(FINAL_FROM).def flow/common/gds.py
+INPUTS_final := $(LEVEL_DIR)/$(FINAL_FROM).def flow/common/gds.py $(FINAL_BLOCKS)
 
 .PHONY: final
 final: $(LEVEL_DIR)/final.gds
 
 $(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/stamps/final.sum
 	cp $(LEVEL_DIR)/$(FINAL_FROM).def $(LEVEL_DIR)/final.def
-	GDS_FROM=final klayout -zz -r flow/common/gds.py > $(LEVEL_DIR)/logs/final.log 2>&1 \
+	GDS_FROM=final GDS_LEFS="$(abspath $(FINAL_LEFS))" GDS_BLOCKS="$(abspath $(FINAL_BLOCKS))" \
+	  klayout -zz -r flow/common/gds.py > $(LEVEL_DIR)/logs/final.log 2>&1 \
 	  || { tail -n 20 $(LEVEL_DIR)/logs/final.log; exit 1; }
 
 # STAMP RULE
@@ -112,6 +114,20 @@ early: $(LEVEL_DIR)/$(CHECK_FROM).odb
 .PHONY: clean
 clean:
 	rm -rf $(LEVEL_DIR)/stamps $(LEVEL_DIR)/*.odb $(LEVEL_DIR)/*.def $(LEVEL_DIR)/views
+
+# SIGN-OFF
+# Every level to GDS, the scan shift simulation, flat timing and the clock
+# report, then the sign-off command on each level in turn, because one
+# partition run needs most of the machine's memory.
+.PHONY: signoff
+signoff:
+	$(MAKE) LEVEL=gpifo_part THREADS=$(THREADS) final abstract
+	$(MAKE) LEVEL=gpifo_top THREADS=$(THREADS) final picture
+	$(MAKE) THREADS=$(THREADS) scan_shift
+	$(MAKE) THREADS=$(THREADS) flat_timing
+	$(MAKE) THREADS=$(THREADS) clock_report
+	signoff run signoff/gpifo_part.toml -j $(THREADS) --out $(BUILD)/signoff/gpifo_part
+	signoff run signoff/gpifo_top.toml -j $(THREADS) --out $(BUILD)/signoff/gpifo_top
 
 # CONTINUOUS INTEGRATION
 # The README's test command: bench at both levels, both levels placed at full

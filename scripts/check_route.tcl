@@ -1,6 +1,9 @@
 # ROUTER REPORT
-lassign $argv level
-set report build/$level/reports/route.drc.rpt
+lassign $argv level stage
+if {$stage eq ""} {
+  set stage route
+}
+set report build/$level/reports/$stage.drc.rpt
 if {![file exists $report]} {
   puts "check_route: FAIL $report is missing"
   exit 1

@@ -29,19 +29,24 @@ step bench_top signoff run signoff/gpifo_top.toml --only lock,design,bench --out
 step bench_part signoff run signoff/gpifo_part.toml --only lock,design,bench --out build/signoff/ci_part_bench
 
 # PARTITION LAYOUT
-step flow_part make LEVEL=gpifo_part THREADS=$THREADS route abstract picture
+step flow_part make LEVEL=gpifo_part THREADS=$THREADS eco abstract picture final
 step floorplan_part make LEVEL=gpifo_part check_floorplan
 step early_part make LEVEL=gpifo_part early
-step slack_part tclsh scripts/check_slack.tcl gpifo_part route
-step drc_part tclsh scripts/check_route.tcl gpifo_part
+step slack_part tclsh scripts/check_slack.tcl gpifo_part eco
+step drc_part tclsh scripts/check_route.tcl gpifo_part eco
 step equivalence_part make THREADS=$THREADS equivalence
 
 # TOP LAYOUT
-step flow_top make LEVEL=gpifo_top THREADS=$THREADS route picture
+step flow_top make LEVEL=gpifo_top THREADS=$THREADS eco picture final
 step floorplan_top make LEVEL=gpifo_top check_top_floorplan
 step early_top make LEVEL=gpifo_top early
-step slack_top tclsh scripts/check_slack.tcl gpifo_top route
-step drc_top tclsh scripts/check_route.tcl gpifo_top
+step slack_top tclsh scripts/check_slack.tcl gpifo_top eco
+step drc_top tclsh scripts/check_route.tcl gpifo_top eco
+
+# BOTH LEVELS
+step scan_shift make THREADS=$THREADS scan_shift
+step flat_timing make THREADS=$THREADS flat_timing
+step clock_report make THREADS=$THREADS clock_report
 
 echo "ci: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"

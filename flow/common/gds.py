@@ -19,7 +19,7 @@ lefdef.lef_files = [os.path.join(kit, "lef", name) for name in (
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram_256x128.lef",
-)]
+)] + os.environ.get("GDS_LEFS", "").split()
 lefdef.macro_resolution_mode = 2
 
 layout = pya.Layout()
@@ -28,6 +28,10 @@ layout.read(os.path.join(level_dir, source + ".def"), options)
 # CELL GDS
 for vt in ("L", "SL"):
     layout.read(os.path.join(kit, "gds", "asap7sc7p5t_28_%s_220121a.gds" % vt))
+
+# A hardened block's own GDS fills its empty cell.
+for path in os.environ.get("GDS_BLOCKS", "").split():
+    layout.read(path)
 
 top = layout.cell(level)
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name != level]

@@ -1,5 +1,9 @@
 STAGES := floorplan power place clock shift route eco
-RESULTS := picture check_top_floorplan
+RESULTS := final picture check_top_floorplan
+
+# The partition's abstract reads the DEF and its GDS fills the four copies.
+FINAL_LEFS := $(BUILD)/gpifo_part/views/gpifo_part.lef
+FINAL_BLOCKS := $(BUILD)/gpifo_part/final.gds
 
 # Each stage writes its DEF beside its database.
 $(LEVEL_DIR)/%.def: $(LEVEL_DIR)/%.odb ;
