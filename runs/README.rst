@@ -15,4 +15,5 @@ ci-dry-run                 29b21aa   placement     -10.7      -0.47     +5.7    
 partition-routed-ci        9a3b1d9   routing       -64.2      --        +5.1     none      0      44,790 core
 top-routed-ci              9a3b1d9   routing       +4.5       0         +10.1    none      0      --
 partition-32-routed        725644a   routing       +8.9       0         +5.0     none      0      44,790 core
+layout-round-three         4e42183   routing       -65.6      -1.04     +6.4     none      0      44,790 core
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================
