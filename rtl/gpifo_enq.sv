@@ -23,6 +23,7 @@ module gpifo_enq
   output logic                    evict_accept,
   output logic [SUBLIST_ID_W-1:0] evict_id,
   output logic [4:0]              evict_pos,
+  output logic                    evict_join,
 
   input  logic                    refill_want,
   output logic                    refill_grant,
@@ -186,7 +187,14 @@ module gpifo_enq
   // Rule 2: an accepted eviction lowers the lowest pivot to its rank in the next cycle, before
   // its write reaches the banks. R6: a full lowest sublist, or none, opens a free ID for it.
   assign drop0_ok = slot_valid[0] && slot_count[0] < 6'd32;
-  assign evict_accept = evict_valid && evict_allow && (drop0_ok || (!evict_redirect && free_any));
+  // An eviction taken against the sublist that a refill has just removed can rank below the new
+  // lowest pivot. It joins the refill buffer instead, because the next sublist is refilled later
+  // and it would then leave behind the refilled entries.
+  logic evict_low;
+
+  assign evict_low = evict_valid && refill_active && (!slot_valid[0] || evict_rank < slot_pivot[0]);
+  assign evict_join = evict_low && !(route_valid && route_dest == DEST_BUFFER);
+  assign evict_accept = evict_valid && !evict_low && evict_allow && (drop0_ok || (!evict_redirect && free_any));
   assign op_drop0 = evict_accept && drop0_ok;
   assign op_open_bottom = evict_accept && !drop0_ok;
   assign evict_id = drop0_ok ? slot_id[0] : free_id;
@@ -204,7 +212,7 @@ module gpifo_enq
   assign refill_grant = op_remove;
   assign refill_id = slot_id[0];
   assign refill_count = slot_count[0];
-  assign refill_pivot = slot_pivot[0];
+  assign refill_pivot = (evict_valid && evict_rank < slot_pivot[0]) ? evict_rank : slot_pivot[0];
 
   // Rule 1: with no free ID, part of a full sublist moves into a neighbour, whose count the move
   // takes at once. The neighbour's count is registered, so a move waits for a cycle in which the
@@ -288,9 +296,10 @@ module gpifo_enq
   assign decide_join = (!any_match && refill_active && match_entry.rank >= refill_kept_pivot
                         && (!refill_appended_any || match_entry.rank > refill_last_rank))
                        || (any_match && sel_slot0 && op_remove);
-  assign join_candidate = match_valid && refill_active && refill_room && !any_match
-                          && match_entry.rank >= refill_kept_pivot
-                          && (!refill_appended_any || match_entry.rank > refill_last_rank);
+  assign join_candidate = (match_valid && refill_active && refill_room && !any_match
+                           && match_entry.rank >= refill_kept_pivot
+                           && (!refill_appended_any || match_entry.rank > refill_last_rank))
+                          || evict_low;
 
   // R6: a full highest sublist takes a rank at or above its largest entry by opening a new ID.
   // The new ID is opened a cycle after the wait is seen, while the array has not changed since.
@@ -342,7 +351,7 @@ module gpifo_enq
     can_go = 1'b1;
     if (decide_join) begin
       next_dest = DEST_BUFFER;
-      can_go = refill_room || op_remove;
+      can_go = (refill_room || op_remove) && !evict_low;
     end else if (any_match) begin
       next_dest = DEST_SUBLIST;
       if (split_redirect) begin
@@ -733,7 +742,7 @@ module gpifo_enq
     end else begin
       // A full highest sublist with no ID free for a new one is split or moved like any other.
       waited <= waiting_full && !(want_open_top && free_any);
-      evict_waited <= evict_valid && !evict_accept && slot_valid[0] && slot_count[0][5] && !free_any;
+      evict_waited <= evict_valid && !evict_accept && !evict_low && slot_valid[0] && slot_count[0][5] && !free_any;
     end
   end
 

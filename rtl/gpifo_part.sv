@@ -76,6 +76,7 @@ module gpifo_part
   logic [4:0]              route_pos;
   logic                    route_taken;
   logic                    evict_accept;
+  logic                    evict_join;
   logic [SUBLIST_ID_W-1:0] evict_id;
   logic [4:0]              evict_pos;
   logic                    evict_allow;
@@ -141,6 +142,7 @@ module gpifo_part
     .evict_accept        (evict_accept),
     .evict_id            (evict_id),
     .evict_pos           (evict_pos),
+    .evict_join          (evict_join),
     .refill_want         (refill_want),
     .refill_grant        (refill_grant),
     .refill_id           (refill_id),
@@ -205,7 +207,7 @@ module gpifo_part
     .evict_valid    (evict_valid),
     .evict_entry    (evict_entry),
     .evict_redirect (evict_redirect),
-    .evict_accept   (evict_accept),
+    .evict_accept   (evict_accept || evict_join),
     .pop_ready      (pop_ready),
     .pop            (pop),
     .pop_entry      (pop_entry),
@@ -404,6 +406,8 @@ module gpifo_part
     .join_load       (join_load),
     .join_valid      (route_valid && route_dest == DEST_BUFFER),
     .join_entry      (route_entry),
+    .evict_join      (evict_join),
+    .evict_entry     (evict_entry),
     .sublist_id      (refill_sublist),
     .sublist_pending (refill_pending),
     .read_mask       (refill_read_mask),

@@ -24,6 +24,8 @@ module gpifo_refill
   input  logic                    join_load,
   input  logic                    join_valid,
   input  entry_t                  join_entry,
+  input  logic                    evict_join,
+  input  entry_t                  evict_entry,
 
   output logic [SUBLIST_ID_W-1:0] sublist_id,
   input  logic                    sublist_pending,
@@ -170,9 +172,11 @@ module gpifo_refill
     if (!rst_n)
       join_held <= 1'b0;
     else
-      join_held <= join_valid;
+      join_held <= join_valid || evict_join;
     if (join_valid)
       join_held_entry <= join_entry;
+    else if (evict_join)
+      join_held_entry <= evict_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -329,7 +333,7 @@ module gpifo_refill
           released <= 1'b1;
         if (appending)
           appended_any <= 1'b1;
-        reserved <= reserved + 6'(join_load) - 6'(append_count);
+        reserved <= reserved + 6'(join_load) + 6'(evict_join) - 6'(append_count);
         if (done)
           active <= 1'b0;
       end
