@@ -202,6 +202,7 @@ module gpifo_enq
 
   // R4: a refill never takes a sublist that the split engine holds. The ID test and the search
   // for the split sublist are registered, so both operations wait for a cycle without changes.
+  // A claim that moves entries down into the lowest sublist holds that sublist as well.
   logic         slot0_claimed;
   logic [N-1:0] split_hit_next;
   logic [N-1:0] split_keep_next;
@@ -341,7 +342,7 @@ module gpifo_enq
     else
       slot0_claimed <= (split_busy && (slot_id[0] == split_low_id || slot_id[0] == split_high_id))
                        || (split_back_busy && (slot_id[0] == split_back_low_id || slot_id[0] == split_back_high_id))
-                       || (split_claim && chosen[0]);
+                       || (split_claim && (chosen[0] || (split_claim_mode == MODE_DOWN && chosen[1])));
   end
 
   always_comb begin
