@@ -301,7 +301,8 @@ module gpifo_split
   // sublist of equal ranks still splits and neither half is ever empty. In a move they leave
   // with the pivot, so that every move takes at least one entry. A move at the largest or the
   // smallest entry takes exactly one copy of it, so that it fits whenever the neighbour has any
-  // room at all.
+  // room at all. An insert that reaches the store after that pivot was taken can rank beyond it,
+  // and it leaves with the copy.
   logic [E-1:0] below;
   logic [E-1:0] equal;
   logic [E-1:0] goes_low;
@@ -325,7 +326,7 @@ module gpifo_split
     first_tie = equal & ~{tie_seen[E-2:0], 1'b0};
     case (front_mode)
       MODE_UP:   sides = extreme_used ? (below | (equal & ~first_tie)) : below;
-      MODE_DOWN: sides = extreme_used ? first_tie : (below | equal);
+      MODE_DOWN: sides = extreme_used ? (below | first_tie) : (below | equal);
       default:   sides = below | (equal & ~{parity[E-2:0], 1'b0});
     endcase
     low_sum = '0;
