@@ -209,25 +209,37 @@ proc scan_stitch_chains {chains lockup_master} {
       dict lappend domains [scan_clock_root $inst] $inst
     }
   }
-  # Each chain takes a strip parallel to the port edge. Domains follow one
-  # another, the smallest first, with a lockup latch wherever a chain crosses
-  # from one to the next. The last chain so ends in the largest domain, the
-  # core clock's, which also times scan_out; ending on a ring_clk flop made
-  # scan_out a crossing in func mode.
+  # Each chain takes a strip parallel to the port edge. The core clock's
+  # flops fill the strips, and the smaller domains sit in the middle of the
+  # last chain between two lockup latches, so every chain starts and ends on
+  # a clk flop. scan_in and scan_out are timed against clk, and a chain end
+  # in ring_clk made them crossings in func mode.
   set side [scan_port_side $block "scan_in\[0\]"]
-  set sequence {}
   set domain_of {}
-  foreach domain [lsort -command {apply {{a b} {
+  set order [lsort -command {apply {{a b} {
       upvar domains domains
-      expr {[llength [dict get $domains $a]] - [llength [dict get $domains $b]]}
-    }}} [dict keys $domains]] {
+      expr {[llength [dict get $domains $b]] - [llength [dict get $domains $a]]}
+    }}} [dict keys $domains]]
+  set others {}
+  foreach domain $order {
     set flops [dict get $domains $domain]
     puts "scan: domain $domain, [llength $flops] flops"
-    lappend sequence {*}[scan_sort_across $flops $side]
     foreach inst $flops {
       dict set domain_of $inst $domain
     }
+    if {$domain eq [lindex $order 0]} {
+      set base [scan_sort_across $flops $side]
+    } else {
+      lappend others {*}[scan_sort_across $flops $side]
+    }
   }
+  set total [expr {[llength $base] + [llength $others]}]
+  set last_length [expr {$total / $chains}]
+  if {[llength $others] >= $last_length - 1} {
+    error "scan: [llength $others] flops outside the core clock do not fit inside one chain of $last_length"
+  }
+  set middle [expr {$total - $last_length + ($last_length - [llength $others]) / 2}]
+  set sequence [concat [lrange $base 0 [expr {$middle - 1}]] $others [lrange $base $middle end]]
 
   set total [llength $sequence]
   set start 0
