@@ -17,8 +17,10 @@ Deliverables
 folder given as ``BUILD``). ``make LEVEL=gpifo_part level`` and
 ``make LEVEL=gpifo_top level`` build one level. A level runs through the
 stages floorplan, power, place, clock, shift, route and eco, and the eco stage
-gives the final files of the level. The tools that run each step are listed in
-``tools/README.rst``.
+gives the final files of the level. ``make signoff`` builds both levels to
+GDS, runs the scan shift check, flat timing and the clock report, and then the
+sign-off command on each level in turn. The tools that run each step are
+listed in ``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -62,15 +64,22 @@ gives the final files of the level. The tools that run each step are listed in
    * - layout picture
      - ``build/LEVEL/LEVEL.png``
      - ``make LEVEL=LEVEL picture``
+   * - scan shift, flat timing and clock reports
+     - ``build/LEVEL/scan`` and ``build/gpifo_top/reports``
+     - ``make scan_shift``, ``make flat_timing`` and ``make clock_report``
+   * - sign-off results
+     - ``build/signoff/gpifo_part`` and ``build/signoff/gpifo_top``
+     - ``make signoff``
 
 A few points about these files:
 
 * The top reads the partition's abstract and timing views from
   ``build/gpifo_part/views``, so the partition must be built first. A new view
   builds the top again.
-* The top's GDS holds ``gpifo_part`` and ``fakeram_256x128`` as empty cells of
-  those names. The partition's own GDS fills the first at the chip merge. The
-  kit has no layout for the SRAM, so it stays empty.
+* The top's GDS takes the partition's own GDS for its four copies of
+  ``gpifo_part``, so the partition's ``final`` must be built before the top's.
+  The kit has no layout for ``fakeram_256x128``, so that cell stays empty in
+  both GDS files.
 * The routed netlist ``eco.v`` holds the scan chains and the buffers of the
   layout. The synthesized netlists have neither.
 * The route stage also writes ``route.spef``, which the eco stage replaces
@@ -184,11 +193,10 @@ and every open item stands in ``signoff/pending`` with its figure. In short:
 
 * No level has been through the whole sign-off command, and no IR run has been
   made at either level.
-* The workload, capacity, bottom-rank and split bench runs fail on the RTL of
-  ad63ec2. The worst port lost 200,650 enqueue slots per million against the
-  limit of 5,000, port 0 took 1,020 of 1,024 rising ranks, bottom ranks
-  stopped at 855 to 898 entries, and the replayed seed 2 fill left entries in
-  the lanes past the order window.
+* The workload, capacity and bottom-rank bench runs fail on the RTL of
+  5b3fea1. The worst port lost 28,500 enqueue slots per million against the
+  limit of 5,000, random ranks reached about 993 to 1,001 of 1,024 entries,
+  and bottom ranks stopped at 867 to 869 entries with 94 to 157 a port unsent.
 * The partition's routed setup slack stands in the list at -64.2 ps from the
   RTL of ae810d0. The reworked RTL of 725644a routed at +8.9 ps in the layout
   flow, and the row is kept until CI confirms it.
