@@ -383,28 +383,26 @@ review".
 Rules not met
 -------------
 
-The RTL does not meet the rules below. ``signoff/pending`` lists the bench
-failures for seed 1 on the RTL of commit ad63ec2, and commit 5b3fea1, the last
-change to the partition's function, gives newer figures for some of them.
+The RTL does not meet the rules below. The figures are those that
+``signoff/pending`` lists for the bench's seed 1 on the RTL of commit 5b3fea1.
 
 * **Throughput.** The sustained workload lost 28,500 slots per million on the
-  worst port at commit 5b3fea1 against the limit of 5,000. The list still
-  holds 200,650 from ad63ec2, where ports 0 and 1 lost about 4,000 of 20,000
-  slots while ``LOST_SLOTS`` counted 620 to 1,030 (R5, R7).
-* **Capacity.** At commit 5b3fea1 rising, falling and equal ranks reach 1,024
-  entries, but random ranks stop at 1,001. With the egress stalled, bottom
-  ranks after a fill of 614 random ranks stopped at 855 to 898 entries within
-  25,000 cycles at ad63ec2, and no later figure is recorded. Inserts wait on
-  full sublists with no free ID, because a move needs a neighbour with 27
-  entries or fewer, so a sublist with one to four free places takes no move
-  (R6, S1).
+  worst port against the limit of 5,000. Inserts wait on full sublists, mostly
+  the highest, while the split engine is busy for 12 to 15 cycles a split
+  (R5, R7). On the RTL of ad63ec2 the loss was 200,650.
+* **Capacity.** Rising, falling and equal ranks reach 1,024 entries, but random
+  ranks reach only about 993 to 1,001, with entries left in the lanes. With the
+  egress stalled, bottom ranks after a fill of 614 random ranks stop at 867 to
+  869 entries, with 94 to 157 a port unsent after 25,000 cycles. A move needs a
+  neighbour with 27 entries or fewer, so a sublist with one to four free places
+  takes no move and that room is never used (R6, S1).
 * **Refill overflow.** The front and the refill buffer do not overflow as one
   sorted sequence. The front stops taking inserts instead, so the order is kept
   but enqueues stop while the egress is stalled during a refill, even below
   capacity (R3).
 
-The split run, whose replayed seed 2 fill left every partition stuck at
-ad63ec2, passes at commit 5b3fea1. The list still holds its row.
+The split run, whose replayed seed 2 fill left every partition stuck on the
+RTL of ad63ec2, passes at 5b3fea1.
 
 Top
 ---
@@ -987,8 +985,8 @@ the workload to run close to the point where no ID is free.
 
 The first workload run, at 160 sublists, gave ``enq_loss_ppm`` 51,450 with 86
 to 92% of inserts reaching sublists, and the loss matched each partition's
-``LOST_SLOTS``. At 32 sublists the loss is 200,650 and exceeds ``LOST_SLOTS``
-on two ports (see Rules not met).
+``LOST_SLOTS``. At 32 sublists it was 200,650 on the RTL of ad63ec2 and is
+28,500 at 5b3fea1 (see Rules not met).
 
 IR drop
 ~~~~~~~
