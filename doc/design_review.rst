@@ -11,12 +11,11 @@ specification" and "Gironde-PIFO interface".
 
 Each row points at the bench run or layout run that covers it. A bench run is
 named by its ``+test=`` argument, and sign-off runs each with seed 1. The
-failures are those that ``signoff/pending`` lists, on the RTL of ad63ec2, with
-the newer figures that commit 5b3fea1 gives for some of them. A run that the
-list does not hold is shown as a pass, since CI fails on any other failure.
-The checks that the testbench gained for the second review (commits 72b607d
-and 2591beb) have a recorded result only where 5b3fea1 names their run. "Not
-yet shown" means that no passing run shows the fix.
+failures are those that ``signoff/pending`` lists on the RTL of 5b3fea1. A run
+that the list does not hold is shown as a pass, since CI fails on any other
+failure. The checks that the testbench gained for the second review (commits
+72b607d and 2591beb) have a recorded result only where commit 5b3fea1 names
+their run. "Not yet shown" means that no passing run shows the fix.
 
 First review
 ------------
@@ -40,8 +39,7 @@ First review
      - Both search stages compare their ranks with any pivot written in the
        cycle, and the match vector shifts with the array. The front checks each
        written entry against the lowest pivot and evicts one above it.
-     - ``split``: pass at 5b3fea1. The list still holds the failure of
-       ad63ec2 on the replayed seed 2 fill.
+     - ``split``: pass at 5b3fea1
    * - R2
      - The refill join opens too late and uses the wrong bound. Rank 1500
        arrives after sublist 1000 to 1019 left the array but before its rows
@@ -89,9 +87,9 @@ First review
      - serious
      - Partly. New IDs for rising, falling and equal ranks are built. With no
        free ID, entries move into a neighbour only while it holds 27 or fewer.
-     - ``capacity``: FAIL, random ranks reach 1,001 of 1,024 at 5b3fea1,
+     - ``capacity``: FAIL, random ranks reach about 993 to 1,001 of 1,024,
        while rising, falling and equal ranks reach 1,024. ``bottom``: FAIL,
-       855 to 898 of 1,024 in 25,000 cycles at ad63ec2.
+       867 to 869 of 1,024 with 94 to 157 a port unsent after 25,000 cycles.
    * - R7
      - The throughput workload drifts. With uniform 16-bit ranks and the
        minimum removed, the queue moves to its largest ranks, the share of
@@ -102,7 +100,8 @@ First review
        rank, and the bench prints the share of inserts that reach sublists
        beside the loss.
      - ``workload``: FAIL, ``enq_loss_ppm`` 28,500 against 5,000 at 614
-       entries a port (5b3fea1, 200,650 at ad63ec2)
+       entries a port. Inserts wait on full sublists while the split engine
+       is busy.
    * - R8
      - A reset of one domain breaks the ring handshake. A ring reset clears
        request fields that the core is still reading, so the core writes
@@ -128,9 +127,9 @@ First review
        cycles, 200,000 lost slots per million.
      - moderate
      - Eight-entry partition input buffer and eight credits.
-     - ``latency`` (no wait without contention): pass. At ad63ec2 the
-       ``workload`` loss of ports 0 and 1 exceeded their ``LOST_SLOTS``, and
-       its cause is not settled, so the workload does not show this fix yet.
+     - ``latency`` (no wait without contention): pass. The ``workload``
+       loss is put down to inserts waiting on full sublists, not to this loop,
+       but with the workload failing the fix is not yet shown at full rate.
    * - R11
      - The partition's M6 supply pins are minimum-width wires between reserved
        tracks. The partition's IR run fed them along their length and the top's
@@ -177,7 +176,8 @@ design as built handles them as follows.
        the nearest sublist with room. A sublist with one to four free places
        takes no move, so the chain can still stop.
      - ``split`` (the replayed seed 2 fill): pass at 5b3fea1. ``capacity``
-       (random ranks, 1,001 of 1,024) and ``bottom``: FAIL
+       (random ranks, about 993 to 1,001 of 1,024) and ``bottom`` (867 to
+       869): FAIL
    * - S2
      - The front is full and evicts rank 300 while the lowest sublist (pivot
        500) cannot take it yet. A pop makes room, rank 400 is compared with
