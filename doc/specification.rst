@@ -106,6 +106,14 @@ waits until the lowest sublist has room. An eviction that waits on a full
 lowest sublist with no free ID makes that sublist the split engine's waiting
 candidate, as an insert does (see Split engine).
 
+A waiting eviction can be left behind by a refill grant. While a refill is in
+flight, an eviction that ranks below the new lowest pivot, or finds no sublist
+at all, joins the refill buffer through the join register instead of the next
+sublist (commit c32b875). Taken into the next sublist, it would leave after the
+refilled entries above it. The refill then uses the lower of its own pivot and
+that rank for the join rule, and appends and joins from the route stage wait
+until the eviction is in the buffer.
+
 An insert at or after the front's last entry, or into a front of at most one
 entry, lands on the first slot of a same-cycle append. The insert is written
 and the append waits one cycle. The case is decoded as its own signal
@@ -275,6 +283,9 @@ to the engine in that time.
 * The engine never claims the lowest sublist in the cycle of a refill grant,
   and the candidate is chosen afresh each cycle, so no queued split outlives a
   refill of its sublist.
+* A move down into the lowest sublist holds that sublist from the claim cycle
+  (commit b831b29). Before, a refill could be granted it in that cycle and
+  free its ID, and the entries that the move then pushed into it were lost.
 * A split claims its sublist only once its destination is secured, either a
   free ID or a neighbour with room. Until then the sublist stays unclaimed and
   a refill can take it.
@@ -327,7 +338,9 @@ The moves are limited as built:
   pushed the ring reset run past the order window.
 * The pivot of a move is chosen nearer the end that leaves, the less room the
   neighbour has. When too many entries would still move, the largest (or
-  smallest) entry becomes the pivot and exactly one copy of it moves.
+  smallest) entry becomes the pivot and exactly one copy of it moves. A move
+  down at the smallest entry also takes every entry below that pivot, since an
+  insert can reach the store after the pivot was taken (commit d5d047a).
 
 The plan's argument that a chain of moves always ends rests on some sublist
 having room while fewer than capacity entries are held. A sublist with one to
@@ -691,14 +704,16 @@ and the layout flow swaps the flops to scan flops and stitches the chains by
 location after placement. A partition has eight chains and the top four, of
 equal length to within one flop.
 
-* The flops are grouped by the clock pin that they trace back to. The domains
-  are laid out one after the other, the smallest first, and cut into the
-  chains in strips parallel to the edge that holds the scan ports.
-* A chain that passes from one domain to the next does so through a lockup
-  latch (``DLLx1``) clocked by the last flop before it.
-* Because the ``ring_clk`` flops come first, every chain ends in the ``clk``
-  domain. A chain that ended on a ``ring_clk`` flop made ``scan_out`` a
-  crossing in functional mode (commit 7535315).
+* The flops are grouped by the clock pin that they trace back to. The
+  ``clk`` flops are cut into the chains in strips parallel to the edge that
+  holds the scan ports.
+* The flops of the smaller domains sit in the middle of the last chain, with a
+  lockup latch (``DLLx1``, clocked by the flop before it) on the way in and
+  another on the way out (commit 7f86053).
+* Every chain therefore starts and ends on a ``clk`` flop. ``scan_in`` and
+  ``scan_out`` are timed against ``clk``, and a chain that started or ended on
+  a ``ring_clk`` flop made its port a crossing in functional mode or missed
+  shift hold.
 * Within a strip, each run of one domain goes out from the port edge over half
   of its flops and comes back over the other half, so both ends of a chain lie
   beside its scan ports. The partition's scan ports have little of the period
@@ -718,9 +733,9 @@ gpifo_part    8       1,690 to 1,691   1 (chain 7)     13,525
 gpifo_top     4       1,724 to 1,725   1 (chain 3)     6,897
 ============  ======  ===============  ==============  ==========
 
-The latch in the last chain shows that these layouts were stitched with the
-larger domain first, before commit 7535315. The chain order described above
-has not been through the scan shift check yet.
+These layouts were stitched with the ``ring_clk`` flops at the end of the
+last chain, behind one latch. The chain order described above, with two
+latches, has not been through the scan shift check yet.
 
 In shift both clock pins run in phase, so the paths between the two domains
 have hold checks there that func cuts, and the ``ring_clk`` tree ends up to
@@ -736,8 +751,9 @@ gpifo_part   +3.9 ps     -11 ps
 gpifo_top    -10 ps      -34 ps
 ===========  ==========  ==========
 
-The top's misses are on ``scan_in`` ports whose chains now start on
-``ring_clk`` flops.
+The top's misses were on ``scan_in`` ports whose chains then started on
+``ring_clk`` flops, which the chain order of commit 7f86053 removes. No layout
+with that order has been recorded yet.
 
 Sizes and margins
 -----------------
@@ -769,8 +785,9 @@ the runs.
 
 The timing work on the RTL since then has kept the partition between 94,000
 and 96,000 cells. Synthesis gave 94,071 before commit 1ff8b7a, 95,996 after
-it, 94,708 at commit 725644a and 94,974 at commit 5b3fea1, by the counts in
-those commits.
+it, 94,708 at commit 725644a, 94,974 at commit 5b3fea1 and 95,977 at commit
+d5d047a, the last change to the partition's function, by the counts in those
+commits.
 
 The largest register groups at ``SUBLISTS`` = 32 are the front (64 x 32 = 2,048
 bits), the split engine's two word stores (2 x 32 x 32 = 2,048), the refill
@@ -994,10 +1011,10 @@ IR drop
 The static drop limit of 3% a rail is shared between the levels because their
 drops add. The top carries the whole current from the bumps, so it gets 2.0%
 and each partition 1.0%. On the 0.70 V typical supply that is 14 mV at the top
-and 7 mV in the partition. Each SRAM counts as at least 3 mW. Its view gives
-about 3.3 mW at 1.2 GHz from the clock pin alone, and the IR runs add the
-difference wherever a workload gives less. The sign-off configurations do not
-set that SRAM power yet.
+and 7 mV in the partition. Each SRAM counts as at least 3 mW. On the
+sustained workload its view gives 3.39 mW a macro (commit 9a2529f), so the
+sign-off configurations add nothing for the SRAMs. A workload that gives less
+would need the difference added.
 
 The bump array is sized against the top's share:
 
