@@ -197,19 +197,18 @@ and every open item stands in ``signoff/pending`` with its figure. In short:
   5b3fea1. The worst port lost 28,500 enqueue slots per million against the
   limit of 5,000, random ranks reached about 993 to 1,001 of 1,024 entries,
   and bottom ranks stopped at 867 to 869 entries with 94 to 157 a port unsent.
-* The partition's routed setup slack stands in the list at -64.2 ps from the
-  RTL of ae810d0. The reworked RTL of 725644a routed at +8.9 ps in the layout
-  flow, and the row is kept until CI confirms it.
-* The top's router left two M4 spacing violations beside ``ring_out_data[20]``
-  of the mirrored ``u_part1`` and ``u_part3``. Commit 170f207 reports none on
-  the partition abstract that it changed, and the row is still listed.
-* Hold in the shift mode, where both clock pins run in phase, is not met on
-  the routed layouts of commit 6f9e5b3. The top stands at -10 ps at SS and
-  -34 ps at FF on ``scan_in`` ports whose chains start on ``ring_clk`` flops,
-  and the partition at +3.9 ps at SS and -11 ps at FF.
+* Hold in the shift mode, where both clock pins run in phase, was not met on
+  the routed layouts of commit 6f9e5b3. The top stood at -10 ps at SS and
+  -34 ps at FF on ``scan_in`` ports whose chains started on ``ring_clk``
+  flops, and the partition at +3.9 ps at SS and -11 ps at FF. The chain order
+  of commit 7f86053 starts every chain on a ``clk`` flop, and no layout with
+  it is recorded yet.
 * Flat timing across both levels with extracted parasitics and the
   equivalence of the routed netlist have no recorded result.
 * The scan shift check passed at both levels on layouts stitched before the
   present chain order, which has not been checked yet.
+* The routed setup slack and router violations of both levels left the list
+  with the eco stage and the abstract fix (commits 170f207 and 7f86053). No
+  run record holds those layouts yet.
 * SRAM timing and power rest on a typical-only view, so every figure through a
   macro is an estimate.
