@@ -251,6 +251,10 @@ The RTL departs from the plan in ways that neither reading has seen:
 * a highest sublist that takes rising ranks is not split at the threshold,
   and the next one opens as soon as it fills,
 * the split pivot is sampled across the sublist instead of from its first row,
-* an insert into the word that the previous insert read skips its own read.
+* an insert into the word that the previous insert read skips its own read,
+* an eviction left behind by a refill grant joins the refill buffer, a move
+  into the lowest sublist holds it from the claim, and a move down at the
+  smallest entry takes the entries below it (commits c32b875, b831b29 and
+  d5d047a, each found by a stress test outside the bench).
 
 These changes have not been through the same review yet.
