@@ -255,6 +255,6 @@ The RTL departs from the plan in ways that neither reading has seen:
 * an eviction left behind by a refill grant joins the refill buffer, a move
   into the lowest sublist holds it from the claim, and a move down at the
   smallest entry takes the entries below it (commits c32b875, b831b29 and
-  d5d047a, each found by a stress test outside the bench).
+  d5d047a, each found by a stress test that is not in the repository).
 
 These changes have not been through the same review yet.
