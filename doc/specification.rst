@@ -375,6 +375,9 @@ review".
 * **Refill append race.** An append waits in any cycle in which a rank that may
   join the buffer is in the encode stage or the route register, or anything is
   merged into the buffer.
+* **Eviction behind a refill.** An eviction that a refill grant leaves below
+  the new lowest pivot joins the refill buffer, and the refill's join bound
+  drops to its rank.
 * **Front full during a refill.** The front never evicts while a refill is in
   flight, and an insert into a full front waits for a pop.
 * **Eviction.** An eviction lowers the lowest sublist's pivot to its rank, or
