@@ -356,7 +356,7 @@ Hazard rules
 
 The rules below keep the order and the entry count right when operations meet.
 Each is exercised by a directed bench run listed in "Gironde-PIFO design
-review".
+review", except the eviction behind a refill, which no bench run targets yet.
 
 * **Search correction.** A pivot written while ranks are in either search stage
   is compared with them in the same cycle, and the match vector shifts with the
