@@ -401,6 +401,8 @@ Rules not met
 
 The RTL does not meet the rules below. The figures are those that
 ``signoff/pending`` lists for the bench's seed 1 on the RTL of commit 5b3fea1.
+The three later changes to the partition (c32b875, b831b29 and d5d047a)
+report the same bench figures.
 
 * **Throughput.** The sustained workload lost 28,500 slots per million on the
   worst port against the limit of 5,000. Inserts wait on full sublists, mostly
