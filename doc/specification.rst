@@ -498,11 +498,10 @@ u_part3    southeast   MY
 =========  ==========  ===========
 
 Each partition's pins are on its spine edge, so the same abstract works in both
-orientations. The pairs are mirrored about the spine, and the partitions sit
-flush with the die edges. The spine between the west and east pairs is
-34.56 um wide (20 x 1.728 um) and holds all of the top's logic. The channel
-between the north and south pairs is 8.64 um, one row of the grid and within
-the 12 um limit. With the trial partition outline of 216.0 by 207.36 um the die
+orientations. The partitions sit flush with the die edges. The spine between
+the west and east pairs is 34.56 um wide (20 x 1.728 um) and holds all of the
+top's logic. The channel between the north and south pairs is 8.64 um, one
+step of the vertical grid and within the 12 um limit. With the trial partition outline of 216.0 by 207.36 um the die
 is 466.56 by 423.36 um (see Area and outline).
 
 * Enqueue pins, ``clk`` and ``rst_n`` are on the north edge over the spine.
