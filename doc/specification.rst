@@ -728,17 +728,19 @@ The scan shift check (``make scan_shift``) traces every chain in the routed
 layout of each level and shifts through it in a four-state simulation of the
 routed netlist, at the top with the partition's netlist in its four places. It
 fails on a broken, unbalanced or unlatched chain and on a wrong length or
-parity. Both levels passed it (commit 222fd30):
+parity. Both levels passed it on the layouts of the router's eco stage
+(commit 0c22fd8):
 
 ============  ======  ===============  ==============  ==========
 level         chains  flops per chain  lockup latches  scan flops
 ============  ======  ===============  ==============  ==========
-gpifo_part    8       1,690 to 1,691   1 (chain 7)     13,525
-gpifo_top     4       1,724 to 1,725   1 (chain 3)     6,897
+gpifo_part    8       1,693 to 1,694   1 (chain 0)     13,550
+gpifo_top     4       1,724 to 1,725   1 (chain 0)     6,897
 ============  ======  ===============  ==============  ==========
 
-These layouts were stitched with the ``ring_clk`` flops at the end of the
-last chain, behind one latch. The chain order described above, with two
+These layouts were stitched with the ``ring_clk`` flops at the start of the
+first chain, behind one latch, in the order of commit 7535315. The order
+described above, with the smaller domains inside the last chain between two
 latches, has not been through the scan shift check yet.
 
 In shift both clock pins run in phase, so the paths between the two domains
@@ -855,7 +857,7 @@ placed cells, a local density of about 47%.
 The die is 2 x 216.0 + 34.56 = 466.56 um wide and 2 x 207.36 + 8.64 =
 423.36 um high. The spine (34.56 x 423.36 = 14,631 um2) holds all of the top's
 cells. The top's cell count is not recorded in the runs, but its routed layout
-holds 6,897 scan flops (commit 222fd30), mostly the lanes (16 x 8 x 32 bits),
+holds 6,897 scan flops (commits 222fd30 and 0c22fd8), mostly the lanes (16 x 8 x 32 bits),
 the output FIFOs (4 x 8 x 32) and the counters (12 x 48). At the plan's
 0.38 um2 a scan flop and 0.09 um2 for each of the other cells of the 28,000
 estimated, the spine holds about 6,897 x 0.38 + 21,100 x 0.09 = 4,520 um2 of
