@@ -205,8 +205,9 @@ and every open item stands in ``signoff/pending`` with its figure. In short:
   it is recorded yet.
 * Flat timing across both levels with extracted parasitics and the
   equivalence of the routed netlist have no recorded result.
-* The scan shift check passed at both levels on layouts stitched before the
-  present chain order, which has not been checked yet.
+* The scan shift check passed at both levels on the eco-stage layouts
+  (commit 0c22fd8), which were stitched before the present chain order. That
+  order has not been checked yet.
 * The routed setup slack and router violations of both levels left the list
   with the eco stage and the abstract fix (commits 170f207 and 7f86053). No
   run record holds those layouts yet.

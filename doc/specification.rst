@@ -856,9 +856,10 @@ placed cells, a local density of about 47%.
 
 The die is 2 x 216.0 + 34.56 = 466.56 um wide and 2 x 207.36 + 8.64 =
 423.36 um high. The spine (34.56 x 423.36 = 14,631 um2) holds all of the top's
-cells. The top's cell count is not recorded in the runs, but its routed layout
-holds 6,897 scan flops (commits 222fd30 and 0c22fd8), mostly the lanes (16 x 8 x 32 bits),
-the output FIFOs (4 x 8 x 32) and the counters (12 x 48). At the plan's
+cells. The top's cell count is not recorded in the runs, but its routed
+layout holds 6,897 scan flops (commit 0c22fd8), mostly the lanes
+(16 x 8 x 32 bits), the output FIFOs (4 x 8 x 32) and the counters (12 x 48).
+At the plan's
 0.38 um2 a scan flop and 0.09 um2 for each of the other cells of the 28,000
 estimated, the spine holds about 6,897 x 0.38 + 21,100 x 0.09 = 4,520 um2 of
 cells, 31% of its area. This is an estimate until the top's area is recorded.
