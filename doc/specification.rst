@@ -627,9 +627,26 @@ the partition's own insertion delay, which the partition's slow timing view
 gives as its clock tree path. After the tree is built, each partition's
 ``clk`` and ``ring_clk`` pins are checked against the spine flops' median less
 that path. Where a pin arrives early by more than 5 ps, up to two buffers in
-front of it delay it, as long as that brings it nearer. On the current views
-the builder leaves the pins 7 to 10 ps early, which no buffer brings nearer,
-so none was added (commit 89d5768).
+front of it delay it, as long as that brings it nearer. Both trees are built
+with a skew bound of 20 ps.
+
+In layout round three the builder left the partition clock pins 15 to 29 ps
+early, and a ``BUFx3`` or ``BUFx8`` in front of each brought them within
+10 ps. The clock report of that round's closing build gives, at SS:
+
+==========  ========  ===========  =========  ===============
+scope       group     median (ps)  skew (ps)  ahead (ps)
+==========  ========  ===========  =========  ===============
+partition   flops     268.4        50.4       --
+partition   SRAM      212.4        17.0       56.0 of flops
+flat        spine     502.5        15.5       --
+flat        u_part0   499.8        50.5       2.7 of spine
+flat        u_part1   495.9        50.4       6.6 of spine
+flat        u_part2   506.6        50.4       -4.1 of spine
+flat        u_part3   507.9        50.4       -5.4 of spine
+==========  ========  ===========  =========  ===============
+
+The partitions' registers therefore see the edge within 7 ps of the spine's.
 
 Resets
 ------
@@ -742,6 +759,12 @@ These layouts were stitched with the ``ring_clk`` flops at the start of the
 first chain, behind one latch, in the order of commit 7535315. The order
 described above, with the smaller domains inside the last chain between two
 latches, has not been through the scan shift check yet.
+
+That earlier order also set the worst setup paths of the closing build of
+layout round three, at both levels and flat. They run from a ``scan_in`` port
+into a ``ring_clk`` flop, where 616 ps of input delay meets the 833 ps bound
+of the crossing into ``ring_clk``, which no layout can meet. The order of
+commit 7f86053 starts every chain on a ``clk`` flop for this reason.
 
 In shift both clock pins run in phase, so the paths between the two domains
 have hold checks there that func cuts, and the ``ring_clk`` tree ends up to
@@ -1070,7 +1093,7 @@ therefore an estimate.
 * Read. The macro clock arrives 50 ps early, so read data is at the macro pin
   218 x 1.1 - 50 = 190 ps after the flops' edge. The read register in the
   channel captures at 833 - 25 = 808 ps less its setup of about 20 ps, which
-  leaves about 600 ps for the wire, over 500 ps of slack after routing.
+  leaves about 600 ps for the wire and the read register's logic.
 * Write and address. A flop launches at the flops' edge, and the macro captures
   at 833 - 50 = 783 ps less 50 ps setup and 25 ps uncertainty, which leaves
   708 ps.
@@ -1082,10 +1105,14 @@ therefore an estimate.
 The advance is what the layout reaches, not what it aims at. In the first
 routed build at ``SUBLISTS`` = 32 the macro clock pins hung straight on tree
 nets and arrived about level with the flops (305 to 337 ps against a median
-of 322 ps). With a buffer of its own for each pin (commit 89d5768) the routed
-partition has its SRAM clock pins 55 ps ahead of the flops' median (248
-against 304 ps at SS), by the figures in that commit. No run record holds that
-build yet.
+of 322 ps). With a buffer of its own for each pin (commit 89d5768) they are
+56 ps ahead in the closing build of layout round three. That build measured:
+
+* Reads have 112 ps to spare at SS, far less than the estimate above.
+* Writes from ``u_refill`` (``wd_in``) miss setup by up to 14.8 ps at SS. A
+  trial with the SRAMs 2.8 ps ahead missed by 12.9 ps, so the early clock is
+  not what costs them.
+* Hold into the macros is met by 13.0 ps at FF.
 
 Sizing parameter
 ----------------
