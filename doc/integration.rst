@@ -197,19 +197,31 @@ and every open item stands in ``signoff/pending`` with its figure. In short:
   5b3fea1. The worst port lost 28,500 enqueue slots per million against the
   limit of 5,000, random ranks reached about 993 to 1,001 of 1,024 entries,
   and bottom ranks stopped at 867 to 869 entries with 94 to 157 a port unsent.
-* Hold in the shift mode, where both clock pins run in phase, was not met on
-  the routed layouts of commit 6f9e5b3. The top stood at -10 ps at SS and
-  -34 ps at FF on ``scan_in`` ports whose chains started on ``ring_clk``
-  flops, and the partition at +3.9 ps at SS and -11 ps at FF. The chain order
-  of commit 7f86053 starts every chain on a ``clk`` flop, and no layout with
-  it is recorded yet.
-* Flat timing across both levels with extracted parasitics and the
-  equivalence of the routed netlist have no recorded result.
+* Timing is not met on the closing build of layout round three (in ps, at
+  SS unless stated):
+
+  =====================  =========  ==================================
+  scope                  worst      paths
+  =====================  =========  ==================================
+  partition setup        -65.6      ``scan_in`` into ``ring_clk`` flops
+  top setup              -166.0     ``scan_in`` into ``ring_clk`` flops
+  flat setup, func       -207.8     ``scan_in`` into ``ring_clk`` flops
+  SRAM writes            -14.8      ``u_refill`` into the macros
+  flat hold, shift       -13.4      ring to core crossings at the top
+  flat hold, func, FF    -1.8       ``enq1_data`` into the top's input
+  =====================  =========  ==================================
+
+  The ``scan_in`` paths come from the chain order of that build, which
+  started chains on ``ring_clk`` flops. The order of commit 7f86053 starts
+  every chain on a ``clk`` flop, and no layout with it is recorded yet.
+  ``signoff/pending`` no longer lists the routed setup slack, although this
+  build misses it.
+* The top routes with 0 router violations since the abstract fix of commit
+  170f207.
 * The scan shift check passed at both levels on the eco-stage layouts
   (commit 0c22fd8), which were stitched before the present chain order. That
   order has not been checked yet.
-* The routed setup slack and router violations of both levels left the list
-  with the eco stage and the abstract fix (commits 170f207 and 7f86053). No
-  run record holds those layouts yet.
+* The equivalence of the routed netlist has no recorded result, and the
+  partition's equivalence was not run on the RTL of the closing build.
 * SRAM timing and power rest on a typical-only view, so every figure through a
   macro is an estimate.
