@@ -232,11 +232,12 @@ No fault was shown in the switch between functional and scan-shift modes, the
 latency table (10 of 11 cycles, and the latency run measured 10), the dequeue
 credit loop (6 cycles on 8 credits), the macro load (about 3.5 of 8 operations a
 cycle) or the SRAM read path. The review estimated over 500 ps of read slack
-at SS, and layout round three measured 112 ps, still positive but with the
-typical-only SRAM view behind it. The review also found the cell count of each level
-within the sign-off capacity, and that was wrong. At 160 sublists the partition
-synthesized to 139,484 cells, above the roughly 110,000 that sign-off fits, and
-``SUBLISTS`` was set to 32 (specification, Sizing parameter).
+at SS, and layout round three measured 112 ps, still positive but resting on
+the typical-only SRAM view. The review also found the cell count of each level
+within the sign-off capacity, and that was wrong. At 160 sublists the
+partition synthesized to 139,484 cells, above the roughly 110,000 that
+sign-off fits, and ``SUBLISTS`` was set to 32 (specification, Sizing
+parameter).
 
 Changes not yet reviewed
 ------------------------
