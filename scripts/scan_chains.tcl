@@ -52,8 +52,8 @@ proc scan_cell_kind {inst pin} {
   if {$pin eq "SI" && [$master findMTerm SI] ne "NULL"} {
     return flop
   }
-  # The Vt limit may have swapped the latch to another flavour.
-  if {$pin eq "D" && [regsub {_ASAP7_75t_\w+$} $name {}] eq [regsub {_ASAP7_75t_\w+$} $::lockup_master {}]} {
+  # Repair may have resized the latch, and the Vt limit swapped its flavour.
+  if {$pin eq "D" && [regsub {x\d+_ASAP7_75t_\w+$} $name {}] eq [regsub {x\d+_ASAP7_75t_\w+$} $::lockup_master {}]} {
     return lockup
   }
   if {[regexp {^(BUF|HB)} $name]} {
