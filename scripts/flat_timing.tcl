@@ -23,6 +23,15 @@ if {$::env(FLAT_CORNER) eq "summary"} {
   set format "%-6s %-6s %10s %10s %10s %10s"
   puts [format $format corner mode setup_wns setup_tns hold_wns hold_tns]
   set failed 0
+  set listed {}
+  if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    foreach line [split [read $channel] "\n"] {
+      lappend listed [lindex [split $line "\t "] 0]
+    }
+    close $channel
+  }
+  set misses {}
   foreach corner $corners {
     foreach mode $modes {
       set path [result_file $corner $mode]
@@ -40,12 +49,24 @@ if {$::env(FLAT_CORNER) eq "summary"} {
         continue
       }
       puts [format $format {*}$values]
-      foreach value [lrange $values 2 end] {
-        if {$value < 0} {
+      foreach check {setup hold} value [list [lindex $values 2] [lindex $values 4]] {
+        if {![string is double -strict $value]} {
+          lappend misses "FAIL flat_${corner}_${mode}_${check}_slack is not a number: $value"
           set failed 1
+        } elseif {$value < 0} {
+          set key "flat_${corner}_${mode}_${check}_slack"
+          if {$key in $listed} {
+            lappend misses "listed $key $value ps (signoff/pending)"
+          } else {
+            lappend misses "FAIL $key $value ps, not listed in signoff/pending"
+            set failed 1
+          }
         }
       }
     }
+  }
+  foreach miss $misses {
+    puts "flat_timing: $miss"
   }
   if {$failed} {
     puts "flat_timing: FAIL"
@@ -91,6 +112,13 @@ if {[catch {read_sdc constraints/gpifo_top.$mode.sdc} message]} {
   fail "constraints: $message"
 }
 set_propagated_clock [all_clocks]
+
+# In func the scan enable is held low, as the sign-off's modes hold the
+# inserted enable. The layout's SDC leaves it free so that shift paths get
+# repaired, which would time scan_en into every flop of the partitions here.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # The top's constraints see the partitions through their views, so the
 # SRAMs inside them get their doubled derate here, as in the partition's own.

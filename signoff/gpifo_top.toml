@@ -44,6 +44,11 @@ scheme = "qualified"
 from = ["u_ring_stop.result_data", "u_ring_stop.result_error"]
 reason = "the core holds the result while the acknowledge is up, and the ring side takes it only after the synchronized acknowledge"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join scan chains across clock domains"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -54,7 +59,7 @@ reason = "scan flops are swapped and stitched after the floorplan"
 # The activity comes from the refill run, which keeps every port enqueuing,
 # splitting and refilling. The sustained workload run fails its loss bound on
 # this RTL (signoff/pending), and a failing run gives no activity.
-workload = "test=refill"
+workload = "test=refill,seed=1"
 # Each bump feeds the M9 straps of its net under its 16 um pad: a 13 x 12
 # array at 34.56 um pitch, VDD and VSS in a checkerboard. The list is written
 # by scripts/power_sources.tcl from the power stage's bump table.
