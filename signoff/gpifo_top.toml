@@ -24,6 +24,14 @@ lef = "build/gpifo_part/views/gpifo_part.lef"
 gds = "build/gpifo_part/final.gds"
 lib = { slow = "build/gpifo_part/views/gpifo_part_slow.lib", typical = "build/gpifo_part/views/gpifo_part_typical.lib", fast = "build/gpifo_part/views/gpifo_part_fast.lib" }
 
+# Each partition synchronizes both resets itself, and its own sign-off
+# checks that scheme, so at the top the raw resets end on block pins.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_part*"]
+reason = "each partition releases both resets through its own synchronizers, which the partition's sign-off checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
