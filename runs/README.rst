@@ -16,4 +16,7 @@ partition-routed-ci        9a3b1d9   routing       -64.2      --        +5.1    
 top-routed-ci              9a3b1d9   routing       +4.5       0         +10.1    none      0      --
 partition-32-routed        725644a   routing       +8.9       0         +5.0     none      0      44,790 core
 layout-round-three         4e42183   routing       -65.6      -1.04     +6.4     none      0      44,790 core
+ci-7f86053 (partition)     7f86053   eco           -64.3      -28.2     +5.1     --        0      44,790 core
+ci-7f86053 (top)           7f86053   eco           +39.1      0         +9.9     --        0      197,520 die
+signoff-7f86053 (top)      7f86053   sign-off      +45.0      0         +8.1     --        412    197,520 die
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================

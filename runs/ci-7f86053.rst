@@ -80,3 +80,9 @@ What failed, and why
 
 Not checked by this run: the whole sign-off, which runs separately (see
 ``signoff-7f86053.rst``).
+
+The global router's incremental passes during repair warned of overflow
+(GRT-1276: 944 gcell-edge tracks in the partition, 64 at the top). We did
+not read a congestion map after the last global route, so the runs table
+gives no overflow figure for this run; detailed routing ended with no
+violation at either level.
