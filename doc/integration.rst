@@ -191,37 +191,35 @@ Not signed off yet
 The block is not signed off. The runs so far are listed in ``runs/README.rst``,
 and every open item stands in ``signoff/pending`` with its figure. In short:
 
-* No level has been through the whole sign-off command, and no IR run has been
-  made at either level.
+* The top has been through the sign-off command with every check but its DRC
+  deck, and the partition through part of it. Two whole runs of the partition
+  were stopped for lack of memory (``runs/signoff-7f86053.rst``).
 * The workload, capacity and bottom-rank bench runs fail on the RTL of
-  5b3fea1. The worst port lost 28,500 enqueue slots per million against the
+  d5d047a. The worst port lost 28,500 enqueue slots per million against the
   limit of 5,000, random ranks reached about 993 to 1,001 of 1,024 entries,
   and bottom ranks stopped at 867 to 869 entries with 94 to 157 a port unsent.
-* Timing is not met on the closing build of layout round three (in ps, at
-  SS unless stated):
+* Timing on the layout of 7f86053 (in ps, at SS unless stated):
 
-  =====================  =========  ==================================
+  =====================  =========  ==========================================
   scope                  worst      paths
-  =====================  =========  ==================================
-  partition setup        -65.6      ``scan_in`` into ``ring_clk`` flops
-  top setup              -166.0     ``scan_in`` into ``ring_clk`` flops
-  flat setup, func       -207.8     ``scan_in`` into ``ring_clk`` flops
-  SRAM writes            -14.8      ``u_refill`` into the macros
-  flat hold, shift       -13.4      ring to core crossings at the top
-  flat hold, func, FF    -1.8       ``enq1_data`` into the top's input
-  =====================  =========  ==================================
+  =====================  =========  ==========================================
+  partition setup        -64.3      SRAM write data into the macros
+  top setup              +39.1      met
+  flat setup, func       -64.3      the partitions' SRAM write data
+  flat hold, func, FF    -8.6       ``enq1_data`` into the top's input
+  flat hold, shift, FF   -23.8      the ring stop's acknowledge into its
+                                    synchronizer
+  =====================  =========  ==========================================
 
-  The ``scan_in`` paths come from the chain order of that build, which
-  started chains on ``ring_clk`` flops. The order of commit 7f86053 starts
-  every chain on a ``clk`` flop, and no layout with it is recorded yet.
-  ``signoff/pending`` no longer lists the routed setup slack, although this
-  build misses it.
-* The top routes with 0 router violations since the abstract fix of commit
-  170f207.
-* The scan shift check passed at both levels on the eco-stage layouts
-  (commit 0c22fd8), which were stitched before the present chain order. That
-  order has not been checked yet.
-* The equivalence of the routed netlist has no recorded result, and the
-  partition's equivalence was not run on the RTL of the closing build.
+* Both levels route with 0 violations in the router's check. The sign-off's
+  routing check finds 412 M4 end-of-line keep-out misses at the top beside
+  the mirrored partitions' pin column.
+* The top's ring input pins miss the 0.32 ns slew limit (worst 0.593 ns),
+  because the ring crosses ``u_part2`` with no place for a buffer, and 109
+  top ports have no input or output buffer.
+* The scan shift check passes at both levels on the layout of 7f86053, with
+  every chain starting and ending on a ``clk`` flop.
+* The top's IR drop of 0.49% counts only the top's own cells, because the
+  partition has no recorded sign-off run whose power the top could add.
 * SRAM timing and power rest on a typical-only view, so every figure through a
   macro is an estimate.
