@@ -187,7 +187,10 @@ design as built handles them as follows.
        pivot in the front's write-time check, and once accepted it lowers the
        lowest pivot in the next cycle.
      - ``split`` (an eviction meeting later ranks while it waits, built to
-       meet its hazard in 2591beb): pass at 5b3fea1
+       meet its hazard in 2591beb): pass at 5b3fea1 and in the top's sign-off
+       run on 7f86053. A probe showed that the eviction is accepted in its
+       own cycle there, so the waiting path (insert queue over 10 or hold
+       queue over 4) is not yet reached by any run
    * - S3
      - During a refill, entries 1010 to 1017 are appended in the cycle in which
        rank 1012 arrives. It is above the last appended entry (1009) and joins
@@ -197,8 +200,7 @@ design as built handles them as follows.
        the encode stage or the route register, or anything is merged into the
        buffer.
      - ``refill`` (an odd rank sent in each cycle of the appends, 2591beb):
-       not listed as failing, but no commit records a run of the case, so
-       not yet shown
+       pass in the top's sign-off run on 7f86053 (``runs/signoff-7f86053.rst``)
    * - S4
      - A sender keeps its credits through a reset of the top in mid-traffic
        and then also receives the initial eight, so it holds up to sixteen
@@ -208,8 +210,7 @@ design as built handles them as follows.
        their valid, and the top's initial credits start
        ``CREDIT_START_DELAY`` (16) cycles after its own release.
      - ``reset_core`` (exactly eight credits a lane after a reset in
-       traffic, 72b607d): not listed as failing, but no commit records a run
-       of the check, so not yet shown
+       traffic, 72b607d): pass in the top's sign-off run on 7f86053
    * - S5
      - The order rule did not say where order is fixed. A small rank that
        arrives after larger entries have left the front, while they are still
@@ -221,9 +222,8 @@ design as built handles them as follows.
        entry leaves the front and allows at most eight entries past it to
        precede a smaller later rank, the number of dequeue credits.
      - ``stall`` (exactly the entries past the partition leave ahead of rank
-       1, 72b607d): not listed as failing, but no commit records a run of the
-       check, so not yet shown. The bench's overtaker check still allows ten
-       entries, not eight.
+       1, 72b607d): pass in the top's sign-off run on 7f86053. The bench's
+       overtaker check still allows ten entries, not eight.
 
 Without a fault
 ---------------
