@@ -72,6 +72,32 @@ order of ``7f86053`` made every chain end on a ``clk`` flop). A whole run
 of the partition alone, without anything else on the machine, is the next
 step; it takes about 75 minutes with four cores.
 
+A third run took the timing, electrical and power checks alone (four
+cores, about 30 minutes to these results):
+
+=============  ==========  ==============================================
+check          result      figure or cause
+=============  ==========  ==============================================
+power          pass        on the refill run
+parasitics,    pass
+corners
+slack          fail        setup -52.7 ps at SS, 1,001 endpoints, on the
+                           SRAM write data; -6.7 ps at ``scan_out[1]``;
+                           hold -17.2 ps at SS from ``scan_in[0]`` into
+                           SI pins in func; hold -57.1 ps in shift on the
+                           ring stop's held fields into the core's result
+                           registers
+electrical     fail        14 ports without a buffer (``deq_credit``,
+                           ``enq_data``, ``part_id`` and more)
+=============  ==========  ==============================================
+
+The sign-off reads the setup miss 11.6 ps smaller than the flow's own
+report (-64.3 ps). The hold misses are new to this layout: the flow's shift
+stage repairs hold against the shift constraints, and the func-mode SI
+paths and the shift-mode ring paths fall between its two views. The clocks,
+constraint and IR checks of this run had not ended when this record was
+written.
+
 An earlier partial run on the layout of ``725644a``, while the RTL and the
 bench in the checkout were changing, passed LVS (7 of 7), macros, equiv,
 grid and placement, and showed the problems that the later commits fixed:
