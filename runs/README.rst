@@ -19,5 +19,5 @@ layout-round-three         4e42183   routing       -65.6      -1.04     +6.4    
 ci-7f86053 (partition)     7f86053   eco           -64.3      -28.2     +5.1     --        0      44,790 core
 ci-7f86053 (top)           7f86053   eco           +39.1      0         +9.9     --        0      197,520 die
 signoff-7f86053 (top)      7f86053   sign-off      +45.0      0         +8.1     --        412    197,520 die
-signoff-7f86053 (part)     7f86053   sign-off      -52.7      -13.4     -57.1    --        --     44,790 core
+signoff-7f86053 (part)     7f86053   sign-off      -52.7      -13.4     -17.2    --        --     44,790 core
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================
