@@ -79,6 +79,7 @@ cores, about 30 minutes to these results):
 check          result      figure or cause
 =============  ==========  ==============================================
 power          pass        on the refill run
+ir             pass        within 1.0%, fed at the top's drop points
 parasitics,    pass
 corners
 slack          fail        setup -52.7 ps at SS, 1,001 endpoints, on the
@@ -94,9 +95,10 @@ electrical     fail        14 ports without a buffer (``deq_credit``,
 The sign-off reads the setup miss 11.6 ps smaller than the flow's own
 report (-64.3 ps). The hold misses are new to this layout: the flow's shift
 stage repairs hold against the shift constraints, and the func-mode SI
-paths and the shift-mode ring paths fall between its two views. The clocks,
-constraint and IR checks of this run had not ended when this record was
-written.
+paths and the shift-mode ring paths fall between its two views. The IR
+check passed, fed at the top's drop points onto the M6 pins. The clocks and
+constraint checks had not ended after 36 minutes, and the run was stopped
+for the landing, so they have no result on this layout.
 
 An earlier partial run on the layout of ``725644a``, while the RTL and the
 bench in the checkout were changing, passed LVS (7 of 7), macros, equiv,
