@@ -26,9 +26,19 @@ PARTITION_VIEW ?= $(firstword $(wildcard $(BUILD)/gpifo_part/views/*slow*.lib $(
 
 $(BUILD)/gpifo_part/synth.v: SYNTH_VIEW :=
 $(BUILD)/gpifo_top/synth.v: SYNTH_VIEW = $(PARTITION_VIEW)
-$(BUILD)/gpifo_top/synth.v: $(PARTITION_VIEW)
 
-$(BUILD)/gpifo_part/synth.v $(BUILD)/gpifo_top/synth.v: $(BUILD)/%/synth.v: $(SYNTH_PACKAGE) $(RTL_MODULES) constraints/%.func.sdc tools/synthesis.tcl
+# Synthesis runs again when the content of an input changes, as the layout
+# stages do, whatever the dates say.
+SYNTH_SOURCES := $(SYNTH_PACKAGE) $(RTL_MODULES) tools/synthesis.tcl
+SYNTH_STAMPS := $(BUILD)/gpifo_part/stamps/synth.sum $(BUILD)/gpifo_top/stamps/synth.sum
+$(BUILD)/gpifo_part/stamps/synth.sum: $(SYNTH_SOURCES) constraints/gpifo_part.func.sdc FORCE
+$(BUILD)/gpifo_top/stamps/synth.sum: $(SYNTH_SOURCES) constraints/gpifo_top.func.sdc $(PARTITION_VIEW) FORCE
+$(SYNTH_STAMPS):
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: synthesis has new inputs"; fi
+
+$(BUILD)/gpifo_part/synth.v $(BUILD)/gpifo_top/synth.v: $(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth.sum
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_SDC=constraints/$*.func.sdc \
