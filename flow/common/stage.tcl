@@ -27,6 +27,17 @@ proc stage_save {stage} {
   file rename -force $::build/$stage.odb.tmp $::build/$stage.odb
 }
 
+# Port budgets count from the register nearest the tree's mean arrival,
+# which the constraints choose from the arrivals at the time they are read.
+# Each stage reads them again once its wires are estimated or extracted, so
+# that repairs and reports go by the register that sign-off chooses.
+proc stage_read_sdc {file} {
+  read_sdc $file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
 proc stage_timing_report {stage} {
   set file $::reports/$stage.timing.rpt
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file

@@ -116,14 +116,16 @@ proc tap_sink {iterm root name target options} {
 }
 
 # Delays a sink pin that the tree brings in early, with up to two buffers
-# in front of it at x y (dbu), so that the tree's own nets keep their load.
+# (or the stages given) in front of it at x y (dbu), so that the tree's own
+# nets keep their load.
 # Each stage takes the buffer size that brings the pin nearest the target,
 # and none stays that would leave the pin further off.
 proc tap_delay_sink {iterm name target tolerance masters options} {
   set block [ord::get_db_block]
+  set stages 2
   dict with options {}
   set arrival [tap_pin_arrival $iterm]
-  for {set stage 0} {$stage < 2 && $arrival < $target - $tolerance} {incr stage} {
+  for {set stage 0} {$stage < $stages && $arrival < $target - $tolerance} {incr stage} {
     set net [$iterm getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters 0]] ${name}_delay_$stage]
     $buffer setLocation $x $y
@@ -160,4 +162,44 @@ proc tap_delay_sink {iterm name target tolerance masters options} {
     puts [format "clock: %s delayed by %s, %.1f ps against %.1f ps" [tap_pin_name $iterm] $best $arrival $target]
   }
   return $arrival
+}
+
+# The median clock arrival of a clock's registers, macros left out
+proc tap_register_median {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# Delays a whole clock tree at its root, with buffers between the port and
+# the tree's first buffer, until its registers' median arrival meets the
+# target.
+proc tap_delay_clock {clock target tolerance masters stages} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $clock]
+  set roots {}
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend roots $iterm
+    }
+  }
+  if {[llength $roots] != 1} {
+    error "taps: $clock has [llength $roots] tree roots, expected one"
+  }
+  set root [lindex $roots 0]
+  estimate_parasitics -placement
+  set median [tap_register_median $clock]
+  set root_target [expr {[tap_pin_arrival $root] + $target - $median}]
+  lassign [[$root getInst] getLocation] x y
+  tap_delay_sink $root ${clock}_balance $root_target $tolerance $masters \
+    [dict create x $x y $y stages $stages]
+  estimate_parasitics -placement
+  set median [tap_register_median $clock]
+  puts [format "clock: %s registers at %.1f ps (median) against %.1f ps" $clock $median $target]
+  return $median
 }

@@ -63,13 +63,20 @@ dict for {inst root} $sram_clocks {
   incr index
 }
 
+# RING CLOCK
+# In shift both clock pins are driven in phase, and every crossing between
+# the domains is timed as one clock. The ring_clk tree, about 100 registers,
+# ends over 200 ps ahead of the core's, which left hold misses of that size
+# on every crossing. Delay at its root brings its registers to the core's
+# median. In func the domains are asynchronous, so the delay costs nothing.
+tap_delay_clock ring_clk $flop_median $ring_clock_tolerance $ring_delay_buffers $ring_delay_stages
+
 # POST-TREE TIMING
 # Port delays count from the tree's mean arrival once the tree is built, so
 # the constraints are read again.
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+stage_read_sdc $sdc_file
 repair_timing -setup -repair_tns 100
 vt_limit_slvt_share $slvt_share_max
 repair_timing -hold -hold_margin $hold_margin

@@ -24,4 +24,5 @@ write_verilog $build/eco.v
 extract_parasitics -ext_model_file $kit_rc_rules
 write_spef $build/eco.spef
 read_spef $build/eco.spef
+stage_read_sdc $sdc_file
 stage_timing_report eco

@@ -25,6 +25,10 @@ global_placement -density $place_density -timing_driven -routability_driven
 foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
+# PORT BUFFERS
+# Each port gets a buffer of its own beside its pin, so that the top sees one
+# known load and the block's paths start and end there.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

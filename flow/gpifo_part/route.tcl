@@ -17,6 +17,7 @@ foreach {layer adjustment} $routing_adjustments {
 }
 global_route -congestion_report_file $reports/route.congestion.rpt
 estimate_parasitics -global_routing
+stage_read_sdc $sdc_file
 repair_design
 repair_timing -setup -repair_tns 100
 vt_limit_slvt_share $slvt_share_max
@@ -37,5 +38,6 @@ flow_hook route_end
 extract_parasitics -ext_model_file $kit_rc_rules
 write_spef $build/route.spef
 read_spef $build/route.spef
+stage_read_sdc $sdc_file
 stage_timing_report route
 stage_save route

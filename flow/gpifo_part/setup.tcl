@@ -73,7 +73,11 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_buffer_delay 35.0    ;# ps of that buffer into a macro clock pin at SS
 set tap_ps_per_um 0.3         ;# ps of tap wire, both estimated on the placed design
 set tap_trials 4
+set ring_clock_tolerance 10.0   ;# ps
+set ring_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set ring_delay_stages 16
 set hold_margin 5.0
+set shift_hold_margin 15.0   ;# the route stage's func repairs move these paths
 
 # PLACEMENT
 set place_corner slow

@@ -14,10 +14,30 @@ flow_hook shift_start
 # SHIFT HOLD
 # The tester drives both clock pins in phase during shift, so the crossings
 # between the two domains have hold checks there that func cuts, and the
-# ring_clk tree ends later than the core's. They are repaired here against
+# ring_clk tree is far shorter than the core's. They are repaired here against
 # the shift constraints alone, before the route stage repairs by func.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+stage_read_sdc $shift_sdc_file
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $shift_hold_margin
+
+# The route stage repairs by func alone, where these paths are cut or far
+# from critical, so its setup repair could take out or shrink the buffers
+# placed here. They stay as placed.
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+if {[llength $added] > 0} {
+  set_dont_touch [get_cells $added]
+}
+puts "shift: [llength $added] hold buffers kept"
 detailed_placement
 check_placement
 flow_hook shift_end
