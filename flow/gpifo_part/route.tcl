@@ -18,7 +18,7 @@ foreach {layer adjustment} $routing_adjustments {
 global_route -congestion_report_file $reports/route.congestion.rpt
 estimate_parasitics -global_routing
 stage_read_sdc $sdc_file
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100
 vt_limit_slvt_share $slvt_share_max
 repair_timing -hold -hold_margin $hold_margin

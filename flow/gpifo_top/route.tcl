@@ -14,7 +14,7 @@ flow_hook route_start
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/route.congestion.rpt
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100
 vt_limit_slvt_share $slvt_share_max
 repair_timing -hold -hold_margin $hold_margin

@@ -101,6 +101,7 @@ set insertion_slew_index 3    ;# 20 ps on the slew axis of the partition view
 set partition_clock_tolerance 5.0   ;# ps
 set partition_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set hold_margin 5.0
+set slew_margin 10          ;# percent under the limit; sign-off's extraction reads slews up to 3% above ours
 
 # POWER
 set rail_width 0.018
