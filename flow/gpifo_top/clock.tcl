@@ -17,6 +17,20 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 set_propagated_clock [all_clocks]
 flow_hook clock_built
 
+# CLOCKS IN PHASE
+# In shift both clock pins are driven in phase, and each partition holds
+# its two trees in step at its pins. The spine's two trees must therefore
+# end together too, or every crossing inside the partitions sees the gap.
+# The earlier tree is delayed at its root to the later one's median.
+estimate_parasitics -placement
+set medians {}
+foreach clock {clk ring_clk} {
+  dict set medians $clock [tap_register_median $clock]
+}
+lassign [lsort -stride 2 -index 1 -real $medians] early early_median late late_median
+puts [format "clock: %s registers at %.1f ps, %s at %.1f ps" $early $early_median $late $late_median]
+tap_delay_clock $early $late_median $clock_phase_tolerance $clock_phase_buffers $clock_phase_stages
+
 # PARTITION BALANCE
 # The partition's registers see the edge at its clock pin plus the view's
 # clock tree path. Where the builder brings a pin in earlier than the

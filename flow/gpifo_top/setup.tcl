@@ -99,6 +99,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set partition_clock_pins {clk ring_clk}
 set insertion_slew_index 3    ;# 20 ps on the slew axis of the partition view
 set partition_clock_tolerance 5.0   ;# ps
+set clock_phase_tolerance 10.0   ;# ps
+set clock_phase_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_phase_stages 16
 set partition_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set hold_margin 5.0
 set slew_margin 10          ;# percent under the limit; sign-off's extraction reads slews up to 3% above ours
