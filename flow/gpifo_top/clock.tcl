@@ -70,11 +70,11 @@ foreach clock $partition_clock_pins {
 
 # POST-TREE TIMING
 # Port delays count from the tree's mean arrival once the tree is built, so
-# the constraints are read again.
+# the constraints are read again, after the estimate of its wires.
 set ::clock_tree_built 1
-read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints $sdc_file
 repair_timing -setup -repair_tns 100
 vt_limit_slvt_share $slvt_share_max
 repair_timing -hold -hold_margin $hold_margin
@@ -84,6 +84,7 @@ flow_hook clock_end
 
 # BALANCE REPORT
 estimate_parasitics -placement
+read_constraints $sdc_file
 report_clock_latency -clock clk > $reports/clock.latency.rpt
 foreach clock $partition_clock_pins {
   set median [spine_median $clock]

@@ -21,7 +21,11 @@ stage_save eco
 write_verilog $build/eco.v
 
 # REPORTS
+# The SPEF is read again after the constraints, whose output loads are
+# timed wrongly until then.
 extract_parasitics -ext_model_file $kit_rc_rules
 write_spef $build/eco.spef
+read_spef $build/eco.spef
+read_constraints $sdc_file
 read_spef $build/eco.spef
 stage_timing_report eco

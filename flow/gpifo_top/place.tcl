@@ -55,6 +55,7 @@ global_connect
 # TIMED PLACEMENT
 global_placement -density $place_density -timing_driven
 estimate_parasitics -placement
+read_constraints $sdc_file
 repair_design
 detailed_placement
 flow_hook place_repair
@@ -67,6 +68,7 @@ flow_hook place_end
 
 # REPORTS
 estimate_parasitics -placement
+read_constraints $sdc_file
 stage_timing_report place
 report_spine_utilization
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -14,6 +14,7 @@ flow_hook route_start
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/route.congestion.rpt
 estimate_parasitics -global_routing
+read_constraints $sdc_file
 repair_design
 repair_timing -setup -repair_tns 100
 vt_limit_slvt_share $slvt_share_max
@@ -35,9 +36,12 @@ flow_hook route_end
 
 # REPORTS
 # Timing reads the extraction back from SPEF, which also goes to the
-# hand-off views.
+# hand-off views. The output loads that the constraints set after a SPEF
+# are timed wrongly until it is read again, so it is read once more.
 extract_parasitics -ext_model_file $kit_rc_rules
 write_spef $build/route.spef
+read_spef $build/route.spef
+read_constraints $sdc_file
 read_spef $build/route.spef
 stage_timing_report route
 report_spine_utilization

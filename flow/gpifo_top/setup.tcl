@@ -38,6 +38,17 @@ proc top_load_corners {corners} {
   }
 }
 
+# CONSTRAINTS
+# The port budgets take as reference the register nearest the clock's mean
+# arrival at the time the constraints are read, so each stage reads them
+# again once the wires are estimated or extracted.
+proc read_constraints {file} {
+  read_sdc $file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # OUTLINE
 # The die follows the partition outline, read from its LEF.
 set spine_width 34.56     ;# 20 x 1.728 um

@@ -17,11 +17,13 @@ flow_hook shift_start
 # ring_clk tree ends later than the core's. They are repaired here against
 # the shift constraints alone, before the route stage repairs by func.
 estimate_parasitics -placement
+read_constraints $shift_sdc_file
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 flow_hook shift_end
 
 estimate_parasitics -placement
+read_constraints $shift_sdc_file
 stage_timing_report shift
 stage_save shift
