@@ -54,6 +54,59 @@ global_connect
 
 # TIMED PLACEMENT
 global_placement -density $place_density -timing_driven
+
+# PORT BUFFERS
+# Each port gets a buffer of its own beside its pin. The ring pins lie over
+# u_part2, so their buffers stand at the west edge of the spine on the pin's
+# own track, which leaves the ring a straight run on M6 to them. Repair would
+# take out a moved buffer, or buffer the long port net again near the loads,
+# so the buffers and the nets from the pins are kept from it. The clock
+# pins' nets are left to the tree builder.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set rows_y0 [[$block getDieArea] yMax]
+set rows_y1 0
+foreach row [$block getRows] {
+  set rows_y0 [expr {min($rows_y0, [[$row getBBox] yMin])}]
+  set rows_y1 [expr {max($rows_y1, [[$row getBBox] yMax])}]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set clock [expr {$name in $partition_clock_pins}]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {[llength $iterms] != 1 || [llength [get_lib_cells -quiet -filter is_buffer [$master getName]]] == 0} {
+    # buffer_ports leaves the clock inputs, and a few others such as ring_rst_n.
+    if {[$bterm getIoType] ne "INPUT"} {
+      puts "place: output $name has no buffer of its own"
+      continue
+    }
+    insert_buffer -net [string map {[ {\[} ] {\]}} [$net getName]] \
+      -buffer_cell [expr {$clock ? $clock_root_buffer : $port_buffer}]
+    set iterms [$net getITerms]
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set box [$buffer getBBox]
+  set x [expr {min(max($pin_x, round($spine_x0 * $dbu)), round($spine_x1 * $dbu) - [$box getDX])}]
+  set y [expr {min(max($pin_y, $rows_y0), $rows_y1 - [$box getDY])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  if {!$clock} {
+    $net setDoNotTouch 1
+  }
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers beside their pins"
+
 estimate_parasitics -placement
 read_constraints $sdc_file
 repair_design

@@ -126,6 +126,7 @@ set bump_size 16.0
 # PLACEMENT
 set place_corner slow
 set place_density 0.6
+set port_buffer BUFx3_ASAP7_75t_SL
 set slvt_share_max 32.0
 
 # ROUTING
