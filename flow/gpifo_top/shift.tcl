@@ -13,17 +13,22 @@ flow_hook shift_start
 
 # SHIFT HOLD
 # The tester drives both clock pins in phase during shift, so the crossings
-# between the two domains have hold checks there that func cuts, and the
-# ring_clk tree ends later than the core's. They are repaired here against
-# the shift constraints alone, before the route stage repairs by func.
-estimate_parasitics -placement
+# between the two domains have hold checks there that func cuts. They are
+# repaired here against the shift constraints alone, before the route stage
+# repairs by func. The placement estimate gives the ring_clk pin's net over
+# u_part2 1.08 ns of slew and 280 ps more delay than its extraction, which
+# throws the two trees apart, so the repair works on global-route wires.
+global_route
+estimate_parasitics -global_routing
 read_constraints $shift_sdc_file
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
 check_placement
 flow_hook shift_end
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 read_constraints $shift_sdc_file
 stage_timing_report shift
 stage_save shift
