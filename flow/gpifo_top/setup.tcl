@@ -112,7 +112,6 @@ set insertion_slew_index 3    ;# 20 ps on the slew axis of the partition view
 set partition_clock_tolerance 5.0   ;# ps
 set partition_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set hold_margin 5.0
-set shift_hold_margin 40.0   ;# ps, the ring stop's crossings lost up to 36 ps to extraction
 
 # POWER
 set rail_width 0.018

@@ -21,7 +21,7 @@ flow_hook shift_start
 global_route
 estimate_parasitics -global_routing
 read_constraints $shift_sdc_file
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
