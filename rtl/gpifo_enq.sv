@@ -142,6 +142,8 @@ module gpifo_enq
   logic                    sel_slot0;
   logic                    sel_full;
   logic                    drop0_fills;
+  logic                    evict1_fills;
+  logic                    op_evict1;
 
   // A count of 32 has bit 5 set, so the full test needs no compare after the select.
   always_comb begin
@@ -155,11 +157,17 @@ module gpifo_enq
       sel_id |= onehot[i] ? slot_id[i] : '0;
       sel_count |= onehot[i] ? slot_count[i] : '0;
       sel_top |= onehot[i] && top_mask[i];
-      sel_full |= onehot[i] && (i == 0 ? (slot_count[0][5] || drop0_fills) : slot_count[i][5]);
+      if (i == 0)
+        sel_full |= onehot[0] && (slot_count[0][5] || drop0_fills);
+      else if (i == 1)
+        sel_full |= onehot[1] && (slot_count[1][5] || evict1_fills);
+      else
+        sel_full |= onehot[i] && slot_count[i][5];
     end
   end
 
   assign drop0_fills = op_drop0 && slot_count[0] == 6'd31;
+  assign evict1_fills = op_evict1 && slot_count[1] == 6'd31;
 
   assign any_match = match_vec[0];
   assign sel_slot0 = onehot[0];
@@ -194,11 +202,20 @@ module gpifo_enq
 
   assign evict_low = evict_valid && refill_active && (!slot_valid[0] || evict_rank < slot_pivot[0]);
   assign evict_join = evict_low && !(route_valid && route_dest == DEST_BUFFER);
-  assign evict_accept = evict_valid && !evict_low && evict_allow && (drop0_ok || (!evict_redirect && free_any));
-  assign op_drop0 = evict_accept && drop0_ok;
-  assign op_open_bottom = evict_accept && !drop0_ok;
-  assign evict_id = drop0_ok ? slot_id[0] : free_id;
-  assign evict_pos = drop0_ok ? slot_count[0][4:0] : 5'd0;
+
+  // An entry evicted because it ranks above the lowest pivot can find a new lowest sublist below
+  // it, opened for the eviction just before. It then belongs to the second sublist and is
+  // inserted there, because the new lowest one ends below its rank.
+  logic evict_second;
+
+  assign evict_second = evict_redirect && slot_valid[1] && evict_rank >= slot_pivot[1];
+  assign evict_accept = evict_valid && !evict_low && evict_allow
+                        && (evict_second ? !slot_count[1][5] : (drop0_ok || (!evict_redirect && free_any)));
+  assign op_drop0 = evict_accept && !evict_second && drop0_ok;
+  assign op_evict1 = evict_accept && evict_second;
+  assign op_open_bottom = evict_accept && !evict_second && !drop0_ok;
+  assign evict_id = evict_second ? slot_id[1] : (drop0_ok ? slot_id[0] : free_id);
+  assign evict_pos = evict_second ? slot_count[1][4:0] : (drop0_ok ? slot_count[0][4:0] : 5'd0);
 
   // R4: a refill never takes a sublist that the split engine holds. The ID test and the search
   // for the split sublist are registered, so both operations wait for a cycle without changes.
@@ -248,7 +265,8 @@ module gpifo_enq
       neighbour_touched <= 1'b1;
       array_changed_before <= 1'b1;
     end else begin
-      neighbour_touched <= (route_to_sublist && |(onehot & move_neighbour)) || (op_drop0 && move_neighbour[0]);
+      neighbour_touched <= (route_to_sublist && |(onehot & move_neighbour)) || (op_drop0 && move_neighbour[0])
+                           || (op_evict1 && move_neighbour[1]);
       array_changed_before <= array_changed;
     end
   end
@@ -284,7 +302,7 @@ module gpifo_enq
   logic [4:0] next_pos;
 
   assign route_free = !route_valid || route_taken;
-  assign sel_count_eff = sel_count[4:0] + 5'(sel_slot0 && op_drop0);
+  assign sel_count_eff = sel_count[4:0] + 5'(sel_slot0 && op_drop0) + 5'(onehot[1] && op_evict1);
 
   // R1: a route decided on the old array follows a split written in this cycle.
   assign split_redirect = op_split && match_valid && any_match && |(onehot & split_hit);
@@ -482,7 +500,7 @@ module gpifo_enq
 
   always_comb begin
     for (int i = 0; i < N; i++)
-      base_count[i] = slot_count[i] + 6'(route_to_sublist && onehot[i]) + 6'(i == 0 && op_drop0);
+      base_count[i] = slot_count[i] + 6'(route_to_sublist && onehot[i]) + 6'(i == 0 && op_drop0) + 6'(i == 1 && op_evict1);
     base_pivot0 = (op_drop0 && evict_rank < slot_pivot[0]) ? evict_rank : slot_pivot[0];
   end
 
@@ -558,6 +576,8 @@ module gpifo_enq
       top_max <= evict_rank;
     else if (op_drop0 && !slot_valid[1] && evict_rank > top_max)
       top_max <= evict_rank;
+    else if (op_evict1 && !slot_valid[2] && evict_rank > top_max)
+      top_max <= evict_rank;
     else if (route_load && next_dest == DEST_SUBLIST && sel_top && match_entry.rank > top_max)
       top_max <= match_entry.rank;
   end
@@ -616,6 +636,7 @@ module gpifo_enq
   logic [5:0]              candidate_count;
   logic                    waited;
   logic                    evict_waited;        // an eviction waits for a full lowest sublist
+  logic                    evict_waited_second; // or for a full second one
   logic [N-1:0]            wait_target;
 
   // Rule 1: when the waiting sublist has no free ID and no neighbour with room, the sublist next
@@ -641,6 +662,8 @@ module gpifo_enq
     wait_target = '0;
     if (waited)
       wait_target = onehot & slot_valid;
+    else if (evict_waited && evict_waited_second)
+      wait_target[1] = slot_valid[1];
     else if (evict_waited)
       wait_target[0] = slot_valid[0];
     for (int i = 0; i < N; i++)
@@ -740,10 +763,13 @@ module gpifo_enq
     if (!rst_n) begin
       waited <= 1'b0;
       evict_waited <= 1'b0;
+      evict_waited_second <= 1'b0;
     end else begin
       // A full highest sublist with no ID free for a new one is split or moved like any other.
       waited <= waiting_full && !(want_open_top && free_any);
-      evict_waited <= evict_valid && !evict_accept && !evict_low && slot_valid[0] && slot_count[0][5] && !free_any;
+      evict_waited <= evict_valid && !evict_accept && !evict_low
+                      && (evict_second ? slot_count[1][5] : (slot_valid[0] && slot_count[0][5] && !free_any));
+      evict_waited_second <= evict_second;
     end
   end
 
