@@ -51,6 +51,7 @@ module gpifo_enq
   output logic [SUBLIST_ID_W-1:0] split_claim_new_id,
   output logic [1:0]              split_claim_mode,
   output logic [5:0]              split_claim_neighbour_count,
+  output logic                    split_claim_wait,
   input  logic                    split_pivot_valid,
   input  logic [RANK_W-1:0]       split_pivot,
   input  logic [5:0]              split_low_count,
@@ -643,6 +644,7 @@ module gpifo_enq
   // to the nearest one with room moves first, so entries pass along towards it. The search is
   // registered over two cycles while the insert waits.
   logic [N-1:0] room_vec;
+  logic [N-1:0] chain_vec;
   logic [N-1:0] chain_up;                        // mover below the nearest room above the wait
   logic [N-1:0] chain_down;                      // mover above the nearest room below it
   logic [N-1:0] chain_pick;
@@ -658,6 +660,27 @@ module gpifo_enq
     return vec & ~{1'b0, above[N-1:1]};
   endfunction
 
+  // A move for a waiting insert may fill its neighbour to 31, while a move ahead of any wait
+  // needs a neighbour of 27 or fewer. The waiting case must reach every free place, or a port
+  // stops short of capacity once every sublist holds 28 or more. While some sublist holds 24 or
+  // fewer, a chain runs only towards such a sublist, so that each step carries several entries
+  // instead of one.
+  localparam int ROOM_WAIT = SUBLIST_ENTRIES - 2;
+  localparam int ROOM_AHEAD = SUBLIST_ENTRIES - 5;
+  localparam int ROOM_WIDE = SUBLIST_ENTRIES - 8;
+
+  logic       wide_room;
+  logic [5:0] chain_limit;
+
+  always_ff @(posedge clk) begin
+    logic [N-1:0] wide_vec;
+    for (int i = 0; i < N; i++)
+      wide_vec[i] = slot_valid[i] && slot_count[i] <= 6'(ROOM_WIDE);
+    wide_room <= wide_vec != '0;
+  end
+
+  assign chain_limit = wide_room ? 6'(ROOM_WIDE) : 6'(ROOM_WAIT);
+
   always_comb begin
     wait_target = '0;
     if (waited)
@@ -666,8 +689,10 @@ module gpifo_enq
       wait_target[1] = slot_valid[1];
     else if (evict_waited)
       wait_target[0] = slot_valid[0];
-    for (int i = 0; i < N; i++)
-      room_vec[i] = slot_valid[i] && slot_count[i] <= 6'(SUBLIST_ENTRIES - 5);
+    for (int i = 0; i < N; i++) begin
+      room_vec[i] = slot_valid[i] && slot_count[i] <= 6'(ROOM_WAIT);
+      chain_vec[i] = slot_valid[i] && slot_count[i] <= chain_limit;
+    end
   end
 
   // Whether the waiting sublist can split or move at once is known a cycle late, which a wait of
@@ -690,8 +715,8 @@ module gpifo_enq
       for (int i = 0; i < N - d; i++)
         below_wait[i] = below_wait[i] || below_wait[i+d];
     end
-    up_room = lowest_of(room_vec & above_wait & ~wait_target);
-    down_room = highest_of(room_vec & below_wait & ~wait_target);
+    up_room = lowest_of(chain_vec & above_wait & ~wait_target);
+    down_room = highest_of(chain_vec & below_wait & ~wait_target);
   end
 
   always_ff @(posedge clk) begin
@@ -733,8 +758,11 @@ module gpifo_enq
   // The choice is registered and taken up only while the array keeps its order, so the count
   // read at the claim is current.
 
+  logic chosen_wait;                             // the choice serves a waiting insert or eviction
+
   always_ff @(posedge clk) begin
     chosen <= candidate_onehot;
+    chosen_wait <= wait_target != '0 && (direct_room || chain_pick != '0);
     if (!rst_n)
       candidate_any <= 1'b0;
     else
@@ -775,7 +803,8 @@ module gpifo_enq
 
   // Rule 1: with no free ID the claim names the neighbour with more room instead, and it is made
   // only once such a neighbour exists. A sublist whose halves are still being written is not
-  // claimed again, neither as the one to split nor as a neighbour.
+  // claimed again to be split. It may be the neighbour of the next move, whose pivot waits for the
+  // back half anyway, so a chain of moves overlaps one step with the next.
   logic [N-1:0]            up_vec;
   logic [N-1:0]            down_vec;
   logic [5:0]              up_count;
@@ -786,7 +815,11 @@ module gpifo_enq
   logic                    down_ok;
   logic [SUBLIST_ID_W-1:0] neighbour_id;
   logic                    claim_ok;
+  logic [5:0]              room_limit;
 
+  // A move ahead of any wait evens out the two sublists, so it needs four entries of difference
+  // and never sends them back.
+  assign room_limit = chosen_wait ? 6'(ROOM_WAIT) : 6'(ROOM_AHEAD);
 
   always_comb begin
     up_vec = {chosen[N-2:0], 1'b0} & slot_valid;
@@ -801,8 +834,8 @@ module gpifo_enq
       down_count |= down_vec[i] ? slot_count[i] : '0;
       down_id |= down_vec[i] ? slot_id[i] : '0;
     end
-    up_ok = up_vec != '0 && up_count <= 6'(SUBLIST_ENTRIES - 5) && !(split_back_busy && (up_id == split_back_low_id || up_id == split_back_high_id));
-    down_ok = down_vec != '0 && down_count <= 6'(SUBLIST_ENTRIES - 5) && !(split_back_busy && (down_id == split_back_low_id || down_id == split_back_high_id))
+    up_ok = up_vec != '0 && up_count <= room_limit && (chosen_wait || up_count + 6'd4 <= candidate_count);
+    down_ok = down_vec != '0 && down_count <= room_limit && (chosen_wait || down_count + 6'd4 <= candidate_count)
               && !(down_vec[0] && op_remove);
     if (free_any) begin
       split_claim_mode = MODE_SPLIT;
@@ -827,6 +860,7 @@ module gpifo_enq
   assign split_claim_id = candidate_id;
   assign split_claim_count = candidate_count;
   assign split_claim_new_id = neighbour_id;
+  assign split_claim_wait = chosen_wait;
 
   // FREE LIST UPDATE
   logic allocate;

@@ -105,6 +105,7 @@ module gpifo_part
   logic [SUBLIST_ID_W-1:0] split_claim_new_id;
   logic [1:0]              split_claim_mode;
   logic [5:0]              split_claim_neighbour_count;
+  logic                    split_claim_wait;
   logic [1:0]              split_pivot_mode;
   logic                    split_move_fit;
   logic [5:0]              split_move_base;
@@ -168,6 +169,7 @@ module gpifo_part
     .split_claim_new_id  (split_claim_new_id),
     .split_claim_mode    (split_claim_mode),
     .split_claim_neighbour_count (split_claim_neighbour_count),
+    .split_claim_wait    (split_claim_wait),
     .split_pivot_valid   (split_pivot_valid),
     .split_pivot         (split_pivot),
     .split_low_count     (split_low_count),
@@ -285,6 +287,7 @@ module gpifo_part
     .claim_new_id  (split_claim_new_id),
     .claim_mode    (split_claim_mode),
     .claim_neighbour_count (split_claim_neighbour_count),
+    .claim_wait    (split_claim_wait),
     .low_pending   (split_low_pending),
     .low_outside   (split_low_outside),
     .read_mask     (split_read_mask),

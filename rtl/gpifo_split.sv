@@ -19,6 +19,7 @@ module gpifo_split
   input  logic [SUBLIST_ID_W-1:0] claim_new_id,
   input  logic [1:0]              claim_mode,
   input  logic [5:0]              claim_neighbour_count,
+  input  logic                    claim_wait,
   input  logic                    low_pending,
   input  logic                    low_outside,
 
@@ -85,7 +86,6 @@ module gpifo_split
   back_state_t  back;
   logic [1:0]   front_mode;
   logic [2:0]   sample_index;                // which entry of the sorted first row is the pivot
-  logic [5:0]   move_room;                   // room in the neighbour at the claim
   logic         extreme_used;
   logic [5:0]   first_count;                 // entries counted when the sublist was claimed
   logic [5:0]   total;                       // entries including inserts held since the claim
@@ -205,16 +205,27 @@ module gpifo_split
   // The middle of the first sorted row is taken as the new pivot of a split. A move takes an
   // entry nearer the end that leaves, the nearer the less room the neighbour has. The row is
   // sorted as soon as it is in the store, while the other words may still be out.
+
+  // A move for a waiting insert fills the neighbour up to 31. A move ahead of any wait takes at
+  // most half the difference, so the two sublists end level.
   logic [5:0] claim_room;
   logic [2:0] move_depth;
+  logic       move_wait;
 
   always_comb begin
-    claim_room = claim_neighbour_count <= 6'd29 ? 6'd29 - claim_neighbour_count : 6'd0;
-    if (claim_room >= 6'd16)
+    if (claim_wait)
+      claim_room = claim_neighbour_count <= 6'(E - 1) ? 6'(E - 1) - claim_neighbour_count : 6'd0;
+    else
+      claim_room = claim_count > claim_neighbour_count ? (claim_count - claim_neighbour_count) >> 1 : 6'd0;
+    if (claim_room >= 6'd22)
+      move_depth = 3'd5;
+    else if (claim_room >= 6'd18)
+      move_depth = 3'd4;
+    else if (claim_room >= 6'd15)
       move_depth = 3'd3;
-    else if (claim_room >= 6'd12)
+    else if (claim_room >= 6'd11)
       move_depth = 3'd2;
-    else if (claim_room >= 6'd8)
+    else if (claim_room >= 6'd7)
       move_depth = 3'd1;
     else
       move_depth = 3'd0;
@@ -344,10 +355,21 @@ module gpifo_split
     high_count <= total - low_sum;
   end
 
-  logic too_many;
+  // Too many entries to fit the neighbour, by its count of the cycle before. The pivot then
+  // steps one sample towards the leaving end and the sides are counted again. Past the last
+  // sample the extreme entry is taken.
+  logic       too_many;
+  logic [5:0] live_room;
+  logic [2:0] next_index;
+  logic       last_sample;
+  logic [5:0] moving;
 
+  assign moving = front_mode == MODE_UP ? high_count : low_count;
+  assign live_room = move_base <= 6'(E - 1) ? 6'(E - 1) - move_base : 6'd0;
   assign too_many = front == FRONT_COUNT && settle == 3'd0 && front_mode != MODE_SPLIT && !extreme_used
-                    && (front_mode == MODE_UP ? high_count : low_count) > move_room;
+                    && (moving > live_room || (!move_wait && 7'(moving) + 7'(moving) + 7'(move_base) > 7'(total)));
+  assign last_sample = front_mode == MODE_UP ? sample_index == 3'(ROW_ENTRIES - 1) : sample_index == 3'd0;
+  assign next_index = front_mode == MODE_UP ? sample_index + 3'd1 : sample_index - 3'd1;
   assign pivot_valid = front == FRONT_COUNT && settle == 3'd0 && back == BACK_IDLE && !low_outside
                        && !store_route && !store_evict && !too_many;
 
@@ -406,7 +428,7 @@ module gpifo_split
   always_ff @(posedge clk) begin
     if (idle && claim) begin
       front_mode <= claim_mode;
-      move_room <= claim_room;
+      move_wait <= claim_wait;
       case (claim_mode)
         MODE_UP:   sample_index <= 3'(ROW_ENTRIES - 1) - move_depth;
         MODE_DOWN: sample_index <= move_depth;
@@ -427,9 +449,12 @@ module gpifo_split
       sample_stage <= 2'd3;
       pivot <= sample_out[sample_index];
     end
-    if (idle)
+    if (idle) begin
       extreme_used <= 1'b0;
-    else if (too_many) begin
+    end else if (too_many && !last_sample) begin
+      sample_index <= next_index;
+      pivot <= sample_out[next_index];
+    end else if (too_many) begin
       extreme_used <= 1'b1;
       pivot <= store_extreme;
     end
