@@ -284,15 +284,19 @@ module gpifo_split
   // row. The first row holds the oldest entries, which sit low in a range that is still rising,
   // so its middle split such sublists far off their median.
   localparam int SPREAD_COUNT = 28;
+  localparam int SPREAD_MIN = 25;
 
-  logic spread;
+  // A move out of a sublist of 25 to 27 entries, which a chain of moves leaves behind, is sampled
+  // the same way, with its last entry in place of slot 27.
+  logic       spread;
+  logic [1:0] spread_last;                       // last sample at slot 24 to 27
   logic sample_filled;
 
   always_comb begin
     logic [4:0] slot;
     sample_filled = 1'b1;
     for (int k = 0; k < ROW_ENTRIES; k++) begin
-      slot = k == ROW_ENTRIES - 1 ? 5'(SPREAD_COUNT - 1) : 5'(4 * k);
+      slot = k == ROW_ENTRIES - 1 ? {3'b110, spread_last} : 5'(4 * k);
       sample_in[k] = spread ? store[slot].rank : store[k].rank;
       sample_filled &= spread ? filled[slot] : filled[k];
     end
@@ -436,7 +440,8 @@ module gpifo_split
       endcase
       first_count <= claim_count;
       total <= claim_count;
-      spread <= claim_count >= 6'(SPREAD_COUNT);
+      spread <= claim_count >= 6'(SPREAD_MIN);
+      spread_last <= claim_count >= 6'(SPREAD_COUNT) ? 2'd3 : 2'(claim_count - 6'd1);
     end else begin
       total <= total_next;
     end
