@@ -795,8 +795,11 @@ module gpifo_enq
     end else begin
       // A full highest sublist with no ID free for a new one is split or moved like any other.
       waited <= waiting_full && !(want_open_top && free_any);
+      // An eviction that ranks above the lowest pivot cannot open a new lowest sublist, so it
+      // asks for a split of the full one even while IDs are free. Without this it waited forever.
       evict_waited <= evict_valid && !evict_accept && !evict_low
-                      && (evict_second ? slot_count[1][5] : (slot_valid[0] && slot_count[0][5] && !free_any));
+                      && (evict_second ? slot_count[1][5]
+                                       : (slot_valid[0] && slot_count[0][5] && (!free_any || evict_redirect)));
       evict_waited_second <= evict_second;
     end
   end
