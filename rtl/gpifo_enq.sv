@@ -626,10 +626,10 @@ module gpifo_enq
   end
 
   // SPLIT CANDIDATE
-  // The full sublist that holds up the search is split first, then those nearest to full,
-  // lowest first. Every slot from the split threshold up to 31 stays a candidate, so a split
-  // request never gets lost. A full sublist is split only when an insert waits for it, because
-  // one that was closed by a new ID may never take another entry.
+  // The full sublist that holds up the search is split first, then the highest sublist and
+  // those nearest to full, highest first. Every slot from the split threshold up to 31 stays a
+  // candidate, so a split request never gets lost. A full sublist is split only when an insert
+  // waits for it, because one that was closed by a new ID may never take another entry.
   logic [N-1:0]            candidate_vec;
   logic [N-1:0]            candidate_onehot;
   logic                    candidate_any;
@@ -738,21 +738,26 @@ module gpifo_enq
       chain_pick <= chain_down;
   end
 
+  // The highest sublist is asked to split at 24 rather than 28. Under a rising window of ranks
+  // it takes the most inserts of all, and four places did not cover the split engine's queue.
+  localparam int TOP_THRESHOLD = SPLIT_THRESHOLD - 4;
+
   always_comb begin
     logic [N-1:0] near_vec;
     for (int i = 0; i < N; i++) begin
-      candidate_vec[i] = slot_valid[i] && slot_count[i] >= 6'(SPLIT_THRESHOLD) && !slot_count[i][5]
+      candidate_vec[i] = slot_valid[i] && !slot_count[i][5]
+                         && slot_count[i] >= (top_mask[i] ? 6'(TOP_THRESHOLD) : 6'(SPLIT_THRESHOLD))
                          && !(top_mask[i] && top_rising) && !(i == 0 && bottom_falling);
-      near_vec[i] = candidate_vec[i] && slot_count[i] >= 6'(SPLIT_THRESHOLD + 2);
+      near_vec[i] = candidate_vec[i] && (slot_count[i] >= 6'(SPLIT_THRESHOLD + 2) || top_mask[i]);
     end
     if (wait_target != '0 && direct_room)
       candidate_onehot = wait_target;
     else if (wait_target != '0 && chain_pick != '0)
       candidate_onehot = chain_pick;
     else if (near_vec != '0)
-      candidate_onehot = lowest_of(near_vec);
+      candidate_onehot = highest_of(near_vec);
     else
-      candidate_onehot = lowest_of(candidate_vec);
+      candidate_onehot = highest_of(candidate_vec);
   end
 
   // The choice is registered and taken up only while the array keeps its order, so the count
