@@ -51,6 +51,7 @@ module gpifo_enq
   output logic [SUBLIST_ID_W-1:0] split_claim_new_id,
   output logic [1:0]              split_claim_mode,
   output logic [5:0]              split_claim_neighbour_count,
+  output logic                    split_claim_wait,
   input  logic                    split_pivot_valid,
   input  logic [RANK_W-1:0]       split_pivot,
   input  logic [5:0]              split_low_count,
@@ -142,6 +143,8 @@ module gpifo_enq
   logic                    sel_slot0;
   logic                    sel_full;
   logic                    drop0_fills;
+  logic                    evict1_fills;
+  logic                    op_evict1;
 
   // A count of 32 has bit 5 set, so the full test needs no compare after the select.
   always_comb begin
@@ -155,11 +158,17 @@ module gpifo_enq
       sel_id |= onehot[i] ? slot_id[i] : '0;
       sel_count |= onehot[i] ? slot_count[i] : '0;
       sel_top |= onehot[i] && top_mask[i];
-      sel_full |= onehot[i] && (i == 0 ? (slot_count[0][5] || drop0_fills) : slot_count[i][5]);
+      if (i == 0)
+        sel_full |= onehot[0] && (slot_count[0][5] || drop0_fills);
+      else if (i == 1)
+        sel_full |= onehot[1] && (slot_count[1][5] || evict1_fills);
+      else
+        sel_full |= onehot[i] && slot_count[i][5];
     end
   end
 
   assign drop0_fills = op_drop0 && slot_count[0] == 6'd31;
+  assign evict1_fills = op_evict1 && slot_count[1] == 6'd31;
 
   assign any_match = match_vec[0];
   assign sel_slot0 = onehot[0];
@@ -194,11 +203,20 @@ module gpifo_enq
 
   assign evict_low = evict_valid && refill_active && (!slot_valid[0] || evict_rank < slot_pivot[0]);
   assign evict_join = evict_low && !(route_valid && route_dest == DEST_BUFFER);
-  assign evict_accept = evict_valid && !evict_low && evict_allow && (drop0_ok || (!evict_redirect && free_any));
-  assign op_drop0 = evict_accept && drop0_ok;
-  assign op_open_bottom = evict_accept && !drop0_ok;
-  assign evict_id = drop0_ok ? slot_id[0] : free_id;
-  assign evict_pos = drop0_ok ? slot_count[0][4:0] : 5'd0;
+
+  // An entry evicted because it ranks above the lowest pivot can find a new lowest sublist below
+  // it, opened for the eviction just before. It then belongs to the second sublist and is
+  // inserted there, because the new lowest one ends below its rank.
+  logic evict_second;
+
+  assign evict_second = evict_redirect && slot_valid[1] && evict_rank >= slot_pivot[1];
+  assign evict_accept = evict_valid && !evict_low && evict_allow
+                        && (evict_second ? !slot_count[1][5] : (drop0_ok || (!evict_redirect && free_any)));
+  assign op_drop0 = evict_accept && !evict_second && drop0_ok;
+  assign op_evict1 = evict_accept && evict_second;
+  assign op_open_bottom = evict_accept && !evict_second && !drop0_ok;
+  assign evict_id = evict_second ? slot_id[1] : (drop0_ok ? slot_id[0] : free_id);
+  assign evict_pos = evict_second ? slot_count[1][4:0] : (drop0_ok ? slot_count[0][4:0] : 5'd0);
 
   // R4: a refill never takes a sublist that the split engine holds. The ID test and the search
   // for the split sublist are registered, so both operations wait for a cycle without changes.
@@ -248,7 +266,8 @@ module gpifo_enq
       neighbour_touched <= 1'b1;
       array_changed_before <= 1'b1;
     end else begin
-      neighbour_touched <= (route_to_sublist && |(onehot & move_neighbour)) || (op_drop0 && move_neighbour[0]);
+      neighbour_touched <= (route_to_sublist && |(onehot & move_neighbour)) || (op_drop0 && move_neighbour[0])
+                           || (op_evict1 && move_neighbour[1]);
       array_changed_before <= array_changed;
     end
   end
@@ -284,7 +303,7 @@ module gpifo_enq
   logic [4:0] next_pos;
 
   assign route_free = !route_valid || route_taken;
-  assign sel_count_eff = sel_count[4:0] + 5'(sel_slot0 && op_drop0);
+  assign sel_count_eff = sel_count[4:0] + 5'(sel_slot0 && op_drop0) + 5'(onehot[1] && op_evict1);
 
   // R1: a route decided on the old array follows a split written in this cycle.
   assign split_redirect = op_split && match_valid && any_match && |(onehot & split_hit);
@@ -482,7 +501,7 @@ module gpifo_enq
 
   always_comb begin
     for (int i = 0; i < N; i++)
-      base_count[i] = slot_count[i] + 6'(route_to_sublist && onehot[i]) + 6'(i == 0 && op_drop0);
+      base_count[i] = slot_count[i] + 6'(route_to_sublist && onehot[i]) + 6'(i == 0 && op_drop0) + 6'(i == 1 && op_evict1);
     base_pivot0 = (op_drop0 && evict_rank < slot_pivot[0]) ? evict_rank : slot_pivot[0];
   end
 
@@ -558,6 +577,8 @@ module gpifo_enq
       top_max <= evict_rank;
     else if (op_drop0 && !slot_valid[1] && evict_rank > top_max)
       top_max <= evict_rank;
+    else if (op_evict1 && !slot_valid[2] && evict_rank > top_max)
+      top_max <= evict_rank;
     else if (route_load && next_dest == DEST_SUBLIST && sel_top && match_entry.rank > top_max)
       top_max <= match_entry.rank;
   end
@@ -605,10 +626,10 @@ module gpifo_enq
   end
 
   // SPLIT CANDIDATE
-  // The full sublist that holds up the search is split first, then those nearest to full,
-  // lowest first. Every slot from the split threshold up to 31 stays a candidate, so a split
-  // request never gets lost. A full sublist is split only when an insert waits for it, because
-  // one that was closed by a new ID may never take another entry.
+  // The full sublist that holds up the search is split first, then the highest sublist and
+  // those nearest to full, highest first. Every slot from the split threshold up to 31 stays a
+  // candidate, so a split request never gets lost. A full sublist is split only when an insert
+  // waits for it, because one that was closed by a new ID may never take another entry.
   logic [N-1:0]            candidate_vec;
   logic [N-1:0]            candidate_onehot;
   logic                    candidate_any;
@@ -616,12 +637,14 @@ module gpifo_enq
   logic [5:0]              candidate_count;
   logic                    waited;
   logic                    evict_waited;        // an eviction waits for a full lowest sublist
+  logic                    evict_waited_second; // or for a full second one
   logic [N-1:0]            wait_target;
 
   // Rule 1: when the waiting sublist has no free ID and no neighbour with room, the sublist next
   // to the nearest one with room moves first, so entries pass along towards it. The search is
   // registered over two cycles while the insert waits.
   logic [N-1:0] room_vec;
+  logic [N-1:0] chain_vec;
   logic [N-1:0] chain_up;                        // mover below the nearest room above the wait
   logic [N-1:0] chain_down;                      // mover above the nearest room below it
   logic [N-1:0] chain_pick;
@@ -637,14 +660,39 @@ module gpifo_enq
     return vec & ~{1'b0, above[N-1:1]};
   endfunction
 
+  // A move for a waiting insert may fill its neighbour to 31, while a move ahead of any wait
+  // needs a neighbour of 27 or fewer. The waiting case must reach every free place, or a port
+  // stops short of capacity once every sublist holds 28 or more. While some sublist holds 24 or
+  // fewer, a chain runs only towards such a sublist, so that each step carries several entries
+  // instead of one.
+  localparam int ROOM_WAIT = SUBLIST_ENTRIES - 2;
+  localparam int ROOM_AHEAD = SUBLIST_ENTRIES - 5;
+  localparam int ROOM_WIDE = SUBLIST_ENTRIES - 8;
+
+  logic       wide_room;
+  logic [5:0] chain_limit;
+
+  always_ff @(posedge clk) begin
+    logic [N-1:0] wide_vec;
+    for (int i = 0; i < N; i++)
+      wide_vec[i] = slot_valid[i] && slot_count[i] <= 6'(ROOM_WIDE);
+    wide_room <= wide_vec != '0;
+  end
+
+  assign chain_limit = wide_room ? 6'(ROOM_WIDE) : 6'(ROOM_WAIT);
+
   always_comb begin
     wait_target = '0;
     if (waited)
       wait_target = onehot & slot_valid;
+    else if (evict_waited && evict_waited_second)
+      wait_target[1] = slot_valid[1];
     else if (evict_waited)
       wait_target[0] = slot_valid[0];
-    for (int i = 0; i < N; i++)
-      room_vec[i] = slot_valid[i] && slot_count[i] <= 6'(SUBLIST_ENTRIES - 5);
+    for (int i = 0; i < N; i++) begin
+      room_vec[i] = slot_valid[i] && slot_count[i] <= 6'(ROOM_WAIT);
+      chain_vec[i] = slot_valid[i] && slot_count[i] <= chain_limit;
+    end
   end
 
   // Whether the waiting sublist can split or move at once is known a cycle late, which a wait of
@@ -667,8 +715,8 @@ module gpifo_enq
       for (int i = 0; i < N - d; i++)
         below_wait[i] = below_wait[i] || below_wait[i+d];
     end
-    up_room = lowest_of(room_vec & above_wait & ~wait_target);
-    down_room = highest_of(room_vec & below_wait & ~wait_target);
+    up_room = lowest_of(chain_vec & above_wait & ~wait_target);
+    down_room = highest_of(chain_vec & below_wait & ~wait_target);
   end
 
   always_ff @(posedge clk) begin
@@ -690,28 +738,36 @@ module gpifo_enq
       chain_pick <= chain_down;
   end
 
+  // The highest sublist is asked to split at 24 rather than 28. Under a rising window of ranks
+  // it takes the most inserts of all, and four places did not cover the split engine's queue.
+  localparam int TOP_THRESHOLD = SPLIT_THRESHOLD - 4;
+
   always_comb begin
     logic [N-1:0] near_vec;
     for (int i = 0; i < N; i++) begin
-      candidate_vec[i] = slot_valid[i] && slot_count[i] >= 6'(SPLIT_THRESHOLD) && !slot_count[i][5]
+      candidate_vec[i] = slot_valid[i] && !slot_count[i][5]
+                         && slot_count[i] >= (top_mask[i] ? 6'(TOP_THRESHOLD) : 6'(SPLIT_THRESHOLD))
                          && !(top_mask[i] && top_rising) && !(i == 0 && bottom_falling);
-      near_vec[i] = candidate_vec[i] && slot_count[i] >= 6'(SPLIT_THRESHOLD + 2);
+      near_vec[i] = candidate_vec[i] && (slot_count[i] >= 6'(SPLIT_THRESHOLD + 2) || top_mask[i]);
     end
     if (wait_target != '0 && direct_room)
       candidate_onehot = wait_target;
     else if (wait_target != '0 && chain_pick != '0)
       candidate_onehot = chain_pick;
     else if (near_vec != '0)
-      candidate_onehot = lowest_of(near_vec);
+      candidate_onehot = highest_of(near_vec);
     else
-      candidate_onehot = lowest_of(candidate_vec);
+      candidate_onehot = highest_of(candidate_vec);
   end
 
   // The choice is registered and taken up only while the array keeps its order, so the count
   // read at the claim is current.
 
+  logic chosen_wait;                             // the choice serves a waiting insert or eviction
+
   always_ff @(posedge clk) begin
     chosen <= candidate_onehot;
+    chosen_wait <= wait_target != '0 && (direct_room || chain_pick != '0);
     if (!rst_n)
       candidate_any <= 1'b0;
     else
@@ -740,16 +796,23 @@ module gpifo_enq
     if (!rst_n) begin
       waited <= 1'b0;
       evict_waited <= 1'b0;
+      evict_waited_second <= 1'b0;
     end else begin
       // A full highest sublist with no ID free for a new one is split or moved like any other.
       waited <= waiting_full && !(want_open_top && free_any);
-      evict_waited <= evict_valid && !evict_accept && !evict_low && slot_valid[0] && slot_count[0][5] && !free_any;
+      // An eviction that ranks above the lowest pivot cannot open a new lowest sublist, so it
+      // asks for a split of the full one even while IDs are free. Without this it waited forever.
+      evict_waited <= evict_valid && !evict_accept && !evict_low
+                      && (evict_second ? slot_count[1][5]
+                                       : (slot_valid[0] && slot_count[0][5] && (!free_any || evict_redirect)));
+      evict_waited_second <= evict_second;
     end
   end
 
   // Rule 1: with no free ID the claim names the neighbour with more room instead, and it is made
   // only once such a neighbour exists. A sublist whose halves are still being written is not
-  // claimed again, neither as the one to split nor as a neighbour.
+  // claimed again to be split. It may be the neighbour of the next move, whose pivot waits for the
+  // back half anyway, so a chain of moves overlaps one step with the next.
   logic [N-1:0]            up_vec;
   logic [N-1:0]            down_vec;
   logic [5:0]              up_count;
@@ -760,7 +823,11 @@ module gpifo_enq
   logic                    down_ok;
   logic [SUBLIST_ID_W-1:0] neighbour_id;
   logic                    claim_ok;
+  logic [5:0]              room_limit;
 
+  // A move ahead of any wait evens out the two sublists, so it needs four entries of difference
+  // and never sends them back.
+  assign room_limit = chosen_wait ? 6'(ROOM_WAIT) : 6'(ROOM_AHEAD);
 
   always_comb begin
     up_vec = {chosen[N-2:0], 1'b0} & slot_valid;
@@ -775,8 +842,8 @@ module gpifo_enq
       down_count |= down_vec[i] ? slot_count[i] : '0;
       down_id |= down_vec[i] ? slot_id[i] : '0;
     end
-    up_ok = up_vec != '0 && up_count <= 6'(SUBLIST_ENTRIES - 5) && !(split_back_busy && (up_id == split_back_low_id || up_id == split_back_high_id));
-    down_ok = down_vec != '0 && down_count <= 6'(SUBLIST_ENTRIES - 5) && !(split_back_busy && (down_id == split_back_low_id || down_id == split_back_high_id))
+    up_ok = up_vec != '0 && up_count <= room_limit && (chosen_wait || up_count + 6'd4 <= candidate_count);
+    down_ok = down_vec != '0 && down_count <= room_limit && (chosen_wait || down_count + 6'd4 <= candidate_count)
               && !(down_vec[0] && op_remove);
     if (free_any) begin
       split_claim_mode = MODE_SPLIT;
@@ -801,6 +868,7 @@ module gpifo_enq
   assign split_claim_id = candidate_id;
   assign split_claim_count = candidate_count;
   assign split_claim_new_id = neighbour_id;
+  assign split_claim_wait = chosen_wait;
 
   // FREE LIST UPDATE
   logic allocate;
