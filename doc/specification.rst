@@ -101,10 +101,21 @@ four, and an accepted eviction lowers the lowest pivot in the next cycle, before
 its write reaches the banks. It joins the lowest sublist when that has room,
 and the pivot drops to its rank if that is lower. A full front's eviction into
 a full lowest sublist, or into an empty array, opens a new lowest sublist from
-a free ID instead. An entry evicted because it ranks above the lowest pivot
-waits until the lowest sublist has room. An eviction that waits on a full
-lowest sublist with no free ID makes that sublist the split engine's waiting
-candidate, as an insert does (see Split engine).
+a free ID instead. With no free ID it waits and makes the full sublist the
+split engine's waiting candidate, as an insert does (see Split engine).
+
+An entry evicted because it ranks above the lowest pivot never opens a new
+sublist, because its rank lies inside the range of an existing one. It joins
+the second sublist when it ranks at or above the second pivot, and the lowest
+sublist otherwise. The second case arises when the eviction just before it
+has opened a new lowest sublist below its rank (commit 37281cf). Taken into
+that new sublist, the entry would be refilled into the front while smaller
+entries of the second sublist were still held, and would leave ahead of them.
+When the sublist that it belongs to is full, the eviction waits and makes that
+sublist the waiting candidate whether or not an ID is free (commit e41d47c).
+A full sublist is split only when something waits for it. Before this change
+an eviction named its sublist only when no ID was free, so with free IDs the
+eviction was held for good and the port stopped taking entries.
 
 A waiting eviction can be left behind by a refill grant. While a refill is in
 flight, an eviction that ranks below the new lowest pivot, or finds no sublist
@@ -218,22 +229,29 @@ Split engine
 ~~~~~~~~~~~~
 
 A sublist becomes a split candidate at 28 entries, so four more inserts still
-fit while the engine finishes another split. Candidates hold 28 to 31 entries,
-except a highest sublist that is still taking rising ranks and a lowest one
-that is still taking only evictions (see Capacity). A full sublist is split
-only when an insert or an eviction waits for it, because a sublist closed by a
-new ID may never take another entry.
+fit while the engine finishes another split. The highest sublist becomes one at
+24 entries (commit 0276078). On the sustained workload the window of ranks
+rises, so the highest sublists hold the widest ranges and take most of the
+inserts, and four places did not cover the engine's queue. A candidate holds
+at most 31 entries. A highest sublist that is still taking rising ranks and a
+lowest one that is still taking only evictions are not candidates (see
+Capacity). A full sublist is split only when an insert or an eviction waits for
+it, because a sublist closed by a new ID may never take another entry.
 
 The split engine (``gpifo_split``) works on two splits at once. The front half
 claims a sublist, waits for the inserts already queued for it and reads its
 words into a 32-entry store. It sorts a sample of eight ranks with
 ``gpifo_sort8`` (19 compare-exchange cells in two stages) and takes the middle
-one as the new pivot. A sublist of 28 entries or more, which every candidate
-is, is sampled once a word (slots 0, 4, 8 and so on to 24, and slot 27). The
-first row holds the oldest entries, which sit low in a range that is still
-rising, and its middle split such sublists far off their median (commit
-5b3fea1). A smaller sublist is sampled in its first row, so a claim needs at
-least eight entries. The engine then counts the two halves.
+one as the new pivot. A sublist of 25 entries or more is sampled once a word,
+at slots 0, 4, 8 and so on to 24 and at slot 27. Below 28 entries its last
+entry takes the place of slot 27. The first row holds the oldest entries, which
+sit low in a range that is still rising, and its middle split such sublists
+far off their median (commit 5b3fea1). Sublists of 25 to 27 entries are what a
+chain of moves leaves behind, and with bottom ranks their first rows hold the
+oldest and largest entries, so a move sampled there carried two entries a step
+instead of the room that the neighbour had (commit 0bf7580). A smaller
+sublist is sampled in its first row, so a claim needs at least eight entries.
+The engine then counts the two halves.
 When the pivot array takes the new pivot, the front half hands the store to the
 back half, which packs the halves into words, writes up to two words of each
 half a cycle, and then releases the inserts held for them. The entries below the
@@ -257,18 +275,25 @@ An insert to a full sublist that the engine has not reached waits with
 The candidate is chosen afresh every cycle, in this order:
 
 1. the sublist that an insert or eviction waits for, when it can be split or
-   moved at once (a free ID, or a neighbour with 27 entries or fewer),
-2. otherwise, while something waits, the sublist next to the nearest one with
-   room, on the side of the waiting sublist, so that entries pass along
-   towards the room (the nearer side first, upwards on a tie),
-3. sublists holding 30 or 31 entries, lowest first,
-4. the other candidates, lowest first.
+   moved at once (a free ID, or a neighbour with 30 entries or fewer),
+2. otherwise, while something waits, the next mover of the chain towards room
+   (see Capacity),
+3. the highest sublist and the sublists holding 30 or 31 entries, highest
+   first,
+4. the other candidates, highest first.
+
+Before commit 0276078 groups 3 and 4 were taken lowest first. The highest
+sublists then reached 32 while the engine worked through lower candidates, and
+374 of the 561 lost slots of port 0 on the workload were inserts waiting on a
+full highest sublist.
 
 The choice is registered, and the claim is made in a later cycle in which the
 pivot array did not change, so the count that the claim reads is current. A
-claim also needs a secured destination: a free ID for a split, or else the
-neighbour with more room of the two that hold 27 or fewer and are not being
-written by the back half. Without a destination the sublist stays unclaimed.
+claim also needs a secured destination: a free ID for a split, or else a
+neighbour that may take the move (see Capacity). When both neighbours may, the
+one with fewer entries is taken, the upper one on a tie. Without a destination
+the sublist stays unclaimed. A sublist whose halves the back half is still
+writing is not claimed again.
 
 Sublist ownership
 ~~~~~~~~~~~~~~~~~
@@ -289,6 +314,10 @@ to the engine in that time.
 * A split claims its sublist only once its destination is secured, either a
   free ID or a neighbour with room. Until then the sublist stays unclaimed and
   a refill can take it.
+* The destination of a move may still be written by the back half of the
+  previous move (commit 286a58a). The new pivot waits for the back half in any
+  case, so the two writes never overlap, and a chain of moves overlaps the
+  reads of one step with the writes of the step before.
 * A refill reads its sublist only after the inserts queued for it are written.
 
 Capacity
@@ -324,28 +353,55 @@ and the pivot array has these rules for it:
   and moves the pivot between them. The moved entries go to the neighbour as
   single inserts after its last entry. A full highest sublist with no free ID
   is moved like any other (commit 852e2f3).
-* When neither neighbour of the waiting sublist has room, the sublist next to
-  the nearest one with room moves first, so entries pass along towards it
-  (see the candidate order under Split engine).
+* When neither neighbour of a waiting sublist may take a move, entries pass
+  along a chain of moves towards room, as described below.
 
-The moves are limited as built:
+A move is made either for a wait or ahead of any wait, and the two kinds need
+different room in the neighbour (commit 286a58a):
 
-* A neighbour takes a move only while it holds 27 entries or fewer, and the move
-  goes ahead only if the neighbour then holds at most 31. The test reads the
-  counts of the cycle before, so a move waits for a cycle in which the
-  neighbour took no entry. Otherwise the sublist keeps its entries. Commit
-  852e2f3 raised the margin to 29, and commit 725644a restored 27 because 29
-  pushed the ring reset run past the order window.
-* The pivot of a move is chosen nearer the end that leaves, the less room the
-  neighbour has. When too many entries would still move, the largest (or
-  smallest) entry becomes the pivot and exactly one copy of it moves. A move
-  down at the smallest entry also takes every entry below that pivot, since an
-  insert can reach the store after the pivot was taken (commit d5d047a).
+=========================================  ============================  ===============================
+move                                       neighbour at the claim        entries moved, at most
+=========================================  ============================  ===============================
+for a waiting insert or eviction, or for   30 or fewer                   enough to fill the neighbour
+a chain towards one                                                      to 31
+ahead of any wait                          27 or fewer, and at least     half the difference
+                                           four below the mover
+=========================================  ============================  ===============================
 
-The plan's argument that a chain of moves always ends rests on some sublist
-having room while fewer than capacity entries are held. A sublist with one to
-four free places has room but cannot take a move, so the argument does not hold
-for the design as built, and the capacity runs confirm it (see Rules not met).
+A move ahead of any wait leaves the two sublists about level, so the entries
+are not sent back by the next move. Its bound of 27 is the one that commit
+725644a restored after a bound of 29 for every move had pushed the ring reset
+run past the order window.
+
+A chain runs while something waits, no ID is free and neither neighbour of the
+waiting sublist may take a move. While any sublist holds 24 entries or fewer, the chain
+runs towards the nearest such sublist, and otherwise towards the nearest
+sublist of 30 or fewer. The sublist next to that room, on the side of the
+waiting sublist, moves first, so entries pass along towards the room (the
+nearer side first, upwards on a tie). The bound of 24 makes each step carry
+several entries instead of one.
+
+A move is sized as follows:
+
+* The pivot is first taken among the sorted samples nearer the end that
+  leaves, the nearer the less room the neighbour has.
+* The size is checked against the neighbour's count of the cycle before, so a
+  move waits for a cycle in which the neighbour took no entry.
+* When too many entries would leave, the pivot steps one sample further out
+  and the two sides are counted again. Only past the last sample does the
+  largest (or smallest) entry become the pivot, and exactly one copy of it
+  then moves. A move down at the smallest entry also takes every entry below
+  that pivot, since an insert can reach the store after the pivot was taken
+  (commit d5d047a).
+* A move that no longer fits when the pivot array takes it is dropped, and the
+  sublist keeps its entries.
+
+The argument that a waiting insert always finds room is not a proof. A
+neighbour of 31 takes no move, so one place a sublist can stay unused. With a
+full front the sublists hold at most 1,024 - 64 = 960 entries. If the waiting
+sublist held 32 and every other one 31, they would hold 32 + 31 x 31 = 993, so
+some sublist holds 30 or fewer and a chain can run towards it. The capacity
+and bottom runs still fail on some seeds (see Rules not met).
 
 SRAM contents are never cleared, because a word is read only below the fill
 count, and unused lanes of a word read by the refill path are cleared before
@@ -356,7 +412,8 @@ Hazard rules
 
 The rules below keep the order and the entry count right when operations meet.
 Each is exercised by a directed bench run listed in "Gironde-PIFO design
-review", except the eviction behind a refill, which no bench run targets yet.
+review", except the eviction behind a refill and the eviction into the second
+sublist, which no bench run targets yet.
 
 * **Search correction.** A pivot written while ranks are in either search stage
   is compared with them in the same cycle, and the match vector shifts with the
@@ -382,8 +439,12 @@ review", except the eviction behind a refill, which no bench run targets yet.
   flight, and an insert into a full front waits for a pop.
 * **Eviction.** An eviction lowers the lowest sublist's pivot to its rank, or
   opens a sublist when none exists or the lowest is full.
-* **Split at 28.** Splits are asked for at 28 entries, and an insert to a full
-  sublist waits with its credit withheld.
+* **Eviction above the lowest pivot.** An entry evicted because it ranks above
+  the lowest pivot joins the second sublist when it ranks at or above the
+  second pivot. When its sublist is full it waits, and that sublist becomes the
+  waiting candidate whether or not an ID is free.
+* **Split thresholds.** Splits are asked for at 28 entries, and at 24 for the
+  highest sublist. An insert to a full sublist waits with its credit withheld.
 * **ID rules for capacity.** New IDs for rising, falling and equal ranks, and
   moves through neighbours when no ID is free.
 * **Credits across reset.** Asserting ``rst_n`` also clears every
@@ -399,28 +460,36 @@ review", except the eviction behind a refill, which no bench run targets yet.
 Rules not met
 -------------
 
-The RTL does not meet the rules below. The figures are those that
-``signoff/pending`` lists for the bench's seed 1 on the RTL of commit 5b3fea1.
-The three later changes to the partition (c32b875, b831b29 and d5d047a)
-report the same bench figures.
+The RTL does not meet the rules below. The figures are those of the bench on
+the RTL of commit 0276078, on seed 1 unless other seeds are named. On seed 1
+ten of the twelve runs pass, and the workload and bottom runs fail.
 
-* **Throughput.** The sustained workload lost 28,500 slots per million on the
-  worst port against the limit of 5,000. Inserts wait on full sublists, mostly
-  the highest, while the split engine is busy for 12 to 15 cycles a split
-  (R5, R7). On the RTL of ad63ec2 the loss was 200,650.
-* **Capacity.** Rising, falling and equal ranks reach 1,024 entries, but random
-  ranks reach only about 993 to 1,001, with entries left in the lanes. With the
-  egress stalled, bottom ranks after a fill of 614 random ranks stop at 867 to
-  869 entries, with 94 to 157 a port unsent after 25,000 cycles. A move needs a
-  neighbour with 27 entries or fewer, so a sublist with one to four free places
-  takes no move and that room is never used (R6, S1).
+* **Throughput.** The sustained workload lost 17,800 slots per million on the
+  worst port against the limit of 5,000 (R5, R7). The loss was 28,500 at
+  5b3fea1 and 30,100 after the moves of 286a58a, and splitting the highest
+  sublist at 24 with candidates taken highest first brought it down. Seeds 1
+  to 5 average 18,460. No breakdown of the remaining loss by cause is recorded
+  yet.
+* **Capacity.** On seed 1 the capacity run passes. On seeds 2 and 3 its rising
+  port falls short. At the count check ``OCCUPANCY`` reads 1,004 and 1,007
+  where the bench expects 1,016, the 1,024 entries held less the eight in the
+  output FIFO (R6, S1).
+* **Bottom ranks.** With the egress stalled, the bottom run now sends every
+  entry, but it still fails its count check. About 100 cycles after the last
+  entry leaves the generator, ``OCCUPANCY`` reads 991 and 996 on ports 0 and 1
+  where 1,016 are expected. The remaining entries are still in the lanes,
+  because each step of a chain of one-entry moves takes about 20 cycles (R6,
+  S1).
+* **Order across seeds.** Over seeds 1 to 12 the ring reset run fails its
+  order check on 7 seeds. Each error is an insert that waited in the lanes past
+  ``ORDER_WINDOW`` ("Gironde-PIFO interface", Order). Seed 1 passes.
 * **Refill overflow.** The front and the refill buffer do not overflow as one
   sorted sequence. The front stops taking inserts instead, so the order is kept
   but enqueues stop while the egress is stalled during a refill, even below
   capacity (R3).
 
 The split run, whose replayed seed 2 fill left every partition stuck on the
-RTL of ad63ec2, passes at 5b3fea1.
+RTL of ad63ec2, passes from 5b3fea1 on.
 
 Top
 ---
@@ -812,11 +881,12 @@ statement of work's estimate of about 330,000. The top has been built through
 routing against the partition's views, but its cell count is not recorded in
 the runs.
 
-The timing work on the RTL since then has kept the partition between 94,000
-and 96,000 cells. Synthesis gave 94,071 before commit 1ff8b7a, 95,996 after
-it, 94,708 at commit 725644a, 94,974 at commit 5b3fea1 and 95,977 at commit
-d5d047a, the last change to the partition's function, by the counts in those
-commits.
+The timing and capacity work on the RTL since then has kept the partition
+between 94,000 and 97,000 cells. Synthesis gave 94,071 before commit 1ff8b7a,
+95,996 after it, 94,708 at commit 725644a, 94,974 at commit 5b3fea1, 95,977 at
+commit d5d047a and 96,020 at commit 0276078, the last change to the
+partition's function, by the counts in those commits. The four capacity
+changes before 0276078 gave 95,285 to 96,668.
 
 The largest register groups at ``SUBLISTS`` = 32 are the front (64 x 32 = 2,048
 bits), the split engine's two word stores (2 x 32 x 32 = 2,048), the refill
@@ -995,7 +1065,9 @@ total                                                           about 3.7 (46%)
 ======================  ======================================  ===================
 
 A split leaves two halves of about 14 entries, which reach 28 again after 14
-inserts, so 16 operations are spread over 14 inserts. With the expected share of
+inserts, so 16 operations are spread over 14 inserts. The highest sublist
+splits at 24 into halves of about 12, which reach their thresholds after about
+12 and 16 inserts, so the average stays near 14. With the expected share of
 95% of inserts reaching sublists the total is about 3.5. A move adds a read and
 a write for each entry that leaves, because the moved entries go to the
 neighbour as single inserts. The load per macro is under one half, and the
@@ -1032,8 +1104,8 @@ the workload to run close to the point where no ID is free.
 
 The first workload run, at 160 sublists, gave ``enq_loss_ppm`` 51,450 with 86
 to 92% of inserts reaching sublists, and the loss matched each partition's
-``LOST_SLOTS``. At 32 sublists it was 200,650 on the RTL of ad63ec2 and is
-28,500 at 5b3fea1 (see Rules not met).
+``LOST_SLOTS``. At 32 sublists it was 200,650 on the RTL of ad63ec2, 28,500 at
+5b3fea1 and 17,800 at 0276078 (see Rules not met).
 
 IR drop
 ~~~~~~~
