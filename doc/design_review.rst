@@ -6,16 +6,17 @@ concrete cases through its own rules: area and pin counts against the
 floorplan, timing budgets across the boundary, the clock and power plans, and
 the design's hazards. Every row below is a fault that could be shown with its
 failing case. R1 to R12 came from the first reading, and S1 to S5 from a second
-reading of the plan after those fixes. The fixes are part of "Gironde-PIFO
-specification" and "Gironde-PIFO interface".
+reading of the plan after those fixes. F1 and F2 were found in the RTL by
+simulation. The fixes are part of "Gironde-PIFO specification" and
+"Gironde-PIFO interface".
 
 Each row points at the bench run or layout run that covers it. A bench run is
-named by its ``+test=`` argument, and sign-off runs each with seed 1. The
-failures are those that ``signoff/pending`` lists on the RTL of 5b3fea1. A run
-that the list does not hold is shown as a pass, since CI fails on any other
-failure. The checks that the testbench gained for the second review (commits
-72b607d and 2591beb) have a recorded result only where commit 5b3fea1 names
-their run. "Not yet shown" means that no passing run shows the fix.
+named by its ``+test=`` argument, and sign-off runs each with seed 1. Bench
+results are those of seed 1 on the RTL of 0276078, where the ``workload`` and
+``bottom`` runs fail and the other ten pass. Results on other seeds are marked
+as such. The RTL stress test is not in the repository, and its results are
+those that the commits record. "Not yet shown" means that no passing run shows
+the fix.
 
 First review
 ------------
@@ -39,7 +40,7 @@ First review
      - Both search stages compare their ranks with any pivot written in the
        cycle, and the match vector shifts with the array. The front checks each
        written entry against the lowest pivot and evicts one above it.
-     - ``split``: pass at 5b3fea1
+     - ``split``: pass
    * - R2
      - The refill join opens too late and uses the wrong bound. Rank 1500
        arrives after sublist 1000 to 1019 left the array but before its rows
@@ -70,14 +71,15 @@ First review
        halves are written. A refill never takes a sublist it holds, and a
        split is never claimed in the cycle of a refill grant.
      - ``sublists`` (the lowest sublist filling while the front drains) and
-       ``split``: pass, ``split`` at 5b3fea1
+       ``split``: pass
    * - R5
      - A 33rd insert reaches a full sublist whose split is queued behind
        another. It has no place, and stalling the enqueue stage for it costs
        several cycles a few thousand times per million.
      - moderate
-     - Splits are asked for at 28 entries. An insert to a full sublist waits
-       with ``enq_credit`` withheld and counts as a lost slot.
+     - Splits are asked for at 28 entries, and at 24 for the highest sublist.
+       An insert to a full sublist waits with ``enq_credit`` withheld and
+       counts as a lost slot.
      - ``sublists`` (two full neighbours taking inserts in turn): pass.
        ``workload``: FAIL, see R7.
    * - R6
@@ -86,10 +88,11 @@ First review
        entries, and with random ranks near three quarters of 5,120.
      - serious
      - Partly. New IDs for rising, falling and equal ranks are built. With no
-       free ID, entries move into a neighbour only while it holds 27 or fewer.
-     - ``capacity``: FAIL, random ranks reach about 993 to 1,001 of 1,024,
-       while rising, falling and equal ranks reach 1,024. ``bottom``: FAIL,
-       867 to 869 of 1,024 with 94 to 157 a port unsent after 25,000 cycles.
+       free ID, entries move into a neighbour, for a wait into one of 30 or
+       fewer, and chains pass them towards room (see S1).
+     - ``capacity``: pass. FAIL on seeds 2 and 3, where the rising port's
+       ``OCCUPANCY`` reads 1,004 and 1,007 at the count check against 1,016
+       expected. ``bottom``: FAIL, see S1.
    * - R7
      - The throughput workload drifts. With uniform 16-bit ranks and the
        minimum removed, the queue moves to its largest ranks, the share of
@@ -99,9 +102,9 @@ First review
      - Ranks are drawn from the 8,192 values at and above the last dequeued
        rank, and the bench prints the share of inserts that reach sublists
        beside the loss.
-     - ``workload``: FAIL, ``enq_loss_ppm`` 28,500 against 5,000 at 614
-       entries a port. Inserts wait on full sublists while the split engine
-       is busy.
+     - ``workload``: FAIL, ``enq_loss_ppm`` 17,800 against 5,000 at 614
+       entries a port (28,500 at 5b3fea1). Before 0276078 most of the loss was
+       inserts waiting on a full highest sublist.
    * - R8
      - A reset of one domain breaks the ring handshake. A ring reset clears
        request fields that the core is still reading, so the core writes
@@ -112,7 +115,9 @@ First review
        sees the core reset on its ring side and answers with an error while the
        core is in reset. ``rst_n`` lasts at least three ``ring_clk`` cycles.
      - ``reset_core``, ``reset_ring`` and ``reset_both``, at minimum length, in
-       each cycle of a ring transfer, from a random start state: pass
+       each cycle of a ring transfer, from a random start state: pass.
+       ``reset_ring``: FAIL on 7 of seeds 1 to 12. Each error is an insert
+       that waited in the lanes past the order window.
    * - R9
      - A sender holding eight credits sends in the first cycle after ``rst_n``
        rises. The top's input is still held by its synchronizer, and the entry
@@ -171,13 +176,16 @@ design as built handles them as follows.
        below capacity. If the split has already claimed the sublist, a refill
        of it waits too, and the partition deadlocks.
      - serious
-     - Still open and listed. A split now claims only with its destination
-       secured, so a refill is never blocked, and entries pass along towards
-       the nearest sublist with room. A sublist with one to four free places
-       takes no move, so the chain can still stop.
-     - ``split`` (the replayed seed 2 fill): pass at 5b3fea1. ``capacity``
-       (random ranks, about 993 to 1,001 of 1,024) and ``bottom`` (867 to
-       869): FAIL
+     - Partly fixed, and listed while its runs fail. A split claims only with
+       its destination secured, so a refill is never blocked. A move for a
+       wait takes a neighbour of 30 or fewer, and chains pass entries towards
+       the nearest sublist with room (commit 286a58a).
+     - ``split`` (the replayed seed 2 fill): pass. ``capacity``: pass, FAIL
+       on seeds 2 and 3 (see R6). ``bottom``: FAIL. Every entry is sent, but
+       about 100 cycles after the last one leaves the generator the count
+       check reads ``OCCUPANCY`` 991 and 996 on ports 0 and 1 against 1,016
+       expected, because each step of a chain of one-entry moves takes about
+       20 cycles.
    * - S2
      - The front is full and evicts rank 300 while the lowest sublist (pivot
        500) cannot take it yet. A pop makes room, rank 400 is compared with
@@ -187,8 +195,8 @@ design as built handles them as follows.
        pivot in the front's write-time check, and once accepted it lowers the
        lowest pivot in the next cycle.
      - ``split`` (an eviction meeting later ranks while it waits, built to
-       meet its hazard in 2591beb): pass at 5b3fea1 and in the top's sign-off
-       run on 7f86053. A probe showed that the eviction is accepted in its
+       meet its hazard in 2591beb): pass, and in the top's sign-off run on
+       7f86053. A probe showed that the eviction is accepted in its
        own cycle there, so the waiting path (insert queue over 10 or hold
        queue over 4) is not yet reached by any run
    * - S3
@@ -225,6 +233,50 @@ design as built handles them as follows.
        1, 72b607d): pass in the top's sign-off run on 7f86053. The bench's
        overtaker check still allows ten entries, not eight.
 
+Found in simulation
+-------------------
+
+The RTL stress test found these faults in the partition's RTL after both
+readings of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 18 28
+
+   * - id
+     - case
+     - severity
+     - status
+     - check and result
+   * - F1
+     - The front is full, and an eviction opens a new lowest sublist below the
+       old one. The next entry, evicted because it ranks above the new lowest
+       pivot, also ranks at or above the second pivot, but it is taken into
+       the new lowest sublist. A refill later appends it to the front while
+       smaller entries of the second sublist are still held, and it leaves
+       ahead of them. The stress test reached the case once moves could fill
+       fuller neighbours, but the RTL before that had the same fault.
+     - serious
+     - Fixed. Such an eviction joins the second sublist, or waits for it and
+       makes it the waiting candidate when it is full (commit 37281cf).
+     - RTL stress test: found on seed 7, then seeds 1 to 16 clean of losses,
+       duplicates and order errors. At 0276078 seeds 1 to 16 at a fill of 85%
+       and 1 to 8 at 95% are clean. No bench run targets the case.
+   * - F2
+     - The lowest sublist is full and IDs are free. An entry evicted because
+       it ranks above the lowest pivot cannot open a new lowest sublist, and
+       its wait names the full sublist as a candidate only when no ID is free.
+       Nothing splits the full sublist, so the eviction register holds the
+       entry for good and the port stops taking entries.
+     - serious
+     - Fixed. Such a wait names the full sublist as the waiting candidate
+       whether or not an ID is free (commit e41d47c).
+     - RTL stress test: found on seeds 5 and 16 (a falling fill to 870, then
+       bottom ranks, with 45 entries left in the lanes). Seeds 1 to 32 at a
+       fill of 85% and 1 to 8 at 95% then clean, every run reaching capacity
+       in its bottom phase, and clean again at 0276078. No bench run is shown
+       to reach the case.
+
 Without a fault
 ---------------
 
@@ -248,15 +300,21 @@ The RTL departs from the plan in ways that neither reading has seen:
   cycle,
 * the front holds inserts during a refill,
 * the split engine works on two splits at once,
-* neighbour moves are limited as the specification describes, and the
-  candidate order passes entries towards the nearest sublist with room,
+* a move for a wait fills its neighbour up to 31, a move ahead of any wait
+  evens out the two sublists, and chains pass entries towards the nearest
+  sublist with room,
+* the highest sublist is a split candidate at 24, and candidates are taken
+  highest first,
 * a highest sublist that takes rising ranks is not split at the threshold,
   and the next one opens as soon as it fills,
-* the split pivot is sampled across the sublist instead of from its first row,
+* the split pivot is sampled across the sublist from 25 entries on, instead of
+  from its first row,
 * an insert into the word that the previous insert read skips its own read,
 * an eviction left behind by a refill grant joins the refill buffer, a move
   into the lowest sublist holds it from the claim, and a move down at the
   smallest entry takes the entries below it (commits c32b875, b831b29 and
-  d5d047a, each found by a stress test that is not in the repository).
+  d5d047a, each found by the RTL stress test),
+* an eviction above the lowest pivot may join the second sublist, and its wait
+  names a full sublist as the candidate while IDs are free (F1 and F2).
 
 These changes have not been through the same review yet.
