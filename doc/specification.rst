@@ -113,9 +113,9 @@ that new sublist, the entry would be refilled into the front while smaller
 entries of the second sublist were still held, and would leave ahead of them.
 When the sublist that it belongs to is full, the eviction waits and makes that
 sublist the waiting candidate whether or not an ID is free (commit e41d47c).
-A full sublist is split only when something waits for it. Before this change
-an eviction named its sublist only when no ID was free, so with free IDs the
-eviction was held for good and the port stopped taking entries.
+Before this change an eviction named its sublist only when no ID was free, so
+with free IDs nothing split the sublist, the eviction was held for good and the
+port stopped taking entries.
 
 A waiting eviction can be left behind by a refill grant. While a refill is in
 flight, an eviction that ranks below the new lowest pivot, or finds no sublist
@@ -374,9 +374,9 @@ are not sent back by the next move. Its bound of 27 is the one that commit
 run past the order window.
 
 A chain runs while something waits, no ID is free and neither neighbour of the
-waiting sublist may take a move. While any sublist holds 24 entries or fewer, the chain
-runs towards the nearest such sublist, and otherwise towards the nearest
-sublist of 30 or fewer. The sublist next to that room, on the side of the
+waiting sublist may take a move. While any sublist holds 24 entries or fewer,
+the chain runs towards the nearest such sublist, and otherwise towards the
+nearest sublist of 30 or fewer. The sublist next to that room, on the side of the
 waiting sublist, moves first, so entries pass along towards the room (the
 nearer side first, upwards on a tie). The bound of 24 makes each step carry
 several entries instead of one.
@@ -396,12 +396,12 @@ A move is sized as follows:
 * A move that no longer fits when the pivot array takes it is dropped, and the
   sublist keeps its entries.
 
-The argument that a waiting insert always finds room is not a proof. A
-neighbour of 31 takes no move, so one place a sublist can stay unused. With a
+We argue, without a proof, that a wait always finds room. A neighbour of 31
+takes no move, so one place a sublist can stay unused. With a
 full front the sublists hold at most 1,024 - 64 = 960 entries. If the waiting
 sublist held 32 and every other one 31, they would hold 32 + 31 x 31 = 993, so
-some sublist holds 30 or fewer and a chain can run towards it. The capacity
-and bottom runs still fail on some seeds (see Rules not met).
+some sublist holds 30 or fewer and a chain can run towards it. The bottom run
+still fails, and the capacity run fails on two seeds (see Rules not met).
 
 SRAM contents are never cleared, because a word is read only below the fill
 count, and unused lanes of a word read by the refill path are cleared before
