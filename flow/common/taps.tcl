@@ -46,8 +46,12 @@ proc tap_net_arrival {net} {
   return ""
 }
 
+# Arrivals come from the placement estimate unless a level sets
+# tap_estimate to -global_routing after a global route.
+set tap_estimate -placement
+
 proc tap_pin_arrival {iterm} {
-  estimate_parasitics -placement
+  estimate_parasitics $::tap_estimate
   return [get_property [get_pins [tap_pin_name $iterm]] arrival_max_rise]
 }
 
@@ -192,13 +196,13 @@ proc tap_delay_clock {clock target tolerance masters stages} {
     error "taps: $clock has [llength $roots] tree roots, expected one"
   }
   set root [lindex $roots 0]
-  estimate_parasitics -placement
+  estimate_parasitics $::tap_estimate
   set median [tap_register_median $clock]
   set root_target [expr {[tap_pin_arrival $root] + $target - $median}]
   lassign [[$root getInst] getLocation] x y
   tap_delay_sink $root ${clock}_balance $root_target $tolerance $masters \
     [dict create x $x y $y stages $stages]
-  estimate_parasitics -placement
+  estimate_parasitics $::tap_estimate
   set median [tap_register_median $clock]
   puts [format "clock: %s registers at %.1f ps (median) against %.1f ps" $clock $median $target]
   return $median

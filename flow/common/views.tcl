@@ -202,6 +202,34 @@ proc abstract_exact_pin_edges {lef_file layer_name depth} {
       }
     }
   }
+
+  # The level's own wire on a pin ends at the pin's inner end, so a top wire
+  # that stops on the pin puts its end inside that shape's end-of-line
+  # keep-out, which the router does not check across the abstract. Each pin's
+  # own track is obstructed across the whole strip instead.
+  set die [$block getDieArea]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        foreach strip $strips {
+          lassign $strip x0 y0 x1 y1
+          if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+            continue
+          }
+          if {$y0 == [$die yMin] && $y1 == [$die yMax]} {
+            set track [list $x0 [$box yMin] $x1 [$box yMax]]
+          } else {
+            set track [list [$box xMin] $y0 [$box xMax] $y1]
+          }
+          lappend exact [lmap value $track {microns $value}]
+        }
+      }
+    }
+  }
+
   set strips_um [lmap strip $strips {lmap value $strip {microns $value}}]
   abstract_edit_layer $lef_file $layer_name [list clip_out_of_strips $strips_um] [lsort -unique $exact]
   puts "views: $layer_name obstructed by [llength $exact] shapes along [llength $strips] pin edges"

@@ -22,7 +22,12 @@ flow_hook clock_built
 # its two trees in step at its pins. The spine's two trees must therefore
 # end together too, or every crossing inside the partitions sees the gap.
 # The earlier tree is delayed at its root to the later one's median.
-estimate_parasitics -placement
+# The placement estimate puts ring_clk's run from its corner pin over
+# u_part2 about 300 ps later than extraction does, so the trees are
+# measured, here and in the partition balance below, on global routes.
+global_route
+set tap_estimate -global_routing
+estimate_parasitics -global_routing
 set medians {}
 foreach clock {clk ring_clk} {
   dict set medians $clock [tap_register_median $clock]
@@ -65,7 +70,7 @@ proc spine_median {clock} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set view $partition_views/${partition}_$place_corner.lib
-estimate_parasitics -placement
+estimate_parasitics $tap_estimate
 foreach clock $partition_clock_pins {
   set median [spine_median $clock]
   set insertion [view_insertion $view $clock]
