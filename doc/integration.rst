@@ -87,8 +87,8 @@ A few points about these files:
 * The SDC files source the sign-off installation's helper for clock arrival
   times (``/opt/signoff/sdc.tcl``). A tool that reads them elsewhere needs that
   helper or its own ``at_mean_arrival``.
-* The partition outline (216.0 by 207.36 um) is a trial until RTL freeze. The
-  die follows it and is now 466.56 by 423.36 um.
+* The partition outline (216.0 by 207.36 um) is fixed since RTL freeze at
+  ``0276078``. The die follows it and is 466.56 by 423.36 um.
 
 Clocks and resets
 -----------------

@@ -937,8 +937,22 @@ after the clock tree, detailed placer             61.9%        partition-32-rout
 after routing, detailed placer                    62.7%        partition-32-routed
 ================================================  ===========  ==============================
 
-The floorplan check holds the placed design to 61 +- 2%. The outline is a
-trial until RTL freeze, which fixes it at 61% from the area measured then.
+The floorplan check holds the placed design to 61 +- 2%.
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen at ``0276078``, the last change to ``rtl/``. The partition
+outline is fixed at 216.0 by 207.36 um, a die of 44,789.76 um2 with a core of
+213.84 by 205.2 um (43,880 um2), and the top's die at 466.56 by 423.36 um
+(197,522.8 um2). At ``0276078`` the synthesized cells with scan and the
+macros take 24,381 - 11,008 + 11,236 + 982 = 25,591 um2, which is 58.3% of
+the core, and the placed design reads 61.1% (layout round four). Sized from
+the synthesized figure alone, 61% would ask for a core of 41,953 um2 and an
+outline 207.36 um wide. We keep the outline sized for the placed design, for
+the reason given above: the outline cut from the synthesized figure placed
+at 64.1%. From now on an RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
 
 The macro columns take about 95 um of the width (four macros of 16.72 um, two
 12.96 um channels and a 2.16 um gap between the backs of the middle columns),
@@ -1200,5 +1214,5 @@ the accepted range gives more than the planned 76,000 cells, so 32 comes
 nearest. It also keeps the partition within the roughly 110,000 synthesized
 cells that the sign-off command fits in one level on this machine, which 96 and
 above do not. Capacity is then 1,024 entries a port. Area reduction in the
-pivot array, the split engine and the refill path could let ``SUBLISTS`` rise
-again before RTL freeze.
+pivot array, the split engine and the refill path, which could have let
+``SUBLISTS`` rise again, was not made before RTL freeze.

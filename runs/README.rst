@@ -20,4 +20,8 @@ ci-7f86053 (partition)     7f86053   eco           -64.3      -28.2     +5.1    
 ci-7f86053 (top)           7f86053   eco           +39.1      0         +9.9     --        0      197,520 die
 signoff-7f86053 (top)      7f86053   sign-off      +45.0      0         +8.1     --        412    197,520 die
 signoff-7f86053 (part)     7f86053   sign-off      -52.7      -13.4     -17.2    --        --     44,790 core
+layout-round-four (part)   576f496   sign-off      +11.9      0         +4.9     --        --     44,790 core
+layout-round-four (part)   031a813   eco           +2.8       0         +5.7     --        0      44,790 core
+layout-round-four (top)    031a813   eco           +18.9      0         +8.4     --        0      197,520 die
+layout-round-four (flat)   031a813   flat timing   +2.8       0         +5.7     --        --     --
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================
