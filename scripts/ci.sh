@@ -25,8 +25,8 @@ step() {
 
 # LOCK, DESIGN AND BENCH
 step lock signoff lock
-step bench_top signoff run signoff/gpifo_top.toml --only lock,design,bench --out build/signoff/ci_top_bench
-step bench_part signoff run signoff/gpifo_part.toml --only lock,design,bench --out build/signoff/ci_part_bench
+step bench_top signoff run signoff/gpifo_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench
+step bench_part signoff run signoff/gpifo_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_part_bench
 
 # PARTITION LAYOUT
 step flow_part make LEVEL=gpifo_part THREADS=$THREADS eco abstract picture final
