@@ -15,6 +15,18 @@ flow_hook eco_start
 eco_route_markers $reports $eco_rounds $eco_reach
 flow_hook eco_end
 
+# NET NAMES
+# The clock delay buffers and their output nets share names, which a
+# Verilog reader refuses, so such a net takes a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "eco: net $name renamed ${name}_net"
+  }
+}
+
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 stage_save eco
