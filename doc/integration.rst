@@ -191,35 +191,23 @@ Not signed off yet
 The block is not signed off. The runs so far are listed in ``runs/README.rst``,
 and every open item stands in ``signoff/pending`` with its figure. In short:
 
-* The top has been through the sign-off command with every check but its DRC
-  deck, and the partition through part of it. Two whole runs of the partition
-  were stopped for lack of memory (``runs/signoff-7f86053.rst``).
-* The workload, capacity and bottom-rank bench runs fail on the RTL of
-  d5d047a. The worst port lost 28,500 enqueue slots per million against the
-  limit of 5,000, random ranks reached about 993 to 1,001 of 1,024 entries,
-  and bottom ranks stopped at 867 to 869 entries with 94 to 157 a port unsent.
-* Timing on the layout of 7f86053 (in ps, at SS unless stated):
-
-  =====================  =========  ==========================================
-  scope                  worst      paths
-  =====================  =========  ==========================================
-  partition setup        -64.3      SRAM write data into the macros
-  top setup              +39.1      met
-  flat setup, func       -64.3      the partitions' SRAM write data
-  flat hold, func, FF    -8.6       ``enq1_data`` into the top's input
-  flat hold, shift, FF   -23.8      the ring stop's acknowledge into its
-                                    synchronizer
-  =====================  =========  ==========================================
-
-* Both levels route with 0 violations in the router's check. The sign-off's
-  routing check finds 412 M4 end-of-line keep-out misses at the top beside
-  the mirrored partitions' pin column.
-* The top's ring input pins miss the 0.32 ns slew limit (worst 0.593 ns),
-  because the ring crosses ``u_part2`` with no place for a buffer, and 109
-  top ports have no input or output buffer.
-* The scan shift check passes at both levels on the layout of 7f86053, with
-  every chain starting and ending on a ``clk`` flop.
-* The top's IR drop of 0.49% counts only the top's own cells, because the
-  partition has no recorded sign-off run whose power the top could add.
+* The partition has been through the sign-off command whole once, on the
+  layout of 2537fe0 (``runs/signoff-2537fe0.rst``). Its slack, electrical,
+  routing, DRC, LVS, equivalence, RTL, clock and constraint checks pass, at
+  +3.7 ps of setup (SS) and +5.3 ps of hold (FF). Its IR drop reads
+  1.0104% against 1.0%, fed at the top's drop points from an earlier route.
+* The top passes the sign-off command's electrical, slack and routing checks
+  on the layout of 031a813. It has not been run whole on that layout, with
+  its DRC deck and the partitions' current in its IR drop.
+* The workload and bottom-rank bench runs fail on the RTL of 0276078. The
+  worst port lost 17,800 enqueue slots per million against the limit of
+  5,000, and near capacity the last bottom ranks wait in the lanes for
+  chains of one-entry moves, so the occupancy read and the order window
+  fail. The capacity run passes on seed 1.
+* Flat timing on the layout of 031a813 meets setup (+2.8 ps) and func hold
+  (+5.7 ps at FF), and misses shift hold at FF by 8.1 ps on the ring stop's
+  result data into ``ring_out_data`` in ``u_part0``.
+* Both levels route with 0 violations in the router's check. The scan shift
+  check passes at both levels on the layout of 031a813.
 * SRAM timing and power rest on a typical-only view, so every figure through a
   macro is an estimate.
