@@ -22,11 +22,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 follow the rails. M5 straps run over cells and macros alike and
-# take the macros' M4 bars, on M5 tracks.
+# take the macros' M4 bars, on M5 tracks. At 112 pitches between straps of
+# one net, two clock buffers of the channel on one shared VDD rail midway
+# between straps dropped 7.07 mV, so the straps stand 84 pitches apart.
 set m5 [$tech findLayer M5]
 set m5_track [lindex [[$block findTrackGrid $m5] getGridPatternX 0] 0]
 set m5_pitch [microns [$m5 getPitch]]
-set m5_strap_pitch [expr {112 * $m5_pitch}]
+set m5_strap_pitch [expr {84 * $m5_pitch}]
 set core_left [microns [$core xMin]]
 set m5_first [expr {[microns $m5_track] + ceil(($core_left + 1.0 - [microns $m5_track]) / $m5_pitch) * $m5_pitch}]
 

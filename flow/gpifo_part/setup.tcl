@@ -78,7 +78,7 @@ set ring_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set ring_delay_stages 16
 set hold_margin 5.0
 set slew_margin 10          ;# percent under the limit; sign-off's extraction reads slews up to 3% above ours
-set shift_crossing_hold_margin 100.0   ;# ps of hold uncertainty from clk into ring_clk in shift
+set shift_crossing_hold_margin 130.0   ;# ps of hold uncertainty from clk into ring_clk in shift
 set shift_hold_margin 15.0   ;# the route stage's func repairs move these paths
 
 # PLACEMENT

@@ -22,8 +22,9 @@ stage_read_sdc $shift_sdc_file
 # At the top the two clocks come down long trees that share no path, and
 # flat timing read ring_clk 100 ps behind clk at the partitions' ring
 # registers, by the derates and the corners' differing wire delays alone.
-# Crossings from clk into ring_clk are padded for that here, in the flow
-# only; sign-off keeps the plain uncertainty.
+# Padded by 100 ps, these crossings still missed hold by 8 ps at FF in flat
+# timing, so they are padded by 130 ps here, in the flow only. Sign-off
+# keeps the plain uncertainty.
 set_clock_uncertainty -hold $shift_crossing_hold_margin -from [get_clocks clk] -to [get_clocks ring_clk]
 set block [ord::get_db_block]
 set before {}
