@@ -35,7 +35,10 @@ synth: $(LEVEL_DIR)/synth.v
 # A stage runs again when the content of one of its inputs changes, whatever
 # the dates say. Each stamp holds the checksums of the inputs, and it is
 # rewritten only when they differ, so its date moves only then.
-FLOW_LIBRARY := $(sort $(wildcard flow/common/*.tcl))
+# The views and the picture have scripts of their own in flow/common, which
+# no stage reads.
+FLOW_SCRIPTS := flow/common/views.tcl flow/common/picture.tcl
+FLOW_LIBRARY := $(filter-out $(FLOW_SCRIPTS),$(sort $(wildcard flow/common/*.tcl)))
 LEVEL_FILES := $(FLOW_LIBRARY) flow/$(LEVEL)/setup.tcl $(SDC_FILES) $(LAYOUT_INPUTS)
 
 previous := $(LEVEL_DIR)/synth.v
@@ -58,14 +61,14 @@ VIEWS := $(LEVEL_DIR)/views/$(LEVEL).lef $(VIEW_CORNERS:%=$(LEVEL_DIR)/views/$(L
 export ABSTRACT_FROM
 
 $(foreach view,lef $(VIEW_CORNERS),\
-  $(eval INPUTS_views_$(view) := $(LEVEL_DIR)/$(ABSTRACT_FROM).odb $(LEVEL_FILES)))
+  $(eval INPUTS_views_$(view) := $(LEVEL_DIR)/$(ABSTRACT_FROM).odb flow/common/views.tcl $(LEVEL_FILES)))
 
 .PHONY: abstract
 abstract: $(VIEWS)
 
 # PICTURE
 PICTURE_FROM ?= $(lastword $(STAGES))
-INPUTS_picture := $(LEVEL_DIR)/$(PICTURE_FROM).def $(FLOW_LIBRARY)
+INPUTS_picture := $(LEVEL_DIR)/$(PICTURE_FROM).def flow/common/picture.tcl $(FLOW_LIBRARY)
 
 .PHONY: picture
 picture: $(LEVEL_DIR)/$(LEVEL).png

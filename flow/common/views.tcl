@@ -235,6 +235,99 @@ proc abstract_exact_pin_edges {lef_file layer_name depth} {
   puts "views: $layer_name obstructed by [llength $exact] shapes along [llength $strips] pin edges"
 }
 
+# SUPPLY PIN SEGMENTS
+# A level above draws a block's supply current at the middle of each pin
+# shape. Written whole, a 214 um M6 pin of minimum width would carry its
+# whole share from that one point to the nearest drops, although the block
+# draws it through the cuts down to its own straps, and its own analysis
+# counts the pin from the drops inward. Each supply pin is written as
+# abutting ports instead, split midway between those cuts, so that each
+# port's middle lies near its cut.
+proc supply_pin_cuts {layer_name} {
+  set block [ord::get_db_block]
+  set cuts {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getTopLayer] getName] eq $layer_name} {
+          lappend cuts [lmap value [$box getViaXY] {microns $value}]
+        }
+      }
+    }
+  }
+  return $cuts
+}
+
+proc abstract_split_supply_pins {lef_file layer_name} {
+  set cuts [supply_pin_cuts $layer_name]
+  set channel [open $lef_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set out {}
+  set supply 0
+  set on_layer 0
+  set pins 0
+  set ports 0
+  foreach line $lines {
+    set word [lindex $line 0]
+    if {$word in {PIN OBS} || ($word eq "END" && [llength $line] > 1)} {
+      set supply 0
+    } elseif {$word eq "USE" && [lindex $line 1] in {POWER GROUND}} {
+      set supply 1
+    } elseif {$word eq "LAYER"} {
+      set on_layer [expr {[lindex $line 1] eq $layer_name}]
+    } elseif {$supply && $on_layer && $word eq "RECT"} {
+      lassign [lrange $line 1 4] x0 y0 x1 y1
+      if {$x1 - $x0 < $y1 - $y0} {
+        error "views: supply pin $line is not along x"
+      }
+      set along {}
+      foreach cut $cuts {
+        lassign $cut x y
+        if {$y >= $y0 && $y <= $y1 && $x > $x0 && $x < $x1} {
+          lappend along $x
+        }
+      }
+      set along [lsort -real -unique $along]
+      if {[llength $along] == 0} {
+        error "views: no cut under supply pin $line"
+      }
+      set edges [list $x0]
+      foreach left [lrange $along 0 end-1] right [lrange $along 1 end] {
+        lappend edges [expr {round(($left + $right) / 2.0 * 1000) / 1000.0}]
+      }
+      lappend edges $x1
+      foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+        if {$low != $x0} {
+          lappend out "    END" "    PORT" "      LAYER $layer_name ;"
+        }
+        lappend out [format "        RECT  %.3f %.3f %.3f %.3f ;" $low $y0 $high $y1]
+        incr ports
+      }
+      incr pins
+      continue
+    }
+    lappend out $line
+  }
+  if {$pins == 0} {
+    error "views: no supply pins on $layer_name in $lef_file"
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel [join $out "\n"]
+  close $channel
+  puts "views: $pins supply pins on $layer_name written as $ports ports"
+}
+
 # ABSTRACT
 if {$view eq "lef"} {
   stage_load $::env(ABSTRACT_FROM)
@@ -244,6 +337,9 @@ if {$view eq "lef"} {
   }
   if {[info exists pin_layer]} {
     abstract_exact_pin_edges $build/views/$level.lef.tmp $pin_layer $pin_edge_depth
+  }
+  if {[info exists reserved_layer]} {
+    abstract_split_supply_pins $build/views/$level.lef.tmp $reserved_layer
   }
   file rename -force $build/views/$level.lef.tmp $build/views/$level.lef
   exit
