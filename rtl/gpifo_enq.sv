@@ -13,7 +13,7 @@ module gpifo_enq
   output entry_t                  route_entry,
   output logic [1:0]              route_dest,
   output logic [SUBLIST_ID_W-1:0] route_id,
-  output logic [4:0]              route_pos,
+  output logic [5:0]              route_pos,
   input  logic                    route_taken,
 
   input  logic                    evict_valid,
@@ -300,7 +300,7 @@ module gpifo_enq
   logic       route_load;
   logic [1:0] next_dest;
   logic [SUBLIST_ID_W-1:0] next_id;
-  logic [4:0] next_pos;
+  logic [5:0] next_pos;
 
   assign route_free = !route_valid || route_taken;
   assign sel_count_eff = sel_count[4:0] + 5'(sel_slot0 && op_drop0) + 5'(onehot[1] && op_evict1);
@@ -364,10 +364,31 @@ module gpifo_enq
                        || (split_claim && (chosen[0] || (split_claim_mode == MODE_DOWN && chosen[1])));
   end
 
+  // OVERFLOW INTO A SPLIT
+  // A full sublist that the split engine has claimed for a split, and not yet divided, takes up
+  // to SPLIT_EXTRA more inserts, which the engine keeps beside its store and counts with the
+  // halves. An insert then does not wait for the split to finish. The slot of the claimed
+  // sublist is taken from the choice in the cycle of the claim, so it is known a cycle earlier
+  // than by its ID.
+  localparam int SPLIT_EXTRA = 4;
+
+  logic [N-1:0] extra_hit;
+  logic         extra_ok;
+
+  always_ff @(posedge clk) begin
+    if (split_claim)
+      extra_hit <= op_remove ? {1'b0, chosen[N-1:1]} : chosen;
+    else
+      extra_hit <= split_hit_next;
+  end
+
+  assign extra_ok = split_busy && split_pivot_mode == MODE_SPLIT && !array_changed && !evict_accept
+                    && |(onehot & extra_hit) && sel_count < 6'(SUBLIST_ENTRIES + SPLIT_EXTRA);
+
   always_comb begin
     next_dest = DEST_FRONT;
     next_id = sel_id;
-    next_pos = sel_count_eff;
+    next_pos = {1'b0, sel_count_eff};
     can_go = 1'b1;
     if (decide_join) begin
       next_dest = DEST_BUFFER;
@@ -375,19 +396,22 @@ module gpifo_enq
     end else if (any_match) begin
       next_dest = DEST_SUBLIST;
       if (split_redirect) begin
+        // A half may be full when the split took extra inserts.
         next_id = redirect_high ? split_high_id : split_low_id;
-        next_pos = redirect_high ? split_high_count[4:0] : split_low_count[4:0];
+        next_pos = redirect_high ? split_high_count : split_low_count;
+        can_go = !(redirect_high ? split_high_count[5] : split_low_count[5]);
       end else if (move_redirect) begin
         next_id = to_neighbour ? split_high_id : split_low_id;
         if (to_neighbour)
-          next_pos = neighbour_seen[4:0] + (op_move_up ? split_high_count[4:0] : split_low_count[4:0]);
+          next_pos = {1'b0, neighbour_seen[4:0] + (op_move_up ? split_high_count[4:0] : split_low_count[4:0])};
         else
-          next_pos = op_move_up ? split_low_count[4:0] : split_high_count[4:0];
+          next_pos = {1'b0, op_move_up ? split_low_count[4:0] : split_high_count[4:0]};
       end else if (op_open_top) begin
         next_id = free_id;
-        next_pos = 5'd0;
-      end else begin
-        can_go = !sel_full;
+        next_pos = '0;
+      end else if (sel_full) begin
+        next_pos = sel_count;
+        can_go = extra_ok;
       end
     end
   end
@@ -407,7 +431,7 @@ module gpifo_enq
   end
 
   assign waiting_full = match_valid && any_match && !decide_join && !split_redirect && !move_redirect && sel_full
-                     && !op_open_top;
+                     && !op_open_top && !extra_ok;
 
   // SEARCH CORRECTION
   // R1: both search stages compare their ranks with a pivot written in this cycle, and the

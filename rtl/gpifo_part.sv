@@ -73,7 +73,7 @@ module gpifo_part
   entry_t                  route_entry;
   logic [1:0]              route_dest;
   logic [SUBLIST_ID_W-1:0] route_id;
-  logic [4:0]              route_pos;
+  logic [5:0]              route_pos;          // 32 and up only for the split engine's extra entries
   logic                    route_taken;
   logic                    evict_accept;
   logic                    evict_join;
@@ -341,7 +341,7 @@ module gpifo_part
     .rst_n              (rst_sync_n),
     .push_route_valid   (route_to_sublist && !divert_route),
     .push_route_id      (route_id),
-    .push_route_pos     (route_pos),
+    .push_route_pos     (route_pos[4:0]),
     .push_route_entry   (route_entry),
     .push_route_ready   (queue_route_ready),
     .push_evict_valid   (evict_push_valid && !divert_evict),

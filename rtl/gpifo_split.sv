@@ -39,7 +39,7 @@ module gpifo_split
 
   input  logic                    route_valid,
   input  logic [SUBLIST_ID_W-1:0] route_id,
-  input  logic [4:0]              route_pos,
+  input  logic [5:0]              route_pos,
   input  entry_t                  route_entry,
   output logic                    divert_route,
   output logic                    route_ready,
@@ -66,6 +66,7 @@ module gpifo_split
 
   localparam int E = SUBLIST_ENTRIES;
   localparam int HOLD = 8;
+  localparam int EXTRA = 4;                    // inserts taken beyond a full store
   localparam logic [1:0] KIND_SPLIT = 2'd2;
   localparam logic [1:0] MODE_SPLIT = 2'd0;
   localparam logic [1:0] MODE_UP = 2'd1;      // the entries above the pivot go to the next sublist up
@@ -145,6 +146,9 @@ module gpifo_split
   entry_t       capture_entry [E];
   logic         store_write;
   logic         store_clk;
+  logic         store_extra;
+  entry_t       extra [EXTRA];
+  logic [5:0]   store_total;                 // entries in the store itself
 
   always_comb begin
     logic [1:0] row;
@@ -172,6 +176,8 @@ module gpifo_split
   end
 
   assign store_write = |capture_slot || store_route || store_evict;
+  assign store_extra = store_route && route_pos[5];
+  assign store_total = total[5] ? 6'(E) : total;
 
   logic [5:0] total_next;
 
@@ -191,8 +197,12 @@ module gpifo_split
   );
 
   always_ff @(posedge store_clk) begin
+    for (int k = 0; k < EXTRA; k++) begin
+      if (store_extra && route_pos[1:0] == 2'(k))
+        extra[k] <= route_entry;
+    end
     for (int i = 0; i < E; i++) begin
-      if (store_route && route_pos == 5'(i))
+      if (store_route && route_pos == 6'(i))
         store[i] <= route_entry;
       else if (store_evict && evict_pos == 5'(i))
         store[i] <= evict_entry;
@@ -349,14 +359,28 @@ module gpifo_split
       low_sum += 6'(goes_low[i] && 6'(i) < total);
   end
 
+  // Extra entries that tie with the pivot go high, which is always in range.
+  logic [EXTRA-1:0] extra_below;
+  logic [EXTRA-1:0] extra_low;
+  logic [2:0]       extra_low_sum;
+
+  always_comb begin
+    extra_low_sum = '0;
+    for (int k = 0; k < EXTRA; k++)
+      extra_low_sum += 3'(extra_low[k]);
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < E; i++) begin
       below[i] <= store[i].rank < pivot;
       equal[i] <= store[i].rank == pivot && 6'(i) < total;
     end
+    for (int k = 0; k < EXTRA; k++)
+      extra_below[k] <= extra[k].rank < pivot && total > 6'(E + k);
     goes_low <= sides;
-    low_count <= low_sum;
-    high_count <= total - low_sum;
+    extra_low <= extra_below;
+    low_count <= low_sum + 6'(extra_low_sum);
+    high_count <= total - low_sum - 6'(extra_low_sum);
   end
 
   // Too many entries to fit the neighbour, by its count of the cycle before. The pivot then
@@ -370,10 +394,19 @@ module gpifo_split
 
   assign moving = front_mode == MODE_UP ? high_count : low_count;
   assign live_room = move_base <= 6'(E - 1) ? 6'(E - 1) - move_base : 6'd0;
-  assign too_many = front == FRONT_COUNT && settle == 3'd0 && front_mode != MODE_SPLIT && !extreme_used
-                    && (moving > live_room || (!move_wait && 7'(moving) + 7'(moving) + 7'(move_base) > 7'(total)));
-  assign last_sample = front_mode == MODE_UP ? sample_index == 3'(ROW_ENTRIES - 1) : sample_index == 3'd0;
-  assign next_index = front_mode == MODE_UP ? sample_index + 3'd1 : sample_index - 3'd1;
+  // A split with extra entries can leave more than 32 on one side. The pivot then steps one
+  // sample towards that side. At the first or last sample the side holds at most 24 entries
+  // below (or above) it, four of the ties and the four extra entries, so it always fits.
+  logic split_over;
+  logic step_up;
+
+  assign split_over = low_count > 6'(E) || high_count > 6'(E);
+  assign step_up = front_mode == MODE_UP || (front_mode == MODE_SPLIT && high_count > 6'(E));
+  assign too_many = front == FRONT_COUNT && settle == 3'd0 && !extreme_used
+                    && (front_mode == MODE_SPLIT ? split_over
+                        : (moving > live_room || (!move_wait && 7'(moving) + 7'(moving) + 7'(move_base) > 7'(total))));
+  assign last_sample = step_up ? sample_index == 3'(ROW_ENTRIES - 1) : sample_index == 3'd0;
+  assign next_index = step_up ? sample_index + 3'd1 : sample_index - 3'd1;
   assign pivot_valid = front == FRONT_COUNT && settle == 3'd0 && back == BACK_IDLE && !low_outside
                        && !store_route && !store_evict && !too_many;
 
@@ -389,8 +422,8 @@ module gpifo_split
     end else begin
       words_due <= (words_due & ~captured) | (read_mask & read_grant);
       filled <= filled | capture_slot;
-      if (store_route)
-        filled[route_pos] <= 1'b1;
+      if (store_route && !route_pos[5])
+        filled[route_pos[4:0]] <= 1'b1;
       if (store_evict)
         filled[evict_pos] <= 1'b1;
       case (front)
@@ -459,7 +492,7 @@ module gpifo_split
     end else if (too_many && !last_sample) begin
       sample_index <= next_index;
       pivot <= sample_out[next_index];
-    end else if (too_many) begin
+    end else if (too_many && front_mode != MODE_SPLIT) begin
       extreme_used <= 1'b1;
       pivot <= store_extreme;
     end
@@ -496,7 +529,7 @@ module gpifo_split
   always_ff @(posedge back_clk) begin
     back_store <= store;
     back_low <= move_kept ? '1 : goes_low;
-    back_total <= total;
+    back_total <= store_total;
     back_low_id <= low_id;
     back_high_id <= high_id;
     back_mode <= move_kept ? MODE_SPLIT : front_mode;
@@ -630,6 +663,30 @@ module gpifo_split
 
   logic hold_release;
 
+  // The extra entries of a split wait in the hold queue, behind the words of their halves.
+  logic [SUBLIST_ID_W-1:0] extra_id [EXTRA];
+  logic [4:0]              extra_pos [EXTRA];
+  logic [3:0]              extra_count;
+
+  always_comb begin
+    logic [4:0] low_next;
+    logic [4:0] high_next;
+    low_next = 5'(low_sum);
+    high_next = 5'(store_total - low_sum);
+    extra_count = '0;
+    for (int k = 0; k < EXTRA; k++) begin
+      extra_id[k] = extra_low[k] ? low_id : high_id;
+      extra_pos[k] = extra_low[k] ? low_next : high_next;
+      if (total > 6'(E + k)) begin
+        extra_count = extra_count + 4'd1;
+        if (extra_low[k])
+          low_next = low_next + 5'd1;
+        else
+          high_next = high_next + 5'd1;
+      end
+    end
+  end
+
   assign take_hold_route = hold_route && route_ready;
   assign hold_release = back == BACK_RELEASE && !push_valid && hold_count != 4'd0;
   assign release_valid = (back != BACK_IDLE && push_valid) || hold_release;
@@ -640,9 +697,13 @@ module gpifo_split
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < HOLD; j++) begin
-      if (take_hold_route && hold_base == 4'(j)) begin
+      if (pivot_accept && j < EXTRA) begin
+        hold_id[j] <= extra_id[j % EXTRA];
+        hold_pos[j] <= extra_pos[j % EXTRA];
+        hold_entry[j] <= extra[j % EXTRA];
+      end else if (take_hold_route && hold_base == 4'(j)) begin
         hold_id[j] <= route_id;
-        hold_pos[j] <= route_pos;
+        hold_pos[j] <= route_pos[4:0];
         hold_entry[j] <= route_entry;
       end else if (hold_evict && hold_base + 4'(take_hold_route) == 4'(j)) begin
         hold_id[j] <= evict_id;
@@ -665,7 +726,10 @@ module gpifo_split
       pend_valid <= '0;
       hold_count <= '0;
     end else begin
-      hold_count <= hold_base + 4'(take_hold_route) + 4'(hold_evict);
+      if (pivot_accept)
+        hold_count <= front_mode == MODE_SPLIT ? extra_count : 4'd0;
+      else
+        hold_count <= hold_base + 4'(take_hold_route) + 4'(hold_evict);
       for (int c = 0; c < 4; c++) begin
         if (write_grant[c])
           pend_valid[c] <= 1'b0;
@@ -718,7 +782,7 @@ module gpifo_split
         step_used[k] <= 6'(k) < total;
         step_low[k] <= move_kept || goes_low[k];
       end
-      last_step <= 5'd7 >= 5'(total - 6'd1);
+      last_step <= 5'd7 >= 5'(store_total - 6'd1);
     end else if (advance && back inside {BACK_DIST, BACK_FLUSH}) begin
       for (int k = 0; k < ROW_ENTRIES; k++) begin
         step_used[k] <= 6'({step + 2'd1, 3'(k)}) < back_total;
