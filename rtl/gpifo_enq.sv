@@ -650,10 +650,11 @@ module gpifo_enq
   end
 
   // SPLIT CANDIDATE
-  // The full sublist that holds up the search is split first, then the highest sublist and
-  // those nearest to full, highest first. Every slot from the split threshold up to 31 stays a
-  // candidate, so a split request never gets lost. A full sublist is split only when an insert
-  // waits for it, because one that was closed by a new ID may never take another entry.
+  // The full sublist that holds up the search is split first, then the candidates nearest to
+  // full, highest first. The highest sublist counts four entries fuller than it is, because it
+  // takes the most inserts. Every slot from the split threshold up to 31 stays a candidate, so
+  // a split request never gets lost. A full sublist is split only when an insert waits for it,
+  // because one that was closed by a new ID may never take another entry.
   logic [N-1:0]            candidate_vec;
   logic [N-1:0]            candidate_onehot;
   logic                    candidate_any;
@@ -762,35 +763,52 @@ module gpifo_enq
       chain_pick <= chain_down;
   end
 
-  // The highest sublist is asked to split at 24 rather than 28. Under a rising window of ranks
-  // it takes the most inserts of all, and four places did not cover the split engine's queue.
-  localparam int TOP_THRESHOLD = SPLIT_THRESHOLD - 4;
+  // The highest sublist is asked to split at 20 rather than 28. Under a rising window of ranks
+  // it takes the most inserts of all, and four or eight places did not cover the split engine's
+  // queue.
+  localparam int TOP_THRESHOLD = SPLIT_THRESHOLD - 8;
 
   always_comb begin
-    logic [N-1:0] near_vec;
+    logic [N-1:0] tier1;
+    logic [N-1:0] tier2;
+    logic [N-1:0] tier3;
+    logic [6:0]   urgency;
     for (int i = 0; i < N; i++) begin
       candidate_vec[i] = slot_valid[i] && !slot_count[i][5]
                          && slot_count[i] >= (top_mask[i] ? 6'(TOP_THRESHOLD) : 6'(SPLIT_THRESHOLD))
                          && !(top_mask[i] && top_rising) && !(i == 0 && bottom_falling);
-      near_vec[i] = candidate_vec[i] && (slot_count[i] >= 6'(SPLIT_THRESHOLD + 2) || top_mask[i]);
+      urgency = 7'(slot_count[i]) + (top_mask[i] ? 7'd4 : 7'd0);
+      tier1[i] = candidate_vec[i] && urgency >= 7'd31;
+      tier2[i] = candidate_vec[i] && urgency >= 7'd30;
+      tier3[i] = candidate_vec[i] && urgency >= 7'd29;
     end
     if (wait_target != '0 && direct_room)
       candidate_onehot = wait_target;
     else if (wait_target != '0 && chain_pick != '0)
       candidate_onehot = chain_pick;
-    else if (near_vec != '0)
-      candidate_onehot = highest_of(near_vec);
+    else if (tier1 != '0)
+      candidate_onehot = highest_of(tier1);
+    else if (tier2 != '0)
+      candidate_onehot = highest_of(tier2);
+    else if (tier3 != '0)
+      candidate_onehot = highest_of(tier3);
     else
       candidate_onehot = highest_of(candidate_vec);
   end
 
   // The choice is registered and taken up only while the array keeps its order, so the count
-  // read at the claim is current.
+  // read at the claim is current. A split written in the cycle of the choice shifts it with the
+  // array, so the engine can claim again in the cycle after a split.
 
   logic chosen_wait;                             // the choice serves a waiting insert or eviction
 
   always_ff @(posedge clk) begin
-    chosen <= candidate_onehot;
+    for (int i = 0; i < N; i++) begin
+      if (op_split && !split_keep[i])
+        chosen[i] <= !split_new[i] && candidate_onehot[(i + N - 1) % N];
+      else
+        chosen[i] <= candidate_onehot[i];
+    end
     chosen_wait <= wait_target != '0 && (direct_room || chain_pick != '0);
     if (!rst_n)
       candidate_any <= 1'b0;
@@ -887,7 +905,16 @@ module gpifo_enq
     end
   end
 
-  assign split_claim = split_idle && candidate_any && candidate_rows && claim_ok && !array_changed && !op_open_bottom
+  logic split_changed;                           // the last change was a split, which the choice follows
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      split_changed <= 1'b0;
+    else
+      split_changed <= op_split;
+  end
+
+  assign split_claim = split_idle && candidate_any && candidate_rows && claim_ok && (!array_changed || split_changed) && !op_open_bottom
                        && !op_open_top && !(chosen[0] && op_remove) && !(split_back_busy && (candidate_id == split_back_low_id || candidate_id == split_back_high_id));
   assign split_claim_id = candidate_id;
   assign split_claim_count = candidate_count;

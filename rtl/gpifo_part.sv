@@ -266,7 +266,17 @@ module gpifo_part
   logic                    split_done;
   logic                    route_to_sublist;
 
+  logic       split_claim_pending;
+  logic       split_query_pending;
+  logic [7:0] split_pending_macros;
+
+  // While the engine is idle the banks are asked about the sublist it may claim, so a claim
+  // with nothing queued, in flight or being pushed for it goes straight to its reads.
   assign route_to_sublist = route_valid && route_dest == DEST_SUBLIST;
+  assign split_claim_pending = split_query_pending
+                               || (route_to_sublist && route_id == split_claim_id)
+                               || (evict_push_valid && evict_push_id == split_claim_id);
+  assign split_low_pending = split_query_pending;
   assign split_low_outside = (route_to_sublist && route_id == split_low_id)
                              || (evict_push_valid && evict_push_id == split_low_id);
 
@@ -289,6 +299,8 @@ module gpifo_part
     .claim_neighbour_count (split_claim_neighbour_count),
     .claim_wait    (split_claim_wait),
     .low_pending   (split_low_pending),
+    .claim_pending (split_claim_pending),
+    .pending_macros (split_pending_macros),
     .low_outside   (split_low_outside),
     .read_mask     (split_read_mask),
     .read_grant    (split_read_grant),
@@ -354,8 +366,9 @@ module gpifo_part
     .push_release_entry (split_release_entry),
     .push_release_ready (split_release_ready),
     .queue_count        (queue_count),
-    .query_split_id     (split_low_id),
-    .split_id_pending   (split_low_pending),
+    .query_split_id     (split_idle ? split_claim_id : split_low_id),
+    .split_id_pending   (split_query_pending),
+    .split_pending_macros (split_pending_macros),
     .query_refill_id    (refill_sublist),
     .refill_id_pending  (refill_id_pending),
     .refill_read_mask   (refill_read_mask),

@@ -21,6 +21,8 @@ module gpifo_split
   input  logic [5:0]              claim_neighbour_count,
   input  logic                    claim_wait,
   input  logic                    low_pending,
+  input  logic                    claim_pending,
+  input  logic [7:0]              pending_macros,
   input  logic                    low_outside,
 
   output logic [7:0]              read_mask,
@@ -411,7 +413,25 @@ module gpifo_split
                        && !store_route && !store_evict && !too_many;
 
   // FRONT CONTROL
-  assign read_mask = front == FRONT_READ ? words_wanted : '0;
+  // While inserts for the sublist are still written, the words that they do not touch are
+  // read already. The mask of touched words is a cycle old, which is safe because no new insert
+  // for the sublist reaches the banks after the claim.
+  logic [7:0] pending_seen;
+  logic       drain_seen;
+
+  always_ff @(posedge clk) begin
+    pending_seen <= pending_macros;
+    drain_seen <= front == FRONT_DRAIN;
+  end
+
+  always_comb begin
+    if (front == FRONT_READ)
+      read_mask = words_wanted;
+    else if (front == FRONT_DRAIN && drain_seen)
+      read_mask = words_wanted & ~pending_seen;
+    else
+      read_mask = '0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -429,15 +449,15 @@ module gpifo_split
       case (front)
         FRONT_IDLE: begin
           if (claim) begin
-            front <= FRONT_DRAIN;
+            front <= claim_pending ? FRONT_DRAIN : FRONT_READ;
             filled <= '0;
+            words_wanted <= words_of(claim_id[1:0], claim_count);
           end
         end
         FRONT_DRAIN: begin
-          if (!low_pending) begin
+          words_wanted <= words_wanted & ~read_grant;
+          if (!low_pending)
             front <= FRONT_READ;
-            words_wanted <= words_of(low_id[1:0], first_count);
-          end
         end
         FRONT_READ: begin
           words_wanted <= words_wanted & ~read_grant;

@@ -23,6 +23,7 @@ module gpifo_sublist_ctl
 
   input  logic [SUBLIST_ID_W-1:0] query_split_id,
   output logic                    split_id_pending,
+  output logic [7:0]              split_pending_macros,
   input  logic [SUBLIST_ID_W-1:0] query_refill_id,
   output logic                    refill_id_pending,
 
@@ -342,13 +343,18 @@ module gpifo_sublist_ctl
   always_comb begin
     split_id_pending = 1'b0;
     refill_id_pending = 1'b0;
+    split_pending_macros = '0;
     for (int j = 0; j < DEPTH; j++) begin
       split_id_pending |= 5'(j) < queue_count && queue_id[j] == query_split_id;
       refill_id_pending |= 5'(j) < queue_count && queue_id[j] == query_refill_id;
+      if (5'(j) < queue_count && queue_id[j] == query_split_id)
+        split_pending_macros[macro_of(queue_id[j][1:0], queue_pos[j][4:2])] = 1'b1;
     end
     for (int m = 0; m < MACROS; m++) begin
       split_id_pending |= (kind_read[m] == KIND_INSERT && insert_addr_read[m] == query_split_id)
                           || (kind_held[m] == KIND_INSERT && insert_addr_held[m] == query_split_id);
+      split_pending_macros[m] |= (kind_read[m] == KIND_INSERT && insert_addr_read[m] == query_split_id)
+                                 || (kind_held[m] == KIND_INSERT && insert_addr_held[m] == query_split_id);
       refill_id_pending |= (kind_read[m] == KIND_INSERT && insert_addr_read[m] == query_refill_id)
                            || (kind_held[m] == KIND_INSERT && insert_addr_held[m] == query_refill_id);
     end
