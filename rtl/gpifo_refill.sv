@@ -54,9 +54,10 @@ module gpifo_refill
   logic [5:0]              buffer_fill;
   logic                    released;
 
-  // Start when the front runs low, and raise the reads above inserts when it is nearly empty.
+  // Start when the front runs low, and raise the reads above inserts for as long as it stays
+  // low. Full sublists of equal ranks need the whole refill time to keep the front fed.
   assign want = !active && front_fill < 7'd32;
-  assign read_urgent = front_fill < 7'd16;
+  assign read_urgent = front_fill < 7'd32;
   assign room = reserved < 6'(B);
   assign sublist_id = sublist_id_q;
 
