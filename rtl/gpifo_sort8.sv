@@ -40,28 +40,29 @@ module gpifo_sort8 #(
         end
       end
     end
-
-    layer3 = layer2;
-    for (int i = 1; i < 8; i += 4) begin
-      if (greater(layer2[i], layer2[i+1])) begin
-        layer3[i] = layer2[i+1];
-        layer3[i+1] = layer2[i];
-      end
-    end
   end
 
+  // The third layer of the four-entry sorts is taken after the register. Its inputs in the
+  // split engine come through the sample select, which left too little of the cycle for three.
   always_ff @(posedge clk) begin
     if (advance)
-      middle <= layer3;
+      middle <= layer2;
   end
 
   // SECOND STAGE
   always_comb begin
-    layer4 = middle;
+    layer3 = middle;
+    for (int i = 1; i < 8; i += 4) begin
+      if (greater(middle[i], middle[i+1])) begin
+        layer3[i] = middle[i+1];
+        layer3[i+1] = middle[i];
+      end
+    end
+    layer4 = layer3;
     for (int i = 0; i < 4; i++) begin
-      if (greater(middle[i], middle[i+4])) begin
-        layer4[i] = middle[i+4];
-        layer4[i+4] = middle[i];
+      if (greater(layer3[i], layer3[i+4])) begin
+        layer4[i] = layer3[i+4];
+        layer4[i+4] = layer3[i];
       end
     end
 
