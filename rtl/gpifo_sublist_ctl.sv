@@ -188,7 +188,12 @@ module gpifo_sublist_ctl
     for (int m = 0; m < MACROS; m++) begin
       // Forward the last word written to this macro, which is newer than a read taken before it.
       merged[m] = (last_valid[m] && last_addr[m] == insert_addr_held[m]) ? last_data[m] : read_data[m];
-      merged[m][32 * insert_lane_held[m] +: 32] = insert_entry_held[m];
+      // Each lane has its own compare. A part-select at a variable offset reaches the mutant
+      // netlist as a select that starts below bit 0, which the simulator reads from bit 0 instead.
+      for (int lane = 0; lane < 4; lane++) begin
+        if (insert_lane_held[m] == 2'(lane))
+          merged[m][32 * lane +: 32] = insert_entry_held[m];
+      end
 
       macro_write[m] = write_back[m] || split_write_any[m];
       write_data[m] = merged[m];
