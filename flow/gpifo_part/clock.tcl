@@ -28,6 +28,57 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 set_propagated_clock [all_clocks]
 flow_hook clock_built
 
+# STRAY REGISTERS
+# The tree builder can leave a register far from the buffer of its cluster.
+# One placed 20 um from its BUFx12f, with the cluster's other 27 registers
+# within 6 um, read 90 ps of clock slew at TT after routing, against the
+# limit of 60. A register that far from its leaf buffer moves to the nearest
+# leaf buffer of the same clock net, before the tree is timed.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName] -> root]} {
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        lassign [$term getAvgXY] found x y
+        dict lappend leaves $root [list [$term getNet] $x $y]
+      }
+    }
+  }
+}
+set limit [expr {round($clock_stray_distance * [$block getDbUnitsPerMicron])}]
+set moved 0
+dict for {root drivers} $leaves {
+  foreach driver $drivers {
+    lassign $driver net x y
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$term getAvgXY] found sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance <= $limit} {
+        continue
+      }
+      set best $net
+      set best_distance $distance
+      foreach other $drivers {
+        lassign $other other_net other_x other_y
+        set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne $net} {
+        $term disconnect
+        $term connect $best
+        incr moved
+      }
+    }
+  }
+}
+puts "clock: $moved registers moved to a nearer leaf buffer"
+
 estimate_parasitics -placement
 set flop_arrivals {}
 foreach pin [all_registers -clock_pins -edge_triggered] {

@@ -68,6 +68,7 @@ set routed_stages {route eco}
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_stray_distance 16.0   ;# um from a register to its leaf buffer
 set sram_clock_advance 50.0   ;# ps ahead of the flops
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_buffer_delay 35.0    ;# ps of that buffer into a macro clock pin at SS
