@@ -12,11 +12,12 @@ simulation. The fixes are part of "Gironde-PIFO specification" and
 
 Each row points at the bench run or layout run that covers it. A bench run is
 named by its ``+test=`` argument, and sign-off runs each with seed 1. Bench
-results are those of seed 1 on the RTL of 0276078, where the ``workload`` and
-``bottom`` runs fail and the other ten pass. Results on other seeds are marked
-as such. The RTL stress test is not in the repository, and its results are
-those that the commits record. "Not yet shown" means that no passing run shows
-the fix.
+results are those of seed 1 on the RTL of 79c62dd, which is the frozen RTL of
+0276078 with the five later changes listed in the specification (RTL freeze).
+There the ``bottom`` and ``reset_ring`` runs fail and the other ten pass.
+Results on other seeds, and those of 0276078, are marked as such. The RTL
+stress test is not in the repository, and its results are those that the
+commits record. "Not yet shown" means that no passing run shows the fix.
 
 First review
 ------------
@@ -77,11 +78,12 @@ First review
        another. It has no place, and stalling the enqueue stage for it costs
        several cycles a few thousand times per million.
      - moderate
-     - Splits are asked for at 28 entries, and at 24 for the highest sublist.
-       An insert to a full sublist waits with ``enq_credit`` withheld and
-       counts as a lost slot.
+     - Splits are asked for at 28 entries, and at 20 for the highest sublist
+       (commit d9110a8). A sublist held for a split takes up to four inserts
+       beyond 32 (commit d2c2f9f). Any other insert to a full sublist waits
+       with ``enq_credit`` withheld and counts as a lost slot.
      - ``sublists`` (two full neighbours taking inserts in turn): pass.
-       ``workload``: FAIL, see R7.
+       ``workload``: pass on seed 1, FAIL on seed 5, see R7.
    * - R6
      - Sublist IDs run out long before capacity. With rising, falling or equal
        ranks each split leaves 16 entries behind, so IDs are gone at 2,640
@@ -90,9 +92,9 @@ First review
      - Partly. New IDs for rising, falling and equal ranks are built. With no
        free ID, entries move into a neighbour, for a wait into one of 30 or
        fewer, and chains pass them towards room (see S1).
-     - ``capacity``: pass. FAIL on seeds 2 and 3, where the rising port's
-       ``OCCUPANCY`` reads 1,004 and 1,007 at the count check against 1,016
-       expected. ``bottom``: FAIL, see S1.
+     - ``capacity``: pass on seeds 1 and 3. FAIL on seed 2, where the rising
+       port holds 1,011 at the count check against 1,016 expected (seeds 2
+       and 3 failed at 0276078). ``bottom``: FAIL, see S1.
    * - R7
      - The throughput workload drifts. With uniform 16-bit ranks and the
        minimum removed, the queue moves to its largest ranks, the share of
@@ -102,9 +104,12 @@ First review
      - Ranks are drawn from the 8,192 values at and above the last dequeued
        rank, and the bench prints the share of inserts that reach sublists
        beside the loss.
-     - ``workload``: FAIL, ``enq_loss_ppm`` 17,800 against 5,000 at 614
-       entries a port (28,500 at 5b3fea1). Before 0276078 most of the loss was
-       inserts waiting on a full highest sublist.
+     - ``workload``: pass, ``enq_loss_ppm`` 4,250 against 5,000 at 614
+       entries a port. Seeds 1 to 8 give 2,850 to 5,150, and seed 5 fails.
+       At 0276078 they gave 16,250 to 21,850 (17,800 on seed 1). The ranks
+       reach 65,535 after about 8,000 cycles and all loss falls before that,
+       so the figure averages the rising phase with equal ranks (specification,
+       Rules not met).
    * - R8
      - A reset of one domain breaks the ring handshake. A ring reset clears
        request fields that the core is still reading, so the core writes
@@ -114,10 +119,12 @@ First review
      - Field registers have no reset and load only on the handshake. Each stop
        sees the core reset on its ring side and answers with an error while the
        core is in reset. ``rst_n`` lasts at least three ``ring_clk`` cycles.
-     - ``reset_core``, ``reset_ring`` and ``reset_both``, at minimum length, in
-       each cycle of a ring transfer, from a random start state: pass.
-       ``reset_ring``: FAIL on 7 of seeds 1 to 12. Each error is an insert
-       that waited in the lanes past the order window.
+     - ``reset_core`` and ``reset_both``, at minimum length, in each cycle of
+       a ring transfer, from a random start state: pass. ``reset_ring``: FAIL
+       on seed 1 and on 6 of seeds 1 to 12 (7 at 0276078, where seed 1
+       passed). The failing check is the order check. On port 2 at about
+       cycle 2,790 entries that waited over 128 cycles see 11 overtakers,
+       while the 70% egress fills the port towards capacity (see S1).
    * - R9
      - A sender holding eight credits sends in the first cycle after ``rst_n``
        rises. The top's input is still held by its synchronizer, and the entry
@@ -132,9 +139,10 @@ First review
        cycles, 200,000 lost slots per million.
      - moderate
      - Eight-entry partition input buffer and eight credits.
-     - ``latency`` (no wait without contention): pass. The ``workload``
-       loss is put down to inserts waiting on full sublists, not to this loop,
-       but with the workload failing the fix is not yet shown at full rate.
+     - ``latency`` (no wait without contention): pass. ``workload``: pass on
+       seed 1 at 4,250 lost slots per million, far below the 200,000 that four
+       credits would cost. The loss counted by cause is inserts waiting on
+       full sublists, not this loop.
    * - R11
      - The partition's M6 supply pins are minimum-width wires between reserved
        tracks. The partition's IR run fed them along their length and the top's
@@ -179,13 +187,17 @@ design as built handles them as follows.
      - Partly fixed, and listed while its runs fail. A split claims only with
        its destination secured, so a refill is never blocked. A move for a
        wait takes a neighbour of 30 or fewer, and chains pass entries towards
-       the nearest sublist with room (commit 286a58a).
-     - ``split`` (the replayed seed 2 fill): pass. ``capacity``: pass, FAIL
-       on seeds 2 and 3 (see R6). ``bottom``: FAIL. Every entry is sent, but
-       about 100 cycles after the last one leaves the generator the count
-       check reads ``OCCUPANCY`` 991 and 996 on ports 0 and 1 against 1,016
-       expected, because each step of a chain of one-entry moves takes about
-       20 cycles.
+       the nearest sublist with room (commit 286a58a). The chains are too
+       slow, which is not fixed.
+     - ``split`` (the replayed seed 2 fill): pass. ``capacity``: pass on
+       seeds 1 and 3, FAIL on seed 2 (see R6). ``bottom``: FAIL.
+       Every entry is sent, but the count check reads ``OCCUPANCY`` 1,002, 991
+       and 1,009 on ports 0, 1 and 3 against 1,016, and entries that waited
+       in the lanes past the order window see 11 overtakers. The nearest
+       sublist of 24 or fewer is often 16 to 24 sublists away, and each step
+       of the chain takes about 23 cycles, because the back half pushes the
+       moved block (typically 21 entries) one entry a cycle and the next
+       pivot waits for it. ``reset_ring``: FAIL for the same cause (see R8).
    * - S2
      - The front is full and evicts rank 300 while the lowest sublist (pivot
        500) cannot take it yet. A pop makes room, rank 400 is compared with
@@ -261,7 +273,10 @@ readings of the plan.
        makes it the waiting candidate when it is full (commit 37281cf).
      - RTL stress test: found on seed 7, then seeds 1 to 16 clean of losses,
        duplicates and order errors. At 0276078 seeds 1 to 16 at a fill of 85%
-       and 1 to 8 at 95% are clean. No bench run targets the case.
+       and 1 to 8 at 95% are clean. At 7f14630 seeds 1 to 6 are clean of
+       lost, duplicated, changed and unsorted entries, and count 334
+       order-window errors against 496 on 0276078 (commits d9110a8 and
+       7f14630). No bench run targets the case.
    * - F2
      - The lowest sublist is full and IDs are free. An entry evicted because
        it ranks above the lowest pivot cannot open a new lowest sublist, and
@@ -303,8 +318,14 @@ The RTL departs from the plan in ways that neither reading has seen:
 * a move for a wait fills its neighbour up to 31, a move ahead of any wait
   evens out the two sublists, and chains pass entries towards the nearest
   sublist with room,
-* the highest sublist is a split candidate at 24, and candidates are taken
-  highest first,
+* the highest sublist is a split candidate at 20, and candidates are taken
+  by count, the highest sublist counted four fuller, highest first within a
+  count,
+* a sublist held for a split takes up to four inserts beyond 32, counted into
+  the halves, with the pivot stepped towards a half that would exceed 32,
+* the engine claims again in the cycle after a split, and reads the words
+  that no pending insert touches while the others drain,
+* refill reads go ahead of inserts while the front holds fewer than 32,
 * a highest sublist that takes rising ranks is not split at the threshold,
   and the next one opens as soon as it fills,
 * the split pivot is sampled across the sublist from 25 entries on, instead of

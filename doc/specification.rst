@@ -38,7 +38,7 @@ field              width  content
 valid              1      the slot holds a sublist
 pivot              16     lowest rank that the sublist may hold
 sublist ID         8      the sublist's address in the banks
-fill count         6      entries in the sublist, 0 to 32
+fill count         6      entries in the sublist, 0 to 32 (36 under a split)
 =================  =====  =====================================================
 
 A separate register holds the largest rank of the highest sublist. The free
@@ -163,11 +163,18 @@ the same word sees the earlier one.
 Each macro serves one access a cycle, in this order:
 
 1. an insert's write-back, which owns its cycle,
-2. refill reads, while the front holds fewer than 16 entries,
+2. refill reads, while the front holds fewer than 32 entries,
 3. split reads and writes, while the insert queue holds fewer than six entries,
 4. insert reads,
 5. split writes, then split reads,
 6. refill reads.
+
+The bound for refill reads is the refill request's own, so a refill's reads go
+ahead of inserts from the grant on, unless inserts raise the front to 32 or
+more in the meantime. With the plan's bound of 16, a refill of a full sublist
+of equal ranks on the workload took about 23 cycles from the grant to the first
+append, and the front ran empty for a few cycles in each refill (commit
+7f14630).
 
 The split engine goes ahead of insert reads while the queue is short, so that a
 steady stream of inserts cannot starve a split. Its requests come from
@@ -230,32 +237,42 @@ Split engine
 
 A sublist becomes a split candidate at 28 entries, so four more inserts still
 fit while the engine finishes another split. The highest sublist becomes one at
-24 entries (commit 0276078). On the sustained workload the window of ranks
+20 entries (commit d9110a8). On the sustained workload the window of ranks
 rises, so the highest sublists hold the widest ranges and take most of the
-inserts, and four places did not cover the engine's queue. A candidate holds
-at most 31 entries. A highest sublist that is still taking rising ranks and a
-lowest one that is still taking only evictions are not candidates (see
-Capacity). A full sublist is split only when an insert or an eviction waits for
-it, because a sublist closed by a new ID may never take another entry.
+inserts, and neither four nor eight places covered the engine's queue. A
+candidate holds at most 31 entries. A highest sublist that is still taking
+rising ranks and a lowest one that is still taking only evictions are not
+candidates (see Capacity). A full sublist is split only when an insert or an
+eviction waits for it, because a sublist closed by a new ID may never take
+another entry.
 
 The split engine (``gpifo_split``) works on two splits at once. The front half
-claims a sublist, waits for the inserts already queued for it and reads its
-words into a 32-entry store. It sorts a sample of eight ranks with
-``gpifo_sort8`` (19 compare-exchange cells in two stages) and takes the middle
-one as the new pivot. A sublist of 25 entries or more is sampled once a word,
-at slots 0, 4, 8 and so on to 24 and at slot 27. Below 28 entries its last
-entry takes the place of slot 27. The first row holds the oldest entries, which
-sit low in a range that is still rising, and its middle split such sublists
-far off their median (commit 5b3fea1). Sublists of 25 to 27 entries are what a
-chain of moves leaves behind, and with bottom ranks their first rows hold the
-oldest and largest entries, so a move sampled there carried two entries a step
-instead of the room that the neighbour had (commit 0bf7580). A smaller
-sublist is sampled in its first row, so a claim needs at least eight entries.
-The engine then counts the two halves.
-When the pivot array takes the new pivot, the front half hands the store to the
-back half, which packs the halves into words, writes up to two words of each
-half a cycle, and then releases the inserts held for them. The entries below the
-new pivot stay at the old ID and the rest go to a free ID.
+claims a sublist and reads its words into a 32-entry store. When no insert for
+the sublist is queued, in a read-modify-write or being pushed into the queue,
+the reads start in the cycle after the claim. Otherwise the words that no
+pending insert touches are read while the others drain, and the rest follow
+once the last of those inserts is written. The bank controller reports the
+pending words by macro a cycle late, which is safe because no new insert for
+the sublist reaches the banks after the claim.
+
+The front half sorts a sample of eight ranks with ``gpifo_sort8`` (19
+compare-exchange cells, two layers before its stage register and four after it)
+and takes the middle one as the new pivot. A sublist of 25 entries or more is
+sampled once a word, at slots 0, 4, 8 and so on to 24 and at slot 27. Below 28
+entries its last entry takes the place of slot 27. The first row holds the
+oldest entries, which sit low in a range that is still rising, and its middle
+split such sublists far off their median (commit 5b3fea1). Sublists of 25 to 27
+entries are what a chain of moves leaves behind, and with bottom ranks their
+first rows hold the oldest and largest entries, so a move sampled there carried
+two entries a step instead of the room that the neighbour had (commit 0bf7580).
+A smaller sublist is sampled in its first row, so a claim needs at least eight
+entries.
+
+The engine then counts the two halves. When the pivot array takes the new
+pivot, the front half hands the store to the back half, which packs the halves
+into words, writes up to two words of each half a cycle, and then releases the
+inserts held for them. The entries below the new pivot stay at the old ID and
+the rest go to a free ID.
 
 In a split, entries that tie with the pivot go to the two halves by turns, the
 first one low, so a sublist of equal ranks still splits and neither half is
@@ -264,11 +281,32 @@ empty.
 Inserts to a sublist under split are handled in two ways:
 
 * Until the new pivot is in the array, an insert or eviction for the sublist
-  is written into the engine's store at its position.
+  is written into the engine's store at its position. A sublist held for a
+  split, not a move, also takes up to four inserts beyond 32 in that time,
+  which the engine keeps beside its store.
 * After that, inserts for either half wait in an eight-entry hold queue and
   are released into the insert queue once the halves are written.
 
-An insert to a full sublist that the engine has not reached waits with
+Without these places an insert to a full sublist that the engine had already
+claimed waited for the rest of the split, 13 to 17 cycles, and held up every
+insert behind it (commit d2c2f9f). They are taken only by inserts, never by
+evictions, and only in a cycle that follows no change of the pivot array and
+accepts no eviction. In other cycles such an insert waits.
+
+The extra entries are counted into the halves with the store, and one that ties
+with the pivot goes to the upper half. If either half would then hold more than
+32, the pivot steps one sample towards that half and the halves are counted
+again. A half always fits at the lowest or highest sample, since at most 24
+store entries lie beyond that sample and with its share of the ties it holds at
+most 28 of the store. The extra entries are written after the halves. When the
+pivot array takes the pivot they enter the hold queue ahead of any later
+insert, and they are released with the held inserts.
+
+An insert that the split redirects into a half that is already full waits, and
+from the next cycle on it waits on that full sublist like any other insert.
+The cycle of the redirect is not counted in ``LOST_SLOTS``.
+
+Any other insert to a full sublist, one that takes no extra place, waits with
 ``enq_credit`` withheld. Each cycle of such a wait is a lost slot and counts in
 ``LOST_SLOTS``.
 
@@ -278,22 +316,24 @@ The candidate is chosen afresh every cycle, in this order:
    moved at once (a free ID, or a neighbour with 30 entries or fewer),
 2. otherwise, while something waits, the next mover of the chain towards room
    (see Capacity),
-3. the highest sublist and the sublists holding 30 or 31 entries, highest
-   first,
+3. the candidates holding 31, then 30, then 29 entries, with the highest
+   sublist counted as four more than it holds, highest first within each
+   count,
 4. the other candidates, highest first.
 
-Before commit 0276078 groups 3 and 4 were taken lowest first. The highest
-sublists then reached 32 while the engine worked through lower candidates, and
-374 of the 561 lost slots of port 0 on the workload were inserts waiting on a
-full highest sublist.
+The counts come first because most lost slots on the workload were inserts to
+a sublist that reached 32 while the engine served another one. The order of
+commit 0276078 took the highest sublist at 24 ahead of a middle one at 31
+(commit d9110a8).
 
-The choice is registered, and the claim is made in a later cycle in which the
-pivot array did not change, so the count that the claim reads is current. A
-claim also needs a secured destination: a free ID for a split, or else a
-neighbour that may take the move (see Capacity). When both neighbours may, the
-one with fewer entries is taken, the upper one on a tie. Without a destination
-the sublist stays unclaimed. A sublist whose halves the back half is still
-writing is not claimed again.
+The choice is registered, and a split written in the same cycle shifts it with
+the array. The claim is made in a cycle that follows either a split or no
+change of the pivot array, so the count that it reads is current and the engine
+can claim again in the cycle after a split. A claim also needs a secured
+destination: a free ID for a split, or else a neighbour that may take the move
+(see Capacity). When both neighbours may, the one with fewer entries is taken,
+the upper one on a tie. Without a destination the sublist stays unclaimed. A
+sublist whose halves the back half is still writing is not claimed again.
 
 Sublist ownership
 ~~~~~~~~~~~~~~~~~
@@ -400,8 +440,9 @@ We argue, without a proof, that a wait always finds room. A neighbour of 31
 takes no move, so one place a sublist can stay unused. With a
 full front the sublists hold at most 1,024 - 64 = 960 entries. If the waiting
 sublist held 32 and every other one 31, they would hold 32 + 31 x 31 = 993, so
-some sublist holds 30 or fewer and a chain can run towards it. The bottom run
-still fails, and the capacity run fails on two seeds (see Rules not met).
+some sublist holds 30 or fewer and a chain can run towards it. The argument
+covers only that room exists, not how long a chain takes to reach it, and the
+bottom, ring reset and capacity runs fail on that time (see Rules not met).
 
 SRAM contents are never cleared, because a word is read only below the fill
 count, and unused lanes of a word read by the refill path are cleared before
@@ -412,8 +453,8 @@ Hazard rules
 
 The rules below keep the order and the entry count right when operations meet.
 Each is exercised by a directed bench run listed in "Gironde-PIFO design
-review", except the eviction behind a refill and the eviction into the second
-sublist, which no bench run targets yet.
+review", except the eviction behind a refill, the eviction into the second
+sublist and the extra inserts of a split, which no directed run targets yet.
 
 * **Search correction.** A pivot written while ranks are in either search stage
   is compared with them in the same cycle, and the match vector shifts with the
@@ -443,8 +484,9 @@ sublist, which no bench run targets yet.
   the lowest pivot joins the second sublist when it ranks at or above the
   second pivot. When its sublist is full it waits, and that sublist becomes the
   waiting candidate whether or not an ID is free.
-* **Split thresholds.** Splits are asked for at 28 entries, and at 24 for the
-  highest sublist. An insert to a full sublist waits with its credit withheld.
+* **Split thresholds.** Splits are asked for at 28 entries, and at 20 for the
+  highest sublist. A sublist held for a split takes up to four inserts beyond
+  32, and any other insert to a full sublist waits with its credit withheld.
 * **ID rules for capacity.** New IDs for rising, falling and equal ranks, and
   moves through neighbours when no ID is free.
 * **Credits across reset.** Asserting ``rst_n`` also clears every
@@ -461,32 +503,58 @@ Rules not met
 -------------
 
 The RTL does not meet the rules below. The figures are those of the bench on
-the RTL of commit 0276078, on seed 1 unless other seeds are named. On seed 1
-ten of the twelve runs pass, and the workload and bottom runs fail.
+the RTL of commit 79c62dd, on seed 1 unless other seeds are named. On seed 1
+ten of the twelve runs pass, and the bottom and ring reset runs fail.
 
-* **Throughput.** The sustained workload lost 17,800 slots per million on the
-  worst port against the limit of 5,000 (R5, R7). The loss was 28,500 at
-  5b3fea1 and 30,100 after the moves of 286a58a, and splitting the highest
-  sublist at 24 with candidates taken highest first brought it down. Seeds 1
-  to 5 average 18,460. No breakdown of the remaining loss by cause is recorded
-  yet.
-* **Capacity.** On seed 1 the capacity run passes. On seeds 2 and 3 its rising
-  port falls short. At the count check ``OCCUPANCY`` reads 1,004 and 1,007
-  where the bench expects 1,016, the 1,024 entries held less the eight in the
-  output FIFO (R6, S1).
-* **Bottom ranks.** With the egress stalled, the bottom run now sends every
-  entry, but it still fails its count check. About 100 cycles after the last
-  entry leaves the generator, ``OCCUPANCY`` reads 991 and 996 on ports 0 and 1
-  where 1,016 are expected. The remaining entries are still in the lanes,
-  because each step of a chain of one-entry moves takes about 20 cycles (R6,
-  S1).
-* **Order across seeds.** Over seeds 1 to 12 the ring reset run fails its
-  order check on 7 seeds. Each error is an insert that waited in the lanes past
-  ``ORDER_WINDOW`` ("Gironde-PIFO interface", Order). Seed 1 passes.
+* **Throughput.** On seed 1 the sustained workload loses 4,250 slots per
+  million on the worst port, within the limit of 5,000 but not our target of
+  1,000. Over seeds 1 to 8 it loses 2,850 to 5,150, and seed 5 is above the
+  limit. At 0276078 the same seeds gave 16,250 to 21,850, all above it (R5,
+  R7).
+* **Capacity.** The capacity run passes on seeds 1 and 3. On seed 2 its rising
+  port holds 1,011 entries at the count check, where the bench expects 1,016,
+  the 1,024 entries held less the eight in the output FIFO. At 0276078 seeds 2
+  and 3 failed (R6, S1).
+* **Bottom ranks.** With the egress stalled, the bottom run sends every entry
+  but fails its count and order checks. At the count check ``OCCUPANCY`` reads
+  1,002, 991 and 1,009 on ports 0, 1 and 3 where 1,016 are expected. The
+  missing entries wait in the lanes past ``ORDER_WINDOW`` ("Gironde-PIFO
+  interface", Order) and then see 11 overtakers (R6, S1).
+* **Order near capacity.** The ring reset run fails its order check on seed 1,
+  on port 2 at about cycle 2,790, where entries that waited over 128 cycles see
+  11 overtakers. Its egress takes 70% of the cycles, which fills a port towards
+  capacity within about 3,000 cycles. Over seeds 1 to 12 it fails on 6 seeds
+  (1, 2, 5, 8, 10 and 11). At 0276078 it failed on 7 (2, 4, 5, 7, 9, 10 and
+  12) and passed on seed 1.
 * **Refill overflow.** The front and the refill buffer do not overflow as one
   sorted sequence. The front stops taking inserts instead, so the order is kept
   but enqueues stop while the egress is stalled during a refill, even below
   capacity (R3).
+
+The remaining workload loss on seed 1 is 354 lost cycles in 91 waits over the
+four ports, and no wait lasts over 19 cycles. By cause:
+
+=====================================================  ============
+cause of the wait                                      lost cycles
+=====================================================  ============
+split engine busy on another sublist                   57%
+choice latency and changes of the pivot array          about 16%
+the four extra places already taken                    12%
+a move with no free ID                                 5%
+=====================================================  ============
+
+These causes account for about 90% of the lost cycles. All of the loss falls in
+the first 8,000 cycles or so, while the ranks rise. After that the bench's rank
+window reaches 65,535 and stays there, so the figure averages the rising phase
+with about 12,000 cycles of equal ranks. Over the rising phase alone the rate
+is about two and a half times the figure.
+
+The bottom, capacity and ring reset failures have one cause, which is not
+fixed. Near capacity no ID is free, and room is passed along chains of moves
+towards the nearest sublist of 24 entries or fewer, often 16 to 24 sublists
+away. Each step takes about 23 cycles, because the back half pushes the moved
+block (typically 21 entries) to the neighbour one entry a cycle and the next
+pivot waits for it. Entries meanwhile wait in the lanes.
 
 The split run, whose replayed seed 2 fill left every partition stuck on the
 RTL of ad63ec2, passes from 5b3fea1 on.
@@ -547,7 +615,8 @@ cycle  level      register
 =====  =========  ======================================
 
 The latency run measures the count as ``FIGURE latency_cycles``, defined in
-"Gironde-PIFO interface", Latency. It gave 10 in the first bench runs.
+"Gironde-PIFO interface", Latency. It gave 10 in the first bench runs and gives
+10 on the RTL of 79c62dd.
 
 Floorplan
 ---------
@@ -881,18 +950,26 @@ statement of work's estimate of about 330,000. The top has been built through
 routing against the partition's views, but its cell count is not recorded in
 the runs.
 
-The timing and capacity work on the RTL since then has kept the partition
+The timing and capacity work on the RTL up to the freeze kept the partition
 between 94,000 and 97,000 cells. Synthesis gave 94,071 before commit 1ff8b7a,
 95,996 after it, 94,708 at commit 725644a, 94,974 at commit 5b3fea1, 95,977 at
-commit d5d047a and 96,020 at commit 0276078, the last change to the
-partition's function, by the counts in those commits. The four capacity
-changes before 0276078 gave 95,285 to 96,668.
+commit d5d047a and 96,020 at commit 0276078, the RTL of the freeze, by the
+counts in those commits. The four capacity changes before 0276078 gave 95,285
+to 96,668.
 
-The largest register groups at ``SUBLISTS`` = 32 are the front (64 x 32 = 2,048
-bits), the split engine's two word stores (2 x 32 x 32 = 2,048), the refill
-buffer and its word queue (40 x 32 + 3 x 128 = 1,664), the read registers and
-last written words of the banks (2 x 8 x 128 = 2,048), the pivot array
-(``SUBLISTS`` x 31 = 992) and the insert queue (16 x 45 = 720).
+The changes after the freeze raise the count. Synthesis at 536c9b4 gave 99,504
+cells (3.6% above 0276078) and 13,739 registers, an area of 24,743 um2 with the
+macros (1.5% above) and an estimated setup slack of +18 ps. It leaves out
+2e16852, which is proved equal to the module it replaces. The flow has not
+synthesized the current RTL yet. At 99,504 cells the partition is still within
+the roughly 110,000 that the sign-off command fits in one level.
+
+The largest register groups at ``SUBLISTS`` = 32 are the front
+(64 x 32 = 2,048 bits), the split engine's two word stores and its extra
+entries (2 x 32 x 32 + 4 x 32 = 2,176), the refill buffer and its word queue
+(40 x 32 + 3 x 128 = 1,664), the read registers and last written words of the
+banks (2 x 8 x 128 = 2,048), the pivot array (``SUBLISTS`` x 31 = 992) and the
+insert queue (16 x 45 = 720).
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -942,17 +1019,86 @@ The floorplan check holds the placed design to 61 +- 2%.
 RTL freeze
 ^^^^^^^^^^
 
-The RTL is frozen at ``0276078``, the last change to ``rtl/``. The partition
-outline is fixed at 216.0 by 207.36 um, a die of 44,789.76 um2 with a core of
-213.84 by 205.2 um (43,880 um2), and the top's die at 466.56 by 423.36 um
-(197,522.8 um2). At ``0276078`` the synthesized cells with scan and the
-macros take 24,381 - 11,008 + 11,236 + 982 = 25,591 um2, which is 58.3% of
-the core, and the placed design reads 61.1% (layout round four). Sized from
-the synthesized figure alone, 61% would ask for a core of 41,953 um2 and an
-outline 207.36 um wide. We keep the outline sized for the placed design, for
-the reason given above: the outline cut from the synthesized figure placed
-at 64.1%. From now on an RTL change needs a reason from a report, a review
-or a failing test, named in its commit.
+The RTL was frozen at ``0276078``. The partition outline is fixed at 216.0 by
+207.36 um, a die of 44,789.76 um2 with a core of 213.84 by 205.2 um
+(43,880 um2), and the top's die at 466.56 by 423.36 um (197,522.8 um2). At
+``0276078`` the synthesized cells with scan and the macros take
+24,381 - 11,008 + 11,236 + 982 = 25,591 um2, which is 58.3% of the core, and
+the placed design reads 61.1% (layout round four). Sized from the synthesized
+figure alone, 61% would ask for a core of 41,953 um2 and an outline 207.36 um
+wide. We keep the outline sized for the placed design, for the reason given
+above: the outline cut from the synthesized figure placed at 64.1%. From the
+freeze on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
+
+The freeze stays declared. These changes to ``rtl/`` were made after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - commit
+     - change
+     - asked for by
+   * - d2c2f9f
+     - A sublist held for a split takes up to four inserts beyond 32, which
+       are counted into the halves (see Split engine).
+     - The workload run, 17,800 lost slots per million on seed 1 against the
+       limit of 5,000. Of port 1's 385 lost cycles, 299 were inserts to a full
+       sublist already claimed for a split.
+   * - d9110a8
+     - Candidates taken by count, the highest sublist a candidate at 20, a
+       claim in the cycle after a split, and reads of the words that no
+       pending insert touches while the others drain.
+     - The workload run, still 12,950 per million. The engine was busy for
+       about three quarters of the rising phase.
+   * - 7f14630
+     - Refill reads ahead of inserts below 32 front entries instead of 16.
+     - The workload run, still 7,400 per million. Refills of equal ranks took
+       about 23 cycles from the grant to the first append, and the front ran
+       empty in each of them.
+   * - 536c9b4
+     - The third compare layer of the pivot sample sort moves after its stage
+       register. The network and its two-cycle latency are unchanged, so only
+       timing changes.
+     - Synthesis after d9110a8, which estimated a miss of 5 ps from the split
+       engine's sample select through the first three layers.
+   * - 2e16852
+     - The bank controller writes the inserted entry into its 32-bit lane
+       under one compare a lane instead of a part-select at a variable offset.
+       The function is unchanged.
+     - The sign-off command's mutant check, which failed with no mutant
+       inserted.
+
+The mutant check reads the RTL through Yosys, whose written Verilog turned the
+variable part-select into a select that starts below bit 0 of a 32-bit value.
+Verilator 5.046 reads such a select from bit 0, so in that flow alone every
+insert into lanes 1 to 3 was written back as zero, and refilled entries came
+back as rank 0 and flow 0. The new form was proved equal to the old one with
+Yosys's ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` (13,393 of 13,393
+points), and the netlist's twelve bench runs now match the RTL's.
+
+The changes were made on the frozen outline and must fit it. The figures of
+the current RTL are:
+
+==========================================  ==================  ===========================
+measure                                     RTL 0276078         RTL 79c62dd
+==========================================  ==================  ===========================
+synthesized cells                           96,020              99,504 (536c9b4)
+synthesized registers                       13,560              13,739 (536c9b4)
+synthesized area with macros (um2)          24,381              24,743 (536c9b4)
+cells with scan and macros over the core    58.3%               about 59.1% (estimate)
+placed design                               61.1%               not yet recorded
+routed setup slack at SS                    +4.7 ps (31d7810)   not yet recorded
+routed hold slack at FF                     +5.5 ps (31d7810)   not yet recorded
+==========================================  ==================  ===========================
+
+The figures of 536c9b4 come from the synthesis made with that change. The
+flow's synthesis and layout of the current RTL have not been recorded yet, and
+their figures belong in the last column. The 59.1% takes the scan flops at the
+982 um2 of the freeze, 24,743 - 11,008 + 11,236 + 982 = 25,953 um2. At the
+freeze placement added 2.8 points to that measure, which would put the placed
+design near 61.9%, inside the floorplan check's 61 +- 2%.
 
 The macro columns take about 95 um of the width (four macros of 16.72 um, two
 12.96 um channels and a 2.16 um gap between the backs of the middle columns),
@@ -1059,8 +1205,8 @@ in about ten cycles. With the banks free, the first append follows about 14
 cycles after the first read and the last about eight cycles later. Counting two
 cycles for the grant and the wait for queued inserts, the 31 entries in the
 front at the request cover that with about 15 to spare at one dequeue a cycle.
-The read priority below 16 entries covers a refill that had to wait for the
-banks.
+Refill reads go ahead of inserts from the request on (see SRAM banks), so only
+write-backs delay them while the front stays below 32.
 
 Macro operation budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1080,14 +1226,14 @@ total                                                           about 3.7 (46%)
 
 A split leaves two halves of about 14 entries, which reach 28 again after 14
 inserts, so 16 operations are spread over 14 inserts. The highest sublist
-splits at 24 into halves of about 12, which reach their thresholds after about
-12 and 16 inserts, so the average stays near 14. With the expected share of
-95% of inserts reaching sublists the total is about 3.5. A move adds a read and
-a write for each entry that leaves, because the moved entries go to the
-neighbour as single inserts. The load per macro is under one half, and the
-rotation of rows over banks keeps any one bank from taking a sublist's whole
-traffic. These figures count macro accesses only and do not rest on the macro's
-timing view.
+splits at 20 into halves of about 10, which reach their thresholds after about
+10 (the new highest, at 20) and 18 inserts, so the average stays near 14. With
+the expected share of 95% of inserts reaching sublists the total is about 3.5.
+A move adds a read and a write for each entry that leaves, because the moved
+entries go to the neighbour as single inserts. The load per macro is under one
+half, and the rotation of rows over banks keeps any one bank from taking a
+sublist's whole traffic. These figures count macro accesses only and do not
+rest on the macro's timing view.
 
 Throughput workload
 ~~~~~~~~~~~~~~~~~~~
@@ -1104,8 +1250,12 @@ removed each cycle, the queue drifts to its largest ranks, and most arrivals
 then land below the lowest pivot and pass through the front alone. Worked
 through, the share of inserts reaching sublists falls to about 13% by cycle
 20,000, and that workload would understate the loss about threefold. The moving
-window is expected to keep about 95% of inserts in sublists throughout the run,
-and the ranks stay below 65,536 for the 20,000 cycles.
+window is expected to keep about 95% of inserts in sublists throughout the run.
+The plan also expected the ranks to stay below 65,536 for the 20,000 cycles,
+and they do not. The bench clips a drawn rank at 65,535, the last dequeued rank
+reaches that value after about 8,000 cycles, and from then on every arrival
+ranks 65,535 and every refill takes a full sublist of equal ranks (see Rules
+not met).
 
 The throughput limit applies up to 60% of capacity, the occupancy of that
 workload. Above it, and in particular once no free ID is left, inserts can wait
@@ -1118,8 +1268,9 @@ the workload to run close to the point where no ID is free.
 
 The first workload run, at 160 sublists, gave ``enq_loss_ppm`` 51,450 with 86
 to 92% of inserts reaching sublists, and the loss matched each partition's
-``LOST_SLOTS``. At 32 sublists it was 200,650 on the RTL of ad63ec2, 28,500 at
-5b3fea1 and 17,800 at 0276078 (see Rules not met).
+``LOST_SLOTS``. At 32 sublists on seed 1 it was 200,650 on the RTL of ad63ec2,
+28,500 at 5b3fea1, 17,800 at 0276078, 12,950 at d2c2f9f, 7,400 at d9110a8 and
+4,250 at 7f14630 (see Rules not met).
 
 IR drop
 ~~~~~~~
