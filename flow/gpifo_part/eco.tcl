@@ -11,6 +11,56 @@ set_dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 flow_hook eco_start
 
+# DETOURS
+# On a crowded route the router took one SRAM read net 483 um round a
+# 187 um span, and the routed repair found no place for a buffer on it.
+# Every net on a failing setup path that runs far longer than its pins'
+# bounding box is taken up and routed again.
+set detour_ratio 1.5
+set detour_extra 20.0   ;# um
+extract_parasitics -ext_model_file $kit_rc_rules
+write_spef $build/eco.detour.spef
+read_spef $build/eco.detour.spef
+stage_read_sdc $sdc_file
+set block [ord::get_db_block]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set detours {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $microns}]
+    set length [expr {[[$net getWire] getLength] / $microns}]
+    if {$length > $detour_ratio * $span + $detour_extra} {
+      puts [format "eco: %s routed %.1f um over a span of %.1f um" [$net getName] $length $span]
+      dict set detours [$net getName] $net
+    }
+  }
+}
+dict for {name net} $detours {
+  odb::dbWire_destroy [$net getWire]
+}
+if {[dict size $detours] > 0} {
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco.detour.rpt
+}
+puts "eco: [dict size $detours] nets on failing paths routed again"
+
 # ROUTER ECO
 eco_route_markers $reports $eco_rounds $eco_reach
 flow_hook eco_end
