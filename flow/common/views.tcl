@@ -235,6 +235,56 @@ proc abstract_exact_pin_edges {lef_file layer_name depth} {
   puts "views: $layer_name obstructed by [llength $exact] shapes along [llength $strips] pin edges"
 }
 
+# PIN EDGE CUTS
+# The level's own wire can leave a pin through a via on the pin itself, and
+# the top's via onto the same pin then stood 24 nm from that cut, under the
+# 33 nm that V4 needs. The cuts just below and above the pin layer along
+# every pin edge are written as obstructions of their cut layers.
+proc abstract_pin_edge_cuts {lef_file layer_name depth} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set strips [abstract_pin_edge_strips $layer [expr {round($depth * [$block getDbUnitsPerMicron])}]]
+  set cut_layers [list [$layer getLowerLayer] [$layer getUpperLayer]]
+  set cuts [dict create]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {![$shape isVia]} {
+        continue
+      }
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        continue
+      }
+      foreach box [$via getBoxes] {
+        set cut_layer [$box getTechLayer]
+        if {$cut_layer ni $cut_layers} {
+          continue
+        }
+        set rect [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        foreach strip $strips {
+          if {[llength [clip_to_box $rect $strip]] > 0} {
+            dict lappend cuts [$cut_layer getName] [lmap value $rect {microns $value}]
+            break
+          }
+        }
+      }
+    }
+  }
+  dict for {cut_name rects} $cuts {
+    abstract_edit_layer $lef_file $cut_name {apply {{rect} {return [list $rect]}}} [lsort -unique $rects]
+    puts "views: $cut_name obstructed by [llength [lsort -unique $rects]] cuts along the pin edges"
+  }
+}
+
 # SUPPLY PIN SEGMENTS
 # A level above draws a block's supply current at the middle of each pin
 # shape. Written whole, a 214 um M6 pin of minimum width would carry its
@@ -337,6 +387,7 @@ if {$view eq "lef"} {
   }
   if {[info exists pin_layer]} {
     abstract_exact_pin_edges $build/views/$level.lef.tmp $pin_layer $pin_edge_depth
+    abstract_pin_edge_cuts $build/views/$level.lef.tmp $pin_layer $pin_edge_depth
   }
   if {[info exists reserved_layer]} {
     abstract_split_supply_pins $build/views/$level.lef.tmp $reserved_layer
