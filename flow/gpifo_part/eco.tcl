@@ -13,8 +13,10 @@ flow_hook eco_start
 
 # DETOURS
 # On a crowded route the router took one SRAM read net 483 um round a
-# 187 um span, and the routed repair found no place for a buffer on it.
-# Every net on a failing setup path that runs far longer than its pins'
+# 187 um span, and the routed repair found no place for a buffer on it, and
+# an INVx2 drove 209 um of wire over a 73 um span into a macro channel, at
+# 494 ps of slew against 320. Every net on a failing setup path, or at a
+# pin over its slew or load limit, that runs far longer than its pins'
 # bounding box is taken up and routed again.
 set detour_ratio 1.5
 set detour_extra 20.0   ;# um
@@ -24,31 +26,45 @@ read_spef $build/eco.detour.spef
 stage_read_sdc $sdc_file
 set block [ord::get_db_block]
 set microns [expr {double([$block getDbUnitsPerMicron])}]
-set detours {}
+set candidates {}
 foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
+    if {[get_property $pin direction] eq "output"} {
+      lappend candidates [get_full_name [get_nets -of_objects $pin]]
     }
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
+  }
+}
+report_check_types -max_slew -max_capacitance -violators > $reports/eco.limits.rpt
+set channel [open $reports/eco.limits.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] > 0} {
+      lappend candidates [get_full_name [get_nets -of_objects $pins]]
     }
-    set xs {}
-    set ys {}
-    foreach term [$net getITerms] {
-      lassign [$term getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $microns}]
-    set length [expr {[[$net getWire] getLength] / $microns}]
-    if {$length > $detour_ratio * $span + $detour_extra} {
-      puts [format "eco: %s routed %.1f um over a span of %.1f um" [$net getName] $length $span]
-      dict set detours [$net getName] $net
-    }
+  }
+}
+close $channel
+set detours {}
+foreach name [lsort -unique $candidates] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [$term getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $microns}]
+  set length [expr {[[$net getWire] getLength] / $microns}]
+  if {$length > $detour_ratio * $span + $detour_extra} {
+    puts [format "eco: %s routed %.1f um over a span of %.1f um" $name $length $span]
+    dict set detours $name $net
   }
 }
 dict for {name net} $detours {
@@ -59,7 +75,7 @@ if {[dict size $detours] > 0} {
   global_route -end_incremental
   detailed_route -output_drc $reports/eco.detour.rpt
 }
-puts "eco: [dict size $detours] nets on failing paths routed again"
+puts "eco: [dict size $detours] nets routed again"
 
 # ROUTER ECO
 eco_route_markers $reports $eco_rounds $eco_reach
