@@ -26,4 +26,5 @@ layout-round-four (top)    031a813   eco           +18.9      0         +8.4    
 layout-round-four (flat)   031a813   flat timing   +2.8       0         +5.7     --        --     --
 signoff-2537fe0 (part)     2537fe0   sign-off      +3.7       0         +14.5    --        0      44,790 die
 signoff-31d7810 (part)     31d7810   sign-off      +4.7       0         +19.3    --        0      44,790 die
+signoff-31d7810-top        31d7810   sign-off      +6.9       0         +25.5    --        1      197,523 die
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================
