@@ -191,23 +191,23 @@ Not signed off yet
 The block is not signed off. The runs so far are listed in ``runs/README.rst``,
 and every open item stands in ``signoff/pending`` with its figure. In short:
 
-* The partition has been through the sign-off command whole once, on the
-  layout of 2537fe0 (``runs/signoff-2537fe0.rst``). Its slack, electrical,
-  routing, DRC, LVS, equivalence, RTL, clock and constraint checks pass, at
-  +3.7 ps of setup (SS) and +5.3 ps of hold (FF). Its IR drop reads
-  1.0104% against 1.0%, fed at the top's drop points from an earlier route.
-* The top passes the sign-off command's electrical, slack and routing checks
-  on the layout of 031a813. It has not been run whole on that layout, with
-  its DRC deck and the partitions' current in its IR drop.
+* Both levels have been through the sign-off command whole on the layout
+  of 31d7810 (``runs/signoff-31d7810.rst``, ``runs/signoff-31d7810-top.rst``).
+  The partition's slack, electrical, routing, DRC, LVS, equivalence, RTL,
+  IR and constraint checks pass, at +4.7 ps of setup (SS), +5.5 ps of hold
+  (FF) and 0.78% of IR drop. One register's clock pin reads 90.4 ps of
+  slew at TT against 60. The top passes the same checks but DRC, with
+  0.78% and 1.00% of IR drop when each partition draws the power of its
+  own run. Its DRC deck, on 405 of 2,021 windows, found one V4 spacing
+  marker where its via meets a partition via on a pin.
 * The workload and bottom-rank bench runs fail on the RTL of 0276078. The
   worst port lost 17,800 enqueue slots per million against the limit of
   5,000, and near capacity the last bottom ranks wait in the lanes for
   chains of one-entry moves, so the occupancy read and the order window
   fail. The capacity run passes on seed 1.
-* Flat timing on the layout of 031a813 meets setup (+2.8 ps) and func hold
-  (+5.7 ps at FF), and misses shift hold at FF by 8.1 ps on the ring stop's
-  result data into ``ring_out_data`` in ``u_part0``.
+* Flat timing on the layout of 31d7810 meets setup (+1.4 ps) and hold at
+  FF in func and shift (+6.9 ps).
 * Both levels route with 0 violations in the router's check. The scan shift
-  check passes at both levels on the layout of 031a813.
+  check passes at both levels on the layout of 31d7810.
 * SRAM timing and power rest on a typical-only view, so every figure through a
   macro is an estimate.
