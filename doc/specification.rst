@@ -1088,14 +1088,15 @@ synthesized cells                           96,020              99,504 (536c9b4)
 synthesized registers                       13,560              13,739 (536c9b4)
 synthesized area with macros (um2)          24,381              24,743 (536c9b4)
 cells with scan and macros over the core    58.3%               about 59.1% (estimate)
-placed design                               61.1%               not yet recorded
-routed setup slack at SS                    +4.7 ps (31d7810)   not yet recorded
-routed hold slack at FF                     +5.5 ps (31d7810)   not yet recorded
+placed design                               61.1%               62.0% (501cc54)
+routed setup slack at SS                    +4.7 ps (31d7810)   +10.6 ps (501cc54)
+routed hold slack at FF                     +5.5 ps (31d7810)   +5.0 ps (501cc54)
 ==========================================  ==================  ===========================
 
-The figures of 536c9b4 come from the synthesis made with that change. The
-flow's synthesis and layout of the current RTL have not been recorded yet, and
-their figures belong in the last column. The 59.1% takes the scan flops at the
+The synthesis figures of 536c9b4 come from the synthesis made with that
+change; the flow's synthesis of the current RTL gave the same 99,504 cells.
+The placed and routed figures come from the layout of 501cc54 and its
+whole sign-off (``runs/signoff-501cc54.rst``). The 59.1% takes the scan flops at the
 982 um2 of the freeze, 24,743 - 11,008 + 11,236 + 982 = 25,953 um2. At the
 freeze placement added 2.8 points to that measure, which would put the placed
 design near 61.9%, inside the floorplan check's 61 +- 2%.

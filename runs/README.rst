@@ -27,4 +27,8 @@ layout-round-four (flat)   031a813   flat timing   +2.8       0         +5.7    
 signoff-2537fe0 (part)     2537fe0   sign-off      +3.7       0         +14.5    --        0      44,790 die
 signoff-31d7810 (part)     31d7810   sign-off      +4.7       0         +19.3    --        0      44,790 die
 signoff-31d7810-top        31d7810   sign-off      +6.9       0         +25.5    --        1      197,523 die
+layout-round-five (part)   501cc54   eco           -1.4       -0.001    +5.4     --        0      44,790 core
+layout-round-five (top)    501cc54   eco           +12.0      0         +10.3    --        0      197,520 die
+layout-round-five (flat)   501cc54   flat timing   +2.2       0         +25.4    --        --     --
+signoff-501cc54 (part)     501cc54   sign-off      +10.6      0         +25.9    --        0      44,790 die
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================
