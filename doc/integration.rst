@@ -191,23 +191,26 @@ Not signed off yet
 The block is not signed off. The runs so far are listed in ``runs/README.rst``,
 and every open item stands in ``signoff/pending`` with its figure. In short:
 
-* Both levels have been through the sign-off command whole on the layout
-  of 31d7810 (``runs/signoff-31d7810.rst``, ``runs/signoff-31d7810-top.rst``).
-  The partition's slack, electrical, routing, DRC, LVS, equivalence, RTL,
-  IR and constraint checks pass, at +4.7 ps of setup (SS), +5.5 ps of hold
-  (FF) and 0.78% of IR drop. One register's clock pin reads 90.4 ps of
-  slew at TT against 60. The top passes the same checks but DRC, with
-  0.78% and 1.00% of IR drop when each partition draws the power of its
-  own run. Its DRC deck, on 405 of 2,021 windows, found one V4 spacing
-  marker where its via meets a partition via on a pin.
-* The workload and bottom-rank bench runs fail on the RTL of 0276078. The
-  worst port lost 17,800 enqueue slots per million against the limit of
-  5,000, and near capacity the last bottom ranks wait in the lanes for
-  chains of one-entry moves, so the occupancy read and the order window
-  fail. The capacity run passes on seed 1.
-* Flat timing on the layout of 31d7810 meets setup (+1.4 ps) and hold at
-  FF in func and shift (+6.9 ps).
+* The partition has been through the sign-off command whole on the layout
+  of 501cc54, with the round-six RTL (``runs/signoff-501cc54.rst``). Its
+  verdict is OPEN: every layout, timing, IR, DRC, LVS, equivalence and
+  constraint check passes, at +10.6 ps of setup (SS), +5.0 ps of hold (FF)
+  and 0.62% of IR drop, and only the bench runs listed below fail.
+* The top's last whole run is on the layout of 31d7810 with the RTL of
+  0276078 (``runs/signoff-31d7810-top.rst``). It passed 22 checks, with 1.00%
+  of IR drop when each partition draws the power of its own run, and its
+  DRC deck, on 405 of 2,021 windows, found one V4 spacing marker where its
+  via met a partition via on a pin. The abstract now obstructs those cuts;
+  the top has not been run whole on the current layout.
+* The workload run meets its limit at seed 1 (4,250 ppm against 5,000), but
+  seed 5 reads 5,150, and the bench's ranks saturate after about 8,000
+  cycles, so the figure averages a rising phase at about two and a half
+  times that rate with a saturated one. The bottom-rank and reset_ring
+  runs fail: near capacity, entries wait in the lanes past the 128-cycle
+  order window for chains of one-entry moves.
+* Flat timing on the layout of 501cc54 meets setup (+2.2 ps) and hold at
+  FF (+5.4 ps in func, +2.6 ps in shift).
 * Both levels route with 0 violations in the router's check. The scan shift
-  check passes at both levels on the layout of 31d7810.
+  check passes at both levels on the layout of 501cc54.
 * SRAM timing and power rest on a typical-only view, so every figure through a
   macro is an estimate.
