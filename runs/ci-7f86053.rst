@@ -7,7 +7,7 @@ does. It is the first run in which every layout came from committed files
 only: partition RTL ``d5d047a`` with the three ordering fixes, scan chains
 that start and end on ``clk`` flops, the shift and eco stages, and the SRAM
 clock taps. It took 21 min 40 s and ended with 14 steps passed and 3
-failed. There was no ``../shared`` beside the clone, so the lock step read
+failed. The locked limits were not beside the clone, so the lock step read
 N/A; in the checkout it passes.
 
 .. image:: ci-7f86053-partition.png
