@@ -90,3 +90,9 @@ the partition clock pins 38 to 41 ps after the spine's median, and flat hold
 at FF reads +5.4 ps in func and +2.6 ps in shift. The top's own timing
 against the partition views reads +10.3 ps. The route stage took 49 minutes
 with the sign-off of the previous layout running beside it.
+
+The top's whole sign-off on this layout was started and stopped after 50
+minutes. Its mutant check held two proof processes of 21 and 17 GB beside
+the command's own 10 GB, more than the machine's 47 GB, and the machine
+stalled; on ``31d7810`` the same processes took 19 and 16 GB and finished in
+five minutes. The top has no whole run on this layout.
