@@ -23,7 +23,8 @@ step() {
   fi
 }
 
-# LOCK, DESIGN AND BENCH
+# DISK, LOCK, DESIGN AND BENCH
+step disk scripts/check_disk.sh 25
 step lock signoff lock
 step bench_top signoff run signoff/gpifo_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench
 step bench_part signoff run signoff/gpifo_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_part_bench
