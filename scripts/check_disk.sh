@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Fails when the file system that holds build/ has less free space than one
-# continuous-integration pass writes (about 15 GB), with a margin.
+# Fails when the file system that holds build/ has less free space than a
+# continuous-integration pass needs, with a margin.
 # Usage: scripts/check_disk.sh [MIN_GB]   (default 25)
 set -u
 min_gb=${1:-25}
