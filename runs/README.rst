@@ -31,4 +31,5 @@ layout-round-five (part)   501cc54   eco           -1.4       -0.001    +5.4    
 layout-round-five (top)    501cc54   eco           +12.0      0         +10.3    --        0      197,520 die
 layout-round-five (flat)   501cc54   flat timing   +2.2       0         +25.4    --        --     --
 signoff-501cc54 (part)     501cc54   sign-off      +10.6      0         +25.9    --        0      44,790 die
+signoff-501cc54-top        501cc54   sign-off      +24.9      0         +27.5    --        0      197,523 die
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================
