@@ -196,12 +196,13 @@ and every open item stands in ``signoff/pending`` with its figure. In short:
   verdict is OPEN: every layout, timing, IR, DRC, LVS, equivalence and
   constraint check passes, at +10.6 ps of setup (SS), +5.0 ps of hold (FF)
   and 0.62% of IR drop, and only the bench runs listed below fail.
-* The top's last whole run is on the layout of 31d7810 with the RTL of
-  0276078 (``runs/signoff-31d7810-top.rst``). It passed 22 checks, with 1.00%
-  of IR drop when each partition draws the power of its own run, and its
-  DRC deck, on 405 of 2,021 windows, found one V4 spacing marker where its
-  via met a partition via on a pin. The abstract now obstructs those cuts;
-  the top has not been run whole on the current layout.
+* The top has been through the sign-off command whole on the same layout
+  (``runs/signoff-501cc54-top.rst``). Its verdict is OPEN: 24 checks pass,
+  with +24.9 ps of setup (SS), +10.0 ps of hold (FF), 1.02% of IR drop when
+  each partition draws the power of its own run, and no DRC marker on 405 of
+  2,021 windows. It is open on the bench runs below and on the partition's
+  OPEN verdict. Its mutant step needs about 43 GB for a few minutes, so the
+  run needs the machine to itself.
 * The workload run meets its limit at seed 1 (4,250 ppm against 5,000), but
   seed 5 reads 5,150, and the bench's ranks saturate after about 8,000
   cycles, so the figure averages a rising phase at about two and a half

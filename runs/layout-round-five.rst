@@ -95,4 +95,5 @@ The top's whole sign-off on this layout was started and stopped after 50
 minutes. Its mutant check held two proof processes of 21 and 17 GB beside
 the command's own 10 GB, more than the machine's 47 GB, and the machine
 stalled; on ``31d7810`` the same processes took 19 and 16 GB and finished in
-five minutes. The top has no whole run on this layout.
+five minutes. A second attempt, with nothing else large on the machine,
+went through (``signoff-501cc54-top.rst``).
