@@ -309,16 +309,42 @@ module gpifo_split
     sample_filled = 1'b1;
     for (int k = 0; k < ROW_ENTRIES; k++) begin
       slot = k == ROW_ENTRIES - 1 ? {3'b110, spread_last} : 5'(4 * k);
-      sample_in[k] = spread ? store[slot].rank : store[k].rank;
+      sample_in[k] = fine_stage != 2'd0 ? fine_in[k] : (spread ? store[slot].rank : store[k].rank);
       sample_filled &= spread ? filled[slot] : filled[k];
     end
   end
 
   assign sample_start = front == FRONT_READ && sample_stage == 2'd0 && sample_filled;
 
+  // FINE SELECT
+  // When a move for a wait would carry too many entries and at most eight of them leave, the
+  // leaving entries are sorted once more and the pivot is taken among them, so the move fills
+  // the neighbour's room exactly. Past the last sample such a move used to take one entry, and
+  // near capacity a chain then passed one entry a step. Unused inputs sort to the end that stays.
+  logic [1:0]        fine_stage;
+  logic              fine_used;
+  logic [2:0]        fine_index;
+  logic              fine_start;
+  logic [RANK_W-1:0] fine_in [ROW_ENTRIES];
+  logic [E-1:0]      leaving;
+
+  always_comb begin
+    logic [3:0] taken;
+    taken = '0;
+    for (int k = 0; k < ROW_ENTRIES; k++)
+      fine_in[k] = front_mode == MODE_UP ? '0 : '1;
+    for (int i = 0; i < E; i++) begin
+      leaving[i] = 6'(i) < total && (front_mode == MODE_UP ? !goes_low[i] : goes_low[i]);
+      if (leaving[i] && !taken[3]) begin
+        fine_in[taken[2:0]] = store[i].rank;
+        taken = taken + 4'd1;
+      end
+    end
+  end
+
   gpifo_sort8 #(.WIDTH(RANK_W), .KEY_W(RANK_W)) u_sample (
     .clk       (clk),
-    .advance   (sample_start || sample_stage == 2'd1),
+    .advance   (sample_start || sample_stage == 2'd1 || fine_stage == 2'd1 || fine_stage == 2'd2),
     .in_words  (sample_in),
     .out_words (sample_out)
   );
@@ -408,6 +434,8 @@ module gpifo_split
                     && (front_mode == MODE_SPLIT ? split_over
                         : (moving > live_room || (!move_wait && 7'(moving) + 7'(moving) + 7'(move_base) > 7'(total))));
   assign last_sample = step_up ? sample_index == 3'(ROW_ENTRIES - 1) : sample_index == 3'd0;
+  assign fine_start = too_many && front_mode != MODE_SPLIT && move_wait && !fine_used
+                      && moving <= 6'(ROW_ENTRIES) && live_room != '0;
   assign next_index = step_up ? sample_index + 3'd1 : sample_index - 3'd1;
   assign pivot_valid = front == FRONT_COUNT && settle == 3'd0 && back == BACK_IDLE && !low_outside
                        && !store_route && !store_evict && !too_many;
@@ -509,7 +537,20 @@ module gpifo_split
     end
     if (idle) begin
       extreme_used <= 1'b0;
-    end else if (too_many && !last_sample) begin
+      fine_used <= 1'b0;
+      fine_stage <= '0;
+    end else if (fine_start) begin
+      fine_used <= 1'b1;
+      fine_stage <= 2'd1;
+      fine_index <= front_mode == MODE_UP ? 3'(6'(ROW_ENTRIES) - live_room) : 3'(live_room - 6'd1);
+    end else if (fine_stage == 2'd1) begin
+      fine_stage <= 2'd2;
+    end else if (fine_stage == 2'd2) begin
+      fine_stage <= 2'd3;
+    end else if (fine_stage == 2'd3) begin
+      fine_stage <= '0;
+      pivot <= sample_out[fine_index];
+    end else if (too_many && !last_sample && !fine_used) begin
       sample_index <= next_index;
       pivot <= sample_out[next_index];
     end else if (too_many && front_mode != MODE_SPLIT) begin
@@ -519,7 +560,7 @@ module gpifo_split
 
     // A change to the store takes three cycles to reach the counts. A move waits one more, for
     // the fit test of the pivot array, which reads the counts of the cycle before.
-    if (front != FRONT_COUNT || store_write || too_many)
+    if (front != FRONT_COUNT || store_write || too_many || fine_stage != 2'd0)
       settle <= front_mode == MODE_SPLIT ? 3'd3 : 3'd4;
     else if (settle != 3'd0)
       settle <= settle - 3'd1;
