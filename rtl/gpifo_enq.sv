@@ -52,6 +52,7 @@ module gpifo_enq
   output logic [1:0]              split_claim_mode,
   output logic [5:0]              split_claim_neighbour_count,
   output logic                    split_claim_wait,
+  output logic                    split_claim_chain,
   input  logic                    split_pivot_valid,
   input  logic [RANK_W-1:0]       split_pivot,
   input  logic [5:0]              split_low_count,
@@ -801,6 +802,7 @@ module gpifo_enq
   // array, so the engine can claim again in the cycle after a split.
 
   logic chosen_wait;                             // the choice serves a waiting insert or eviction
+  logic chosen_chain;                            // a step of a chain towards room
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
@@ -810,6 +812,7 @@ module gpifo_enq
         chosen[i] <= candidate_onehot[i];
     end
     chosen_wait <= wait_target != '0 && (direct_room || chain_pick != '0);
+    chosen_chain <= wait_target != '0 && !direct_room && chain_pick != '0;
     if (!rst_n)
       candidate_any <= 1'b0;
     else
@@ -920,6 +923,7 @@ module gpifo_enq
   assign split_claim_count = candidate_count;
   assign split_claim_new_id = neighbour_id;
   assign split_claim_wait = chosen_wait;
+  assign split_claim_chain = chosen_chain;
 
   // FREE LIST UPDATE
   logic allocate;

@@ -20,6 +20,7 @@ module gpifo_split
   input  logic [1:0]              claim_mode,
   input  logic [5:0]              claim_neighbour_count,
   input  logic                    claim_wait,
+  input  logic                    claim_chain,
   input  logic                    low_pending,
   input  logic                    claim_pending,
   input  logic [7:0]              pending_macros,
@@ -229,7 +230,24 @@ module gpifo_split
       claim_room = claim_neighbour_count <= 6'(E - 1) ? 6'(E - 1) - claim_neighbour_count : 6'd0;
     else
       claim_room = claim_count > claim_neighbour_count ? (claim_count - claim_neighbour_count) >> 1 : 6'd0;
-    if (claim_room >= 6'd22)
+    // A chain step starts further in, one sample for every four places of room. Falling or
+    // rising ranks leave their sublists in rank order, so a sample then cuts off four entries
+    // and the usual choice moved half the room or less. A step that takes too many is trimmed
+    // by the fine select.
+    if (claim_chain) begin
+      if (claim_room >= 6'd21)
+        move_depth = 3'd5;
+      else if (claim_room >= 6'd17)
+        move_depth = 3'd4;
+      else if (claim_room >= 6'd13)
+        move_depth = 3'd3;
+      else if (claim_room >= 6'd9)
+        move_depth = 3'd2;
+      else if (claim_room >= 6'd2)
+        move_depth = 3'd1;
+      else
+        move_depth = 3'd0;
+    end else if (claim_room >= 6'd22)
       move_depth = 3'd5;
     else if (claim_room >= 6'd18)
       move_depth = 3'd4;
