@@ -803,6 +803,7 @@ module gpifo_enq
 
   logic chosen_wait;                             // the choice serves a waiting insert or eviction
   logic chosen_chain;                            // a step of a chain towards room
+  logic after_chain;                             // moves for waits since a chain step
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
@@ -813,6 +814,10 @@ module gpifo_enq
     end
     chosen_wait <= wait_target != '0 && (direct_room || chain_pick != '0);
     chosen_chain <= wait_target != '0 && !direct_room && chain_pick != '0;
+    if (!rst_n)
+      after_chain <= 1'b0;
+    else if (split_claim)
+      after_chain <= chosen_chain || (after_chain && chosen_wait && split_claim_mode != MODE_SPLIT);
     if (!rst_n)
       candidate_any <= 1'b0;
     else
@@ -923,7 +928,9 @@ module gpifo_enq
   assign split_claim_count = candidate_count;
   assign split_claim_new_id = neighbour_id;
   assign split_claim_wait = chosen_wait;
-  assign split_claim_chain = chosen_chain;
+  // Moves for waits that follow a chain step, including the last one into the room that the
+  // chain brought, are sized like its steps until a split or a move ahead of any wait.
+  assign split_claim_chain = chosen_chain || (chosen_wait && after_chain);
 
   // FREE LIST UPDATE
   logic allocate;

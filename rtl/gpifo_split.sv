@@ -230,10 +230,10 @@ module gpifo_split
       claim_room = claim_neighbour_count <= 6'(E - 1) ? 6'(E - 1) - claim_neighbour_count : 6'd0;
     else
       claim_room = claim_count > claim_neighbour_count ? (claim_count - claim_neighbour_count) >> 1 : 6'd0;
-    // A chain step starts further in, one sample for every four places of room. Falling or
-    // rising ranks leave their sublists in rank order, so a sample then cuts off four entries
-    // and the usual choice moved half the room or less. A step that takes too many is trimmed
-    // by the fine select.
+    // A chain step, or a move for a wait after one, starts further in, one sample for every
+    // four places of room. Falling or rising ranks leave their sublists in rank order, so a
+    // sample then cuts off four entries and the usual choice moved half the room or less. A
+    // step that takes too many is trimmed by the fine select.
     if (claim_chain) begin
       if (claim_room >= 6'd21)
         move_depth = 3'd5;
