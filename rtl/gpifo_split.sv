@@ -327,7 +327,7 @@ module gpifo_split
     sample_filled = 1'b1;
     for (int k = 0; k < ROW_ENTRIES; k++) begin
       slot = k == ROW_ENTRIES - 1 ? {3'b110, spread_last} : 5'(4 * k);
-      sample_in[k] = fine_stage != 2'd0 ? fine_in[k] : (spread ? store[slot].rank : store[k].rank);
+      sample_in[k] = fine_stage != 2'd0 ? fine_word[k] : (spread ? store[slot].rank : store[k].rank);
       sample_filled &= spread ? filled[slot] : filled[k];
     end
   end
@@ -343,19 +343,50 @@ module gpifo_split
   logic              fine_used;
   logic [2:0]        fine_index;
   logic              fine_start;
-  logic [RANK_W-1:0] fine_in [ROW_ENTRIES];
-  logic [E-1:0]      leaving;
+  logic              gather_first;               // the lower sixteen slots, a cycle ahead
+  logic [4:0]        fine_taken;
+  logic [RANK_W-1:0] fine_word [ROW_ENTRIES];
+  logic [RANK_W-1:0] gather_rank [E/2];
+  logic [E/2-1:0]    gather_leaving;
+  logic [4:0]        gather_before [E/2];        // leaving entries gathered ahead of each slot
+
+  // The leaving entries are gathered in two halves. The lower sixteen slots are taken in the
+  // last cycle of the settle count, when the sides are already final for a move that then
+  // starts a fine select, and the upper sixteen with the start. A gather over all 32 slots in
+  // one cycle cost about 3,700 cells, and one spread over two cycles after the start lost the
+  // cycle that the bottom run needs.
+  assign gather_first = front == FRONT_COUNT && settle == 3'd1 && front_mode != MODE_SPLIT
+                        && move_wait && !fine_used;
 
   always_comb begin
-    logic [3:0] taken;
-    taken = '0;
-    for (int k = 0; k < ROW_ENTRIES; k++)
-      fine_in[k] = front_mode == MODE_UP ? '0 : '1;
-    for (int i = 0; i < E; i++) begin
-      leaving[i] = 6'(i) < total && (front_mode == MODE_UP ? !goes_low[i] : goes_low[i]);
-      if (leaving[i] && !taken[3]) begin
-        fine_in[taken[2:0]] = store[i].rank;
-        taken = taken + 4'd1;
+    logic [4:0] slot;
+    logic [4:0] count;
+    count = gather_first ? 5'd0 : fine_taken;
+    for (int j = 0; j < E / 2; j++) begin
+      slot = {!gather_first, 4'(j)};
+      gather_rank[j] = store[slot].rank;
+      gather_leaving[j] = 6'(slot) < total && (front_mode == MODE_UP ? !goes_low[slot] : goes_low[slot]);
+      gather_before[j] = count;
+      count = count + 5'(gather_leaving[j]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gather_first) begin
+      fine_taken <= gather_before[E/2-1] + 5'(gather_leaving[E/2-1]);
+      for (int k = 0; k < ROW_ENTRIES; k++) begin
+        fine_word[k] <= front_mode == MODE_UP ? '0 : '1;
+        for (int j = 0; j < E / 2; j++) begin
+          if (gather_leaving[j] && gather_before[j] == 5'(k))
+            fine_word[k] <= gather_rank[j];
+        end
+      end
+    end else if (fine_start) begin
+      for (int k = 0; k < ROW_ENTRIES; k++) begin
+        for (int j = 0; j < E / 2; j++) begin
+          if (gather_leaving[j] && gather_before[j] == 5'(k))
+            fine_word[k] <= gather_rank[j];
+        end
       end
     end
   end
