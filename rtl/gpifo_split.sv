@@ -343,47 +343,49 @@ module gpifo_split
   logic              fine_used;
   logic [2:0]        fine_index;
   logic              fine_start;
-  logic              gather_first;               // the lower sixteen slots, a cycle ahead
+  localparam int GATHER = 11;                    // slots gathered a cycle, in three groups
+  logic              gather_valid;
+  logic [1:0]        gather_group;
   logic [4:0]        fine_taken;
   logic [RANK_W-1:0] fine_word [ROW_ENTRIES];
-  logic [RANK_W-1:0] gather_rank [E/2];
-  logic [E/2-1:0]    gather_leaving;
-  logic [4:0]        gather_before [E/2];        // leaving entries gathered ahead of each slot
+  logic [RANK_W-1:0] gather_rank [GATHER];
+  logic [GATHER-1:0] gather_leaving;
+  logic [4:0]        gather_before [GATHER];     // leaving entries gathered ahead of each slot
+  logic [4:0]        gather_upto [GATHER];
 
-  // The leaving entries are gathered in two halves. The lower sixteen slots are taken in the
-  // last cycle of the settle count, when the sides are already final for a move that then
-  // starts a fine select, and the upper sixteen with the start. A gather over all 32 slots in
-  // one cycle cost about 3,700 cells, and one spread over two cycles after the start lost the
-  // cycle that the bottom run needs.
-  assign gather_first = front == FRONT_COUNT && settle == 3'd1 && front_mode != MODE_SPLIT
-                        && move_wait && !fine_used;
+  // The leaving entries are gathered over the last two cycles of the settle count and the
+  // cycle of the start, eleven slots at a time. The sides are final from two cycles before
+  // the count settles, so the gather is ready when a fine select starts. A gather over all 32
+  // slots in one cycle cost about 3,700 cells, and one that began at the start lost the cycle
+  // that the bottom run needs.
+  assign gather_valid = front == FRONT_COUNT && front_mode != MODE_SPLIT && move_wait && !fine_used
+                        && (settle == 3'd2 || settle == 3'd1 || fine_start);
+  assign gather_group = settle == 3'd2 ? 2'd0 : (settle == 3'd1 ? 2'd1 : 2'd2);
 
   always_comb begin
-    logic [4:0] slot;
-    logic [4:0] count;
-    count = gather_first ? 5'd0 : fine_taken;
-    for (int j = 0; j < E / 2; j++) begin
-      slot = {!gather_first, 4'(j)};
-      gather_rank[j] = store[slot].rank;
-      gather_leaving[j] = 6'(slot) < total && (front_mode == MODE_UP ? !goes_low[slot] : goes_low[slot]);
-      gather_before[j] = count;
-      count = count + 5'(gather_leaving[j]);
+    logic [5:0] slot;
+    for (int j = 0; j < GATHER; j++) begin
+      slot = 6'(GATHER * 32'(gather_group) + j);
+      gather_rank[j] = store[slot[4:0]].rank;
+      gather_leaving[j] = slot < total && !slot[5]
+                          && (front_mode == MODE_UP ? !goes_low[slot[4:0]] : goes_low[slot[4:0]]);
+      gather_upto[j] = 5'(gather_leaving[j]);
     end
+    for (int d = 1; d < GATHER; d = 2 * d) begin
+      for (int j = GATHER - 1; j >= d; j--)
+        gather_upto[j] = gather_upto[j] + gather_upto[j-d];
+    end
+    for (int j = 0; j < GATHER; j++)
+      gather_before[j] = (gather_group == 2'd0 ? 5'd0 : fine_taken) + gather_upto[j] - 5'(gather_leaving[j]);
   end
 
   always_ff @(posedge clk) begin
-    if (gather_first) begin
-      fine_taken <= gather_before[E/2-1] + 5'(gather_leaving[E/2-1]);
+    if (gather_valid) begin
+      fine_taken <= (gather_group == 2'd0 ? 5'd0 : fine_taken) + gather_upto[GATHER-1];
       for (int k = 0; k < ROW_ENTRIES; k++) begin
-        fine_word[k] <= front_mode == MODE_UP ? '0 : '1;
-        for (int j = 0; j < E / 2; j++) begin
-          if (gather_leaving[j] && gather_before[j] == 5'(k))
-            fine_word[k] <= gather_rank[j];
-        end
-      end
-    end else if (fine_start) begin
-      for (int k = 0; k < ROW_ENTRIES; k++) begin
-        for (int j = 0; j < E / 2; j++) begin
+        if (gather_group == 2'd0)
+          fine_word[k] <= front_mode == MODE_UP ? '0 : '1;
+        for (int j = 0; j < GATHER; j++) begin
           if (gather_leaving[j] && gather_before[j] == 5'(k))
             fine_word[k] <= gather_rank[j];
         end
