@@ -20,6 +20,7 @@ module gpifo_split
   input  logic [1:0]              claim_mode,
   input  logic [5:0]              claim_neighbour_count,
   input  logic                    claim_wait,
+  input  logic                    claim_chain,
   input  logic                    low_pending,
   input  logic                    claim_pending,
   input  logic [7:0]              pending_macros,
@@ -229,7 +230,24 @@ module gpifo_split
       claim_room = claim_neighbour_count <= 6'(E - 1) ? 6'(E - 1) - claim_neighbour_count : 6'd0;
     else
       claim_room = claim_count > claim_neighbour_count ? (claim_count - claim_neighbour_count) >> 1 : 6'd0;
-    if (claim_room >= 6'd22)
+    // A chain step, or a move for a wait after one, starts further in, one sample for every
+    // four places of room. Falling or rising ranks leave their sublists in rank order, so a
+    // sample then cuts off four entries and the usual choice moved half the room or less. A
+    // step that takes too many is trimmed by the fine select.
+    if (claim_chain) begin
+      if (claim_room >= 6'd21)
+        move_depth = 3'd5;
+      else if (claim_room >= 6'd17)
+        move_depth = 3'd4;
+      else if (claim_room >= 6'd13)
+        move_depth = 3'd3;
+      else if (claim_room >= 6'd9)
+        move_depth = 3'd2;
+      else if (claim_room >= 6'd2)
+        move_depth = 3'd1;
+      else
+        move_depth = 3'd0;
+    end else if (claim_room >= 6'd22)
       move_depth = 3'd5;
     else if (claim_room >= 6'd18)
       move_depth = 3'd4;
@@ -309,16 +327,75 @@ module gpifo_split
     sample_filled = 1'b1;
     for (int k = 0; k < ROW_ENTRIES; k++) begin
       slot = k == ROW_ENTRIES - 1 ? {3'b110, spread_last} : 5'(4 * k);
-      sample_in[k] = spread ? store[slot].rank : store[k].rank;
+      sample_in[k] = fine_stage != 2'd0 ? fine_word[k] : (spread ? store[slot].rank : store[k].rank);
       sample_filled &= spread ? filled[slot] : filled[k];
     end
   end
 
   assign sample_start = front == FRONT_READ && sample_stage == 2'd0 && sample_filled;
 
+  // FINE SELECT
+  // When a move for a wait would carry too many entries and at most eight of them leave, the
+  // leaving entries are sorted once more and the pivot is taken among them, so the move fills
+  // the neighbour's room exactly. Past the last sample such a move used to take one entry, and
+  // near capacity a chain then passed one entry a step. Unused inputs sort to the end that stays.
+  logic [1:0]        fine_stage;
+  logic              fine_used;
+  logic [2:0]        fine_index;
+  logic              fine_start;
+  localparam int GATHER = 11;                    // slots gathered a cycle, in three groups
+  logic              gather_valid;
+  logic [1:0]        gather_group;
+  logic [4:0]        fine_taken;
+  logic [RANK_W-1:0] fine_word [ROW_ENTRIES];
+  logic [RANK_W-1:0] gather_rank [GATHER];
+  logic [GATHER-1:0] gather_leaving;
+  logic [4:0]        gather_before [GATHER];     // leaving entries gathered ahead of each slot
+  logic [4:0]        gather_upto [GATHER];
+
+  // The leaving entries are gathered over the last two cycles of the settle count and the
+  // cycle of the start, eleven slots at a time. The sides are final from two cycles before
+  // the count settles, so the gather is ready when a fine select starts. A gather over all 32
+  // slots in one cycle cost about 3,700 cells, and one that began at the start lost the cycle
+  // that the bottom run needs.
+  assign gather_valid = front == FRONT_COUNT && front_mode != MODE_SPLIT && move_wait && !fine_used
+                        && (settle == 3'd2 || settle == 3'd1 || fine_start);
+  assign gather_group = settle == 3'd2 ? 2'd0 : (settle == 3'd1 ? 2'd1 : 2'd2);
+
+  always_comb begin
+    logic [5:0] slot;
+    for (int j = 0; j < GATHER; j++) begin
+      slot = 6'(GATHER * 32'(gather_group) + j);
+      gather_rank[j] = store[slot[4:0]].rank;
+      gather_leaving[j] = slot < total && !slot[5]
+                          && (front_mode == MODE_UP ? !goes_low[slot[4:0]] : goes_low[slot[4:0]]);
+      gather_upto[j] = 5'(gather_leaving[j]);
+    end
+    for (int d = 1; d < GATHER; d = 2 * d) begin
+      for (int j = GATHER - 1; j >= d; j--)
+        gather_upto[j] = gather_upto[j] + gather_upto[j-d];
+    end
+    for (int j = 0; j < GATHER; j++)
+      gather_before[j] = (gather_group == 2'd0 ? 5'd0 : fine_taken) + gather_upto[j] - 5'(gather_leaving[j]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (gather_valid) begin
+      fine_taken <= (gather_group == 2'd0 ? 5'd0 : fine_taken) + gather_upto[GATHER-1];
+      for (int k = 0; k < ROW_ENTRIES; k++) begin
+        if (gather_group == 2'd0)
+          fine_word[k] <= front_mode == MODE_UP ? '0 : '1;
+        for (int j = 0; j < GATHER; j++) begin
+          if (gather_leaving[j] && gather_before[j] == 5'(k))
+            fine_word[k] <= gather_rank[j];
+        end
+      end
+    end
+  end
+
   gpifo_sort8 #(.WIDTH(RANK_W), .KEY_W(RANK_W)) u_sample (
     .clk       (clk),
-    .advance   (sample_start || sample_stage == 2'd1),
+    .advance   (sample_start || sample_stage == 2'd1 || fine_stage == 2'd1 || fine_stage == 2'd2),
     .in_words  (sample_in),
     .out_words (sample_out)
   );
@@ -408,6 +485,8 @@ module gpifo_split
                     && (front_mode == MODE_SPLIT ? split_over
                         : (moving > live_room || (!move_wait && 7'(moving) + 7'(moving) + 7'(move_base) > 7'(total))));
   assign last_sample = step_up ? sample_index == 3'(ROW_ENTRIES - 1) : sample_index == 3'd0;
+  assign fine_start = too_many && front_mode != MODE_SPLIT && move_wait && !fine_used
+                      && moving <= 6'(ROW_ENTRIES) && live_room != '0;
   assign next_index = step_up ? sample_index + 3'd1 : sample_index - 3'd1;
   assign pivot_valid = front == FRONT_COUNT && settle == 3'd0 && back == BACK_IDLE && !low_outside
                        && !store_route && !store_evict && !too_many;
@@ -509,7 +588,20 @@ module gpifo_split
     end
     if (idle) begin
       extreme_used <= 1'b0;
-    end else if (too_many && !last_sample) begin
+      fine_used <= 1'b0;
+      fine_stage <= '0;
+    end else if (fine_start) begin
+      fine_used <= 1'b1;
+      fine_stage <= 2'd1;
+      fine_index <= front_mode == MODE_UP ? 3'(6'(ROW_ENTRIES) - live_room) : 3'(live_room - 6'd1);
+    end else if (fine_stage == 2'd1) begin
+      fine_stage <= 2'd2;
+    end else if (fine_stage == 2'd2) begin
+      fine_stage <= 2'd3;
+    end else if (fine_stage == 2'd3) begin
+      fine_stage <= '0;
+      pivot <= sample_out[fine_index];
+    end else if (too_many && !last_sample && !fine_used) begin
       sample_index <= next_index;
       pivot <= sample_out[next_index];
     end else if (too_many && front_mode != MODE_SPLIT) begin
@@ -519,7 +611,7 @@ module gpifo_split
 
     // A change to the store takes three cycles to reach the counts. A move waits one more, for
     // the fit test of the pivot array, which reads the counts of the cycle before.
-    if (front != FRONT_COUNT || store_write || too_many)
+    if (front != FRONT_COUNT || store_write || too_many || fine_stage != 2'd0)
       settle <= front_mode == MODE_SPLIT ? 3'd3 : 3'd4;
     else if (settle != 3'd0)
       settle <= settle - 3'd1;
