@@ -12,9 +12,9 @@ simulation. The fixes are part of "Gironde-PIFO specification" and
 
 Each row points at the bench run or layout run that covers it. A bench run is
 named by its ``+test=`` argument, and sign-off runs each with seed 1. Bench
-results are those of seed 1 on the RTL of 79c62dd, which is the frozen RTL of
-0276078 with the five later changes listed in the specification (RTL freeze).
-There the ``bottom`` and ``reset_ring`` runs fail and the other ten pass.
+results are those of seed 1 on the RTL of d13b65a, which is the frozen RTL of
+0276078 with the six later changes listed in the specification (RTL freeze).
+There the ``reset_ring`` run fails and the other eleven pass.
 Results on other seeds, and those of 0276078, are marked as such. The RTL
 stress test is not in the repository, and its results are those that the
 commits record. "Not yet shown" means that no passing run shows the fix.
@@ -92,9 +92,9 @@ First review
      - Partly. New IDs for rising, falling and equal ranks are built. With no
        free ID, entries move into a neighbour, for a wait into one of 30 or
        fewer, and chains pass them towards room (see S1).
-     - ``capacity``: pass on seeds 1 and 3. FAIL on seed 2, where the rising
-       port holds 1,011 at the count check against 1,016 expected (seeds 2
-       and 3 failed at 0276078). ``bottom``: FAIL, see S1.
+     - ``capacity``: pass on seeds 1 to 4 and 6. FAIL on seed 5, where the
+       rising port holds 1,009 at the count check against 1,016 expected
+       (seeds 2 and 5 failed at 79c62dd). ``bottom``: pass, see S1.
    * - R7
      - The throughput workload drifts. With uniform 16-bit ranks and the
        minimum removed, the queue moves to its largest ranks, the share of
@@ -122,9 +122,9 @@ First review
      - ``reset_core`` and ``reset_both``, at minimum length, in each cycle of
        a ring transfer, from a random start state: pass. ``reset_ring``: FAIL
        on seed 1 and on 6 of seeds 1 to 12 (7 at 0276078, where seed 1
-       passed). The failing check is the order check. On port 2 at about
-       cycle 2,790 entries that waited over 128 cycles see 11 overtakers,
-       while the 70% egress fills the port towards capacity (see S1).
+       passed). The failing check is the order check. On port 1 at cycle
+       3,484 one entry that waited 139 cycles sees 11 overtakers, while the
+       70% egress fills the port towards capacity (see S1).
    * - R9
      - A sender holding eight credits sends in the first cycle after ``rst_n``
        rises. The top's input is still held by its synchronizer, and the entry
@@ -187,17 +187,18 @@ design as built handles them as follows.
      - Partly fixed, and listed while its runs fail. A split claims only with
        its destination secured, so a refill is never blocked. A move for a
        wait takes a neighbour of 30 or fewer, and chains pass entries towards
-       the nearest sublist with room (commit 286a58a). The chains are too
-       slow, which is not fixed.
+       the nearest sublist with room (commit 286a58a). Moves for waits are
+       sized to fill the neighbour's room exactly (commit d13b65a). Room
+       still comes too slowly near capacity, which is not fixed.
      - ``split`` (the replayed seed 2 fill): pass. ``capacity``: pass on
-       seeds 1 and 3, FAIL on seed 2 (see R6). ``bottom``: FAIL.
-       Every entry is sent, but the count check reads ``OCCUPANCY`` 1,002, 991
-       and 1,009 on ports 0, 1 and 3 against 1,016, and entries that waited
-       in the lanes past the order window see 11 overtakers. The nearest
-       sublist of 24 or fewer is often 16 to 24 sublists away, and each step
-       of the chain takes about 23 cycles, because the back half pushes the
-       moved block (typically 21 entries) one entry a cycle and the next
-       pivot waits for it. ``reset_ring``: FAIL for the same cause (see R8).
+       seeds 1 to 4 and 6, FAIL on seed 5 (see R6). ``bottom``: pass on
+       seed 1 and on 7 of seeds 1 to 12 (none at 79c62dd). On the others
+       ``OCCUPANCY`` reads 996 to 1,015 against 1,016 on one or two ports
+       with falling ranks, and entries that waited in the lanes past the
+       order window see 11 overtakers. Before d13b65a a move with two to six
+       places moved one entry. Each move takes 16 to 18 cycles of the
+       engine's front half (specification, Rules not met). ``reset_ring``:
+       FAIL for the same cause (see R8).
    * - S2
      - The front is full and evicts rank 300 while the lowest sublist (pivot
        500) cannot take it yet. A pop makes room, rank 400 is compared with

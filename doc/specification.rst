@@ -424,13 +424,26 @@ several entries instead of one.
 A move is sized as follows:
 
 * The pivot is first taken among the sorted samples nearer the end that
-  leaves, the nearer the less room the neighbour has.
+  leaves, the nearer the less room the neighbour has. A chain step, and a
+  move for a wait that follows one until the next split or move ahead of any
+  wait, starts one sample further in for every four places of room (commit
+  d13b65a). Rising or falling ranks leave a sublist in rank order, so a
+  sample there cuts off about four entries, and the usual start moved half
+  the room or less.
 * The size is checked against the neighbour's count of the cycle before, so a
   move waits for a cycle in which the neighbour took no entry.
-* When too many entries would leave, the pivot steps one sample further out
-  and the two sides are counted again. Only past the last sample does the
-  largest (or smallest) entry become the pivot, and exactly one copy of it
-  then moves. A move down at the smallest entry also takes every entry below
+* When too many entries would leave a move for a wait and at most eight of
+  them leave, those entries are sorted once more on the sample sorter and the
+  pivot is taken among them, so that exactly the neighbour's room leaves
+  (the fine select, commit d13b65a). The leaving entries are gathered
+  eleven slots a cycle over the last two cycles of the settle count and the
+  cycle that starts the select, when the sides are already final, so the
+  gather adds no cycle. Before it, a move with two to six places in the
+  neighbour moved one entry.
+* In other moves that would carry too many, the pivot steps one sample
+  further out and the two sides are counted again. Only past the last
+  sample, or after a fine select that no longer fits, does the largest (or
+  smallest) entry become the pivot, and exactly one copy of it then moves. A move down at the smallest entry also takes every entry below
   that pivot, since an insert can reach the store after the pivot was taken
   (commit d5d047a).
 * A move that no longer fits when the pivot array takes it is dropped, and the
@@ -503,29 +516,31 @@ Rules not met
 -------------
 
 The RTL does not meet the rules below. The figures are those of the bench on
-the RTL of commit 79c62dd, on seed 1 unless other seeds are named. On seed 1
-ten of the twelve runs pass, and the bottom and ring reset runs fail.
+the RTL of commit d13b65a, on seed 1 unless other seeds are named. On seed 1
+eleven of the twelve runs pass, and the ring reset run fails. The workload
+figures are the same as on 79c62dd, seed for seed.
 
 * **Throughput.** On seed 1 the sustained workload loses 4,250 slots per
   million on the worst port, within the limit of 5,000 but not our target of
   1,000. Over seeds 1 to 8 it loses 2,850 to 5,150, and seed 5 is above the
   limit. At 0276078 the same seeds gave 16,250 to 21,850, all above it (R5,
   R7).
-* **Capacity.** The capacity run passes on seeds 1 and 3. On seed 2 its rising
-  port holds 1,011 entries at the count check, where the bench expects 1,016,
-  the 1,024 entries held less the eight in the output FIFO. At 0276078 seeds 2
-  and 3 failed (R6, S1).
-* **Bottom ranks.** With the egress stalled, the bottom run sends every entry
-  but fails its count and order checks. At the count check ``OCCUPANCY`` reads
-  1,002, 991 and 1,009 on ports 0, 1 and 3 where 1,016 are expected. The
-  missing entries wait in the lanes past ``ORDER_WINDOW`` ("Gironde-PIFO
-  interface", Order) and then see 11 overtakers (R6, S1).
+* **Capacity.** The capacity run passes on seeds 1 to 4 and 6. On seed 5 its
+  rising port holds 1,009 entries at the count check, where the bench expects
+  1,016, the 1,024 entries held less the eight in the output FIFO. Room then
+  has to travel about 19 sublists to the top. At 79c62dd seeds 2 and 5 failed
+  (R6, S1).
+* **Bottom ranks.** With the egress stalled, the bottom run passes on seed 1
+  and on 7 of seeds 1 to 12. On seeds 3, 4, 5, 8 and 9 ``OCCUPANCY`` reads
+  996 to 1,015 on one or two of ports 0 and 1 (falling ranks) at the count
+  check where 1,016 are expected. The missing entries wait in the lanes past
+  ``ORDER_WINDOW`` ("Gironde-PIFO interface", Order) and then see 11
+  overtakers. At 79c62dd it failed on all twelve seeds (R6, S1).
 * **Order near capacity.** The ring reset run fails its order check on seed 1,
-  on port 2 at about cycle 2,790, where entries that waited over 128 cycles see
-  11 overtakers. Its egress takes 70% of the cycles, which fills a port towards
+  on port 1 at cycle 3,484, where one entry that waited 139 cycles sees 11
+  overtakers. Its egress takes 70% of the cycles, which fills a port towards
   capacity within about 3,000 cycles. Over seeds 1 to 12 it fails on 6 seeds
-  (1, 2, 5, 8, 10 and 11). At 0276078 it failed on 7 (2, 4, 5, 7, 9, 10 and
-  12) and passed on seed 1.
+  (1, 3, 5, 7, 8 and 11), as many as at 79c62dd (1, 2, 5, 8, 10 and 11).
 * **Refill overflow.** The front and the refill buffer do not overflow as one
   sorted sequence. The front stops taking inserts instead, so the order is kept
   but enqueues stop while the egress is stalled during a refill, even below
@@ -549,12 +564,36 @@ window reaches 65,535 and stays there, so the figure averages the rising phase
 with about 12,000 cycles of equal ranks. Over the rising phase alone the rate
 is about two and a half times the figure.
 
-The bottom, capacity and ring reset failures have one cause, which is not
-fixed. Near capacity no ID is free, and room is passed along chains of moves
-towards the nearest sublist of 24 entries or fewer, often 16 to 24 sublists
-away. Each step takes about 23 cycles, because the back half pushes the moved
-block (typically 21 entries) to the neighbour one entry a cycle and the next
-pivot waits for it. Entries meanwhile wait in the lanes.
+The bottom, capacity and ring reset failures have one cause, which is
+reduced but not fixed. Near capacity no ID is free, and room reaches a full
+sublist only through moves, often along chains towards the nearest sublist
+of 24 entries or fewer. We traced every claim, pivot and hand-over on the
+bottom and ring reset runs of 79c62dd, seed 1:
+
+* A move takes 16 to 18 cycles, almost all in the front half: about 3 to
+  read the sublist, 1 to write the store, 3 to sort the samples, 4 for the
+  counts to settle and about 4 for the next choice after the array changes.
+  The back half's one-entry-a-cycle push ended 8 to 10 cycles after the
+  hand-over, before the next move was ready, so it is not the limit.
+* Each move carried few entries. On port 0 of the bottom run 167 of about
+  250 moves for waits went into a neighbour of 30, with one place, and every
+  move with two to six places moved exactly one entry, because the pivot
+  fell back to the extreme entry. The fine select and the deeper start of
+  d13b65a raise the entries per chain step there from 7 to 10 to 12 to 13,
+  and the 1,024th entry of the bottom run reaches the search 2,200 to 5,300
+  cycles sooner on the four ports.
+* In the ring reset run the port's IDs run out at 600 to 650 entries in the
+  sublists, about 20 a sublist. A wait for room then comes about every 30
+  cycles and costs 17 to 25 cycles of the engine, and in the failing window
+  of 79c62dd intake was stalled for about 110 of 147 cycles. Better sizing
+  does not change this. A faster engine, or a split and move policy that
+  keeps IDs free longer, is needed.
+
+Tried on the bench and not kept: choosing the chain's target by the places
+it gathers, the deeper start for every move for a wait rather than only
+after a chain step (the workload rose to 5,550 ppm on seed 7), a claim of the next chain mover right after each step, chain
+bounds of 20 and 27 instead of 24, and two moved entries a cycle (the
+workload rose to 5,050 ppm on seed 1).
 
 The split run, whose replayed seed 2 fill left every partition stuck on the
 RTL of ad63ec2, passes from 5b3fea1 on.
@@ -960,9 +999,11 @@ to 96,668.
 The changes after the freeze raise the count. Synthesis at 536c9b4 gave 99,504
 cells (3.6% above 0276078) and 13,739 registers, an area of 24,743 um2 with the
 macros (1.5% above) and an estimated setup slack of +18 ps. It leaves out
-2e16852, which is proved equal to the module it replaces. The flow has not
-synthesized the current RTL yet. At 99,504 cells the partition is still within
-the roughly 110,000 that the sign-off command fits in one level.
+2e16852, which is proved equal to the module it replaces. The flow's
+synthesis of d13b65a gives 100,977 cells (5.2% above 0276078), 13,880
+registers and 24,956 um2 with the macros, at an estimated setup slack of
++5 ps. At that count the partition is still within the roughly 110,000 that
+the sign-off command fits in one level.
 
 The largest register groups at ``SUBLISTS`` = 32 are the front
 (64 x 32 = 2,048 bits), the split engine's two word stores and its extra
@@ -1069,6 +1110,14 @@ The freeze stays declared. These changes to ``rtl/`` were made after it:
        The function is unchanged.
      - The sign-off command's mutant check, which failed with no mutant
        inserted.
+   * - d13b65a
+     - A move for a wait that would carry too many entries, with at most
+       eight leaving, takes its pivot from those entries sorted once more,
+       and chain steps start one sample further in for every four places of
+       room (see Capacity).
+     - The bottom run, which failed on all of seeds 1 to 12 (``OCCUPANCY``
+       1,002, 991 and 1,009 against 1,016 on seed 1), and the capacity run on
+       seed 2. A trace showed moves with two to six places moving one entry.
 
 The mutant check reads the RTL through Yosys, whose written Verilog turned the
 variable part-select into a select that starts below bit 0 of a 32-bit value.
@@ -1079,27 +1128,31 @@ Yosys's ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` (13,393 of 13,393
 points), and the netlist's twelve bench runs now match the RTL's.
 
 The changes were made on the frozen outline and must fit it. The figures of
-the current RTL are:
+the RTL are:
 
-==========================================  ==================  ===========================
-measure                                     RTL 0276078         RTL 79c62dd
-==========================================  ==================  ===========================
-synthesized cells                           96,020              99,504 (536c9b4)
-synthesized registers                       13,560              13,739 (536c9b4)
-synthesized area with macros (um2)          24,381              24,743 (536c9b4)
-cells with scan and macros over the core    58.3%               about 59.1% (estimate)
-placed design                               61.1%               62.0% (501cc54)
-routed setup slack at SS                    +4.7 ps (31d7810)   +10.6 ps (501cc54)
-routed hold slack at FF                     +5.5 ps (31d7810)   +5.0 ps (501cc54)
-==========================================  ==================  ===========================
+==========================================  ==================  ===================  ===================
+measure                                     RTL 0276078         RTL 79c62dd          RTL d13b65a
+==========================================  ==================  ===================  ===================
+synthesized cells                           96,020              99,504 (536c9b4)     100,977
+synthesized registers                       13,560              13,739 (536c9b4)     13,880
+synthesized area with macros (um2)          24,381              24,743 (536c9b4)     24,956
+placed design                               61.1%               62.0% (501cc54)      62.8%
+routed setup slack at SS                    +4.7 ps (31d7810)   +10.6 ps (501cc54)   see below
+routed hold slack at FF                     +5.5 ps (31d7810)   +5.0 ps (501cc54)    see below
+==========================================  ==================  ===================  ===================
+
+The fine select of d13b65a first gathered the leaving entries of all 32
+slots in one cycle. Synthesis missed the clock by 753 ps with it, and once
+registered it still took about 3,700 cells (103,253 in all), which placed the
+partition at 63.4%, outside the floorplan check's 61 +- 2%. Spread over three
+cycles that the settle count already spends, it takes about 1,500 cells and
+places at 62.8%, with the bench's results unchanged on every seed tried.
 
 The synthesis figures of 536c9b4 come from the synthesis made with that
-change; the flow's synthesis of the current RTL gave the same 99,504 cells.
-The placed and routed figures come from the layout of 501cc54 and its
-whole sign-off (``runs/signoff-501cc54.rst``). The 59.1% takes the scan flops at the
-982 um2 of the freeze, 24,743 - 11,008 + 11,236 + 982 = 25,953 um2. At the
-freeze placement added 2.8 points to that measure, which would put the placed
-design near 61.9%, inside the floorplan check's 61 +- 2%.
+change; the flow's synthesis of 79c62dd gave the same 99,504 cells. The
+placed and routed figures of 79c62dd come from the layout of 501cc54 and its
+whole sign-off (``runs/signoff-501cc54.rst``), and those of d13b65a from the
+flow's synthesis and placement of that commit (``runs/layout-round-six.rst``).
 
 The macro columns take about 95 um of the width (four macros of 16.72 um, two
 12.96 um channels and a 2.16 um gap between the backs of the middle columns),
