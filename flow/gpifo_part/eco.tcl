@@ -16,8 +16,8 @@ flow_hook eco_start
 # 187 um span, and the routed repair found no place for a buffer on it, and
 # an INVx2 drove 209 um of wire over a 73 um span into a macro channel, at
 # 494 ps of slew against 320. Every net on a failing setup path, or at a
-# pin over its slew or load limit, that runs far longer than its pins'
-# bounding box is taken up and routed again.
+# pin near its slew limit or over its load limit, that runs far longer than
+# its pins' bounding box is taken up and routed again.
 set detour_ratio 1.5
 set detour_extra 20.0   ;# um
 extract_parasitics -ext_model_file $kit_rc_rules
@@ -35,13 +35,19 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
     }
   }
 }
+# Sign-off's extraction read one net 2% over the limit where ours read it
+# under (327 ps against 320, a 24 um span routed about 350 um), so pins are
+# taken from the slew margin under the limit.
+set slew_limit 320.0   ;# ps, the cells' max_transition
+set_max_transition [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}] [current_design]
 report_check_types -max_slew -max_capacitance -violators > $reports/eco.limits.rpt
+set_max_transition $slew_limit [current_design]
 set channel [open $reports/eco.limits.rpt]
 foreach line [split [read $channel] "\n"] {
   if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
-    set pins [get_pins -quiet $name]
-    if {[llength $pins] > 0} {
-      lappend candidates [get_full_name [get_nets -of_objects $pins]]
+    set nets [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {[llength $nets] > 0} {
+      lappend candidates [get_full_name $nets]
     }
   }
 }
