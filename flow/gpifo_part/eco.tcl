@@ -83,6 +83,36 @@ if {[dict size $detours] > 0} {
 }
 puts "eco: [dict size $detours] nets routed again"
 
+# VT SWAPS
+# After the reroute the flow read -1.1 ps at an SRAM write pin on the layout
+# of d13b65a. LVT cells on the paths within swap_margin of a miss take their
+# SLVT twins, which have the same footprint and pins, so no wire moves.
+set swap_margin 3.0   ;# ps, against sign-off's own extraction
+extract_parasitics -ext_model_file $kit_rc_rules
+write_spef $build/eco.detour.spef
+read_spef $build/eco.detour.spef
+stage_read_sdc $sdc_file
+set swaps 0
+foreach path [find_timing_paths -path_delay max -slack_max $swap_margin -group_path_count 100 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set cells [get_cells -quiet -of_objects [get_property $point pin]]
+    if {[llength $cells] == 0} {
+      continue
+    }
+    set inst [$block findInst [get_full_name $cells]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set master [get_property $cells ref_name]
+    if {[regexp {^(.*_ASAP7_75t_)L$} $master -> base] && [llength [get_lib_cells -quiet */${base}SL]] > 0} {
+      replace_cell $cells [get_lib_cells */${base}SL]
+      incr swaps
+    }
+  }
+}
+puts "eco: $swaps cells swapped to SLVT on paths within $swap_margin ps of a miss"
+vt_limit_slvt_share $slvt_share_max
+
 # ROUTER ECO
 eco_route_markers $reports $eco_rounds $eco_reach
 flow_hook eco_end
