@@ -23,6 +23,10 @@ if {[file exists signoff/pending]} {
 }
 
 set key "${level}_route_violations"
+if {$violations == 0 && $key in $listed} {
+  puts "check_route: FAIL $key 0 passes, but signoff/pending still lists it"
+  exit 1
+}
 if {$violations == 0} {
   puts "check_route: pass $key 0"
   exit 0

@@ -37,7 +37,10 @@ if {[file exists signoff/pending]} {
 set failed 0
 foreach {check value} [list setup $setup hold $hold] {
   set key "${level}_${stage}_${check}_slack"
-  if {$value >= 0} {
+  if {$value >= 0 && $key in $listed} {
+    puts "check_slack: FAIL $key $value ps passes, but signoff/pending still lists it"
+    incr failed
+  } elseif {$value >= 0} {
     puts "check_slack: pass $key $value ps"
   } elseif {$key in $listed} {
     puts "check_slack: listed $key $value ps (signoff/pending)"

@@ -53,6 +53,9 @@ if {$::env(FLAT_CORNER) eq "summary"} {
         if {![string is double -strict $value]} {
           lappend misses "FAIL flat_${corner}_${mode}_${check}_slack is not a number: $value"
           set failed 1
+        } elseif {$value >= 0 && "flat_${corner}_${mode}_${check}_slack" in $listed} {
+          lappend misses "FAIL flat_${corner}_${mode}_${check}_slack $value ps passes, but signoff/pending still lists it"
+          set failed 1
         } elseif {$value < 0} {
           set key "flat_${corner}_${mode}_${check}_slack"
           if {$key in $listed} {
