@@ -192,26 +192,35 @@ The block is not signed off. The runs so far are listed in ``runs/README.rst``,
 and every open item stands in ``signoff/pending`` with its figure. In short:
 
 * The partition has been through the sign-off command whole on the layout
-  of 501cc54, with the round-six RTL (``runs/signoff-501cc54.rst``). Its
-  verdict is OPEN: every layout, timing, IR, DRC, LVS, equivalence and
-  constraint check passes, at +10.6 ps of setup (SS), +5.0 ps of hold (FF)
-  and 0.62% of IR drop, and only the bench runs listed below fail.
-* The top has been through the sign-off command whole on the same layout
+  of round six, RTL of d13b65a and flow of d3d2eb0
+  (``runs/signoff-d3d2eb0.rst``). Its verdict is FAIL on one check: seven
+  pins over the 320 ps slew limit (worst 373.7 ps at SS), on nets that the
+  eco stage's reroute made longer. They are listed in ``signoff/pending``.
+  Every timing, IR, DRC, LVS, equivalence and constraint check passes, at
+  +6.7 ps of setup (SS), +9.4 ps of hold (FF) and 0.68% of IR drop.
+* The top's last whole run is on the layout of 501cc54
   (``runs/signoff-501cc54-top.rst``). Its verdict is OPEN: 24 checks pass,
   with +24.9 ps of setup (SS), +10.0 ps of hold (FF), 1.02% of IR drop when
   each partition draws the power of its own run, and no DRC marker on 405 of
-  2,021 windows. It is open on the bench runs below and on the partition's
-  OPEN verdict. Its mutant step needs about 43 GB for a few minutes, so the
-  run needs the machine to itself.
+  2,021 windows. The top has not been run whole on the current layout. Its
+  mutant step needs about 43 GB for a few minutes, so the run needs the
+  machine to itself for about 96 minutes.
 * The workload run meets its limit at seed 1 (4,250 ppm against 5,000), but
   seed 5 reads 5,150, and the bench's ranks saturate after about 8,000
   cycles, so the figure averages a rising phase at about two and a half
-  times that rate with a saturated one. The bottom-rank and reset_ring
-  runs fail: near capacity, entries wait in the lanes past the 128-cycle
-  order window for chains of one-entry moves.
-* Flat timing on the layout of 501cc54 meets setup (+2.2 ps) and hold at
-  FF (+5.4 ps in func, +2.6 ps in shift).
+  times that rate with a saturated one. The reset_ring run fails at seed 1,
+  and the bottom and capacity runs on some other seeds: near capacity no
+  sublist ID is free, and room comes too slowly for the 128-cycle order
+  window (specification, Rules not met).
+* Flat timing on the current layout passes inside and between the levels
+  but fails at ports at SS: -27.0 ps of setup and -9.2 ps of hold, because
+  flat the port budgets count from a partition register near the mean
+  arrival of all registers. The top's clock tree brings u_part2 and u_part3
+  clock pins 20 ps later than aimed. Flat timing also reads top nets into
+  partition inputs at up to 384 ps of slew, which the top's sign-off, with
+  the views' pin loads, does not see, and which the flat check does not
+  judge. The same showed on the layout of 501cc54 (378 ps).
 * Both levels route with 0 violations in the router's check. The scan shift
-  check passes at both levels on the layout of 501cc54.
+  check passes at both levels on the current layout.
 * SRAM timing and power rest on a typical-only view, so every figure through a
   macro is an estimate.

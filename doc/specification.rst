@@ -1137,8 +1137,8 @@ synthesized cells                           96,020              99,504 (536c9b4)
 synthesized registers                       13,560              13,739 (536c9b4)     13,880
 synthesized area with macros (um2)          24,381              24,743 (536c9b4)     24,956
 placed design                               61.1%               62.0% (501cc54)      62.8%
-routed setup slack at SS                    +4.7 ps (31d7810)   +10.6 ps (501cc54)   see below
-routed hold slack at FF                     +5.5 ps (31d7810)   +5.0 ps (501cc54)    see below
+routed setup slack at SS                    +4.7 ps (31d7810)   +10.6 ps (501cc54)   +6.7 ps (d3d2eb0)
+routed hold slack at FF                     +5.5 ps (31d7810)   +5.0 ps (501cc54)    +9.4 ps (d3d2eb0)
 ==========================================  ==================  ===================  ===================
 
 The fine select of d13b65a first gathered the leaving entries of all 32
@@ -1152,7 +1152,8 @@ The synthesis figures of 536c9b4 come from the synthesis made with that
 change; the flow's synthesis of 79c62dd gave the same 99,504 cells. The
 placed and routed figures of 79c62dd come from the layout of 501cc54 and its
 whole sign-off (``runs/signoff-501cc54.rst``), and those of d13b65a from the
-flow's synthesis and placement of that commit (``runs/layout-round-six.rst``).
+flow's synthesis and placement of that commit (``runs/layout-round-six.rst``)
+and the whole sign-off of its layout (``runs/signoff-d3d2eb0.rst``).
 
 The macro columns take about 95 um of the width (four macros of 16.72 um, two
 12.96 um channels and a 2.16 um gap between the backs of the middle columns),

@@ -32,4 +32,8 @@ layout-round-five (top)    501cc54   eco           +12.0      0         +10.3   
 layout-round-five (flat)   501cc54   flat timing   +2.2       0         +25.4    --        --     --
 signoff-501cc54 (part)     501cc54   sign-off      +10.6      0         +25.9    --        0      44,790 die
 signoff-501cc54-top        501cc54   sign-off      +24.9      0         +27.5    --        0      197,523 die
+layout-round-six (part)    d3d2eb0   eco           +0.4       0         +7.5     --        0      44,790 core
+layout-round-six (top)     d3d2eb0   eco           +23.2      0         +8.4     --        0      197,520 die
+layout-round-six (flat)    d3d2eb0   flat timing   -27.0      -0.256    -9.2     --        --     --
+signoff-d3d2eb0 (part)     d3d2eb0   sign-off      +6.7       0         +10.8    --        0      44,790 die
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================
