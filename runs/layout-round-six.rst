@@ -105,3 +105,42 @@ top eco setup, SS          +12.0 ps        +23.2 ps
 top eco hold               +10.3 ps        +8.4 ps
 router violations          0 and 0         0 and 0
 =========================  ==============  ==============
+
+Flat timing, clocks and scan
+----------------------------
+
+Flat timing on this build, with each partition's SPEF under its instance
+path:
+
+======  ======  =========  =========  ========  ========
+corner  mode    setup WNS  setup TNS  hold WNS  hold TNS
+======  ======  =========  =========  ========  ========
+slow    func    -27.0      -256.4     -9.2      -106.0
+slow    shift   4662.6     0.0        -9.2      -106.0
+fast    func    156.3      0.0        8.4       0.0
+fast    shift   4797.6     0.0        8.4       0.0
+======  ======  =========  =========  ========  ========
+
+The five worst setup paths and the five worst hold paths at SS all start or
+end at a port (``deq3_ready``, ``scan_in[5]`` to ``scan_in[10]``,
+``deq*_data``, ``scan_out[2]``). Flat, the constraints' port budgets count
+from the register nearest the mean clock arrival of all 61,795 registers,
+which is a partition register at 610 ps, where the top's own timing counts
+from a spine register and passes. On the build before the VT swaps the
+worst flat path was the partition's -1.1 ps SRAM write, and no port path
+failed. The swaps changed the partition's views, and the top's tree then
+brought the clock pins of ``u_part2`` and ``u_part3`` 20 ps later than
+aimed, which the delay buffers cannot undo::
+
+    clock: u_part2/clk at 279.2 ps, aimed at 259.1 ps (spine 588.3 ps, view 329.2 ps)
+    clock: u_part2/clk pin 281.6 ps, registers 610.8 ps, +36.4 ps from the spine
+
+The three misses stand in ``signoff/pending``. The same report reads top
+nets into partition inputs at up to 384 ps of slew (378 ps on 501cc54),
+which the top's sign-off, with the views' pin loads, does not see.
+
+The clock report gives the partition's ``clk`` registers 272 to 360 ps
+(88 ps of skew) and its SRAM clock pins 60.8 ps ahead. The scan shift
+simulation passes through all 36 chains (8 of 1,733 to 1,734 flops in each
+partition, 4 of 1,724 to 1,725 at the top) in 6,970 shift cycles, and the
+floorplan checks, early sign-off at both levels and equivalence pass.
