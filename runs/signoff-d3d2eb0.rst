@@ -72,8 +72,9 @@ rebuffer16991/A        330.9 ps        341.1 ps
 =====================  ==============  ==============
 
 Before that reroute one pin was over (327.1 ps), so the change made this
-check worse. The seven pins stand in ``signoff/pending`` with this cause;
-no sign-off run has read those rows yet. The fix that the flow needs is a
+check worse. The seven pins stand in ``signoff/pending`` with this cause,
+and a run of the electrical check alone on the same layout
+(``--only electrical``, 17 minutes) then reads ``OPEN electrical``. The fix that the flow needs is a
 limit check and repair after the eco stage's reroute, as the route stage
 already has, and a slew check of its own on the final database.
 
