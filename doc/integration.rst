@@ -212,10 +212,11 @@ and every open item stands in ``signoff/pending`` with its figure. In short:
   and the bottom and capacity runs on some other seeds: near capacity no
   sublist ID is free, and room comes too slowly for the 128-cycle order
   window (specification, Rules not met).
-* Flat timing on the current layout passes inside and between the levels
-  but fails at ports at SS: -27.0 ps of setup and -9.2 ps of hold, because
-  flat the port budgets count from a partition register near the mean
-  arrival of all registers. The top's clock tree brings u_part2 and u_part3
+* Flat timing on the current layout passes at FF and fails at SS, by
+  -27.0 ps of setup (TNS -256 ps) and -9.2 ps of hold. The five worst paths
+  of each start or end at a port, and flat the port budgets count from a
+  partition register near the mean arrival of all registers. The other
+  failing paths were not read one by one. The top's clock tree brings u_part2 and u_part3
   clock pins 20 ps later than aimed. Flat timing also reads top nets into
   partition inputs at up to 384 ps of slew, which the top's sign-off, with
   the views' pin loads, does not see, and which the flat check does not
