@@ -83,6 +83,16 @@ if {[dict size $detours] > 0} {
 }
 puts "eco: [dict size $detours] nets routed again"
 
+# REPAIR AFTER THE REROUTE
+# A rerouted net can come out no shorter, and on the layout of d3d2eb0 seven
+# pins ended over the slew limit after the reroute. The routed repair of the
+# route stage runs again on the new wires, with the fillers taken out so
+# that its buffers find room.
+remove_fillers
+flow_hook eco_detoured
+filler_placement $filler_cells
+check_placement
+
 # VT SWAPS
 # After the reroute the flow read -1.1 ps at an SRAM write pin on the layout
 # of d13b65a. LVT cells on the paths within swap_margin of a miss take their
