@@ -167,7 +167,10 @@ puts "floorplan: $obstructions routing obstructions over the partitions"
 
 # RING PINS
 # The ring enters and leaves at the southwest corner and runs east to the
-# spine over u_part2, so its pins take successive reserved M6 tracks there.
+# spine over u_part2 on reserved M6 tracks. Its pins take every second
+# reserved track, because on successive ones the global router found no
+# room for the straight runs and sent a quarter of the ring nets up to
+# 140 um round, past the slew limit.
 set ring_ports {}
 foreach port [get_ports $ring_pins] {
   lappend ring_ports [get_name $port]
@@ -177,7 +180,7 @@ set track $ring_first_track
 foreach name [lsort -dictionary $ring_ports] {
   set y [expr {([$south_west yMin] + $m6_first + $track * $m6_pitch) / double($dbu)}]
   place_pin -pin_name $name -layer $reserved_layer -location [list 0.2 $y] -pin_size {0.4 0.032}
-  incr track $reserved_track_period
+  incr track $ring_track_step
 }
 
 # SCAN

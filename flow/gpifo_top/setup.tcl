@@ -75,6 +75,7 @@ set south_pins {deq* scan_*}
 set ring_pins {ring_*}
 set edge_pin_layer M5
 set ring_first_track 69   ;# 4.4 um above the die corner
+set ring_track_step 6      ;# every second reserved track
 
 # TAPS
 set tap_distance 25
