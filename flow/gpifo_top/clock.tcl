@@ -38,9 +38,9 @@ tap_delay_clock $early $late_median $clock_phase_tolerance $clock_phase_buffers 
 
 # PARTITION BALANCE
 # The partition's registers see the edge at its clock pin plus the view's
-# clock tree path. Where the builder brings a pin in earlier than the
-# spine's median less that path, by more than the tolerance, buffers in
-# front of the pin make up the difference.
+# clock tree path, less the offset for its median flop. Where the builder
+# brings a pin in earlier than that target, by more than the tolerance,
+# buffers in front of the pin make up the difference.
 proc view_insertion {view pin} {
   set file [open $view]
   set text [read $file]
@@ -67,23 +67,72 @@ proc spine_median {clock} {
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
+# A delay buffer moves a pin by 20 ps or more. A pin left further off its
+# target than the tolerance is trimmed by resizing the buffers that drive it
+# alone, from the pin up to the first shared net.
+proc trim_pin_drivers {iterm target tolerance masters} {
+  set arrival [tap_pin_arrival $iterm]
+  set sink $iterm
+  while {abs($arrival - $target) > $tolerance} {
+    set net [$sink getNet]
+    set driver [tap_net_driver $net]
+    if {$driver eq "" || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set inst [$driver getInst]
+    set best [[$inst getMaster] getName]
+    if {$best ni $masters} {
+      break
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set best_miss [expr {abs($arrival - $target)}]
+    foreach master $masters {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      set miss [expr {abs([tap_pin_arrival $iterm] - $target)}]
+      if {$miss < $best_miss} {
+        set best $master
+        set best_miss $miss
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    $inst setDoNotTouch $kept
+    set arrival [tap_pin_arrival $iterm]
+    puts [format "clock: %s trimmed at %s (%s), %.1f ps against %.1f ps" \
+      [tap_pin_name $iterm] [$inst getName] $best $arrival $target]
+    set sink [$inst findITerm A]
+  }
+  return $arrival
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set view $partition_views/${partition}_$place_corner.lib
+set trim_buffers [lsort -unique [concat $partition_delay_buffers $clock_buffers]]
 estimate_parasitics $tap_estimate
 foreach clock $partition_clock_pins {
   set median [spine_median $clock]
   set insertion [view_insertion $view $clock]
-  set target [expr {$median - $insertion}]
+  set offset [dict get $partition_clock_offset $clock]
+  set target [expr {$median - $insertion + $offset}]
   foreach {name column row orient} $partitions {
     set pin [[$block findInst $name] findITerm $clock]
-    puts [format "clock: %s/%s at %.1f ps, aimed at %.1f ps (spine %.1f ps, view %.1f ps)" \
-      $name $clock [tap_pin_arrival $pin] $target $median $insertion]
+    puts [format "clock: %s/%s at %.1f ps, aimed at %.1f ps (spine %.1f ps, view %.1f ps, offset %.1f ps)" \
+      $name $clock [tap_pin_arrival $pin] $target $median $insertion $offset]
     lassign [$pin getAvgXY] found pin_x pin_y
     set reach [expr {round(($row_halo_x + 1.0) * $dbu)}]
     set x [expr {$column eq "west" ? $pin_x + $reach : $pin_x - $reach - round(1.0 * $dbu)}]
     tap_delay_sink $pin ${name}_$clock $target $partition_clock_tolerance $partition_delay_buffers \
       [dict create x $x y $pin_y]
+  }
+
+  # Pins that share a parent net move when a sibling's driver is resized,
+  # so the trim runs twice.
+  foreach pass {1 2} {
+    foreach {name column row orient} $partitions {
+      set pin [[$block findInst $name] findITerm $clock]
+      trim_pin_drivers $pin $target $partition_clock_tolerance $trim_buffers
+    }
   }
 }
 
@@ -107,8 +156,9 @@ stage_read_sdc $sdc_file
 report_clock_latency -clock clk > $reports/clock.latency.rpt
 foreach clock $partition_clock_pins {
   set median [spine_median $clock]
-  set insertion [view_insertion $view $clock]
-  puts [format "clock: %s spine flops %.1f ps (median), partition tree %.1f ps" $clock $median $insertion]
+  set insertion [expr {[view_insertion $view $clock] - [dict get $partition_clock_offset $clock]}]
+  puts [format "clock: %s spine flops %.1f ps (median), partition tree %.1f ps to its median flop" \
+    $clock $median $insertion]
   foreach {name column row orient} $partitions {
     set arrival [get_property [get_pins $name/$clock] arrival_max_rise]
     puts [format "clock: %s/%s pin %.1f ps, registers %.1f ps, %+.1f ps from the spine" \
