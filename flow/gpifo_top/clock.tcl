@@ -80,7 +80,8 @@ proc trim_pin_drivers {iterm target tolerance masters} {
       break
     }
     set inst [$driver getInst]
-    set best [[$inst getMaster] getName]
+    set original [[$inst getMaster] getName]
+    set best $original
     if {$best ni $masters} {
       break
     }
@@ -98,8 +99,10 @@ proc trim_pin_drivers {iterm target tolerance masters} {
     $inst swapMaster [[ord::get_db] findMaster $best]
     $inst setDoNotTouch $kept
     set arrival [tap_pin_arrival $iterm]
-    puts [format "clock: %s trimmed at %s (%s), %.1f ps against %.1f ps" \
-      [tap_pin_name $iterm] [$inst getName] $best $arrival $target]
+    if {$best ne $original} {
+      puts [format "clock: %s trimmed at %s (%s), %.1f ps against %.1f ps" \
+        [tap_pin_name $iterm] [$inst getName] $best $arrival $target]
+    }
     set sink [$inst findITerm A]
   }
   return $arrival

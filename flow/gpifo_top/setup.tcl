@@ -100,12 +100,13 @@ set partition_clock_pins {clk ring_clk}
 set insertion_slew_index 3    ;# 20 ps on the slew axis of the partition view
 set partition_clock_tolerance 5.0   ;# ps
 # The view's max_clock_tree_path is the partition's latest flop. Flat, its
-# median flop lies about 50 ps earlier, and the global-route estimate puts the
-# spine's median about 25 ps later than extraction does, so the clk pins are
-# aimed this much later to bring the medians together. The clock report's
-# flat rows show the result. The partition's ring_clk flops lie within 2 ps of
-# each other, and its pins cannot be brought earlier, so ring_clk keeps none.
-set partition_clock_offset {clk 31.0 ring_clk 0.0}
+# median clk flop lies about 50 ps earlier, and the global-route estimate puts
+# the spine's clk median about 25 ps later than extraction does, so the clk
+# pins are aimed this much later to bring the medians together. The
+# partition's ring_clk flops lie within 2 ps of each other, but the estimate
+# puts its ring_clk pins about 24 ps earlier against the spine than
+# extraction does. The clock report's flat rows show the result.
+set partition_clock_offset {clk 31.0 ring_clk -24.0}
 set clock_phase_tolerance 10.0   ;# ps
 set clock_phase_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_phase_stages 16
