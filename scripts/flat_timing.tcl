@@ -109,6 +109,20 @@ foreach instance $partitions {
   }
 }
 
+# PARASITICS
+# The parasitics are read ahead of the constraints, because the port budgets
+# count from the register nearest the mean clock arrival, which the
+# constraints look up as they are read. Read the other way round, the
+# reference came from arrivals without wires.
+if {[catch {read_spef $top_dir/$from.spef} message]} {
+  fail "$top_dir/$from.spef: $message"
+}
+foreach instance $partitions {
+  if {[catch {read_spef -path $instance $part_dir/$from.spef} message]} {
+    fail "$part_dir/$from.spef under $instance: $message"
+  }
+}
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 if {[catch {read_sdc constraints/gpifo_top.$mode.sdc} message]} {
@@ -127,16 +141,6 @@ if {$mode eq "func"} {
 # SRAMs inside them get their doubled derate here, as in the partition's own.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-
-# PARASITICS
-if {[catch {read_spef $top_dir/$from.spef} message]} {
-  fail "$top_dir/$from.spef: $message"
-}
-foreach instance $partitions {
-  if {[catch {read_spef -path $instance $part_dir/$from.spef} message]} {
-    fail "$part_dir/$from.spef under $instance: $message"
-  }
-}
 
 # TIMING
 file mkdir $reports
