@@ -113,6 +113,7 @@ set clock_phase_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set clock_phase_stages 16
 set partition_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set hold_margin 5.0
+set shift_crossing_hold_margin 30.0   ;# ps of hold uncertainty from clk into ring_clk in shift
 set slew_margin 10          ;# percent under the limit; sign-off's extraction reads slews up to 3% above ours
 
 # POWER

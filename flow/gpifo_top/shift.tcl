@@ -21,6 +21,12 @@ flow_hook shift_start
 global_route
 estimate_parasitics -global_routing
 stage_read_sdc $shift_sdc_file
+
+# The ring stop's crossings from clk into ring_clk read about 13 ps less
+# hold at FF in flat timing than here, where the views stand in for the
+# partitions' clock pins, and missed by 4 ps there. They are padded in the
+# flow only. Sign-off keeps the plain uncertainty.
+set_clock_uncertainty -hold $shift_crossing_hold_margin -from [get_clocks clk] -to [get_clocks ring_clk]
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
