@@ -75,6 +75,7 @@ set south_pins {deq* scan_*}
 set ring_pins {ring_*}
 set edge_pin_layer M5
 set ring_first_track 69   ;# 4.4 um above the die corner
+set ring_track_step 6      ;# every second reserved track
 
 # TAPS
 set tap_distance 25
@@ -99,11 +100,20 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set partition_clock_pins {clk ring_clk}
 set insertion_slew_index 3    ;# 20 ps on the slew axis of the partition view
 set partition_clock_tolerance 5.0   ;# ps
+# The view's max_clock_tree_path is the partition's latest flop. Flat, its
+# median clk flop lies about 50 ps earlier, and the global-route estimate puts
+# the spine's clk median about 25 ps later than extraction does, so the clk
+# pins are aimed this much later to bring the medians together. The
+# partition's ring_clk flops lie within 2 ps of each other, but the estimate
+# puts its ring_clk pins about 24 ps earlier against the spine than
+# extraction does. The clock report's flat rows show the result.
+set partition_clock_offset {clk 31.0 ring_clk -24.0}
 set clock_phase_tolerance 10.0   ;# ps
 set clock_phase_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_phase_stages 16
 set partition_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set hold_margin 5.0
+set shift_crossing_hold_margin 30.0   ;# ps of hold uncertainty from clk into ring_clk in shift
 set slew_margin 10          ;# percent under the limit; sign-off's extraction reads slews up to 3% above ours
 
 # POWER
