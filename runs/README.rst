@@ -36,4 +36,8 @@ layout-round-six (part)    d3d2eb0   eco           +0.4       0         +7.5    
 layout-round-six (top)     d3d2eb0   eco           +23.2      0         +8.4     --        0      197,520 die
 layout-round-six (flat)    d3d2eb0   flat timing   -27.0      -0.256    -9.2     --        --     --
 signoff-d3d2eb0 (part)     d3d2eb0   sign-off      +6.7       0         +10.8    --        0      44,790 die
+layout-round-seven (part)  101638e   eco           +1.9       0         +7.5     --        0      44,790 core
+layout-round-seven (top)   74f9fe4   eco           +21.9      0         +7.8     --        0      197,520 die
+layout-round-seven (flat)  74f9fe4   flat timing   +1.9       0         +7.5     --        --     --
+signoff-101638e (part)     101638e   sign-off      +7.1       0         +10.8    --        0      44,790 die
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================
