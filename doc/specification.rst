@@ -803,8 +803,13 @@ of the four partitions. The tree builder balances each partition pin against
 the partition's own insertion delay, which the partition's slow timing view
 gives as its clock tree path. After the tree is built, each partition's
 ``clk`` and ``ring_clk`` pins are checked against the spine flops' median less
-that path. Where a pin arrives early by more than 5 ps, up to two buffers in
-front of it delay it, as long as that brings it nearer. Both trees are built
+that path, plus an offset. The view's path ends at the partition's latest
+flop, about 50 ps after its median flop, and the global-route estimate on
+which the check runs differs from extraction by about 25 ps, so the ``clk``
+pins are aimed 31 ps later and the ``ring_clk`` pins 24 ps earlier. Where a
+pin arrives early by more than 5 ps, up to two buffers in front of it delay
+it, as long as that brings it nearer, and a pin still off by more is
+trimmed by resizing the buffers that drive it alone. Both trees are built
 with a skew bound of 20 ps.
 
 In layout round three the builder left the partition clock pins 15 to 29 ps
@@ -824,6 +829,20 @@ flat        u_part3   507.9        50.4       -5.4 of spine
 ==========  ========  ===========  =========  ===============
 
 The partitions' registers therefore see the edge within 7 ps of the spine's.
+
+Round six aimed by the latest flop alone, and flat the partitions' median
+flops then came 20 to 41 ps ahead of the spine's. With the offsets of round
+seven (``runs/layout-round-seven.rst``) they lie within 14 ps of it:
+
+==========  ========  ===========  =========  ===============
+scope       group     median (ps)  skew (ps)  ahead (ps)
+==========  ========  ===========  =========  ===============
+flat        spine     545.3        13.0       --
+flat        u_part0   541.7        88.2       3.5 of spine
+flat        u_part1   541.8        88.2       3.5 of spine
+flat        u_part2   531.5        88.2       13.8 of spine
+flat        u_part3   531.8        88.2       13.5 of spine
+==========  ========  ===========  =========  ===============
 
 Resets
 ------
@@ -1137,8 +1156,8 @@ synthesized cells                           96,020              99,504 (536c9b4)
 synthesized registers                       13,560              13,739 (536c9b4)     13,880
 synthesized area with macros (um2)          24,381              24,743 (536c9b4)     24,956
 placed design                               61.1%               62.0% (501cc54)      62.8%
-routed setup slack at SS                    +4.7 ps (31d7810)   +10.6 ps (501cc54)   +6.7 ps (d3d2eb0)
-routed hold slack at FF                     +5.5 ps (31d7810)   +5.0 ps (501cc54)    +9.4 ps (d3d2eb0)
+routed setup slack at SS                    +4.7 ps (31d7810)   +10.6 ps (501cc54)   +7.1 ps (101638e)
+routed hold slack at FF                     +5.5 ps (31d7810)   +5.0 ps (501cc54)    +9.4 ps (101638e)
 ==========================================  ==================  ===================  ===================
 
 The fine select of d13b65a first gathered the leaving entries of all 32
@@ -1153,7 +1172,7 @@ change; the flow's synthesis of 79c62dd gave the same 99,504 cells. The
 placed and routed figures of 79c62dd come from the layout of 501cc54 and its
 whole sign-off (``runs/signoff-501cc54.rst``), and those of d13b65a from the
 flow's synthesis and placement of that commit (``runs/layout-round-six.rst``)
-and the whole sign-off of its layout (``runs/signoff-d3d2eb0.rst``).
+and the whole sign-off of its round-seven layout (``runs/signoff-101638e.rst``).
 
 The macro columns take about 95 um of the width (four macros of 16.72 um, two
 12.96 um channels and a 2.16 um gap between the backs of the middle columns),
