@@ -244,7 +244,14 @@ design as built handles them as follows.
        precede a smaller later rank, the number of dequeue credits.
      - ``stall`` (exactly the entries past the partition leave ahead of rank
        1, 72b607d): pass in the top's sign-off run on 7f86053. The bench's
-       overtaker check still allows ten entries, not eight.
+       overtaker check still allows ten entries, not eight. A probe with
+       the bench's slack set to eight failed the stall, ring and capacity
+       runs at seed 1 on the reference model's own order as well as on the
+       RTL, and one with nine passed them and the bottom run, so either
+       one more entry than the interface states can precede a smaller
+       rank, or the bench counts one hand-out too many at the window's
+       edge. Which of the two was not traced, and the check at eight is
+       not met.
 
 Found in simulation
 -------------------
