@@ -192,19 +192,18 @@ The block is not signed off. The runs so far are listed in ``runs/README.rst``,
 and every open item stands in ``signoff/pending`` with its figure. In short:
 
 * The partition has been through the sign-off command whole on the layout
-  of round six, RTL of d13b65a and flow of d3d2eb0
-  (``runs/signoff-d3d2eb0.rst``). Its verdict is FAIL on one check: seven
-  pins over the 320 ps slew limit (worst 373.7 ps at SS), on nets that the
-  eco stage's reroute made longer. They are listed in ``signoff/pending``.
-  Every timing, IR, DRC, LVS, equivalence and constraint check passes, at
-  +6.7 ps of setup (SS), +9.4 ps of hold (FF) and 0.68% of IR drop.
-* The top's last whole run is on the layout of 501cc54
-  (``runs/signoff-501cc54-top.rst``). Its verdict is OPEN: 24 checks pass,
-  with +24.9 ps of setup (SS), +10.0 ps of hold (FF), 1.02% of IR drop when
-  each partition draws the power of its own run, and no DRC marker on 405 of
-  2,021 windows. The top has not been run whole on the current layout. Its
-  mutant step needs about 43 GB for a few minutes, so the run needs the
-  machine to itself for about 96 minutes.
+  of round seven, RTL of d13b65a and flow of 101638e
+  (``runs/signoff-101638e.rst``). Its verdict is OPEN: no check fails, and
+  bench, gate-level simulation, coverage and mutants are open only on the
+  listed reset_ring run. Every timing, electrical, IR, DRC, LVS,
+  equivalence and constraint check passes, at +7.1 ps of setup (SS),
+  +9.4 ps of hold (FF), 300.7 ps of worst slew and 0.68% of IR drop.
+* The top has been through the sign-off command whole on the same layout,
+  flow of 74f9fe4 (``runs/signoff-74f9fe4-top.rst``). Its verdict is OPEN:
+  24 checks pass and none fails, with +21.1 ps of setup (SS), +5.9 ps of
+  hold (FF), 185 ps of worst slew, 0.91% of IR drop and no DRC marker
+  judged on 405 of 2,021 windows. It is open on the listed reset_ring run
+  and on the partition's OPEN verdict.
 * The workload run meets its limit at seed 1 (4,250 ppm against 5,000), but
   seed 5 reads 5,150, and the bench's ranks saturate after about 8,000
   cycles, so the figure averages a rising phase at about two and a half
@@ -212,15 +211,17 @@ and every open item stands in ``signoff/pending`` with its figure. In short:
   and the bottom and capacity runs on some other seeds: near capacity no
   sublist ID is free, and room comes too slowly for the 128-cycle order
   window (specification, Rules not met).
-* Flat timing on the current layout passes at FF and fails at SS, by
-  -27.0 ps of setup (TNS -256 ps) and -9.2 ps of hold. The five worst paths
-  of each start or end at a port, and flat the port budgets count from a
-  partition register near the mean arrival of all registers. The other
-  failing paths were not read one by one. The top's clock tree brings u_part2 and u_part3
-  clock pins 20 ps later than aimed. Flat timing also reads top nets into
-  partition inputs at up to 384 ps of slew, which the top's sign-off, with
-  the views' pin loads, does not see, and which the flat check does not
-  judge. The same showed on the layout of 501cc54 (378 ps).
+* Flat timing on the current layout passes at SS and FF in func and shift
+  (worst setup +1.9 ps at SS, the partition's own SRAM write path; worst
+  hold +7.4 ps at FF). The partitions' clock pins are aimed at their median
+  flops, and flat their median ``clk`` arrivals lie within 14 ps of the
+  spine's. Flat, the spine's ``clk`` and ``ring_clk`` medians lie 46 ps
+  apart (545 and 592 ps at SS), where the top's flow holds them within
+  10 ps on global-route estimates. Shift passes flat, so this stands as a
+  note. The flat report lists no pin over the slew limit. On round six the top's
+  own route stage already read six ring port buffers over it (worst 384 ps
+  at the buffer of ``ring_in_data[13]``), on ring nets that the global
+  router had sent round over ``u_part2``. Those nets now run straight.
 * Both levels route with 0 violations in the router's check. The scan shift
   check passes at both levels on the current layout.
 * SRAM timing and power rest on a typical-only view, so every figure through a
