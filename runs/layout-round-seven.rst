@@ -19,12 +19,13 @@ On the layout of round six the eco stage rerouted 41 detoured nets and did
 not check the limits again, and the partition's sign-off found seven pins
 over the 320 ps slew limit (``signoff-d3d2eb0.rst``). The eco stage now
 runs the route stage's routed repair on the new wires, with the fillers
-taken out for its buffers and placed again after it (``101638e``). From the
-stage's log::
+taken out for its buffers and placed again after it (``101638e``). After
+the reroute of 41 nets, 10 pins were at or over the 10% slew margin and the
+worst setup path read -1.0 ps. The repair ended with no pin over the
+margin and +0.5 ps (its log lines are in ``tools/README.rst``), and the VT
+swaps then brought setup to +1.9 ps::
 
     eco: 41 nets routed again
-    Routed: setup slack -0.976, total -1.084, hold slack 7.429, pins at or over limits 10.
-    Round 2 kept: setup slack 0.507, total 0.000, hold slack 7.421, pins at or over limits 0.
     eco: 68 cells swapped to SLVT on paths within 3.0 ps of a miss
 
 The flow's extraction of the final database then reads no pin over 320 ps
