@@ -58,6 +58,15 @@ outside this specification.
 * Later credits return as entries leave the lane. Credits owed to a lane are
   counted and returned one a cycle, so no credit is lost when a return and an
   initial credit fall in one cycle.
+* While port ``p``'s partition holds 5/8 of capacity or more (640 entries at
+  ``SUBLISTS`` = 32, counted from the entries the top has sent it less those it
+  has sent back), every lane of port ``p`` keeps four credits owed. The sender's
+  credits and the lane's entries then come to at most four, once four entries
+  have left the lane without a return. The owed credits return when the
+  partition holds fewer entries again. Above 60% of capacity no rate is
+  specified for the partition (see Throughput), and this bounds the number of
+  entries that wait in the lanes, whose time there counts against the order
+  window (see Order).
 
 Entries of one lane keep their order. The port arbiter serves the four lanes of
 a port round robin, one entry a cycle, whenever the partition has a credit.

@@ -611,6 +611,19 @@ arbiter takes it. A round-robin arbiter for each port picks one lane a cycle and
 sends the entry to its partition against the partition's credits
 (``enq_credit``). The partition's input buffer holds eight entries.
 
+Each lane returns its credits through an owed-credit counter
+(``gpifo_credit_return``). The top also counts, for each port, the entries it
+has sent to the partition less those the partition has sent back. From 5/8 of
+capacity (640 entries) on, the port's lanes keep four of their eight credits
+owed, so the sender's credits and a lane's entries come to at most four
+(interface, Enqueue links). Above 60% of capacity the partition may wait for
+neighbour moves (see Capacity), and the ring reset run showed where that leads
+with full lanes: an entry waited 107 cycles in its lane behind 31 others and
+missed the order window by 11 overtakers (RTL of d13b65a). With the credits
+held back, an entry waits behind at most 15 others. Four credits a lane still
+carry one entry a cycle to the port while the credit loop is shorter than 16
+cycles, and 5/8 lies above the 614 entries of the throughput workload.
+
 Dequeue path
 ~~~~~~~~~~~~
 

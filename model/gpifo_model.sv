@@ -49,6 +49,8 @@ module gpifo_model (
   localparam int LANE_DEPTH = 8;
   localparam int OUT_DEPTH = 8;
   localparam int CREDIT_START_DELAY = 16;
+  localparam int HOLD_BACK_FILL = CAPACITY * 5 / 8;   // from here on a lane keeps credits owed
+  localparam int LANE_RESERVE = LANE_DEPTH / 2;       // credits a lane keeps owed above that fill
   localparam int PART_STAGES = 4;          // arbiter output, partition input, pivot compare, encode and route
   localparam int HANDSHAKE_CYCLES = 4;     // ring cycles from request capture to response
 
@@ -272,8 +274,8 @@ module gpifo_model (
       end
       for (int i = 0; i < 4; i++)
         for (int p = 0; p < 4; p++) begin
-          credit_q[i][p] = owed[i][p] > 0;
-          if (owed[i][p] > 0)
+          credit_q[i][p] = owed[i][p] > (held_in_partition(p) >= HOLD_BACK_FILL ? LANE_RESERVE : 0);
+          if (credit_q[i][p])
             owed[i][p]--;
         end
 

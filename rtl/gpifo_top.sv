@@ -132,6 +132,16 @@ module gpifo_top
   end
 
   // PORTS
+  // Above the occupancy up to which the throughput limit applies (60% of
+  // capacity, 614 entries at 32 sublists), a partition can take inserts more
+  // slowly than one a cycle. From 5/8 of capacity on, each lane of the port
+  // keeps half its credits owed, so at most four entries and credits a lane
+  // wait outside the partition's sorted order. Four a lane still carry one
+  // entry a cycle to the port whenever the credit loop is shorter than 16 cycles.
+  localparam int FILL_W = $clog2(CAPACITY + PART_CREDITS + 1);
+  localparam int HOLD_BACK_FILL = CAPACITY * 5 / 8;
+  localparam int LANE_RESERVE = LANE_DEPTH / 2;
+
   logic                  part_enq_valid [PORTS];
   entry_t                part_enq_data [PORTS];
   logic                  part_enq_credit [PORTS];
@@ -152,6 +162,19 @@ module gpifo_top
     logic                      station_valid;
     entry_t                    station_data;
     logic                      fifo_pop;
+    logic [FILL_W-1:0]         part_fill;
+    logic                      hold_back;
+
+    // Entries sent to the partition and not yet sent back by it
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        part_fill <= '0;
+        hold_back <= 1'b0;
+      end else begin
+        part_fill <= part_fill + FILL_W'(part_enq_valid[p]) - FILL_W'(part_deq_valid[p]);
+        hold_back <= part_fill >= FILL_W'(HOLD_BACK_FILL);
+      end
+    end
 
     // Lanes of this port, one per link
     for (genvar i = 0; i < LINKS; i++) begin : g_lane
@@ -168,12 +191,14 @@ module gpifo_top
       );
 
       gpifo_credit_return #(
-        .INITIAL (LANE_DEPTH)
+        .INITIAL (LANE_DEPTH),
+        .RESERVE (LANE_RESERVE)
       ) u_lane_credit (
         .clk        (clk),
         .rst_sync_n (rst_sync_n),
         .start      (credit_start),
         .returned   (pop[i]),
+        .hold_back  (hold_back),
         .credit     (link_credit[i][p])
       );
     end
@@ -220,6 +245,7 @@ module gpifo_top
       .rst_sync_n (rst_sync_n),
       .start      (credit_start),
       .returned   (fifo_pop),
+      .hold_back  (1'b0),
       .credit     (part_deq_credit[p])
     );
 
