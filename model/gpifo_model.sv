@@ -202,15 +202,16 @@ module gpifo_model (
         if (spine_valid[p])
           out_fifo[p].push_back(spine_data[p]);
 
-        // spine station and dequeue register
+        // spine station and dequeue register; an entry leaves the store only
+        // against one of the eight output credits, so at most eight are past it
         spine_valid[p] = 1'b0;
-        if (deq_reg_valid[p] && out_credits[p] > 0) begin
+        if (deq_reg_valid[p]) begin
           spine_valid[p] = 1'b1;
           spine_data[p] = deq_reg_data[p];
-          out_credits[p]--;
           deq_reg_valid[p] = 1'b0;
         end
-        if (!deq_reg_valid[p] && store[p].size() > 0) begin
+        if (!deq_reg_valid[p] && store[p].size() > 0 && out_credits[p] > 0) begin
+          out_credits[p]--;
           count_sublists(p, 1'b0, '0);
           deq_reg_valid[p] = 1'b1;
           deq_reg_data[p] = store[p].pop_front();

@@ -10,7 +10,7 @@ module gpifo_tb;
   localparam int LANE_CREDITS = 8;
   localparam int OUT_FIFO_DEPTH = 8;
   localparam int ORDER_WINDOW = 128;
-  localparam int ORDER_SLACK = 10;
+  localparam int ORDER_SLACK = 8;
   localparam int LATENCY_BOUND = 11;
   localparam int LOSS_BOUND_PPM = 5000;
   localparam int RING_TIMEOUT = 64;
