@@ -455,7 +455,7 @@ full front the sublists hold at most 1,024 - 64 = 960 entries. If the waiting
 sublist held 32 and every other one 31, they would hold 32 + 31 x 31 = 993, so
 some sublist holds 30 or fewer and a chain can run towards it. The argument
 covers only that room exists, not how long a chain takes to reach it, and the
-bottom, ring reset and capacity runs fail on that time (see Rules not met).
+bottom run fails on that time (see Rules not met).
 
 SRAM contents are never cleared, because a word is read only below the fill
 count, and unused lanes of a word read by the refill path are cleared before
@@ -515,32 +515,40 @@ sublist and the extra inserts of a split, which no directed run targets yet.
 Rules not met
 -------------
 
-The RTL does not meet the rules below. The figures are those of the bench on
-the RTL of commit d13b65a, on seed 1 unless other seeds are named. On seed 1
-eleven of the twelve runs pass, and the ring reset run fails. The workload
-figures are the same as on 79c62dd, seed for seed.
+The RTL does not meet the rules below. The figures are those of the bench of
+commit f76be3e, whose order check allows the eight entries that the interface
+states, on the RTL of commit 9dadd8a, on seed 1 unless other seeds are named.
+On seed 1 eleven of the twelve runs pass, and the bottom run fails.
 
 * **Throughput.** On seed 1 the sustained workload loses 4,250 slots per
   million on the worst port, within the limit of 5,000 but not our target of
   1,000. Over seeds 1 to 8 it loses 2,850 to 5,150, and seed 5 is above the
   limit. At 0276078 the same seeds gave 16,250 to 21,850, all above it (R5,
-  R7).
-* **Capacity.** The capacity run passes on seeds 1 to 4 and 6. On seed 5 its
-  rising port holds 1,009 entries at the count check, where the bench expects
-  1,016, the 1,024 entries held less the eight in the output FIFO. Room then
-  has to travel about 19 sublists to the top. At 79c62dd seeds 2 and 5 failed
-  (R6, S1).
-* **Bottom ranks.** With the egress stalled, the bottom run passes on seed 1
-  and on 7 of seeds 1 to 12. On seeds 3, 4, 5, 8 and 9 ``OCCUPANCY`` reads
-  996 to 1,015 on one or two of ports 0 and 1 (falling ranks) at the count
-  check where 1,016 are expected. The missing entries wait in the lanes past
-  ``ORDER_WINDOW`` ("Gironde-PIFO interface", Order) and then see 11
-  overtakers. At 79c62dd it failed on all twelve seeds (R6, S1).
-* **Order near capacity.** The ring reset run fails its order check on seed 1,
-  on port 1 at cycle 3,484, where one entry that waited 139 cycles sees 11
-  overtakers. Its egress takes 70% of the cycles, which fills a port towards
-  capacity within about 3,000 cycles. Over seeds 1 to 12 it fails on 6 seeds
-  (1, 3, 5, 7, 8 and 11), as many as at 79c62dd (1, 2, 5, 8, 10 and 11).
+  R7). Seeds 4, 7 and 8 lose 4,250, 4,250 and 4,850 against 4,100, 3,450 and
+  4,050 before 9dadd8a. Once the bench's ranks reach 65,535, three of the four
+  ports hand out fewer than one entry a cycle with the egress always ready
+  (about 2 to 4% of the cycles go without one), so the partitions fill past
+  5/8 of capacity, the lanes keep half their credits, and the sender loses the
+  slots that the lanes used to absorb, at most 16 a port.
+* **Capacity.** The capacity run passes on seeds 1 to 6. Before 9dadd8a seed
+  5 failed, with 1,009 entries at the count check against 1,016 (R6, S1).
+* **Bottom ranks.** With the egress stalled, the bottom run passes on 7 of
+  seeds 1 to 12 and fails on seeds 1, 4, 5, 8 and 12. On seeds 4, 5 and 8
+  ``OCCUPANCY`` reads 1,012 to 1,014 on port 1 or 2 at the count check, where
+  1,016 are expected. On seeds 1 and 12 the last entries of a port with
+  falling ranks are placed only when the egress resumes. On seed 1 the
+  1,024th entry of port 0 (rank 32358, enqueued at cycle 8,912) enters the
+  front in the cycle in which the front hands out rank 32359, so nine larger
+  entries leave ahead of it where the interface allows eight. With the
+  bench's order slack at ten, as before f76be3e, seeds 1 and 12 passed (R6,
+  S1, S5).
+* **Order near capacity.** Since 9dadd8a the ring reset run passes on seeds
+  1 to 12. On d13b65a it failed on 6 of them: its egress takes 70% of the
+  cycles, the port fills towards capacity, and an entry that waited 107
+  cycles in its lane behind 31 others saw 11 overtakers. The partition is
+  as slow as before near capacity, and the lanes now keep at most four
+  entries and credits each above 5/8 of capacity (see Enqueue lanes and port
+  arbiter).
 * **Refill overflow.** The front and the refill buffer do not overflow as one
   sorted sequence. The front stops taking inserts instead, so the order is kept
   but enqueues stop while the egress is stalled during a refill, even below
@@ -564,8 +572,8 @@ window reaches 65,535 and stays there, so the figure averages the rising phase
 with about 12,000 cycles of equal ranks. Over the rising phase alone the rate
 is about two and a half times the figure.
 
-The bottom, capacity and ring reset failures have one cause, which is
-reduced but not fixed. Near capacity no ID is free, and room reaches a full
+The bottom and capacity failures, and the ring reset failures of d13b65a,
+have one cause, which is reduced but not fixed. Near capacity no ID is free, and room reaches a full
 sublist only through moves, often along chains towards the nearest sublist
 of 24 entries or fewer. We traced every claim, pivot and hand-over on the
 bottom and ring reset runs of 79c62dd, seed 1:
@@ -856,6 +864,13 @@ flat        u_part1   541.8        88.2       3.5 of spine
 flat        u_part2   531.5        88.2       13.8 of spine
 flat        u_part3   531.8        88.2       13.5 of spine
 ==========  ========  ===========  =========  ===============
+
+The aim holds only as well as the global-route estimate matches extraction.
+On the top of round eight (RTL of 9dadd8a, ``runs/layout-round-eight.rst``),
+whose clock tree was built anew around 48 more flops, the same offsets put the
+pins within 8 ps of the spine on global routes, and flat the partitions'
+median flops came 6.6 to 25.3 ps ahead of the spine's (520.4 ps). Flat
+timing passes on that layout, so the offsets were left as they are.
 
 Resets
 ------
@@ -1150,6 +1165,14 @@ The freeze stays declared. These changes to ``rtl/`` were made after it:
      - The bottom run, which failed on all of seeds 1 to 12 (``OCCUPANCY``
        1,002, 991 and 1,009 against 1,016 on seed 1), and the capacity run on
        seed 2. A trace showed moves with two to six places moving one entry.
+   * - 9dadd8a
+     - At the top, above 5/8 of capacity each lane of the port keeps four of
+       its eight credits owed (see Enqueue lanes and port arbiter). The
+       partition is unchanged, and the top synthesizes to 25,101 cells
+       against 25,069.
+     - The ring reset run, which failed its order check on 6 of seeds 1 to
+       12. On seed 1 an entry waited 107 cycles in its lane behind 31
+       others and saw 11 overtakers.
 
 The mutant check reads the RTL through Yosys, whose written Verilog turned the
 variable part-select into a select that starts below bit 0 of a 32-bit value.
