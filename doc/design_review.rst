@@ -12,9 +12,10 @@ simulation. The fixes are part of "Gironde-PIFO specification" and
 
 Each row points at the bench run or layout run that covers it. A bench run is
 named by its ``+test=`` argument, and sign-off runs each with seed 1. Bench
-results are those of seed 1 on the RTL of d13b65a, which is the frozen RTL of
-0276078 with the six later changes listed in the specification (RTL freeze).
-There the ``reset_ring`` run fails and the other eleven pass.
+results are those of seed 1 with the bench of f76be3e on the RTL of 9dadd8a,
+which is the frozen RTL of 0276078 with the seven later changes listed in the
+specification (RTL freeze). There the ``bottom`` run fails and the other
+eleven pass.
 Results on other seeds, and those of 0276078, are marked as such. The RTL
 stress test is not in the repository, and its results are those that the
 commits record. "Not yet shown" means that no passing run shows the fix.
@@ -92,9 +93,9 @@ First review
      - Partly. New IDs for rising, falling and equal ranks are built. With no
        free ID, entries move into a neighbour, for a wait into one of 30 or
        fewer, and chains pass them towards room (see S1).
-     - ``capacity``: pass on seeds 1 to 4 and 6. FAIL on seed 5, where the
-       rising port holds 1,009 at the count check against 1,016 expected
-       (seeds 2 and 5 failed at 79c62dd). ``bottom``: pass, see S1.
+     - ``capacity``: pass on seeds 1 to 6 (seed 5 failed on d13b65a with
+       1,009 entries at the count check against 1,016, and seeds 2 and 5 at
+       79c62dd). ``bottom``: FAIL, see S1.
    * - R7
      - The throughput workload drifts. With uniform 16-bit ranks and the
        minimum removed, the queue moves to its largest ranks, the share of
@@ -106,6 +107,8 @@ First review
        beside the loss.
      - ``workload``: pass, ``enq_loss_ppm`` 4,250 against 5,000 at 614
        entries a port. Seeds 1 to 8 give 2,850 to 5,150, and seed 5 fails.
+       Seeds 4, 7 and 8 lose more since 9dadd8a (specification, Rules not
+       met).
        At 0276078 they gave 16,250 to 21,850 (17,800 on seed 1). The ranks
        reach 65,535 after about 8,000 cycles and all loss falls before that,
        so the figure averages the rising phase with equal ranks (specification,
@@ -119,12 +122,12 @@ First review
      - Field registers have no reset and load only on the handshake. Each stop
        sees the core reset on its ring side and answers with an error while the
        core is in reset. ``rst_n`` lasts at least three ``ring_clk`` cycles.
-     - ``reset_core`` and ``reset_both``, at minimum length, in each cycle of
-       a ring transfer, from a random start state: pass. ``reset_ring``: FAIL
-       on seed 1 and on 6 of seeds 1 to 12 (7 at 0276078, where seed 1
-       passed). The failing check is the order check. On port 1 at cycle
-       3,484 one entry that waited 139 cycles sees 11 overtakers, while the
-       70% egress fills the port towards capacity (see S1).
+     - ``reset_core``, ``reset_ring`` and ``reset_both``, at minimum length,
+       in each cycle of a ring transfer, from a random start state: pass.
+       ``reset_ring`` passes on seeds 1 to 12 since the top holds back lane
+       credits above 5/8 of capacity (9dadd8a). On d13b65a it failed its
+       order check on 6 of them, where the 70% egress filled a port towards
+       capacity and an entry waited 107 cycles in its lane (see S1).
    * - R9
      - A sender holding eight credits sends in the first cycle after ``rst_n``
        rises. The top's input is still held by its synchronizer, and the entry
@@ -191,14 +194,17 @@ design as built handles them as follows.
        sized to fill the neighbour's room exactly (commit d13b65a). Room
        still comes too slowly near capacity, which is not fixed.
      - ``split`` (the replayed seed 2 fill): pass. ``capacity``: pass on
-       seeds 1 to 4 and 6, FAIL on seed 5 (see R6). ``bottom``: pass on
-       seed 1 and on 7 of seeds 1 to 12 (none at 79c62dd). On the others
-       ``OCCUPANCY`` reads 996 to 1,015 against 1,016 on one or two ports
-       with falling ranks, and entries that waited in the lanes past the
-       order window see 11 overtakers. Before d13b65a a move with two to six
-       places moved one entry. Each move takes 16 to 18 cycles of the
-       engine's front half (specification, Rules not met). ``reset_ring``:
-       FAIL for the same cause (see R8).
+       seeds 1 to 6 (see R6). ``bottom``: FAIL on seed 1 and on 5 of seeds
+       1 to 12 (1, 4, 5, 8 and 12). On seeds 4, 5 and 8 ``OCCUPANCY`` reads
+       1,012 to 1,014 against 1,016. On seeds 1 and 12 the last entries of a
+       port with falling ranks find room only when the egress resumes, and
+       the first of them is overtaken by nine entries where eight are
+       allowed. With falling ranks each eviction into the full lowest
+       sublist waits for room that a chain of moves brings down from the
+       upper sublists a few places at a time, about 140 cycles an entry on
+       seed 1. Each move takes 16 to 18 cycles of the engine's front half
+       (specification, Rules not met). ``reset_ring``: pass since 9dadd8a
+       (see R8).
    * - S2
      - The front is full and evicts rank 300 while the lowest sublist (pivot
        500) cannot take it yet. A pop makes room, rank 400 is compared with
@@ -243,15 +249,14 @@ design as built handles them as follows.
        entry leaves the front and allows at most eight entries past it to
        precede a smaller later rank, the number of dequeue credits.
      - ``stall`` (exactly the entries past the partition leave ahead of rank
-       1, 72b607d): pass in the top's sign-off run on 7f86053. The bench's
-       overtaker check still allows ten entries, not eight. A probe with
-       the bench's slack set to eight failed the stall, ring and capacity
-       runs at seed 1 on the reference model's own order as well as on the
-       RTL, and one with nine passed them and the bottom run, so either
-       one more entry than the interface states can precede a smaller
-       rank, or the bench counts one hand-out too many at the window's
-       edge. Which of the two was not traced, and the check at eight is
-       not met.
+       1, 72b607d): pass. Since f76be3e the bench's order checks allow the
+       interface's eight entries, not ten. The reference model had failed
+       them at eight because it moved an entry out of its store into its
+       dequeue register without an output credit, so a ninth entry could
+       wait past its front. It now takes an entry only against a credit, as
+       the partition does. At eight the ``stall``, ``ring`` and ``capacity``
+       runs pass, and the ``bottom`` run fails on seed 1 for the cause of
+       S1.
 
 Found in simulation
 -------------------
