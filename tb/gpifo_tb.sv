@@ -1393,6 +1393,13 @@ module gpifo_tb;
     cycles(100);
     check_counts();
 
+    // Falling and equal ranks fill every sublist to 32, so those ports never split one.
+    for (int p = 1; p <= 2; p++) begin
+      ring_read(part_address(p, 3), value);
+      if (value != 0)
+        fail($sformatf("port %0d: SPLIT_COUNT is %0d at capacity, expected 0", p, value));
+    end
+
     // Entries beyond capacity wait in the lanes outside the order window, so they take the
     // largest rank, which nothing can overtake.
     for (int p = 0; p < 4; p++) begin
@@ -1553,6 +1560,8 @@ module gpifo_tb;
   endtask
 
   // INSERTS DURING REFILLS
+  localparam logic [15:0] JOIN_RANKS [8] = '{40201, 40203, 40205, 40207, 40251, 40243, 40253, 40245};
+
   task automatic scenario_refill(int p);
     key_t k;
     send_shuffled_even(p, 0, CAPACITY / 2);
@@ -1586,6 +1595,28 @@ module gpifo_tb;
       cycles(lead);
       send_one(p, odd, k);
       watch(p, k, LATENCY_BOUND + ORDER_SLACK, 0, 1'b1);
+      drain_port(p);
+    end
+
+    // A full sublist of ranks with bit 15 set behind a front of 40000 to 40072, each word
+    // holding two ranks near 40200 and two of 40250. Joins every other cycle take turns with
+    // the words, so the buffer holds over 32 entries when the last word and the last joins
+    // are merged, and the joins fall on either side of 40250 within 8.
+    for (int trial = 0; trial < 4; trial++) begin
+      int lead = 30 + 4 * trial;
+      send_range(p, 40000, 40072);
+      for (int n = 0; n < 31; n++)
+        send(p, (n + 1) % 4 < 2 ? 16'(40200 + n) : 16'd40250);
+      wait_sent(p);
+      cycles(ORDER_WINDOW + 20);
+      @(posedge clk);
+      ready_mode[p] = READY_ON;
+      cycles(lead);
+      for (int n = 0; n < 8; n++) begin
+        send(p, JOIN_RANKS[n]);
+        cycles(2);
+      end
+      wait_sent(p);
       drain_port(p);
     end
 
