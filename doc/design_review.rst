@@ -93,8 +93,9 @@ First review
      - Partly. New IDs for rising, falling and equal ranks are built. With no
        free ID, entries move into a neighbour, for a wait into one of 30 or
        fewer, and chains pass them towards room (see S1).
-     - ``capacity``: pass on seeds 1 to 6 (seed 5 failed on d13b65a with
-       1,009 entries at the count check against 1,016, and seeds 2 and 5 at
+     - ``capacity``: pass on seeds 1 to 8 and 10 to 12, FAIL on seed 9,
+       where the rising port holds 1,015 at the count check against 1,016
+       (seed 5 failed on d13b65a with 1,009, and seeds 2 and 5 at
        79c62dd). ``bottom``: FAIL, see S1.
    * - R7
      - The throughput workload drifts. With uniform 16-bit ranks and the
@@ -194,7 +195,7 @@ design as built handles them as follows.
        sized to fill the neighbour's room exactly (commit d13b65a). Room
        still comes too slowly near capacity, which is not fixed.
      - ``split`` (the replayed seed 2 fill): pass. ``capacity``: pass on
-       seeds 1 to 6 (see R6). ``bottom``: FAIL on seed 1 and on 5 of seeds
+       11 of seeds 1 to 12 (see R6). ``bottom``: FAIL on seed 1 and on 5 of seeds
        1 to 12 (1, 4, 5, 8 and 12). On seeds 4, 5 and 8 ``OCCUPANCY`` reads
        1,012 to 1,014 against 1,016. On seeds 1 and 12 the last entries of a
        port with falling ranks find room only when the egress resumes, and

@@ -125,6 +125,12 @@ port. We rely on three rules at reset:
 * Every pipe must be out of reset by then, and it sends only against a credit
   that it holds.
 
+Above 5/8 of capacity a port's lanes keep four of their eight credits owed
+(640 entries in the partition at ``SUBLISTS`` = 32), so a pipe's credits and
+the lane's entries come to at most four a lane for that port until the
+partition drains below it. The owed credits then return one a cycle. A pipe must not count on holding eight
+credits a lane at any time other than start-up.
+
 The egress side needs no start-up rule. ``deq{p}_ready`` may be low for any
 time, and ``deq{p}_valid`` is low until an entry is held.
 
@@ -191,37 +197,35 @@ Not signed off yet
 The block is not signed off. The runs so far are listed in ``runs/README.rst``,
 and every open item stands in ``signoff/pending`` with its figure. In short:
 
-* The partition has been through the sign-off command whole on the layout
-  of round seven, RTL of d13b65a and flow of 101638e
-  (``runs/signoff-101638e.rst``). Its verdict is OPEN: no check fails, and
-  bench, gate-level simulation, coverage and mutants are open only on the
-  listed reset_ring run. Every timing, electrical, IR, DRC, LVS,
-  equivalence and constraint check passes, at +7.1 ps of setup (SS),
-  +9.4 ps of hold (FF), 300.7 ps of worst slew and 0.68% of IR drop.
-* The top has been through the sign-off command whole on the same layout,
-  flow of 74f9fe4 (``runs/signoff-74f9fe4-top.rst``). Its verdict is OPEN:
-  24 checks pass and none fails, with +21.1 ps of setup (SS), +5.9 ps of
-  hold (FF), 185 ps of worst slew, 0.91% of IR drop and no DRC marker
-  judged on 405 of 2,021 windows. It is open on the listed reset_ring run
-  and on the partition's OPEN verdict.
+* The partition has been through the sign-off command whole at b7eb478, on
+  the layout of round seven (flow of 101638e, ``runs/signoff-b7eb478.rst``).
+  Its verdict is OPEN: no check fails, and bench, gate-level simulation,
+  coverage and mutants are open only on the listed bottom run. Every
+  timing, electrical, IR, DRC, LVS, equivalence and constraint check passes,
+  at +7.1 ps of setup (SS), +9.4 ps of hold (FF), 300.7 ps of worst slew and
+  0.68% of IR drop.
+* The top has been through the sign-off command whole at 2542adf, on the
+  layout of round eight (RTL of 9dadd8a, ``runs/signoff-2542adf-top.rst``).
+  Its verdict is OPEN: 24 checks pass and none fails, with +14.3 ps of setup
+  (SS), +6.5 ps of hold (FF), 176.5 ps of worst slew, 0.90% of IR drop and no
+  DRC marker judged on 405 of 2,021 windows. It is open on the listed bottom
+  run and on the partition's OPEN verdict.
 * The workload run meets its limit at seed 1 (4,250 ppm against 5,000), but
   seed 5 reads 5,150, and the bench's ranks saturate after about 8,000
   cycles, so the figure averages a rising phase at about two and a half
-  times that rate with a saturated one. The reset_ring run fails at seed 1,
-  and the bottom and capacity runs on some other seeds: near capacity no
+  times that rate with a saturated one. The bottom run fails at seed 1 and
+  on four other seeds, and the capacity run on seed 9: near capacity no
   sublist ID is free, and room comes too slowly for the 128-cycle order
-  window (specification, Rules not met).
+  window (specification, Rules not met). The ring reset run passes on
+  seeds 1 to 12 since the lanes hold back credits above 5/8 of capacity.
 * Flat timing on the current layout passes at SS and FF in func and shift
   (worst setup +1.9 ps at SS, the partition's own SRAM write path; worst
-  hold +7.4 ps at FF). The partitions' clock pins are aimed at their median
-  flops, and flat their median ``clk`` arrivals lie within 14 ps of the
-  spine's. Flat, the spine's ``clk`` and ``ring_clk`` medians lie 46 ps
-  apart (545 and 592 ps at SS), where the top's flow holds them within
-  10 ps on global-route estimates. Shift passes flat, so this stands as a
-  note. The flat report lists no pin over the slew limit. On round six the top's
-  own route stage already read six ring port buffers over it (worst 384 ps
-  at the buffer of ``ring_in_data[13]``), on ring nets that the global
-  router had sent round over ``u_part2``. Those nets now run straight.
+  hold +6.6 ps at FF). The partitions' clock pins are aimed at their median
+  flops. On round eight their median ``clk`` arrivals lie 6.6 to 25.3 ps
+  ahead of the spine's flat, and the spine's ``clk`` and ``ring_clk`` medians
+  64 ps apart (520 and 585 ps at SS), where the top's flow holds them within
+  10 ps on global-route estimates. Flat timing passes, so these stand as
+  notes. The flat report lists no pin over the slew limit.
 * Both levels route with 0 violations in the router's check. The scan shift
   check passes at both levels on the current layout.
 * SRAM timing and power rest on a typical-only view, so every figure through a

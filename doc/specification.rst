@@ -530,8 +530,9 @@ On seed 1 eleven of the twelve runs pass, and the bottom run fails.
   (about 2 to 4% of the cycles go without one), so the partitions fill past
   5/8 of capacity, the lanes keep half their credits, and the sender loses the
   slots that the lanes used to absorb, at most 16 a port.
-* **Capacity.** The capacity run passes on seeds 1 to 6. Before 9dadd8a seed
-  5 failed, with 1,009 entries at the count check against 1,016 (R6, S1).
+* **Capacity.** The capacity run passes on seeds 1 to 8 and 10 to 12. On
+  seed 9 its rising port holds 1,015 entries at the count check, where the
+  bench expects 1,016. Before 9dadd8a seed 5 failed, with 1,009 (R6, S1).
 * **Bottom ranks.** With the egress stalled, the bottom run passes on 7 of
   seeds 1 to 12 and fails on seeds 1, 4, 5, 8 and 12. On seeds 4, 5 and 8
   ``OCCUPANCY`` reads 1,012 to 1,014 on port 1 or 2 at the count check, where

@@ -44,4 +44,5 @@ signoff-74f9fe4-top        74f9fe4   sign-off      +21.1      0         +10.8   
 layout-round-eight (top)   9dadd8a   eco           +25.2      0         +6.6     --        0      197,520 die
 layout-round-eight (flat)  9dadd8a   flat timing   +1.9       0         +7.5     --        --     --
 signoff-b7eb478 (part)     b7eb478   sign-off      +7.1       0         +10.8    --        0      44,790 die
+signoff-2542adf-top        2542adf   sign-off      +14.3      0         +19.1    --        0      197,523 die
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================
