@@ -1302,6 +1302,10 @@ cycles.
 
 * The lane loop is five cycles inside the top and the link, which leaves three
   of the eight credits for the sender's own registers.
+* Above 5/8 of capacity a lane keeps four credits owed (see Enqueue lanes and
+  port arbiter). Its loop then carries four entries in five cycles or more,
+  so a single link no longer feeds a port at one entry a cycle, while four
+  links that take turns still do. No rate is specified at that occupancy.
 * The partition input loop passes four registers, and the registered credit
   counter adds a fifth cycle. Four credits would give four entries in five
   cycles, a loss of 200,000 slots per million, so the buffer holds eight.
