@@ -68,6 +68,8 @@ module gpifo_enq
   output logic                    pivot0_valid,
   output logic [RANK_W-1:0]       pivot0,
   output logic [8:0]              free_count,
+  input  logic                    near_full,
+  input  logic                    front_pop,
   output logic                    lost_slot
 );
 
@@ -97,6 +99,10 @@ module gpifo_enq
   logic [SUBLIST_ID_W-1:0]   free_id;
   logic [SUBLIST_ID_W-1:0]   second_id;
   logic                      second_any;
+  logic                      two_free;          // another ID is free besides free_id
+  logic                      reserve_open;      // the last free ID may be taken by a wait
+  logic                      free_wait;         // an ID may be taken for a wait or an opening
+  logic                      free_ahead;        // an ID may be taken for a split ahead of any wait
 
   function automatic logic [N-1:0] lowest_of(input logic [N-1:0] vec);
     logic [N-1:0] below;
@@ -212,7 +218,7 @@ module gpifo_enq
 
   assign evict_second = evict_redirect && slot_valid[1] && evict_rank >= slot_pivot[1];
   assign evict_accept = evict_valid && !evict_low && evict_allow
-                        && (evict_second ? !slot_count[1][5] : (drop0_ok || (!evict_redirect && free_any)));
+                        && (evict_second ? !slot_count[1][5] : (drop0_ok || (!evict_redirect && free_wait)));
   assign op_drop0 = evict_accept && !evict_second && drop0_ok;
   assign op_evict1 = evict_accept && evict_second;
   assign op_open_bottom = evict_accept && !evict_second && !drop0_ok;
@@ -333,7 +339,7 @@ module gpifo_enq
 
   assign want_open_top = any_match && !decide_join && !split_redirect && !move_redirect && sel_full && sel_top
                          && match_entry.rank >= top_max;
-  assign op_open_top = match_valid && open_top_wanted && !array_changed && free_any && route_free
+  assign op_open_top = match_valid && open_top_wanted && !array_changed && free_wait && route_free
                        && !evict_accept && !op_remove && !op_pivot && open_top_fits;
 
   // A rising or equal rank that fills the highest sublist opens the next one in the following
@@ -721,10 +727,44 @@ module gpifo_enq
     end
   end
 
+  // Rule 1: the lowest sublist has taken at least 16 of a full front's evictions and no insert
+  // since its last refill, as under falling or equal ranks. Its waits then pull room from the
+  // farthest sublist with room, which a rising highest sublist does as well.
+  logic [4:0] low_evictions;
+  logic       bottom_stream;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      low_evictions <= '0;
+    else if (op_remove || (route_to_sublist && sel_slot0))
+      low_evictions <= '0;
+    else if (evict_accept && !evict_redirect && low_evictions != '1)
+      low_evictions <= low_evictions + 5'd1;
+  end
+
+  assign bottom_stream = low_evictions[4];
+
+  // Rule 1: the front has handed out nothing for 64 cycles, so the egress stands still.
+  logic [5:0] pop_idle;
+  logic       egress_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_idle <= '0;
+      egress_idle <= 1'b0;
+    end else begin
+      if (front_pop)
+        pop_idle <= '0;
+      else if (pop_idle != '1)
+        pop_idle <= pop_idle + 6'd1;
+      egress_idle <= !front_pop && pop_idle == '1;
+    end
+  end
+
   // Whether the waiting sublist can split or move at once is known a cycle late, which a wait of
   // many cycles does not notice.
   always_ff @(posedge clk) begin
-    direct_room <= ((({wait_target[N-2:0], 1'b0} | {1'b0, wait_target[N-1:1]}) & room_vec) != '0) || free_any;
+    direct_room <= ((({wait_target[N-2:0], 1'b0} | {1'b0, wait_target[N-1:1]}) & room_vec) != '0) || free_wait;
   end
 
   logic [N-1:0] up_room;
@@ -741,8 +781,18 @@ module gpifo_enq
       for (int i = 0; i < N - d; i++)
         below_wait[i] = below_wait[i] || below_wait[i+d];
     end
-    up_room = lowest_of(chain_vec & above_wait & ~wait_target);
-    down_room = highest_of(chain_vec & below_wait & ~wait_target);
+    // A chain runs towards the nearest sublist with room. Once no sublist holds 24 or fewer, a
+    // wait at the lowest sublist under a stream of evictions, or at a rising highest sublist,
+    // pulls from the farthest one instead: each step then carries the room of every sublist
+    // that the chain has passed, where nearest-first chains crossed the same sublists again for
+    // every few places.
+    if (wide_room || !((wait_target[0] && bottom_stream) || ((wait_target & top_mask) != '0 && top_rising))) begin
+      up_room = lowest_of(chain_vec & above_wait & ~wait_target);
+      down_room = highest_of(chain_vec & below_wait & ~wait_target);
+    end else begin
+      up_room = highest_of(chain_vec & above_wait & ~wait_target);
+      down_room = lowest_of(chain_vec & below_wait & ~wait_target);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -751,6 +801,8 @@ module gpifo_enq
   end
 
   logic [SUBLIST_ID_W-1:0] wait_at;
+  logic                    chain_pick_up;          // the chain's room lies above the wait
+  logic                    chain_stuck;            // a wait finds neither room nor a free ID
 
   always_ff @(posedge clk) begin
     logic [SUBLIST_ID_W-1:0] up_at;
@@ -758,10 +810,14 @@ module gpifo_enq
     up_at = id_of(chain_up);
     down_at = id_of(chain_down);
     wait_at <= id_of(wait_target);
-    if (chain_down == '0 || (chain_up != '0 && up_at - wait_at <= wait_at - down_at))
+    if (chain_down == '0 || (chain_up != '0 && up_at - wait_at <= wait_at - down_at)) begin
       chain_pick <= chain_up;
-    else
+      chain_pick_up <= 1'b1;
+    end else begin
       chain_pick <= chain_down;
+      chain_pick_up <= 1'b0;
+    end
+    chain_stuck <= wait_target != '0 && (room_vec & ~wait_target) == '0;
   end
 
   // The highest sublist is asked to split at 20 rather than 28. Under a rising window of ranks
@@ -803,6 +859,7 @@ module gpifo_enq
 
   logic chosen_wait;                             // the choice serves a waiting insert or eviction
   logic chosen_chain;                            // a step of a chain towards room
+  logic chosen_chain_up;                         // that step moves entries upwards
   logic after_chain;                             // moves for waits since a chain step
 
   always_ff @(posedge clk) begin
@@ -814,6 +871,7 @@ module gpifo_enq
     end
     chosen_wait <= wait_target != '0 && (direct_room || chain_pick != '0);
     chosen_chain <= wait_target != '0 && !direct_room && chain_pick != '0;
+    chosen_chain_up <= chain_pick_up;
     if (!rst_n)
       after_chain <= 1'b0;
     else if (split_claim)
@@ -849,12 +907,12 @@ module gpifo_enq
       evict_waited_second <= 1'b0;
     end else begin
       // A full highest sublist with no ID free for a new one is split or moved like any other.
-      waited <= waiting_full && !(want_open_top && free_any);
+      waited <= waiting_full && !(want_open_top && free_wait);
       // An eviction that ranks above the lowest pivot cannot open a new lowest sublist, so it
       // asks for a split of the full one even while IDs are free. Without this it waited forever.
       evict_waited <= evict_valid && !evict_accept && !evict_low
                       && (evict_second ? slot_count[1][5]
-                                       : (slot_valid[0] && slot_count[0][5] && (!free_any || evict_redirect)));
+                                       : (slot_valid[0] && slot_count[0][5] && (!free_wait || evict_redirect)));
       evict_waited_second <= evict_second;
     end
   end
@@ -892,10 +950,12 @@ module gpifo_enq
       down_count |= down_vec[i] ? slot_count[i] : '0;
       down_id |= down_vec[i] ? slot_id[i] : '0;
     end
-    up_ok = up_vec != '0 && up_count <= room_limit && (chosen_wait || up_count + 6'd4 <= candidate_count);
+    // A chain step moves only towards the chain's room, never to the other neighbour.
+    up_ok = up_vec != '0 && up_count <= room_limit && (chosen_wait || up_count + 6'd4 <= candidate_count)
+            && !(chosen_chain && !chosen_chain_up);
     down_ok = down_vec != '0 && down_count <= room_limit && (chosen_wait || down_count + 6'd4 <= candidate_count)
-              && !(down_vec[0] && op_remove);
-    if (free_any) begin
+              && !(down_vec[0] && op_remove) && !(chosen_chain && chosen_chain_up);
+    if (chosen_wait ? free_wait : free_ahead) begin
       split_claim_mode = MODE_SPLIT;
       neighbour_id = free_id;
       split_claim_neighbour_count = '0;
@@ -937,6 +997,13 @@ module gpifo_enq
 
   assign allocate = op_open_bottom || op_open_top || (split_claim && split_claim_mode == MODE_SPLIT);
 
+  // Rule 1: while the egress stands still, the last free ID is kept back. It is taken only by a
+  // wait or an opening, once the partition holds CAPACITY - RESERVE_TAIL entries or a wait finds
+  // no room at all, so that the last entries of capacity, which a resuming egress would
+  // otherwise overtake, find a sublist of room without a chain of moves.
+  assign free_wait = free_any && (two_free || !egress_idle || reserve_open);
+  assign free_ahead = free_any && (two_free || !egress_idle);
+
   logic [SUBLIST_ID_W-1:0] next_free_id;
   logic                    next_free_any;
 
@@ -955,6 +1022,8 @@ module gpifo_enq
       free_count <= 9'(N);
       free_id <= '0;
       free_any <= 1'b1;
+      two_free <= 1'b1;
+      reserve_open <= 1'b0;
     end else begin
       free_id <= next_free_id;
       free_any <= next_free_any;
@@ -965,6 +1034,8 @@ module gpifo_enq
           free_map[i] <= 1'b1;
       end
       free_count <= free_count - 9'(allocate) + 9'(release_valid);
+      two_free <= free_count - 9'(allocate) + 9'(release_valid) >= 9'd2;
+      reserve_open <= near_full || chain_stuck;
     end
   end
 

@@ -53,6 +53,16 @@ module gpifo_part
   entry_t      head_entry;
   logic        head_pop;
   logic [12:0] occupancy;
+  logic        near_full;
+
+  // From CAPACITY - RESERVE_TAIL entries on, the pivot array may take its last free ID while the
+  // egress stands still (see Capacity).
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n)
+      near_full <= 1'b0;
+    else
+      near_full <= 32'(occupancy) >= CAPACITY - RESERVE_TAIL;
+  end
   logic        entry_seen;
 
   gpifo_part_input u_input (
@@ -185,6 +195,8 @@ module gpifo_part
     .pivot0_valid        (pivot0_valid),
     .pivot0              (pivot0),
     .free_count          (free_count),
+    .near_full           (near_full),
+    .front_pop           (pop),
     .lost_slot           (lost_slot)
   );
 

@@ -15,6 +15,7 @@ package gpifo_pkg;
   localparam int FRONT_SLOTS = 64;
   localparam int REFILL_SLOTS = 40;
   localparam int CAPACITY = SUBLISTS * SUBLIST_ENTRIES;
+  localparam int RESERVE_TAIL = 32;                // entries of capacity served by the last free ID
 
   // ENTRY
   localparam int RANK_W = 16;
