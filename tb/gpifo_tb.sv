@@ -9,6 +9,8 @@ module gpifo_tb;
   localparam logic [31:0] TOP_INFO = {20'd0, 4'd4, 8'(SUBLISTS)};
   localparam int LANE_CREDITS = 8;
   localparam int OUT_FIFO_DEPTH = 8;
+  localparam int RESERVE_TAIL = 32;                // entries of capacity that the kept sublist ID serves
+  localparam int KEPT_ID_GAP = 48;                 // entries short of capacity at the bottom run's ID check
   localparam int ORDER_WINDOW = 128;
   localparam int ORDER_SLACK = 8;
   localparam int LATENCY_BOUND = 11;
@@ -1445,8 +1447,26 @@ module gpifo_tb;
     gen_mode[3] = GEN_RANGE;
     gen_low[3] = 0;
     gen_span[3] = 32768;
+    // Below CAPACITY - RESERVE_TAIL entries, with the egress standing still, each partition keeps
+    // its last free sublist ID back (specification, Capacity). The ports stop 48 entries short of
+    // capacity, so each partition holds 968 (8 more sit in the output FIFO), 24 below that bound.
+    // With a full front the sublists then hold at most 904 entries, too few for a wait to find
+    // every other sublist full, so each partition must read at least one free sublist.
     for (int p = 0; p < 4; p++)
-      gen_left[p] = CAPACITY - SUSTAINED;
+      gen_left[p] = CAPACITY - KEPT_ID_GAP - SUSTAINED;
+    wait_all_sent(25000);
+    for (int p = 0; p < 4; p++)
+      wait_held(p, CAPACITY - KEPT_ID_GAP, 100);
+    cycles(200);
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] free_ids;
+      ring_read(part_address(p, 2), free_ids);
+      if (free_ids == 0)
+        fail($sformatf("port %0d: FREE_SUBLISTS reads 0 at %0d entries with the egress stalled; the last ID is kept below %0d",
+                       p, held_count(p) - OUT_FIFO_DEPTH, CAPACITY - RESERVE_TAIL));
+    end
+    for (int p = 0; p < 4; p++)
+      gen_left[p] = KEPT_ID_GAP;
     wait_all_sent(25000);
     for (int p = 0; p < 4; p++) begin
       wait_held(p, CAPACITY, 100);
