@@ -12,10 +12,9 @@ simulation. The fixes are part of "Gironde-PIFO specification" and
 
 Each row points at the bench run or layout run that covers it. A bench run is
 named by its ``+test=`` argument, and sign-off runs each with seed 1. Bench
-results are those of seed 1 with the bench of f76be3e on the RTL of 9dadd8a,
-which is the frozen RTL of 0276078 with the seven later changes listed in the
-specification (RTL freeze). There the ``bottom`` run fails and the other
-eleven pass.
+results are those of seed 1 with the bench of f76be3e on the RTL of e3635a4,
+which is the frozen RTL of 0276078 with the eight later changes listed in the
+specification (RTL freeze). There all twelve runs pass.
 Results on other seeds, and those of 0276078, are marked as such. The RTL
 stress test is not in the repository, and its results are those that the
 commits record. "Not yet shown" means that no passing run shows the fix.
@@ -84,19 +83,18 @@ First review
        beyond 32 (commit d2c2f9f). Any other insert to a full sublist waits
        with ``enq_credit`` withheld and counts as a lost slot.
      - ``sublists`` (two full neighbours taking inserts in turn): pass.
-       ``workload``: pass on seed 1, FAIL on seed 5, see R7.
+       ``workload``: pass on seed 1, FAIL on seed 4 of seeds 1 to 8, see R7.
    * - R6
      - Sublist IDs run out long before capacity. With rising, falling or equal
        ranks each split leaves 16 entries behind, so IDs are gone at 2,640
        entries, and with random ranks near three quarters of 5,120.
      - serious
-     - Partly. New IDs for rising, falling and equal ranks are built. With no
+     - Fixed. New IDs for rising, falling and equal ranks are built. With no
        free ID, entries move into a neighbour, for a wait into one of 30 or
        fewer, and chains pass them towards room (see S1).
-     - ``capacity``: pass on seeds 1 to 8 and 10 to 12, FAIL on seed 9,
-       where the rising port holds 1,015 at the count check against 1,016
-       (seed 5 failed on d13b65a with 1,009, and seeds 2 and 5 at
-       79c62dd). ``bottom``: FAIL, see S1.
+     - ``capacity``: pass, and on seeds 1 to 32 (on 9dadd8a seeds 9, 21
+       and 24 failed, where the rising port held 1,008 to 1,015 at the
+       count check against 1,016). ``bottom``: pass, see S1.
    * - R7
      - The throughput workload drifts. With uniform 16-bit ranks and the
        minimum removed, the queue moves to its largest ranks, the share of
@@ -106,9 +104,9 @@ First review
      - Ranks are drawn from the 8,192 values at and above the last dequeued
        rank, and the bench prints the share of inserts that reach sublists
        beside the loss.
-     - ``workload``: pass, ``enq_loss_ppm`` 4,250 against 5,000 at 614
-       entries a port. Seeds 1 to 8 give 2,850 to 5,150, and seed 5 fails.
-       Seeds 4, 7 and 8 lose more since 9dadd8a (specification, Rules not
+     - ``workload``: pass, ``enq_loss_ppm`` 4,350 against 5,000 at 614
+       entries a port. Seeds 1 to 8 give 2,850 to 6,750, and seed 4 fails.
+       Over seeds 1 to 96, 52 fail (42 on 9dadd8a; specification, Rules not
        met).
        At 0276078 they gave 16,250 to 21,850 (17,800 on seed 1). The ranks
        reach 65,535 after about 8,000 cycles and all loss falls before that,
@@ -188,23 +186,26 @@ design as built handles them as follows.
        below capacity. If the split has already claimed the sublist, a refill
        of it waits too, and the partition deadlocks.
      - serious
-     - Partly fixed, and listed while its runs fail. A split claims only with
-       its destination secured, so a refill is never blocked. A move for a
-       wait takes a neighbour of 30 or fewer, and chains pass entries towards
-       the nearest sublist with room (commit 286a58a). Moves for waits are
-       sized to fill the neighbour's room exactly (commit d13b65a). Room
-       still comes too slowly near capacity, which is not fixed.
-     - ``split`` (the replayed seed 2 fill): pass. ``capacity``: pass on
-       11 of seeds 1 to 12 (see R6). ``bottom``: FAIL on seed 1 and on 5 of seeds
-       1 to 12 (1, 4, 5, 8 and 12). On seeds 4, 5 and 8 ``OCCUPANCY`` reads
-       1,012 to 1,014 against 1,016. On seeds 1 and 12 the last entries of a
-       port with falling ranks find room only when the egress resumes, and
-       the first of them is overtaken by nine entries where eight are
-       allowed. With falling ranks each eviction into the full lowest
-       sublist waits for room that a chain of moves brings down from the
-       upper sublists a few places at a time, about 140 cycles an entry on
-       seed 1. Each move takes 16 to 18 cycles of the engine's front half
-       (specification, Rules not met). ``reset_ring``: pass since 9dadd8a
+     - Fixed. A split claims only with its destination secured, so a refill
+       is never blocked. A move for a wait takes a neighbour of 30 or fewer,
+       and chains pass entries towards the nearest sublist with room (commit
+       286a58a). Moves for waits are sized to fill the neighbour's room
+       exactly (commit d13b65a). Under a stream of evictions, or at a rising
+       highest sublist, a chain pulls room from the farthest sublist with
+       room, a chain step moves only towards its room, and while the egress
+       stands still the last free ID is kept for the last 32 entries of
+       capacity or a wait that finds no room (commit e3635a4).
+     - ``split`` (the replayed seed 2 fill): pass. ``capacity``: pass, and on
+       seeds 1 to 32 (see R6). ``bottom``: pass, and on seeds 1 to 200. On
+       9dadd8a it failed on 88 of those seeds: ``OCCUPANCY`` read 1,000 to
+       1,015 against 1,016, or the last entries of a port with falling ranks
+       found room only when the egress resumed and were overtaken by nine
+       entries where eight are allowed. Each eviction into the full lowest
+       sublist then waited for room that chains brought from the nearest
+       room a few places at a time, about 140 cycles an entry on seed 1
+       (specification, Rules not met). The bottom run also reads
+       ``FREE_SUBLISTS`` at 968 entries with the egress stalled and needs
+       the kept ID. ``reset_ring``: pass since 9dadd8a, and on seeds 1 to 24
        (see R8).
    * - S2
      - The front is full and evicts rank 300 while the lowest sublist (pivot
@@ -255,9 +256,8 @@ design as built handles them as follows.
        them at eight because it moved an entry out of its store into its
        dequeue register without an output credit, so a ninth entry could
        wait past its front. It now takes an entry only against a credit, as
-       the partition does. At eight the ``stall``, ``ring`` and ``capacity``
-       runs pass, and the ``bottom`` run fails on seed 1 for the cause of
-       S1.
+       the partition does. At eight the ``stall``, ``ring``, ``capacity``
+       and ``bottom`` runs pass (``bottom`` since e3635a4, see S1).
 
 Found in simulation
 -------------------

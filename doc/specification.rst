@@ -419,7 +419,45 @@ the chain runs towards the nearest such sublist, and otherwise towards the
 nearest sublist of 30 or fewer. The sublist next to that room, on the side of the
 waiting sublist, moves first, so entries pass along towards the room (the
 nearer side first, upwards on a tie). The bound of 24 makes each step carry
-several entries instead of one.
+several entries instead of one. A chain step moves its entries only towards
+the chain's room, never into its other neighbour (commit e3635a4); before,
+a step took whichever neighbour had more room and could send the entries
+away from the wait.
+
+Two waits pull room from the farthest sublist of 30 or fewer instead, once no
+sublist holds 24 or fewer (commit e3635a4):
+
+* a wait at the lowest sublist after it has taken 16 or more evictions from
+  a full front and no insert since its last refill, as under falling or equal
+  ranks, and
+* a wait at the highest sublist while it counts as rising.
+
+Such a wait comes back after every few entries, and the room lies spread one
+to six places a sublist over the far end of the array. A nearest-first chain
+then crossed the same full sublists again for every few places: on port 0 of
+the bottom run of seed 1 each chain carried one to six places over 6 to 20
+steps of about 16 cycles. A chain from the farthest room carries each
+sublist's room as it passes, 9 to 22 places a chain there. Random ranks wait
+in the middle of the array, near room, and keep the nearest rule, under which
+the capacity run passes on more seeds.
+
+While the egress stands still (the front has handed out nothing for 64
+cycles), the last free ID is kept back (commit e3635a4). Splits ahead of any
+wait never take it. A wait or an opening takes it once the partition holds
+``CAPACITY - RESERVE_TAIL`` entries (``RESERVE_TAIL`` = 32, so 992), or when
+a wait finds no sublist of 30 or fewer at all. The entries that arrive last
+then find a sublist of room at once rather than at the end of a chain of moves
+across the array, which took up to 1,000 cycles on port 0 of the bottom run and
+let the resumed egress overtake them. While entries leave, the ID is free to
+every claim as before: on the throughput workload a kept ID cost more slots
+than it saved.
+
+The bottom run stops each port 48 entries short of capacity with the egress
+stalled, so that each partition holds 968, and reads ``FREE_SUBLISTS``, which
+must not be zero. With a full front the sublists then hold at most 904
+entries, too few for a wait to find every other sublist full, so only the kept
+ID can explain a free one. The check fails on the RTL of 9dadd8a and with the
+kept ID released too early (mutant 109 of the sign-off command's draw).
 
 A move is sized as follows:
 
@@ -453,9 +491,11 @@ We argue, without a proof, that a wait always finds room. A neighbour of 31
 takes no move, so one place a sublist can stay unused. With a
 full front the sublists hold at most 1,024 - 64 = 960 entries. If the waiting
 sublist held 32 and every other one 31, they would hold 32 + 31 x 31 = 993, so
-some sublist holds 30 or fewer and a chain can run towards it. The argument
-covers only that room exists, not how long a chain takes to reach it, and the
-bottom run fails on that time (see Rules not met).
+some sublist holds 30 or fewer and a chain can run towards it. A kept ID does
+not weaken this: a wait that finds no sublist of 30 or fewer takes the kept
+ID. The argument covers only that room exists, not how long a chain takes to
+reach it. The bottom and capacity runs measure that time at the end of
+capacity (see Rules not met).
 
 SRAM contents are never cleared, because a word is read only below the fill
 count, and unused lanes of a word read by the refill path are cleared before
@@ -517,43 +557,49 @@ Rules not met
 
 The RTL does not meet the rules below. The figures are those of the bench of
 commit f76be3e, whose order check allows the eight entries that the interface
-states, on the RTL of commit 9dadd8a, on seed 1 unless other seeds are named.
-On seed 1 eleven of the twelve runs pass, and the bottom run fails.
+states, on the RTL of commit e3635a4, on seed 1 unless other seeds are named.
+On seed 1 all twelve runs pass. Sign-off runs seed 1 only. The runs over many
+seeds below start every register and memory from the seed's random values, as
+the bench's makefile does.
 
-* **Throughput.** On seed 1 the sustained workload loses 4,250 slots per
+* **Throughput.** On seed 1 the sustained workload loses 4,350 slots per
   million on the worst port, within the limit of 5,000 but not our target of
-  1,000. Over seeds 1 to 8 it loses 2,850 to 5,150, and seed 5 is above the
-  limit. At 0276078 the same seeds gave 16,250 to 21,850, all above it (R5,
-  R7). Seeds 4, 7 and 8 lose 4,250, 4,250 and 4,850 against 4,100, 3,450 and
-  4,050 before 9dadd8a. Once the bench's ranks reach 65,535, three of the four
-  ports hand out fewer than one entry a cycle with the egress always ready
-  (about 2 to 4% of the cycles go without one), so the partitions fill past
-  5/8 of capacity, the lanes keep half their credits, and the sender loses the
-  slots that the lanes used to absorb, at most 16 a port.
-* **Capacity.** The capacity run passes on seeds 1 to 8 and 10 to 12. On
-  seed 9 its rising port holds 1,015 entries at the count check, where the
-  bench expects 1,016. Before 9dadd8a seed 5 failed, with 1,009 (R6, S1).
-* **Bottom ranks.** With the egress stalled, the bottom run passes on 7 of
-  seeds 1 to 12 and fails on seeds 1, 4, 5, 8 and 12. On seeds 4, 5 and 8
-  ``OCCUPANCY`` reads 1,012 to 1,014 on port 1 or 2 at the count check, where
-  1,016 are expected. On seeds 1 and 12 the last entries of a port with
-  falling ranks are placed only when the egress resumes. On seed 1 the
-  1,024th entry of port 0 (rank 32358, enqueued at cycle 8,912) enters the
-  front in the cycle in which the front hands out rank 32359, so nine larger
-  entries leave ahead of it where the interface allows eight. With the
-  bench's order slack at ten, as before f76be3e, seeds 1 and 12 passed (R6,
-  S1, S5).
-* **Order near capacity.** Since 9dadd8a the ring reset run passes on seeds
-  1 to 12. On d13b65a it failed on 6 of them: its egress takes 70% of the
-  cycles, the port fills towards capacity, and an entry that waited 107
-  cycles in its lane behind 31 others saw 11 overtakers. The partition is
-  as slow as before near capacity, and the lanes now keep at most four
-  entries and credits each above 5/8 of capacity (see Enqueue lanes and port
-  arbiter).
+  1,000. Over seeds 1 to 8 it loses 2,850 to 6,750, and seed 4 is above the
+  limit. Over seeds 1 to 96 the mean is 5,235 and 52 seeds are above the
+  limit (most 9,350). On the RTL of 9dadd8a the same 96 seeds gave a mean of
+  4,989, with 42 above it (most 9,050): the ID kept back while the egress
+  stands still (see Capacity) changes the state that the workload's fill
+  leaves, and 27 seeds lose more and 20 less. At 0276078 seeds 1 to 8 gave
+  16,250 to 21,850, all above the limit (R5, R7). Once the bench's ranks
+  reach 65,535, three of the four ports hand out fewer than one entry a
+  cycle with the egress always ready (about 2 to 4% of the cycles go without
+  one), so the partitions fill past 5/8 of capacity, the lanes keep half
+  their credits, and the sender loses the slots that the lanes used to
+  absorb, at most 16 a port.
 * **Refill overflow.** The front and the refill buffer do not overflow as one
   sorted sequence. The front stops taking inserts instead, so the order is kept
   but enqueues stop while the egress is stalled during a refill, even below
   capacity (R3).
+
+The capacity, bottom and ring reset runs, which failed on some seeds before,
+pass on every seed tried:
+
+=============  ==================  ==================
+run            seeds, RTL 9dadd8a  seeds, RTL e3635a4
+=============  ==================  ==================
+``bottom``     112 of 1 to 200     200 of 1 to 200
+``capacity``   29 of 1 to 32       32 of 1 to 32
+``reset_ring`` 24 of 1 to 24       24 of 1 to 24
+=============  ==================  ==================
+
+On 9dadd8a the bottom run failed in two ways. Either ``OCCUPANCY`` read 1,000
+to 1,015 at the count check, with the rest still in the lanes, or the last
+entries of a port with falling ranks were placed only when the egress resumed
+and were overtaken by nine entries. On seed 1 the 1,024th entry of port 0
+(rank 32358, enqueued at cycle 8,912) entered the front in the cycle in which
+the front handed out rank 32359 (R6, S1, S5). The capacity run failed the same
+way on its rising port. On each of the bench's other runs, seeds 1 to 24
+pass on both RTLs.
 
 The remaining workload loss on seed 1 is 354 lost cycles in 91 waits over the
 four ports, and no wait lasts over 19 cycles. By cause:
@@ -573,8 +619,8 @@ window reaches 65,535 and stays there, so the figure averages the rising phase
 with about 12,000 cycles of equal ranks. Over the rising phase alone the rate
 is about two and a half times the figure.
 
-The bottom and capacity failures, and the ring reset failures of d13b65a,
-have one cause, which is reduced but not fixed. Near capacity no ID is free, and room reaches a full
+The bottom and capacity failures before e3635a4, and the ring reset failures
+of d13b65a, had one cause. Near capacity no ID is free, and room reaches a full
 sublist only through moves, often along chains towards the nearest sublist
 of 24 entries or fewer. We traced every claim, pivot and hand-over on the
 bottom and ring reset runs of 79c62dd, seed 1:
@@ -598,11 +644,25 @@ bottom and ring reset runs of 79c62dd, seed 1:
   does not change this. A faster engine, or a split and move policy that
   keeps IDs free longer, is needed.
 
+A trace of the bottom run on 9dadd8a, seed 1, showed the rest. Once no sublist
+held 24 or fewer, each chain ran to the nearest sublist of 30 or fewer, one to
+20 sublists away, and carried its one to six places; the next chain crossed
+the same sublists again. A step sometimes moved its entries into the other
+neighbour, away from the wait. Commit e3635a4 answers both and keeps the last
+ID back while the egress stands still (see Capacity).
+
 Tried on the bench and not kept: choosing the chain's target by the places
 it gathers, the deeper start for every move for a wait rather than only
 after a chain step (the workload rose to 5,550 ppm on seed 7), a claim of the next chain mover right after each step, chain
 bounds of 20 and 27 instead of 24, and two moved entries a cycle (the
-workload rose to 5,050 ppm on seed 1).
+workload rose to 5,050 ppm on seed 1). Before e3635a4 we also tried, on the
+bottom run over seeds 1 to 48 and the workload over seeds 1 to 32 or 96: the
+farthest room for every wait (the capacity run then passed on 25 of seeds 1
+to 32), the farthest room with and without directed steps and no kept ID (37
+of 48 bottom runs passed with them, 6 of seeds 1 to 12 without), a wait made up for the lowest sublist from 12, 20 or 28 entries (36
+to 40 of 48), a last ID kept back at all times (the workload's mean rose from
+4,820 to 7,002 over 32 seeds), and a last ID kept back only from 5/8, 3/4 or
+7/8 of capacity (37 to 42 of 48, since a port's IDs run out before that).
 
 The split run, whose replayed seed 2 fill left every partition stuck on the
 RTL of ad63ec2, passes from 5b3fea1 on.
@@ -1174,6 +1234,17 @@ The freeze stays declared. These changes to ``rtl/`` were made after it:
      - The ring reset run, which failed its order check on 6 of seeds 1 to
        12. On seed 1 an entry waited 107 cycles in its lane behind 31
        others and saw 11 overtakers.
+   * - e3635a4
+     - Under a stream of evictions into the lowest sublist, or at a rising
+       highest sublist, a chain pulls room from the farthest sublist with
+       room. A chain step moves only towards its room. While the egress
+       stands still, the last free ID is kept for the last 32 entries of
+       capacity or a wait that finds no room (see Capacity). The partition
+       synthesizes to 103,014 cells against 100,977.
+     - The bottom run, which failed on seed 1 and on 5 of seeds 1 to 12
+       (S1 in "Gironde-PIFO design review"). A trace showed chains of 6 to 20
+       steps carrying one to six places each, and steps moving away from
+       the wait.
 
 The mutant check reads the RTL through Yosys, whose written Verilog turned the
 variable part-select into a select that starts below bit 0 of a 32-bit value.
