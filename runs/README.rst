@@ -45,4 +45,7 @@ layout-round-eight (top)   9dadd8a   eco           +25.2      0         +6.6    
 layout-round-eight (flat)  9dadd8a   flat timing   +1.9       0         +7.5     --        --     --
 signoff-b7eb478 (part)     b7eb478   sign-off      +7.1       0         +10.8    --        0      44,790 die
 signoff-2542adf-top        2542adf   sign-off      +14.3      0         +19.1    --        0      197,523 die
+layout-round-nine (part)   e3635a4   eco           +1.9       0         +6.3     --        0      44,790 core
+layout-round-nine (top)    e3635a4   eco           +23.2      0         +5.2     --        0      197,520 die
+layout-round-nine (flat)   e3635a4   flat timing   +1.9       0         +11.0    --        --     --
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================
