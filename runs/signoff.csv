@@ -1,19 +1,19 @@
 name,figure,value
-gpifo_part,bench_enq_loss_ppm,4250
+gpifo_part,bench_enq_loss_ppm,4350
 gpifo_part,bench_latency_cycles,10
-gpifo_part,cell_area_um2,16919.3
+gpifo_part,cell_area_um2,16977.6
 gpifo_part,core_area_um2,43880
 gpifo_part,die_area_um2,44789.8
-gpifo_part,excepted_endpoints,28314
+gpifo_part,excepted_endpoints,28350
 gpifo_part,exceptions,15
-gpifo_part,hold_slack_ns,0.00941
+gpifo_part,hold_slack_ns,0.006669
 gpifo_part,max_delays_ns,0.833
 gpifo_part,period_ns,0.833
-gpifo_part,power_mw,56.9079
-gpifo_part,setup_slack_ns,0.007134
-gpifo_part,synth_cells,100969
-gpifo_part,timed_endpoints,71767
-gpifo_part,wire_length_um,1.40565e+06
+gpifo_part,power_mw,56.1739
+gpifo_part,setup_slack_ns,0.013489
+gpifo_part,synth_cells,103006
+gpifo_part,timed_endpoints,71857
+gpifo_part,wire_length_um,1.43422e+06
 gpifo_top,bench_enq_loss_ppm,4250
 gpifo_top,bench_latency_cycles,10
 gpifo_top,cell_area_um2,4734.68
