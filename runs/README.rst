@@ -48,4 +48,5 @@ signoff-2542adf-top        2542adf   sign-off      +14.3      0         +19.1   
 layout-round-nine (part)   e3635a4   eco           +1.9       0         +6.3     --        0      44,790 core
 layout-round-nine (top)    e3635a4   eco           +23.2      0         +5.2     --        0      197,520 die
 layout-round-nine (flat)   e3635a4   flat timing   +1.9       0         +11.0    --        --     --
+signoff-e9d6a6c (part)     e9d6a6c   sign-off      +13.5      0         +16.2    --        0      44,790 die
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================
