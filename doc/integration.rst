@@ -194,36 +194,35 @@ routed DEF into the partition's sign-off configuration.
 Not signed off yet
 ------------------
 
-The block is not signed off. The runs so far are listed in ``runs/README.rst``,
-and every open item stands in ``signoff/pending`` with its figure. In short:
+The partition is signed off; the top, and so the chip, is not. The runs so
+far are listed in ``runs/README.rst``, and every open item stands in
+``signoff/pending`` with its figure. In short:
 
-* The partition has been through the sign-off command whole at b7eb478, on
-  the layout of round seven (flow of 101638e, ``runs/signoff-b7eb478.rst``).
-  Its verdict is OPEN: no check fails, and bench, gate-level simulation,
-  coverage and mutants are open only on the listed bottom run. Every
-  timing, electrical, IR, DRC, LVS, equivalence and constraint check passes,
-  at +7.1 ps of setup (SS), +9.4 ps of hold (FF), 300.7 ps of worst slew and
-  0.68% of IR drop.
-* The top has been through the sign-off command whole at 2542adf, on the
-  layout of round eight (RTL of 9dadd8a, ``runs/signoff-2542adf-top.rst``).
-  Its verdict is OPEN: 24 checks pass and none fails, with +14.3 ps of setup
-  (SS), +6.5 ps of hold (FF), 176.5 ps of worst slew, 0.90% of IR drop and no
-  DRC marker judged on 405 of 2,021 windows. It is open on the listed bottom
-  run and on the partition's OPEN verdict.
-* The workload run meets its limit at seed 1 (4,250 ppm against 5,000), but
-  seed 5 reads 5,150, and the bench's ranks saturate after about 8,000
-  cycles, so the figure averages a rising phase at about two and a half
-  times that rate with a saturated one. The bottom run fails at seed 1 and
-  on four other seeds, and the capacity run on seed 9: near capacity no
-  sublist ID is free, and room comes too slowly for the 128-cycle order
-  window (specification, Rules not met). The ring reset run passes on
-  seeds 1 to 12 since the lanes hold back credits above 5/8 of capacity.
+* The partition has been through the sign-off command whole at e9d6a6c, on
+  the layout of round nine (RTL of e3635a4, ``runs/signoff-e9d6a6c.rst``).
+  Its verdict is PASS: 27 checks pass, at +13.5 ps of setup (SS), +6.7 ps of
+  hold (FF), 303.7 ps of worst slew and 0.68% of IR drop, with 99.5% of lines
+  and 98.6% of branches covered and 27 of 30 mutants caught.
+* The top has been through the sign-off command whole at e9d6a6c, on the
+  same layouts (``runs/signoff-e9d6a6c-top.rst``). Its verdict is FAIL on one
+  check: 28 checks pass, levels among them, with +31.1 ps of setup (SS),
+  +1.7 ps of hold (SS), 200.4 ps of worst slew, 1.02% of IR drop and no DRC
+  marker judged on 405 of 2,021 windows. Its mutant check, drawing over every
+  module with the partitions' RTL, catches 22 of 30 where 26 are needed; the
+  proofs that would set aside harmless survivors were stopped by the
+  machine's memory.
+* The workload run meets its limit at seed 1 (4,350 ppm against 5,000), but
+  over seeds 1 to 96 it exceeds it on 52, and the bench's ranks saturate
+  after about 8,000 cycles, so the figure averages a rising phase at about
+  two and a half times that rate with a saturated one. The bottom run passes
+  on seeds 1 to 200 and the capacity run on seeds 1 to 32 since e3635a4
+  (specification, Rules not met).
 * Flat timing on the current layout passes at SS and FF in func and shift
   (worst setup +1.9 ps at SS, the partition's own SRAM write path; worst
-  hold +6.6 ps at FF). The partitions' clock pins are aimed at their median
-  flops. On round eight their median ``clk`` arrivals lie 6.6 to 25.3 ps
-  ahead of the spine's flat, and the spine's ``clk`` and ``ring_clk`` medians
-  64 ps apart (520 and 585 ps at SS), where the top's flow holds them within
+  hold +3.4 ps at FF). The partitions' clock pins are aimed at their median
+  flops. On round nine their median ``clk`` arrivals lie 13.8 to 31.7 ps
+  after the spine's flat, and the spine's ``clk`` and ``ring_clk`` medians
+  62 ps apart (571 and 633 ps at SS), where the top's flow holds them within
   10 ps on global-route estimates. Flat timing passes, so these stand as
   notes. The flat report lists no pin over the slew limit.
 * Both levels route with 0 violations in the router's check. The scan shift

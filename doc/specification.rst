@@ -931,7 +931,10 @@ On the top of round eight (RTL of 9dadd8a, ``runs/layout-round-eight.rst``),
 whose clock tree was built anew around 48 more flops, the same offsets put the
 pins within 8 ps of the spine on global routes, and flat the partitions'
 median flops came 6.6 to 25.3 ps ahead of the spine's (520.4 ps). Flat
-timing passes on that layout, so the offsets were left as they are.
+timing passes on that layout, so the offsets were left as they are. On round nine
+(RTL of e3635a4, ``runs/layout-round-nine.rst``), with the partition's tree
+built anew, they come 13.8 to 31.7 ps after the spine's (571.1 ps), and flat
+timing passes again.
 
 Resets
 ------

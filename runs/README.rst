@@ -49,4 +49,5 @@ layout-round-nine (part)   e3635a4   eco           +1.9       0         +6.3    
 layout-round-nine (top)    e3635a4   eco           +23.2      0         +5.2     --        0      197,520 die
 layout-round-nine (flat)   e3635a4   flat timing   +1.9       0         +11.0    --        --     --
 signoff-e9d6a6c (part)     e9d6a6c   sign-off      +13.5      0         +16.2    --        0      44,790 die
+signoff-e9d6a6c-top        e9d6a6c   sign-off      +31.1      0         +1.7     --        0      197,523 die
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================

@@ -14,18 +14,18 @@ gpifo_part,setup_slack_ns,0.013489
 gpifo_part,synth_cells,103006
 gpifo_part,timed_endpoints,71857
 gpifo_part,wire_length_um,1.43422e+06
-gpifo_top,bench_enq_loss_ppm,4250
+gpifo_top,bench_enq_loss_ppm,4350
 gpifo_top,bench_latency_cycles,10
-gpifo_top,cell_area_um2,4734.68
+gpifo_top,cell_area_um2,4729.62
 gpifo_top,core_area_um2,13882
 gpifo_top,die_area_um2,197523
 gpifo_top,excepted_endpoints,14514
 gpifo_top,exceptions,11
-gpifo_top,hold_slack_ns,0.006518
+gpifo_top,hold_slack_ns,0.001735
 gpifo_top,max_delays_ns,0.833
 gpifo_top,period_ns,0.833
-gpifo_top,power_mw,244.05
-gpifo_top,setup_slack_ns,0.014344
-gpifo_top,synth_cells,25097
+gpifo_top,power_mw,241.209
+gpifo_top,setup_slack_ns,0.031133
+gpifo_top,synth_cells,24999
 gpifo_top,timed_endpoints,35975
-gpifo_top,wire_length_um,276138
+gpifo_top,wire_length_um,274176
