@@ -66,7 +66,8 @@ The mutant check
 
 This is the first run in which the top's mutant check judged, since every
 bench run passes. Its draw comes from every module of the design, the four
-partitions' RTL included. The proofs that replace a mutant which changes no
+partitions' RTL included: 21 of its 30 mutants lie in partition modules, of
+which 7 survive, and 9 in the top's own, of which 8 are caught. The proofs that replace a mutant which changes no
 output did not run: at 04:10 the kernel's out-of-memory killer stopped the
 proof tool, then holding 20.6 GB, while the run's other checks ran beside it
 on the machine's 47 GB. The run's note also calls the design too large for
@@ -96,3 +97,16 @@ split engine's pivot sample, a refill hazard or a join decision, and no run
 at seed 1 shows them. Three control mutants survive as well (92, 94, 108),
 within that draw's bar. The outcome is listed in ``signoff/pending``; a run
 of the mutant check alone follows below.
+
+The mutant check alone
+----------------------
+
+We ran ``signoff run signoff/gpifo_top.toml --only mutants -j 4`` from 05:19
+UTC with nothing else on the machine, to see whether the proofs can run when
+no other check shares the memory. They could not: two proof processes ran
+side by side, one reached 27 GB and the other 16 GB, and the first was
+killed. The draw and its outcome were the same::
+
+    FAIL  mutants      1 of 2 items passed, 895 s
+            fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+            note: survivors were not tried for equivalence: yosys exited with -9: 7. Executing OPT_EXPR pass (perform const folding).
