@@ -209,8 +209,9 @@ far are listed in ``runs/README.rst``, and every open item stands in
   +1.7 ps of hold (SS), 200.4 ps of worst slew, 1.02% of IR drop and no DRC
   marker judged on 405 of 2,021 windows. Its mutant check, drawing over every
   module with the partitions' RTL, catches 22 of 30 where 26 are needed; the
-  proofs that would set aside harmless survivors were stopped by the
-  machine's memory.
+  command's proofs set none of the eight survivors aside (in the whole run
+  the proof tool ran out of memory, and alone on one core it left all eight
+  undecided).
 * The workload run meets its limit at seed 1 (4,350 ppm against 5,000), but
   over seeds 1 to 96 it exceeds it on 52, and the bench's ranks saturate
   after about 8,000 cycles, so the figure averages a rising phase at about

@@ -110,3 +110,17 @@ killed. The draw and its outcome were the same::
     FAIL  mutants      1 of 2 items passed, 895 s
             fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
             note: survivors were not tried for equivalence: yosys exited with -9: 7. Executing OPT_EXPR pass (perform const folding).
+
+A second run of the mutant check alone, on one core (``-j 1``), from 05:33
+UTC, gave the proof step the machine to itself. It ran, at about 34 GB, and
+then tried each survivor for equivalence with 20 s of processor time each.
+None was decided, so every survivor stands and the figure is the same::
+
+    FAIL  mutants      1 of 2 items passed, 3435 s
+            fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+            note: survivors were not tried for differences that no output uses: the design is too large
+
+So the top's miss is not the machine's memory alone: eight mutants in this
+draw survive the bench at seed 1, and the command's proofs cannot set any of
+them aside on a design this large. It stands in ``signoff/pending``.
+
