@@ -52,7 +52,9 @@ First review
      - The refill keeps its sublist's pivot. From the grant until the buffer is
        empty, a rank at or above that pivot and above the last appended entry
        joins the buffer, and any other takes its front slot.
-     - ``refill``: pass
+     - ``refill``: pass. It also puts a join at every place of a buffer
+       loaded with a full sublist, up to place 37, and no larger entry may
+       leave ahead of a join once it is in the buffer.
    * - R3
      - A refill overruns the front. With ``deq_ready`` low, inserts fill the
        front while 32 entries wait in the buffer, an overflow sends 130 back to
@@ -123,6 +125,8 @@ First review
        core is in reset. ``rst_n`` lasts at least three ``ring_clk`` cycles.
      - ``reset_core``, ``reset_ring`` and ``reset_both``, at minimum length,
        in each cycle of a ring transfer, from a random start state: pass.
+       ``reset_core`` also sends a request to each stop that reaches it on the
+       second ``ring_clk`` edge after ``rst_n`` rises, which must be refused.
        ``reset_ring`` passes on seeds 1 to 12 since the top holds back lane
        credits above 5/8 of capacity (9dadd8a). On d13b65a it failed its
        order check on 6 of them, where the 70% egress filled a port towards

@@ -184,8 +184,15 @@ The address is {stop (4 b), register (12 b)}. Stop 0 is the top, and stop
   outstanding request never sees this.
 * While the core domain of the addressed stop is in reset, the stop answers
   with an error response at once and performs nothing. The stop sees ``rst_n``
-  through a synchronizer, so a request that arrives within four ``ring_clk``
-  cycles of the release of ``rst_n`` can be performed and acknowledged instead.
+  through two flops on ``ring_clk``: a request that reaches the stop on the
+  first or second ``ring_clk`` edge after ``rst_n`` rises is still refused in
+  this way, one that reaches it on the third edge can be refused or performed,
+  and one that reaches it from the fourth edge on is performed.
+* The stops follow one another on the ring in the order 0, 3, 1, 2, 4 (the top,
+  then partitions 2, 0, 1 and 3, as the floorplan places them). A flit taken
+  from ``ring_in`` on ``ring_clk`` edge *a* reaches the *k*-th stop in that
+  order on edge *a* + 2 + *k*, so a request sent in the first cycle after the
+  release of ``rst_n`` reaches every stop on the third edge or later.
 
 Top registers (stop 0)
 ~~~~~~~~~~~~~~~~~~~~~~

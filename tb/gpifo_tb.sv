@@ -1582,6 +1582,26 @@ module gpifo_tb;
   // INSERTS DURING REFILLS
   localparam logic [15:0] JOIN_RANKS [8] = '{40201, 40203, 40205, 40207, 40251, 40243, 40253, 40245};
 
+  // Joins at every place of a loaded refill buffer. A sublist holds the 32 even ranks from 2000
+  // to 2062, and eight joins reach the buffer one a cycle from the cycle after its last word is
+  // merged, when appends wait for them. The first two sets go in highest first, each at the odd
+  // place 31, 29, .. 1 between two sublist entries. The third puts five above the sublist and
+  // three between them, at places 33, 35 and 37. A join at odd place P is compared with the
+  // entries at P - 1 and P, so the three sets compare every place up to 38 with the entries on
+  // both sides of it; place 39 is only ever the end of the buffer.
+  localparam logic [15:0] PLACE_RANKS [3][8] = '{
+    '{2061, 2057, 2053, 2049, 2045, 2041, 2037, 2033},
+    '{2029, 2025, 2021, 2017, 2013, 2009, 2005, 2001},
+    '{2110, 2120, 2130, 2140, 2150, 2115, 2125, 2135}};
+  // 72 entries fill the front and the output FIFO and the next 32 one sublist. The refill of
+  // that sublist is granted as the front falls below 32, and with the egress open throughout,
+  // the joins sent three cycles after the bench holds 63 entries of the port reach the route
+  // stage in the cycle after the last word is merged (seen in a trace of the refill on the RTL
+  // of e3635a4). A cycle later still reaches every place, shifted by the four entries that were
+  // appended meanwhile.
+  localparam int PLACE_HELD = 63;
+  localparam int PLACE_LEAD = 3;
+
   task automatic scenario_refill(int p);
     key_t k;
     send_shuffled_even(p, 0, CAPACITY / 2);
@@ -1637,6 +1657,28 @@ module gpifo_tb;
         cycles(2);
       end
       wait_sent(p);
+      drain_port(p);
+    end
+
+    // a join at every place of a loaded buffer, none overtaken once in it
+    for (int set = 0; set < 3; set++) begin
+      key_t keys [8];
+      send_range(p, 1000, 1071);
+      send_range(p, 2000, 2062, 2);
+      wait_sent(p);
+      cycles(ORDER_WINDOW + 20);
+      @(posedge clk);
+      ready_mode[p] = READY_ON;
+      while (held_count(p) > PLACE_HELD)
+        @(posedge clk);
+      cycles(PLACE_LEAD);
+      for (int n = 0; n < 8; n++) begin
+        keys[n] = {PLACE_RANKS[set][n], flow_next[p] + 16'(pend[p].size())};
+        send(p, PLACE_RANKS[set][n]);
+      end
+      wait_sent(p);
+      for (int n = 0; n < 8; n++)
+        watch(p, keys[n], LATENCY_BOUND + ORDER_SLACK, 0, 1'b1);
       drain_port(p);
     end
 
@@ -1783,6 +1825,37 @@ module gpifo_tb;
                      address, expected, op, data));
   endtask
 
+  // Each stop learns of the release of rst_n through two flops on ring_clk, so a request that
+  // reaches it on the first or second ring_clk edge after rst_n rises is still refused. ring_in
+  // is taken on edge a, and the stop that comes k-th on the ring (stops 0, 3, 1, 2, 4 in turn)
+  // takes the flit on edge a + 2 + k. rst_n rises 1 ns after the edge two before that. Both start 1 ns after a ring_clk edge, and
+  // the reset starts after a falling clk edge, so that no change meets an edge.
+  localparam int RING_PLACE [5] = '{0, 2, 3, 1, 4};
+
+  task automatic refused_after_release(int stop);
+    logic [1:0] op;
+    logic [31:0] data;
+    bit answered;
+    int reach = 2 + RING_PLACE[stop];
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    @(posedge ring_clk);
+    #1.0;
+    fork
+      ring_access(OP_READ, stop == 0 ? 16'h0000 : part_address(stop - 1, 0), 32'h0, op, data, answered, 1'b1);
+      begin
+        repeat (reach - 1) @(posedge ring_clk);
+        #1.0;
+        rst_n = 1'b1;
+      end
+    join
+    if (!answered || op !== OP_ERROR)
+      fail($sformatf("stop %0d took a request on the second ring_clk edge after rst_n rose: answered %0d op %0d data %h",
+                     stop, answered, op, data));
+    wait_credits();
+  endtask
+
   task automatic run_reset_core();
     watchdog_cycles = 15000;
     start_up(30.0);
@@ -1824,6 +1897,10 @@ module gpifo_tb;
     wait_credits();
     expect_read(16'h0001, 32'h0);
     expect_read(part_address(1, 6), 32'h0);
+
+    for (int stop = 0; stop < 5; stop++)
+      refused_after_release(stop);
+    expect_read(16'h0000, TOP_INFO);
 
     cycles(600);
     stop_traffic();
