@@ -9,7 +9,7 @@ gpifo_part,exceptions,15
 gpifo_part,hold_slack_ns,0.006669
 gpifo_part,max_delays_ns,0.833
 gpifo_part,period_ns,0.833
-gpifo_part,power_mw,56.1739
+gpifo_part,power_mw,55.7548
 gpifo_part,setup_slack_ns,0.013489
 gpifo_part,synth_cells,103006
 gpifo_part,timed_endpoints,71857
