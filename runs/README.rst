@@ -51,4 +51,5 @@ layout-round-nine (flat)   e3635a4   flat timing   +1.9       0         +11.0   
 signoff-e9d6a6c (part)     e9d6a6c   sign-off      +13.5      0         +16.2    --        0      44,790 die
 signoff-e9d6a6c-top        e9d6a6c   sign-off      +31.1      0         +1.7     --        0      197,523 die
 signoff-44ec56f (part)     44ec56f   sign-off      +13.5      0         +16.2    --        0      44,790 die
+signoff-44ec56f-top        44ec56f   sign-off      +31.1      0         +1.7     --        0      197,523 die
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================

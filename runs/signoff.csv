@@ -24,7 +24,7 @@ gpifo_top,exceptions,11
 gpifo_top,hold_slack_ns,0.001735
 gpifo_top,max_delays_ns,0.833
 gpifo_top,period_ns,0.833
-gpifo_top,power_mw,241.209
+gpifo_top,power_mw,239.489
 gpifo_top,setup_slack_ns,0.031133
 gpifo_top,synth_cells,24999
 gpifo_top,timed_endpoints,35975
