@@ -198,20 +198,20 @@ The partition is signed off; the top, and so the chip, is not. The runs so
 far are listed in ``runs/README.rst``, and every open item stands in
 ``signoff/pending`` with its figure. In short:
 
-* The partition has been through the sign-off command whole at e9d6a6c, on
-  the layout of round nine (RTL of e3635a4, ``runs/signoff-e9d6a6c.rst``).
+* The partition has been through the sign-off command whole at 44ec56f, on
+  the layout of round nine (RTL of e3635a4, ``runs/signoff-44ec56f.rst``).
   Its verdict is PASS: 27 checks pass, at +13.5 ps of setup (SS), +6.7 ps of
   hold (FF), 303.7 ps of worst slew and 0.68% of IR drop, with 99.5% of lines
   and 98.6% of branches covered and 27 of 30 mutants caught.
-* The top has been through the sign-off command whole at e9d6a6c, on the
-  same layouts (``runs/signoff-e9d6a6c-top.rst``). Its verdict is FAIL on one
+* The top has been through the sign-off command whole at 44ec56f, on the
+  same layouts (``runs/signoff-44ec56f-top.rst``). Its verdict is OPEN on one
   check: 28 checks pass, levels among them, with +31.1 ps of setup (SS),
-  +1.7 ps of hold (SS), 200.4 ps of worst slew, 1.02% of IR drop and no DRC
+  +1.7 ps of hold (SS), 200.4 ps of worst slew, 1.01% of IR drop and no DRC
   marker judged on 405 of 2,021 windows. Its mutant check, drawing over every
-  module with the partitions' RTL, catches 22 of 30 where 26 are needed; the
-  command's proofs set none of the eight survivors aside (in the whole run
-  the proof tool ran out of memory, and alone on one core it left all eight
-  undecided).
+  module with the partitions' RTL, catches 24 of 30 where 26 are needed; the
+  command's proofs set none of the six survivors aside (in the whole run the
+  proof tool runs out of memory, and alone on one core at e9d6a6c it left
+  every survivor undecided). The item is listed in ``signoff/pending``.
 * The workload run meets its limit at seed 1 (4,350 ppm against 5,000), but
   over seeds 1 to 96 it exceeds it on 52, and the bench's ranks saturate
   after about 8,000 cycles, so the figure averages a rising phase at about
