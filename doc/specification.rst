@@ -599,7 +599,10 @@ and were overtaken by nine entries. On seed 1 the 1,024th entry of port 0
 (rank 32358, enqueued at cycle 8,912) entered the front in the cycle in which
 the front handed out rank 32359 (R6, S1, S5). The capacity run failed the same
 way on its rising port. On each of the bench's other runs, seeds 1 to 24
-pass on both RTLs.
+pass on both RTLs. The bench of 44ec56f, whose refill run adds a join at
+every place of a loaded buffer and whose core reset run adds a request to
+each stop on the second ``ring_clk`` edge after the release, passes those two
+runs on seeds 1 to 24 on the RTL of e3635a4.
 
 The remaining workload loss on seed 1 is 354 lost cycles in 91 waits over the
 four ports, and no wait lasts over 19 cycles. By cause:
