@@ -149,7 +149,10 @@ these rules, which are given in full in "Gironde-PIFO interface", Ring:
   went to a read-only register, or that the addressed stop's core was in reset.
   In the last case the request can be sent again after the reset.
 * A request in flight when ``ring_rst_n`` is asserted is lost without a
-  response, and a flit sent while ``ring_rst_n`` is low is dropped.
+  response, though a write that its stop has already taken is performed.
+* A flit sent while ``ring_rst_n`` is low is dropped, and one sent on the first
+  ``ring_clk`` edge after it rises can be dropped too. The host sends its first
+  flit on the second edge or later.
 
 Scan ports
 ----------

@@ -60,13 +60,16 @@ outside this specification.
   initial credit fall in one cycle.
 * While port ``p``'s partition holds 5/8 of capacity or more (640 entries at
   ``SUBLISTS`` = 32, counted from the entries the top has sent it less those it
-  has sent back), every lane of port ``p`` keeps four credits owed. The sender's
-  credits and the lane's entries then come to at most four, once four entries
-  have left the lane without a return. The owed credits return when the
-  partition holds fewer entries again. Above 60% of capacity no rate is
-  specified for the partition (see Throughput), and this bounds the number of
-  entries that wait in the lanes, whose time there counts against the order
-  window (see Order).
+  has sent back), every lane of port ``p`` keeps four credits owed. The count
+  that decides the credit of an entry leaving a lane lags the lanes by three
+  cycles, so it does not yet include that entry or those that left in the two
+  cycles before it. An entry that leaves alone and brings the count to 640
+  therefore still has its credit returned. The sender's credits and the lane's
+  entries then come to at most four, once four entries have left the lane
+  without a return. The owed credits return when the partition holds fewer
+  entries again. Above 60% of capacity no rate is specified for the partition
+  (see Throughput), and this bounds the number of entries that wait in the
+  lanes, whose time there counts against the order window (see Order).
 
 Entries of one lane keep their order. The port arbiter serves the four lanes of
 a port round robin, one entry a cycle, whenever the partition has a credit.
@@ -93,10 +96,15 @@ the front at any time.
 
 * An entry that has entered the partition and a later hand-out of a larger rank
   from the front never occur in that order, once the entry has had
-  ``ORDER_WINDOW`` (128) cycles from its enqueue pin cycle to reach the
+  ``ORDER_WINDOW`` (128) cycles from the start of its window to reach the
   partition's sorted order. The window covers the lane, the arbiter, the
   partition's input buffer, the enqueue stage and an insert that waits for a
   sublist split.
+* The window starts at the entry's enqueue pin cycle. An entry enqueued while
+  its port holds capacity less 16 entries or more at the pins (1,008 at
+  ``SUBLISTS`` = 32, accepted and not yet handed out) can wait in its lane
+  until the partition has room, so its window starts at the last cycle at which
+  the port held that many.
 * At most eight entries that left the front before a smaller rank arrived can
   leave the dequeue pin ahead of it.
 * Entries of equal rank leave in no guaranteed order.
@@ -104,9 +112,9 @@ the front at any time.
   its port's dequeue pin exactly once while ``deq{p}_ready`` is offered.
 
 A bench checks this as follows. When an entry Y leaves the dequeue pin of port
-``p`` at cycle ``t``, every entry X of port ``p`` still held, enqueued at cycle
-``a`` with ``a + 128 <= t`` and rank below Y's, counts Y as an overtaker. No X
-may have more than eight overtakers.
+``p`` at cycle ``t``, every entry X of port ``p`` still held, whose window
+started at cycle ``a`` with ``a + 128 <= t`` and whose rank is below Y's, counts
+Y as an overtaker. No X may have more than eight overtakers.
 
 Latency
 -------
@@ -128,11 +136,13 @@ workload, which runs in two parts:
 1. Fill each port to 60% of capacity (614 entries at ``SUBLISTS`` = 32).
 2. Offer one enqueue and accept one dequeue on every port in every cycle for
    20,000 cycles, each rank drawn uniformly from the 8,192 values at and above
-   the port's last dequeued rank.
+   the port's last dequeued rank. Port ``p`` is offered on link
+   (``p`` - ``c``) mod 4 in cycle ``c``, so every link serves each port in turn.
 
-A lost slot is a cycle in which a sender with an entry for the port holds no
-credit for it. The bench prints ``FIGURE enq_loss_ppm N`` for the worst port.
-The limit applies up to 60% of capacity. No rate is specified above it.
+A lost slot is a cycle in which the link that offers the port's entry holds no
+credit for that port, so the loss depends on this rotation of the links. The
+bench prints ``FIGURE enq_loss_ppm N`` for the worst port. The limit applies up
+to 60% of capacity. No rate is specified above it.
 
 Capacity
 --------
@@ -161,9 +171,10 @@ op         name      meaning
 ``2'b11``  error     response: not done; data is zero
 =========  ========  ==========================================================
 
-The address is {stop (4 b), register (12 b)}. Stop 0 is the top, and stop
-``1 + p`` is ``u_part{p}``. The flit visits the top's stop, then ``u_part2``,
-``u_part0``, ``u_part1`` and ``u_part3``, then leaves at ``ring_out``.
+The address is {stop (4 b), register (12 b)}, and a response carries the
+address of its request. Stop 0 is the top, and stop ``1 + p`` is ``u_part{p}``.
+The flit visits the top's stop, then ``u_part2``, ``u_part0``, ``u_part1`` and
+``u_part3``, then leaves at ``ring_out``.
 
 * One request is outstanding at a time. The host sends the next request only
   after the response, or the returned request, has left ``ring_out``. A
@@ -200,7 +211,8 @@ Top registers (stop 0)
 Port ``p`` has six words at 0x010 + 8p. Each 48-bit counter is read as two
 words. Reading the low word latches the high 16 bits of that counter, and the
 high word returns the latched value, so a low read followed by a high read gives
-one consistent sample.
+one consistent sample. The latched high words clear on ``rst_n``, so a high read
+before any low read gives zero.
 
 ============  =====================  ====  ===============================================================
 address       name                   type  content
@@ -240,24 +252,34 @@ Resets
 ------
 
 Both resets assert asynchronously and release through a synchronizer in each
-domain at each level.
+domain at each level. ``ring_clk`` must run from power-up, and a ring clock that
+stands still is outside this specification. A stop's request line resets only on
+a ``ring_clk`` edge, so with the ring clock stopped its power-up value reaches
+the core side, which can then perform an access after ``rst_n`` is released.
 
 =====================  ===========================  =============================================================
 reset                  minimum length               effect of this reset alone
 =====================  ===========================  =============================================================
 ``rst_n``              15 ns (3 ``ring_clk``,       clears every queue, lane, FIFO, credit and counter of the core
-                       18 ``clk`` cycles)           domain. ``deq{p}_valid`` and ``enq{i}_credit`` fall, entries in
-                                                    flight are dropped. The ring keeps running and answers requests
-                                                    to every stop with an error response while the core is in reset.
+                       18 ``clk`` cycles)           domain. ``deq{p}_valid`` and ``enq{i}_credit`` fall on the first
+                                                    ``clk`` edge after ``rst_n`` falls, and an entry that ``deq{p}``
+                                                    offers at that edge can still transfer. Entries in flight are
+                                                    dropped. The ring keeps running and answers requests to every
+                                                    stop with an error response while the core is in reset.
 ``ring_rst_n``         15 ns (3 ``ring_clk``)       clears the ring stops' ring side. ``ring_out_valid`` falls,
-                                                    and a request in flight is lost without a response. Traffic and
-                                                    counters are unaffected.
+                                                    and a request in flight is lost without a response. A write in
+                                                    flight may or may not have been performed. One that its stop
+                                                    has taken is performed, and one still on its way to the stop is
+                                                    not. Traffic and counters are unaffected.
 =====================  ===========================  =============================================================
 
 No port accepts a transfer while the logic behind it is in reset. The enqueue
 links carry no credits until the initial credits above. ``deq{p}_valid`` is low
 in reset and until the partition holds an entry. A ring flit that enters while
-``ring_rst_n`` is low is dropped.
+``ring_rst_n`` is low is dropped. One that enters on the first ``ring_clk`` edge
+after ``ring_rst_n`` rises can be dropped too, because the stops' synchronizers
+release two or three edges after the rise. One that enters from the second edge
+on is handled.
 
 The request and response fields of a ring stop have no reset and load only on
 the handshake between the domains, so a reset on one side cannot change fields
