@@ -85,7 +85,7 @@ First review
        beyond 32 (commit d2c2f9f). Any other insert to a full sublist waits
        with ``enq_credit`` withheld and counts as a lost slot.
      - ``sublists`` (two full neighbours taking inserts in turn): pass.
-       ``workload``: pass on seed 1, FAIL on seed 4 of seeds 1 to 8, see R7.
+       ``workload``: FAIL, see R7.
    * - R6
      - Sublist IDs run out long before capacity. With rising, falling or equal
        ranks each split leaves 16 entries behind, so IDs are gone at 2,640
@@ -105,15 +105,12 @@ First review
      - serious
      - Ranks are drawn from the 8,192 values at and above the last dequeued
        rank, and the bench prints the share of inserts that reach sublists
-       beside the loss.
-     - ``workload``: pass, ``enq_loss_ppm`` 4,350 against 5,000 at 614
-       entries a port. Seeds 1 to 8 give 2,850 to 6,750, and seed 4 fails.
-       Over seeds 1 to 96, 52 fail (42 on 9dadd8a; specification, Rules not
-       met).
-       At 0276078 they gave 16,250 to 21,850 (17,800 on seed 1). The ranks
-       reach 65,535 after about 8,000 cycles and all loss falls before that,
-       so the figure averages the rising phase with equal ranks (specification,
-       Rules not met).
+       beside the loss. Measuring stops before a port's window would pass
+       65,535, and the ports are drained and filled again until 20,000
+       cycles are measured.
+     - ``workload``: FAIL, ``enq_loss_ppm`` 8,450 against 5,000 at 614
+       entries a port on seed 1, and 6,300 to 9,800 on seeds 1 to 16
+       (specification, Rules not met).
    * - R8
      - A reset of one domain breaks the ring handshake. A ring reset clears
        request fields that the core is still reading, so the core writes
@@ -145,8 +142,8 @@ First review
        cycles, 200,000 lost slots per million.
      - moderate
      - Eight-entry partition input buffer and eight credits.
-     - ``latency`` (no wait without contention): pass. ``workload``: pass on
-       seed 1 at 4,250 lost slots per million, far below the 200,000 that four
+     - ``latency`` (no wait without contention): pass. ``workload``: 8,450
+       lost slots per million on seed 1, far below the 200,000 that four
        credits would cost. The loss counted by cause is inserts waiting on
        full sublists, not this loop.
    * - R11

@@ -212,10 +212,9 @@ far are listed in ``runs/README.rst``, and every open item stands in
   command's proofs set none of the six survivors aside (in the whole run the
   proof tool runs out of memory, and alone on one core at e9d6a6c it left
   every survivor undecided). The item is listed in ``signoff/pending``.
-* The workload run meets its limit at seed 1 (4,350 ppm against 5,000), but
-  over seeds 1 to 96 it exceeds it on 52, and the bench's ranks saturate
-  after about 8,000 cycles, so the figure averages a rising phase at about
-  two and a half times that rate with a saturated one. The bottom run passes
+* The workload run fails its limit. Over 20,000 cycles of random ranks it
+  loses 8,450 slots per million on seed 1 and 6,300 to 9,800 on seeds 1 to
+  16, against 5,000. The bottom run passes
   on seeds 1 to 200 and the capacity run on seeds 1 to 32 since e3635a4
   (specification, Rules not met).
 * Flat timing on the current layout passes at SS and FF in func and shift

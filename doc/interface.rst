@@ -130,8 +130,10 @@ workload, which runs in two parts:
    20,000 cycles, each rank drawn uniformly from the 8,192 values at and above
    the port's last dequeued rank.
 
-A lost slot is a cycle in which a sender with an entry for the port holds no
-credit for it. The bench prints ``FIGURE enq_loss_ppm N`` for the worst port.
+The 20,000 cycles are measured in parts. A part ends before the cycle in
+which a port's window would reach past 65,535, and the ports are then drained
+and filled again from step 1, with ranks from 0. A lost slot is a cycle in
+which a sender with an entry for the port holds no credit for it. The bench prints ``FIGURE enq_loss_ppm N`` for the worst port.
 The limit applies up to 60% of capacity. No rate is specified above it.
 
 Capacity

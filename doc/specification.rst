@@ -558,24 +558,18 @@ Rules not met
 The RTL does not meet the rules below. The figures are those of the bench of
 commit f76be3e, whose order check allows the eight entries that the interface
 states, on the RTL of commit e3635a4, on seed 1 unless other seeds are named.
-On seed 1 all twelve runs pass. Sign-off runs seed 1 only. The runs over many
+On seed 1 every run but the workload passes. Sign-off runs seed 1 only. The runs over many
 seeds below start every register and memory from the seed's random values, as
 the bench's makefile does.
 
-* **Throughput.** On seed 1 the sustained workload loses 4,350 slots per
-  million on the worst port, within the limit of 5,000 but not our target of
-  1,000. Over seeds 1 to 8 it loses 2,850 to 6,750, and seed 4 is above the
-  limit. Over seeds 1 to 96 the mean is 5,235 and 52 seeds are above the
-  limit (most 9,350). On the RTL of 9dadd8a the same 96 seeds gave a mean of
-  4,989, with 42 above it (most 9,050): the ID kept back while the egress
-  stands still (see Capacity) changes the state that the workload's fill
-  leaves, and 27 seeds lose more and 20 less. At 0276078 seeds 1 to 8 gave
-  16,250 to 21,850, all above the limit (R5, R7). Once the bench's ranks
-  reach 65,535, three of the four ports hand out fewer than one entry a
+* **Throughput.** Over its 20,000 measured cycles of random ranks, the
+  sustained workload loses 8,450 slots per million on the worst port on seed
+  1, and 6,300 to 9,800 on seeds 1 to 16 (RTL of e3635a4, with the workload
+  measured in parts). Every seed is above the limit of 5,000, so the workload run
+  fails (R5, R7). With every arrival at rank 65,535, which the workload no
+  longer reaches, three of the four ports hand out fewer than one entry a
   cycle with the egress always ready (about 2 to 4% of the cycles go without
-  one), so the partitions fill past 5/8 of capacity, the lanes keep half
-  their credits, and the sender loses the slots that the lanes used to
-  absorb, at most 16 a port.
+  one).
 * **Refill overflow.** The front and the refill buffer do not overflow as one
   sorted sequence. The front stops taking inserts instead, so the order is kept
   but enqueues stop while the egress is stalled during a refill, even below
@@ -604,8 +598,9 @@ every place of a loaded buffer and whose core reset run adds a request to
 each stop on the second ``ring_clk`` edge after the release, passes those two
 runs on seeds 1 to 24 on the RTL of e3635a4.
 
-The remaining workload loss on seed 1 is 354 lost cycles in 91 waits over the
-four ports, and no wait lasts over 19 cycles. By cause:
+A trace of seed 1 on the RTL of e3635a4 found 354 lost cycles in 91 waits
+over the four ports while the ranks rose from 0, and no wait lasted over 19
+cycles. By cause:
 
 =====================================================  ============
 cause of the wait                                      lost cycles
@@ -616,11 +611,7 @@ the four extra places already taken                    12%
 a move with no free ID                                 5%
 =====================================================  ============
 
-These causes account for about 90% of the lost cycles. All of the loss falls in
-the first 8,000 cycles or so, while the ranks rise. After that the bench's rank
-window reaches 65,535 and stays there, so the figure averages the rising phase
-with about 12,000 cycles of equal ranks. Over the rising phase alone the rate
-is about two and a half times the figure.
+These causes account for about 90% of the lost cycles.
 
 The bottom and capacity failures before e3635a4, and the ring reset failures
 of d13b65a, had one cause. Near capacity no ID is free, and room reaches a full
@@ -1444,10 +1435,11 @@ through, the share of inserts reaching sublists falls to about 13% by cycle
 20,000, and that workload would understate the loss about threefold. The moving
 window is expected to keep about 95% of inserts in sublists throughout the run.
 The plan also expected the ranks to stay below 65,536 for the 20,000 cycles,
-and they do not. The bench clips a drawn rank at 65,535, the last dequeued rank
-reaches that value after about 8,000 cycles, and from then on every arrival
-ranks 65,535 and every refill takes a full sublist of equal ranks (see Rules
-not met).
+and they do not, because a port's window reaches 65,535 after about 8,000
+cycles. The bench therefore measures in parts. Each part fills the ports from
+empty with ranks from 0 and stops measuring before a port's window would pass
+65,535, and the ports are drained before the next part. On seed 1 the three
+parts measure 7,874, 8,262 and 3,864 cycles.
 
 The throughput limit applies up to 60% of capacity, the occupancy of that
 workload. Above it, and in particular once no free ID is left, inserts can wait

@@ -15,6 +15,7 @@ module gpifo_tb;
   localparam int ORDER_SLACK = 8;
   localparam int LATENCY_BOUND = 11;
   localparam int LOSS_BOUND_PPM = 5000;
+  localparam int MEASURED_CYCLES = 20000;          // of the sustained workload, in parts
   localparam int RING_TIMEOUT = 64;
   localparam int RING_PASS_CYCLES = 7;
   localparam int FIRST_CREDIT_EARLY = 18;
@@ -177,6 +178,7 @@ module gpifo_tb;
   logic [15:0] flow_next [4] = '{default: '0};
   logic [15:0] last_rank [4] = '{default: '0};
   bit          measuring = 1'b0;
+  longint      measured_cycles = 0;
   longint      offered_slots [4] = '{default: 0};
   longint      lost_slots [4] = '{default: 0};
   longint      accepted [4] = '{default: 0};
@@ -475,6 +477,15 @@ module gpifo_tb;
     return 16'(rank);
   endfunction
 
+  // A window that reaches past 65,535 is clipped there and its ranks are no longer
+  // uniform, so the workload stops measuring before that cycle's ranks are drawn.
+  function automatic bit windows_fit();
+    for (int p = 0; p < 4; p++)
+      if (gen_mode[p] == GEN_WINDOW && int'(last_rank[p]) + gen_low[p] + gen_span[p] > 65536)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // RESET WATCH
   bit core_judged = 1'b0;          // outputs are judged once the first reset has acted
   int release_edges = 0;           // core edges since rst_n rose, the first one counting as 1
@@ -639,13 +650,17 @@ module gpifo_tb;
       bit [3:0] port_taken;
       port_taken = '0;
 
-      if (measuring)
+      if (measuring && (measured_cycles == MEASURED_CYCLES || !windows_fit()))
+        measuring = 1'b0;
+      if (measuring) begin
+        measured_cycles++;
         for (int p = 0; p < 4; p++)
           if (has_entry(p)) begin
             offered_slots[p]++;
             if (credits[(p - cycle % 4 + 4) % 4][p] == 0)
               lost_slots[p]++;
           end
+      end
 
       for (int i = 0; i < 4; i++) begin
         for (int k = 0; k < 4 && link_enable[i]; k++) begin
@@ -1249,63 +1264,84 @@ module gpifo_tb;
   endtask
 
   // WORKLOAD
+  // The measured window runs in parts. Each part fills the ports from an empty
+  // queue with ranks from 0 and ends when a port's window would pass 65,535, and
+  // the ports are drained before the next part.
   task automatic run_workload();
-    longint splits [4];
-    longint refills [4];
-    longint lost [4];
+    longint splits [4] = '{default: 0};
+    longint refills [4] = '{default: 0};
+    longint lost [4] = '{default: 0};
     longint worst_ppm = 0;
+    int parts = 0;
     logic [31:0] value;
 
     watchdog_cycles = 40000;
     start_up(30.0);
 
-    // fill
-    for (int p = 0; p < 4; p++) begin
-      gen_mode[p] = GEN_WINDOW;
-      gen_low[p] = 0;
-      gen_span[p] = 8192;
-      gen_left[p] = SUSTAINED;
-    end
-    wait_all_sent(20000);
-    for (int p = 0; p < 4; p++)
-      wait_held(p, SUSTAINED, 200);
-    cycles(50);
-    for (int p = 0; p < 4; p++) begin
-      ring_read(part_address(p, 3), value);
-      splits[p] = value;
-      ring_read(part_address(p, 4), value);
-      refills[p] = value;
-      ring_read(part_address(p, 5), value);
-      lost[p] = value;
-    end
+    while (measured_cycles < MEASURED_CYCLES) begin
+      longint part_start = measured_cycles;
 
-    // one enqueue and one dequeue per port and cycle
-    @(posedge clk);
-    link_mode = LINK_ROTATE;
-    for (int p = 0; p < 4; p++) begin
-      gen_left[p] = 1 << 30;
-      ready_mode[p] = READY_ON;
-    end
-    measuring = 1'b1;
-    fork
-      cycles(20000);
-      ring_checks_in_traffic();
-    join
-    measuring = 1'b0;
-    for (int p = 0; p < 4; p++) begin
-      gen_left[p] = 0;
-      ready_mode[p] = READY_OFF;
+      // fill
+      @(posedge clk);
+      link_mode = LINK_ANY;
+      for (int p = 0; p < 4; p++) begin
+        ready_mode[p] = READY_OFF;
+        last_rank[p] = '0;
+        gen_mode[p] = GEN_WINDOW;
+        gen_low[p] = 0;
+        gen_span[p] = 8192;
+        gen_left[p] = SUSTAINED;
+      end
+      wait_all_sent(20000);
+      for (int p = 0; p < 4; p++)
+        wait_held(p, SUSTAINED, 200);
+      cycles(50);
+      for (int p = 0; p < 4; p++) begin
+        ring_read(part_address(p, 3), value);
+        splits[p] -= value;
+        ring_read(part_address(p, 4), value);
+        refills[p] -= value;
+        ring_read(part_address(p, 5), value);
+        lost[p] -= value;
+      end
+
+      // one enqueue and one dequeue per port and cycle
+      @(posedge clk);
+      link_mode = LINK_ROTATE;
+      for (int p = 0; p < 4; p++) begin
+        gen_left[p] = 1 << 30;
+        ready_mode[p] = READY_ON;
+      end
+      measuring = 1'b1;
+      fork
+        wait (!measuring);
+        if (parts == 0)
+          ring_checks_in_traffic();
+      join
+      for (int p = 0; p < 4; p++) begin
+        gen_left[p] = 0;
+        ready_mode[p] = READY_OFF;
+      end
+      for (int p = 0; p < 4; p++) begin
+        ring_read(part_address(p, 3), value);
+        splits[p] += value;
+        ring_read(part_address(p, 4), value);
+        refills[p] += value;
+        ring_read(part_address(p, 5), value);
+        lost[p] += value;
+      end
+      parts++;
+      $display("workload part %0d: %0d cycles measured", parts, measured_cycles - part_start);
+      drain_all();
+      if (measured_cycles == part_start) begin
+        fail("workload: a part measured no cycle");
+        break;
+      end
     end
 
     for (int p = 0; p < 4; p++) begin
       longint ppm = offered_slots[p] > 0 ? lost_slots[p] * 1000000 / offered_slots[p] : 1000000;
       longint inserts = offered_slots[p] - lost_slots[p];
-      ring_read(part_address(p, 3), value);
-      splits[p] = longint'(value) - splits[p];
-      ring_read(part_address(p, 4), value);
-      refills[p] = longint'(value) - refills[p];
-      ring_read(part_address(p, 5), value);
-      lost[p] = longint'(value) - lost[p];
       if (ppm > worst_ppm)
         worst_ppm = ppm;
       $display("workload port %0d: offered %0d lost %0d (%0d ppm), splits %0d refills %0d LOST_SLOTS %0d, inserts into sublists about %0d%% (14 per split)",
@@ -1315,8 +1351,6 @@ module gpifo_tb;
     $display("FIGURE enq_loss_ppm %0d", worst_ppm);
     if (worst_ppm > LOSS_BOUND_PPM)
       fail($sformatf("enq_loss_ppm %0d is above the bound of %0d", worst_ppm, LOSS_BOUND_PPM));
-
-    drain_all();
     check_counts();
   endtask
 
