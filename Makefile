@@ -16,8 +16,11 @@ SHELL := /bin/bash
 VIEW_CORNERS := slow fast typical
 
 include flow/$(LEVEL)/level.mk
+BENCH_DIR ?= $(BUILD)/tb
+
 include tools/synthesis.mk
 include tools/layout.mk
+include tools/simulator.mk
 include checks.mk
 
 # EVERY LEVEL
@@ -119,11 +122,13 @@ clean:
 	rm -rf $(LEVEL_DIR)/stamps $(LEVEL_DIR)/*.odb $(LEVEL_DIR)/*.def $(LEVEL_DIR)/views
 
 # SIGN-OFF
-# Every level to GDS, the scan shift simulation, flat timing and the clock
-# report, then the sign-off command on each level in turn, because one
-# partition run needs most of the machine's memory.
+# The four-state check of the RTL, every level to GDS, the scan shift
+# simulation, flat timing and the clock report, then the sign-off command on
+# each level in turn, because one partition run needs most of the machine's
+# memory.
 .PHONY: signoff
 signoff:
+	$(MAKE) sim-xcheck
 	$(MAKE) LEVEL=gpifo_part THREADS=$(THREADS) final abstract
 	$(MAKE) LEVEL=gpifo_top THREADS=$(THREADS) final picture
 	$(MAKE) THREADS=$(THREADS) scan_shift
@@ -133,8 +138,9 @@ signoff:
 	signoff run signoff/gpifo_top.toml -j $(THREADS) --out $(BUILD)/signoff/gpifo_top
 
 # CONTINUOUS INTEGRATION
-# The README's test command: bench at both levels, both levels placed at full
-# size with their floorplan, early sign-off, slack and equivalence checks.
+# The README's test command: bench at both levels and the four-state check,
+# both levels routed at full size with their floorplan, early sign-off, slack
+# and router checks, and the last netlist of each level proven equal to its RTL.
 .PHONY: ci
 ci:
 	scripts/ci.sh

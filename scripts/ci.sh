@@ -28,6 +28,7 @@ step disk scripts/check_disk.sh 25
 step lock signoff lock
 step bench_top signoff run signoff/gpifo_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench
 step bench_part signoff run signoff/gpifo_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_part_bench
+step xcheck make sim-xcheck
 
 # PARTITION LAYOUT
 step flow_part make LEVEL=gpifo_part THREADS=$THREADS eco abstract picture final
@@ -35,7 +36,7 @@ step floorplan_part make LEVEL=gpifo_part check_floorplan
 step early_part make LEVEL=gpifo_part early
 step slack_part tclsh scripts/check_slack.tcl gpifo_part eco
 step drc_part tclsh scripts/check_route.tcl gpifo_part eco
-step equivalence_part make THREADS=$THREADS equivalence
+step equivalence_part make LEVEL=gpifo_part THREADS=$THREADS equivalence
 
 # TOP LAYOUT
 step flow_top make LEVEL=gpifo_top THREADS=$THREADS eco picture final
@@ -43,6 +44,7 @@ step floorplan_top make LEVEL=gpifo_top check_top_floorplan
 step early_top make LEVEL=gpifo_top early
 step slack_top tclsh scripts/check_slack.tcl gpifo_top eco
 step drc_top tclsh scripts/check_route.tcl gpifo_top eco
+step equivalence_top make LEVEL=gpifo_top THREADS=$THREADS equivalence
 
 # BOTH LEVELS
 step scan_shift make THREADS=$THREADS scan_shift
