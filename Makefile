@@ -107,11 +107,16 @@ $(STAMPS): $(LEVEL_DIR)/stamps/%.sum: $$(INPUTS_$$*) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* has new inputs"; fi
 
 # CHECKS
+# The floorplan checks judge the settings on the placed design and the
+# signal wires on the routed DEF of the last stage.
 CHECK_FROM ?= place
+ROUTED_FROM ?= $(lastword $(STAGES))
+CHECK_DEF ?= $(LEVEL_DIR)/$(CHECK_FROM).def
+ROUTED_DEF ?= $(LEVEL_DIR)/$(ROUTED_FROM).def
 
 .PHONY: check_floorplan early
-check_floorplan: $(LEVEL_DIR)/$(CHECK_FROM).odb
-	CHECK_DEF=$(LEVEL_DIR)/$(CHECK_FROM).def openroad -no_splash -exit scripts/check_floorplan.tcl \
+check_floorplan: $(LEVEL_DIR)/$(CHECK_FROM).odb $(LEVEL_DIR)/$(ROUTED_FROM).odb
+	CHECK_DEF=$(CHECK_DEF) ROUTED_DEF=$(ROUTED_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl \
 	  2>&1 | grep -v '^\[INFO ODB'; exit $${PIPESTATUS[0]}
 
 early: $(LEVEL_DIR)/$(CHECK_FROM).odb

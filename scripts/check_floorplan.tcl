@@ -243,37 +243,72 @@ foreach net_name {VDD VSS} {
 judge "$reserved_layer straps off free tracks" $straps_off [expr {$straps > 0 && $straps_off == 0}] \
   "0 of $straps"
 
-# Signal wires are read from the DEF's nets. None may run above the top
-# layer, and those on the reserved layer must keep to free tracks.
-set above_layers {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]} {
-    lappend above_layers [$layer getName]
+# ROUTED WIRES
+# Signal wires are read from the NETS section of the routed DEF, since the
+# placed one has none. No wire may run above the top layer, and every point
+# of a wire on the reserved layer must lie on a free track, as must every
+# track that a jog on that layer crosses.
+proc reserved_crossed {low high} {
+  set first [expr {int(ceil(($low - $::origin) / double($::pitch) - 1e-6))}]
+  set last [expr {int(floor(($high - $::origin) / double($::pitch) + 1e-6))}]
+  for {set track $first} {$track <= $last} {incr track} {
+    if {$track % $::reserved_track_period == 0} {
+      return 1
+    }
   }
+  return 0
 }
+
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 set high_wires 0
+set segments 0
 set wires 0
 set wires_off 0
 set in_nets 0
-set def [open $::env(CHECK_DEF)]
+set routed_def $::env(ROUTED_DEF)
+set def [open $routed_def]
 while {[gets $def line] >= 0} {
-  if {[string match "NETS *" $line]} {
-    set in_nets 1
-  } elseif {[string match "END NETS*" $line]} {
+  if {!$in_nets} {
+    set in_nets [string match "NETS *" $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} {
     break
-  } elseif {$in_nets && [regexp "(?:ROUTED|NEW) $reserved_layer \\( \\S+ (\\d+) " $line -> y]} {
-    incr wires
-    set track [expr {($y - $origin) / double($pitch)}]
-    if {abs($track - round($track)) > 1e-6 || round($track) % $reserved_track_period == 0} {
-      incr wires_off
-    }
-  } elseif {$in_nets && [regexp {(?:ROUTED|NEW) (\S+) } $line -> layer_name] && $layer_name in $above_layers} {
+  }
+  if {![regexp {(?:ROUTED|NEW) (\S+)(.*)} $line -> layer_name rest]} {
+    continue
+  }
+  incr segments
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
     incr high_wires
   }
+  if {$layer_name ne $reserved_layer} {
+    continue
+  }
+  incr wires
+  set points [regexp -all -inline {\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)} $rest]
+  set previous ""
+  set off 0
+  foreach {match x y} $points {
+    if {$y eq "*"} {
+      set y $previous
+    }
+    if {$previous ne "" && $y != $previous} {
+      set off [expr {$off || [reserved_crossed [expr {min($y, $previous)}] [expr {max($y, $previous)}]]}]
+    }
+    set track [expr {($y - $origin) / double($pitch)}]
+    if {abs($track - round($track)) > 1e-6 || round($track) % $reserved_track_period == 0} {
+      set off 1
+    }
+    set previous $y
+  }
+  incr wires_off $off
 }
 close $def
-judge nets_above_top_layer $high_wires [expr {$high_wires == 0}] 0
+judge nets_above_top_layer $high_wires [expr {$segments > 0 && $high_wires == 0}] "0 of $segments"
 judge "$reserved_layer wires off free tracks" $wires_off [expr {$wires_off == 0}] "0 of $wires"
+puts "check_floorplan: wires from $routed_def"
 
 # SCAN CHAINS
 # Each chain is followed from scan_in[c] through SI and QN, lockup latches

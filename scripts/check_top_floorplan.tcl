@@ -10,7 +10,11 @@ set def_file $build/place.def
 if {[info exists ::env(CHECK_DEF)]} {
   set def_file $::env(CHECK_DEF)
 }
-foreach file [list $partition_lef $def_file] {
+set routed_def $build/eco.def
+if {[info exists ::env(ROUTED_DEF)]} {
+  set routed_def $::env(ROUTED_DEF)
+}
+foreach file [list $partition_lef $def_file $routed_def] {
   if {![file exists $file]} {
     puts "check_top_floorplan: FAIL, $file is missing"
     exit 1
@@ -225,22 +229,30 @@ foreach net [$block getNets] {
   }
 }
 
-# Routed signal wires are counted from the DEF's NETS section, whose layer
-# names are plain text.
-set file [open $def_file]
-set text [read $file]
-close $file
-set start [string first "\nNETS " $text]
-set end [string first "\nEND NETS" $text]
-if {$start >= 0 && $end > $start} {
-  foreach {match layer_name} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} [string range $text $start $end]] {
+# Routed signal wires are counted from the NETS section of the routed DEF,
+# since the placed one has none.
+set segments 0
+set in_nets 0
+set file [open $routed_def]
+while {[gets $file line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [string match "NETS *" $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  if {[regexp {(?:ROUTED|NEW) (\S+)} $line -> layer_name]} {
+    incr segments
     set layer [$tech findLayer $layer_name]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_routing} {
       incr high_signal
     }
   }
 }
-figure signal_shapes_above_top $high_signal "0 above $top_layer" [expr {$high_signal == 0}]
+close $file
+figure signal_shapes_above_top $high_signal "0 above $top_layer of $segments" \
+  [expr {$segments > 0 && $high_signal == 0}]
 
 foreach layer_name $supply_layers {
   set layer [$tech findLayer $layer_name]
@@ -262,7 +274,7 @@ foreach layer_name $supply_layers {
 }
 
 if {$misses} {
-  puts "check_top_floorplan: FAIL, $misses misses in $def_file"
+  puts "check_top_floorplan: FAIL, $misses misses in $def_file and $routed_def"
   exit 1
 }
-puts "check_top_floorplan: PASS, $def_file"
+puts "check_top_floorplan: PASS, $def_file and $routed_def"

@@ -14,6 +14,6 @@ PARTITION_VIEW_FILES := $(wildcard $(BUILD)/gpifo_part/views/gpifo_part.lef $(BU
 $(STAGES:%=$(LEVEL_DIR)/stamps/%.sum): $(PARTITION_VIEW_FILES)
 
 .PHONY: check_top_floorplan
-check_top_floorplan: $(LEVEL_DIR)/place.odb
-	CHECK_DEF=$(LEVEL_DIR)/place.def openroad -no_splash -exit scripts/check_top_floorplan.tcl \
+check_top_floorplan: $(LEVEL_DIR)/place.odb $(LEVEL_DIR)/$(lastword $(STAGES)).odb
+	CHECK_DEF=$(CHECK_DEF) ROUTED_DEF=$(ROUTED_DEF) openroad -no_splash -exit scripts/check_top_floorplan.tcl \
 	  2>&1 | grep -v '^\[INFO ODB'; exit $${PIPESTATUS[0]}
