@@ -16,8 +16,11 @@ SHELL := /bin/bash
 VIEW_CORNERS := slow fast typical
 
 include flow/$(LEVEL)/level.mk
+BENCH_DIR ?= $(BUILD)/tb
+
 include tools/synthesis.mk
 include tools/layout.mk
+include tools/simulator.mk
 include checks.mk
 
 # EVERY LEVEL
@@ -104,11 +107,16 @@ $(STAMPS): $(LEVEL_DIR)/stamps/%.sum: $$(INPUTS_$$*) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* has new inputs"; fi
 
 # CHECKS
+# The floorplan checks judge the settings on the placed design and the
+# signal wires on the routed DEF of the last stage.
 CHECK_FROM ?= place
+ROUTED_FROM ?= $(lastword $(STAGES))
+CHECK_DEF ?= $(LEVEL_DIR)/$(CHECK_FROM).def
+ROUTED_DEF ?= $(LEVEL_DIR)/$(ROUTED_FROM).def
 
 .PHONY: check_floorplan early
-check_floorplan: $(LEVEL_DIR)/$(CHECK_FROM).odb
-	CHECK_DEF=$(LEVEL_DIR)/$(CHECK_FROM).def openroad -no_splash -exit scripts/check_floorplan.tcl \
+check_floorplan: $(LEVEL_DIR)/$(CHECK_FROM).odb $(LEVEL_DIR)/$(ROUTED_FROM).odb
+	CHECK_DEF=$(CHECK_DEF) ROUTED_DEF=$(ROUTED_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl \
 	  2>&1 | grep -v '^\[INFO ODB'; exit $${PIPESTATUS[0]}
 
 early: $(LEVEL_DIR)/$(CHECK_FROM).odb
@@ -119,11 +127,13 @@ clean:
 	rm -rf $(LEVEL_DIR)/stamps $(LEVEL_DIR)/*.odb $(LEVEL_DIR)/*.def $(LEVEL_DIR)/views
 
 # SIGN-OFF
-# Every level to GDS, the scan shift simulation, flat timing and the clock
-# report, then the sign-off command on each level in turn, because one
-# partition run needs most of the machine's memory.
+# The four-state check of the RTL, every level to GDS, the scan shift
+# simulation, flat timing and the clock report, then the sign-off command on
+# each level in turn, because one partition run needs most of the machine's
+# memory.
 .PHONY: signoff
 signoff:
+	$(MAKE) sim-xcheck
 	$(MAKE) LEVEL=gpifo_part THREADS=$(THREADS) final abstract
 	$(MAKE) LEVEL=gpifo_top THREADS=$(THREADS) final picture
 	$(MAKE) THREADS=$(THREADS) scan_shift
@@ -133,8 +143,9 @@ signoff:
 	signoff run signoff/gpifo_top.toml -j $(THREADS) --out $(BUILD)/signoff/gpifo_top
 
 # CONTINUOUS INTEGRATION
-# The README's test command: bench at both levels, both levels placed at full
-# size with their floorplan, early sign-off, slack and equivalence checks.
+# The README's test command: bench at both levels and the four-state check,
+# both levels routed at full size with their floorplan, early sign-off, slack
+# and router checks, and the last netlist of each level proven equal to its RTL.
 .PHONY: ci
 ci:
 	scripts/ci.sh

@@ -131,7 +131,7 @@ Throughput
 
 Each port takes one enqueue and one dequeue a cycle. Splits and refills may
 cost at most one enqueue slot in 200 (5,000 per million) on the sustained
-workload, which runs in two parts:
+workload, which runs in two steps:
 
 1. Fill each port to 60% of capacity (614 entries at ``SUBLISTS`` = 32).
 2. Offer one enqueue and accept one dequeue on every port in every cycle for
@@ -139,10 +139,13 @@ workload, which runs in two parts:
    the port's last dequeued rank. Port ``p`` is offered on link
    (``p`` - ``c``) mod 4 in cycle ``c``, so every link serves each port in turn.
 
-A lost slot is a cycle in which the link that offers the port's entry holds no
-credit for that port, so the loss depends on this rotation of the links. The
-bench prints ``FIGURE enq_loss_ppm N`` for the worst port. The limit applies up
-to 60% of capacity. No rate is specified above it.
+The 20,000 cycles are measured in parts. A part ends before the cycle in
+which a port's window would reach past 65,535, and the ports are then drained
+and filled again from step 1, with ranks from 0. A lost slot is a cycle in
+which the link that offers the port's entry holds no credit for that port, so
+the loss depends on this rotation of the links. The bench prints
+``FIGURE enq_loss_ppm N`` for the worst port. The limit applies up to 60% of
+capacity. No rate is specified above it.
 
 Capacity
 --------
