@@ -1812,6 +1812,42 @@ module gpifo_tb;
     check_counts();
   endtask
 
+  // SPLITS THAT TAKE INSERTS WHILE THEY COUNT
+  // With the egress stalled, 72 small entries fill the front and the output FIFO, a few of one
+  // rank open the only sublist, and a series with a fixed step follows, one a cycle. The split
+  // claimed during the series takes inserts up to 32 and four beyond, all of them between two
+  // samples of its first row.
+  localparam int SETTLE_DRAIN = 1000;
+
+  task automatic scenario_settle(int p, int tied, logic [15:0] tied_rank, int first, int step, int count);
+    logic [31:0] splits;
+    logic [31:0] splits_before;
+    ring_read(part_address(p, 3), splits_before);
+    send_range(p, 100, 171);
+    wait_sent(p);
+    cycles(ORDER_WINDOW + 20);
+
+    for (int n = 0; n < tied; n++)
+      send(p, tied_rank);
+    send_range(p, first, first + step * (count - 1), step);
+    wait_sent(p);
+    cycles(ORDER_WINDOW + 20);
+
+    drain_port(p, SETTLE_DRAIN);
+    ring_read(part_address(p, 3), splits);
+    if (splits == splits_before)
+      fail($sformatf("port %0d: no split finished after rank %0d", p, first));
+  endtask
+
+  task automatic run_split_settle();
+    watchdog_cycles = 20000;
+    start_up(30.0);
+    scenario_settle(0, 4, 16'd41889, 64854, -4, 60);
+    scenario_settle(1, 5, 16'd20000, 50000, -7, 60);
+    drain_all();
+    check_counts();
+  endtask
+
   // CORE RESET
   // A read in the first ring cycle after the release may meet the core still in reset, so
   // an error response is accepted as well as the right value.
@@ -2183,6 +2219,7 @@ module gpifo_tb;
       "refill":     run_refill();
       "stall":      run_stall();
       "sublists":   run_sublists();
+      "split_settle": run_split_settle();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
