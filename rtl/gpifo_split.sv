@@ -89,7 +89,7 @@ module gpifo_split
   front_state_t front;
   back_state_t  back;
   logic [1:0]   front_mode;
-  logic [2:0]   sample_index;                // which entry of the sorted first row is the pivot
+  logic [2:0]   sample_index;                // which entry of the sorted sample is the pivot
   logic         extreme_used;
   logic [5:0]   first_count;                 // entries counted when the sublist was claimed
   logic [5:0]   total;                       // entries including inserts held since the claim
@@ -358,17 +358,23 @@ module gpifo_split
   // the count settles, so the gather is ready when a fine select starts. A gather over all 32
   // slots in one cycle cost about 3,700 cells, and one that began at the start lost the cycle
   // that the bottom run needs.
-  assign gather_valid = front == FRONT_COUNT && front_mode != MODE_SPLIT && move_wait && !fine_used
-                        && (settle == 3'd2 || settle == 3'd1 || fine_start);
-  assign gather_group = settle == 3'd2 ? 2'd0 : (settle == 3'd1 ? 2'd1 : 2'd2);
+  assign gather_valid = front == FRONT_COUNT
+                        && (narrow != 2'd0
+                            || (front_mode != MODE_SPLIT && move_wait && !fine_used
+                                && (settle == 3'd2 || settle == 3'd1 || fine_start)));
+  assign gather_group = narrow != 2'd0 ? narrow - 2'd1 : (settle == 3'd2 ? 2'd0 : (settle == 3'd1 ? 2'd1 : 2'd2));
 
   always_comb begin
     logic [5:0] slot;
     for (int j = 0; j < GATHER; j++) begin
       slot = 6'(GATHER * 32'(gather_group) + j);
       gather_rank[j] = store[slot[4:0]].rank;
-      gather_leaving[j] = slot < total && !slot[5]
-                          && (front_mode == MODE_UP ? !goes_low[slot[4:0]] : goes_low[slot[4:0]]);
+      if (front_mode == MODE_SPLIT)
+        gather_leaving[j] = slot < total && !slot[5] && filled[slot[4:0]]
+                            && bound_high[slot[4:0]] && !bound_low[slot[4:0]];
+      else
+        gather_leaving[j] = slot < total && !slot[5]
+                            && (front_mode == MODE_UP ? !goes_low[slot[4:0]] : goes_low[slot[4:0]]);
       gather_upto[j] = 5'(gather_leaving[j]);
     end
     for (int d = 1; d < GATHER; d = 2 * d) begin
@@ -473,11 +479,19 @@ module gpifo_split
 
   assign moving = front_mode == MODE_UP ? high_count : low_count;
   assign live_room = move_base <= 6'(E - 1) ? 6'(E - 1) - move_base : 6'd0;
-  // A split with extra entries can leave more than 32 on one side. The pivot then steps one
-  // sample towards that side. At the first or last sample the side holds at most 24 entries
-  // below (or above) it, four of the ties and the four extra entries, so it always fits.
+  // A split with extra entries can leave more than 32 on one side, and the pivot then steps one
+  // sample towards that side. The inserts taken since the claim can all lie between two
+  // neighbouring samples, so a step that turns back (or passes the end) gathers the entries
+  // between the two failed pivots as a new sample. The store median lies there and always fits.
   logic split_over;
   logic step_up;
+  logic stepped;
+  logic last_up;
+  logic turned;
+  logic narrow_start;
+  logic [1:0]   narrow;                      // gather cycle of a new sample
+  logic [E-1:0] bound_low;                   // at or below the last pivot with too many high
+  logic [E-1:0] bound_high;                  // below the last pivot with too many low
 
   assign split_over = low_count > 6'(E) || high_count > 6'(E);
   assign step_up = front_mode == MODE_UP || (front_mode == MODE_SPLIT && high_count > 6'(E));
@@ -488,6 +502,25 @@ module gpifo_split
   assign fine_start = too_many && front_mode != MODE_SPLIT && move_wait && !fine_used
                       && moving <= 6'(ROW_ENTRIES) && live_room != '0;
   assign next_index = step_up ? sample_index + 3'd1 : sample_index - 3'd1;
+  assign turned = stepped && step_up != last_up;
+  assign narrow_start = too_many && front_mode == MODE_SPLIT && (turned || last_sample);
+
+  always_ff @(posedge clk) begin
+    if (idle) begin
+      narrow <= '0;
+      bound_low <= '0;
+      bound_high <= '1;
+    end else begin
+      if (narrow_start)
+        narrow <= 2'd1;
+      else if (narrow != 2'd0)
+        narrow <= narrow + 2'd1;
+      if (too_many && front_mode == MODE_SPLIT && step_up)
+        bound_low <= below | equal;
+      if (too_many && front_mode == MODE_SPLIT && !step_up)
+        bound_high <= below;
+    end
+  end
   assign pivot_valid = front == FRONT_COUNT && settle == 3'd0 && back == BACK_IDLE && !low_outside
                        && !store_route && !store_evict && !too_many;
 
@@ -590,18 +623,29 @@ module gpifo_split
       extreme_used <= 1'b0;
       fine_used <= 1'b0;
       fine_stage <= '0;
+      stepped <= 1'b0;
     end else if (fine_start) begin
       fine_used <= 1'b1;
       fine_stage <= 2'd1;
       fine_index <= front_mode == MODE_UP ? 3'(6'(ROW_ENTRIES) - live_room) : 3'(live_room - 6'd1);
+    end else if (narrow_start) begin
+      stepped <= 1'b0;
+    end else if (narrow == 2'd3) begin
+      fine_stage <= 2'd1;
     end else if (fine_stage == 2'd1) begin
       fine_stage <= 2'd2;
+      if (front_mode == MODE_SPLIT)
+        fine_index <= fine_taken > 5'd7 ? 3'd4 : 3'(fine_taken >> 1);
     end else if (fine_stage == 2'd2) begin
       fine_stage <= 2'd3;
     end else if (fine_stage == 2'd3) begin
       fine_stage <= '0;
       pivot <= sample_out[fine_index];
+      if (front_mode == MODE_SPLIT)
+        sample_index <= fine_index;
     end else if (too_many && !last_sample && !fine_used) begin
+      stepped <= 1'b1;
+      last_up <= step_up;
       sample_index <= next_index;
       pivot <= sample_out[next_index];
     end else if (too_many && front_mode != MODE_SPLIT) begin
@@ -611,7 +655,7 @@ module gpifo_split
 
     // A change to the store takes three cycles to reach the counts. A move waits one more, for
     // the fit test of the pivot array, which reads the counts of the cycle before.
-    if (front != FRONT_COUNT || store_write || too_many || fine_stage != 2'd0)
+    if (front != FRONT_COUNT || store_write || too_many || fine_stage != 2'd0 || narrow != 2'd0)
       settle <= front_mode == MODE_SPLIT ? 3'd3 : 3'd4;
     else if (settle != 3'd0)
       settle <= settle - 3'd1;
