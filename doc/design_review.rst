@@ -82,9 +82,13 @@ First review
      - moderate
      - Splits are asked for at 28 entries, and at 20 for the highest sublist
        (commit d9110a8). A sublist held for a split takes up to four inserts
-       beyond 32 (commit d2c2f9f). Any other insert to a full sublist waits
+       beyond 32 (commit d2c2f9f). Its pivot is then sampled again between
+       the two pivots that failed, so the split ends even when every insert
+       lies between two samples. Any other insert to a full sublist waits
        with ``enq_credit`` withheld and counts as a lost slot.
      - ``sublists`` (two full neighbours taking inserts in turn): pass.
+       ``split_settle`` (inserts between two samples of the first row): pass
+       on the RTL of 10ddc00 and on seeds 1 to 32, FAIL on 44c2bc5.
        ``workload``: pass on seed 1, FAIL on seed 4 of seeds 1 to 8, see R7.
    * - R6
      - Sublist IDs run out long before capacity. With rising, falling or equal
@@ -340,7 +344,8 @@ The RTL departs from the plan in ways that neither reading has seen:
   by count, the highest sublist counted four fuller, highest first within a
   count,
 * a sublist held for a split takes up to four inserts beyond 32, counted into
-  the halves, with the pivot stepped towards a half that would exceed 32,
+  the halves, with the pivot stepped towards a half that would exceed 32 and
+  sampled again between two pivots that failed,
 * the engine claims again in the cycle after a split, and reads the words
   that no pending insert touches while the others drain,
 * refill reads go ahead of inserts while the front holds fewer than 32,

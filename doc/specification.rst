@@ -296,11 +296,38 @@ accepts no eviction. In other cycles such an insert waits.
 The extra entries are counted into the halves with the store, and one that ties
 with the pivot goes to the upper half. If either half would then hold more than
 32, the pivot steps one sample towards that half and the halves are counted
-again. A half always fits at the lowest or highest sample, since at most 24
-store entries lie beyond that sample and with its share of the ties it holds at
-most 28 of the store. The extra entries are written after the halves. When the
-pivot array takes the pivot they enter the hold queue ahead of any later
-insert, and they are released with the held inserts.
+again. The extra entries are written after the halves. When the pivot array
+takes the pivot they enter the hold queue ahead of any later insert, and they
+are released with the held inserts.
+
+Stepping alone need not settle. The inserts taken since the claim can all lie
+between two neighbouring samples, so that the higher one leaves too many
+entries low and the lower one too many high. A sample of the first row makes
+this likely, since it holds only the oldest entries. The engine therefore marks
+the store entries at or below the last pivot that left too many high, and those
+below the last pivot that left too many low. When the step turns back, or would
+pass the end of the sample, it gathers the marked entries that lie between the
+two pivots, eleven slots a cycle on the gather of the fine select (see
+Capacity). The first eight of them in slot order are sorted as a new sample,
+the middle one becomes the pivot, and the step continues within that sample.
+
+This always ends, for these reasons:
+
+* The store is full whenever a half exceeds 32.
+* The 16th smallest of the 32 store entries always fits as the pivot. With
+  its share of the ties and all four extra entries a half then holds at most
+  28.
+* Every pivot that failed lies on the side of that entry that it failed on, so
+  the entry always lies strictly between the two marked pivots.
+* A new round starts only between two entries of the last sample, or beyond
+  its end, so it excludes every entry of that sample. A gather of eight
+  entries or fewer has taken every entry between the marked pivots, and the
+  step then reaches a pivot that fits without turning.
+
+The first gather finds at most 24 store entries, because the eight samples lie
+outside it, so a split needs at most three rounds whatever the inserts do. A
+refill that waits for the lowest sublist is then granted once the halves are
+written.
 
 An insert that the split redirects into a half that is already full waits, and
 from the next cycle on it waits on that full sublist like any other insert.
@@ -1251,6 +1278,14 @@ The freeze stays declared. These changes to ``rtl/`` were made after it:
        (S1 in "Gironde-PIFO design review"). A trace showed chains of 6 to 20
        steps carrying one to six places each, and steps moving away from
        the wait.
+   * - 10ddc00
+     - A split whose pivot would step back and forth, or past the end of its
+       sample, samples again among the store entries between the two pivots
+       that failed (see Split engine). It adds 68 registers, and the
+       partition has not been synthesized with it.
+     - The ``split_settle`` run, whose port stopped with 64 entries held. The
+       split of a sublist sampled in its first row stepped between pivots
+       64,842 (33 entries low) and 41,889 (34 high) for good.
 
 The mutant check reads the RTL through Yosys, whose written Verilog turned the
 variable part-select into a select that starts below bit 0 of a 32-bit value.
