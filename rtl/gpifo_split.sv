@@ -352,6 +352,9 @@ module gpifo_split
   logic [GATHER-1:0] gather_leaving;
   logic [4:0]        gather_before [GATHER];     // leaving entries gathered ahead of each slot
   logic [4:0]        gather_upto [GATHER];
+  logic [1:0]        narrow;                     // gather cycle of a new split sample
+  logic [E-1:0]      bound_low;                  // at or below the last split pivot with too many high
+  logic [E-1:0]      bound_high;                 // below the last split pivot with too many low
 
   // The leaving entries are gathered over the last two cycles of the settle count and the
   // cycle of the start, eleven slots at a time. The sides are final from two cycles before
@@ -489,9 +492,6 @@ module gpifo_split
   logic last_up;
   logic turned;
   logic narrow_start;
-  logic [1:0]   narrow;                      // gather cycle of a new sample
-  logic [E-1:0] bound_low;                   // at or below the last pivot with too many high
-  logic [E-1:0] bound_high;                  // below the last pivot with too many low
 
   assign split_over = low_count > 6'(E) || high_count > 6'(E);
   assign step_up = front_mode == MODE_UP || (front_mode == MODE_SPLIT && high_count > 6'(E));
