@@ -63,6 +63,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +seed=1",
+   "+test=deq_rate +seed=1",
    "+test=latency +seed=1",
    "+test=capacity +seed=1",
    "+test=bottom +seed=1",

@@ -64,6 +64,7 @@
   "instance": "dut.u_part0",
   "plusargs": [
    "+test=workload +seed=1",
+   "+test=deq_rate +seed=1",
    "+test=latency +seed=1",
    "+test=capacity +seed=1",
    "+test=bottom +seed=1",

@@ -1320,6 +1320,74 @@ module gpifo_tb;
     check_counts();
   endtask
 
+  // DEQUEUE RATE
+  // A port must hand out an entry in every cycle in which the egress is ready and it holds
+  // entries that the window has sorted. A cycle counts while the port holds more than a front
+  // of entries and one of them is older than the order window, which leaves out the start.
+  localparam int RATE_FILL = 300;
+  localparam int RATE_SPAN = 2048;
+  localparam int RATE_CYCLES = 6000;
+  localparam int RATE_HELD = 64;
+
+  bit     rate_watch = 1'b0;
+  longint rate_bubbles [4] = '{default: 0};
+
+  always @(posedge clk)
+    if (rate_watch && rst_n)
+      for (int p = 0; p < 4; p++)
+        if (deq_ready[p] && deq_valid[p] !== 1'b1 && held_count(p) > RATE_HELD && overtakers[p].num() > 0)
+          rate_bubbles[p]++;
+
+  task automatic run_deq_rate();
+    longint worst = 0;
+
+    watchdog_cycles = 20000;
+    start_up(30.0);
+
+    // fill with the egress stalled
+    for (int p = 0; p < 4; p++) begin
+      gen_mode[p] = GEN_RANGE;
+      gen_low[p] = 0;
+      gen_span[p] = RATE_SPAN + 1;
+      gen_left[p] = RATE_FILL;
+    end
+    wait_all_sent(20000);
+    for (int p = 0; p < 4; p++)
+      wait_held(p, RATE_FILL, 200);
+    cycles(ORDER_WINDOW + 20);
+
+    // one enqueue and one dequeue per port and cycle
+    @(posedge clk);
+    link_mode = LINK_ROTATE;
+    for (int p = 0; p < 4; p++) begin
+      gen_mode[p] = GEN_WINDOW;
+      gen_low[p] = 0;
+      gen_span[p] = RATE_SPAN;
+      gen_left[p] = 1 << 30;
+      ready_mode[p] = READY_ON;
+    end
+    rate_watch = 1'b1;
+    cycles(RATE_CYCLES);
+    rate_watch = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      gen_left[p] = 0;
+      ready_mode[p] = READY_OFF;
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      $display("deq_rate port %0d: %0d empty cycles of %0d (%0d per million), %0d entries held, last rank %0d",
+               p, rate_bubbles[p], RATE_CYCLES, rate_bubbles[p] * 1000000 / RATE_CYCLES, held_count(p), last_rank[p]);
+      $display("FIGURE deq%0d_empty_cycles %0d", p, rate_bubbles[p]);
+      if (rate_bubbles[p] > worst)
+        worst = rate_bubbles[p];
+    end
+    if (worst > 0)
+      fail($sformatf("a port handed out nothing in %0d cycles while it held sorted entries", worst));
+
+    drain_all();
+    check_counts();
+  endtask
+
   // LATENCY
   task automatic run_latency();
     int worst = 0;
@@ -2176,6 +2244,7 @@ module gpifo_tb;
     $display("run %s seed %0d clock %.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload":   run_workload();
+      "deq_rate":   run_deq_rate();
       "latency":    run_latency();
       "capacity":   run_capacity();
       "bottom":     run_bottom();
