@@ -35,7 +35,10 @@ module gpifo_enq
   input  logic                    refill_appended_any,
   input  logic [RANK_W-1:0]       refill_last_rank,
   input  logic                    refill_room,
+  input  logic                    refill_front_low,
+  input  logic [RANK_W-1:0]       refill_append_bound,
   output logic                    join_candidate,
+  output logic                    join_hold,
   output logic                    join_load,
 
   input  logic                    split_idle,
@@ -323,10 +326,13 @@ module gpifo_enq
   assign decide_join = (!any_match && refill_active && match_entry.rank >= refill_kept_pivot
                         && (!refill_appended_any || match_entry.rank > refill_last_rank))
                        || (any_match && sel_slot0 && op_remove);
-  assign join_candidate = (match_valid && refill_active && refill_room && !any_match
-                           && match_entry.rank >= refill_kept_pivot
-                           && (!refill_appended_any || match_entry.rank > refill_last_rank))
-                          || evict_low;
+  logic match_join;
+
+  assign match_join = match_valid && refill_active && refill_room && !any_match
+                      && match_entry.rank >= refill_kept_pivot
+                      && (!refill_appended_any || match_entry.rank > refill_last_rank);
+  assign join_candidate = match_join || evict_low;
+  assign join_hold = (match_join && match_entry.rank <= refill_append_bound) || evict_low;
 
   // R6: a full highest sublist takes a rank at or above its largest entry by opening a new ID.
   // The new ID is opened a cycle after the wait is seen, while the array has not changed since.
@@ -974,6 +980,7 @@ module gpifo_enq
   end
 
   logic split_changed;                           // the last change was a split, which the choice follows
+  logic bottom_claim;                            // the claim holds slot 0 or 1, or moves into slot 1
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -982,8 +989,14 @@ module gpifo_enq
       split_changed <= op_split;
   end
 
+  // R4: while the front holds fewer than 48 entries, the lowest two sublists stay out of the
+  // engine. A refill waits for any split that holds the lowest sublist, and slot 1 is the
+  // lowest one as soon as the refill is granted.
+  assign bottom_claim = chosen[0] || chosen[1] || (split_claim_mode == MODE_DOWN && chosen[2]);
+
   assign split_claim = split_idle && candidate_any && candidate_rows && claim_ok && (!array_changed || split_changed) && !op_open_bottom
-                       && !op_open_top && !(chosen[0] && op_remove) && !(split_back_busy && (candidate_id == split_back_low_id || candidate_id == split_back_high_id));
+                       && !op_open_top && !(chosen[0] && op_remove) && !(split_back_busy && (candidate_id == split_back_low_id || candidate_id == split_back_high_id))
+                       && !(refill_front_low && bottom_claim);
   assign split_claim_id = candidate_id;
   assign split_claim_count = candidate_count;
   assign split_claim_new_id = neighbour_id;

@@ -100,7 +100,10 @@ module gpifo_part
   logic                    refill_appended_any;
   logic [RANK_W-1:0]       refill_last_rank;
   logic                    refill_room;
+  logic                    refill_front_low;
+  logic [RANK_W-1:0]       refill_append_bound;
   logic                    join_candidate;
+  logic                    join_hold;
   logic                    join_load;
   logic                    split_idle;
   logic                    split_busy;
@@ -165,7 +168,10 @@ module gpifo_part
     .refill_appended_any (refill_appended_any),
     .refill_last_rank    (refill_last_rank),
     .refill_room         (refill_room),
+    .refill_front_low    (refill_front_low),
+    .refill_append_bound (refill_append_bound),
     .join_candidate      (join_candidate),
+    .join_hold           (join_hold),
     .join_load           (join_load),
     .split_idle          (split_idle),
     .split_busy          (split_busy),
@@ -423,6 +429,7 @@ module gpifo_part
     .rst_n           (rst_sync_n),
     .scan_en         (scan_en),
     .front_fill      (front_fill),
+    .front_low       (refill_front_low),
     .want            (refill_want),
     .grant           (refill_grant),
     .grant_id        (refill_id),
@@ -434,6 +441,8 @@ module gpifo_part
     .last_rank       (refill_last_rank),
     .room            (refill_room),
     .join_candidate  (join_candidate),
+    .join_hold       (join_hold),
+    .append_bound    (refill_append_bound),
     .join_load       (join_load),
     .join_valid      (route_valid && route_dest == DEST_BUFFER),
     .join_entry      (route_entry),

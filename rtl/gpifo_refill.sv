@@ -9,6 +9,7 @@ module gpifo_refill
   input  logic                    scan_en,
 
   input  logic [6:0]              front_fill,
+  output logic                    front_low,
   output logic                    want,
   input  logic                    grant,
   input  logic [SUBLIST_ID_W-1:0] grant_id,
@@ -21,6 +22,8 @@ module gpifo_refill
   output logic [RANK_W-1:0]       last_rank,
   output logic                    room,
   input  logic                    join_candidate,
+  input  logic                    join_hold,
+  output logic [RANK_W-1:0]       append_bound,
   input  logic                    join_load,
   input  logic                    join_valid,
   input  entry_t                  join_entry,
@@ -54,9 +57,11 @@ module gpifo_refill
   logic [5:0]              buffer_fill;
   logic                    released;
 
-  // Start when the front runs low, and raise the reads above inserts for as long as it stays
-  // low. Full sublists of equal ranks need the whole refill time to keep the front fed.
-  assign want = !active && front_fill < 7'd32;
+  // Start below 48. The 47 entries left then cover the refill and a split of a low sublist
+  // claimed just before, which runs to its end. Reads go above inserts only below 32, because
+  // full sublists of equal ranks need the whole refill time to keep the front fed.
+  assign front_low = front_fill < 7'd48;
+  assign want = !active && front_low;
   assign read_urgent = front_fill < 7'd32;
   assign room = reserved < 6'(B);
   assign sublist_id = sublist_id_q;
@@ -264,14 +269,22 @@ module gpifo_refill
 
   // APPEND
   // Appends start once the whole sublist is in the buffer. R2 and rule 3: an append waits in
-  // any cycle in which a join is written or a rank that may join waits in the route stage.
+  // any cycle in which a join is written, or in which a rank that may join waits in the encode
+  // or route stage and is not above every entry that the append can take. A join above them
+  // lands behind them in the buffer, so it cannot leave after a larger entry.
   logic inserting;
   logic appending;
 
+  always_comb begin
+    append_bound = buffer[APPEND_MAX - 1].rank;
+    if (buffer_fill < 6'(APPEND_MAX))
+      append_bound = buffer[2'(buffer_fill - 6'd1)].rank;
+  end
+
   assign inserting = group_valid != '0;
   assign appending = append_count != 3'd0;
-  assign append_allowed = active && !draining && loaded == entry_count && !inserting && !join_valid
-                          && !join_candidate;
+  assign append_allowed = active && !draining && loaded == entry_count && !inserting
+                          && !(join_valid && join_entry.rank <= append_bound) && !join_hold;
   assign append_avail = buffer_fill;
 
   for (genvar k = 0; k < APPEND_MAX; k++) begin : g_append
