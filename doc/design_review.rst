@@ -344,6 +344,9 @@ The RTL departs from the plan in ways that neither reading has seen:
 * the engine claims again in the cycle after a split, and reads the words
   that no pending insert touches while the others drain,
 * refill reads go ahead of inserts while the front holds fewer than 32,
+* the refill starts while the front holds fewer than 48, the split engine
+  leaves the two lowest sublists alone meanwhile, and an append waits only
+  for joins that rank at or below the entries it takes,
 * a highest sublist that takes rising ranks is not split at the threshold,
   and the next one opens as soon as it fills,
 * the split pivot is sampled across the sublist from 25 entries on, instead of

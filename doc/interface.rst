@@ -134,6 +134,20 @@ A lost slot is a cycle in which a sender with an entry for the port holds no
 credit for it. The bench prints ``FIGURE enq_loss_ppm N`` for the worst port.
 The limit applies up to 60% of capacity. No rate is specified above it.
 
+Splits and refills cost no dequeue. A port whose egress is ready hands out an
+entry in every cycle in which it holds entries that the window has sorted. The
+bench checks this in its own run:
+
+1. Fill each port with 300 entries of ranks 0 to 2,048, with the egress
+   stalled.
+2. With the egress ready in every cycle, offer one enqueue on every port in
+   every cycle for 6,000 cycles, each rank drawn from the 2,048 values at and
+   above the port's last dequeued rank.
+
+A cycle counts as empty when the port hands out nothing while it holds more
+than 64 entries, at least one of them older than 128 cycles. The bench prints
+``FIGURE deq{p}_empty_cycles N`` for each port and fails on any empty cycle.
+
 Capacity
 --------
 

@@ -169,12 +169,12 @@ Each macro serves one access a cycle, in this order:
 5. split writes, then split reads,
 6. refill reads.
 
-The bound for refill reads is the refill request's own, so a refill's reads go
-ahead of inserts from the grant on, unless inserts raise the front to 32 or
-more in the meantime. With the plan's bound of 16, a refill of a full sublist
-of equal ranks on the workload took about 23 cycles from the grant to the first
-append, and the front ran empty for a few cycles in each refill (commit
-7f14630).
+Refill reads go ahead of inserts only while the front holds fewer than 32
+entries, so a refill requested at 32 to 47 entries (see Refill path) reads
+behind the inserts until the front falls below 32. With the plan's bound of 16,
+a refill of a full sublist of equal ranks on the workload took about 23 cycles
+from the grant to the first append, and the front ran empty for a few cycles in
+each refill (commit 7f14630).
 
 The split engine goes ahead of insert reads while the queue is short, so that a
 steady stream of inserts cannot starve a split. Its requests come from
@@ -190,10 +190,17 @@ Refill path
 ~~~~~~~~~~~
 
 The refill path (``gpifo_refill``) asks for the lowest sublist when the front
-holds fewer than 32 entries. The grant waits for a cycle in which the pivot
+holds fewer than 48 entries. The grant waits for a cycle in which the pivot
 array did not change and the split engine holds neither the lowest sublist nor
 its other half. At the grant the sublist leaves the pivot array, and the refill
 path keeps its ID, count and pivot in registers.
+
+While the front holds fewer than 48 entries, the split engine claims neither
+of the two lowest sublists and makes no move down into the second one. The
+second sublist becomes the lowest at the grant, so a split of it claimed while
+the refill was wanted held up the next refill. Split halves at the bottom are
+also small, and back-to-back refills of 8 to 18 entries delivered fewer
+entries than the port handed out.
 
 The path first waits until no insert for that ID is queued or in a
 read-modify-write. It then reads the sublist's words one a cycle, with no more
@@ -210,12 +217,19 @@ four entries a cycle at its tail, fewer when the buffer or the free tail holds
 fewer. An append waits in any cycle in which
 
 * a word or a held join is merged into the buffer,
-* a join waits in the route register, or
-* a rank that may join (see below) is in the encode stage.
+* a join waits in the route register and ranks at or below the append bound,
+* a rank that may join (see below) is in the encode stage and ranks at or
+  below the append bound, or
+* an eviction joins the buffer.
 
-Without the hold, a rank that joins the buffer could be compared with the last
-appended entry while entries above it are written to the front in the same
-cycle, and it would then leave after them.
+The append bound is the largest entry that the append can take: the fourth
+buffer entry, or the last one when the buffer holds fewer. Without the hold, a
+rank that joins the buffer could be compared with the last appended entry while
+entries above it are written to the front in the same cycle, and it would then
+leave after them. A join above the bound lands behind the appended entries, so
+it needs no hold. When every join held the appends for its encode, route and
+merge cycles, a buffer that took a join every other cycle moved about four
+entries in eight cycles, and the front ran empty.
 
 From the grant until the buffer is empty, the following holds:
 
@@ -227,7 +241,7 @@ From the grant until the buffer is empty, the following holds:
 * Any other rank takes its sorted slot in the front.
 
 The plan read all rows in one cycle, sorted rows of eight and appended eight a
-cycle. The refill path as built appends four a cycle, which the 31 entries
+cycle. The refill path as built appends four a cycle, which the 47 entries
 left in the front at the request cover (see FIFO and credit depths). The
 eight-entry sorting network ``gpifo_sort8`` serves only the split engine's
 pivot sample.
@@ -566,7 +580,10 @@ the bench's makefile does.
   million on the worst port, within the limit of 5,000 but not our target of
   1,000. Over seeds 1 to 8 it loses 2,850 to 6,750, and seed 4 is above the
   limit. Over seeds 1 to 96 the mean is 5,235 and 52 seeds are above the
-  limit (most 9,350). On the RTL of 9dadd8a the same 96 seeds gave a mean of
+  limit (most 9,350). On the RTL of 31cff0e, which refills from below 48,
+  seed 1 loses 3,850, seeds 1 to 8 lose 1,850 to 5,400 with seed 7 above the
+  limit, and over seeds 1 to 96 the mean is 3,340 with 4 seeds above the
+  limit (most 5,650). On the RTL of 9dadd8a the same 96 seeds gave a mean of
   4,989, with 42 above it (most 9,050): the ID kept back while the egress
   stands still (see Capacity) changes the state that the workload's fill
   leaves, and 27 seeds lose more and 20 less. At 0276078 seeds 1 to 8 gave
@@ -1251,6 +1268,15 @@ The freeze stays declared. These changes to ``rtl/`` were made after it:
        (S1 in "Gironde-PIFO design review"). A trace showed chains of 6 to 20
        steps carrying one to six places each, and steps moving away from
        the wait.
+   * - 31cff0e
+     - The refill is requested below 48 front entries instead of 32, the
+       split engine leaves the two lowest sublists alone meanwhile, and an
+       append waits only for joins at or below its entries (see Refill
+       path). The partition has not been synthesized with it yet.
+     - The deq_rate run, which failed on seeds 1 to 16. On seed 1 port 2
+       handed out nothing in 233 of 6,000 cycles while it held sorted
+       entries, mostly while a split held the next sublist to refill or
+       while joins held the appends.
 
 The mutant check reads the RTL through Yosys, whose written Verilog turned the
 variable part-select into a select that starts below bit 0 of a 32-bit value.
@@ -1390,15 +1416,22 @@ cycles.
   with two to spare. ``deq{p}_ready`` acts only on the output FIFO.
 
 The refill buffer holds 40 entries, a full sublist of 32 plus eight arrivals
-that join it. The front holds 64, and a refill starts when it falls below 32.
+that join it. The front holds 64, and a refill starts when it falls below 48.
 The refill queue admits no more than three words in flight or waiting, so reads
 go out three in every four cycles and the eight words of a full sublist are read
 in about ten cycles. With the banks free, the first append follows about 14
-cycles after the first read and the last about eight cycles later. Counting two
-cycles for the grant and the wait for queued inserts, the 31 entries in the
-front at the request cover that with about 15 to spare at one dequeue a cycle.
-Refill reads go ahead of inserts from the request on (see SRAM banks), so only
-write-backs delay them while the front stays below 32.
+cycles after the first read and the last about eight cycles later. With two
+cycles for the grant and the wait for queued inserts, the refill alone needs
+about 16 of the 47 entries in the front at the request.
+
+The rest covers a split of one of the two lowest sublists that was claimed
+just before the front fell below 48, since the engine claims neither of them
+after that. In traces of the deq_rate run a split holds its sublist for about
+20 to 40 cycles (11 to 25 in the front half and 7 to 15 in the back half), so
+refill and split together can need up to about ten cycles more than the 47
+entries give. Arrivals below the lowest pivot enter the front directly and have
+made up the difference on every seed tried, but the margin is not a bound.
+Refill reads go ahead of inserts only below 32 (see SRAM banks).
 
 Macro operation budget
 ~~~~~~~~~~~~~~~~~~~~~~
