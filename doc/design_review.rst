@@ -54,7 +54,12 @@ First review
        joins the buffer, and any other takes its front slot.
      - ``refill``: pass. It also puts a join at every place of a buffer
        loaded with a full sublist, up to place 37, and no larger entry may
-       leave ahead of a join once it is in the buffer.
+       leave ahead of a join once it is in the buffer. ``refill_bound``
+       (an eviction fills the lowest sublist while a rank above the evicted
+       one waits for the front behind a redirected eviction, and the egress
+       drains the front): pass. It does not reach a refill grant while that
+       rank waits, because the split engine claims the full sublist first, so
+       the front's join-rule check during a refill is not yet shown.
    * - R3
      - A refill overruns the front. With ``deq_ready`` low, inserts fill the
        front while 32 entries wait in the buffer, an overflow sends 130 back to
@@ -331,7 +336,9 @@ The RTL departs from the plan in ways that neither reading has seen:
 
 * the refill path reads and merges one word a cycle and appends four entries a
   cycle,
-* the front holds inserts during a refill,
+* the front holds inserts during a refill, and its write-time check applies
+  the refill's join rule, so an entry that waited in the route register across
+  a grant joins the refill buffer through the eviction register,
 * the split engine works on two splits at once,
 * a move for a wait fills its neighbour up to 31, a move ahead of any wait
   evens out the two sublists, and chains pass entries towards the nearest

@@ -68,9 +68,13 @@ The array changes in one way a cycle, an accepted eviction first:
 
 In a cycle that changes the array, the match vector held between the stages
 shifts with the array. The ranks held in both stages are also compared with the
-pivot written in that cycle (two extra comparators), so no entry is routed by a
-stale pivot. Every operation in flight names its sublist by ID, never by slot
-index, because slot indices move.
+pivot written in that cycle (two extra comparators), so every route decided from
+the next cycle on uses the new array. The route decided in the cycle of the
+change still uses the old one. This matters only for an accepted eviction that
+lowers the lowest pivot. A rank between the evicted rank and the old pivot is
+then sent to the front, and the front's write-time check sends it back as an
+eviction into the lowest sublist (see Front). Every operation in flight names
+its sublist by ID, never by slot index, because slot indices move.
 
 Front
 ~~~~~
@@ -88,6 +92,24 @@ in for the lowest pivot, so a later rank between the two cannot enter the front
 and leave ahead of it. An entry evicted because it ranks above the pivot does
 not stand in, since the pivot already bounds the front below it. An insert
 that would evict while the register is occupied waits in the route register.
+
+While a refill is in flight, the lowest pivot in the array is that of the next
+sublist, which bounds the refilled entries only from above. The check then also
+applies the refill's join rule (see Refill path) to the written entry. An entry
+that would join the buffer leaves as an eviction and joins through the join
+register, and the appends wait while it is in the route register or the
+eviction register. This covers an entry that was sent to the front before the
+grant and waited in the route register across it, for example behind an
+eviction held for a full lowest sublist. Such an eviction is counted against
+the buffer only when it enters, and one join from the route stage can be owed
+beside it, so the front sends one only while the buffer and the entries owed to
+it hold at most 37. Otherwise the entry waits in the route register and the
+appends go on.
+
+The insert's slot select assumes a sorted front. It writes the entry into every
+slot whose left neighbour ranks at or below it and whose own entry ranks above
+it, which is exactly one slot while the front is sorted. The checks above keep
+the front sorted, so the select never sees an unsorted front.
 
 When an insert finds the front full and no refill is in flight, the larger of
 the new entry and the last slot leaves as an eviction. While a refill is in
@@ -511,9 +533,11 @@ sublist and the extra inserts of a split, which no directed run targets yet.
 
 * **Search correction.** A pivot written while ranks are in either search stage
   is compared with them in the same cycle, and the match vector shifts with the
-  array.
+  array. A rank routed to the front in the cycle of a pivot drop is caught by
+  the write-time check.
 * **Write-time check.** The front compares every written entry with the lowest
-  pivot and evicts one that ranks above it.
+  pivot and evicts one that ranks above it. During a refill it also evicts an
+  entry that meets the refill's join rule, which then joins the refill buffer.
 * **Pending eviction.** While an eviction from a full front waits, its rank
   stands in for the lowest pivot in the write-time check, and once accepted it
   lowers the lowest pivot in the next cycle, before its write reaches the

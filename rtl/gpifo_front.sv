@@ -14,6 +14,11 @@ module gpifo_front
   input  logic              pivot0_valid,
   input  logic [RANK_W-1:0] pivot0,
   input  logic              refill_busy,
+  input  logic [RANK_W-1:0] join_pivot,          // refill's join bound
+  input  logic              join_appended,
+  input  logic [RANK_W-1:0] join_last_rank,
+  input  logic              join_room,
+  output logic              join_hold,
 
   output logic              evict_valid,
   output entry_t            evict_entry,
@@ -42,12 +47,22 @@ module gpifo_front
   // eviction already counts as the lowest pivot (rule 2).
   logic              lowest_valid;
   logic [RANK_W-1:0] lowest_rank;
+  logic              above_pivot;
+  logic              joins_refill;
   logic              above_lowest;
   logic              evict_free;
 
   assign lowest_valid = (evict_valid && !evict_redirect) || pivot0_valid;
   assign lowest_rank = (evict_valid && !evict_redirect) ? evict_entry.rank : pivot0;
-  assign above_lowest = lowest_valid && insert_entry.rank > lowest_rank;
+  assign above_pivot = lowest_valid && insert_entry.rank > lowest_rank;
+
+  // While a refill is in flight the lowest pivot is the next sublist's, so an entry routed here
+  // before the grant is also held to the refill's join bound. One that meets it leaves as an
+  // eviction and joins the refill buffer, and the appends wait for it.
+  assign joins_refill = refill_busy && insert_entry.rank >= join_pivot
+                        && (!join_appended || insert_entry.rank > join_last_rank);
+  assign above_lowest = above_pivot || joins_refill;
+  assign join_hold = insert_valid && joins_refill && join_room;
   assign evict_free = !evict_valid || evict_accept;
 
   // INSERT POSITION
@@ -88,7 +103,7 @@ module gpifo_front
     insert_taken = 1'b0;
     write_insert = 1'b0;
     if (redirect_now)
-      insert_taken = evict_free;
+      insert_taken = evict_free && (!joins_refill || join_room);
     else if (overflow_now)
       insert_taken = evict_free && !refill_busy;
     else if (insert_valid)

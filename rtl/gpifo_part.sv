@@ -100,6 +100,7 @@ module gpifo_part
   logic                    refill_appended_any;
   logic [RANK_W-1:0]       refill_last_rank;
   logic                    refill_room;
+  logic                    refill_evict_room;
   logic                    join_candidate;
   logic                    join_load;
   logic                    split_idle;
@@ -210,6 +211,7 @@ module gpifo_part
   entry_t     append_entries [4];
   logic [2:0] append_count;
   logic [6:0] front_fill;
+  logic       front_join_hold;
 
   gpifo_front u_front (
     .clk            (clk),
@@ -220,6 +222,11 @@ module gpifo_part
     .pivot0_valid   (pivot0_valid),
     .pivot0         (pivot0),
     .refill_busy    (refill_active),
+    .join_pivot     (refill_kept_pivot),
+    .join_appended  (refill_appended_any),
+    .join_last_rank (refill_last_rank),
+    .join_room      (refill_evict_room),
+    .join_hold      (front_join_hold),
     .evict_valid    (evict_valid),
     .evict_entry    (evict_entry),
     .evict_redirect (evict_redirect),
@@ -433,7 +440,8 @@ module gpifo_part
     .appended_any    (refill_appended_any),
     .last_rank       (refill_last_rank),
     .room            (refill_room),
-    .join_candidate  (join_candidate),
+    .evict_room      (refill_evict_room),
+    .join_candidate  (join_candidate || front_join_hold),
     .join_load       (join_load),
     .join_valid      (route_valid && route_dest == DEST_BUFFER),
     .join_entry      (route_entry),

@@ -20,6 +20,7 @@ module gpifo_refill
   output logic                    appended_any,
   output logic [RANK_W-1:0]       last_rank,
   output logic                    room,
+  output logic                    evict_room,
   input  logic                    join_candidate,
   input  logic                    join_load,
   input  logic                    join_valid,
@@ -59,6 +60,10 @@ module gpifo_refill
   assign want = !active && front_fill < 7'd32;
   assign read_urgent = front_fill < 7'd32;
   assign room = reserved < 6'(B);
+
+  // A join through the eviction register is counted only when it enters the buffer, and one
+  // join from the route stage can be owed beside it, so the front sends one only below B - 2.
+  assign evict_room = reserved < 6'(B - 2);
   assign sublist_id = sublist_id_q;
 
   function automatic logic [7:0] words_of(input logic [1:0] first_bank, input logic [5:0] count);

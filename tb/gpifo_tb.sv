@@ -1762,6 +1762,53 @@ module gpifo_tb;
     check_counts();
   endtask
 
+  // ENTRIES WAITING ACROSS A REFILL GRANT
+  // Falling ranks leave a full front over a lowest sublist of 31 evictions. A lower rank then
+  // evicts the front's last entry, which fills that sublist and lowers its pivot, and two ranks
+  // between the evicted entry and the old pivot follow at once. The first leaves the front as
+  // an eviction that waits for the full sublist, and the second was routed to the front in the
+  // cycle of the drop. The egress then drains the front towards a refill.
+  localparam logic [15:0] BOUND_FIRST = 16'd3080;
+  localparam logic [15:0] BOUND_LAST = 16'd2060;
+  localparam logic [15:0] BOUND_RANKS [4] = '{16'd1001, 16'd2697, 16'd2695, 16'd2692};
+
+  task automatic scenario_refill_bound(int p);
+    for (int trial = 0; trial < 4; trial++) begin
+      key_t keys [4];
+      send_range(p, BOUND_FIRST, BOUND_LAST, -10);
+      wait_sent(p);
+      cycles(ORDER_WINDOW + 20);
+      for (int n = 0; n < 3; n++) begin
+        keys[n] = {BOUND_RANKS[n], flow_next[p] + 16'(pend[p].size())};
+        send(p, BOUND_RANKS[n]);
+      end
+      wait_sent(p);
+      cycles(trial);
+      ready_mode[p] = READY_ON;
+      cycles(60);
+      keys[3] = {BOUND_RANKS[3], flow_next[p] + 16'(pend[p].size())};
+      send(p, BOUND_RANKS[3]);
+      wait_sent(p);
+      for (int n = 0; n < 4; n++)
+        watch(p, keys[n], LATENCY_BOUND, ORDER_SLACK, 1'b1);
+      drain_port(p);
+    end
+  endtask
+
+  task automatic run_refill_bound();
+    watchdog_cycles = 15000;
+    start_up(30.0);
+    link_mode = LINK_ROTATE;
+    fork
+      scenario_refill_bound(0);
+      scenario_refill_bound(1);
+      scenario_refill_bound(2);
+      scenario_refill_bound(3);
+    join
+    drain_all();
+    check_counts();
+  endtask
+
   // SPLITS AT THE BOTTOM AND BACK TO BACK
   task automatic scenario_sublists(int p);
     // the lowest sublist fills while the front drains
@@ -2187,6 +2234,7 @@ module gpifo_tb;
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
       "ring":       run_ring();
+      "refill_bound": run_refill_bound();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
