@@ -75,7 +75,8 @@
    "+test=reset_ring +seed=1",
    "+test=reset_both +seed=1",
    "+test=ring +seed=1",
-   "+test=refill_bound +seed=1"
+   "+test=refill_bound +seed=1",
+   "+test=refill_stall +seed=1"
   ]
  },
  "spec": "doc/specification.rst",

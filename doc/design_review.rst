@@ -65,11 +65,14 @@ First review
        front while 32 entries wait in the buffer, an overflow sends 130 back to
        a sublist while 131 is still in the buffer, and 131 leaves first.
      - serious
-     - Not as planned. The front never evicts during a refill, and an insert
-       into a full front waits for a pop. The order is kept, but enqueues stop
-       while the egress is stalled during a refill.
-     - ``stall`` and ``refill``: pass. The planned overflow is listed under
-       "Rules not met" in the specification.
+     - Not as planned, and not met. The front never evicts during a refill,
+       and an insert into a full front waits for a pop with every entry
+       behind it. With the egress stalled a port stops far below capacity, and
+       the held-back entries are overtaken once the egress resumes.
+     - ``refill_stall``: FAIL on seed 1 (port 2 accepts 24 of 80 falling
+       ranks, and rank 37,075 is overtaken by nine larger ranks) and on 15 of
+       seeds 1 to 16. ``stall`` and ``refill``: pass. The planned overflow is
+       listed under "Rules not met" in the specification.
    * - R4
      - A refill takes a sublist under split. The split writes half of it to a
        new ID that the refill has already read, so 16 entries leave twice, and
@@ -215,7 +218,9 @@ design as built handles them as follows.
        (specification, Rules not met). The bottom run also reads
        ``FREE_SUBLISTS`` at 968 entries with the egress stalled and needs
        the kept ID. ``reset_ring``: pass since 9dadd8a, and on seeds 1 to 24
-       (see R8).
+       (see R8). A refill with the egress stalled still stops a port far
+       below capacity, whatever room the sublists have (``refill_stall``:
+       FAIL, see R3).
    * - S2
      - The front is full and evicts rank 300 while the lowest sublist (pivot
        500) cannot take it yet. A pop makes room, rank 400 is compared with

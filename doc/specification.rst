@@ -601,9 +601,16 @@ the bench's makefile does.
   their credits, and the sender loses the slots that the lanes used to
   absorb, at most 16 a port.
 * **Refill overflow.** The front and the refill buffer do not overflow as one
-  sorted sequence. The front stops taking inserts instead, so the order is kept
-  but enqueues stop while the egress is stalled during a refill, even below
-  capacity (R3).
+  sorted sequence (R3). While a refill is in flight the front never evicts, so
+  an insert into a full front waits in the route register, and every entry
+  behind it waits, until a pop makes room. With the egress stalled a port then
+  stops far below capacity, which breaks the capacity rule. When the egress
+  resumes, the held-back entries enter the front one per pop, so larger ranks
+  keep leaving ahead of entries that have waited far longer than the order
+  window. The ``refill_stall`` run shows both, and fails on 15 of seeds 1 to
+  16. On seed 1 port 2 accepts 24 of the 80 falling ranks, with 24 left unsent
+  and 32 waiting in the lanes, and rank 37,075 is overtaken by nine larger
+  ranks, the last 38,545.
 
 The capacity, bottom and ring reset runs, which failed on some seeds before,
 pass on every seed tried:

@@ -1809,6 +1809,53 @@ module gpifo_tb;
     check_counts();
   endtask
 
+  // INSERTS INTO A FULL FRONT DURING A REFILL
+  // Random ranks fill the port with the egress stalled, the egress runs long enough for a
+  // refill to be granted, and then falling ranks below everything held arrive one a cycle with
+  // the egress stalled again. Every one must be taken and leave in rank order.
+  localparam int STALL_FILL = 300;
+  localparam int STALL_RUN = 33;
+  localparam int STALL_FALLING = 80;
+
+  task automatic scenario_refill_stall(int p);
+    key_t keys [STALL_FALLING];
+    gen_mode[p] = GEN_RANGE;
+    gen_low[p] = 40000;
+    gen_span[p] = 10000;
+    gen_left[p] = STALL_FILL;
+    wait_sent(p);
+    cycles(ORDER_WINDOW + 20);
+
+    @(posedge clk);
+    ready_mode[p] = READY_ON;
+    cycles(STALL_RUN);
+    ready_mode[p] = READY_OFF;
+    for (int n = 0; n < STALL_FALLING; n++) begin
+      logic [15:0] rank = 16'(39000 - 35 * n);
+      keys[n] = {rank, flow_next[p] + 16'(pend[p].size())};
+      send(p, rank);
+    end
+    wait_sent(p, 1000);
+    wait_lanes_empty(p, 200);
+    for (int n = 0; n < STALL_FALLING; n++)
+      watch(p, keys[n], 0, ORDER_SLACK, 1'b1);
+    cycles(400);
+    drain_port(p);
+  endtask
+
+  task automatic run_refill_stall();
+    watchdog_cycles = 15000;
+    start_up(30.0);
+    fork
+      scenario_refill_stall(0);
+      scenario_refill_stall(1);
+      scenario_refill_stall(2);
+      scenario_refill_stall(3);
+    join
+    drain_all();
+    check_counts();
+  endtask
+
   // SPLITS AT THE BOTTOM AND BACK TO BACK
   task automatic scenario_sublists(int p);
     // the lowest sublist fills while the front drains
@@ -2235,6 +2282,7 @@ module gpifo_tb;
       "reset_both": run_reset_both();
       "ring":       run_ring();
       "refill_bound": run_refill_bound();
+      "refill_stall": run_refill_stall();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
