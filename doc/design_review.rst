@@ -54,17 +54,25 @@ First review
        joins the buffer, and any other takes its front slot.
      - ``refill``: pass. It also puts a join at every place of a buffer
        loaded with a full sublist, up to place 37, and no larger entry may
-       leave ahead of a join once it is in the buffer.
+       leave ahead of a join once it is in the buffer. ``refill_bound``
+       (an eviction fills the lowest sublist while a rank above the evicted
+       one waits for the front behind a redirected eviction, and the egress
+       drains the front): pass. It does not reach a refill grant while that
+       rank waits, because the split engine claims the full sublist first, so
+       the front's join-rule check during a refill is not yet shown.
    * - R3
      - A refill overruns the front. With ``deq_ready`` low, inserts fill the
        front while 32 entries wait in the buffer, an overflow sends 130 back to
        a sublist while 131 is still in the buffer, and 131 leaves first.
      - serious
-     - Not as planned. The front never evicts during a refill, and an insert
-       into a full front waits for a pop. The order is kept, but enqueues stop
-       while the egress is stalled during a refill.
-     - ``stall`` and ``refill``: pass. The planned overflow is listed under
-       "Rules not met" in the specification.
+     - Not as planned, and not met. The front never evicts during a refill,
+       and an insert into a full front waits for a pop with every entry
+       behind it. With the egress stalled a port stops far below capacity, and
+       the held-back entries are overtaken once the egress resumes.
+     - ``refill_stall``: FAIL on seed 1 (port 2 accepts 24 of 80 falling
+       ranks, and rank 37,075 is overtaken by nine larger ranks) and on 15 of
+       seeds 1 to 16. ``stall`` and ``refill``: pass. The planned overflow is
+       listed under "Rules not met" in the specification.
    * - R4
      - A refill takes a sublist under split. The split writes half of it to a
        new ID that the refill has already read, so 16 entries leave twice, and
@@ -211,7 +219,9 @@ design as built handles them as follows.
        (specification, Rules not met). The bottom run also reads
        ``FREE_SUBLISTS`` at 968 entries with the egress stalled and needs
        the kept ID. ``reset_ring``: pass since 9dadd8a, and on seeds 1 to 24
-       (see R8).
+       (see R8). A refill with the egress stalled still stops a port far
+       below capacity, whatever room the sublists have (``refill_stall``:
+       FAIL, see R3).
    * - S2
      - The front is full and evicts rank 300 while the lowest sublist (pivot
        500) cannot take it yet. A pop makes room, rank 400 is compared with
@@ -332,7 +342,9 @@ The RTL departs from the plan in ways that neither reading has seen:
 
 * the refill path reads and merges one word a cycle and appends four entries a
   cycle,
-* the front holds inserts during a refill,
+* the front holds inserts during a refill, and its write-time check applies
+  the refill's join rule, so an entry that waited in the route register across
+  a grant joins the refill buffer through the eviction register,
 * the split engine works on two splits at once,
 * a move for a wait fills its neighbour up to 31, a move ahead of any wait
   evens out the two sublists, and chains pass entries towards the nearest

@@ -102,6 +102,7 @@ module gpifo_part
   logic                    refill_room;
   logic                    refill_front_low;
   logic [RANK_W-1:0]       refill_append_bound;
+  logic                    refill_evict_room;
   logic                    join_candidate;
   logic                    join_hold;
   logic                    join_load;
@@ -216,6 +217,7 @@ module gpifo_part
   entry_t     append_entries [4];
   logic [2:0] append_count;
   logic [6:0] front_fill;
+  logic       front_join_hold;
 
   gpifo_front u_front (
     .clk            (clk),
@@ -226,6 +228,11 @@ module gpifo_part
     .pivot0_valid   (pivot0_valid),
     .pivot0         (pivot0),
     .refill_busy    (refill_active),
+    .join_pivot     (refill_kept_pivot),
+    .join_appended  (refill_appended_any),
+    .join_last_rank (refill_last_rank),
+    .join_room      (refill_evict_room),
+    .join_hold      (front_join_hold),
     .evict_valid    (evict_valid),
     .evict_entry    (evict_entry),
     .evict_redirect (evict_redirect),
@@ -440,8 +447,9 @@ module gpifo_part
     .appended_any    (refill_appended_any),
     .last_rank       (refill_last_rank),
     .room            (refill_room),
-    .join_candidate  (join_candidate),
-    .join_hold       (join_hold),
+    .evict_room      (refill_evict_room),
+    .join_candidate  (join_candidate || front_join_hold),
+    .join_hold       (join_hold || front_join_hold),
     .append_bound    (refill_append_bound),
     .join_load       (join_load),
     .join_valid      (route_valid && route_dest == DEST_BUFFER),
