@@ -74,7 +74,9 @@
    "+test=reset_core +seed=1",
    "+test=reset_ring +seed=1",
    "+test=reset_both +seed=1",
-   "+test=ring +seed=1"
+   "+test=ring +seed=1",
+   "+test=fill_low +seed=1",
+   "+test=order_full +seed=1"
   ]
  },
  "spec": "doc/specification.rst",

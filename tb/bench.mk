@@ -3,7 +3,7 @@ BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.833
 BENCH_JOBS ?= 4
 
-BENCH_RUNS ?= workload latency capacity bottom split refill stall sublists reset_core reset_ring reset_both ring
+BENCH_RUNS ?= workload latency capacity bottom split refill stall sublists reset_core reset_ring reset_both ring fill_low order_full
 
 BENCH_RTL ?= rtl/gpifo_pkg.sv $(filter-out rtl/gpifo_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_CELLS ?= $(wildcard tb/cells/*.v)
@@ -11,7 +11,7 @@ BENCH_FILES ?= $(BENCH_RTL) $(BENCH_CELLS) model/gpifo_model.sv tb/gpifo_tb.sv
 
 BENCH_BIN := $(BENCH_DIR)/verilator/gpifo_tb
 
-.PHONY: bench bench-build bench-clean
+.PHONY: bench bench-build bench-clean bench-176
 
 bench-build: $(BENCH_BIN)
 
@@ -43,6 +43,21 @@ bench: $(BENCH_BIN)
 	awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "run time %.1f s\n", b - a }'; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The widest array of the accepted range, built from a copy of the package with only SUBLISTS changed
+BENCH_WIDE_SUBLISTS := 176
+BENCH_WIDE_DIR ?= $(BENCH_DIR)/sublists_$(BENCH_WIDE_SUBLISTS)
+BENCH_WIDE_RUNS ?= fill_low
+BENCH_WIDE_PACKAGE := $(BENCH_WIDE_DIR)/gpifo_pkg.sv
+
+$(BENCH_WIDE_PACKAGE): $(firstword $(BENCH_RTL))
+	@mkdir -p $(BENCH_WIDE_DIR)
+	sed 's/^\( *localparam int SUBLISTS = \)[0-9]*;/\1$(BENCH_WIDE_SUBLISTS);/' $< > $@
+	grep -q 'localparam int SUBLISTS = $(BENCH_WIDE_SUBLISTS);' $@
+
+bench-176: $(BENCH_WIDE_PACKAGE)
+	$(MAKE) -f tb/bench.mk bench BENCH_DIR=$(BENCH_WIDE_DIR) BENCH_RUNS="$(BENCH_WIDE_RUNS)" \
+	  BENCH_RTL="$(BENCH_WIDE_PACKAGE) $(wordlist 2,$(words $(BENCH_RTL)),$(BENCH_RTL))"
 
 bench-clean:
 	rm -rf $(BENCH_DIR)/verilator $(BENCH_DIR)/logs $(BENCH_DIR)/verilator.log

@@ -1479,6 +1479,72 @@ module gpifo_tb;
     check_counts();
   endtask
 
+  // LAST ENTRIES BELOW THE REST
+  // One port is filled to capacity with the egress stalled, the last entries ranking below all
+  // others. Above 64 sublists every sublist can reach 31 entries with places still free.
+  localparam int LOW_TAIL = 96;
+
+  task automatic run_fill_low();
+    int limit = 25000;
+    void'($value$plusargs("fill_limit=%d", limit));
+    watchdog_cycles = 2 * limit + 30000;
+    start_up(30.0);
+    gen_mode[0] = GEN_RANGE;
+    gen_low[0] = 30000;
+    gen_span[0] = 35536;
+    gen_left[0] = CAPACITY - LOW_TAIL;
+    wait_sent(0, limit);
+
+    @(posedge clk);
+    gen_low[0] = 0;
+    gen_span[0] = 2001;
+    gen_left[0] = LOW_TAIL;
+    wait_sent(0, limit);
+    wait_held(0, CAPACITY, 100);
+    if (held_count(0) != CAPACITY)
+      fail($sformatf("port 0 stopped at %0d entries with the egress stalled, expected %0d", held_count(0), CAPACITY));
+    cycles(100);
+    check_counts();
+    drain_all(20000);
+    check_counts();
+  endtask
+
+  // ORDER NEAR CAPACITY
+  // Every port is held near 90% of capacity with random ranks while half the egress slots are
+  // taken, so the partitions take inserts slowly while entries keep leaving.
+  localparam int NEAR_FULL = CAPACITY * 9 / 10;
+
+  task automatic run_order_full();
+    watchdog_cycles = 40000;
+    start_up(30.0);
+    for (int p = 0; p < 4; p++) begin
+      gen_mode[p] = GEN_RANGE;
+      gen_low[p] = 0;
+      gen_span[p] = 65536;
+      gen_left[p] = NEAR_FULL;
+    end
+    wait_all_sent(20000);
+    for (int p = 0; p < 4; p++)
+      wait_held(p, NEAR_FULL, 200);
+
+    @(posedge clk);
+    for (int p = 0; p < 4; p++) begin
+      ready_mode[p] = READY_RANDOM;
+      ready_pct[p] = 50;
+    end
+    repeat (12000) begin
+      @(negedge clk);
+      for (int p = 0; p < 4; p++)
+        if (gen_left[p] == 0 && held_count(p) < NEAR_FULL && $urandom_range(1) == 1)
+          gen_left[p] = 1;
+    end
+    for (int p = 0; p < 4; p++)
+      gen_left[p] = 0;
+    report_partitions("order_full");
+    drain_all();
+    check_counts();
+  endtask
+
   // SPLITS AND EVICTIONS WITH SEARCHES IN FLIGHT
   // Ranks of the seed 2 random fill that left port 0 stuck with its credits withheld after
   // 198 entries. They are replayed on every port, so the case is run under any seed.
@@ -2179,6 +2245,8 @@ module gpifo_tb;
       "latency":    run_latency();
       "capacity":   run_capacity();
       "bottom":     run_bottom();
+      "fill_low":   run_fill_low();
+      "order_full": run_order_full();
       "split":      run_split();
       "refill":     run_refill();
       "stall":      run_stall();
