@@ -67,9 +67,22 @@ outside this specification.
   specified for the partition (see Throughput), and this bounds the number of
   entries that wait in the lanes, whose time there counts against the order
   window (see Order).
+* Near capacity the partition can take inserts at one in five to seven
+  cycles on average, with waits of 30 to 100 cycles for a move. While the
+  throttle above applies, port ``p`` turns slow once a count that rises in
+  every cycle in which its entries are held up at the arbiter, and falls once
+  in every eight cycles without that, reaches 31.
+  The lanes of port ``p`` then take turns to hold one credit, each turn
+  ending when an entry leaves the lane or after 16 cycles, and the arbiter
+  sends the partition at most two entries ahead of its search, except for the
+  last 16 entries of capacity, where the partition keeps its credits back.
+  The port stays slow until its partition holds less than 5/8 of capacity.
+  The entries that wait for the order then wait at the sender, before the
+  enqueue pins.
 
 Entries of one lane keep their order. The port arbiter serves the four lanes of
-a port round robin, one entry a cycle, whenever the partition has a credit.
+a port round robin, one entry a cycle, whenever the partition has a credit
+(more than six while the port is slow).
 
 Dequeue links
 -------------

@@ -3,13 +3,16 @@
 // receiving buffer together hold at most INITIAL - RESERVE entries and credits.
 module gpifo_credit_return #(
   parameter int INITIAL = 8,
-  parameter int RESERVE = 0
+  parameter int RESERVE = 0,
+  parameter int DEEP_RESERVE = 0
 ) (
   input  logic clk,
   input  logic rst_sync_n,
   input  logic start,      // one cycle, CREDIT_START_DELAY after reset release
   input  logic returned,   // an entry left the receiving buffer
   input  logic hold_back,  // keep RESERVE credits owed
+  input  logic hold_deep,  // keep DEEP_RESERVE credits owed, with hold_back
+  input  logic hold_all,   // keep every credit owed
   output logic credit
 );
 
@@ -21,7 +24,8 @@ module gpifo_credit_return #(
 
   // A credit owed, returned or starting this cycle goes out at once, the rest wait.
   assign owed_now = owed + COUNT_W'(returned) + (start ? COUNT_W'(INITIAL) : '0);
-  assign issue = hold_back ? owed_now > COUNT_W'(RESERVE) : owed_now != '0;
+  assign issue = !hold_all && (hold_back ? owed_now > (hold_deep ? COUNT_W'(DEEP_RESERVE) : COUNT_W'(RESERVE))
+                                          : owed_now != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

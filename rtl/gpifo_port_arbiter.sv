@@ -8,6 +8,7 @@ module gpifo_port_arbiter
   input  entry_t             head_entry [LINKS],
   output logic [LINKS-1:0]   pop,
   output logic               waiting,       // an entry waits and no credit is held
+  input  logic               slow,          // keep all but SLOW_BUFFER partition credits unused
   output logic               part_enq_valid,
   output entry_t             part_enq_data,
   input  logic               part_enq_credit
@@ -38,7 +39,11 @@ module gpifo_port_arbiter
     end
   end
 
-  assign send = grant && credits != '0;
+  // A slow partition gets at most SLOW_BUFFER entries ahead of its search, so that an entry
+  // sent to it reaches the sorted order within the order window.
+  localparam int SLOW_BUFFER = 2;
+
+  assign send = grant && (slow ? credits > CREDIT_W'(PART_CREDITS - SLOW_BUFFER) : credits != '0);
   assign waiting = grant && credits == '0;
 
   always_comb begin

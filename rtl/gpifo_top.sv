@@ -141,6 +141,8 @@ module gpifo_top
   localparam int FILL_W = $clog2(CAPACITY + PART_CREDITS + 1);
   localparam int HOLD_BACK_FILL = CAPACITY * 5 / 8;
   localparam int LANE_RESERVE = LANE_DEPTH / 2;
+  localparam int SLOW_SCORE_W = 5;
+  localparam int SLOW_SEND_FILL = CAPACITY - 2 * PART_CREDITS;
 
   logic                  part_enq_valid [PORTS];
   entry_t                part_enq_data [PORTS];
@@ -164,15 +166,72 @@ module gpifo_top
     logic                      fifo_pop;
     logic [FILL_W-1:0]         part_fill;
     logic                      hold_back;
+    logic                      slow;
+    logic                      slow_send;
 
     // Entries sent to the partition and not yet sent back by it
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
         part_fill <= '0;
         hold_back <= 1'b0;
+        slow_send <= 1'b0;
       end else begin
         part_fill <= part_fill + FILL_W'(part_enq_valid[p]) - FILL_W'(part_deq_valid[p]);
         hold_back <= part_fill >= FILL_W'(HOLD_BACK_FILL);
+        slow_send <= slow && part_fill < FILL_W'(SLOW_SEND_FILL);
+      end
+    end
+
+    // Slow partition intake
+    // Near capacity a partition can take inserts far below one a cycle, with waits of 30 to 100
+    // cycles for a move between short bursts. Once entries have been held up at the arbiter in
+    // 31 cycles that lie less than eight apart, the lanes take turns to hold one credit and the
+    // arbiter sends at most two entries ahead of the partition's search, so that entries wait at
+    // the sender, before the enqueue pins and outside the order window. The state lasts until
+    // the partition holds less than 5/8 of capacity, because a burst of fast inserts does not
+    // show that the next wait will be short. The arbiter's limit is lifted for the last 16
+    // entries of capacity, where the partition keeps its credits back and the arbiter would
+    // never again hold the seven that a send needs.
+    logic [SLOW_SCORE_W-1:0] slow_score;
+    logic [2:0]              quiet;
+    logic                    held_up;
+
+    assign held_up = |head_valid && !(|pop);
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        slow_score <= '0;
+        quiet <= '0;
+        slow <= 1'b0;
+      end else begin
+        quiet <= held_up ? '0 : quiet + 1'b1;
+        if (held_up && slow_score != '1)
+          slow_score <= slow_score + 1'b1;
+        else if (quiet == '1 && slow_score != '0)
+          slow_score <= slow_score - 1'b1;
+        if (!hold_back)
+          slow <= 1'b0;
+        else if (slow_score == '1)
+          slow <= 1'b1;
+      end
+    end
+
+    // The turn passes on when the lane's entry leaves it, or after 16 cycles in case its sender
+    // has nothing for the port. A credit that the sender still holds then stays out.
+    logic [$clog2(LINKS)-1:0] turn;
+    logic [3:0]               turn_age;
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        turn <= '0;
+        turn_age <= '0;
+      end else if (!slow) begin
+        turn_age <= '0;
+      end else if (pop[turn] || turn_age == '1) begin
+        turn <= turn + 1'b1;
+        turn_age <= '0;
+      end else begin
+        turn_age <= turn_age + 1'b1;
       end
     end
 
@@ -191,14 +250,17 @@ module gpifo_top
       );
 
       gpifo_credit_return #(
-        .INITIAL (LANE_DEPTH),
-        .RESERVE (LANE_RESERVE)
+        .INITIAL      (LANE_DEPTH),
+        .RESERVE      (LANE_RESERVE),
+        .DEEP_RESERVE (LANE_DEPTH - 1)
       ) u_lane_credit (
         .clk        (clk),
         .rst_sync_n (rst_sync_n),
         .start      (credit_start),
         .returned   (pop[i]),
         .hold_back  (hold_back),
+        .hold_deep  (slow),
+        .hold_all   (slow && (turn != i || pop[i])),
         .credit     (link_credit[i][p])
       );
     end
@@ -210,6 +272,7 @@ module gpifo_top
       .head_entry      (head_entry),
       .pop             (pop),
       .waiting         (waiting),
+      .slow            (slow_send),
       .part_enq_valid  (part_enq_valid[p]),
       .part_enq_data   (part_enq_data[p]),
       .part_enq_credit (part_enq_credit[p])
@@ -246,6 +309,8 @@ module gpifo_top
       .start      (credit_start),
       .returned   (fifo_pop),
       .hold_back  (1'b0),
+      .hold_deep  (1'b0),
+      .hold_all   (1'b0),
       .credit     (part_deq_credit[p])
     );
 
