@@ -487,15 +487,18 @@ A move is sized as follows:
 * A move that no longer fits when the pivot array takes it is dropped, and the
   sublist keeps its entries.
 
-We argue, without a proof, that a wait always finds room. A neighbour of 31
-takes no move, so one place a sublist can stay unused. With a
-full front the sublists hold at most 1,024 - 64 = 960 entries. If the waiting
-sublist held 32 and every other one 31, they would hold 32 + 31 x 31 = 993, so
-some sublist holds 30 or fewer and a chain can run towards it. A kept ID does
-not weaken this: a wait that finds no sublist of 30 or fewer takes the kept
-ID. The argument covers only that room exists, not how long a chain takes to
-reach it. The bottom and capacity runs measure that time at the end of
-capacity (see Rules not met).
+We argue, without a proof, that a wait finds room below 65 sublists. A
+neighbour of 31 takes no move, so one place a sublist can stay unused. With a
+full front the sublists hold at most ``SUBLISTS`` x 32 - 64 entries (960 at 32
+sublists). If the waiting sublist held 32 and every other one 31, they would
+hold 32 + (``SUBLISTS`` - 1) x 31 (993 at 32 sublists). While that is more,
+some sublist holds 30 or fewer and a chain can run towards it, which is true
+only below 65 sublists. From 65 sublists on, every sublist can hold 31 or 32
+with places still free, and a wait then finds no room (see Rules not met). A
+kept ID does not weaken the argument, because a wait that finds no sublist of
+30 or fewer takes the kept ID. The argument covers only that room exists, not
+how long a chain takes to reach it. The bottom and capacity runs measure that
+time at the end of capacity (see Rules not met).
 
 SRAM contents are never cleared, because a word is read only below the fill
 count, and unused lanes of a word read by the refill path are cleared before
@@ -576,6 +579,10 @@ the bench's makefile does.
   one), so the partitions fill past 5/8 of capacity, the lanes keep half
   their credits, and the sender loses the slots that the lanes used to
   absorb, at most 16 a port.
+* **Capacity above 64 sublists.** From 65 sublists on, a port can stop short
+  of capacity with the egress stalled (see Capacity). At ``SUBLISTS`` = 176
+  the ``fill_low`` run of ``make -f tb/bench.mk bench-176`` (bench of
+  1176c6d, RTL of 44c2bc5) stops at 5,527 of 5,632 entries on seed 1.
 * **Refill overflow.** The front and the refill buffer do not overflow as one
   sorted sequence. The front stops taking inserts instead, so the order is kept
   but enqueues stop while the egress is stalled during a refill, even below
