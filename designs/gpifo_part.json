@@ -78,7 +78,9 @@
    "+test=ring +seed=1",
    "+test=split_settle +seed=1",
    "+test=refill_bound +seed=1",
-   "+test=refill_stall +seed=1"
+   "+test=refill_stall +seed=1",
+   "+test=fill_low +seed=1",
+   "+test=order_full +seed=1"
   ]
  },
  "spec": "doc/specification.rst",
