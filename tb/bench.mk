@@ -3,7 +3,7 @@ BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.833
 BENCH_JOBS ?= 4
 
-BENCH_RUNS ?= workload latency capacity bottom split refill stall sublists reset_core reset_ring reset_both ring
+BENCH_RUNS ?= workload latency capacity bottom split refill stall sublists reset_core reset_ring reset_both ring reset_capture
 
 BENCH_RTL ?= rtl/gpifo_pkg.sv $(filter-out rtl/gpifo_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_CELLS ?= $(wildcard tb/cells/*.v)

@@ -2082,6 +2082,222 @@ module gpifo_tb;
     check_counts();
   endtask
 
+  // RESET CAPTURE
+  // rst_n falls just before or just after a ring_clk edge of a write's handshake. A flop that
+  // meets the fall inside its capture window can take either value, so in some cases the stop's
+  // request or state flop is held at its old value through that edge while the others move on.
+  // In the slowest case both synchronizers on the way resolve late: the first flop of the
+  // stop's rst_n synchronizer keeps its old value at that edge, and the first flop of the core
+  // side's request synchronizer at the clk edge after the withdrawn request falls.
+  localparam real CAPTURE_SKEW_NS = 0.02;
+  localparam logic [1:0] STOP_REQUEST = 2'd1;
+
+  typedef enum int {
+    KEEP_NONE,
+    KEEP_REQUEST,
+    KEEP_STATE,
+    KEEP_SYNC
+  } keep_t;
+
+  function automatic logic stop_request(int stop);
+    case (stop)
+      0: return dut.u_ring_stop.request;
+      1: return dut.u_part0.u_ring_stop.request;
+      2: return dut.u_part1.u_ring_stop.request;
+      3: return dut.u_part2.u_ring_stop.request;
+      default: return dut.u_part3.u_ring_stop.request;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] stop_state(int stop);
+    case (stop)
+      0: return dut.u_ring_stop.state;
+      1: return dut.u_part0.u_ring_stop.state;
+      2: return dut.u_part1.u_ring_stop.state;
+      3: return dut.u_part2.u_ring_stop.state;
+      default: return dut.u_part3.u_ring_stop.state;
+    endcase
+  endfunction
+
+  task automatic hold_stop_flop(int stop, keep_t keep);
+    if (keep == KEEP_REQUEST)
+      case (stop)
+        0: force dut.u_ring_stop.request = 1'b1;
+        1: force dut.u_part0.u_ring_stop.request = 1'b1;
+        2: force dut.u_part1.u_ring_stop.request = 1'b1;
+        3: force dut.u_part2.u_ring_stop.request = 1'b1;
+        default: force dut.u_part3.u_ring_stop.request = 1'b1;
+      endcase
+    else if (keep == KEEP_STATE)
+      // verilator lint_off ENUMVALUE
+      case (stop)
+        0: force dut.u_ring_stop.state = STOP_REQUEST;
+        1: force dut.u_part0.u_ring_stop.state = STOP_REQUEST;
+        2: force dut.u_part1.u_ring_stop.state = STOP_REQUEST;
+        3: force dut.u_part2.u_ring_stop.state = STOP_REQUEST;
+        default: force dut.u_part3.u_ring_stop.state = STOP_REQUEST;
+      endcase
+      // verilator lint_on ENUMVALUE
+    else if (keep == KEEP_SYNC)
+      case (stop)
+        0: force dut.u_ring_stop.u_core_reset_sync.first_stage = 1'b1;
+        1: force dut.u_part0.u_ring_stop.u_core_reset_sync.first_stage = 1'b1;
+        2: force dut.u_part1.u_ring_stop.u_core_reset_sync.first_stage = 1'b1;
+        3: force dut.u_part2.u_ring_stop.u_core_reset_sync.first_stage = 1'b1;
+        default: force dut.u_part3.u_ring_stop.u_core_reset_sync.first_stage = 1'b1;
+      endcase
+  endtask
+
+  task automatic hold_request_sync(int stop, bit hold);
+    if (hold)
+      case (stop)
+        0: force dut.u_ring_stop.u_request_sync.first_stage = 1'b1;
+        1: force dut.u_part0.u_ring_stop.u_request_sync.first_stage = 1'b1;
+        2: force dut.u_part1.u_ring_stop.u_request_sync.first_stage = 1'b1;
+        3: force dut.u_part2.u_ring_stop.u_request_sync.first_stage = 1'b1;
+        default: force dut.u_part3.u_ring_stop.u_request_sync.first_stage = 1'b1;
+      endcase
+    else
+      case (stop)
+        0: release dut.u_ring_stop.u_request_sync.first_stage;
+        1: release dut.u_part0.u_ring_stop.u_request_sync.first_stage;
+        2: release dut.u_part1.u_ring_stop.u_request_sync.first_stage;
+        3: release dut.u_part2.u_ring_stop.u_request_sync.first_stage;
+        default: release dut.u_part3.u_ring_stop.u_request_sync.first_stage;
+      endcase
+  endtask
+
+  task automatic wait_request_fall(int stop);
+    case (stop)
+      0: @(negedge dut.u_ring_stop.request);
+      1: @(negedge dut.u_part0.u_ring_stop.request);
+      2: @(negedge dut.u_part1.u_ring_stop.request);
+      3: @(negedge dut.u_part2.u_ring_stop.request);
+      default: @(negedge dut.u_part3.u_ring_stop.request);
+    endcase
+  endtask
+
+  // A released flop keeps the held value until its next clock edge.
+  task automatic free_stop_flop(int stop, keep_t keep);
+    if (keep == KEEP_REQUEST)
+      case (stop)
+        0: release dut.u_ring_stop.request;
+        1: release dut.u_part0.u_ring_stop.request;
+        2: release dut.u_part1.u_ring_stop.request;
+        3: release dut.u_part2.u_ring_stop.request;
+        default: release dut.u_part3.u_ring_stop.request;
+      endcase
+    else if (keep == KEEP_STATE)
+      case (stop)
+        0: release dut.u_ring_stop.state;
+        1: release dut.u_part0.u_ring_stop.state;
+        2: release dut.u_part1.u_ring_stop.state;
+        3: release dut.u_part2.u_ring_stop.state;
+        default: release dut.u_part3.u_ring_stop.state;
+      endcase
+    else if (keep == KEEP_SYNC)
+      case (stop)
+        0: release dut.u_ring_stop.u_core_reset_sync.first_stage;
+        1: release dut.u_part0.u_ring_stop.u_core_reset_sync.first_stage;
+        2: release dut.u_part1.u_ring_stop.u_core_reset_sync.first_stage;
+        3: release dut.u_part2.u_ring_stop.u_core_reset_sync.first_stage;
+        default: release dut.u_part3.u_ring_stop.u_core_reset_sync.first_stage;
+      endcase
+  endtask
+
+  // Edge 0 is the edge at which the stop takes the write, edge 1 the next one, with the request
+  // raised and not yet acknowledged.
+  task automatic capture_case(int stop, int edge_index, bit early, keep_t keep);
+    logic [31:0] new_value = $urandom() | 32'h1;
+    logic [1:0] op;
+    logic [31:0] data;
+    bit answered;
+    string held [4] = '{"nothing", "request", "state", "synchronizers"};
+    string order [2] = '{"after", "before"};
+    string name = $sformatf("stop %0d, rst_n %s edge %0d, %s held", stop, order[early], edge_index, held[keep]);
+
+    expect_write(scratch_address(stop), 32'h5a5a_0000 | 32'(stop));
+    repeat (4) @(posedge ring_clk);
+    fork
+      ring_access(OP_WRITE, scratch_address(stop), new_value, op, data, answered);
+      begin
+        real offset = early ? 5.0 - CAPTURE_SKEW_NS : 5.0 + CAPTURE_SKEW_NS;
+        @(posedge ring_in_valid);
+        if (edge_index == 0) begin
+          repeat (2 + RING_PLACE[stop]) @(posedge ring_clk);
+          #0.1;
+          if (stop_request(stop) !== 1'b0)
+            fail($sformatf("%s: the stop raised its request an edge early", name));
+          #(offset - 0.1);
+        end else begin
+          for (int waited = 0; stop_request(stop) !== 1'b1 && waited < RING_TIMEOUT; waited++) begin
+            @(posedge ring_clk);
+            #0.1;
+          end
+          if (stop_state(stop) !== STOP_REQUEST)
+            fail($sformatf("%s: the stop is in state %0d with its request raised", name, stop_state(stop)));
+          #(offset - 0.1);
+        end
+        rst_n = 1'b0;
+        fork
+          begin
+            #(RESET_MIN_NS);
+            rst_n = 1'b1;
+          end
+          if (keep != KEEP_NONE) begin
+            #(CAPTURE_SKEW_NS / 2.0);
+            hold_stop_flop(stop, keep);
+            #0.1;
+            free_stop_flop(stop, keep);
+            if (keep == KEEP_SYNC && stop_request(stop) === 1'b1) begin
+              bit fallen = 1'b0;
+              fork
+                begin
+                  wait_request_fall(stop);
+                  fallen = 1'b1;
+                end
+                repeat (RING_TIMEOUT) @(posedge ring_clk);
+              join_any
+              disable fork;
+              if (!fallen)
+                fail($sformatf("%s: the stop kept its request raised through the core reset", name));
+              else begin
+                hold_request_sync(stop, 1'b1);
+                @(posedge clk);
+                #0.05;
+                hold_request_sync(stop, 1'b0);
+              end
+            end
+          end
+        join
+      end
+    join
+
+    // error response, nothing performed, and the stop answers again
+    if (answered && (op !== OP_ERROR || data !== 32'h0))
+      fail($sformatf("%s: write %h answered with op %0d data %h, expected an error", name, new_value, op, data));
+    wait_credits();
+    repeat (20) @(posedge ring_clk);
+    expect_read(scratch_address(stop), 32'h0);
+    expect_write(scratch_address(stop), new_value);
+    expect_read(scratch_address(stop), new_value);
+  endtask
+
+  task automatic run_reset_capture();
+    watchdog_cycles = 60000;
+    start_up(30.0);
+    for (int stop = 0; stop < 5; stop++) begin
+      capture_case(stop, 0, 1'b1, KEEP_NONE);
+      capture_case(stop, 0, 1'b1, KEEP_SYNC);
+      capture_case(stop, 0, 1'b0, KEEP_NONE);
+      capture_case(stop, 1, 1'b1, KEEP_REQUEST);
+      capture_case(stop, 1, 1'b1, KEEP_STATE);
+      capture_case(stop, 1, 1'b1, KEEP_SYNC);
+      capture_case(stop, 1, 1'b0, KEEP_NONE);
+    end
+    expect_read(16'h0000, TOP_INFO);
+  endtask
+
   // REGISTER RING
   task automatic run_ring();
     logic [1:0] op;
@@ -2187,6 +2403,7 @@ module gpifo_tb;
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
       "ring":       run_ring();
+      "reset_capture": run_reset_capture();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
