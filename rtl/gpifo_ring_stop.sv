@@ -29,14 +29,15 @@ module gpifo_ring_stop
 
   stop_state_t             state;
   logic                    request;           // crosses to clk
-  logic                    abort;             // core reset seen before the acknowledge
-  logic                    core_ready;        // core domain out of reset, in ring_clk
+  logic                    abort;             // core reset seen during the handshake
+  logic                    core_ready;        // rst_n high, synchronized to ring_clk
   logic                    acknowledge_seen;
   logic                    field_write;
   logic [REG_ADDR_W-1:0]   field_addr;
   logic [31:0]             field_wdata;
 
   logic                    request_seen;
+  logic                    idle_seen;         // request seen low since the core reset
   logic                    acknowledge;       // crosses to ring_clk
   logic [31:0]             result_data;
   logic                    result_error;
@@ -54,16 +55,20 @@ module gpifo_ring_stop
   assign for_this_stop = ring_in_valid && !in_op[1] && in_stop == stop_id;
 
   // A request is taken only when the last handshake has fully closed, and is
-  // refused at once while the core side is in reset. Any other flit passes.
+  // refused at once while core_ready is low. Any other flit passes.
   assign accept = ring_rst_sync_n && for_this_stop && state == STOP_IDLE && core_ready && !acknowledge_seen;
   assign refuse = for_this_stop && state == STOP_IDLE && !core_ready;
   assign respond = state == STOP_RESPOND && !ring_in_valid;
 
   // RESET AND ACKNOWLEDGE IN RING_CLK
-  gpifo_reset_sync u_core_reset_sync (
-    .clk        (ring_clk),
-    .rst_n      (core_rst_n),
-    .rst_sync_n (core_ready)
+  // rst_n enters as data through a plain two-flop synchronizer. A reset
+  // synchronizer here would clear core_ready at the fall of rst_n, and the
+  // ring_clk flops that read it, which rst_n does not reset, could then take
+  // that edge unevenly.
+  gpifo_sync u_core_reset_sync (
+    .clk      (ring_clk),
+    .async_in (core_rst_n),
+    .sync_out (core_ready)
   );
 
   gpifo_sync u_acknowledge_sync (
@@ -105,12 +110,21 @@ module gpifo_ring_stop
             abort <= !core_ready;
           end
         end
+        // A core reset seen after the acknowledge still makes the response an
+        // error, because the edge at which rst_n falls can raise a one-cycle
+        // acknowledge over a partly loaded result.
         STOP_RELEASE: begin
+          if (!core_ready) begin
+            abort <= 1'b1;
+          end
           if (!acknowledge_seen) begin
             state <= STOP_RESPOND;
           end
         end
         default: begin
+          if (!core_ready) begin
+            abort <= 1'b1;
+          end
           if (respond) begin
             state <= STOP_IDLE;
           end
@@ -153,15 +167,20 @@ module gpifo_ring_stop
     .sync_out (request_seen)
   );
 
+  // A request still raised when the core leaves reset was withdrawn by the ring
+  // side, which may not have lowered it yet. The core acts on a request only
+  // after it has seen the line low once since its reset.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      idle_seen <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_seen;
+      idle_seen <= idle_seen || !request_seen;
+      acknowledge <= request_seen && idle_seen;
     end
   end
 
-  assign reg_req = rst_sync_n && request_seen && !acknowledge;
+  assign reg_req = rst_sync_n && idle_seen && request_seen && !acknowledge;
   assign reg_write = field_write;
   assign reg_addr = field_addr;
   assign reg_wdata = field_wdata;
