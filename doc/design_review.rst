@@ -121,12 +121,23 @@ First review
        cleared data as good or repeats the access.
      - serious
      - Field registers have no reset and load only on the handshake. Each stop
-       sees the core reset on its ring side and answers with an error while the
-       core is in reset. ``rst_n`` lasts at least three ``ring_clk`` cycles.
+       brings ``rst_n`` to its ring side through a two-flop synchronizer and
+       answers with an error while it sees the core in reset, also a request
+       whose handshake the reset cut. After a core reset the core acts on a
+       request only once it has seen the request line low. ``rst_n`` lasts at
+       least three ``ring_clk`` cycles.
      - ``reset_core``, ``reset_ring`` and ``reset_both``, at minimum length,
        in each cycle of a ring transfer, from a random start state: pass.
        ``reset_core`` also sends a request to each stop that reaches it on the
        second ``ring_clk`` edge after ``rst_n`` rises, which must be refused.
+       ``reset_capture`` drops ``rst_n`` 20 ps before or after the edge at
+       which each stop takes a write and the edge after it, and holds the
+       stop's request or state flop, or the first flops of both
+       synchronizers, at the old value through that edge. It checks the error
+       response, that nothing is performed and that the stop answers again:
+       pass on seeds 1 to 24. On 44c2bc5, whose stop cleared its view of the
+       core at once, a held request stayed raised and every stop left later
+       requests unanswered.
        ``reset_ring`` passes on seeds 1 to 12 since the top holds back lane
        credits above 5/8 of capacity (9dadd8a). On d13b65a it failed its
        order check on 6 of them, where the 70% egress filled a port towards

@@ -184,10 +184,16 @@ The address is {stop (4 b), register (12 b)}. Stop 0 is the top, and stop
   outstanding request never sees this.
 * While the core domain of the addressed stop is in reset, the stop answers
   with an error response at once and performs nothing. The stop sees ``rst_n``
-  through two flops on ``ring_clk``: a request that reaches the stop on the
-  first or second ``ring_clk`` edge after ``rst_n`` rises is still refused in
-  this way, one that reaches it on the third edge can be refused or performed,
-  and one that reaches it from the fourth edge on is performed.
+  through two flops on ``ring_clk``, as it falls and as it rises. A request
+  that reaches the stop on the first or second ``ring_clk`` edge after
+  ``rst_n`` falls is taken, one on the third can be taken or refused, and one
+  from the fourth edge on is refused. A request that was taken, and whose
+  response has not left the stop when the stop sees the reset, is withdrawn
+  from the core and answered with an error within the response time. It is
+  not performed after the reset. Likewise a request that reaches the stop on
+  the first or second edge after ``rst_n`` rises is still refused, one on the
+  third can be refused or performed, and one from the fourth edge on is
+  performed.
 * The stops follow one another on the ring in the order 0, 3, 1, 2, 4 (the top,
   then partitions 2, 0, 1 and 3, as the floorplan places them). A flit taken
   from ``ring_in`` on ``ring_clk`` edge *a* reaches the *k*-th stop in that
@@ -262,7 +268,8 @@ in reset and until the partition holds an entry. A ring flit that enters while
 The request and response fields of a ring stop have no reset and load only on
 the handshake between the domains, so a reset on one side cannot change fields
 that the other side is reading. The stop starts a handshake only after the core
-side has dropped its acknowledge of the one before.
+side has dropped its acknowledge of the one before, and after a core reset the
+core side acts on a request only once it has seen the request line low.
 
 Partition ports
 ---------------

@@ -714,7 +714,8 @@ interface". The ring runs on ``ring_clk`` through the top's stop and then
 number from ``part_id``, tied at the top. The addressed stop crosses into the
 core domain with a request and acknowledge pair, each through a two-flop
 synchronizer (``gpifo_sync``), while the request and response fields are held
-stable and have no reset.
+stable and have no reset. A third ``gpifo_sync`` brings ``rst_n`` to the ring
+side (see Resets).
 
 Pipeline and latency
 --------------------
@@ -944,36 +945,55 @@ Resets
 
 Both resets assert asynchronously and release through a ``gpifo_reset_sync``
 in each domain at each level, five for ``clk`` and five for ``ring_clk``. Each
-ring stop also passes ``rst_n`` through a reset synchronizer of its own on
-``ring_clk``, so its ring side learns at once that the core is in reset and
-learns of the release two or three ``ring_clk`` edges later. What each reset
-clears, and its minimum length, are given in "Gironde-PIFO interface", Resets.
-The points below show why those lengths are enough.
+ring stop also samples ``rst_n`` as data through a two-flop synchronizer
+(``gpifo_sync``, without reset) on ``ring_clk``. Its ring side learns that the
+core is in reset two or three ``ring_clk`` edges after ``rst_n`` falls, and of
+the release two or three edges after it rises. What each reset clears, and its
+minimum length, are given in "Gironde-PIFO interface", Resets. The points below
+show why those lengths are enough.
 
 Every flop that needs a reset takes the synchronized reset of its domain. The
 synchronized reset asserts at once and stays low for at least two edges of its
 clock after the pin rises, so every flop sees it on a clock edge, whether it
-resets asynchronously or on the edge. The length of the pin's pulse is
-therefore set by the handshakes between the domains.
+resets asynchronously or on the edge. A reset of one domain reaches flops of
+the other only through a synchronizer. The stop's ring side reads the core's reset state
+only from its synchronizer, because a reset synchronizer there would clear its
+output as soon as ``rst_n`` falls. The stop's ``ring_clk`` flops, which
+``rst_n`` does not reset, could then take that edge unevenly, and a stop left
+with its request raised in idle stops answering until ``ring_rst_n`` is
+pulsed. The length of the pin's pulse is therefore set by the handshakes
+between the domains.
 
 ``rst_n`` (15 ns, 3 ``ring_clk`` or 18 ``clk`` cycles):
 
-* The ring side of each stop sees the core reset at once. On its next
-  ``ring_clk`` edge, at most 5 ns after ``rst_n`` falls, it withdraws a pending
-  request and answers it with an error, and it refuses new requests with an
-  error until its synchronizer releases.
-* The withdrawn request reaches the core side through two flops on ``clk``, at
-  most three ``clk`` edges (2.5 ns) later. The core side therefore stops seeing
-  the request at most 7.5 ns after ``rst_n`` falls, and it leaves reset no
-  earlier than two ``clk`` edges after ``rst_n`` rises. With 15 ns the request
-  has been gone for at least 7.5 ns when the core leaves reset, so a request
-  that was pending across the reset is never performed. A shorter pulse (4 ns,
-  for example) can release the core while it still sees the request, and the
-  core then performs an access that the ring has already answered with an
-  error.
+* The stop's synchronizer must sample ``rst_n`` low on at least one
+  ``ring_clk`` edge with its capture window clear of both transitions. Any
+  pulse longer than two ``ring_clk`` periods (10 ns) spans such an edge, and
+  15 ns adds a period of margin. The ring side then sees the core in reset for
+  at least one cycle. A pulse that it misses leaves a handshake in progress
+  hanging, because the core waits for the request to fall and the ring side
+  waits for the acknowledge.
+* The ring side sees the reset at most three ``ring_clk`` edges (15 ns) after
+  ``rst_n`` falls. On its next edge it withdraws a pending request, and it
+  answers with an error every request whose response has not left the stop,
+  also one already acknowledged. The edge at which ``rst_n`` falls can raise a
+  one-cycle acknowledge over a partly loaded result, so an acknowledge in that
+  window proves nothing. The register behind the access is cleared by the
+  reset in any case. Until its synchronizer releases, the stop refuses new
+  requests with an error.
+* The withdrawn request falls on the core side at most three ``clk`` edges
+  later, up to 22.5 ns after ``rst_n`` falls. With a 15 ns pulse the core can
+  leave reset, two or three ``clk`` edges after ``rst_n`` rises, while it still
+  sees the request. The core side therefore acts on a request only after it
+  has seen the request line low once since its own reset (``idle_seen``), so a
+  request pending across the reset is never performed, whatever the pulse
+  length.
 * The ring side releases two or three ``ring_clk`` edges after ``rst_n`` rises,
-  later than the core side, so the ring treats the core as in reset for longer
-  than it is, never shorter.
+  at least 5 ns after the pin and later than the core side, which releases
+  within 2.5 ns. The ring treats the core as in reset for longer than it is,
+  never shorter. Its request line stays low for at least two ``ring_clk``
+  cycles between a withdrawn request and the next, so the core has seen it low
+  before a new request arrives.
 * In the core, the pipelines, lanes, FIFOs and credit counters clear on the
   first ``clk`` edge of the reset. The partition needs no walk after release,
   because the free list and the pivot valid bits clear directly. The top
@@ -1251,6 +1271,17 @@ The freeze stays declared. These changes to ``rtl/`` were made after it:
        (S1 in "Gironde-PIFO design review"). A trace showed chains of 6 to 20
        steps carrying one to six places each, and steps moving away from
        the wait.
+   * - 967b186
+     - Each ring stop brings ``rst_n`` to its ring side through a two-flop
+       synchronizer instead of a reset synchronizer. A core reset seen at any
+       point of a handshake makes its response an error, and after a core
+       reset the core side acts on a request only once it has seen the
+       request line low (see Resets). Each stop gains one flop.
+     - The ``reset_capture`` run, which failed at every stop on 44c2bc5.
+       With ``rst_n`` falling in the capture window of the stop's request
+       flop, the stop went idle with its request raised, the core performed
+       the withdrawn write after its reset, and later requests to that stop
+       left the ring unanswered.
 
 The mutant check reads the RTL through Yosys, whose written Verilog turned the
 variable part-select into a select that starts below bit 0 of a 32-bit value.
