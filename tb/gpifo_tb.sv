@@ -2129,15 +2129,13 @@ module gpifo_tb;
         default: force dut.u_part3.u_ring_stop.request = 1'b1;
       endcase
     else if (keep == KEEP_STATE)
-      // verilator lint_off ENUMVALUE
       case (stop)
-        0: force dut.u_ring_stop.state = STOP_REQUEST;
-        1: force dut.u_part0.u_ring_stop.state = STOP_REQUEST;
-        2: force dut.u_part1.u_ring_stop.state = STOP_REQUEST;
-        3: force dut.u_part2.u_ring_stop.state = STOP_REQUEST;
-        default: force dut.u_part3.u_ring_stop.state = STOP_REQUEST;
+        0: force dut.u_ring_stop.state = type(dut.u_ring_stop.state)'(STOP_REQUEST);
+        1: force dut.u_part0.u_ring_stop.state = type(dut.u_part0.u_ring_stop.state)'(STOP_REQUEST);
+        2: force dut.u_part1.u_ring_stop.state = type(dut.u_part1.u_ring_stop.state)'(STOP_REQUEST);
+        3: force dut.u_part2.u_ring_stop.state = type(dut.u_part2.u_ring_stop.state)'(STOP_REQUEST);
+        default: force dut.u_part3.u_ring_stop.state = type(dut.u_part3.u_ring_stop.state)'(STOP_REQUEST);
       endcase
-      // verilator lint_on ENUMVALUE
     else if (keep == KEEP_SYNC)
       case (stop)
         0: force dut.u_ring_stop.u_core_reset_sync.first_stage = 1'b1;
