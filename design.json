@@ -73,8 +73,7 @@
    "+test=reset_core +seed=1",
    "+test=reset_ring +seed=1",
    "+test=reset_both +seed=1",
-   "+test=ring +seed=1",
-   "+test=reset_capture +seed=1"
+   "+test=ring +seed=1"
   ]
  },
  "spec": "doc/specification.rst",

@@ -11,7 +11,10 @@ simulation. The fixes are part of "Gironde-PIFO specification" and
 "Gironde-PIFO interface".
 
 Each row points at the bench run or layout run that covers it. A bench run is
-named by its ``+test=`` argument, and sign-off runs each with seed 1. Bench
+named by its ``+test=`` argument, and sign-off runs each with seed 1, except
+``reset_capture``. That run forces flops inside the design, and the sign-off
+bench may not reach inside it, so ``reset_capture`` runs in the project's bench
+(``make bench`` and CI) under a wrapper top, outside the sign-off bench. Bench
 results are those of seed 1 with the bench of f76be3e on the RTL of e3635a4,
 which is the frozen RTL of 0276078 with the eight later changes listed in the
 specification (RTL freeze). There all twelve runs pass.

@@ -3,33 +3,51 @@ BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.833
 BENCH_JOBS ?= 4
 
-BENCH_RUNS ?= workload latency capacity bottom split refill stall sublists reset_core reset_ring reset_both ring reset_capture
+BENCH_RUNS ?= workload latency capacity bottom split refill stall sublists reset_core reset_ring reset_both ring
+
+# These runs hold flops inside the design, which the sign-off bench may not do, so they
+# run under a wrapper top and are left out of the sign-off command's run list.
+BENCH_CAPTURE_RUNS ?= reset_capture
 
 BENCH_RTL ?= rtl/gpifo_pkg.sv $(filter-out rtl/gpifo_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_CELLS ?= $(wildcard tb/cells/*.v)
 BENCH_FILES ?= $(BENCH_RTL) $(BENCH_CELLS) model/gpifo_model.sv tb/gpifo_tb.sv
 
+BENCH_CAPTURE_FILES ?= $(BENCH_FILES) tb/gpifo_capture_top.sv
+
 BENCH_BIN := $(BENCH_DIR)/verilator/gpifo_tb
+BENCH_CAPTURE_BIN := $(BENCH_DIR)/verilator_capture/gpifo_capture_top
+
+# Each entry is a run and the binary that runs it.
+BENCH_LIST := $(foreach run,$(BENCH_RUNS),$(run):$(BENCH_BIN)) \
+  $(foreach run,$(BENCH_CAPTURE_RUNS),$(run):$(BENCH_CAPTURE_BIN))
+
+VERILATOR_BENCH := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
 .PHONY: bench bench-build bench-clean
 
-bench-build: $(BENCH_BIN)
+bench-build: $(BENCH_BIN) $(BENCH_CAPTURE_BIN)
 
 # Registers and memories start from random values, so every run also covers a random start state.
 $(BENCH_BIN): $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/verilator
-	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  --x-initial unique --x-assign unique --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-	  --top-module gpifo_tb -Mdir $(BENCH_DIR)/verilator -o gpifo_tb \
+	$(VERILATOR_BENCH) --top-module gpifo_tb -Mdir $(BENCH_DIR)/verilator -o gpifo_tb \
 	  $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1 || (tail -40 $(BENCH_DIR)/verilator.log; exit 1)
 
-bench: $(BENCH_BIN)
+$(BENCH_CAPTURE_BIN): $(BENCH_CAPTURE_FILES)
+	@mkdir -p $(BENCH_DIR)/verilator_capture
+	$(VERILATOR_BENCH) --top-module gpifo_capture_top -Mdir $(BENCH_DIR)/verilator_capture -o gpifo_capture_top \
+	  $(BENCH_CAPTURE_FILES) > $(BENCH_DIR)/verilator_capture.log 2>&1 || (tail -40 $(BENCH_DIR)/verilator_capture.log; exit 1)
+
+bench: $(if $(BENCH_RUNS),$(BENCH_BIN)) $(if $(BENCH_CAPTURE_RUNS),$(BENCH_CAPTURE_BIN))
 	@mkdir -p $(BENCH_DIR)/logs
 	@passed=0; failed=0; start=$$(date +%s.%N); \
-	for run in $(BENCH_RUNS); do \
+	for entry in $(BENCH_LIST); do \
+	  run=$${entry%%:*}; \
 	  log=$(BENCH_DIR)/logs/$$run.log; \
 	  run_start=$$(date +%s.%N); \
-	  timeout 120 $(BENCH_BIN) +test=$$run +seed=$(BENCH_SEED) +verilator+rand+reset+2 \
+	  timeout 120 $${entry#*:} +test=$$run +seed=$(BENCH_SEED) +verilator+rand+reset+2 \
 	    +verilator+seed+$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
@@ -45,4 +63,5 @@ bench: $(BENCH_BIN)
 	[ $$failed -eq 0 ]
 
 bench-clean:
-	rm -rf $(BENCH_DIR)/verilator $(BENCH_DIR)/logs $(BENCH_DIR)/verilator.log
+	rm -rf $(BENCH_DIR)/verilator $(BENCH_DIR)/verilator_capture $(BENCH_DIR)/logs \
+	  $(BENCH_DIR)/verilator.log $(BENCH_DIR)/verilator_capture.log

@@ -2099,109 +2099,34 @@ module gpifo_tb;
     KEEP_SYNC
   } keep_t;
 
+  // STOP FLOPS
+  // The sign-off bench may not reach into dut, so gpifo_capture_top holds and reads the stops'
+  // flops through these variables, stop 0 being the top's. It sets capture_top at time 0.
+  bit         capture_top = 1'b0;
+  logic [4:0] hold_request = '0;
+  logic [4:0] hold_state = '0;
+  logic [4:0] hold_reset_sync = '0;
+  logic [4:0] hold_request_sync = '0;
+  logic [4:0] stop_request_seen;
+  logic [1:0] stop_state_seen [5];
+
   function automatic logic stop_request(int stop);
-    case (stop)
-      0: return dut.u_ring_stop.request;
-      1: return dut.u_part0.u_ring_stop.request;
-      2: return dut.u_part1.u_ring_stop.request;
-      3: return dut.u_part2.u_ring_stop.request;
-      default: return dut.u_part3.u_ring_stop.request;
-    endcase
+    return stop_request_seen[stop];
   endfunction
 
   function automatic logic [1:0] stop_state(int stop);
-    case (stop)
-      0: return dut.u_ring_stop.state;
-      1: return dut.u_part0.u_ring_stop.state;
-      2: return dut.u_part1.u_ring_stop.state;
-      3: return dut.u_part2.u_ring_stop.state;
-      default: return dut.u_part3.u_ring_stop.state;
-    endcase
+    return stop_state_seen[stop];
   endfunction
 
-  task automatic hold_stop_flop(int stop, keep_t keep);
-    if (keep == KEEP_REQUEST)
-      case (stop)
-        0: force dut.u_ring_stop.request = 1'b1;
-        1: force dut.u_part0.u_ring_stop.request = 1'b1;
-        2: force dut.u_part1.u_ring_stop.request = 1'b1;
-        3: force dut.u_part2.u_ring_stop.request = 1'b1;
-        default: force dut.u_part3.u_ring_stop.request = 1'b1;
-      endcase
-    else if (keep == KEEP_STATE)
-      case (stop)
-        0: force dut.u_ring_stop.state = type(dut.u_ring_stop.state)'(STOP_REQUEST);
-        1: force dut.u_part0.u_ring_stop.state = type(dut.u_part0.u_ring_stop.state)'(STOP_REQUEST);
-        2: force dut.u_part1.u_ring_stop.state = type(dut.u_part1.u_ring_stop.state)'(STOP_REQUEST);
-        3: force dut.u_part2.u_ring_stop.state = type(dut.u_part2.u_ring_stop.state)'(STOP_REQUEST);
-        default: force dut.u_part3.u_ring_stop.state = type(dut.u_part3.u_ring_stop.state)'(STOP_REQUEST);
-      endcase
-    else if (keep == KEEP_SYNC)
-      case (stop)
-        0: force dut.u_ring_stop.u_core_reset_sync.first_stage = 1'b1;
-        1: force dut.u_part0.u_ring_stop.u_core_reset_sync.first_stage = 1'b1;
-        2: force dut.u_part1.u_ring_stop.u_core_reset_sync.first_stage = 1'b1;
-        3: force dut.u_part2.u_ring_stop.u_core_reset_sync.first_stage = 1'b1;
-        default: force dut.u_part3.u_ring_stop.u_core_reset_sync.first_stage = 1'b1;
-      endcase
-  endtask
-
-  task automatic hold_request_sync(int stop, bit hold);
-    if (hold)
-      case (stop)
-        0: force dut.u_ring_stop.u_request_sync.first_stage = 1'b1;
-        1: force dut.u_part0.u_ring_stop.u_request_sync.first_stage = 1'b1;
-        2: force dut.u_part1.u_ring_stop.u_request_sync.first_stage = 1'b1;
-        3: force dut.u_part2.u_ring_stop.u_request_sync.first_stage = 1'b1;
-        default: force dut.u_part3.u_ring_stop.u_request_sync.first_stage = 1'b1;
-      endcase
-    else
-      case (stop)
-        0: release dut.u_ring_stop.u_request_sync.first_stage;
-        1: release dut.u_part0.u_ring_stop.u_request_sync.first_stage;
-        2: release dut.u_part1.u_ring_stop.u_request_sync.first_stage;
-        3: release dut.u_part2.u_ring_stop.u_request_sync.first_stage;
-        default: release dut.u_part3.u_ring_stop.u_request_sync.first_stage;
-      endcase
-  endtask
-
-  task automatic wait_request_fall(int stop);
-    case (stop)
-      0: @(negedge dut.u_ring_stop.request);
-      1: @(negedge dut.u_part0.u_ring_stop.request);
-      2: @(negedge dut.u_part1.u_ring_stop.request);
-      3: @(negedge dut.u_part2.u_ring_stop.request);
-      default: @(negedge dut.u_part3.u_ring_stop.request);
-    endcase
-  endtask
-
   // A released flop keeps the held value until its next clock edge.
-  task automatic free_stop_flop(int stop, keep_t keep);
-    if (keep == KEEP_REQUEST)
-      case (stop)
-        0: release dut.u_ring_stop.request;
-        1: release dut.u_part0.u_ring_stop.request;
-        2: release dut.u_part1.u_ring_stop.request;
-        3: release dut.u_part2.u_ring_stop.request;
-        default: release dut.u_part3.u_ring_stop.request;
-      endcase
-    else if (keep == KEEP_STATE)
-      case (stop)
-        0: release dut.u_ring_stop.state;
-        1: release dut.u_part0.u_ring_stop.state;
-        2: release dut.u_part1.u_ring_stop.state;
-        3: release dut.u_part2.u_ring_stop.state;
-        default: release dut.u_part3.u_ring_stop.state;
-      endcase
-    else if (keep == KEEP_SYNC)
-      case (stop)
-        0: release dut.u_ring_stop.u_core_reset_sync.first_stage;
-        1: release dut.u_part0.u_ring_stop.u_core_reset_sync.first_stage;
-        2: release dut.u_part1.u_ring_stop.u_core_reset_sync.first_stage;
-        3: release dut.u_part2.u_ring_stop.u_core_reset_sync.first_stage;
-        default: release dut.u_part3.u_ring_stop.u_core_reset_sync.first_stage;
-      endcase
-  endtask
+  function automatic void hold_stop_flop(int stop, keep_t keep, bit hold);
+    case (keep)
+      KEEP_REQUEST: hold_request[stop] = hold;
+      KEEP_STATE: hold_state[stop] = hold;
+      KEEP_SYNC: hold_reset_sync[stop] = hold;
+      default: ;
+    endcase
+  endfunction
 
   // Edge 0 is the edge at which the stop takes the write, edge 1 the next one, with the request
   // raised and not yet acknowledged.
@@ -2244,14 +2169,17 @@ module gpifo_tb;
           end
           if (keep != KEEP_NONE) begin
             #(CAPTURE_SKEW_NS / 2.0);
-            hold_stop_flop(stop, keep);
+            hold_stop_flop(stop, keep, 1'b1);
             #0.1;
-            free_stop_flop(stop, keep);
+            hold_stop_flop(stop, keep, 1'b0);
             if (keep == KEEP_SYNC && stop_request(stop) === 1'b1) begin
               bit fallen = 1'b0;
               fork
+                // A wait for the indexed bit aborts Verilator 5.046 in this fork, so the loop
+                // wakes on any change of the vector instead.
                 begin
-                  wait_request_fall(stop);
+                  while (stop_request_seen[stop] === 1'b1)
+                    @(stop_request_seen);
                   fallen = 1'b1;
                 end
                 repeat (RING_TIMEOUT) @(posedge ring_clk);
@@ -2260,10 +2188,10 @@ module gpifo_tb;
               if (!fallen)
                 fail($sformatf("%s: the stop kept its request raised through the core reset", name));
               else begin
-                hold_request_sync(stop, 1'b1);
+                hold_request_sync[stop] = 1'b1;
                 @(posedge clk);
                 #0.05;
-                hold_request_sync(stop, 1'b0);
+                hold_request_sync[stop] = 1'b0;
               end
             end
           end
@@ -2284,6 +2212,11 @@ module gpifo_tb;
   task automatic run_reset_capture();
     watchdog_cycles = 60000;
     start_up(30.0);
+    if (!capture_top) begin
+      fail("reset_capture holds flops inside the design and runs only under gpifo_capture_top");
+      return;
+    end
+
     for (int stop = 0; stop < 5; stop++) begin
       capture_case(stop, 0, 1'b1, KEEP_NONE);
       capture_case(stop, 0, 1'b1, KEEP_SYNC);
