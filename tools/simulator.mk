@@ -12,15 +12,24 @@ $(SIM_DIR)/bench.f: $(BENCH_FILES)
 	@mkdir -p $(SIM_DIR)
 	printf '%s\n' $(BENCH_FILES) > $@
 
+$(SIM_DIR)/capture.f: $(BENCH_CAPTURE_FILES)
+	@mkdir -p $(SIM_DIR)
+	printf '%s\n' $(BENCH_CAPTURE_FILES) > $@
+
 $(SIM_DIR)/xcheck.f: $(BENCH_RTL) $(BENCH_CELLS) tb/gpifo_xcheck_tb.sv
 	@mkdir -p $(SIM_DIR)
 	printf '%s\n' $(BENCH_RTL) $(BENCH_CELLS) tb/gpifo_xcheck_tb.sv > $@
 
-sim-bench: $(SIM_DIR)/bench.f
+# Each entry is a run, its file list and its top.
+SIM_LIST := $(foreach run,$(BENCH_RUNS),$(run):bench:gpifo_tb) \
+  $(foreach run,$(BENCH_CAPTURE_RUNS),$(run):capture:gpifo_capture_top)
+
+sim-bench: $(SIM_DIR)/bench.f $(SIM_DIR)/capture.f
 	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for entry in $(SIM_LIST); do \
+	  run=$${entry%%:*}; top=$${entry##*:}; files=$${entry#*:}; files=$${files%%:*}; \
 	  log=$(SIM_DIR)/$$run.log; \
-	  timeout 1200 poppy sim $(SIM_OPTIONS) $(SIM_BENCH_OPTIONS) -f $(SIM_DIR)/bench.f --top gpifo_tb --seed $(BENCH_SEED) \
+	  timeout 1200 poppy sim $(SIM_OPTIONS) $(SIM_BENCH_OPTIONS) -f $(SIM_DIR)/$$files.f --top $$top --seed $(BENCH_SEED) \
 	    +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  last=$$(grep -v '^$$' $$log | grep -v '^poppy: ' | tail -1); \
