@@ -806,6 +806,7 @@ module gpifo_tb;
   bit          host_request = 1'b0;
   bit          host_busy = 1'b0;
   logic [49:0] host_seen [$];
+  semaphore    host_lock = new(1);
 
   initial forever begin
     int waited;
@@ -860,10 +861,12 @@ module gpifo_tb;
     host_busy = 1'b0;
   end
 
+  // A caller keeps the host until it has read host_seen. With the busy flag alone, a waiting
+  // caller could raise it again in the time step in which the host cleared it, and in some
+  // builds the host then missed the new request and the run hung.
   task automatic ring_send(input logic [49:0] flit, input int expected, output logic [49:0] seen [$],
                            input bit at_once = 1'b0, input bit request = 1'b0);
-    while (host_busy)
-      @(host_busy);
+    host_lock.get();
     host_flit = flit;
     host_expected = expected;
     host_at_once = at_once;
@@ -871,6 +874,7 @@ module gpifo_tb;
     host_busy = 1'b1;
     wait (!host_busy);
     seen = host_seen;
+    host_lock.put();
   endtask
 
   task automatic ring_access(input logic [1:0] op, input logic [15:0] address, input logic [31:0] data,
