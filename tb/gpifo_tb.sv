@@ -821,6 +821,7 @@ module gpifo_tb;
   bit          host_request = 1'b0;
   bit          host_busy = 1'b0;
   logic [49:0] host_seen [$];
+  semaphore    host_lock = new(1);
 
   initial forever begin
     int waited;
@@ -875,10 +876,12 @@ module gpifo_tb;
     host_busy = 1'b0;
   end
 
+  // A caller keeps the host until it has read host_seen. With the busy flag alone, a waiting
+  // caller could raise it again in the time step in which the host cleared it, and in some
+  // builds the host then missed the new request and the run hung.
   task automatic ring_send(input logic [49:0] flit, input int expected, output logic [49:0] seen [$],
                            input bit at_once = 1'b0, input bit request = 1'b0);
-    while (host_busy)
-      @(host_busy);
+    host_lock.get();
     host_flit = flit;
     host_expected = expected;
     host_at_once = at_once;
@@ -886,6 +889,7 @@ module gpifo_tb;
     host_busy = 1'b1;
     wait (!host_busy);
     seen = host_seen;
+    host_lock.put();
   endtask
 
   task automatic ring_access(input logic [1:0] op, input logic [15:0] address, input logic [31:0] data,
@@ -2380,6 +2384,153 @@ module gpifo_tb;
     check_counts();
   endtask
 
+  // RESET CAPTURE
+  // rst_n falls just before or just after a ring_clk edge of a write's handshake. A flop that
+  // meets the fall inside its capture window can take either value, so in some cases the stop's
+  // request or state flop is held at its old value through that edge while the others move on.
+  // In the slowest case both synchronizers on the way resolve late: the first flop of the
+  // stop's rst_n synchronizer keeps its old value at that edge, and the first flop of the core
+  // side's request synchronizer at the clk edge after the withdrawn request falls.
+  localparam real CAPTURE_SKEW_NS = 0.02;
+  localparam logic [1:0] STOP_REQUEST = 2'd1;
+
+  typedef enum int {
+    KEEP_NONE,
+    KEEP_REQUEST,
+    KEEP_STATE,
+    KEEP_SYNC
+  } keep_t;
+
+  // STOP FLOPS
+  // The sign-off bench may not reach into dut, so gpifo_capture_top holds and reads the stops'
+  // flops through these variables, stop 0 being the top's. It sets capture_top at time 0.
+  bit         capture_top = 1'b0;
+  logic [4:0] hold_request = '0;
+  logic [4:0] hold_state = '0;
+  logic [4:0] hold_reset_sync = '0;
+  logic [4:0] hold_request_sync = '0;
+  logic [4:0] stop_request_seen;
+  logic [1:0] stop_state_seen [5];
+
+  function automatic logic stop_request(int stop);
+    return stop_request_seen[stop];
+  endfunction
+
+  function automatic logic [1:0] stop_state(int stop);
+    return stop_state_seen[stop];
+  endfunction
+
+  // A released flop keeps the held value until its next clock edge.
+  function automatic void hold_stop_flop(int stop, keep_t keep, bit hold);
+    case (keep)
+      KEEP_REQUEST: hold_request[stop] = hold;
+      KEEP_STATE: hold_state[stop] = hold;
+      KEEP_SYNC: hold_reset_sync[stop] = hold;
+      default: ;
+    endcase
+  endfunction
+
+  // Edge 0 is the edge at which the stop takes the write, edge 1 the next one, with the request
+  // raised and not yet acknowledged.
+  task automatic capture_case(int stop, int edge_index, bit early, keep_t keep);
+    logic [31:0] new_value = $urandom() | 32'h1;
+    logic [1:0] op;
+    logic [31:0] data;
+    bit answered;
+    string held [4] = '{"nothing", "request", "state", "synchronizers"};
+    string order [2] = '{"after", "before"};
+    string name = $sformatf("stop %0d, rst_n %s edge %0d, %s held", stop, order[early], edge_index, held[keep]);
+
+    expect_write(scratch_address(stop), 32'h5a5a_0000 | 32'(stop));
+    repeat (4) @(posedge ring_clk);
+    fork
+      ring_access(OP_WRITE, scratch_address(stop), new_value, op, data, answered);
+      begin
+        real offset = early ? 5.0 - CAPTURE_SKEW_NS : 5.0 + CAPTURE_SKEW_NS;
+        @(posedge ring_in_valid);
+        if (edge_index == 0) begin
+          repeat (2 + RING_PLACE[stop]) @(posedge ring_clk);
+          #0.1;
+          if (stop_request(stop) !== 1'b0)
+            fail($sformatf("%s: the stop raised its request an edge early", name));
+          #(offset - 0.1);
+        end else begin
+          for (int waited = 0; stop_request(stop) !== 1'b1 && waited < RING_TIMEOUT; waited++) begin
+            @(posedge ring_clk);
+            #0.1;
+          end
+          if (stop_state(stop) !== STOP_REQUEST)
+            fail($sformatf("%s: the stop is in state %0d with its request raised", name, stop_state(stop)));
+          #(offset - 0.1);
+        end
+        rst_n = 1'b0;
+        fork
+          begin
+            #(RESET_MIN_NS);
+            rst_n = 1'b1;
+          end
+          if (keep != KEEP_NONE) begin
+            #(CAPTURE_SKEW_NS / 2.0);
+            hold_stop_flop(stop, keep, 1'b1);
+            #0.1;
+            hold_stop_flop(stop, keep, 1'b0);
+            if (keep == KEEP_SYNC && stop_request(stop) === 1'b1) begin
+              bit fallen = 1'b0;
+              fork
+                // A wait for the indexed bit aborts Verilator 5.046 in this fork, so the loop
+                // wakes on any change of the vector instead.
+                begin
+                  while (stop_request_seen[stop] === 1'b1)
+                    @(stop_request_seen);
+                  fallen = 1'b1;
+                end
+                repeat (RING_TIMEOUT) @(posedge ring_clk);
+              join_any
+              disable fork;
+              if (!fallen)
+                fail($sformatf("%s: the stop kept its request raised through the core reset", name));
+              else begin
+                hold_request_sync[stop] = 1'b1;
+                @(posedge clk);
+                #0.05;
+                hold_request_sync[stop] = 1'b0;
+              end
+            end
+          end
+        join
+      end
+    join
+
+    // error response, nothing performed, and the stop answers again
+    if (answered && (op !== OP_ERROR || data !== 32'h0))
+      fail($sformatf("%s: write %h answered with op %0d data %h, expected an error", name, new_value, op, data));
+    wait_credits();
+    repeat (20) @(posedge ring_clk);
+    expect_read(scratch_address(stop), 32'h0);
+    expect_write(scratch_address(stop), new_value);
+    expect_read(scratch_address(stop), new_value);
+  endtask
+
+  task automatic run_reset_capture();
+    watchdog_cycles = 60000;
+    start_up(30.0);
+    if (!capture_top) begin
+      fail("reset_capture holds flops inside the design and runs only under gpifo_capture_top");
+      return;
+    end
+
+    for (int stop = 0; stop < 5; stop++) begin
+      capture_case(stop, 0, 1'b1, KEEP_NONE);
+      capture_case(stop, 0, 1'b1, KEEP_SYNC);
+      capture_case(stop, 0, 1'b0, KEEP_NONE);
+      capture_case(stop, 1, 1'b1, KEEP_REQUEST);
+      capture_case(stop, 1, 1'b1, KEEP_STATE);
+      capture_case(stop, 1, 1'b1, KEEP_SYNC);
+      capture_case(stop, 1, 1'b0, KEEP_NONE);
+    end
+    expect_read(16'h0000, TOP_INFO);
+  endtask
+
   // REGISTER RING
   task automatic run_ring();
     logic [1:0] op;
@@ -2491,6 +2642,7 @@ module gpifo_tb;
       "ring":       run_ring();
       "refill_bound": run_refill_bound();
       "refill_stall": run_refill_stall();
+      "reset_capture": run_reset_capture();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
