@@ -63,7 +63,6 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=deq_rate +seed=1",
    "+test=latency +seed=1",
    "+test=capacity +seed=1",
    "+test=bottom +seed=1",
@@ -74,9 +73,7 @@
    "+test=reset_core +seed=1",
    "+test=reset_ring +seed=1",
    "+test=reset_both +seed=1",
-   "+test=ring +seed=1",
-   "+test=refill_bound +seed=1",
-   "+test=refill_stall +seed=1"
+   "+test=ring +seed=1"
   ]
  },
  "spec": "doc/specification.rst",

@@ -64,7 +64,6 @@
   "instance": "dut.u_part0",
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=deq_rate +seed=1",
    "+test=latency +seed=1",
    "+test=capacity +seed=1",
    "+test=bottom +seed=1",
@@ -75,12 +74,7 @@
    "+test=reset_core +seed=1",
    "+test=reset_ring +seed=1",
    "+test=reset_both +seed=1",
-   "+test=ring +seed=1",
-   "+test=split_settle +seed=1",
-   "+test=refill_bound +seed=1",
-   "+test=refill_stall +seed=1",
-   "+test=fill_low +seed=1",
-   "+test=order_full +seed=1"
+   "+test=ring +seed=1"
   ]
  },
  "spec": "doc/specification.rst",

@@ -3,7 +3,7 @@ BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.833
 BENCH_JOBS ?= 4
 
-BENCH_RUNS ?= workload deq_rate latency capacity order_full bottom split split_settle refill refill_bound refill_stall stall sublists reset_core reset_ring reset_both ring
+BENCH_RUNS ?= workload latency capacity bottom split refill stall sublists reset_core reset_ring reset_both ring
 
 # These runs hold flops inside the design, which the sign-off bench may not do, so they
 # run under a wrapper top and are left out of the sign-off command's run list.

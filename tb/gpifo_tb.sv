@@ -1161,7 +1161,25 @@ module gpifo_tb;
       fail("initial credits did not arrive after reset");
   endtask
 
+  int watchdog_start = 0;          // cycle at which the running part started
+
+  // A run that plays several parts starts each from the stimulus of a fresh run.
+  function automatic void reset_stimulus();
+    for (int p = 0; p < 4; p++) begin
+      gen_mode[p] = GEN_NONE;
+      gen_left[p] = 0;
+      gen_low[p] = 0;
+      gen_span[p] = 8192;
+      gen_step[p] = 1;
+      ready_mode[p] = READY_OFF;
+      ready_pct[p] = 100;
+      burst_left[p] = 0;
+    end
+  endfunction
+
   task automatic start_up(real length_ns);
+    watchdog_start = cycle;
+    reset_stimulus();
     #0.3;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -2612,7 +2630,7 @@ module gpifo_tb;
   longint watchdog_cycles = 200000;
 
   always @(posedge clk)
-    if (cycle > watchdog_cycles) begin
+    if (cycle - watchdog_start > watchdog_cycles) begin
       fail($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles));
       finish_run();
     end
@@ -2623,27 +2641,44 @@ module gpifo_tb;
     void'($value$plusargs("show=%d", shown));
     void'($urandom(seed));
     $display("run %s seed %0d clock %.3f ns", test_name, seed, period_ns);
+    // Each sign-off run also plays the directed parts nearest its subject, because that bench
+    // takes twelve runs. Every part can still be run alone by its own name.
     case (test_name)
-      "workload":   run_workload();
-      "deq_rate":   run_deq_rate();
-      "latency":    run_latency();
-      "capacity":   run_capacity();
-      "bottom":     run_bottom();
-      "fill_low":   run_fill_low();
-      "order_full": run_order_full();
-      "split":      run_split();
-      "refill":     run_refill();
-      "stall":      run_stall();
-      "sublists":   run_sublists();
-      "split_settle": run_split_settle();
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "reset_both": run_reset_both();
-      "ring":       run_ring();
-      "refill_bound": run_refill_bound();
-      "refill_stall": run_refill_stall();
+      "workload":      run_workload();
+      "latency":       run_latency();
+      "capacity": begin
+        run_capacity();
+        run_order_full();
+      end
+      "bottom": begin
+        run_bottom();
+        run_refill_stall();
+      end
+      "split": begin
+        run_split();
+        run_split_settle();
+      end
+      "refill": begin
+        run_refill();
+        run_refill_bound();
+      end
+      "stall": begin
+        run_stall();
+        run_deq_rate();
+      end
+      "sublists":      run_sublists();
+      "reset_core":    run_reset_core();
+      "reset_ring":    run_reset_ring();
+      "reset_both":    run_reset_both();
+      "ring":          run_ring();
+      "deq_rate":      run_deq_rate();
+      "order_full":    run_order_full();
+      "fill_low":      run_fill_low();
+      "split_settle":  run_split_settle();
+      "refill_bound":  run_refill_bound();
+      "refill_stall":  run_refill_stall();
       "reset_capture": run_reset_capture();
-      default:      fail($sformatf("unknown test %s", test_name));
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
