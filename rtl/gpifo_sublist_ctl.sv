@@ -183,6 +183,7 @@ module gpifo_sublist_ctl
   logic [7:0]   macro_addr [MACROS];
   logic [SUBLIST_ID_W-1:0] write_addr [MACROS];    // kept apart from the read address, off the issue path
   logic [MACROS-1:0] macro_write;
+  logic              split_data_seen;
   logic [1:0]   kind_next [MACROS];
 
   always_comb begin
@@ -196,13 +197,22 @@ module gpifo_sublist_ctl
           merged[m][32 * lane +: 32] = insert_entry_held[m];
       end
 
-      macro_write[m] = write_back[m] || split_write_any[m];
+      // The write data is chosen from registers alone, off the grant chain. A split write that
+      // wins a macro is the first valid one for it, and none wins a macro that writes back.
+      split_data_seen = 1'b0;
       write_data[m] = merged[m];
+      for (int c = 0; c < 4; c++) begin
+        if (!write_back[m] && !split_data_seen && split_write_valid[c] && split_write_macro[c] == 3'(m)) begin
+          write_data[m] = split_write_data[c];
+          split_data_seen = 1'b1;
+        end
+      end
+
+      macro_write[m] = write_back[m] || split_write_any[m];
       write_addr[m] = insert_addr_held[m];
       macro_addr[m] = 8'(split_read_addr);
       for (int c = 0; c < 4; c++) begin
         if (split_write_onehot[c][m]) begin
-          write_data[m] = split_write_data[c];
           macro_addr[m] = 8'(split_write_addr[c]);
           if (!write_back[m])
             write_addr[m] = split_write_addr[c];
