@@ -29,8 +29,10 @@ sim-bench: $(SIM_DIR)/bench.f $(SIM_DIR)/capture.f
 	for entry in $(SIM_LIST); do \
 	  run=$${entry%%:*}; top=$${entry##*:}; files=$${entry#*:}; files=$${files%%:*}; \
 	  log=$(SIM_DIR)/$$run.log; \
+	  parts="+test=$${run%%+*}"; \
+	  case $$run in *+*) parts="$$parts +then=$${run#*+}";; esac; \
 	  timeout 1200 poppy sim $(SIM_OPTIONS) $(SIM_BENCH_OPTIONS) -f $(SIM_DIR)/$$files.f --top $$top --seed $(BENCH_SEED) \
-	    +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    $$parts +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  last=$$(grep -v '^$$' $$log | grep -v '^poppy: ' | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
@@ -38,7 +40,7 @@ sim-bench: $(SIM_DIR)/bench.f $(SIM_DIR)/capture.f
 	  else \
 	    failed=$$((failed + 1)); result=FAIL; \
 	  fi; \
-	  printf '%-12s %s %s\n' $$run $$result "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  printf '%-24s %s %s\n' $$run $$result "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
