@@ -64,11 +64,11 @@
   "plusargs": [
    "+test=workload +seed=1",
    "+test=latency +seed=1",
-   "+test=capacity +seed=1",
-   "+test=bottom +seed=1",
-   "+test=split +seed=1",
-   "+test=refill +seed=1",
-   "+test=stall +seed=1",
+   "+test=capacity +then=order_full +seed=1",
+   "+test=bottom +then=refill_stall +seed=1",
+   "+test=split +then=split_settle +seed=1",
+   "+test=refill +then=refill_bound +seed=1",
+   "+test=stall +then=deq_rate +seed=1",
    "+test=sublists +seed=1",
    "+test=reset_core +seed=1",
    "+test=reset_ring +seed=1",

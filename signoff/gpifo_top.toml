@@ -65,9 +65,9 @@ reason = "scan flops are swapped and stitched after the floorplan"
 
 [power]
 # The activity comes from the refill run, which keeps every port enqueuing,
-# splitting and refilling. The sustained workload run fails its loss bound on
-# this RTL (signoff/pending), and a failing run gives no activity.
-workload = "test=refill,seed=1"
+# splitting and refilling, with its join part. The sustained workload is above
+# its loss bound on most seeds, and a failing run gives no activity.
+workload = "test=refill,then=refill_bound,seed=1"
 # Each bump feeds the M9 straps of its net under its 16 um pad: a 13 x 12
 # array at 34.56 um pitch, VDD and VSS in a checkerboard. The list is written
 # by scripts/power_sources.tcl from the power stage's bump table.

@@ -3,7 +3,9 @@ BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.833
 BENCH_JOBS ?= 4
 
-BENCH_RUNS ?= workload latency capacity bottom split refill stall sublists reset_core reset_ring reset_both ring
+# A run written first+second plays the second part after the first, as the sign-off bench does.
+BENCH_RUNS ?= workload latency capacity+order_full bottom+refill_stall split+split_settle refill+refill_bound \
+  stall+deq_rate sublists reset_core reset_ring reset_both ring
 
 # These runs hold flops inside the design, which the sign-off bench may not do, so they
 # run under a wrapper top and are left out of the sign-off command's run list.
@@ -47,7 +49,9 @@ bench: $(if $(BENCH_RUNS),$(BENCH_BIN)) $(if $(BENCH_CAPTURE_RUNS),$(BENCH_CAPTU
 	  run=$${entry%%:*}; \
 	  log=$(BENCH_DIR)/logs/$$run.log; \
 	  run_start=$$(date +%s.%N); \
-	  timeout 120 $${entry#*:} +test=$$run +seed=$(BENCH_SEED) +verilator+rand+reset+2 \
+	  parts="+test=$${run%%+*}"; \
+	  case $$run in *+*) parts="$$parts +then=$${run#*+}";; esac; \
+	  timeout 120 $${entry#*:} $$parts +seed=$(BENCH_SEED) +verilator+rand+reset+2 \
 	    +verilator+seed+$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
@@ -56,7 +60,7 @@ bench: $(if $(BENCH_RUNS),$(BENCH_BIN)) $(if $(BENCH_CAPTURE_RUNS),$(BENCH_CAPTU
 	    failed=$$((failed + 1)); result=FAIL; \
 	  fi; \
 	  seconds=$$(awk -v a=$$run_start -v b=$$(date +%s.%N) 'BEGIN { printf "%.1f", b - a }'); \
-	  printf '%-12s %s %5s s  %s\n' $$run $$result $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  printf '%-24s %s %5s s  %s\n' $$run $$result $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "run time %.1f s\n", b - a }'; \
 	echo "$$passed passed, $$failed failed"; \

@@ -2626,6 +2626,37 @@ module gpifo_tb;
     check_scratches();
   endtask
 
+  // RUN SELECTION
+  // A sign-off run can play a second part after the first (+then=NAME), because that bench
+  // takes twelve runs. Each part starts from its own reset and stimulus.
+  string then_name = "";
+
+  task automatic play(string name);
+    test_name = name;
+    case (name)
+      "workload":      run_workload();
+      "deq_rate":      run_deq_rate();
+      "latency":       run_latency();
+      "capacity":      run_capacity();
+      "order_full":    run_order_full();
+      "bottom":        run_bottom();
+      "fill_low":      run_fill_low();
+      "refill_stall":  run_refill_stall();
+      "split":         run_split();
+      "split_settle":  run_split_settle();
+      "refill":        run_refill();
+      "refill_bound":  run_refill_bound();
+      "stall":         run_stall();
+      "sublists":      run_sublists();
+      "reset_core":    run_reset_core();
+      "reset_ring":    run_reset_ring();
+      "reset_both":    run_reset_both();
+      "ring":          run_ring();
+      "reset_capture": run_reset_capture();
+      default:         fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // WATCHDOG
   longint watchdog_cycles = 200000;
 
@@ -2637,49 +2668,15 @@ module gpifo_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("show=%d", shown));
     void'($urandom(seed));
-    $display("run %s seed %0d clock %.3f ns", test_name, seed, period_ns);
-    // Each sign-off run also plays the directed parts nearest its subject, because that bench
-    // takes twelve runs. Every part can still be run alone by its own name.
-    case (test_name)
-      "workload":      run_workload();
-      "latency":       run_latency();
-      "capacity": begin
-        run_capacity();
-        run_order_full();
-      end
-      "bottom": begin
-        run_bottom();
-        run_refill_stall();
-      end
-      "split": begin
-        run_split();
-        run_split_settle();
-      end
-      "refill": begin
-        run_refill();
-        run_refill_bound();
-      end
-      "stall": begin
-        run_stall();
-        run_deq_rate();
-      end
-      "sublists":      run_sublists();
-      "reset_core":    run_reset_core();
-      "reset_ring":    run_reset_ring();
-      "reset_both":    run_reset_both();
-      "ring":          run_ring();
-      "deq_rate":      run_deq_rate();
-      "order_full":    run_order_full();
-      "fill_low":      run_fill_low();
-      "split_settle":  run_split_settle();
-      "refill_bound":  run_refill_bound();
-      "refill_stall":  run_refill_stall();
-      "reset_capture": run_reset_capture();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    $display("run %s%s seed %0d clock %.3f ns", test_name, then_name == "" ? "" : {" then ", then_name},
+             seed, period_ns);
+    play(test_name);
+    if (then_name != "")
+      play(then_name);
     finish_run();
   end
 
