@@ -72,9 +72,9 @@ First review
        and an insert into a full front waits for a pop with every entry
        behind it. With the egress stalled a port stops far below capacity, and
        the held-back entries are overtaken once the egress resumes.
-     - ``refill_stall``: FAIL on seed 1 (port 2 accepts 24 of 80 falling
-       ranks, and rank 37,075 is overtaken by nine larger ranks) and on 15 of
-       seeds 1 to 16. ``stall`` and ``refill``: pass. The planned overflow is
+     - ``refill_stall``: FAIL on seed 1 (port 1 leaves 27 of 80 falling
+       ranks unsent, and rank 37,180 is overtaken by nine larger ranks) and
+       on 10 of seeds 1 to 16 (RTL of 00b2b1a). ``stall`` and ``refill``: pass. The planned overflow is
        listed under "Rules not met" in the specification.
    * - R4
      - A refill takes a sublist under split. The split writes half of it to a
@@ -213,8 +213,8 @@ design as built handles them as follows.
        below capacity. If the split has already claimed the sublist, a refill
        of it waits too, and the partition deadlocks.
      - serious
-     - Fixed. A split claims only with its destination secured, so a refill
-       is never blocked. A move for a wait takes a neighbour of 30 or fewer,
+     - Fixed up to 64 sublists, open above. A split claims only with its
+       destination secured, so a refill is never blocked. A move for a wait takes a neighbour of 30 or fewer,
        and chains pass entries towards the nearest sublist with room (commit
        286a58a). Moves for waits are sized to fill the neighbour's room
        exactly (commit d13b65a). Under a stream of evictions, or at a rising
@@ -233,9 +233,13 @@ design as built handles them as follows.
        (specification, Rules not met). The bottom run also reads
        ``FREE_SUBLISTS`` at 968 entries with the egress stalled and needs
        the kept ID. ``reset_ring``: pass since 9dadd8a, and on seeds 1 to 24
-       (see R8). A refill with the egress stalled still stops a port far
-       below capacity, whatever room the sublists have (``refill_stall``:
-       FAIL, see R3).
+       (see R8). On the RTL of 00b2b1a the ``bottom`` and ``capacity`` parts
+       pass on seeds 1 to 16. From 65 sublists on, every sublist can hold 31
+       or 32 entries with places still free, and no move finds room: at
+       ``SUBLISTS`` = 176 the ``fill_low`` run (``make -f tb/bench.mk
+       bench-176``) stops at 5,457 of 5,632 entries. A refill with the egress
+       stalled also stops a port far below capacity, whatever room the
+       sublists have (``refill_stall``: FAIL, see R3).
    * - S2
      - The front is full and evicts rank 300 while the lowest sublist (pivot
        500) cannot take it yet. A pop makes room, rank 400 is compared with

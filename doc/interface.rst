@@ -158,7 +158,7 @@ and filled again from step 1, with ranks from 0. A lost slot is a cycle in
 which the link that offers the port's entry holds no credit for that port, so
 the loss depends on this rotation of the links. The bench prints
 ``FIGURE enq_loss_ppm N`` for the worst port. The limit applies up to 60% of
-capacity. No rate is specified above it.
+capacity. No rate is specified above it (see Capacity).
 
 Splits and refills cost no dequeue. A port whose egress is ready hands out an
 entry in every cycle in which it holds entries that the window has sorted. The
@@ -185,6 +185,13 @@ and entries in flight count against the same total. The partition returns an
 enqueue credit only while the entries it holds and the credits held by the top
 stay below capacity, so beyond capacity entries wait in the lanes until entries
 leave.
+
+Above 60% of capacity the intake rate is free. With the egress stalled, the
+RTL of 00b2b1a takes one entry in 320 to 400 cycles on average from 60% up to
+capacity when the arrivals carry two distinct ranks, and can take none for up
+to 20,000 cycles. With uniform random ranks it takes 0.09 to 0.18 entries a
+cycle, with waits of up to 1,500 cycles. These figures come from the bench's
+``intake`` part on seeds 1 to 8, with entries counted at the pins.
 
 Ring
 ----

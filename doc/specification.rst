@@ -623,65 +623,51 @@ sublist and the extra inserts of a split, which no directed run targets yet.
 Rules not met
 -------------
 
-The RTL does not meet the rules below. The figures are those of the bench of
-commit f76be3e, whose order check allows the eight entries that the interface
-states, on the RTL of commit e3635a4, on seed 1 unless other seeds are named.
-On seed 1 every run but the workload passes. Sign-off runs seed 1 only. The runs over many
-seeds below start every register and memory from the seed's random values, as
-the bench's makefile does.
+The RTL of commit 00b2b1a does not meet the rules below. The figures come from
+the bench of the same tree, on seed 1 unless other seeds are named. Runs over
+many seeds start every register and memory from the seed's random values, as
+the bench's makefile does, and sign-off runs seed 1 alone.
 
-* **Throughput.** Over its 20,000 measured cycles of random ranks, the
-  sustained workload loses 8,450 slots per million on the worst port on seed
-  1, and 6,300 to 9,800 on seeds 1 to 16 (RTL of e3635a4, with the workload
-  measured in parts). Every seed is above the limit of 5,000, so the workload run
-  fails (R5, R7). With every arrival at rank 65,535, which the workload no
-  longer reaches, three of the four ports hand out fewer than one entry a
-  cycle with the egress always ready (about 2 to 4% of the cycles go without
-  one), so the partitions fill past 5/8 of capacity, the lanes keep half
-  their credits, and the sender loses the slots that the lanes used to
-  absorb, at most 16 a port.
-* **Capacity above 64 sublists.** From 65 sublists on, a port can stop short
-  of capacity with the egress stalled (see Capacity). At ``SUBLISTS`` = 176
-  the ``fill_low`` run of ``make -f tb/bench.mk bench-176`` (bench of
-  1176c6d, RTL of 44c2bc5) stops at 5,527 of 5,632 entries on seed 1.
-* **Refill overflow.** The front and the refill buffer do not overflow as one
-  sorted sequence (R3). While a refill is in flight the front never evicts, so
-  an insert into a full front waits in the route register, and every entry
+* **Refill overflow (R3).** The front and the refill buffer do not overflow
+  as one sorted sequence. While a refill is in flight the front never evicts,
+  so an insert into a full front waits in the route register, and every entry
   behind it waits, until a pop makes room. With the egress stalled a port then
   stops far below capacity, which breaks the capacity rule. When the egress
   resumes, the held-back entries enter the front one per pop, so larger ranks
   keep leaving ahead of entries that have waited far longer than the order
-  window. The ``refill_stall`` run shows both, and fails on 15 of seeds 1 to
-  16. On seed 1 port 2 accepts 24 of the 80 falling ranks, with 24 left unsent
-  and 32 waiting in the lanes, and rank 37,075 is overtaken by nine larger
-  ranks, the last 38,545.
+  window. The ``refill_stall`` part shows both and fails on 10 of seeds 1 to
+  16 (it passes on 4, 6, 7, 10, 11 and 16). On seed 1 port 1 leaves 27 of its
+  80 falling ranks unsent after 1,000 cycles and 32 in the lanes, and rank
+  37,180 is overtaken by nine larger ranks, the last 38,650. The sign-off run
+  ``test=bottom,then=refill_stall`` fails for this reason.
+* **Throughput.** The sustained workload loses 4,900 slots per million on the
+  worst port on seed 1, within the limit of 5,000 and far from our target of
+  1,000. Over seeds 1 to 32 the mean is 5,655 and 19 seeds are above the limit,
+  the most 9,050 on seed 7 (R5, R7).
+* **Order window near capacity.** The ``order_full`` part passes alone on
+  seeds 1 to 16. Played after the capacity part, as in the sign-off run
+  ``test=capacity,then=order_full``, it fails on seed 5 of 1 to 16: rank 1,679
+  of port 0, enqueued at cycle 14,866, is overtaken by nine larger ranks, the
+  last 4,899. The throttle's trigger and its limit of two entries ahead of the
+  search were set on that part alone (see Enqueue lanes and port arbiter).
+* **Capacity above 64 sublists.** From 65 sublists on, a port can stop short
+  of capacity with the egress stalled (see Capacity). At ``SUBLISTS`` = 176
+  the ``fill_low`` run of ``make -f tb/bench.mk bench-176`` stops at 5,457 of
+  5,632 entries on seed 1.
+* **Equal ranks at the dequeue.** With every arrival at rank 65,535, three of
+  the four ports handed out fewer than one entry a cycle with the egress
+  always ready (about 2 to 4% of the cycles went without one) on the RTL of
+  e3635a4. The workload no longer reaches that state, and it has not been
+  measured since.
 
-The capacity, bottom and ring reset runs, which failed on some seeds before,
-pass on every seed tried:
+The front's write-time check during a refill (commit 6e63ab5, see Front) was
+made for a trace in which an entry was handed out twice. No bench run
+reproduces that trace, so no run shows the check at work.
 
-=============  ==================  ==================
-run            seeds, RTL 9dadd8a  seeds, RTL e3635a4
-=============  ==================  ==================
-``bottom``     112 of 1 to 200     200 of 1 to 200
-``capacity``   29 of 1 to 32       32 of 1 to 32
-``reset_ring`` 24 of 1 to 24       24 of 1 to 24
-=============  ==================  ==================
-
-On 9dadd8a the bottom run failed in two ways. Either ``OCCUPANCY`` read 1,000
-to 1,015 at the count check, with the rest still in the lanes, or the last
-entries of a port with falling ranks were placed only when the egress resumed
-and were overtaken by nine entries. On seed 1 the 1,024th entry of port 0
-(rank 32358, enqueued at cycle 8,912) entered the front in the cycle in which
-the front handed out rank 32359 (R6, S1, S5). The capacity run failed the same
-way on its rising port. On each of the bench's other runs, seeds 1 to 24
-pass on both RTLs. The bench of 44ec56f, whose refill run adds a join at
-every place of a loaded buffer and whose core reset run adds a request to
-each stop on the second ``ring_clk`` edge after the release, passes those two
-runs on seeds 1 to 24 on the RTL of e3635a4.
-
-A trace of seed 1 on the RTL of e3635a4 found 354 lost cycles in 91 waits
-over the four ports while the ranks rose from 0, and no wait lasted over 19
-cycles. By cause:
+A trace of the workload on the RTL of e3635a4, seed 1, while its ranks still
+rose from 0 into 65,535, found 354 lost cycles in 91 waits over the four ports,
+and no wait lasted over 19 cycles. It has not been repeated on the workload of
+random ranks alone. By cause:
 
 =====================================================  ============
 cause of the wait                                      lost cycles
@@ -692,55 +678,13 @@ the four extra places already taken                    12%
 a move with no free ID                                 5%
 =====================================================  ============
 
-These causes account for about 90% of the lost cycles.
-
-The bottom and capacity failures before e3635a4, and the ring reset failures
-of d13b65a, had one cause. Near capacity no ID is free, and room reaches a full
-sublist only through moves, often along chains towards the nearest sublist
-of 24 entries or fewer. We traced every claim, pivot and hand-over on the
-bottom and ring reset runs of 79c62dd, seed 1:
-
-* A move takes 16 to 18 cycles, almost all in the front half: about 3 to
-  read the sublist, 1 to write the store, 3 to sort the samples, 4 for the
-  counts to settle and about 4 for the next choice after the array changes.
-  The back half's one-entry-a-cycle push ended 8 to 10 cycles after the
-  hand-over, before the next move was ready, so it is not the limit.
-* Each move carried few entries. On port 0 of the bottom run 167 of about
-  250 moves for waits went into a neighbour of 30, with one place, and every
-  move with two to six places moved exactly one entry, because the pivot
-  fell back to the extreme entry. The fine select and the deeper start of
-  d13b65a raise the entries per chain step there from 7 to 10 to 12 to 13,
-  and the 1,024th entry of the bottom run reaches the search 2,200 to 5,300
-  cycles sooner on the four ports.
-* In the ring reset run the port's IDs run out at 600 to 650 entries in the
-  sublists, about 20 a sublist. A wait for room then comes about every 30
-  cycles and costs 17 to 25 cycles of the engine, and in the failing window
-  of 79c62dd intake was stalled for about 110 of 147 cycles. Better sizing
-  does not change this. A faster engine, or a split and move policy that
-  keeps IDs free longer, is needed.
-
-A trace of the bottom run on 9dadd8a, seed 1, showed the rest. Once no sublist
-held 24 or fewer, each chain ran to the nearest sublist of 30 or fewer, one to
-20 sublists away, and carried its one to six places; the next chain crossed
-the same sublists again. A step sometimes moved its entries into the other
-neighbour, away from the wait. Commit e3635a4 answers both and keeps the last
-ID back while the egress stands still (see Capacity).
-
-Tried on the bench and not kept: choosing the chain's target by the places
-it gathers, the deeper start for every move for a wait rather than only
-after a chain step (the workload rose to 5,550 ppm on seed 7), a claim of the next chain mover right after each step, chain
-bounds of 20 and 27 instead of 24, and two moved entries a cycle (the
-workload rose to 5,050 ppm on seed 1). Before e3635a4 we also tried, on the
-bottom run over seeds 1 to 48 and the workload over seeds 1 to 32 or 96: the
-farthest room for every wait (the capacity run then passed on 25 of seeds 1
-to 32), the farthest room with and without directed steps and no kept ID (37
-of 48 bottom runs passed with them, 6 of seeds 1 to 12 without), a wait made up for the lowest sublist from 12, 20 or 28 entries (36
-to 40 of 48), a last ID kept back at all times (the workload's mean rose from
-4,820 to 7,002 over 32 seeds), and a last ID kept back only from 5/8, 3/4 or
-7/8 of capacity (37 to 42 of 48, since a port's IDs run out before that).
-
-The split run, whose replayed seed 2 fill left every partition stuck on the
-RTL of ad63ec2, passes from 5b3fea1 on.
+Near capacity no ID is free, and room reaches a full sublist only through
+moves, often along chains of them. A move takes 16 to 18 cycles, almost all in
+the front half of the engine: about 3 to read the sublist, 1 to write the
+store, 3 to sort the samples, 4 for the counts to settle and about 4 for the
+next choice after the array changes (traces of the bottom and ring reset runs
+of 79c62dd). A faster engine, or a split and move policy that keeps IDs free
+longer, is what the throughput and the intake near capacity need.
 
 Top
 ---
@@ -767,6 +711,23 @@ missed the order window by 11 overtakers (RTL of d13b65a). With the credits
 held back, an entry waits behind at most 15 others. Four credits a lane still
 carry one entry a cycle to the port while the credit loop is shorter than 16
 cycles, and 5/8 lies above the 614 entries of the throughput workload.
+
+Near capacity the partition takes inserts in short bursts between waits of 30
+to 100 cycles for a move, and four entries a lane plus the eight of the input
+buffer are then too many to pass within the order window. Each port therefore
+keeps a count that rises in every cycle in which its lanes hold an entry that
+the arbiter does not send, and falls once in every eight cycles without one.
+When it reaches 31 while the port is at 5/8 of capacity or more, the port turns
+slow until it falls below 5/8:
+
+* The lanes take turns to hold one credit each, and a turn passes when that
+  lane's entry leaves or after 16 cycles.
+* The arbiter sends at most two entries ahead of the partition's search,
+  except for the last 16 entries of capacity, where the partition keeps its
+  own credits back.
+
+The entries that wait then wait at the sender, before the enqueue pins, where
+the order window has not started.
 
 Dequeue path
 ~~~~~~~~~~~~
@@ -1346,8 +1307,7 @@ The freeze stays declared. These changes to ``rtl/`` were made after it:
    * - 10ddc00
      - A split whose pivot would step back and forth, or past the end of its
        sample, samples again among the store entries between the two pivots
-       that failed (see Split engine). It adds 68 registers, and the
-       partition has not been synthesized with it.
+       that failed (see Split engine). It adds 68 registers.
      - The ``split_settle`` run, whose port stopped with 64 entries held. The
        split of a sublist sampled in its first row stepped between pivots
        64,842 (33 entries low) and 41,889 (34 high) for good.
@@ -1355,7 +1315,7 @@ The freeze stays declared. These changes to ``rtl/`` were made after it:
      - The refill is requested below 48 front entries instead of 32, the
        split engine leaves the two lowest sublists alone meanwhile, and an
        append waits only for joins at or below its entries (see Refill
-       path). The partition has not been synthesized with it yet.
+       path).
      - The deq_rate run, which failed on seeds 1 to 16. On seed 1 port 2
        handed out nothing in 233 of 6,000 cycles while it held sorted
        entries, mostly while a split held the next sublist to refill or
@@ -1371,6 +1331,35 @@ The freeze stays declared. These changes to ``rtl/`` were made after it:
        flop, the stop went idle with its request raised, the core performed
        the withdrawn write after its reset, and later requests to that stop
        left the ring unanswered.
+   * - 6e63ab5
+     - While a refill is in flight the front's write-time check also holds an
+       entry to the refill's join bound, so an entry routed to the front
+       before the grant leaves as an eviction and joins the buffer, and the
+       appends wait for it (see Front).
+     - A trace of random traffic on the top in which partition 3 handed out
+       one entry twice. An entry waiting in the route register across a
+       refill grant was written into the front ahead of the refilled entries,
+       and the insert's slot select then wrote a later entry into two slots.
+       The ``refill_bound`` run rebuilds the first half of that trace and
+       passes before and after the change.
+   * - 510d030
+     - The top throttles the enqueue credits of a port whose partition takes
+       inserts slowly above 5/8 of capacity, so the entries that wait for its
+       search wait at the sender (see Enqueue lanes and port arbiter).
+     - The ``order_full`` run, which failed on seeds 1 to 8. On seed 1 rank
+       8,915 of port 3 waited in its lane and the input buffer while nine
+       larger ranks left.
+   * - 00b2b1a
+     - The macro write data is chosen from the registered split write valids
+       and macros alone, off the port grant chain. The macros are written as
+       before, and the bench logs are the same.
+     - Setup at SS in the routed partition of the RTL above, which missed by
+       82 ps after the eco stage on 65 endpoints, all SRAM write data and
+       the forwarding register behind it.
+
+With every change above, the flow's synthesis of the partition gives 103,653
+cells and 13,967 registers (commit 00b2b1a, ``runs/layout-round-ten.rst``),
+against 103,014 and 13,898 at e3635a4.
 
 The mutant check reads the RTL through Yosys, whose written Verilog turned the
 variable part-select into a select that starts below bit 0 of a 32-bit value.

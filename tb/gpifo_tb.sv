@@ -2626,6 +2626,92 @@ module gpifo_tb;
     check_scratches();
   endtask
 
+  // INTAKE ABOVE 60% OF CAPACITY
+  // Ports 0 and 2 take two distinct ranks (1000 or 2000, drawn per entry), ports 1 and 3
+  // uniform random ranks over 0 to 65535. The egress stays stalled. From the cycle each port
+  // holds SUSTAINED entries at the pins, the bench records the cycle at which it first holds
+  // each further count, and the longest run of cycles in which it took no entry.
+  int intake_at [4][CAPACITY+1];
+  int intake_gap [4] = '{default: 0};
+  int intake_gap_held [4] = '{default: 0};
+  int intake_last [4] = '{default: 0};
+  int intake_seen [4] = '{default: 0};
+  int intake_slow [4] = '{default: 0};        // held count at the first wait over 100 cycles
+  bit intake_on = 1'b0;
+
+  always @(posedge clk)
+    if (intake_on)
+      for (int p = 0; p < 4; p++) begin
+        int count;
+        count = held_count(p);
+        if (count > intake_seen[p]) begin
+          for (int n = intake_seen[p] + 1; n <= count; n++)
+            intake_at[p][n] = cycle;
+          if (intake_seen[p] >= SUSTAINED && intake_seen[p] < CAPACITY && cycle - intake_last[p] > intake_gap[p]) begin
+            intake_gap[p] = cycle - intake_last[p];
+            intake_gap_held[p] = intake_seen[p];
+          end
+          if (intake_seen[p] >= SUSTAINED && intake_slow[p] == 0 && cycle - intake_last[p] > 100)
+            intake_slow[p] = intake_seen[p];
+          intake_seen[p] = count;
+          intake_last[p] = cycle;
+        end
+      end
+
+  task automatic run_intake();
+    int limit = 3000000;
+    int bands [5];
+    void'($value$plusargs("intake_limit=%d", limit));
+    watchdog_cycles = limit + 100000;
+    start_up(30.0);
+    for (int b = 0; b <= 4; b++)
+      bands[b] = b == 0 ? SUSTAINED : (b == 4 ? CAPACITY : CAPACITY * (6 + b) / 10);
+    intake_on = 1'b1;
+    while (cycle < limit) begin
+      bit all_full = 1'b1;
+      @(negedge clk);
+      for (int p = 0; p < 4; p++) begin
+        while (pend[p].size() < 4)
+          pend[p].push_back(p % 2 == 0 ? ($urandom_range(1) ? 16'd2000 : 16'd1000) : 16'($urandom()));
+        if (intake_seen[p] < CAPACITY)
+          all_full = 1'b0;
+      end
+      if (all_full)
+        break;
+      if (cycle % 100000 == 0)
+        $display("intake cycle %0d held %0d %0d %0d %0d", cycle, intake_seen[0], intake_seen[1], intake_seen[2], intake_seen[3]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      string line = $sformatf("intake port %0d (%s):", p, p % 2 == 0 ? "two ranks" : "random ranks");
+      for (int b = 0; b < 4; b++) begin
+        if (intake_seen[p] >= bands[b + 1]) begin
+          int span = intake_at[p][bands[b + 1]] - intake_at[p][bands[b]];
+          line = {line, $sformatf(" %0d-%0d: %0d cycles %.5f/cycle;", bands[b], bands[b + 1], span,
+                                  real'(bands[b + 1] - bands[b]) / real'(span))};
+        end else if (intake_seen[p] > bands[b]) begin
+          line = {line, $sformatf(" %0d-%0d: stopped at %0d after %0d cycles;", bands[b], bands[b + 1],
+                                  intake_seen[p], cycle - intake_at[p][bands[b]])};
+        end
+      end
+      if (intake_seen[p] >= SUSTAINED)
+        line = {line, $sformatf(" longest wait below capacity %0d cycles after %0d held, last wait %0d cycles",
+                                intake_gap[p], intake_gap_held[p], cycle - intake_last[p])};
+      $display("%s", line);
+      if (intake_seen[p] >= CAPACITY) begin
+        $display("FIGURE intake_port%0d_cycles_60_to_100 %0d", p, intake_at[p][CAPACITY] - intake_at[p][SUSTAINED]);
+        $display("FIGURE intake_port%0d_rate_60_to_100 %.5f", p,
+                 real'(CAPACITY - SUSTAINED) / real'(intake_at[p][CAPACITY] - intake_at[p][SUSTAINED]));
+        $display("FIGURE intake_port%0d_longest_wait %0d", p, intake_gap[p]);
+        $display("FIGURE intake_port%0d_first_wait_over_100_at %0d", p, intake_slow[p]);
+      end
+      else
+        $display("FIGURE intake_port%0d_held_at_limit %0d", p, intake_seen[p]);
+    end
+    intake_on = 1'b0;
+    for (int p = 0; p < 4; p++)
+      pend[p].delete();
+  endtask
+
   // RUN SELECTION
   // A sign-off run can play a second part after the first (+then=NAME), because that bench
   // takes twelve runs. Each part starts from its own reset and stimulus.
@@ -2653,6 +2739,7 @@ module gpifo_tb;
       "reset_both":    run_reset_both();
       "ring":          run_ring();
       "reset_capture": run_reset_capture();
+      "intake":        run_intake();
       default:         fail($sformatf("unknown test %s", name));
     endcase
   endtask
