@@ -13,10 +13,26 @@ proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
+# PENDING ROWS
+# A miss listed in signoff/pending as LEVEL_NAME is reported and not counted,
+# and a listed item that passes fails, so that its row is taken out.
+set listed {}
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] "\n"] {
+    lappend listed [lindex [split $line "\t "] 0]
+  }
+  close $channel
+}
+
 proc judge {name value pass limit} {
+  set key "$::env(LEVEL)_$name"
   set verdict [expr {$pass ? "pass" : "FAIL"}]
-  puts [format "check_floorplan: %-4s %-28s %-14s %s" $verdict $name $value $limit]
-  if {!$pass} {
+  if {$key in $::listed} {
+    set verdict [expr {$pass ? "FAIL" : "listed"}]
+  }
+  puts [format "check_floorplan: %-6s %-28s %-14s %s" $verdict $name $value $limit]
+  if {$verdict eq "FAIL"} {
     incr ::failures
   }
 }
