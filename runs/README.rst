@@ -52,4 +52,7 @@ signoff-e9d6a6c (part)     e9d6a6c   sign-off      +13.5      0         +16.2   
 signoff-e9d6a6c-top        e9d6a6c   sign-off      +31.1      0         +1.7     --        0      197,523 die
 signoff-44ec56f (part)     44ec56f   sign-off      +13.5      0         +16.2    --        0      44,790 die
 signoff-44ec56f-top        44ec56f   sign-off      +31.1      0         +1.7     --        0      197,523 die
+layout-round-ten (first)   ca4533e   eco           -82.0      -1.41     +11.3    --        0      44,790 core
+layout-round-ten (part)    00b2b1a   eco           +3.8       0         +7.8     --        0      44,790 core
+layout-round-ten (top)     00b2b1a   eco           +14.5      0         +9.0     --        0      197,520 die
 =========================  ========  ============  =========  ========  =======  ========  =====  ==================
