@@ -19,6 +19,7 @@ module gpifo_enq
   input  logic                    evict_valid,
   input  logic [RANK_W-1:0]       evict_rank,
   input  logic                    evict_redirect,
+  input  logic                    evict_spill,
   input  logic                    evict_allow,
   output logic                    evict_accept,
   output logic [SUBLIST_ID_W-1:0] evict_id,
@@ -40,6 +41,7 @@ module gpifo_enq
   output logic                    join_candidate,
   output logic                    join_hold,
   output logic                    join_load,
+  output logic                    join_wait,
 
   input  logic                    split_idle,
   input  logic                    split_busy,
@@ -206,12 +208,14 @@ module gpifo_enq
   // Rule 2: an accepted eviction lowers the lowest pivot to its rank in the next cycle, before
   // its write reaches the banks. R6: a full lowest sublist, or none, opens a free ID for it.
   assign drop0_ok = slot_valid[0] && slot_count[0] < 6'd32;
-  // An eviction taken against the sublist that a refill has just removed can rank below the new
-  // lowest pivot. It joins the refill buffer instead, because the next sublist is refilled later
-  // and it would then leave behind the refilled entries.
+  // During a refill an eviction below the lowest pivot joins the refill buffer instead, because
+  // the next sublist is refilled later and the eviction would then leave behind the refilled
+  // entries. This covers a full front's eviction and one that a grant leaves behind. A spill from
+  // a full buffer is the exception and goes into the array.
   logic evict_low;
 
-  assign evict_low = evict_valid && refill_active && (!slot_valid[0] || evict_rank < slot_pivot[0]);
+  assign evict_low = evict_valid && refill_active && !evict_spill
+                     && (!slot_valid[0] || evict_rank < slot_pivot[0]);
   assign evict_join = evict_low && !(route_valid && route_dest == DEST_BUFFER);
 
   // An entry evicted because it ranks above the lowest pivot can find a new lowest sublist below
@@ -323,14 +327,19 @@ module gpifo_enq
   assign to_neighbour = |(onehot & move_neighbour) || (|(onehot & split_hit) && (op_move_up == redirect_high));
 
   // R2: ranks at or above the refilled pivot and above the last appended entry join the buffer.
-  assign decide_join = (!any_match && refill_active && match_entry.rank >= refill_kept_pivot
-                        && (!refill_appended_any || match_entry.rank > refill_last_rank))
-                       || (any_match && sel_slot0 && op_remove);
+  // A spill waiting in the eviction register stands in for the lowest pivot, so a rank at or
+  // above it goes to the front and the write-time check sends it after the spill.
+  logic below_spill;
+  logic may_join;
+
+  assign below_spill = !(evict_valid && evict_spill) || match_entry.rank < evict_rank;
+  assign may_join = refill_active && !any_match && below_spill && match_entry.rank >= refill_kept_pivot
+                    && (!refill_appended_any || match_entry.rank > refill_last_rank);
+  assign decide_join = may_join || (any_match && sel_slot0 && op_remove);
   logic match_join;
 
-  assign match_join = match_valid && refill_active && refill_room && !any_match
-                      && match_entry.rank >= refill_kept_pivot
-                      && (!refill_appended_any || match_entry.rank > refill_last_rank);
+  assign match_join = match_valid && refill_room && may_join;
+  assign join_wait = match_valid && !refill_room && may_join;
   assign join_candidate = match_join || evict_low;
   assign join_hold = (match_join && match_entry.rank <= refill_append_bound) || evict_low;
 

@@ -17,13 +17,15 @@ module gpifo_front
   input  logic [RANK_W-1:0] join_pivot,          // refill's join bound
   input  logic              join_appended,
   input  logic [RANK_W-1:0] join_last_rank,
-  input  logic              join_room,
   output logic              join_hold,
 
   output logic              evict_valid,
   output entry_t            evict_entry,
   output logic              evict_redirect,
+  output logic              evict_spill,
   input  logic              evict_accept,
+  input  logic              spill_load,          // refill buffer's largest entry takes the register
+  input  entry_t            spill_entry,
 
   input  logic              pop_ready,
   output logic              pop,
@@ -57,12 +59,12 @@ module gpifo_front
   assign above_pivot = lowest_valid && insert_entry.rank > lowest_rank;
 
   // While a refill is in flight the lowest pivot is the next sublist's, so an entry routed here
-  // before the grant is also held to the refill's join bound. One that meets it leaves as an
-  // eviction and joins the refill buffer, and the appends wait for it.
+  // before the grant or before the last drop of the join bound is also held to that bound. One
+  // that meets it leaves as an eviction and joins the refill buffer, and the appends wait for it.
   assign joins_refill = refill_busy && insert_entry.rank >= join_pivot
                         && (!join_appended || insert_entry.rank > join_last_rank);
   assign above_lowest = above_pivot || joins_refill;
-  assign join_hold = insert_valid && joins_refill && join_room;
+  assign join_hold = insert_valid && joins_refill;
   assign evict_free = !evict_valid || evict_accept;
 
   // INSERT POSITION
@@ -98,31 +100,41 @@ module gpifo_front
   assign redirect_now = insert_valid && above_lowest;
   assign overflow_now = insert_valid && !above_lowest && full_after_pop;
 
-  // R3: while a refill is in flight the front never evicts, so an insert into a full front waits.
   always_comb begin
     insert_taken = 1'b0;
     write_insert = 1'b0;
-    if (redirect_now)
-      insert_taken = evict_free && (!joins_refill || join_room);
-    else if (overflow_now)
-      insert_taken = evict_free && !refill_busy;
+    if (redirect_now || overflow_now)
+      insert_taken = evict_free;
     else if (insert_valid)
       insert_taken = 1'b1;
     write_insert = insert_taken && !redirect_now && !(overflow_now && shifted_below[S-1]);
   end
 
   // EVICTION REGISTER
+  // A spill from a full refill buffer is loaded only while the register is held or no insert
+  // waits, so it never meets an eviction of the front. It stands in for the lowest pivot like a
+  // full front's eviction. Its mark lapses when the refill ends, and an eviction that a new grant
+  // leaves behind then joins the new buffer.
   always_ff @(posedge clk) begin
     if (!rst_n)
       evict_valid <= 1'b0;
+    else if (spill_load)
+      evict_valid <= 1'b1;
     else if (evict_free)
       evict_valid <= insert_taken && (redirect_now || overflow_now);
   end
 
   always_ff @(posedge clk) begin
-    if (evict_free && insert_taken && (redirect_now || overflow_now)) begin
+    if (spill_load) begin
+      evict_redirect <= 1'b0;
+      evict_spill <= 1'b1;
+      evict_entry <= spill_entry;
+    end else if (evict_free && insert_taken && (redirect_now || overflow_now)) begin
       evict_redirect <= redirect_now;
+      evict_spill <= 1'b0;
       evict_entry <= (redirect_now || shifted_below[S-1]) ? insert_entry : shifted[S-1];
+    end else if (!refill_busy) begin
+      evict_spill <= 1'b0;
     end
   end
 

@@ -102,10 +102,12 @@ module gpifo_part
   logic                    refill_room;
   logic                    refill_front_low;
   logic [RANK_W-1:0]       refill_append_bound;
-  logic                    refill_evict_room;
+  logic                    refill_spill_load;
+  entry_t                  refill_spill_entry;
   logic                    join_candidate;
   logic                    join_hold;
   logic                    join_load;
+  logic                    join_wait;
   logic                    split_idle;
   logic                    split_busy;
   logic [SUBLIST_ID_W-1:0] split_low_id;
@@ -138,6 +140,7 @@ module gpifo_part
   logic                    evict_valid;
   entry_t                  evict_entry;
   logic                    evict_redirect;
+  logic                    evict_spill;
 
   gpifo_enq u_enq (
     .clk                 (clk),
@@ -154,6 +157,7 @@ module gpifo_part
     .evict_valid         (evict_valid),
     .evict_rank          (evict_entry.rank),
     .evict_redirect      (evict_redirect),
+    .evict_spill         (evict_spill),
     .evict_allow         (evict_allow),
     .evict_accept        (evict_accept),
     .evict_id            (evict_id),
@@ -174,6 +178,7 @@ module gpifo_part
     .join_candidate      (join_candidate),
     .join_hold           (join_hold),
     .join_load           (join_load),
+    .join_wait           (join_wait),
     .split_idle          (split_idle),
     .split_busy          (split_busy),
     .split_low_id        (split_low_id),
@@ -231,12 +236,14 @@ module gpifo_part
     .join_pivot     (refill_kept_pivot),
     .join_appended  (refill_appended_any),
     .join_last_rank (refill_last_rank),
-    .join_room      (refill_evict_room),
     .join_hold      (front_join_hold),
     .evict_valid    (evict_valid),
     .evict_entry    (evict_entry),
     .evict_redirect (evict_redirect),
-    .evict_accept   (evict_accept || evict_join),
+    .evict_spill    (evict_spill),
+    .evict_accept   (evict_accept || (evict_join && refill_room)),
+    .spill_load     (refill_spill_load),
+    .spill_entry    (refill_spill_entry),
     .pop_ready      (pop_ready),
     .pop            (pop),
     .pop_entry      (pop_entry),
@@ -447,15 +454,19 @@ module gpifo_part
     .appended_any    (refill_appended_any),
     .last_rank       (refill_last_rank),
     .room            (refill_room),
-    .evict_room      (refill_evict_room),
     .join_candidate  (join_candidate || front_join_hold),
     .join_hold       (join_hold || front_join_hold),
     .append_bound    (refill_append_bound),
     .join_load       (join_load),
     .join_valid      (route_valid && route_dest == DEST_BUFFER),
     .join_entry      (route_entry),
+    .evict_valid     (evict_valid),
     .evict_join      (evict_join),
     .evict_entry     (evict_entry),
+    .join_wait       (join_wait),
+    .front_insert    (route_valid && route_dest == DEST_FRONT),
+    .spill_load      (refill_spill_load),
+    .spill_entry     (refill_spill_entry),
     .sublist_id      (refill_sublist),
     .sublist_pending (refill_pending),
     .read_mask       (refill_read_mask),

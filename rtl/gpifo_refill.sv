@@ -21,15 +21,19 @@ module gpifo_refill
   output logic                    appended_any,
   output logic [RANK_W-1:0]       last_rank,
   output logic                    room,
-  output logic                    evict_room,
   input  logic                    join_candidate,
   input  logic                    join_hold,
   output logic [RANK_W-1:0]       append_bound,
   input  logic                    join_load,
   input  logic                    join_valid,
   input  entry_t                  join_entry,
-  input  logic                    evict_join,
+  input  logic                    evict_valid,
+  input  logic                    evict_join,        // an eviction asks to join
   input  entry_t                  evict_entry,
+  input  logic                    join_wait,         // a join waits for room in the encode stage
+  input  logic                    front_insert,
+  output logic                    spill_load,
+  output entry_t                  spill_entry,
 
   output logic [SUBLIST_ID_W-1:0] sublist_id,
   input  logic                    sublist_pending,
@@ -65,10 +69,6 @@ module gpifo_refill
   assign want = !active && front_low;
   assign read_urgent = front_fill < 7'd32;
   assign room = reserved < 6'(B);
-
-  // A join through the eviction register is counted only when it enters the buffer, and one
-  // join from the route stage can be owed beside it, so the front sends one only below B - 2.
-  assign evict_room = reserved < 6'(B - 2);
   assign sublist_id = sublist_id_q;
 
   function automatic logic [7:0] words_of(input logic [1:0] first_bank, input logic [5:0] count);
@@ -183,10 +183,10 @@ module gpifo_refill
     if (!rst_n)
       join_held <= 1'b0;
     else
-      join_held <= join_valid || evict_join;
+      join_held <= join_valid || evict_take;
     if (join_valid)
       join_held_entry <= join_entry;
-    else if (evict_join)
+    else if (evict_take)
       join_held_entry <= evict_entry;
   end
 
@@ -314,6 +314,30 @@ module gpifo_refill
     end
   end
 
+  // OVERFLOW
+  // The front and the buffer overflow as one sorted sequence. With the buffer full, a joining
+  // eviction goes in and the buffer's largest entry takes the eviction register and leaves into
+  // the pivot array, or the eviction itself leaves when it ranks above every buffer entry. A join
+  // waiting in the encode stage spills the largest entry as well while the front has no room for
+  // appends, once the eviction register and the front's insert are free. A spill waits until the
+  // whole sublist and every owed join are in the buffer, so that it is the largest entry that the
+  // refill will hold.
+  logic whole;
+  logic evict_take;
+  logic front_full;
+  logic spill_self;
+  logic buffer_spill;
+
+  assign whole = active && !draining && loaded == entry_count && buffer_fill == 6'(B)
+                 && !join_held && !join_valid;
+  assign front_full = front_fill >= 7'(FRONT_SLOTS - 1);
+  assign spill_self = evict_entry.rank > buffer[B-1].rank;
+  assign evict_take = evict_join && (room || (whole && !spill_self));
+  assign spill_load = whole && ((evict_join && !room)
+                                || (join_wait && front_full && !evict_valid && !front_insert));
+  assign spill_entry = (evict_join && spill_self) ? evict_entry : buffer[B-1];
+  assign buffer_spill = spill_load && !(evict_join && spill_self);
+
   // CONTROL
   logic done;
 
@@ -352,22 +376,29 @@ module gpifo_refill
           released <= 1'b1;
         if (appending)
           appended_any <= 1'b1;
-        reserved <= reserved + 6'(join_load) + 6'(evict_join) - 6'(append_count);
+        reserved <= reserved + 6'(join_load) + 6'(evict_take) - 6'(append_count) - 6'(buffer_spill);
         if (done)
           active <= 1'b0;
       end
       buffer_fill <= buffer_fill + 6'(group_valid[0]) + 6'(group_valid[1]) + 6'(group_valid[2])
-                     + 6'(group_valid[3]) - 6'(append_count);
+                     + 6'(group_valid[3]) - 6'(append_count) - 6'(buffer_spill);
     end
   end
 
+  // The front's last entry can join the buffer, so the join bound drops to every entry that
+  // joins through the eviction register. A rank between it and the old bound would otherwise be
+  // written into the front and leave ahead of it. Appends wait for such a join.
   always_ff @(posedge clk) begin
     if (grant) begin
       entry_count <= grant_count;
       kept_pivot <= grant_pivot;
+    end else if (evict_take && evict_entry.rank < kept_pivot) begin
+      kept_pivot <= evict_entry.rank;
     end
     if (appending)
       last_rank <= append_entries[2'(append_count - 3'd1)].rank;
+    else if (evict_take && appended_any && evict_entry.rank < last_rank)
+      last_rank <= evict_entry.rank;
   end
 
 endmodule
