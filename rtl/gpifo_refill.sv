@@ -169,6 +169,7 @@ module gpifo_refill
   logic [3:0] group_valid;
   logic       join_held;
   entry_t     join_held_entry;
+  logic       evict_take;                     // the waiting eviction enters the join register
 
   assign take_word = !join_held && word_count != 2'd0;
 
@@ -323,7 +324,6 @@ module gpifo_refill
   // whole sublist and every owed join are in the buffer, so that it is the largest entry that the
   // refill will hold.
   logic whole;
-  logic evict_take;
   logic front_full;
   logic spill_self;
   logic buffer_spill;
