@@ -62,20 +62,23 @@ First review
        one waits for the front behind a redirected eviction, and the egress
        drains the front): pass. It does not reach a refill grant while that
        rank waits, because the split engine claims the full sublist first, so
-       the front's join-rule check during a refill is not yet shown.
+       the front's join-rule check is not yet shown for an entry that waited
+       across a grant.
    * - R3
      - A refill overruns the front. With ``deq_ready`` low, inserts fill the
        front while 32 entries wait in the buffer, an overflow sends 130 back to
        a sublist while 131 is still in the buffer, and 131 leaves first.
      - serious
-     - Not as planned, and not met. The front never evicts during a refill,
-       and an insert into a full front waits for a pop with every entry
-       behind it. With the egress stalled a port stops far below capacity, and
-       the held-back entries are overtaken once the egress resumes.
-     - ``refill_stall``: FAIL on seed 1 (port 1 leaves 27 of 80 falling
-       ranks unsent, and rank 37,180 is overtaken by nine larger ranks) and
-       on 10 of seeds 1 to 16 (RTL of 00b2b1a). ``stall`` and ``refill``: pass. The planned overflow is
-       listed under "Rules not met" in the specification.
+     - Fixed (commit 87ef302). The front and the refill buffer overflow as
+       one sorted sequence. A full front evicts its last entry during a
+       refill, the eviction joins the buffer, and the refill's join bound
+       drops to its rank. A full buffer spills its largest entry into the
+       pivot array as a full front's eviction, and a waiting spill stands in
+       for the lowest pivot.
+     - ``refill_stall`` (falling ranks below every held entry into a full
+       front during a refill, the egress stalled): pass, and on seeds 1 to
+       16 (RTL of ba7aeca). On 00b2b1a it failed on 10 of them. ``stall`` and
+       ``refill``: pass.
    * - R4
      - A refill takes a sublist under split. The split writes half of it to a
        new ID that the refill has already read, so 16 entries leave twice, and
@@ -237,9 +240,7 @@ design as built handles them as follows.
        pass on seeds 1 to 16. From 65 sublists on, every sublist can hold 31
        or 32 entries with places still free, and no move finds room: at
        ``SUBLISTS`` = 176 the ``fill_low`` run (``make -f tb/bench.mk
-       bench-176``) stops at 5,457 of 5,632 entries. A refill with the egress
-       stalled also stops a port far below capacity, whatever room the
-       sublists have (``refill_stall``: FAIL, see R3).
+       bench-176``) stops at 5,457 of 5,632 entries.
    * - S2
      - The front is full and evicts rank 300 while the lowest sublist (pivot
        500) cannot take it yet. A pop makes room, rank 400 is compared with

@@ -100,24 +100,22 @@ that would join the buffer leaves as an eviction and joins through the join
 register, and the appends wait while it is in the route register or the
 eviction register. This covers an entry that was sent to the front before the
 grant and waited in the route register across it, for example behind an
-eviction held for a full lowest sublist. Such an eviction is counted against
-the buffer only when it enters, and one join from the route stage can be owed
-beside it, so the front sends one only while the buffer and the entries owed to
-it hold at most 37. Otherwise the entry waits in the route register and the
-appends go on.
+eviction held for a full lowest sublist, and an entry that was sent to the
+front before the refill's join bound dropped. The front sends such a join
+whatever the buffer holds, because a full buffer makes room by a spill (see
+Refill path).
 
 The insert's slot select assumes a sorted front. It writes the entry into every
 slot whose left neighbour ranks at or below it and whose own entry ranks above
 it, which is exactly one slot while the front is sorted. The checks above keep
 the front sorted, so the select never sees an unsorted front.
 
-When an insert finds the front full and no refill is in flight, the larger of
-the new entry and the last slot leaves as an eviction. While a refill is in
-flight the front never evicts, and an insert into a full front waits in the
-route register until a pop makes room. The plan had the front and the refill
-buffer overflow as one sequence instead (see Rules not met).
+When an insert finds the front full, the larger of the new entry and the last
+slot leaves as an eviction. This holds during a refill as well, and the front
+and the refill buffer then overflow as one sorted sequence (see Refill path).
 
-The eviction register holds one entry. The pivot array accepts it while the
+The eviction register holds one entry, and it also carries the refill
+buffer's spills into the pivot array. The pivot array accepts it while the
 insert queue holds at most 10 entries and the split engine's hold queue at most
 four, and an accepted eviction lowers the lowest pivot in the next cycle, before
 its write reaches the banks. It joins the lowest sublist when that has room,
@@ -139,13 +137,14 @@ Before this change an eviction named its sublist only when no ID was free, so
 with free IDs nothing split the sublist, the eviction was held for good and the
 port stopped taking entries.
 
-A waiting eviction can be left behind by a refill grant. While a refill is in
-flight, an eviction that ranks below the new lowest pivot, or finds no sublist
-at all, joins the refill buffer through the join register instead of the next
-sublist (commit c32b875). Taken into the next sublist, it would leave after the
-refilled entries above it. The refill then uses the lower of its own pivot and
-that rank for the join rule, and appends and joins from the route stage wait
-until the eviction is in the buffer.
+While a refill is in flight, an eviction that ranks below the lowest pivot, or
+finds no sublist at all, joins the refill buffer through the join register
+instead of the next sublist (commit c32b875). This is the case of a full
+front's eviction during a refill, and of an eviction that waited across a
+refill grant. Taken into the next sublist, it would leave after the refilled
+entries above it. Appends and joins from the route stage wait until the
+eviction is in the buffer. A spill from the refill buffer is the one eviction
+below the lowest pivot that goes into the array (see Refill path).
 
 An insert at or after the front's last entry, or into a front of at most one
 entry, lands on the first slot of a same-cycle append. The insert is written
@@ -255,12 +254,45 @@ entries in eight cycles, and the front ran empty.
 
 From the grant until the buffer is empty, the following holds:
 
-* An arriving rank at or above the refilled pivot and above the last appended
+* An arriving rank at or above the join bound and above the last appended
   entry joins the buffer. A rank that matched the lowest sublist in the cycle
   of the grant joins as well.
 * A joining rank is registered and goes into the buffer alone in its cycle. It
   waits while the buffer and the entries owed to it reach 40.
 * Any other rank takes its sorted slot in the front.
+
+The join bound is the refilled pivot, or the rank of an eviction that waited
+across the grant when that is lower. The front and the buffer overflow as one
+sorted sequence, in which every front entry ranks at or below every buffer
+entry and every buffer entry at or below the lowest pivot. A full front evicts
+its last entry during a refill as at any other time, and the eviction joins
+the buffer (see Front). The join bound and the last appended rank then drop to
+the rank of that entry, or of any other eviction that joins below them, so a
+later rank above it joins the buffer instead of entering the front ahead of
+it. An entry routed to the front before the drop is caught by the front's
+write-time check.
+
+A full buffer makes room by a spill of its largest entry into the pivot
+array:
+
+* A joining eviction goes into the buffer, and the largest buffer entry takes
+  the eviction register in the same cycle. An eviction that ranks above every
+  buffer entry stays in the register and is the spill itself.
+* A join that waits for room in the encode stage spills the largest entry
+  when the front holds 63 entries or more and neither the eviction register
+  nor a front insert is occupied. With room in the front, the appends make
+  room instead.
+
+A spill waits until the whole sublist and every owed join are in the buffer,
+so it is the largest entry that the refill will hold. It then enters the pivot
+array like a full front's eviction. It joins the lowest sublist and lowers its
+pivot, or opens a new lowest sublist from a free ID, or with no ID free waits
+and makes the lowest sublist the split engine's waiting candidate. While it
+waits, its rank stands in for the lowest pivot both in the front's write-time
+check and in the join rule, so a rank at or above it goes to the front and
+the check sends it into the array after the spill. A spill is marked as such
+only while its refill lasts. An eviction that a later grant leaves behind
+joins that refill's buffer.
 
 The plan read all rows in one cycle, sorted rows of eight and appended eight a
 cycle. The refill path as built appends four a cycle, which the 47 entries
@@ -572,8 +604,9 @@ Hazard rules
 
 The rules below keep the order and the entry count right when operations meet.
 Each is exercised by a directed bench run listed in "Gironde-PIFO design
-review", except the eviction behind a refill, the eviction into the second
-sublist and the extra inserts of a split, which no directed run targets yet.
+review", except an eviction that waited across a refill grant, the eviction
+into the second sublist and the extra inserts of a split, which no directed run
+targets yet.
 
 * **Search correction.** A pivot written while ranks are in either search stage
   is compared with them in the same cycle, and the match vector shifts with the
@@ -590,15 +623,18 @@ sublist and the extra inserts of a split, which no directed run targets yet.
 * **Ownership by ID.** Splits and refills hold their sublist's ID as described
   above, and a split claims only with its destination secured.
 * **Refill join.** The join rule of the refill path applies from the grant, not
-  from the first append, and compares with the refilled pivot.
+  from the first append, and compares with the join bound, which starts at
+  the refilled pivot.
 * **Refill append race.** An append waits in any cycle in which a rank that may
   join the buffer is in the encode stage or the route register, or anything is
   merged into the buffer.
-* **Eviction behind a refill.** An eviction that a refill grant leaves below
-  the new lowest pivot joins the refill buffer, and the refill's join bound
-  drops to its rank.
-* **Front full during a refill.** The front never evicts while a refill is in
-  flight, and an insert into a full front waits for a pop.
+* **Eviction during a refill.** An eviction below the lowest pivot during a
+  refill, from a full front or left behind by the grant, joins the refill
+  buffer, and the refill's join bound drops to its rank.
+* **Refill overflow.** A full refill buffer spills its largest entry into the
+  pivot array as a full front's eviction, once the whole sublist and every
+  owed join are in the buffer. A waiting spill stands in for the lowest pivot
+  in the write-time check and in the join rule.
 * **Eviction.** An eviction lowers the lowest sublist's pivot to its rank, or
   opens a sublist when none exists or the lowest is full.
 * **Eviction above the lowest pivot.** An entry evicted because it ranks above
@@ -623,23 +659,12 @@ sublist and the extra inserts of a split, which no directed run targets yet.
 Rules not met
 -------------
 
-The RTL of commit 00b2b1a does not meet the rules below. The figures come from
-the bench of the same tree, on seed 1 unless other seeds are named. Runs over
-many seeds start every register and memory from the seed's random values, as
-the bench's makefile does, and sign-off runs seed 1 alone.
+The RTL of commit ba7aeca does not meet the rules below. The figures come from
+the bench of commit 00b2b1a, on seed 1 unless other seeds are named, and the
+bench of ba7aeca gives the same figures on seeds 1 to 16. Runs over many seeds
+start every register and memory from the seed's random values, as the bench's
+makefile does, and sign-off runs seed 1 alone.
 
-* **Refill overflow (R3).** The front and the refill buffer do not overflow
-  as one sorted sequence. While a refill is in flight the front never evicts,
-  so an insert into a full front waits in the route register, and every entry
-  behind it waits, until a pop makes room. With the egress stalled a port then
-  stops far below capacity, which breaks the capacity rule. When the egress
-  resumes, the held-back entries enter the front one per pop, so larger ranks
-  keep leaving ahead of entries that have waited far longer than the order
-  window. The ``refill_stall`` part shows both and fails on 10 of seeds 1 to
-  16 (it passes on 4, 6, 7, 10, 11 and 16). On seed 1 port 1 leaves 27 of its
-  80 falling ranks unsent after 1,000 cycles and 32 in the lanes, and rank
-  37,180 is overtaken by nine larger ranks, the last 38,650. The sign-off run
-  ``test=bottom,then=refill_stall`` fails for this reason.
 * **Throughput.** The sustained workload loses 4,900 slots per million on the
   worst port on seed 1, within the limit of 5,000 and far from our target of
   1,000. Over seeds 1 to 32 the mean is 5,655 and 19 seeds are above the limit,
@@ -662,7 +687,10 @@ the bench's makefile does, and sign-off runs seed 1 alone.
 
 The front's write-time check during a refill (commit 6e63ab5, see Front) was
 made for a trace in which an entry was handed out twice. No bench run
-reproduces that trace, so no run shows the check at work.
+reproduces that trace. The check also catches a rank that was sent to the
+front before the join bound dropped, and traces of seeds 1 to 16 show it at
+work a few times: once in ``reset_ring`` on seed 1, and in the ``stall`` part
+on seeds 2 and 5.
 
 A trace of the workload on the RTL of e3635a4, seed 1, while its ranks still
 rose from 0 into 65,535, found 354 lost cycles in 91 waits over the four ports,
@@ -1356,10 +1384,20 @@ The freeze stays declared. These changes to ``rtl/`` were made after it:
      - Setup at SS in the routed partition of the RTL above, which missed by
        82 ps after the eco stage on 65 endpoints, all SRAM write data and
        the forwarding register behind it.
+   * - 87ef302, ba7aeca
+     - During a refill a full front evicts its last entry, which joins the
+       refill buffer and drops the join bound to its rank. A full buffer
+       spills its largest entry into the pivot array as a full front's
+       eviction (see Refill path). It adds one register.
+     - The ``refill_stall`` run, which failed on 10 of seeds 1 to 16, and the
+       sign-off run ``test=bottom,then=refill_stall`` on seed 1. On seed 1
+       port 1 left 27 of its 80 falling ranks unsent with the egress stalled,
+       and rank 37,180 was overtaken by nine larger ranks once it resumed.
 
-With every change above, the flow's synthesis of the partition gives 103,653
-cells and 13,967 registers (commit 00b2b1a, ``runs/layout-round-ten.rst``),
-against 103,014 and 13,898 at e3635a4.
+The flow's synthesis of the partition gives 103,653 cells and 13,967 registers
+at 00b2b1a (``runs/layout-round-ten.rst``), against 103,014 and 13,898 at
+e3635a4. At ba7aeca it gives 103,129 cells and 13,968 registers, with the same
+estimated setup slack of +11 ps as 00b2b1a. That RTL has not been placed.
 
 The mutant check reads the RTL through Yosys, whose written Verilog turned the
 variable part-select into a select that starts below bit 0 of a 32-bit value.
