@@ -867,6 +867,7 @@ module gpifo_enq
   logic chosen_chain;                            // a step of a chain towards room
   logic chosen_chain_up;                         // that step moves entries upwards
   logic after_chain;                             // moves for waits since a chain step
+  logic chosen_aside;                            // an insert or eviction waits elsewhere
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
@@ -878,6 +879,7 @@ module gpifo_enq
     chosen_wait <= wait_target != '0 && (direct_room || chain_pick != '0);
     chosen_chain <= wait_target != '0 && !direct_room && chain_pick != '0;
     chosen_chain_up <= chain_pick_up;
+    chosen_aside <= wait_target != '0 && !direct_room;
     if (!rst_n)
       after_chain <= 1'b0;
     else if (split_claim)
@@ -994,7 +996,11 @@ module gpifo_enq
   // lowest one as soon as the refill is granted.
   assign bottom_claim = chosen[0] || chosen[1] || (split_claim_mode == MODE_DOWN && chosen[2]);
 
+  // direct_room sees a new free ID a cycle late, so a choice made before it, such as a chain
+  // step, would spend that ID on a split of some other sublist while the wait goes on. Such a
+  // claim waits for the next choice, which names the waiting sublist.
   assign split_claim = split_idle && candidate_any && candidate_rows && claim_ok && (!array_changed || split_changed) && !op_open_bottom
+                       && !(chosen_aside && free_wait)
                        && !op_open_top && !(chosen[0] && op_remove) && !(split_back_busy && (candidate_id == split_back_low_id || candidate_id == split_back_high_id))
                        && !(refill_front_low && bottom_claim);
   assign split_claim_id = candidate_id;
