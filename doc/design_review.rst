@@ -6,7 +6,7 @@ concrete cases through its own rules: area and pin counts against the
 floorplan, timing budgets across the boundary, the clock and power plans, and
 the design's hazards. Every row below is a fault that could be shown with its
 failing case. R1 to R12 came from the first reading, and S1 to S5 from a second
-reading of the plan after those fixes. F1 and F2 were found in the RTL by
+reading of the plan after those fixes. F1 to F3 were found in the RTL by
 simulation. The fixes are part of "Gironde-PIFO specification" and
 "Gironde-PIFO interface".
 
@@ -295,8 +295,8 @@ design as built handles them as follows.
 Found in simulation
 -------------------
 
-The RTL stress test found these faults in the partition's RTL after both
-readings of the plan.
+The RTL stress test found F1 and F2 in the partition's RTL after both
+readings of the plan, and a sign-off run on a further seed found F3.
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +338,21 @@ readings of the plan.
        fill of 85% and 1 to 8 at 95% then clean, every run reaching capacity
        in its bottom phase, and clean again at 0276078. No bench run is shown
        to reach the case.
+   * - F3
+     - An insert waits for a full sublist near capacity, no ID is free, and a
+       chain of moves runs towards room. A refill frees an ID, and in that
+       cycle the choice still names the chain's next mover, whose claim takes
+       the ID for a split. The waiting sublist stays full until the chain
+       ends, and every entry in the input buffer waits with it.
+     - serious
+     - Fixed. While something waits, a claim whose choice does not name the
+       waiting sublist is not made while an ID is free (commit 75dbe6d).
+     - ``capacity`` then ``order_full`` on the RTL of 75dbe6d: pass, and on
+       seeds 1 to 64. On the RTL of 00b2b1a seed 5 failed, where an insert
+       waited 122 cycles and rank 1,679 behind it saw nine larger ranks
+       leave. The throttle at the top (specification, Enqueue lanes and port
+       arbiter) does not cover the case, because it bounds how many entries
+       wait behind the search and not for how long.
 
 Without a fault
 ---------------

@@ -487,6 +487,17 @@ the chain's room, never into its other neighbour (commit e3635a4); before,
 a step took whichever neighbour had more room and could send the entries
 away from the wait.
 
+A chain ends as soon as an ID is free, because the waiting sublist can then be
+split. The choice learns that the waiting sublist can be split or moved at once
+a cycle late, so in the cycle in which a refill frees an ID it may still name
+the chain's next mover, which would take the ID. While something waits, a
+claim whose choice does not name the waiting sublist is therefore not made
+while an ID is free, and the waiting sublist is claimed two cycles later
+(commit 75dbe6d). The chain's own search is registered over two more cycles,
+so a step claimed two or three cycles after a refill grant, a new lowest
+sublist or a split below the step names the sublist next to the one it meant,
+and moves entries between two sublists that may both have room.
+
 Two waits pull room from the farthest sublist of 30 or fewer instead, once no
 sublist holds 24 or fewer (commit e3635a4):
 
@@ -623,8 +634,9 @@ sublist and the extra inserts of a split, which no directed run targets yet.
 Rules not met
 -------------
 
-The RTL of commit 00b2b1a does not meet the rules below. The figures come from
-the bench of the same tree, on seed 1 unless other seeds are named. Runs over
+The RTL of commit 75dbe6d does not meet the rules below. The figures come from
+the bench on the RTL of 00b2b1a, on seed 1 unless other seeds are named, and
+75dbe6d changes none of them outside the ``order_full`` part. Runs over
 many seeds start every register and memory from the seed's random values, as
 the bench's makefile does, and sign-off runs seed 1 alone.
 
@@ -644,12 +656,15 @@ the bench's makefile does, and sign-off runs seed 1 alone.
   worst port on seed 1, within the limit of 5,000 and far from our target of
   1,000. Over seeds 1 to 32 the mean is 5,655 and 19 seeds are above the limit,
   the most 9,050 on seed 7 (R5, R7).
-* **Order window near capacity.** The ``order_full`` part passes alone on
-  seeds 1 to 16. Played after the capacity part, as in the sign-off run
-  ``test=capacity,then=order_full``, it fails on seed 5 of 1 to 16: rank 1,679
-  of port 0, enqueued at cycle 14,866, is overtaken by nine larger ranks, the
-  last 4,899. The throttle's trigger and its limit of two entries ahead of the
-  search were set on that part alone (see Enqueue lanes and port arbiter).
+* **Order window near capacity.** Nothing bounds how long the search waits
+  for a full sublist near capacity, and the throttle bounds only how many
+  entries wait behind it (see Enqueue lanes and port arbiter). The order
+  window there holds by margin, not by design. The ``order_full`` part passes
+  alone and in the sign-off run ``test=capacity,then=order_full`` on seeds 1
+  to 64, and over seeds 1 to 32 of both runs no entry left the search later
+  than 102 cycles after its pin, against the window of 128. The throttle's
+  trigger and its limit of two entries ahead of the search were set on this
+  part alone.
 * **Capacity above 64 sublists.** From 65 sublists on, a port can stop short
   of capacity with the egress stalled (see Capacity). At ``SUBLISTS`` = 176
   the ``fill_low`` run of ``make -f tb/bench.mk bench-176`` stops at 5,457 of
@@ -727,7 +742,15 @@ slow until it falls below 5/8:
   own credits back.
 
 The entries that wait then wait at the sender, before the enqueue pins, where
-the order window has not started.
+the order window has not started. The throttle bounds how many entries wait
+inside the top and the partition, not for how long. The two entries in the
+input buffer and the entry at the head of each lane wait out every wait of the
+search, and may wait out two in a row, so the order window near capacity
+rests on those waits staying short (see Rules not met). With the egress
+running, in the ``order_full`` part alone and after the capacity part on
+seeds 1 to 32 (RTL of 75dbe6d), an insert waited at most 72 cycles for a full
+sublist, and an entry left the search at most 102 cycles after its enqueue
+pin, 84 of them in its lane.
 
 Dequeue path
 ~~~~~~~~~~~~
@@ -1356,10 +1379,21 @@ The freeze stays declared. These changes to ``rtl/`` were made after it:
      - Setup at SS in the routed partition of the RTL above, which missed by
        82 ps after the eco stage on 65 endpoints, all SRAM write data and
        the forwarding register behind it.
+   * - 75dbe6d
+     - While an insert or eviction waits, a claim whose choice does not name
+       the waiting sublist is not made while an ID is free, so an ID freed
+       during a chain splits the waiting sublist (see Split engine). It adds
+       one register and a term of the claim, both from registers.
+     - The sign-off run ``test=capacity,then=order_full`` on seed 5. Port 0's
+       insert of rank 15,950 waited 122 cycles for a full sublist, because
+       the ID that a refill freed split the chain's next mover. Rank 1,679,
+       behind it in the input buffer, reached the front 139 cycles after its
+       pin and saw nine larger ranks leave.
 
-With every change above, the flow's synthesis of the partition gives 103,653
-cells and 13,967 registers (commit 00b2b1a, ``runs/layout-round-ten.rst``),
-against 103,014 and 13,898 at e3635a4.
+With every change above up to 00b2b1a, the flow's synthesis of the partition
+gives 103,653 cells and 13,967 registers (commit 00b2b1a,
+``runs/layout-round-ten.rst``), against 103,014 and 13,898 at e3635a4.
+Commit 75dbe6d has not been through synthesis.
 
 The mutant check reads the RTL through Yosys, whose written Verilog turned the
 variable part-select into a select that starts below bit 0 of a 32-bit value.
