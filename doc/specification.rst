@@ -519,6 +519,17 @@ the chain's room, never into its other neighbour (commit e3635a4); before,
 a step took whichever neighbour had more room and could send the entries
 away from the wait.
 
+A chain ends as soon as an ID is free, because the waiting sublist can then be
+split. The choice learns that the waiting sublist can be split or moved at once
+a cycle late, so in the cycle in which a refill frees an ID it may still name
+the chain's next mover, which would take the ID. While something waits, a
+claim whose choice does not name the waiting sublist is therefore not made
+while an ID is free, and the waiting sublist is claimed two cycles later
+(commit 75dbe6d). The chain's own search is registered over two more cycles,
+so a step claimed two or three cycles after a refill grant, a new lowest
+sublist or a split below the step names the sublist next to the one it meant,
+and moves entries between two sublists that may both have room.
+
 Two waits pull room from the farthest sublist of 30 or fewer instead, once no
 sublist holds 24 or fewer (commit e3635a4):
 
@@ -659,22 +670,27 @@ targets yet.
 Rules not met
 -------------
 
-The RTL of commit ba7aeca does not meet the rules below. The figures come from
-the bench of commit 00b2b1a, on seed 1 unless other seeds are named, and the
-bench of ba7aeca gives the same figures on seeds 1 to 16. Runs over many seeds
-start every register and memory from the seed's random values, as the bench's
-makefile does, and sign-off runs seed 1 alone.
+The RTL with the refill overflow repair (ba7aeca) and the claim rule for a
+freed ID (75dbe6d) does not meet the rules below. The figures come from the
+bench on the RTL of 00b2b1a, on seed 1 unless other seeds are named, and the
+two changes leave them as they were on seeds 1 to 16 outside the parts that
+they repair. Runs over many seeds start every register and memory from the
+seed's random values, as the bench's makefile does, and sign-off runs seed 1
+alone.
 
 * **Throughput.** The sustained workload loses 4,900 slots per million on the
   worst port on seed 1, within the limit of 5,000 and far from our target of
   1,000. Over seeds 1 to 32 the mean is 5,655 and 19 seeds are above the limit,
   the most 9,050 on seed 7 (R5, R7).
-* **Order window near capacity.** The ``order_full`` part passes alone on
-  seeds 1 to 16. Played after the capacity part, as in the sign-off run
-  ``test=capacity,then=order_full``, it fails on seed 5 of 1 to 16: rank 1,679
-  of port 0, enqueued at cycle 14,866, is overtaken by nine larger ranks, the
-  last 4,899. The throttle's trigger and its limit of two entries ahead of the
-  search were set on that part alone (see Enqueue lanes and port arbiter).
+* **Order window near capacity.** Nothing bounds how long the search waits
+  for a full sublist near capacity, and the throttle bounds only how many
+  entries wait behind it (see Enqueue lanes and port arbiter). The order
+  window there holds by margin, not by design. The ``order_full`` part passes
+  alone and in the sign-off run ``test=capacity,then=order_full`` on seeds 1
+  to 64, and over seeds 1 to 32 of both runs no entry left the search later
+  than 102 cycles after its pin, against the window of 128. The throttle's
+  trigger and its limit of two entries ahead of the search were set on this
+  part alone.
 * **Capacity above 64 sublists.** From 65 sublists on, a port can stop short
   of capacity with the egress stalled (see Capacity). At ``SUBLISTS`` = 176
   the ``fill_low`` run of ``make -f tb/bench.mk bench-176`` stops at 5,457 of
@@ -755,7 +771,15 @@ slow until it falls below 5/8:
   own credits back.
 
 The entries that wait then wait at the sender, before the enqueue pins, where
-the order window has not started.
+the order window has not started. The throttle bounds how many entries wait
+inside the top and the partition, not for how long. The two entries in the
+input buffer and the entry at the head of each lane wait out every wait of the
+search, and may wait out two in a row, so the order window near capacity
+rests on those waits staying short (see Rules not met). With the egress
+running, in the ``order_full`` part alone and after the capacity part on
+seeds 1 to 32 (RTL of 75dbe6d), an insert waited at most 72 cycles for a full
+sublist, and an entry left the search at most 102 cycles after its enqueue
+pin, 84 of them in its lane.
 
 Dequeue path
 ~~~~~~~~~~~~
@@ -1393,11 +1417,21 @@ The freeze stays declared. These changes to ``rtl/`` were made after it:
        sign-off run ``test=bottom,then=refill_stall`` on seed 1. On seed 1
        port 1 left 27 of its 80 falling ranks unsent with the egress stalled,
        and rank 37,180 was overtaken by nine larger ranks once it resumed.
+   * - 75dbe6d
+     - While an insert or eviction waits, a claim whose choice does not name
+       the waiting sublist is not made while an ID is free, so an ID freed
+       during a chain splits the waiting sublist (see Split engine). It adds
+       one register and a term of the claim, both from registers.
+     - The sign-off run ``test=capacity,then=order_full`` on seed 5. Port 0's
+       insert of rank 15,950 waited 122 cycles for a full sublist, because
+       the ID that a refill freed split the chain's next mover. Rank 1,679,
+       behind it in the input buffer, reached the front 139 cycles after its
+       pin and saw nine larger ranks leave.
 
 The flow's synthesis of the partition gives 103,653 cells and 13,967 registers
 at 00b2b1a (``runs/layout-round-ten.rst``), against 103,014 and 13,898 at
 e3635a4. At ba7aeca it gives 103,129 cells and 13,968 registers, with the same
-estimated setup slack of +11 ps as 00b2b1a. That RTL has not been placed.
+estimated setup slack of +11 ps as 00b2b1a.
 
 The mutant check reads the RTL through Yosys, whose written Verilog turned the
 variable part-select into a select that starts below bit 0 of a 32-bit value.
