@@ -56,5 +56,6 @@ layout-round-ten (first)     ca4533e   eco           -82.0      -1.41     +11.3 
 layout-round-ten (part)      00b2b1a   eco           +3.8       0         +7.8     --        0      44,790 core
 layout-round-ten (top)       00b2b1a   eco           +14.5      0         +9.0     --        0      197,520 die
 layout-round-eleven (part)   5fdcfde   eco           +11.9      0         +7.0     --        0      44,790 core
-layout-round-eleven (top)    5fdcfde   eco           +2.8       0         +10.4    --        0      197,520 die
+layout-round-eleven (top)    5fdcfde   eco           +21.0      0         +9.1     --        0      197,520 die
+layout-round-eleven (flat)   5fdcfde   flat timing   +11.9      0         +20.1    --        --     --
 ===========================  ========  ============  =========  ========  =======  ========  =====  ==================
