@@ -1430,8 +1430,8 @@ The freeze stays declared. These changes to ``rtl/`` were made after it:
 
 The flow's synthesis of the partition gives 103,653 cells and 13,967 registers
 at 00b2b1a (``runs/layout-round-ten.rst``), against 103,014 and 13,898 at
-e3635a4. At ba7aeca it gives 103,129 cells and 13,968 registers, with the same
-estimated setup slack of +11 ps as 00b2b1a.
+e3635a4. At 5fdcfde, with the refill overflow repair and the claim rule, it
+gives 103,065 cells and 13,969 registers (``runs/layout-round-eleven.rst``).
 
 The mutant check reads the RTL through Yosys, whose written Verilog turned the
 variable part-select into a select that starts below bit 0 of a 32-bit value.
