@@ -58,4 +58,5 @@ layout-round-ten (top)       00b2b1a   eco           +14.5      0         +9.0  
 layout-round-eleven (part)   5fdcfde   eco           +11.9      0         +7.0     --        0      44,790 core
 layout-round-eleven (top)    5fdcfde   eco           +21.0      0         +9.1     --        0      197,520 die
 layout-round-eleven (flat)   5fdcfde   flat timing   +11.9      0         +20.1    --        --     --
+signoff-5fdcfde (part)       5fdcfde   sign-off      +15.7      0         +17.5    --        0      44,790 die
 ===========================  ========  ============  =========  ========  =======  ========  =====  ==================
