@@ -59,4 +59,5 @@ layout-round-eleven (part)   5fdcfde   eco           +11.9      0         +7.0  
 layout-round-eleven (top)    5fdcfde   eco           +21.0      0         +9.1     --        0      197,520 die
 layout-round-eleven (flat)   5fdcfde   flat timing   +11.9      0         +20.1    --        --     --
 signoff-5fdcfde (part)       5fdcfde   sign-off      +15.7      0         +17.5    --        0      44,790 die
+signoff-51e0b4c-top          51e0b4c   sign-off      +30.4      0         +2.8     --        0      197,523 die
 ===========================  ========  ============  =========  ========  =======  ========  =====  ==================
