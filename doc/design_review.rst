@@ -63,7 +63,10 @@ First review
        drains the front): pass. It does not reach a refill grant while that
        rank waits, because the split engine claims the full sublist first, so
        the front's join-rule check is not yet shown for an entry that waited
-       across a grant.
+       across a grant. The run also lowers the join bound by a full front's
+       evictions just after a rank was routed to the front, and the check
+       sends that rank to the buffer: pass on the RTL of 5fdcfde, and on
+       seeds 1 to 16.
    * - R3
      - A refill overruns the front. With ``deq_ready`` low, inserts fill the
        front while 32 entries wait in the buffer, an overflow sends 130 back to

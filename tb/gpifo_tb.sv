@@ -1961,6 +1961,7 @@ module gpifo_tb;
   localparam logic [15:0] BOUND_FIRST = 16'd3080;
   localparam logic [15:0] BOUND_LAST = 16'd2060;
   localparam logic [15:0] BOUND_RANKS [4] = '{16'd1001, 16'd2697, 16'd2695, 16'd2692};
+  localparam int DROP_RUN = 25;                    // egress cycles before the stall, from a full port
 
   task automatic scenario_refill_bound(int p);
     for (int trial = 0; trial < 4; trial++) begin
@@ -1981,6 +1982,41 @@ module gpifo_tb;
       wait_sent(p);
       for (int n = 0; n < 4; n++)
         watch(p, keys[n], LATENCY_BOUND, ORDER_SLACK, 1'b1);
+      drain_port(p);
+    end
+
+    // JOIN BOUND DROPPED UNDER A ROUTED RANK
+    // The egress stops while the refill of 2000 to 2062 fills the front to 63. Ranks 500 to 502
+    // fill the front and evict its last two entries into the buffer, which lowers the join bound,
+    // and the rank between those two follows a cycle behind, already routed to the front. One pop
+    // makes room for it as it arrives, swept over the trials, so only the front's check keeps it
+    // behind the smaller eviction.
+    for (int trial = 0; trial < 4; trial++) begin
+      key_t k;
+      logic [15:0] between;
+      send_range(p, 1000, 1071);
+      send_range(p, 2000, 2062, 2);
+      wait_sent(p);
+      cycles(ORDER_WINDOW + 20);
+      @(posedge clk);
+      ready_mode[p] = READY_ON;
+      cycles(DROP_RUN);
+      ready_mode[p] = READY_OFF;
+      cycles(40);
+
+      // the front's last entry, behind the output FIFO
+      void'(held[p].first(k));
+      for (int n = 0; n < OUT_FIFO_DEPTH + 62; n++)
+        void'(held[p].next(k));
+      between = k[31:16] - 16'd1;
+      send_range(p, 500, 502);
+      wait_sent(p);
+      k = {between, flow_next[p] + 16'(pend[p].size())};
+      send(p, between);
+      cycles(1 + trial);
+      pop_once(p);
+      wait_sent(p);
+      watch(p, k, LATENCY_BOUND, ORDER_SLACK, 1'b1);
       drain_port(p);
     end
   endtask
