@@ -56,6 +56,7 @@ module gpifo_enq
   output logic [5:0]              split_claim_neighbour_count,
   output logic                    split_claim_wait,
   output logic                    split_claim_chain,
+  output logic                    split_claim_fill,
   input  logic                    split_pivot_valid,
   input  logic [RANK_W-1:0]       split_pivot,
   input  logic [5:0]              split_low_count,
@@ -251,6 +252,8 @@ module gpifo_enq
   logic neighbour_settled;                       // no change to the array or the neighbour for two cycles
   logic array_changed_before;
   logic fit_seen;                                // the move fits, by the counts of the last cycle
+  logic fit_full;                                // and leaves its neighbour full
+  logic move_fill;                               // the claimed move may fill its neighbour
 
   assign neighbour_settled = !neighbour_touched && !array_changed_before;
   assign op_pivot = !evict_accept && !op_remove && split_pivot_valid && !array_changed
@@ -271,7 +274,8 @@ module gpifo_enq
 
   always_ff @(posedge clk) begin
     neighbour_seen <= neighbour_count;
-    fit_seen <= 7'(neighbour_count) + 7'(split_pivot_mode == MODE_UP ? split_high_count : split_low_count) <= 7'd31;
+    fit_seen <= 7'(neighbour_count) + 7'(split_pivot_mode == MODE_UP ? split_high_count : split_low_count)
+                <= 7'd31 + 7'(move_fill);
     if (!rst_n) begin
       neighbour_touched <= 1'b1;
       array_changed_before <= 1'b1;
@@ -280,6 +284,20 @@ module gpifo_enq
                            || (op_evict1 && move_neighbour[1]);
       array_changed_before <= array_changed;
     end
+  end
+
+  // A move that fills its neighbour leaves no place for an insert redirected into it, which
+  // then waits on the full neighbour.
+  if (CHAIN_FILL == SUBLIST_ENTRIES) begin : g_fill
+    always_ff @(posedge clk) begin
+      if (split_claim)
+        move_fill <= split_claim_fill;
+      fit_full <= 7'(neighbour_count) + 7'(split_pivot_mode == MODE_UP ? split_high_count : split_low_count)
+                  == 7'(SUBLIST_ENTRIES);
+    end
+  end else begin : g_room
+    assign move_fill = 1'b0;
+    assign fit_full = 1'b0;
   end
 
   always_comb begin
@@ -415,6 +433,7 @@ module gpifo_enq
         can_go = !(redirect_high ? split_high_count[5] : split_low_count[5]);
       end else if (move_redirect) begin
         next_id = to_neighbour ? split_high_id : split_low_id;
+        can_go = !(to_neighbour && fit_full);
         if (to_neighbour)
           next_pos = {1'b0, neighbour_seen[4:0] + (op_move_up ? split_high_count[4:0] : split_low_count[4:0])};
         else
@@ -702,8 +721,10 @@ module gpifo_enq
   // needs a neighbour of 27 or fewer. The waiting case must reach every free place, or a port
   // stops short of capacity once every sublist holds 28 or more. While some sublist holds 24 or
   // fewer, a chain runs only towards such a sublist, so that each step carries several entries
-  // instead of one.
-  localparam int ROOM_WAIT = SUBLIST_ENTRIES - 2;
+  // instead of one. Above FRONT_SLOTS sublists the front no longer covers the place that a fill
+  // to 31 leaves in every sublist, so a chain step there fills its neighbour to 32 and a wait
+  // may move exactly one entry into a neighbour of 31.
+  localparam int ROOM_WAIT = CHAIN_FILL - 1;
   localparam int ROOM_AHEAD = SUBLIST_ENTRIES - 5;
   localparam int ROOM_WIDE = SUBLIST_ENTRIES - 8;
 
@@ -775,10 +796,41 @@ module gpifo_enq
 
   logic [N-1:0] up_room;
   logic [N-1:0] down_room;
+  logic [N-1:0] up_span;                         // sublists that the farthest rule may reach
+  logic [N-1:0] down_span;
+  logic [N-1:0] above_wait;                      // the waiting slot and every slot above it
+  logic [N-1:0] below_wait;
+  logic         far_chain;                       // the wait pulls from the farthest room
+
+  assign far_chain = !wide_room && ((wait_target[0] && bottom_stream) || ((wait_target & top_mask) != '0 && top_rising));
+
+  // A chain that fills each sublist to 32 carries every place that it passes, so it reaches no
+  // more than FAR_SPAN sublists beyond the nearest room, about a sublist's worth of places once
+  // the array is nearly full. From the far end of the array it gathered more places than a
+  // step can move, and then shuffled entries among the emptied sublists.
+  localparam int FAR_SPAN = SUBLIST_ENTRIES;
+
+  if (CHAIN_FILL == SUBLIST_ENTRIES) begin : g_span
+    always_comb begin
+      logic [N-1:0] up_reach;
+      logic [N-1:0] down_reach;
+      up_reach = chain_vec & above_wait & ~wait_target;
+      down_reach = chain_vec & below_wait & ~wait_target;
+      for (int d = 1; d < N; d = 2 * d) begin
+        for (int i = N - 1; i >= d; i--)
+          up_reach[i] = up_reach[i] || up_reach[i-d];
+        for (int i = 0; i < N - d; i++)
+          down_reach[i] = down_reach[i] || down_reach[i+d];
+      end
+      up_span = up_reach & ~(up_reach << FAR_SPAN);
+      down_span = down_reach & ~(down_reach >> FAR_SPAN);
+    end
+  end else begin : g_whole
+    assign up_span = '1;
+    assign down_span = '1;
+  end
 
   always_comb begin
-    logic [N-1:0] above_wait;
-    logic [N-1:0] below_wait;
     above_wait = wait_target;
     below_wait = wait_target;
     for (int d = 1; d < N; d = 2 * d) begin
@@ -787,17 +839,20 @@ module gpifo_enq
       for (int i = 0; i < N - d; i++)
         below_wait[i] = below_wait[i] || below_wait[i+d];
     end
+  end
+
+  always_comb begin
     // A chain runs towards the nearest sublist with room. Once no sublist holds 24 or fewer, a
     // wait at the lowest sublist under a stream of evictions, or at a rising highest sublist,
     // pulls from the farthest one instead: each step then carries the room of every sublist
     // that the chain has passed, where nearest-first chains crossed the same sublists again for
     // every few places.
-    if (wide_room || !((wait_target[0] && bottom_stream) || ((wait_target & top_mask) != '0 && top_rising))) begin
+    if (!far_chain) begin
       up_room = lowest_of(chain_vec & above_wait & ~wait_target);
       down_room = highest_of(chain_vec & below_wait & ~wait_target);
     end else begin
-      up_room = highest_of(chain_vec & above_wait & ~wait_target);
-      down_room = lowest_of(chain_vec & below_wait & ~wait_target);
+      up_room = highest_of(chain_vec & above_wait & ~wait_target & up_span);
+      down_room = lowest_of(chain_vec & below_wait & ~wait_target & down_span);
     end
   end
 
@@ -1004,6 +1059,8 @@ module gpifo_enq
   // Moves for waits that follow a chain step, including the last one into the room that the
   // chain brought, are sized like its steps until a split or a move ahead of any wait.
   assign split_claim_chain = chosen_chain || (chosen_wait && after_chain);
+  assign split_claim_fill = CHAIN_FILL == SUBLIST_ENTRIES && split_claim_mode != MODE_SPLIT
+                            && (chosen_chain || split_claim_neighbour_count == 6'(SUBLIST_ENTRIES - 1));
 
   // FREE LIST UPDATE
   logic allocate;

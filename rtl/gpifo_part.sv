@@ -121,6 +121,7 @@ module gpifo_part
   logic [5:0]              split_claim_neighbour_count;
   logic                    split_claim_wait;
   logic                    split_claim_chain;
+  logic                    split_claim_fill;
   logic [1:0]              split_pivot_mode;
   logic                    split_move_fit;
   logic [5:0]              split_move_base;
@@ -189,6 +190,7 @@ module gpifo_part
     .split_claim_neighbour_count (split_claim_neighbour_count),
     .split_claim_wait    (split_claim_wait),
     .split_claim_chain   (split_claim_chain),
+    .split_claim_fill    (split_claim_fill),
     .split_pivot_valid   (split_pivot_valid),
     .split_pivot         (split_pivot),
     .split_low_count     (split_low_count),
@@ -326,6 +328,7 @@ module gpifo_part
     .claim_neighbour_count (split_claim_neighbour_count),
     .claim_wait    (split_claim_wait),
     .claim_chain   (split_claim_chain),
+    .claim_fill    (split_claim_fill),
     .low_pending   (split_low_pending),
     .claim_pending (split_claim_pending),
     .pending_macros (split_pending_macros),

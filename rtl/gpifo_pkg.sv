@@ -16,6 +16,7 @@ package gpifo_pkg;
   localparam int REFILL_SLOTS = 40;
   localparam int CAPACITY = SUBLISTS * SUBLIST_ENTRIES;
   localparam int RESERVE_TAIL = 32;                // entries of capacity served by the last free ID
+  localparam int CHAIN_FILL = SUBLISTS > FRONT_SLOTS ? SUBLIST_ENTRIES : SUBLIST_ENTRIES - 1;  // a chain step fills its neighbour to this
 
   // ENTRY
   localparam int RANK_W = 16;

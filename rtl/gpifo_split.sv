@@ -21,6 +21,7 @@ module gpifo_split
   input  logic [5:0]              claim_neighbour_count,
   input  logic                    claim_wait,
   input  logic                    claim_chain,
+  input  logic                    claim_fill,
   input  logic                    low_pending,
   input  logic                    claim_pending,
   input  logic [7:0]              pending_macros,
@@ -219,15 +220,26 @@ module gpifo_split
   // entry nearer the end that leaves, the nearer the less room the neighbour has. The row is
   // sorted as soon as it is in the store, while the other words may still be out.
 
-  // A move for a waiting insert fills the neighbour up to 31. A move ahead of any wait takes at
-  // most half the difference, so the two sublists end level.
+  // A move for a waiting insert fills the neighbour up to 31, or to 32 when it may fill it. A
+  // move ahead of any wait takes at most half the difference, so the two sublists end level.
   logic [5:0] claim_room;
+  logic [5:0] claim_limit;
   logic [2:0] move_depth;
   logic       move_wait;
+  logic       move_fill;
+
+  if (CHAIN_FILL == E) begin : g_fill
+    always_ff @(posedge clk)
+      if (idle && claim)
+        move_fill <= claim_fill;
+  end else begin : g_room
+    assign move_fill = 1'b0;
+  end
 
   always_comb begin
+    claim_limit = CHAIN_FILL == E && claim_fill ? 6'(E) : 6'(E - 1);
     if (claim_wait)
-      claim_room = claim_neighbour_count <= 6'(E - 1) ? 6'(E - 1) - claim_neighbour_count : 6'd0;
+      claim_room = claim_neighbour_count <= claim_limit ? claim_limit - claim_neighbour_count : 6'd0;
     else
       claim_room = claim_count > claim_neighbour_count ? (claim_count - claim_neighbour_count) >> 1 : 6'd0;
     // A chain step, or a move for a wait after one, starts further in, one sample for every
@@ -481,7 +493,7 @@ module gpifo_split
   logic [5:0] moving;
 
   assign moving = front_mode == MODE_UP ? high_count : low_count;
-  assign live_room = move_base <= 6'(E - 1) ? 6'(E - 1) - move_base : 6'd0;
+  assign live_room = move_base <= 6'(E - 1) + 6'(move_fill) ? 6'(E - 1) + 6'(move_fill) - move_base : 6'd0;
   // A split with extra entries can leave more than 32 on one side, and the pivot then steps one
   // sample towards that side. The inserts taken since the claim can all lie between two
   // neighbouring samples, so a step that turns back (or passes the end) gathers the entries
