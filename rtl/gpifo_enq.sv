@@ -796,41 +796,19 @@ module gpifo_enq
 
   logic [N-1:0] up_room;
   logic [N-1:0] down_room;
-  logic [N-1:0] up_span;                         // sublists that the farthest rule may reach
-  logic [N-1:0] down_span;
-  logic [N-1:0] above_wait;                      // the waiting slot and every slot above it
-  logic [N-1:0] below_wait;
-  logic         far_chain;                       // the wait pulls from the farthest room
 
-  assign far_chain = !wide_room && ((wait_target[0] && bottom_stream) || ((wait_target & top_mask) != '0 && top_rising));
-
-  // A chain that fills each sublist to 32 carries every place that it passes, so it reaches no
-  // more than FAR_SPAN sublists beyond the nearest room, about a sublist's worth of places once
-  // the array is nearly full. From the far end of the array it gathered more places than a
-  // step can move, and then shuffled entries among the emptied sublists.
+  // A chain that fills each sublist to 32 carries every place that it passes, so under the
+  // farthest rule it reaches no more than FAR_SPAN sublists beyond the nearest room, about a
+  // sublist's worth of places once the array is nearly full. From the far end of the array it
+  // gathered more places than a step can move, and then shuffled entries among the emptied
+  // sublists.
   localparam int FAR_SPAN = SUBLIST_ENTRIES;
 
-  if (CHAIN_FILL == SUBLIST_ENTRIES) begin : g_span
-    always_comb begin
-      logic [N-1:0] up_reach;
-      logic [N-1:0] down_reach;
-      up_reach = chain_vec & above_wait & ~wait_target;
-      down_reach = chain_vec & below_wait & ~wait_target;
-      for (int d = 1; d < N; d = 2 * d) begin
-        for (int i = N - 1; i >= d; i--)
-          up_reach[i] = up_reach[i] || up_reach[i-d];
-        for (int i = 0; i < N - d; i++)
-          down_reach[i] = down_reach[i] || down_reach[i+d];
-      end
-      up_span = up_reach & ~(up_reach << FAR_SPAN);
-      down_span = down_reach & ~(down_reach >> FAR_SPAN);
-    end
-  end else begin : g_whole
-    assign up_span = '1;
-    assign down_span = '1;
-  end
-
   always_comb begin
+    logic [N-1:0] above_wait;
+    logic [N-1:0] below_wait;
+    logic [N-1:0] up_span;
+    logic [N-1:0] down_span;
     above_wait = wait_target;
     below_wait = wait_target;
     for (int d = 1; d < N; d = 2 * d) begin
@@ -839,15 +817,26 @@ module gpifo_enq
       for (int i = 0; i < N - d; i++)
         below_wait[i] = below_wait[i] || below_wait[i+d];
     end
-  end
-
-  always_comb begin
+    up_span = '1;
+    down_span = '1;
+    if (CHAIN_FILL == SUBLIST_ENTRIES) begin
+      up_span = chain_vec & above_wait & ~wait_target;
+      down_span = chain_vec & below_wait & ~wait_target;
+      for (int d = 1; d < N; d = 2 * d) begin
+        for (int i = N - 1; i >= d; i--)
+          up_span[i] = up_span[i] || up_span[i-d];
+        for (int i = 0; i < N - d; i++)
+          down_span[i] = down_span[i] || down_span[i+d];
+      end
+      up_span = up_span & ~(up_span << FAR_SPAN);
+      down_span = down_span & ~(down_span >> FAR_SPAN);
+    end
     // A chain runs towards the nearest sublist with room. Once no sublist holds 24 or fewer, a
     // wait at the lowest sublist under a stream of evictions, or at a rising highest sublist,
     // pulls from the farthest one instead: each step then carries the room of every sublist
     // that the chain has passed, where nearest-first chains crossed the same sublists again for
     // every few places.
-    if (!far_chain) begin
+    if (wide_room || !((wait_target[0] && bottom_stream) || ((wait_target & top_mask) != '0 && top_rising))) begin
       up_room = lowest_of(chain_vec & above_wait & ~wait_target);
       down_room = highest_of(chain_vec & below_wait & ~wait_target);
     end else begin
