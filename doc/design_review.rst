@@ -213,10 +213,13 @@ design as built handles them as follows.
        below capacity. If the split has already claimed the sublist, a refill
        of it waits too, and the partition deadlocks.
      - serious
-     - Fixed up to 64 sublists, open above. A split claims only with its
+     - Fixed, slow above 64 sublists. A split claims only with its
        destination secured, so a refill is never blocked. A move for a wait takes a neighbour of 30 or fewer,
        and chains pass entries towards the nearest sublist with room (commit
-       286a58a). Moves for waits are sized to fill the neighbour's room
+       286a58a). Above 64 sublists a sublist of 31 is room as well, a chain
+       step fills its neighbour to 32, and a chain under the farthest rule
+       reaches no more than 32 sublists beyond the nearest room (commit
+       8ddbb9a). Moves for waits are sized to fill the neighbour's room
        exactly (commit d13b65a). Under a stream of evictions, or at a rising
        highest sublist, a chain pulls room from the farthest sublist with
        room, a chain step moves only towards its room, and while the egress
@@ -234,10 +237,12 @@ design as built handles them as follows.
        ``FREE_SUBLISTS`` at 968 entries with the egress stalled and needs
        the kept ID. ``reset_ring``: pass since 9dadd8a, and on seeds 1 to 24
        (see R8). On the RTL of 00b2b1a the ``bottom`` and ``capacity`` parts
-       pass on seeds 1 to 16. From 65 sublists on, every sublist can hold 31
-       or 32 entries with places still free, and no move finds room: at
-       ``SUBLISTS`` = 176 the ``fill_low`` run (``make -f tb/bench.mk
-       bench-176``) stops at 5,457 of 5,632 entries. A refill with the egress
+       pass on seeds 1 to 16. At ``SUBLISTS`` = 176 the ``fill_low`` run
+       (``make -f tb/bench.mk bench-176``) stopped at 5,457 of 5,632 entries
+       on 00b2b1a, because every sublist could hold 31 or 32 entries with
+       places still free. On 8553bf2 it takes all 5,632 on seeds 1 to 8 once
+       its limit is raised, and still fails within the default limit
+       (specification, Rules not met). A refill with the egress
        stalled also stops a port far below capacity, whatever room the
        sublists have (``refill_stall``: FAIL, see R3).
    * - S2
@@ -366,7 +371,8 @@ The RTL departs from the plan in ways that neither reading has seen:
 * the split engine works on two splits at once,
 * a move for a wait fills its neighbour up to 31, a move ahead of any wait
   evens out the two sublists, and chains pass entries towards the nearest
-  sublist with room,
+  sublist with room, and above 64 sublists a chain step fills its neighbour
+  to 32,
 * the highest sublist is a split candidate at 20, and candidates are taken
   by count, the highest sublist counted four fuller, highest first within a
   count,

@@ -376,7 +376,7 @@ Any other insert to a full sublist, one that takes no extra place, waits with
 The candidate is chosen afresh every cycle, in this order:
 
 1. the sublist that an insert or eviction waits for, when it can be split or
-   moved at once (a free ID, or a neighbour with 30 entries or fewer),
+   moved at once (a free ID, or a neighbour with room, see Capacity),
 2. otherwise, while something waits, the next mover of the chain towards room
    (see Capacity),
 3. the candidates holding 31, then 30, then 29 entries, with the highest
@@ -460,26 +460,41 @@ and the pivot array has these rules for it:
   along a chain of moves towards room, as described below.
 
 A move is made either for a wait or ahead of any wait, and the two kinds need
-different room in the neighbour (commit 286a58a):
+different room in the neighbour (commit 286a58a). Room for a wait depends on
+the size of the array: up to 64 sublists it is a sublist of 30 or fewer, and
+above 64 (``SUBLISTS`` greater than ``FRONT_SLOTS``) a sublist of 31 or fewer.
 
-=========================================  ============================  ===============================
-move                                       neighbour at the claim        entries moved, at most
-=========================================  ============================  ===============================
-for a waiting insert or eviction, or for   30 or fewer                   enough to fill the neighbour
-a chain towards one                                                      to 31
-ahead of any wait                          27 or fewer, and at least     half the difference
-                                           four below the mover
-=========================================  ============================  ===============================
+=====================================  ============================  ==================================
+move                                   neighbour at the claim        entries moved, at most
+=====================================  ============================  ==================================
+wait or chain step, up to 64 sublists  30 or fewer                   enough to fill the neighbour to 31
+wait, above 64 sublists                30 or fewer                   enough to fill the neighbour to 31
+wait, above 64 sublists                31                            exactly one
+chain step, above 64 sublists          31 or fewer                   enough to fill the neighbour to 32
+ahead of any wait                      27 or fewer, and at least     half the difference
+                                       four below the mover
+=====================================  ============================  ==================================
 
 A move ahead of any wait leaves the two sublists about level, so the entries
 are not sent back by the next move. Its bound of 27 is the one that commit
 725644a restored after a bound of 29 for every move had pushed the ring reset
 run past the order window.
 
+Up to 64 sublists a move for a wait leaves one place in its neighbour, which
+the entries of the front make up for (see the argument at the end of this
+section). Above 64 sublists every place must be reached, so a chain step
+fills its neighbour to 32 (``CHAIN_FILL`` in ``gpifo_pkg``) and carries every
+place that it passes. The move of the waiting sublist itself still fills a
+neighbour of 30 or fewer only to 31, because a move that filled it could
+leave the waiting rank on the full side. Two neighbours then passed the same
+18 entries back and forth on the ``fill_low`` run at 176 sublists. An insert
+that a move redirects into a neighbour it has just filled waits on that
+neighbour.
+
 A chain runs while something waits, no ID is free and neither neighbour of the
 waiting sublist may take a move. While any sublist holds 24 entries or fewer,
 the chain runs towards the nearest such sublist, and otherwise towards the
-nearest sublist of 30 or fewer. The sublist next to that room, on the side of the
+nearest room for a wait. The sublist next to that room, on the side of the
 waiting sublist, moves first, so entries pass along towards the room (the
 nearer side first, upwards on a tie). The bound of 24 makes each step carry
 several entries instead of one. A chain step moves its entries only towards
@@ -487,7 +502,7 @@ the chain's room, never into its other neighbour (commit e3635a4); before,
 a step took whichever neighbour had more room and could send the entries
 away from the wait.
 
-Two waits pull room from the farthest sublist of 30 or fewer instead, once no
+Two waits pull room from the farthest room for a wait instead, once no
 sublist holds 24 or fewer (commit e3635a4):
 
 * a wait at the lowest sublist after it has taken 16 or more evictions from
@@ -502,13 +517,16 @@ the bottom run of seed 1 each chain carried one to six places over 6 to 20
 steps of about 16 cycles. A chain from the farthest room carries each
 sublist's room as it passes, 9 to 22 places a chain there. Random ranks wait
 in the middle of the array, near room, and keep the nearest rule, under which
-the capacity run passes on more seeds.
+the capacity run passes on more seeds. Above 64 sublists the farthest room is
+sought no more than 32 sublists beyond the nearest one. A chain from the far
+end of 176 sublists gathered more places than a step can move and then
+shuffled entries among the sublists that it had emptied.
 
 While the egress stands still (the front has handed out nothing for 64
 cycles), the last free ID is kept back (commit e3635a4). Splits ahead of any
 wait never take it. A wait or an opening takes it once the partition holds
 ``CAPACITY - RESERVE_TAIL`` entries (``RESERVE_TAIL`` = 32, so 992), or when
-a wait finds no sublist of 30 or fewer at all. The entries that arrive last
+a wait finds no room at all. The entries that arrive last
 then find a sublist of room at once rather than at the end of a chain of moves
 across the array, which took up to 1,000 cycles on port 0 of the bottom run and
 let the resumed egress overtake them. While entries leave, the ID is free to
@@ -550,18 +568,20 @@ A move is sized as follows:
 * A move that no longer fits when the pivot array takes it is dropped, and the
   sublist keeps its entries.
 
-We argue, without a proof, that a wait finds room below 65 sublists. A
-neighbour of 31 takes no move, so one place a sublist can stay unused. With a
-full front the sublists hold at most ``SUBLISTS`` x 32 - 64 entries (960 at 32
-sublists). If the waiting sublist held 32 and every other one 31, they would
-hold 32 + (``SUBLISTS`` - 1) x 31 (993 at 32 sublists). While that is more,
-some sublist holds 30 or fewer and a chain can run towards it, which is true
-only below 65 sublists. From 65 sublists on, every sublist can hold 31 or 32
-with places still free, and a wait then finds no room (see Rules not met). A
-kept ID does not weaken the argument, because a wait that finds no sublist of
-30 or fewer takes the kept ID. The argument covers only that room exists, not
-how long a chain takes to reach it. The bottom and capacity runs measure that
-time at the end of capacity (see Rules not met).
+We argue, without a proof, that a wait always finds room. With a full front
+the sublists hold at most ``SUBLISTS`` x 32 - 64 entries (960 at 32
+sublists). Up to 64 sublists a neighbour of 31 takes no move for a wait, so
+one place a sublist can stay unused. If the waiting sublist held 32 and every
+other one 31, they would hold 32 + (``SUBLISTS`` - 1) x 31 (993 at 32
+sublists). That is more than the bound below 65 sublists, so some sublist
+holds 30 or fewer and a chain can run towards it. Above 64 sublists a sublist
+of 31 is room as well, and some sublist holds 31 or fewer whenever the
+sublists hold fewer than ``SUBLISTS`` x 32 entries. A kept ID does not weaken
+the argument, because a wait that finds no room takes the kept ID. The
+argument covers only that room exists, not how long a chain takes to reach
+it. The bottom and capacity runs measure that time at the end of capacity,
+and the ``fill_low`` run at 176 sublists measures it above 64 sublists (see
+Rules not met).
 
 SRAM contents are never cleared, because a word is read only below the fill
 count, and unused lanes of a word read by the refill path are cleared before
@@ -623,8 +643,9 @@ sublist and the extra inserts of a split, which no directed run targets yet.
 Rules not met
 -------------
 
-The RTL of commit 00b2b1a does not meet the rules below. The figures come from
-the bench of the same tree, on seed 1 unless other seeds are named. Runs over
+The RTL of commit 8553bf2 does not meet the rules below. At 32 sublists its
+bench logs are those of 00b2b1a, and the figures come from the bench of
+either tree, on seed 1 unless other seeds are named. Runs over
 many seeds start every register and memory from the seed's random values, as
 the bench's makefile does, and sign-off runs seed 1 alone.
 
@@ -650,10 +671,17 @@ the bench's makefile does, and sign-off runs seed 1 alone.
   of port 0, enqueued at cycle 14,866, is overtaken by nine larger ranks, the
   last 4,899. The throttle's trigger and its limit of two entries ahead of the
   search were set on that part alone (see Enqueue lanes and port arbiter).
-* **Capacity above 64 sublists.** From 65 sublists on, a port can stop short
-  of capacity with the egress stalled (see Capacity). At ``SUBLISTS`` = 176
-  the ``fill_low`` run of ``make -f tb/bench.mk bench-176`` stops at 5,457 of
-  5,632 entries on seed 1.
+* **Intake above 64 sublists.** With the egress stalled a port above 64
+  sublists takes every entry up to capacity, but too slowly for the
+  ``fill_low`` run at ``SUBLISTS`` = 176 (``make -f tb/bench.mk
+  bench-176``). Its first part sends 5,536 random ranks and its second 96
+  ranks below all of them, each part within 25,000 cycles. The first part
+  leaves 6 to 366 entries unsent on seeds 1 to 8, and the port stops at 5,266
+  to 5,585 of 5,632 entries (5,563 on seed 1). With the limit raised to
+  100,000 cycles a part (``+fill_limit=100000``) the run passes on seeds 1 to
+  8, in 58,000 to 79,000 cycles with the drain. Near capacity most random
+  ranks find their sublist full, and each wait takes a move of about 20
+  cycles, often behind a chain of one-entry steps.
 * **Equal ranks at the dequeue.** With every arrival at rank 65,535, three of
   the four ports handed out fewer than one entry a cycle with the egress
   always ready (about 2 to 4% of the cycles went without one) on the RTL of
