@@ -681,7 +681,10 @@ the bench's makefile does, and sign-off runs seed 1 alone.
   100,000 cycles a part (``+fill_limit=100000``) the run passes on seeds 1 to
   8, in 58,000 to 79,000 cycles with the drain. Near capacity most random
   ranks find their sublist full, and each wait takes a move of about 20
-  cycles, often behind a chain of one-entry steps.
+  cycles, often behind a chain of one-entry steps. Built the same way with
+  other sizes, the run passes within the default limit on seeds 1 to 4 at 64
+  and 96 sublists, and at 128 on seeds 1, 2 and 4 (seed 3 leaves 43 entries
+  unsent and stops at 4,057 of 4,096).
 * **Equal ranks at the dequeue.** With every arrival at rank 65,535, three of
   the four ports handed out fewer than one entry a cycle with the egress
   always ready (about 2 to 4% of the cycles went without one) on the RTL of
