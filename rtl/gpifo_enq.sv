@@ -957,7 +957,10 @@ module gpifo_enq
       evict_waited_second <= 1'b0;
     end else begin
       // A full highest sublist with no ID free for a new one is split or moved like any other.
-      waited <= waiting_full && !(want_open_top && free_wait);
+      // A chain step that fills its neighbour can fill the sublist of an insert held behind a
+      // full route register. The insert's own move then undid the step, so while the register
+      // is held the other wait, usually the eviction that holds it, is served instead.
+      waited <= waiting_full && !(want_open_top && free_wait) && (CHAIN_FILL != SUBLIST_ENTRIES || route_free);
       // An eviction that ranks above the lowest pivot cannot open a new lowest sublist, so it
       // asks for a split of the full one even while IDs are free. Without this it waited forever.
       evict_waited <= evict_valid && !evict_accept && !evict_low
