@@ -218,8 +218,8 @@ design as built handles them as follows.
        and chains pass entries towards the nearest sublist with room (commit
        286a58a). Above 64 sublists a sublist of 31 is room as well, a chain
        step fills its neighbour to 32, and a chain under the farthest rule
-       reaches no more than 32 sublists beyond the nearest room (commit
-       8ddbb9a). Moves for waits are sized to fill the neighbour's room
+       reaches no more than 32 sublists beyond the nearest room (commits
+       8ddbb9a and dec46f0). Moves for waits are sized to fill the neighbour's room
        exactly (commit d13b65a). Under a stream of evictions, or at a rising
        highest sublist, a chain pulls room from the farthest sublist with
        room, a chain step moves only towards its room, and while the egress
@@ -240,8 +240,8 @@ design as built handles them as follows.
        pass on seeds 1 to 16. At ``SUBLISTS`` = 176 the ``fill_low`` run
        (``make -f tb/bench.mk bench-176``) stopped at 5,457 of 5,632 entries
        on 00b2b1a, because every sublist could hold 31 or 32 entries with
-       places still free. On 8553bf2 it takes all 5,632 on seeds 1 to 8 once
-       its limit is raised, and still fails within the default limit
+       places still free. On dec46f0 it takes all 5,632 on seeds 1 to 16
+       once its limit is raised, and still fails within the default limit
        (specification, Rules not met). A refill with the egress
        stalled also stops a port far below capacity, whatever room the
        sublists have (``refill_stall``: FAIL, see R3).

@@ -489,7 +489,11 @@ neighbour of 30 or fewer only to 31, because a move that filled it could
 leave the waiting rank on the full side. Two neighbours then passed the same
 18 entries back and forth on the ``fill_low`` run at 176 sublists. An insert
 that a move redirects into a neighbour it has just filled waits on that
-neighbour.
+neighbour. While the route register is held, an insert's wait above 64
+sublists does not take the engine, and the other wait is served, usually the
+eviction that holds the register. Otherwise the eviction's chain could fill
+the insert's sublist and the insert's own move undo the step, as on seed 9 of
+that run.
 
 A chain runs while something waits, no ID is free and neither neighbour of the
 waiting sublist may take a move. While any sublist holds 24 entries or fewer,
@@ -643,7 +647,7 @@ sublist and the extra inserts of a split, which no directed run targets yet.
 Rules not met
 -------------
 
-The RTL of commit 8553bf2 does not meet the rules below. At 32 sublists its
+The RTL of commit dec46f0 does not meet the rules below. At 32 sublists its
 bench logs are those of 00b2b1a, and the figures come from the bench of
 either tree, on seed 1 unless other seeds are named. Runs over
 many seeds start every register and memory from the seed's random values, as
@@ -677,9 +681,10 @@ the bench's makefile does, and sign-off runs seed 1 alone.
   bench-176``). Its first part sends 5,536 random ranks and its second 96
   ranks below all of them, each part within 25,000 cycles. The first part
   leaves 6 to 366 entries unsent on seeds 1 to 8, and the port stops at 5,266
-  to 5,585 of 5,632 entries (5,563 on seed 1). With the limit raised to
-  100,000 cycles a part (``+fill_limit=100000``) the run passes on seeds 1 to
-  8, in 58,000 to 79,000 cycles with the drain. Near capacity most random
+  to 5,585 of 5,632 entries (5,563 on seed 1). On seeds 5 and 8 entries
+  still in the lanes are then overtaken in the drain. With the limit raised
+  to 100,000 cycles a part (``+fill_limit=100000``) the run passes on seeds 1
+  to 16, in 52,963 to 90,451 cycles with the drain. Near capacity most random
   ranks find their sublist full, and each wait takes a move of about 20
   cycles, often behind a chain of one-entry steps. Built the same way with
   other sizes, the run passes within the default limit on seeds 1 to 4 at 64
