@@ -6,7 +6,7 @@ concrete cases through its own rules: area and pin counts against the
 floorplan, timing budgets across the boundary, the clock and power plans, and
 the design's hazards. Every row below is a fault that could be shown with its
 failing case. R1 to R12 came from the first reading, and S1 to S5 from a second
-reading of the plan after those fixes. F1 and F2 were found in the RTL by
+reading of the plan after those fixes. F1 to F3 were found in the RTL by
 simulation. The fixes are part of "Gironde-PIFO specification" and
 "Gironde-PIFO interface".
 
@@ -62,20 +62,23 @@ First review
        one waits for the front behind a redirected eviction, and the egress
        drains the front): pass. It does not reach a refill grant while that
        rank waits, because the split engine claims the full sublist first, so
-       the front's join-rule check during a refill is not yet shown.
+       the front's join-rule check is not yet shown for an entry that waited
+       across a grant.
    * - R3
      - A refill overruns the front. With ``deq_ready`` low, inserts fill the
        front while 32 entries wait in the buffer, an overflow sends 130 back to
        a sublist while 131 is still in the buffer, and 131 leaves first.
      - serious
-     - Not as planned, and not met. The front never evicts during a refill,
-       and an insert into a full front waits for a pop with every entry
-       behind it. With the egress stalled a port stops far below capacity, and
-       the held-back entries are overtaken once the egress resumes.
-     - ``refill_stall``: FAIL on seed 1 (port 1 leaves 27 of 80 falling
-       ranks unsent, and rank 37,180 is overtaken by nine larger ranks) and
-       on 10 of seeds 1 to 16 (RTL of 00b2b1a). ``stall`` and ``refill``: pass. The planned overflow is
-       listed under "Rules not met" in the specification.
+     - Fixed (commit 87ef302). The front and the refill buffer overflow as
+       one sorted sequence. A full front evicts its last entry during a
+       refill, the eviction joins the buffer, and the refill's join bound
+       drops to its rank. A full buffer spills its largest entry into the
+       pivot array as a full front's eviction, and a waiting spill stands in
+       for the lowest pivot.
+     - ``refill_stall`` (falling ranks below every held entry into a full
+       front during a refill, the egress stalled): pass, and on seeds 1 to
+       16 (RTL of ba7aeca). On 00b2b1a it failed on 10 of them. ``stall`` and
+       ``refill``: pass.
    * - R4
      - A refill takes a sublist under split. The split writes half of it to a
        new ID that the refill has already read, so 16 entries leave twice, and
@@ -242,9 +245,7 @@ design as built handles them as follows.
        on 00b2b1a, because every sublist could hold 31 or 32 entries with
        places still free. On dec46f0 it takes all 5,632 on seeds 1 to 16
        once its limit is raised, and still fails within the default limit
-       (specification, Rules not met). A refill with the egress
-       stalled also stops a port far below capacity, whatever room the
-       sublists have (``refill_stall``: FAIL, see R3).
+       (specification, Rules not met).
    * - S2
      - The front is full and evicts rank 300 while the lowest sublist (pivot
        500) cannot take it yet. A pop makes room, rank 400 is compared with
@@ -300,8 +301,8 @@ design as built handles them as follows.
 Found in simulation
 -------------------
 
-The RTL stress test found these faults in the partition's RTL after both
-readings of the plan.
+The RTL stress test found F1 and F2 in the partition's RTL after both
+readings of the plan, and a sign-off run on a further seed found F3.
 
 .. list-table::
    :header-rows: 1
@@ -343,6 +344,21 @@ readings of the plan.
        fill of 85% and 1 to 8 at 95% then clean, every run reaching capacity
        in its bottom phase, and clean again at 0276078. No bench run is shown
        to reach the case.
+   * - F3
+     - An insert waits for a full sublist near capacity, no ID is free, and a
+       chain of moves runs towards room. A refill frees an ID, and in that
+       cycle the choice still names the chain's next mover, whose claim takes
+       the ID for a split. The waiting sublist stays full until the chain
+       ends, and every entry in the input buffer waits with it.
+     - serious
+     - Fixed. While something waits, a claim whose choice does not name the
+       waiting sublist is not made while an ID is free (commit 75dbe6d).
+     - ``capacity`` then ``order_full`` on the RTL of 75dbe6d: pass, and on
+       seeds 1 to 64. On the RTL of 00b2b1a seed 5 failed, where an insert
+       waited 122 cycles and rank 1,679 behind it saw nine larger ranks
+       leave. The throttle at the top (specification, Enqueue lanes and port
+       arbiter) does not cover the case, because it bounds how many entries
+       wait behind the search and not for how long.
 
 Without a fault
 ---------------

@@ -19,6 +19,7 @@ module gpifo_enq
   input  logic                    evict_valid,
   input  logic [RANK_W-1:0]       evict_rank,
   input  logic                    evict_redirect,
+  input  logic                    evict_spill,
   input  logic                    evict_allow,
   output logic                    evict_accept,
   output logic [SUBLIST_ID_W-1:0] evict_id,
@@ -40,6 +41,7 @@ module gpifo_enq
   output logic                    join_candidate,
   output logic                    join_hold,
   output logic                    join_load,
+  output logic                    join_wait,
 
   input  logic                    split_idle,
   input  logic                    split_busy,
@@ -207,12 +209,14 @@ module gpifo_enq
   // Rule 2: an accepted eviction lowers the lowest pivot to its rank in the next cycle, before
   // its write reaches the banks. R6: a full lowest sublist, or none, opens a free ID for it.
   assign drop0_ok = slot_valid[0] && slot_count[0] < 6'd32;
-  // An eviction taken against the sublist that a refill has just removed can rank below the new
-  // lowest pivot. It joins the refill buffer instead, because the next sublist is refilled later
-  // and it would then leave behind the refilled entries.
+  // During a refill an eviction below the lowest pivot joins the refill buffer instead, because
+  // the next sublist is refilled later and the eviction would then leave behind the refilled
+  // entries. This covers a full front's eviction and one that a grant leaves behind. A spill from
+  // a full buffer is the exception and goes into the array.
   logic evict_low;
 
-  assign evict_low = evict_valid && refill_active && (!slot_valid[0] || evict_rank < slot_pivot[0]);
+  assign evict_low = evict_valid && refill_active && !evict_spill
+                     && (!slot_valid[0] || evict_rank < slot_pivot[0]);
   assign evict_join = evict_low && !(route_valid && route_dest == DEST_BUFFER);
 
   // An entry evicted because it ranks above the lowest pivot can find a new lowest sublist below
@@ -341,14 +345,19 @@ module gpifo_enq
   assign to_neighbour = |(onehot & move_neighbour) || (|(onehot & split_hit) && (op_move_up == redirect_high));
 
   // R2: ranks at or above the refilled pivot and above the last appended entry join the buffer.
-  assign decide_join = (!any_match && refill_active && match_entry.rank >= refill_kept_pivot
-                        && (!refill_appended_any || match_entry.rank > refill_last_rank))
-                       || (any_match && sel_slot0 && op_remove);
+  // A spill waiting in the eviction register stands in for the lowest pivot, so a rank at or
+  // above it goes to the front and the write-time check sends it after the spill.
+  logic below_spill;
+  logic may_join;
+
+  assign below_spill = !(evict_valid && evict_spill) || match_entry.rank < evict_rank;
+  assign may_join = refill_active && !any_match && below_spill && match_entry.rank >= refill_kept_pivot
+                    && (!refill_appended_any || match_entry.rank > refill_last_rank);
+  assign decide_join = may_join || (any_match && sel_slot0 && op_remove);
   logic match_join;
 
-  assign match_join = match_valid && refill_active && refill_room && !any_match
-                      && match_entry.rank >= refill_kept_pivot
-                      && (!refill_appended_any || match_entry.rank > refill_last_rank);
+  assign match_join = match_valid && refill_room && may_join;
+  assign join_wait = match_valid && !refill_room && may_join;
   assign join_candidate = match_join || evict_low;
   assign join_hold = (match_join && match_entry.rank <= refill_append_bound) || evict_low;
 
@@ -911,6 +920,7 @@ module gpifo_enq
   logic chosen_chain;                            // a step of a chain towards room
   logic chosen_chain_up;                         // that step moves entries upwards
   logic after_chain;                             // moves for waits since a chain step
+  logic chosen_aside;                            // an insert or eviction waits elsewhere
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
@@ -922,6 +932,7 @@ module gpifo_enq
     chosen_wait <= wait_target != '0 && (direct_room || chain_pick != '0);
     chosen_chain <= wait_target != '0 && !direct_room && chain_pick != '0;
     chosen_chain_up <= chain_pick_up;
+    chosen_aside <= wait_target != '0 && !direct_room;
     if (!rst_n)
       after_chain <= 1'b0;
     else if (split_claim)
@@ -1041,7 +1052,11 @@ module gpifo_enq
   // lowest one as soon as the refill is granted.
   assign bottom_claim = chosen[0] || chosen[1] || (split_claim_mode == MODE_DOWN && chosen[2]);
 
+  // direct_room sees a new free ID a cycle late, so a choice made before it, such as a chain
+  // step, would spend that ID on a split of some other sublist while the wait goes on. Such a
+  // claim waits for the next choice, which names the waiting sublist.
   assign split_claim = split_idle && candidate_any && candidate_rows && claim_ok && (!array_changed || split_changed) && !op_open_bottom
+                       && !(chosen_aside && free_wait)
                        && !op_open_top && !(chosen[0] && op_remove) && !(split_back_busy && (candidate_id == split_back_low_id || candidate_id == split_back_high_id))
                        && !(refill_front_low && bottom_claim);
   assign split_claim_id = candidate_id;
