@@ -1463,6 +1463,19 @@ The freeze stays declared. These changes to ``rtl/`` were made after it:
        the ID that a refill freed split the chain's next mover. Rank 1,679,
        behind it in the input buffer, reached the front 139 cycles after its
        pin and saw nine larger ranks leave.
+   * - 8ddbb9a, 8553bf2, dec46f0
+     - Above 64 sublists a sublist of 31 is room for a chain, and a chain step
+       fills its neighbour to 32. The waiting sublist's own move still fills a
+       neighbour to 31, and moves one entry into a neighbour of 31. An insert
+       redirected into a neighbour that a move has just filled waits on it, a
+       chain under the farthest rule reaches at most 32 sublists past the
+       nearest room, and an insert held behind a full route register does not
+       take the engine. At 32 sublists synthesis gives the same netlist, byte
+       for byte, and the bench the same logs.
+     - The ``fill_low`` run at ``SUBLISTS`` = 176 (``make -f tb/bench.mk
+       bench-176``), which stopped at 5,457 of 5,632 entries on seed 1, and
+       for good on seeds 1 to 8 with its limit raised to 100,000 cycles a
+       part.
 
 The flow's synthesis of the partition gives 103,653 cells and 13,967 registers
 at 00b2b1a (``runs/layout-round-ten.rst``), against 103,014 and 13,898 at
