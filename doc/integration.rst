@@ -201,33 +201,36 @@ The partition is signed off; the top, and so the chip, is not. The runs so
 far are listed in ``runs/README.rst``, and every open item stands in
 ``signoff/pending`` with its figure. In short:
 
-* The partition has been through the sign-off command whole at 44ec56f, on
-  the layout of round nine (RTL of e3635a4, ``runs/signoff-44ec56f.rst``).
-  Its verdict is PASS: 27 checks pass, at +13.5 ps of setup (SS), +6.7 ps of
-  hold (FF), 303.7 ps of worst slew and 0.68% of IR drop, with 99.5% of lines
-  and 98.6% of branches covered and 27 of 30 mutants caught.
-* The top has been through the sign-off command whole at 44ec56f, on the
-  same layouts (``runs/signoff-44ec56f-top.rst``). Its verdict is OPEN on one
-  check: 28 checks pass, levels among them, with +31.1 ps of setup (SS),
-  +1.7 ps of hold (SS), 200.4 ps of worst slew, 1.01% of IR drop and no DRC
-  marker judged on 405 of 2,021 windows. Its mutant check, drawing over every
-  module with the partitions' RTL, catches 24 of 30 where 26 are needed; the
-  command's proofs set none of the six survivors aside (in the whole run the
-  proof tool runs out of memory, and alone on one core at e9d6a6c it left
-  every survivor undecided). The item is listed in ``signoff/pending``.
-* The workload run fails its limit. Over 20,000 cycles of random ranks it
-  loses 8,450 slots per million on seed 1 and 6,300 to 9,800 on seeds 1 to
-  16, against 5,000. The bottom run passes
-  on seeds 1 to 200 and the capacity run on seeds 1 to 32 since e3635a4
-  (specification, Rules not met).
+* The partition has been through the sign-off command whole at 5fdcfde, on
+  the layout of round eleven (``runs/signoff-5fdcfde.rst``). Its verdict is
+  PASS: 27 checks pass, at +15.7 ps of setup (SS), +7.1 ps of hold (FF),
+  301.2 ps of worst slew and 0.54% of IR drop, with 99.7% of lines and 99.1%
+  of branches covered and 27 of 30 mutants caught. Seven mutants survive,
+  among them the front's check of a written entry against the refill's join
+  bound, which no sign-off run shows at the pins.
+* The top has been through the sign-off command whole at 51e0b4c, on the
+  same RTL and layouts (``runs/signoff-51e0b4c-top.rst``). Its verdict is
+  OPEN on one check: 28 checks pass, levels among them, with +30.4 ps of
+  setup (SS), +2.8 ps of hold (SS), 192.4 ps of worst slew, 0.89% of IR drop
+  and no DRC marker judged on 405 of 2,021 windows. Its mutant check, drawing
+  over every module with the partitions' RTL, catches 22 of 30 where 26 are
+  needed; the command's proofs set none of the eight survivors aside, since
+  the proof tool runs out of memory. The item is listed in
+  ``signoff/pending``.
+* The bench of 83b8655 and the RTL of dec46f0, which leaves the netlists at
+  32 sublists as they were, came after these runs.
+* The workload run passes its limit at seed 1 (4,900 slots per million
+  against 5,000), but over seeds 1 to 32 the mean is 5,655 and 19 seeds are
+  above the limit (specification, Rules not met).
+* At ``SUBLISTS`` = 176 a port with the egress stalled fills to capacity too
+  slowly for the ``fill_low`` run's limit, and stops at 5,563 of 5,632 within
+  it on seed 1 (specification, Rules not met). The built design has 32
+  sublists.
 * Flat timing on the current layout passes at SS and FF in func and shift
-  (worst setup +1.9 ps at SS, the partition's own SRAM write path; worst
-  hold +3.4 ps at FF). The partitions' clock pins are aimed at their median
-  flops. On round nine their median ``clk`` arrivals lie 13.8 to 31.7 ps
-  after the spine's flat, and the spine's ``clk`` and ``ring_clk`` medians
-  62 ps apart (571 and 633 ps at SS), where the top's flow holds them within
-  10 ps on global-route estimates. Flat timing passes, so these stand as
-  notes. The flat report lists no pin over the slew limit.
+  (worst setup +11.9 ps at SS, worst hold +7.3 ps at FF). The top aims the
+  partitions' clk pins so that their median flops lie within 8 ps of the
+  spine's median (575.0 ps at SS), which keeps the flat port budgets counting
+  from the spine's registers.
 * Both levels route with 0 violations in the router's check. The scan shift
   check passes at both levels on the current layout.
 * SRAM timing and power rest on a typical-only view, so every figure through a
