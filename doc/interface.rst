@@ -186,12 +186,9 @@ enqueue credit only while the entries it holds and the credits held by the top
 stay below capacity, so beyond capacity entries wait in the lanes until entries
 leave.
 
-Above 60% of capacity the intake rate is free. With the egress stalled, the
-RTL of 00b2b1a takes one entry in 320 to 400 cycles on average from 60% up to
-capacity when the arrivals carry two distinct ranks, and can take none for up
-to 20,000 cycles. With uniform random ranks it takes 0.09 to 0.18 entries a
-cycle, with waits of up to 1,500 cycles. These figures come from the bench's
-``intake`` part on seeds 1 to 8, with entries counted at the pins.
+Above 60% of capacity the intake rate is free. It depends on the ranks that
+arrive and on how the partition's sublists are filled at the time, and no
+figure is given for it.
 
 Ring
 ----
