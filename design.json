@@ -71,7 +71,7 @@
    "+test=stall +then=deq_rate +seed=1",
    "+test=sublists +seed=1",
    "+test=reset_core +seed=1",
-   "+test=reset_ring +seed=1",
+   "+test=reset_ring +then=deq_rate_1024 +seed=1",
    "+test=reset_both +seed=1",
    "+test=ring +seed=1"
   ]

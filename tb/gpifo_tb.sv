@@ -1380,6 +1380,8 @@ module gpifo_tb;
   // A port must hand out an entry in every cycle in which the egress is ready and it holds
   // entries that the window has sorted. A cycle counts while the port holds more than a front
   // of entries and one of them is older than the order window, which leaves out the start.
+  // The deq_rate_1024 part draws from a window of 1,024 ranks, which fills the lowest
+  // sublists faster and claims them for splits more often while the front runs low.
   localparam int RATE_FILL = 300;
   localparam int RATE_SPAN = 2048;
   localparam int RATE_CYCLES = 6000;
@@ -1394,22 +1396,26 @@ module gpifo_tb;
         if (deq_ready[p] && deq_valid[p] !== 1'b1 && held_count(p) > RATE_HELD && overtakers[p].num() > 0)
           rate_bubbles[p]++;
 
-  task automatic run_deq_rate();
+  task automatic run_deq_rate(int span = RATE_SPAN, int fill = RATE_FILL);
     longint worst = 0;
 
+    void'($value$plusargs("rate_span=%d", span));
+    void'($value$plusargs("rate_fill=%d", fill));
     watchdog_cycles = 20000;
     start_up(30.0);
+    for (int p = 0; p < 4; p++)
+      rate_bubbles[p] = 0;
 
     // fill with the egress stalled
     for (int p = 0; p < 4; p++) begin
       gen_mode[p] = GEN_RANGE;
       gen_low[p] = 0;
-      gen_span[p] = RATE_SPAN + 1;
-      gen_left[p] = RATE_FILL;
+      gen_span[p] = span + 1;
+      gen_left[p] = fill;
     end
     wait_all_sent(20000);
     for (int p = 0; p < 4; p++)
-      wait_held(p, RATE_FILL, 200);
+      wait_held(p, fill, 200);
     cycles(ORDER_WINDOW + 20);
 
     // one enqueue and one dequeue per port and cycle
@@ -1418,7 +1424,7 @@ module gpifo_tb;
     for (int p = 0; p < 4; p++) begin
       gen_mode[p] = GEN_WINDOW;
       gen_low[p] = 0;
-      gen_span[p] = RATE_SPAN;
+      gen_span[p] = span;
       gen_left[p] = 1 << 30;
       ready_mode[p] = READY_ON;
     end
@@ -1441,6 +1447,92 @@ module gpifo_tb;
       fail($sformatf("a port handed out nothing in %0d cycles while it held sorted entries", worst));
 
     drain_all();
+    check_counts();
+  endtask
+
+  // CHURN
+  // Random traffic with narrow windows of ranks above the last rank handed out, and an egress
+  // that starts and stops. A port that holds entries must keep handing them out while its egress
+  // is ready, and the drain at the end of each part must find every entry. A port is offered
+  // entries only while it holds fewer than the sustained fill, because further up narrow windows
+  // miss the order window while inserts wait for moves. +churn_hold raises the limit.
+  localparam int CHURN_CYCLES = 30000;
+  localparam int CHURN_PHASE = 1500;
+  localparam int CHURN_STOPPED = 2000;            // ready cycles without a hand-out
+
+  bit churn_watch = 1'b0;
+  int churn_idle [4] = '{default: 0};
+  bit churn_stopped = 1'b0;
+
+  always @(posedge clk)
+    if (churn_watch && rst_n)
+      for (int p = 0; p < 4; p++) begin
+        if (deq_valid[p] === 1'b1 && deq_ready[p])
+          churn_idle[p] = 0;
+        else if (deq_ready[p] && held_count(p) > 0)
+          churn_idle[p]++;
+        if (churn_idle[p] == CHURN_STOPPED) begin
+          fail($sformatf("port %0d handed out nothing in %0d ready cycles with %0d entries held, last rank %0d",
+                         p, CHURN_STOPPED, held_count(p), last_rank[p]));
+          churn_stopped = 1'b1;
+        end
+      end
+
+  task automatic run_churn();
+    int parts = 0;
+    int start;
+    int span_low = 16;
+    int span_high = 256;
+    int hold_limit = SUSTAINED;
+    int churn_cycles = CHURN_CYCLES;
+
+    void'($value$plusargs("churn_low=%d", span_low));
+    void'($value$plusargs("churn_high=%d", span_high));
+    void'($value$plusargs("churn_hold=%d", hold_limit));
+    void'($value$plusargs("churn_cycles=%d", churn_cycles));
+    watchdog_cycles = churn_cycles + 40000;
+    start_up(30.0);
+    start = cycle;
+
+    while (cycle - start < churn_cycles && !churn_stopped) begin
+      @(posedge clk);
+      link_mode = LINK_ANY;
+      for (int p = 0; p < 4; p++) begin
+        last_rank[p] = '0;
+        gen_mode[p] = GEN_WINDOW;
+        gen_low[p] = 0;
+        gen_left[p] = 1 << 30;
+        churn_idle[p] = 0;
+      end
+      churn_watch = 1'b1;
+
+      // phases of new windows and egress rates until a window nears the top rank
+      while (cycle - start < churn_cycles && !churn_stopped) begin
+        bit near_top = 1'b0;
+        for (int p = 0; p < 4; p++) begin
+          gen_span[p] = $urandom_range(span_high, span_low);
+          ready_pct[p] = $urandom_range(90, 20);
+          ready_mode[p] = $urandom_range(3) == 0 ? READY_OFF : ($urandom_range(1) ? READY_RANDOM : READY_BURSTS);
+        end
+        for (int n = 0; n < CHURN_PHASE && !churn_stopped && !near_top; n++) begin
+          @(posedge clk);
+          for (int p = 0; p < 4; p++) begin
+            if (int'(last_rank[p]) + gen_span[p] > 65000)
+              near_top = 1'b1;
+            gen_left[p] = held_count(p) < hold_limit ? 1 << 30 : 0;
+          end
+        end
+        if (near_top)
+          break;
+      end
+
+      stop_traffic();
+      churn_watch = 1'b0;
+      parts++;
+      $display("churn part %0d ends at cycle %0d, held %0d %0d %0d %0d", parts, cycle,
+               held_count(0), held_count(1), held_count(2), held_count(3));
+      drain_all();
+    end
     check_counts();
   endtask
 
@@ -2758,7 +2850,9 @@ module gpifo_tb;
     case (name)
       "workload":      run_workload();
       "deq_rate":      run_deq_rate();
+      "deq_rate_1024": run_deq_rate(1024);
       "latency":       run_latency();
+      "churn":         run_churn();
       "capacity":      run_capacity();
       "order_full":    run_order_full();
       "bottom":        run_bottom();
