@@ -103,7 +103,10 @@ grant and waited in the route register across it, for example behind an
 eviction held for a full lowest sublist, and an entry that was sent to the
 front before the refill's join bound dropped. The front sends such a join
 whatever the buffer holds, because a full buffer makes room by a spill (see
-Refill path).
+Refill path). An entry that ranks above a spill waiting in the eviction
+register does not hold the appends. The spill lowers the lowest pivot to its
+own rank, so the entry follows it into the pivot array and never joins the
+buffer.
 
 The insert's slot select assumes a sorted front. It writes the entry into every
 slot whose left neighbour ranks at or below it and whose own entry ranks above
@@ -222,6 +225,16 @@ second sublist becomes the lowest at the grant, so a split of it claimed while
 the refill was wanted held up the next refill. Split halves at the bottom are
 also small, and back-to-back refills of 8 to 18 entries delivered fewer
 entries than the port handed out.
+
+An eviction that waits while a refill is in flight is served below 48 as
+well, and so is every chain step that brings it room. Such an eviction is a
+spill of the refill buffer or an eviction above the lowest pivot, and its
+sublist is the lowest or the second one. The refill already holds its own
+sublist, so the claim cannot hold it up. Without this exception the wait is
+circular and the port stops for good: the appends wait for the join of an
+entry in the route register, the join waits for the eviction register, the
+eviction waits for room in its full sublist, and the room waits for the front
+to reach 48 again.
 
 The path first waits until no insert for that ID is queued or in a
 read-modify-write. It then reads the sublist's words one a cycle, with no more
@@ -669,7 +682,9 @@ targets yet.
 * **Refill overflow.** A full refill buffer spills its largest entry into the
   pivot array as a full front's eviction, once the whole sublist and every
   owed join are in the buffer. A waiting spill stands in for the lowest pivot
-  in the write-time check and in the join rule.
+  in the write-time check and in the join rule, and an entry above it holds no
+  append. An eviction that waits during a refill may claim the two lowest
+  sublists whatever the front holds.
 * **Eviction.** An eviction lowers the lowest sublist's pivot to its rank, or
   opens a sublist when none exists or the lowest is full.
 * **Eviction above the lowest pivot.** An entry evicted because it ranks above
@@ -743,6 +758,18 @@ reproduces that trace. The check also catches a rank that was sent to the
 front before the join bound dropped, and traces of seeds 1 to 16 show it at
 work a few times: once in ``reset_ring`` on seed 1, and in the ``stall`` part
 on seeds 2 and 5.
+
+The exception for an eviction that waits during a refill, and the appends
+that an entry above a waiting spill no longer holds (see Refill path and
+Front), were made for two traces of random traffic in which a port stopped
+for good, a spill at ``SUBLISTS`` = 32 and an eviction above the lowest pivot
+at 176. No bench run reproduces either. The ``churn`` run (``+test=churn``, random
+windows above the last rank handed out, an egress that starts and stops)
+showed no stop on the RTL of 8a4a98c in 316 runs of 30,000 to 150,000 cycles
+at 32 sublists, with windows of 16 to 1,024 ranks and fill limits from 500
+entries to capacity, nor in 48 runs of 40,000 to 100,000 cycles at 176. Above
+the sustained fill its narrow windows miss the order window on both RTLs, so
+by default a port is offered entries only below that fill.
 
 A trace of the workload on the RTL of e3635a4, seed 1, while its ranks still
 rose from 0 into 65,535, found 354 lost cycles in 91 waits over the four ports,

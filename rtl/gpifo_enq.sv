@@ -921,6 +921,7 @@ module gpifo_enq
   logic chosen_chain_up;                         // that step moves entries upwards
   logic after_chain;                             // moves for waits since a chain step
   logic chosen_aside;                            // an insert or eviction waits elsewhere
+  logic chosen_evict;                            // the choice serves a waiting eviction
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
@@ -933,6 +934,7 @@ module gpifo_enq
     chosen_chain <= wait_target != '0 && !direct_room && chain_pick != '0;
     chosen_chain_up <= chain_pick_up;
     chosen_aside <= wait_target != '0 && !direct_room;
+    chosen_evict <= !waited && evict_waited && (direct_room || chain_pick != '0);
     if (!rst_n)
       after_chain <= 1'b0;
     else if (split_claim)
@@ -1049,8 +1051,14 @@ module gpifo_enq
 
   // R4: while the front holds fewer than 48 entries, the lowest two sublists stay out of the
   // engine. A refill waits for any split that holds the lowest sublist, and slot 1 is the
-  // lowest one as soon as the refill is granted.
+  // lowest one as soon as the refill is granted. An eviction that waits during a refill is
+  // served all the same, with every chain step that brings it room. The refill already holds
+  // its own sublist and cannot end while the eviction register is taken, so the bar would stop
+  // the port for good.
+  logic bottom_barred;
+
   assign bottom_claim = chosen[0] || chosen[1] || (split_claim_mode == MODE_DOWN && chosen[2]);
+  assign bottom_barred = refill_front_low && bottom_claim && !(chosen_evict && refill_active);
 
   // direct_room sees a new free ID a cycle late, so a choice made before it, such as a chain
   // step, would spend that ID on a split of some other sublist while the wait goes on. Such a
@@ -1058,7 +1066,7 @@ module gpifo_enq
   assign split_claim = split_idle && candidate_any && candidate_rows && claim_ok && (!array_changed || split_changed) && !op_open_bottom
                        && !(chosen_aside && free_wait)
                        && !op_open_top && !(chosen[0] && op_remove) && !(split_back_busy && (candidate_id == split_back_low_id || candidate_id == split_back_high_id))
-                       && !(refill_front_low && bottom_claim);
+                       && !bottom_barred;
   assign split_claim_id = candidate_id;
   assign split_claim_count = candidate_count;
   assign split_claim_new_id = neighbour_id;

@@ -61,10 +61,13 @@ module gpifo_front
   // While a refill is in flight the lowest pivot is the next sublist's, so an entry routed here
   // before the grant or before the last drop of the join bound is also held to that bound. One
   // that meets it leaves as an eviction and joins the refill buffer, and the appends wait for it.
+  // An entry above a waiting spill is the exception. The spill is the largest entry of the
+  // buffer and lowers the lowest pivot to its rank, so the entry follows it into the array and
+  // the appends need not wait.
   assign joins_refill = refill_busy && insert_entry.rank >= join_pivot
                         && (!join_appended || insert_entry.rank > join_last_rank);
   assign above_lowest = above_pivot || joins_refill;
-  assign join_hold = insert_valid && joins_refill;
+  assign join_hold = insert_valid && joins_refill && !(evict_valid && evict_spill && above_pivot);
   assign evict_free = !evict_valid || evict_accept;
 
   // INSERT POSITION
