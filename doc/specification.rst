@@ -224,7 +224,9 @@ of the two lowest sublists and makes no move down into the second one. The
 second sublist becomes the lowest at the grant, so a split of it claimed while
 the refill was wanted held up the next refill. Split halves at the bottom are
 also small, and back-to-back refills of 8 to 18 entries delivered fewer
-entries than the port handed out.
+entries than the port handed out. Below 56 entries the engine claims the two
+lowest sublists only for a wait, so a split claimed ahead of any wait has
+ended by the time the refill asks (see FIFO and credit depths).
 
 An eviction that waits while a refill is in flight is served below 48 as
 well, and so is every chain step that brings it room. Such an eviction is a
@@ -721,7 +723,10 @@ seed 1 alone.
 * **Throughput.** The sustained workload loses 4,900 slots per million on the
   worst port on seed 1, within the limit of 5,000 and far from our target of
   1,000. Over seeds 1 to 32 the mean is 5,655 and 19 seeds are above the limit,
-  the most 9,050 on seed 7 (R5, R7).
+  the most 9,050 on seed 7 (R5, R7). On the RTL as built the worst port loses
+  4,350 on seed 1, and over seeds 1 to 8 the mean is 4,588 against 6,313 on
+  8a4a98c. Seeds 4 and 7 stay above the limit (7,000 and 6,450), and seed 4
+  is the one of the eight that got worse (6,550 before).
 * **Order window near capacity.** Nothing bounds how long the search waits
   for a full sublist near capacity, and the throttle bounds only how many
   entries wait behind it (see Enqueue lanes and port arbiter). The order
@@ -746,6 +751,21 @@ seed 1 alone.
   other sizes, the run passes within the default limit on seeds 1 to 4 at 64
   and 96 sublists, and at 128 on seeds 1, 2 and 4 (seed 3 leaves 43 entries
   unsent and stops at 4,057 of 4,096).
+* **Dequeue gaps.** A port can still go a cycle without handing out while it
+  holds sorted entries. On the RTL as built the ``deq_rate`` part misses
+  cycles on 2 of seeds 1 to 400 (one cycle on port 1 on seed 60, two on port
+  3 on seed 93), against 21 of the 400 on the RTL of 8a4a98c. The
+  ``deq_rate_1024`` part played behind ``ring`` misses three cycles on port 3
+  at seed 1 on both RTLs. At ``SUBLISTS`` = 176 the lowest sublists of the
+  sustained workload hold 5 to 26 entries, and refills of them back to back,
+  about 11 cycles each, fall behind one pop a cycle, so the front runs empty
+  with more than 3,300 entries held. That case was seen in a trace and no
+  bench run measures it.
+* **Order window in the reset_ring run.** On seed 6 the ``reset_ring`` part
+  fails on the RTL as built, with ranks 11,681 and 11,586 of port 3 overtaken
+  nine times, and it fails on seed 39 of seeds 9 to 40 as well. It passes on
+  all of them on the RTL of 8a4a98c. The bar at 56 entries changed the split
+  schedule, and the miss has not been traced.
 * **Equal ranks at the dequeue.** With every arrival at rank 65,535, three of
   the four ports handed out fewer than one entry a cycle with the egress
   always ready (about 2 to 4% of the cycles went without one) on the RTL of
@@ -763,13 +783,13 @@ The exception for an eviction that waits during a refill, and the appends
 that an entry above a waiting spill no longer holds (see Refill path and
 Front), were made for two traces of random traffic in which a port stopped
 for good, a spill at ``SUBLISTS`` = 32 and an eviction above the lowest pivot
-at 176. No bench run reproduces either. The ``churn`` run (``+test=churn``, random
-windows above the last rank handed out, an egress that starts and stops)
-showed no stop on the RTL of 8a4a98c in 316 runs of 30,000 to 150,000 cycles
-at 32 sublists, with windows of 16 to 1,024 ranks and fill limits from 500
-entries to capacity, nor in 48 runs of 40,000 to 100,000 cycles at 176. Above
-the sustained fill its narrow windows miss the order window on both RTLs, so
-by default a port is offered entries only below that fill.
+at 176. No bench run reproduces either. The ``churn`` run (``+test=churn``,
+random windows above the last rank handed out, an egress that starts and
+stops) showed no stop on the RTL of 8a4a98c in 316 runs of 30,000 to 150,000
+cycles at 32 sublists, with windows of 16 to 1,024 ranks and fill limits from
+500 entries to capacity, nor in 48 runs of 40,000 to 100,000 cycles at 176.
+Above the sustained fill its narrow windows miss the order window on both
+RTLs, so by default a port is offered entries only below that fill.
 
 A trace of the workload on the RTL of e3635a4, seed 1, while its ranks still
 rose from 0 into 65,535, found 354 lost cycles in 91 waits over the four ports,
@@ -1656,13 +1676,15 @@ cycles for the grant and the wait for queued inserts, the refill alone needs
 about 16 of the 47 entries in the front at the request.
 
 The rest covers a split of one of the two lowest sublists that was claimed
-just before the front fell below 48, since the engine claims neither of them
-after that. In traces of the deq_rate run a split holds its sublist for about
-20 to 40 cycles (11 to 25 in the front half and 7 to 15 in the back half), so
-refill and split together can need up to about ten cycles more than the 47
-entries give. Arrivals below the lowest pivot enter the front directly and have
-made up the difference on every seed tried, but the margin is not a bound.
-Refill reads go ahead of inserts only below 32 (see SRAM banks).
+before the front fell below 48. In traces of the deq_rate run a split holds its
+sublist for about 20 to 40 cycles (11 to 25 in the front half and 7 to 15 in
+the back half). The engine claims these sublists ahead of any wait only while
+the front holds 56 entries or more, so at least 9 of the 40 cycles have passed
+at the request, and split and refill together need at most about 47 entries.
+A claim for a wait can still come at 48 to 55, and arrivals below the lowest
+pivot, which enter the front directly, make up the difference, so the margin
+is not a bound (see Rules not met). Refill reads go ahead of inserts only
+below 32 (see SRAM banks).
 
 Macro operation budget
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -37,6 +37,7 @@ module gpifo_enq
   input  logic [RANK_W-1:0]       refill_last_rank,
   input  logic                    refill_room,
   input  logic                    refill_front_low,
+  input  logic                    refill_front_short,
   input  logic [RANK_W-1:0]       refill_append_bound,
   output logic                    join_candidate,
   output logic                    join_hold,
@@ -1051,14 +1052,16 @@ module gpifo_enq
 
   // R4: while the front holds fewer than 48 entries, the lowest two sublists stay out of the
   // engine. A refill waits for any split that holds the lowest sublist, and slot 1 is the
-  // lowest one as soon as the refill is granted. An eviction that waits during a refill is
-  // served all the same, with every chain step that brings it room. The refill already holds
-  // its own sublist and cannot end while the eviction register is taken, so the bar would stop
-  // the port for good.
+  // lowest one as soon as the refill is granted. Below 56 they are claimed only for a wait, so
+  // that a split claimed ahead of the refill's request has ended before the front runs dry.
+  // An eviction that waits during a refill is served below 48 as well, with every chain step
+  // that brings it room. The refill already holds its own sublist and cannot end while the
+  // eviction register is taken, so the bar would stop the port for good.
   logic bottom_barred;
 
   assign bottom_claim = chosen[0] || chosen[1] || (split_claim_mode == MODE_DOWN && chosen[2]);
-  assign bottom_barred = refill_front_low && bottom_claim && !(chosen_evict && refill_active);
+  assign bottom_barred = (refill_front_low && bottom_claim && !(chosen_evict && refill_active))
+                         || (refill_front_short && bottom_claim && !chosen_wait);
 
   // direct_room sees a new free ID a cycle late, so a choice made before it, such as a chain
   // step, would spend that ID on a split of some other sublist while the wait goes on. Such a

@@ -101,6 +101,7 @@ module gpifo_part
   logic [RANK_W-1:0]       refill_last_rank;
   logic                    refill_room;
   logic                    refill_front_low;
+  logic                    refill_front_short;
   logic [RANK_W-1:0]       refill_append_bound;
   logic                    refill_spill_load;
   entry_t                  refill_spill_entry;
@@ -175,6 +176,7 @@ module gpifo_part
     .refill_last_rank    (refill_last_rank),
     .refill_room         (refill_room),
     .refill_front_low    (refill_front_low),
+    .refill_front_short  (refill_front_short),
     .refill_append_bound (refill_append_bound),
     .join_candidate      (join_candidate),
     .join_hold           (join_hold),
@@ -447,6 +449,7 @@ module gpifo_part
     .scan_en         (scan_en),
     .front_fill      (front_fill),
     .front_low       (refill_front_low),
+    .front_short     (refill_front_short),
     .want            (refill_want),
     .grant           (refill_grant),
     .grant_id        (refill_id),

@@ -10,6 +10,7 @@ module gpifo_refill
 
   input  logic [6:0]              front_fill,
   output logic                    front_low,
+  output logic                    front_short,
   output logic                    want,
   input  logic                    grant,
   input  logic [SUBLIST_ID_W-1:0] grant_id,
@@ -62,10 +63,12 @@ module gpifo_refill
   logic [5:0]              buffer_fill;
   logic                    released;
 
-  // Start below 48. The 47 entries left then cover the refill and a split of a low sublist
-  // claimed just before, which runs to its end. Reads go above inserts only below 32, because
-  // full sublists of equal ranks need the whole refill time to keep the front fed.
+  // Start below 48. The 47 entries left then cover the refill and the end of a split of a low
+  // sublist, which the engine claims ahead of a wait only from 56 entries up. Reads go above
+  // inserts only below 32, because full sublists of equal ranks need the whole refill time to
+  // keep the front fed.
   assign front_low = front_fill < 7'd48;
+  assign front_short = front_fill < 7'd56;
   assign want = !active && front_low;
   assign read_urgent = front_fill < 7'd32;
   assign room = reserved < 6'(B);
