@@ -788,8 +788,11 @@ random windows above the last rank handed out, an egress that starts and
 stops) showed no stop on the RTL of 8a4a98c in 316 runs of 30,000 to 150,000
 cycles at 32 sublists, with windows of 16 to 1,024 ranks and fill limits from
 500 entries to capacity, nor in 48 runs of 40,000 to 100,000 cycles at 176.
-Above the sustained fill its narrow windows miss the order window on both
-RTLs, so by default a port is offered entries only below that fill.
+At 32 sublists its narrow windows miss the order window on both RTLs above
+the sustained fill, so by default a port is offered entries only below that
+fill. At 176 they miss it below that fill as well, from cycle 6,128 on the
+RTL of 8a4a98c and 7,016 on the RTL as built (seed 1), which is the case of
+"Order window near capacity" at a lower fill.
 
 A trace of the workload on the RTL of e3635a4, seed 1, while its ranks still
 rose from 0 into 65,535, found 354 lost cycles in 91 waits over the four ports,
