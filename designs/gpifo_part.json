@@ -64,13 +64,13 @@
   "instance": "dut.u_part0",
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=latency +seed=1",
+   "+test=latency +then=order_backlog +seed=1",
    "+test=capacity +then=order_full +seed=1",
    "+test=bottom +then=refill_stall +seed=1",
    "+test=split +then=split_settle +seed=1",
    "+test=refill +then=refill_bound +seed=1",
    "+test=stall +then=deq_rate +seed=1",
-   "+test=sublists +seed=1",
+   "+test=sublists +then=order_narrow +seed=1",
    "+test=reset_core +seed=1",
    "+test=reset_ring +seed=1",
    "+test=reset_both +seed=1",

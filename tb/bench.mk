@@ -4,8 +4,8 @@ BENCH_PERIOD ?= 0.833
 BENCH_JOBS ?= 4
 
 # A run written first+second plays the second part after the first, as the sign-off bench does.
-BENCH_RUNS ?= workload latency capacity+order_full bottom+refill_stall split+split_settle refill+refill_bound \
-  stall+deq_rate sublists reset_core reset_ring reset_both ring
+BENCH_RUNS ?= workload latency+order_backlog capacity+order_full bottom+refill_stall split+split_settle refill+refill_bound \
+  stall+deq_rate sublists+order_narrow reset_core reset_ring reset_both ring
 
 # These runs hold flops inside the design, which the sign-off bench may not do, so they
 # run under a wrapper top and are left out of the sign-off command's run list.

@@ -1669,6 +1669,69 @@ module gpifo_tb;
     check_counts();
   endtask
 
+  // ORDER WITH A BACKLOG AT THE SENDER
+  // As order_full, but an entry offered while the port is short of NEAR_FULL queues at the
+  // sender until it is sent, so the lanes stay loaded while the partition takes inserts slowly.
+  // The part draws its ranks and egress slots from seed + BACKLOG_SEED, so that the sign-off
+  // seed 1 plays a draw whose search waits pile up past the order window.
+  localparam int BACKLOG_CYCLES = 6000;
+  localparam int BACKLOG_SEED = 6;
+
+  task automatic run_order_backlog();
+    watchdog_cycles = 40000;
+    start_up(30.0);
+    void'($urandom(seed + BACKLOG_SEED));
+    for (int p = 0; p < 4; p++) begin
+      gen_mode[p] = GEN_RANGE;
+      gen_low[p] = 0;
+      gen_span[p] = 65536;
+      gen_left[p] = NEAR_FULL;
+    end
+    wait_all_sent(20000);
+    for (int p = 0; p < 4; p++)
+      wait_held(p, NEAR_FULL, 200);
+
+    @(posedge clk);
+    for (int p = 0; p < 4; p++) begin
+      ready_mode[p] = READY_RANDOM;
+      ready_pct[p] = 50;
+    end
+    repeat (BACKLOG_CYCLES) begin
+      @(negedge clk);
+      for (int p = 0; p < 4; p++)
+        if (held_count(p) < NEAR_FULL && $urandom_range(1) == 1)
+          gen_left[p]++;
+    end
+    for (int p = 0; p < 4; p++)
+      gen_left[p] = 0;
+    report_partitions("order_backlog");
+    drain_all();
+    check_counts();
+  endtask
+
+  // NARROW RANKS ON ONE PORT
+  // Port 0 is offered an entry in every cycle, each rank drawn from the eight values at and above
+  // its last dequeued rank, while the egress takes half the slots. Sublists of a few ranks each
+  // then take up the IDs well below capacity.
+  localparam int NARROW_SPAN = 8;
+  localparam int NARROW_CYCLES = 5000;
+
+  task automatic run_order_narrow();
+    watchdog_cycles = 30000;
+    start_up(30.0);
+    gen_mode[0] = GEN_WINDOW;
+    gen_low[0] = 0;
+    gen_span[0] = NARROW_SPAN;
+    gen_left[0] = 1 << 30;
+    ready_mode[0] = READY_RANDOM;
+    ready_pct[0] = 50;
+    cycles(NARROW_CYCLES);
+    gen_left[0] = 0;
+    report_partitions("order_narrow");
+    drain_all();
+    check_counts();
+  endtask
+
   // SPLITS AND EVICTIONS WITH SEARCHES IN FLIGHT
   // Ranks of the seed 2 random fill that left port 0 stuck with its credits withheld after
   // 198 entries. They are replayed on every port, so the case is run under any seed.
@@ -2761,6 +2824,8 @@ module gpifo_tb;
       "latency":       run_latency();
       "capacity":      run_capacity();
       "order_full":    run_order_full();
+      "order_backlog": run_order_backlog();
+      "order_narrow":  run_order_narrow();
       "bottom":        run_bottom();
       "fill_low":      run_fill_low();
       "refill_stall":  run_refill_stall();
