@@ -284,7 +284,7 @@ module gpifo_enq
       neighbour_touched <= 1'b1;
       array_changed_before <= 1'b1;
     end else begin
-      neighbour_touched <= (route_to_sublist && |(onehot & move_neighbour)) || (op_drop0 && move_neighbour[0])
+      neighbour_touched <= (route_to_sublist && |(insert_hit & move_neighbour)) || (op_drop0 && move_neighbour[0])
                            || (op_evict1 && move_neighbour[1]);
       array_changed_before <= array_changed;
     end
@@ -425,6 +425,70 @@ module gpifo_enq
   assign extra_ok = split_busy && split_pivot_mode == MODE_SPLIT && !array_changed && !evict_accept
                     && |(onehot & extra_hit) && sel_count < 6'(SUBLIST_ENTRIES + SPLIT_EXTRA);
 
+  // TIED SUBLISTS
+  // A sublist whose pivot equals the next one's holds entries of that rank alone, so any sublist
+  // of a group with one pivot can take an insert of exactly that rank. An insert of the pivot rank
+  // that waits for the highest of the group goes into the nearest one below it with room instead.
+  // The group and the rank test are registered, so the insert goes a cycle after its wait starts,
+  // and only while the array keeps its order.
+  logic [N-1:0]            tie_link;           // slot i has the pivot of slot i + 1
+  logic [N-1:0]            tie_pick;
+  logic [RANK_W-1:0]       tie_pivot;
+  logic [SUBLIST_ID_W-1:0] tie_pick_id;
+  logic [5:0]              tie_pick_count;
+  logic                    tie_next;           // the held insert can join its group in the next cycle
+  logic [N-1:0]            tie_target;
+  logic [SUBLIST_ID_W-1:0] tie_id;
+  logic [5:0]              tie_count;
+  logic                    tie_rank;
+  logic                    tie_fresh;          // the insert and the array are as a cycle ago
+  logic                    tie_go;
+  logic                    tie_use;
+  logic [N-1:0]            insert_hit;         // slot that an insert routed this cycle joins
+
+  always_comb begin
+    logic [N-1:0] reach;
+    logic [N-1:0] span;
+    logic [N-1:0] room;
+    reach = onehot;
+    span = tie_link;
+    for (int d = 1; d < N; d = 2 * d) begin
+      for (int i = 0; i < N - d; i++) begin
+        reach[i] = reach[i] || (span[i] && reach[i+d]);
+        span[i] = span[i] && span[i+d];
+      end
+    end
+    for (int i = 0; i < N; i++)
+      room[i] = reach[i] && !onehot[i] && !slot_count[i][5];
+    tie_pick = highest_of(room);
+    tie_pivot = '0;
+    tie_pick_id = '0;
+    tie_pick_count = '0;
+    for (int i = 0; i < N; i++) begin
+      tie_pivot |= onehot[i] ? slot_pivot[i] : '0;
+      tie_pick_id |= tie_pick[i] ? slot_id[i] : '0;
+      tie_pick_count |= tie_pick[i] ? slot_count[i] : '0;
+    end
+    tie_next = match_entry.rank == tie_pivot && tie_pick != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++)
+      tie_link[i] <= i < N - 1 && slot_valid[i] && slot_valid[(i + 1) % N] && slot_pivot[i] == slot_pivot[(i + 1) % N];
+    tie_target <= tie_pick;
+    tie_id <= tie_pick_id;
+    tie_count <= tie_pick_count;
+    tie_rank <= tie_next;
+    if (!rst_n)
+      tie_fresh <= 1'b0;
+    else
+      tie_fresh <= match_valid && !route_load && !array_changed && !evict_accept && !op_remove && !op_pivot && !op_open_top;
+  end
+
+  assign tie_go = tie_fresh && tie_rank && !evict_accept && !op_remove && !op_pivot && !op_open_top;
+  assign tie_use = tie_go && any_match && !decide_join && sel_full && !extra_ok;
+  assign insert_hit = tie_use ? tie_target : onehot;
+
   always_comb begin
     next_dest = DEST_FRONT;
     next_id = sel_id;
@@ -450,6 +514,9 @@ module gpifo_enq
       end else if (op_open_top) begin
         next_id = free_id;
         next_pos = '0;
+      end else if (tie_use) begin
+        next_id = tie_id;
+        next_pos = tie_count;
       end else if (sel_full) begin
         next_pos = sel_count;
         can_go = extra_ok;
@@ -472,7 +539,7 @@ module gpifo_enq
   end
 
   assign waiting_full = match_valid && any_match && !decide_join && !split_redirect && !move_redirect && sel_full
-                     && !op_open_top && !extra_ok;
+                     && !op_open_top && !extra_ok && !tie_use;
 
   // SEARCH CORRECTION
   // R1: both search stages compare their ranks with a pivot written in this cycle, and the
@@ -566,7 +633,7 @@ module gpifo_enq
 
   always_comb begin
     for (int i = 0; i < N; i++)
-      base_count[i] = slot_count[i] + 6'(route_to_sublist && onehot[i]) + 6'(i == 0 && op_drop0) + 6'(i == 1 && op_evict1);
+      base_count[i] = slot_count[i] + 6'(route_to_sublist && insert_hit[i]) + 6'(i == 0 && op_drop0) + 6'(i == 1 && op_evict1);
     base_pivot0 = (op_drop0 && evict_rank < slot_pivot[0]) ? evict_rank : slot_pivot[0];
   end
 
@@ -685,7 +752,7 @@ module gpifo_enq
         top_rising <= 1'b0;
       if (op_open_bottom)
         bottom_falling <= 1'b1;
-      else if (op_remove || (route_to_sublist && sel_slot0) || (op_drop0 && evict_redirect))
+      else if (op_remove || (route_to_sublist && insert_hit[0]) || (op_drop0 && evict_redirect))
         bottom_falling <= 1'b0;
     end
   end
@@ -772,7 +839,7 @@ module gpifo_enq
   always_ff @(posedge clk) begin
     if (!rst_n)
       low_evictions <= '0;
-    else if (op_remove || (route_to_sublist && sel_slot0))
+    else if (op_remove || (route_to_sublist && insert_hit[0]))
       low_evictions <= '0;
     else if (evict_accept && !evict_redirect && low_evictions != '1)
       low_evictions <= low_evictions + 5'd1;
@@ -971,7 +1038,7 @@ module gpifo_enq
       // A chain step that fills its neighbour can fill the sublist of an insert held behind a
       // full route register. The insert's own move then undid the step, so while the register
       // is held the other wait, usually the eviction that holds it, is served instead.
-      waited <= waiting_full && !(want_open_top && free_wait) && (CHAIN_FILL != SUBLIST_ENTRIES || route_free);
+      waited <= waiting_full && !(want_open_top && free_wait) && (CHAIN_FILL != SUBLIST_ENTRIES || route_free) && !tie_next;
       // An eviction that ranks above the lowest pivot cannot open a new lowest sublist, so it
       // asks for a split of the full one even while IDs are free. Without this it waited forever.
       evict_waited <= evict_valid && !evict_accept && !evict_low
