@@ -490,6 +490,13 @@ and the pivot array has these rules for it:
   is moved like any other (commit 852e2f3).
 * When neither neighbour of a waiting sublist may take a move, entries pass
   along a chain of moves towards room, as described below.
+* Sublists that share one pivot hold entries of that rank alone, and narrow
+  rank windows leave many such groups. An insert whose rank equals the pivot
+  of its full sublist goes to the nearest sublist of the same pivot below it
+  with room, a cycle after its wait starts, and no split or move is claimed
+  for that wait. The group is found from a registered flag per slot, set when
+  its pivot equals the next slot's, and the insert goes only if the array did
+  not change in either cycle.
 
 A move is made either for a wait or ahead of any wait, and the two kinds need
 different room in the neighbour (commit 286a58a). Room for a wait depends on
@@ -709,13 +716,31 @@ seed 1 alone.
   the most 9,050 on seed 7 (R5, R7).
 * **Order window near capacity.** Nothing bounds how long the search waits
   for a full sublist near capacity, and the throttle bounds only how many
-  entries wait behind it (see Enqueue lanes and port arbiter). The order
-  window there holds by margin, not by design. The ``order_full`` part passes
-  alone and in the sign-off run ``test=capacity,then=order_full`` on seeds 1
-  to 64, and over seeds 1 to 32 of both runs no entry left the search later
-  than 102 cycles after its pin, against the window of 128. The throttle's
-  trigger and its limit of two entries ahead of the search were set on this
-  part alone.
+  entries wait behind it (see Enqueue lanes and port arbiter). Waits of 20 to
+  25 cycles for a move follow one another, and the entries in the lanes and
+  the input buffer then miss the window. The figures below are from the RTL
+  of cd2d7cc.
+
+  - ``order_backlog`` (every port near 90% of capacity with random ranks, the
+    sender queueing each offered entry, half the egress slots) fails in the
+    sign-off run ``test=latency,then=order_backlog`` on seed 1. Rank 14,723 of
+    port 3, enqueued at cycle 8,058, has nine larger ranks leave by 8,202.
+    That run fails on seeds 1, 4, 5 and 8 of 1 to 8, as on 8a4a98c, and the
+    part alone fails on 10 of seeds 1 to 24.
+  - ``order_narrow`` (port 0 offered an entry a cycle with ranks from the
+    eight values at and above its last dequeued rank) passes alone on seeds 1
+    to 40 and after ``sublists`` on seed 1. After ``sublists`` it fails on
+    seeds 3 and 5 of 1 to 8 (on 8a4a98c on all but seed 7), about 2,100
+    cycles into the part. On seed 5 rank 10,530, enqueued at 11,128, leaves
+    its lane at 11,255.
+  - ``order_full`` passes alone and after ``capacity`` on seeds 1 to 8.
+  - Turning the port slow after 15 or 7 held-up cycles instead of 31 cut the
+    misses of ``order_backlog`` alone to 4 and 2 of 24 seeds, but
+    ``reset_ring`` then missed the window on seed 17 or seed 7, so the
+    trigger stays at 31.
+  - At ``SUBLISTS`` = 176, inserts into full sublists under a window of 512
+    values with IDs free have no bench run and were not checked.
+
 * **Intake above 64 sublists.** With the egress stalled a port above 64
   sublists takes every entry up to capacity, but too slowly for the
   ``fill_low`` run at ``SUBLISTS`` = 176 (``make -f tb/bench.mk
