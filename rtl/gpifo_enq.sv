@@ -95,6 +95,7 @@ module gpifo_enq
   logic [RANK_W-1:0]         top_max;           // upper bound of the ranks in the highest sublist
   logic                      op_drop0;
   logic                      route_to_sublist;  // routed into a sublist this cycle
+  logic [N-1:0]              insert_hit;        // slot that such an insert joins
   logic [N-1:0]              chosen;            // registered split candidate
 
   // FREE LIST
@@ -444,7 +445,6 @@ module gpifo_enq
   logic                    tie_fresh;          // the insert and the array are as a cycle ago
   logic                    tie_go;
   logic                    tie_use;
-  logic [N-1:0]            insert_hit;         // slot that an insert routed this cycle joins
 
   always_comb begin
     logic [N-1:0] reach;
