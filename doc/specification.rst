@@ -733,11 +733,16 @@ seed 1 alone.
     seeds 3 and 5 of 1 to 8 (on 8a4a98c on all but seed 7), about 2,100
     cycles into the part. On seed 5 rank 10,530, enqueued at 11,128, leaves
     its lane at 11,255.
-  - ``order_full`` passes alone and after ``capacity`` on seeds 1 to 8.
-  - Turning the port slow after 15 or 7 held-up cycles instead of 31 cut the
-    misses of ``order_backlog`` alone to 4 and 2 of 24 seeds, but
-    ``reset_ring`` then missed the window on seed 17 or seed 7, so the
-    trigger stays at 31.
+  - ``order_full`` passes alone on seeds 1 to 64 and after ``capacity`` on
+    seeds 1 to 8.
+  - Two changes to the throttle were tried on this RTL and left out, because
+    each moved misses into runs that passed before. Turning the port slow
+    after 15 or 7 held-up cycles instead of 31 cut the misses of
+    ``order_backlog`` alone to 4 and 2 of 24 seeds, but ``reset_ring`` then
+    missed the window on seed 17 or seed 7. Keeping six of a lane's eight
+    credits owed from 5/8 of capacity instead of four cut them to 2 of 24
+    (seeds 9 and 17), and the sign-off run passed on seeds 1 to 8, but
+    ``order_full`` alone then failed on seeds 13 and 31 of 1 to 64.
   - At ``SUBLISTS`` = 176, inserts into full sublists under a window of 512
     values with IDs free have no bench run and were not checked.
 
