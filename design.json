@@ -69,7 +69,7 @@
    "+test=split +then=split_settle +seed=1",
    "+test=refill +then=refill_bound +seed=1",
    "+test=stall +then=deq_rate +seed=1",
-   "+test=sublists +seed=1",
+   "+test=sublists +then=order_narrow +seed=1",
    "+test=reset_core +seed=1",
    "+test=reset_ring +then=deq_rate_1024 +seed=1",
    "+test=reset_both +seed=1",
