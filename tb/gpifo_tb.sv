@@ -1725,6 +1725,82 @@ module gpifo_tb;
     check_counts();
   endtask
 
+  // FEW DISTINCT RANKS UP TO CAPACITY
+  // With the egress stalled, a port takes every entry up to capacity when the ranks tie in long
+  // runs: one port with two ranks v and v + 1 in random order, and every port with one rank
+  // until 200 entries short of capacity, then random ranks. Each fill must end within the limit.
+  localparam int FLAT_TAIL = 200;
+
+  int full_at [4] = '{default: 0};         // first cycle at which the port held CAPACITY entries
+
+  always @(posedge clk)
+    for (int p = 0; p < 4; p++)
+      if (held_count(p) == CAPACITY && full_at[p] == 0)
+        full_at[p] = cycle;
+
+  task automatic fill_figures(string label, int p, int start);
+    if (held_count(p) == CAPACITY)
+      $display("FIGURE %s_port%0d_cycles %0d", label, p, (full_at[p] == 0 ? cycle : full_at[p]) - start);
+    else begin
+      $display("FIGURE %s_port%0d_held_at_limit %0d", label, p, held_count(p));
+      fail($sformatf("port %0d stopped at %0d entries with the egress stalled, expected %0d", p, held_count(p), CAPACITY));
+    end
+  endtask
+
+  task automatic run_fill_pair();
+    int limit = 25000;
+    int start;
+    logic [15:0] v;
+    void'($value$plusargs("fill_limit=%d", limit));
+    watchdog_cycles = limit + 30000;
+    start_up(30.0);
+    full_at = '{default: 0};
+    v = 16'($urandom_range(1000, 60000));
+    start = cycle;
+    for (int n = 0; n < CAPACITY; n++)
+      send(0, v + 16'($urandom_range(1)));
+    wait_sent(0, limit);
+    wait_held(0, CAPACITY, limit - (cycle - start));
+    fill_figures("fill_pair", 0, start);
+    cycles(100);
+    check_counts();
+    drain_all(20000);
+    check_counts();
+  endtask
+
+  task automatic run_fill_flat();
+    int limit = 25000;
+    int start;
+    void'($value$plusargs("fill_limit=%d", limit));
+    watchdog_cycles = limit + 30000;
+    start_up(30.0);
+    full_at = '{default: 0};
+    start = cycle;
+    for (int p = 0; p < 4; p++) begin
+      gen_mode[p] = GEN_EQUAL;
+      gen_low[p] = 16'($urandom_range(1000, 60000));
+      gen_left[p] = CAPACITY - FLAT_TAIL;
+    end
+    wait_all_sent(limit);
+
+    @(posedge clk);
+    for (int p = 0; p < 4; p++) begin
+      gen_mode[p] = GEN_RANGE;
+      gen_low[p] = 0;
+      gen_span[p] = 65536;
+      gen_left[p] = FLAT_TAIL;
+    end
+    wait_all_sent(limit - (cycle - start));
+    for (int p = 0; p < 4; p++) begin
+      wait_held(p, CAPACITY, 100);
+      fill_figures("fill_flat", p, start);
+    end
+    cycles(100);
+    check_counts();
+    drain_all(30000);
+    check_counts();
+  endtask
+
   // ORDER NEAR CAPACITY
   // Every port is held near 90% of capacity with random ranks while half the egress slots are
   // taken, so the partitions take inserts slowly while entries keep leaving.
@@ -2922,6 +2998,8 @@ module gpifo_tb;
       "order_narrow":  run_order_narrow();
       "bottom":        run_bottom();
       "fill_low":      run_fill_low();
+      "fill_pair":     run_fill_pair();
+      "fill_flat":     run_fill_flat();
       "refill_stall":  run_refill_stall();
       "split":         run_split();
       "split_settle":  run_split_settle();
