@@ -63,10 +63,11 @@ module gpifo_refill
   logic [5:0]              buffer_fill;
   logic                    released;
 
-  // Start below 48. The 47 entries left then cover the refill and the end of a split of a low
-  // sublist, which the engine claims ahead of a wait only from 56 entries up. Reads go above
-  // inserts only below 32, because full sublists of equal ranks need the whole refill time to
-  // keep the front fed.
+  // Start below 48. The 47 entries left cover the refill of a full sublist and most of a split
+  // of a low sublist, which the engine claims ahead of a wait only from 56 entries up. They do
+  // not cover a split claimed for a wait or short sublists refilled one after another. Reads go
+  // above inserts only below 32, because full sublists of equal ranks need the whole refill
+  // time to keep the front fed.
   assign front_low = front_fill < 7'd48;
   assign front_short = front_fill < 7'd56;
   assign want = !active && front_low;
