@@ -64,7 +64,7 @@
   "instance": "dut.u_part0",
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=latency +seed=1",
+   "+test=latency +then=order_backlog +seed=1",
    "+test=capacity +then=order_full +seed=1",
    "+test=bottom +then=refill_stall +seed=1",
    "+test=split +then=split_settle +seed=1",

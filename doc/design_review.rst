@@ -219,7 +219,7 @@ design as built handles them as follows.
        below capacity. If the split has already claimed the sublist, a refill
        of it waits too, and the partition deadlocks.
      - serious
-     - Fixed, slow above 64 sublists. A split claims only with its
+     - Fixed up to 64 sublists, open above. A split claims only with its
        destination secured, so a refill is never blocked. A move for a wait takes a neighbour of 30 or fewer,
        and chains pass entries towards the nearest sublist with room (commit
        286a58a). Above 64 sublists a sublist of 31 is room as well, a chain
@@ -247,7 +247,9 @@ design as built handles them as follows.
        (``make -f tb/bench.mk bench-176``) stopped at 5,457 of 5,632 entries
        on 00b2b1a, because every sublist could hold 31 or 32 entries with
        places still free. On dec46f0 it takes all 5,632 on seeds 1 to 16
-       once its limit is raised, and still fails within the default limit
+       once its limit is raised, and still fails within the default limit.
+       Fills of few distinct ranks at 176 sublists still run out of IDs far
+       below capacity (F7), so the case stays open above 64 sublists
        (specification, Rules not met).
    * - S2
      - The front is full and evicts rank 300 while the lowest sublist (pivot
@@ -305,7 +307,8 @@ Found in simulation
 -------------------
 
 The RTL stress test found F1 and F2 in the partition's RTL after both
-readings of the plan, and a sign-off run on a further seed found F3.
+readings of the plan, and a sign-off run on a further seed found F3. Random
+traffic with narrow rank windows and a stalling egress found F4 to F7.
 
 .. list-table::
    :header-rows: 1
@@ -354,14 +357,69 @@ readings of the plan, and a sign-off run on a further seed found F3.
        the ID for a split. The waiting sublist stays full until the chain
        ends, and every entry in the input buffer waits with it.
      - serious
-     - Fixed. While something waits, a claim whose choice does not name the
-       waiting sublist is not made while an ID is free (commit 75dbe6d).
+     - Fixed for the freed ID. While something waits, a claim whose choice
+       does not name the waiting sublist is not made while an ID is free
+       (commit 75dbe6d). The wait itself is still unbounded (F5).
      - ``capacity`` then ``order_full`` on the RTL of 75dbe6d: pass, and on
        seeds 1 to 64. On the RTL of 00b2b1a seed 5 failed, where an insert
        waited 122 cycles and rank 1,679 behind it saw nine larger ranks
        leave. The throttle at the top (specification, Enqueue lanes and port
        arbiter) does not cover the case, because it bounds how many entries
        wait behind the search and not for how long.
+   * - F4
+     - A refill is in flight and its buffer has spilled its largest entry
+       into the eviction register, which waits for the full lowest sublist
+       with no ID free. An entry above the spill in the route register holds
+       every append, and the front falls below 48, where the split engine may
+       not claim the lowest two sublists. Appends, join, eviction and claim
+       wait on one another, and the port stops for good. At 176 sublists an
+       eviction above the lowest pivot closes the same circle.
+     - serious
+     - Changed, not shown. An eviction that waits during a refill may claim
+       the lowest two sublists, with every chain step towards it, and an
+       entry above a waiting spill holds no append (commit 12f311d).
+     - No bench run reproduces the stop on either RTL. The ``churn`` run
+       (``+test=churn``, outside the sign-off bench) showed none in 316 runs
+       at 32 sublists and 48 at 176 on the RTL of 8a4a98c. The change rests
+       on two traces of random traffic.
+   * - F5
+     - An insert waits for a full sublist with no ID free while chains of
+       moves of about 20 cycles a step run, and the entries behind it in the
+       input buffer and the lanes miss the order window. Sublists of few
+       distinct ranks use up the IDs long before capacity.
+     - serious
+     - Partly fixed. A rank equal to the pivot of its full sublist joins a
+       sublist of the same pivot with room (commit cd2d7cc). Waits near
+       capacity are still unbounded.
+     - ``order_narrow`` after ``sublists``: pass, and on 14 of seeds 1 to
+       16 (on 8a4a98c it failed on 7 of seeds 1 to 8). ``order_backlog``
+       after ``latency``: pass on seed 1 (FAIL on 8a4a98c), and FAIL on 6 of
+       seeds 1 to 16 (3, 6, 10, 13, 14 and 15).
+   * - F6
+     - The engine claims the lowest sublist for a split with exactly 48
+       entries in the front, and the refill asked in the next cycle waits
+       about 35 cycles for it, so the port misses dequeue cycles while it
+       holds sorted entries. At 176 sublists short sublists refilled back to
+       back fall behind one pop a cycle.
+     - moderate
+     - Fixed at 32 sublists for splits ahead of a wait. Below 56 entries in
+       the front the engine claims the two lowest sublists only for a wait
+       (commit 217d6b7). Refills of short sublists in a row are open.
+     - ``deq_rate_1024`` after ``reset_ring``: pass, FAIL on 8a4a98c (11
+       cycles without a dequeue on port 3). ``deq_rate`` misses cycles on 2
+       of seeds 1 to 400 against 21 on 8a4a98c. ``reset_ring`` misses the
+       order window on seeds 6 and 16 of 1 to 16, where 8a4a98c passes.
+   * - F7
+     - Above 64 sublists, fills of few distinct ranks cut the sublists into
+       small ones of one pivot that use up every ID far below capacity, and
+       chains between sublists of equal pivots move one entry a step. With
+       the egress stalled the port stops at 51 to 58% of capacity.
+     - serious
+     - Open. Ranks equal to a shared pivot now reach the lower sublists of
+       that pivot (F5), which raises the fill but does not reach capacity.
+     - ``fill_pair`` and ``fill_flat`` in ``make -f tb/bench.mk bench-176``:
+       FAIL on seed 1, port 0 holding 3,960 and 5,617 of 5,632 at the limit
+       (2,834 and 5,617 on 8a4a98c).
 
 Without a fault
 ---------------
@@ -414,6 +472,11 @@ The RTL departs from the plan in ways that neither reading has seen:
   smallest entry takes the entries below it (commits c32b875, b831b29 and
   d5d047a, each found by the RTL stress test),
 * an eviction above the lowest pivot may join the second sublist, and its wait
-  names a full sublist as the candidate while IDs are free (F1 and F2).
+  names a full sublist as the candidate while IDs are free (F1 and F2),
+* an eviction that waits during a refill may claim the two lowest sublists,
+  and below 56 entries in the front they are claimed only for a wait (F4 and
+  F6),
+* a rank equal to the pivot of its full sublist joins another sublist of that
+  pivot (F5).
 
 These changes have not been through the same review yet.

@@ -4,7 +4,7 @@ BENCH_PERIOD ?= 0.833
 BENCH_JOBS ?= 4
 
 # A run written first+second plays the second part after the first, as the sign-off bench does.
-BENCH_RUNS ?= workload latency capacity+order_full bottom+refill_stall split+split_settle refill+refill_bound \
+BENCH_RUNS ?= workload latency+order_backlog capacity+order_full bottom+refill_stall split+split_settle refill+refill_bound \
   stall+deq_rate sublists+order_narrow reset_core reset_ring+deq_rate_1024 reset_both ring
 
 # These runs hold flops inside the design, which the sign-off bench may not do, so they
@@ -85,12 +85,3 @@ bench-clean:
 	rm -rf $(BENCH_DIR)/verilator $(BENCH_DIR)/verilator_capture $(BENCH_DIR)/logs \
 	  $(BENCH_DIR)/verilator.log $(BENCH_DIR)/verilator_capture.log
 
-# Runs that show faults not yet repaired. Each fails on the delivered RTL and is listed in
-# the specification's Rules not met. They stay out of the sign-off bench, whose coverage and
-# mutant checks need every listed run to pass, and their failure does not stop this target.
-BENCH_MISS_RUNS ?= latency+order_backlog
-
-.PHONY: bench-misses
-
-bench-misses: $(BENCH_BIN)
-	-$(MAKE) -f tb/bench.mk bench BENCH_DIR=$(BENCH_DIR) BENCH_RUNS="$(BENCH_MISS_RUNS)" BENCH_CAPTURE_RUNS=
