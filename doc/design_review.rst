@@ -391,10 +391,10 @@ traffic with narrow rank windows and a stalling egress found F4 to F7.
      - Partly fixed. A rank equal to the pivot of its full sublist joins a
        sublist of the same pivot with room (commit cd2d7cc). Waits near
        capacity are still unbounded.
-     - ``order_narrow`` after ``sublists``: pass, and on 14 of seeds 1 to
-       16 (on 8a4a98c it failed on 7 of seeds 1 to 8). ``order_backlog``
-       after ``latency``: pass on seed 1 (FAIL on 8a4a98c), and FAIL on 6 of
-       seeds 1 to 16 (3, 6, 10, 13, 14 and 15).
+     - ``order_narrow`` after ``sublists``: pass, and on 26 of seeds 1 to
+       32 (on 8a4a98c it failed on 7 of seeds 1 to 8). ``order_backlog``
+       after ``latency``: pass on seed 1 (FAIL on 8a4a98c), and FAIL on 10
+       of seeds 1 to 32.
    * - F6
      - The engine claims the lowest sublist for a split with exactly 48
        entries in the front, and the refill asked in the next cycle waits
@@ -408,7 +408,7 @@ traffic with narrow rank windows and a stalling egress found F4 to F7.
      - ``deq_rate_1024`` after ``reset_ring``: pass, FAIL on 8a4a98c (11
        cycles without a dequeue on port 3). ``deq_rate`` misses cycles on 2
        of seeds 1 to 400 against 21 on 8a4a98c. ``reset_ring`` misses the
-       order window on seeds 6 and 16 of 1 to 16, where 8a4a98c passes.
+       order window on seed 6 of 1 to 32, where 8a4a98c passes.
    * - F7
      - Above 64 sublists, fills of few distinct ranks cut the sublists into
        small ones of one pivot that use up every ID far below capacity, and

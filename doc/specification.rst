@@ -226,7 +226,8 @@ the refill was wanted held up the next refill. Split halves at the bottom are
 also small, and back-to-back refills of 8 to 18 entries delivered fewer
 entries than the port handed out. Below 56 entries the engine claims the two
 lowest sublists only for a wait, so a split claimed ahead of any wait has
-ended by the time the refill asks (see FIFO and credit depths).
+run for at least nine cycles by the time the refill asks (see FIFO and credit
+depths).
 
 An eviction that waits while a refill is in flight is served below 48 as
 well, and so is every chain step that brings it room. Such an eviction is a
@@ -310,8 +311,10 @@ only while its refill lasts. An eviction that a later grant leaves behind
 joins that refill's buffer.
 
 The plan read all rows in one cycle, sorted rows of eight and appended eight a
-cycle. The refill path as built appends four a cycle, which the 47 entries
-left in the front at the request cover (see FIFO and credit depths). The
+cycle. The refill path as built appends four a cycle. The 47 entries left in
+the front at the request cover the refill of a full sublist, but not every
+split of a low sublist, nor short sublists refilled one after another (see
+FIFO and credit depths and Rules not met). The
 eight-entry sorting network ``gpifo_sort8`` serves only the split engine's
 pivot sample.
 
@@ -718,84 +721,69 @@ targets yet.
 Rules not met
 -------------
 
-The RTL with the refill overflow repair (ba7aeca), the claim rule for a freed
-ID (75dbe6d) and the chain fill above 64 sublists (dec46f0) does not meet the
-rules below. The figures come from the bench on the RTL of 00b2b1a, on seed 1
-unless other seeds are named. The changes leave them as they were on seeds 1
-to 16 outside the parts that they repair, and at 32 sublists the chain fill
-changes no bench log. Runs over many seeds start every register and memory
-from the seed's random values, as the bench's makefile does, and sign-off runs
-seed 1 alone.
+The RTL as built (commit c129ffa) does not meet the rules below. The figures
+come from the bench on that RTL, on seed 1 unless other seeds are named. Runs
+over many seeds start every register and memory from the seed's random
+values, as the bench's makefile does, and sign-off runs seed 1 alone.
 
-* **Throughput.** The sustained workload loses 4,900 slots per million on the
+* **Throughput.** The sustained workload loses 4,350 slots per million on the
   worst port on seed 1, within the limit of 5,000 and far from our target of
-  1,000. Over seeds 1 to 32 the mean is 5,655 and 19 seeds are above the limit,
-  the most 9,050 on seed 7 (R5, R7). On the RTL as built the worst port loses
-  4,350 on seed 1, and over seeds 1 to 8 the mean is 4,588 against 6,313 on
-  8a4a98c. Seeds 4 and 7 stay above the limit (7,000 and 6,450), and seed 4
-  is the one of the eight that got worse (6,550 before).
+  1,000. Over seeds 1 to 32 the mean is 4,928, and 11 seeds are above the
+  limit, the most 8,650 on seed 30 (R5, R7).
 * **Order window near capacity.** Nothing bounds how long the search waits
-  for a full sublist near capacity, and the throttle bounds only how many
-  entries wait behind it (see Enqueue lanes and port arbiter). Waits of 20 to
-  25 cycles for a move follow one another, and the entries in the lanes and
-  the input buffer then miss the window. The figures below are from the RTL
-  of cd2d7cc.
+  for a full sublist with no ID free, and the throttle bounds only how many
+  entries wait behind it (see Enqueue lanes and port arbiter). Near capacity,
+  waits of 20 to 25 cycles for moves follow one another, and the entries in
+  the lanes and the input buffer then miss the window.
 
   - ``order_backlog`` (every port near 90% of capacity with random ranks, the
-    sender queueing each offered entry, half the egress slots) fails in the
-    sign-off run ``test=latency,then=order_backlog`` on seed 1. Rank 14,723 of
-    port 3, enqueued at cycle 8,058, has nine larger ranks leave by 8,202.
-    That run fails on seeds 1, 4, 5 and 8 of 1 to 8, as on 8a4a98c, and the
-    part alone fails on 10 of seeds 1 to 24.
-  - ``order_narrow`` (port 0 offered an entry a cycle with ranks from the
-    eight values at and above its last dequeued rank) passes alone on seeds 1
-    to 40 and after ``sublists`` on seed 1. After ``sublists`` it fails on
-    seeds 3 and 5 of 1 to 8 (on 8a4a98c on all but seed 7), about 2,100
-    cycles into the part. On seed 5 rank 10,530, enqueued at 11,128, leaves
-    its lane at 11,255.
-  - ``order_full`` passes alone on seeds 1 to 64 and after ``capacity`` on
-    seeds 1 to 8.
-  - Two changes to the throttle were tried on this RTL and left out, because
-    each moved misses into runs that passed before. Turning the port slow
-    after 15 or 7 held-up cycles instead of 31 cut the misses of
+    sender queueing each offered entry, the egress ready half the time)
+    passes behind ``latency`` on seed 1 and fails on 10 of seeds 1 to 32. On
+    seed 3, rank 9,430 of port 0, enqueued at cycle 10,066, has nine larger
+    ranks leave by 10,208.
+  - ``order_narrow`` (one port offered ranks from the eight values at and
+    above its last dequeued rank) passes behind ``sublists`` on seed 1 and
+    fails on 6 of seeds 1 to 32. On seed 9,
+    rank 10,534, enqueued at 12,414, leaves its lane at 12,541.
+  - ``reset_ring`` fails on seed 6 of 1 to 32, with ranks 11,681 and 11,586
+    of port 3 overtaken nine times. The claim bar at 56 entries (see Refill
+    path) changed the split schedule there, and the miss has not been traced.
+  - ``capacity`` then ``order_full`` passes on seeds 1 to 16.
+  - Two changes to the throttle were tried on the RTL of cd2d7cc and left
+    out, because each moved misses into runs that passed before. Turning the
+    port slow after 15 or 7 held-up cycles instead of 31 cut the misses of
     ``order_backlog`` alone to 4 and 2 of 24 seeds, but ``reset_ring`` then
-    missed the window on seed 17 or seed 7. Keeping six of a lane's eight
-    credits owed from 5/8 of capacity instead of four cut them to 2 of 24
-    (seeds 9 and 17), and the sign-off run passed on seeds 1 to 8, but
-    ``order_full`` alone then failed on seeds 13 and 31 of 1 to 64.
-  - At ``SUBLISTS`` = 176, inserts into full sublists under a window of 512
-    values with IDs free have no bench run and were not checked.
+    missed the window on another seed. Keeping six of a lane's eight credits owed from 5/8 of capacity
+    instead of four cut them to 2 of 24, but ``order_full`` alone then failed
+    on 2 of 64 seeds.
+  - At ``SUBLISTS`` = 176 the ``churn`` run misses the window below the
+    sustained fill (see below). Inserts into full sublists under a window of
+    512 values with IDs free have no bench run.
 
 * **Intake above 64 sublists.** With the egress stalled a port above 64
-  sublists takes every entry up to capacity, but too slowly for the
-  ``fill_low`` run at ``SUBLISTS`` = 176 (``make -f tb/bench.mk
-  bench-176``). Its first part sends 5,536 random ranks and its second 96
-  ranks below all of them, each part within 25,000 cycles. The first part
-  leaves 6 to 366 entries unsent on seeds 1 to 8, and the port stops at 5,266
-  to 5,585 of 5,632 entries (5,563 on seed 1). On seeds 5 and 8 entries
-  still in the lanes are then overtaken in the drain. With the limit raised
-  to 100,000 cycles a part (``+fill_limit=100000``) the run passes on seeds 1
-  to 16, in 52,963 to 90,451 cycles with the drain. Near capacity most random
-  ranks find their sublist full, and each wait takes a move of about 20
-  cycles, often behind a chain of one-entry steps. Built the same way with
-  other sizes, the run passes within the default limit on seeds 1 to 4 at 64
-  and 96 sublists, and at 128 on seeds 1, 2 and 4 (seed 3 leaves 43 entries
-  unsent and stops at 4,057 of 4,096).
+  sublists does not take every entry up to capacity within the bench's
+  limits. Sublists of few distinct ranks use up the IDs far below capacity,
+  chains between sublists of one pivot move few entries a step, and the last
+  free ID stays kept while the egress stands still (see Capacity). The three
+  runs of ``make -f tb/bench.mk bench-176`` fail on seed 1:
+
+  - ``fill_low`` (5,536 random ranks, then 96 ranks below all of them, each
+    part within 25,000 cycles) stops at 5,563 of 5,632 entries,
+  - ``fill_pair`` (two ranks on one port) holds 3,960 at its limit,
+  - ``fill_flat`` (one rank on every port, then random ranks) holds 5,617 on
+    port 0 at its limit, while the other three ports fill in 5,734 to 6,215
+    cycles.
+
 * **Dequeue gaps.** A port can still go a cycle without handing out while it
-  holds sorted entries. On the RTL as built the ``deq_rate`` part misses
-  cycles on 2 of seeds 1 to 400 (one cycle on port 1 on seed 60, two on port
-  3 on seed 93), against 21 of the 400 on the RTL of 8a4a98c. The
-  ``deq_rate_1024`` part played behind ``ring`` misses three cycles on port 3
-  at seed 1 on both RTLs. At ``SUBLISTS`` = 176 the lowest sublists of the
-  sustained workload hold 5 to 26 entries, and refills of them back to back,
-  about 11 cycles each, fall behind one pop a cycle, so the front runs empty
-  with more than 3,300 entries held. That case was seen in a trace and no
-  bench run measures it.
-* **Order window in the reset_ring run.** On seed 6 the ``reset_ring`` part
-  fails on the RTL as built, with ranks 11,681 and 11,586 of port 3 overtaken
-  nine times, and it fails on seed 39 of seeds 9 to 40 as well. It passes on
-  all of them on the RTL of 8a4a98c. The bar at 56 entries changed the split
-  schedule, and the miss has not been traced.
+  holds sorted entries. The ``deq_rate`` part misses cycles on 2 of seeds 1 to
+  400, and ``deq_rate_1024`` behind ``reset_ring`` misses two cycles on port
+  1 on seed 16. The 47 entries left in the front at a refill's request cover
+  neither a split of a low sublist claimed for a wait with 48 to 55 entries
+  in the front, nor refills of short sublists one after another. At
+  ``SUBLISTS`` = 176 the lowest sublists of the sustained workload hold 5 to
+  26 entries, and refills of them back to back, about 11 cycles each, fall
+  behind one pop a cycle, so the front runs empty with more than 3,300
+  entries held. That case was seen in a trace, and no bench run measures it.
 * **Equal ranks at the dequeue.** With every arrival at rank 65,535, three of
   the four ports handed out fewer than one entry a cycle with the egress
   always ready (about 2 to 4% of the cycles went without one) on the RTL of
@@ -890,12 +878,8 @@ The entries that wait then wait at the sender, before the enqueue pins, where
 the order window has not started. The throttle bounds how many entries wait
 inside the top and the partition, not for how long. The two entries in the
 input buffer and the entry at the head of each lane wait out every wait of the
-search, and may wait out two in a row, so the order window near capacity
-rests on those waits staying short (see Rules not met). With the egress
-running, in the ``order_full`` part alone and after the capacity part on
-seeds 1 to 32 (RTL of 75dbe6d), an insert waited at most 72 cycles for a full
-sublist, and an entry left the search at most 102 cycles after its enqueue
-pin, 84 of them in its lane.
+search, and may wait out two in a row. Those waits are not bounded, and near
+capacity the order window is missed (see Rules not met).
 
 Dequeue path
 ~~~~~~~~~~~~
