@@ -100,16 +100,17 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set partition_clock_pins {clk ring_clk}
 set insertion_slew_index 3    ;# 20 ps on the slew axis of the partition view
 set partition_clock_tolerance 5.0   ;# ps
-# The view's max_clock_tree_path is the partition's latest flop, about 23 ps
-# after its median, and the global-route estimate puts the spine's clk median
-# about 40 ps later than extraction does. The clk pins are aimed 20 ps early,
-# so that the partitions' median clk flops lie within 8 ps of the spine's in
-# flat timing. The flat mean, which the port budgets count from, then stays
+# The view's max_clock_tree_path is the partition's latest flop, about 44 ps
+# after its median at the slow corner, and the global-route estimate puts the
+# spine's clk median about 25 ps later than extraction does. The clk pins are
+# aimed 18 ps late, so that the partitions' median clk flops lie near the
+# spine's in flat timing. Aimed 20 ps early, as when the latest flop was 23 ps
+# after the median, they came 38 to 42 ps ahead of the spine. The flat mean, which the port budgets count from, then stays
 # at the spine's registers. The partition's ring_clk flops lie within 2 ps of
 # each other, but the estimate puts its ring_clk pins about 24 ps earlier
 # against the spine than extraction does. The clock report's flat rows show
 # the result.
-set partition_clock_offset {clk -20.0 ring_clk -24.0}
+set partition_clock_offset {clk 18.0 ring_clk -24.0}
 set clock_phase_tolerance 10.0   ;# ps
 set clock_phase_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_phase_stages 16
