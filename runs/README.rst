@@ -58,6 +58,10 @@ layout-round-ten (top)       00b2b1a   eco           +14.5      0         +9.0  
 layout-round-eleven (part)   5fdcfde   eco           +11.9      0         +7.0     --        0      44,790 core
 layout-round-eleven (top)    5fdcfde   eco           +21.0      0         +9.1     --        0      197,520 die
 layout-round-eleven (flat)   5fdcfde   flat timing   +11.9      0         +20.1    --        --     --
+layout-round-twelve (part)   c129ffa   eco           +0.6       0         +6.2     --        0      44,790 core
+layout-round-twelve (first)  c129ffa   flat timing   +0.6       0         -17.7    --        --     --
+layout-round-twelve (top)    f24b1a6   eco           +33.4      0         +9.1     --        0      197,520 die
+layout-round-twelve (flat)   f24b1a6   flat timing   +0.6       0         +12.7    --        --     --
 signoff-5fdcfde (part)       5fdcfde   sign-off      +15.7      0         +17.5    --        0      44,790 die
 signoff-51e0b4c-top          51e0b4c   sign-off      +30.4      0         +2.8     --        0      197,523 die
 ===========================  ========  ============  =========  ========  =======  ========  =====  ==================
