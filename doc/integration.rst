@@ -197,39 +197,33 @@ routed DEF into the partition's sign-off configuration.
 Not signed off yet
 ------------------
 
-The partition is signed off; the top, and so the chip, is not. The runs so
-far are listed in ``runs/README.rst``, and every open item stands in
-``signoff/pending`` with its figure. In short:
+Neither level is signed off, so the chip is not. The runs so far are listed
+in ``runs/README.rst``, and every open item stands in ``signoff/pending`` with
+its figure. In short:
 
-* The partition has been through the sign-off command whole at 5fdcfde, on
-  the layout of round eleven (``runs/signoff-5fdcfde.rst``). Its verdict is
-  PASS: 27 checks pass, at +15.7 ps of setup (SS), +7.1 ps of hold (FF),
-  301.2 ps of worst slew and 0.54% of IR drop, with 99.7% of lines and 99.1%
-  of branches covered and 27 of 30 mutants caught. Seven mutants survive,
-  among them the front's check of a written entry against the refill's join
-  bound, which no sign-off run shows at the pins.
-* The top has been through the sign-off command whole at 51e0b4c, on the
-  same RTL and layouts (``runs/signoff-51e0b4c-top.rst``). Its verdict is
-  OPEN on one check: 28 checks pass, levels among them, with +30.4 ps of
-  setup (SS), +2.8 ps of hold (SS), 192.4 ps of worst slew, 0.89% of IR drop
-  and no DRC marker judged on 405 of 2,021 windows. Its mutant check, drawing
-  over every module with the partitions' RTL, catches 22 of 30 where 26 are
-  needed; the command's proofs set none of the eight survivors aside, since
-  the proof tool runs out of memory. The item is listed in
-  ``signoff/pending``.
-* The bench of 83b8655 and the RTL of dec46f0, which leaves the netlists at
-  32 sublists as they were, came after these runs.
-* The workload run passes its limit at seed 1 (4,900 slots per million
-  against 5,000), but over seeds 1 to 32 the mean is 5,655 and 19 seeds are
+* The partition has been through the sign-off command whole at 744bb08, on
+  the layout of round twelve (``runs/signoff-744bb08.rst``). Its verdict is
+  FAIL on IR drop alone: 1.22% against 1.0% at one row end beside the SRAM
+  channel, where two large clock tree buffers sit together. The 26 other
+  checks pass, at +4.9 ps of setup (SS), +6.1 ps of hold (FF), 287.2 ps of
+  worst slew, with 99.7% of lines and 98.9% of branches covered and 27 of 30
+  mutants caught.
+* The top's last whole sign-off ran at 51e0b4c on layout round eleven
+  (``runs/signoff-51e0b4c-top.rst``) and read OPEN on its mutant check alone:
+  22 of 30 caught where 26 are needed, since the proof tool runs out of
+  memory at the top's size. Its levels check needs the partition's run to
+  read PASS.
+* The workload run passes its limit at seed 1 (4,350 slots per million
+  against 5,000), but over seeds 1 to 32 the mean is 4,928 and 11 seeds are
   above the limit (specification, Rules not met).
-* At ``SUBLISTS`` = 176 a port with the egress stalled fills to capacity too
-  slowly for the ``fill_low`` run's limit, and stops at 5,563 of 5,632 within
-  it on seed 1 (specification, Rules not met). The built design has 32
+* Near capacity the order window is missed on some seeds, and at ``SUBLISTS``
+  = 176 a port with the egress stalled does not fill to capacity within the
+  bench's limits (specification, Rules not met). The built design has 32
   sublists.
 * Flat timing on the current layout passes at SS and FF in func and shift
-  (worst setup +11.9 ps at SS, worst hold +7.3 ps at FF). The top aims the
-  partitions' clk pins so that their median flops lie within 8 ps of the
-  spine's median (575.0 ps at SS), which keeps the flat port budgets counting
+  (worst setup +0.6 ps at SS, worst hold +2.7 ps at FF). The top aims the
+  partitions' clk pins so that their median flops lie within 5 ps of the
+  spine's median (542.7 ps at SS), which keeps the flat port budgets counting
   from the spine's registers.
 * Both levels route with 0 violations in the router's check. The scan shift
   check passes at both levels on the current layout.

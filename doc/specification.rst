@@ -1075,9 +1075,11 @@ the partition's own insertion delay, which the partition's slow timing view
 gives as its clock tree path. After the tree is built, each partition's
 ``clk`` and ``ring_clk`` pins are checked against the spine flops' median less
 that path, plus an offset. The view's path ends at the partition's latest
-flop, about 50 ps after its median flop, and the global-route estimate on
-which the check runs differs from extraction by about 25 ps, so the ``clk``
-pins are aimed 31 ps later and the ``ring_clk`` pins 24 ps earlier. Where a
+flop, 44 ps after its median flop in layout round twelve, and the
+global-route estimate on which the check runs differs from extraction by
+about 25 ps, so the ``clk`` pins are aimed 18 ps later and the ``ring_clk``
+pins 24 ps earlier. The offset follows the partition's tree, and each new
+partition layout needs the flat clock report to confirm it. Where a
 pin arrives early by more than 5 ps, up to two buffers in front of it delay
 it, as long as that brings it nearer, and a pin still off by more is
 trimmed by resizing the buffers that drive it alone. Both trees are built

@@ -64,4 +64,5 @@ layout-round-twelve (top)    f24b1a6   eco           +33.4      0         +9.1  
 layout-round-twelve (flat)   f24b1a6   flat timing   +0.6       0         +12.7    --        --     --
 signoff-5fdcfde (part)       5fdcfde   sign-off      +15.7      0         +17.5    --        0      44,790 die
 signoff-51e0b4c-top          51e0b4c   sign-off      +30.4      0         +2.8     --        0      197,523 die
+signoff-744bb08 (part)       744bb08   sign-off      +4.9       0         +23.2    --        0      44,790 die
 ===========================  ========  ============  =========  ========  =======  ========  =====  ==================
