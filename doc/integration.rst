@@ -208,11 +208,13 @@ its figure. In short:
   checks pass, at +4.9 ps of setup (SS), +6.1 ps of hold (FF), 287.2 ps of
   worst slew, with 99.7% of lines and 98.9% of branches covered and 27 of 30
   mutants caught.
-* The top's last whole sign-off ran at 51e0b4c on layout round eleven
-  (``runs/signoff-51e0b4c-top.rst``) and read OPEN on its mutant check alone:
-  22 of 30 caught where 26 are needed, since the proof tool runs out of
-  memory at the top's size. Its levels check needs the partition's run to
-  read PASS.
+* The top has been through the sign-off command whole at bb0a876, on the
+  same RTL and layouts (``runs/signoff-bb0a876-top.rst``). Its verdict is
+  OPEN: 27 checks pass, with +31.8 ps of setup (SS), +3.4 ps of hold (FF),
+  187.1 ps of worst slew, 0.87% of IR drop and no DRC marker judged on 405
+  of 2,021 windows. Its mutant check catches 24 of 30 where 26 are needed,
+  since the proof tool runs out of memory, and its levels item fails on the
+  partition's FAIL. Both items are listed in ``signoff/pending``.
 * The workload run passes its limit at seed 1 (4,350 slots per million
   against 5,000), but over seeds 1 to 32 the mean is 4,928 and 11 seeds are
   above the limit (specification, Rules not met).

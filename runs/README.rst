@@ -65,4 +65,5 @@ layout-round-twelve (flat)   f24b1a6   flat timing   +0.6       0         +12.7 
 signoff-5fdcfde (part)       5fdcfde   sign-off      +15.7      0         +17.5    --        0      44,790 die
 signoff-51e0b4c-top          51e0b4c   sign-off      +30.4      0         +2.8     --        0      197,523 die
 signoff-744bb08 (part)       744bb08   sign-off      +4.9       0         +23.2    --        0      44,790 die
+signoff-bb0a876-top          bb0a876   sign-off      +31.8      0         +5.4     --        0      197,523 die
 ===========================  ========  ============  =========  ========  =======  ========  =====  ==================
