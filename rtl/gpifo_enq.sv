@@ -358,10 +358,16 @@ module gpifo_enq
   assign decide_join = may_join || (any_match && sel_slot0 && op_remove);
   logic match_join;
 
+  // A rank that may join counts as the refill's candidate, and holds the appends, only in a cycle
+  // in which it loads into the route register. Behind a route register that waits, for the
+  // eviction register and so for room that only the split engine makes, it would otherwise
+  // hold every append and keep the refill from ending while the front runs dry. While it waits
+  // the appends go on; one that passes its rank makes it a plain insert, and a refill that ends
+  // lets it go by the lowest pivot.
   assign match_join = match_valid && refill_room && may_join;
   assign join_wait = match_valid && !refill_room && may_join;
-  assign join_candidate = match_join || evict_low;
-  assign join_hold = (match_join && match_entry.rank <= refill_append_bound) || evict_low;
+  assign join_candidate = (match_join && route_free) || evict_low;
+  assign join_hold = (match_join && route_free && match_entry.rank <= refill_append_bound) || evict_low;
 
   // R6: a full highest sublist takes a rank at or above its largest entry by opening a new ID.
   // The new ID is opened a cycle after the wait is seen, while the array has not changed since.
