@@ -29,8 +29,9 @@ step lock signoff lock
 step bench_top signoff run signoff/gpifo_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench
 step bench_part signoff run signoff/gpifo_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_part_bench
 step xcheck make sim-xcheck
-# Runs that force flops inside the design stay out of the sign-off bench.
-step bench_capture make -f tb/bench.mk bench BENCH_DIR=build/tb BENCH_RUNS= BENCH_JOBS=$THREADS
+# Runs that force flops inside the design, and runs on seeds of their own, stay out of the
+# sign-off bench.
+step bench_own make -f tb/bench.mk bench-own BENCH_DIR=build/tb BENCH_JOBS=$THREADS
 
 # PARTITION LAYOUT
 step flow_part make LEVEL=gpifo_part THREADS=$THREADS eco abstract picture final

@@ -4,8 +4,14 @@ BENCH_PERIOD ?= 0.833
 BENCH_JOBS ?= 4
 
 # A run written first+second plays the second part after the first, as the sign-off bench does.
-BENCH_RUNS ?= workload latency+order_backlog capacity+order_full bottom+refill_stall split+split_settle refill+refill_bound \
-  stall+deq_rate sublists+order_narrow reset_core reset_ring+deq_rate_1024 reset_both ring+refill_queue
+BENCH_SIGNOFF_RUNS := workload latency+order_backlog capacity+order_full bottom+refill_stall split+split_settle \
+  refill+refill_bound stall+deq_rate sublists+order_narrow reset_core reset_ring+deq_rate_1024 reset_both ring+refill_queue
+
+# Runs outside the sign-off list, each on the seed that showed its fault. A run written run@seed
+# plays on that seed instead of BENCH_SEED.
+BENCH_OWN_RUNS ?= stop_low@69
+
+BENCH_RUNS ?= $(BENCH_SIGNOFF_RUNS) $(BENCH_OWN_RUNS)
 
 # These runs hold flops inside the design, which the sign-off bench may not do, so they
 # run under a wrapper top and are left out of the sign-off command's run list.
@@ -27,7 +33,7 @@ BENCH_LIST := $(foreach run,$(BENCH_RUNS),$(run):$(BENCH_BIN)) \
 VERILATOR_BENCH := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: bench bench-build bench-clean bench-176
+.PHONY: bench bench-build bench-clean bench-176 bench-own
 
 bench-build: $(BENCH_BIN) $(BENCH_CAPTURE_BIN)
 
@@ -46,13 +52,15 @@ bench: $(if $(BENCH_RUNS),$(BENCH_BIN)) $(if $(BENCH_CAPTURE_RUNS),$(BENCH_CAPTU
 	@mkdir -p $(BENCH_DIR)/logs
 	@passed=0; failed=0; start=$$(date +%s.%N); \
 	for entry in $(BENCH_LIST); do \
-	  run=$${entry%%:*}; \
-	  log=$(BENCH_DIR)/logs/$$run.log; \
+	  name=$${entry%%:*}; \
+	  run=$${name%@*}; seed=$(BENCH_SEED); \
+	  case $$name in *@*) seed=$${name#*@};; esac; \
+	  log=$(BENCH_DIR)/logs/$$name.log; \
 	  run_start=$$(date +%s.%N); \
 	  parts="+test=$${run%%+*}"; \
 	  case $$run in *+*) parts="$$parts +then=$${run#*+}";; esac; \
-	  timeout 120 $${entry#*:} $$parts +seed=$(BENCH_SEED) +verilator+rand+reset+2 \
-	    +verilator+seed+$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  timeout 120 $${entry#*:} $$parts +seed=$$seed +verilator+rand+reset+2 \
+	    +verilator+seed+$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); result=pass; \
@@ -60,11 +68,14 @@ bench: $(if $(BENCH_RUNS),$(BENCH_BIN)) $(if $(BENCH_CAPTURE_RUNS),$(BENCH_CAPTU
 	    failed=$$((failed + 1)); result=FAIL; \
 	  fi; \
 	  seconds=$$(awk -v a=$$run_start -v b=$$(date +%s.%N) 'BEGIN { printf "%.1f", b - a }'); \
-	  printf '%-24s %s %5s s  %s\n' $$run $$result $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  printf '%-24s %s %5s s  %s\n' $$name $$result $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "run time %.1f s\n", b - a }'; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+bench-own:
+	$(MAKE) -f tb/bench.mk bench BENCH_RUNS="$(BENCH_OWN_RUNS)"
 
 # The widest array of the accepted range, built from a copy of the package with only SUBLISTS changed
 BENCH_WIDE_SUBLISTS := 176
