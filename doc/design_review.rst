@@ -269,9 +269,9 @@ design as built handles them as follows.
        rank 1012 arrives. It is above the last appended entry (1009) and joins
        the buffer, but 1013 to 1017 are already in the front ahead of it.
      - serious
-     - Fixed. An append waits in any cycle in which a rank that may join is in
-       the encode stage or the route register, or anything is merged into the
-       buffer.
+     - Fixed. An append waits in any cycle in which a rank that may join
+       loads into the route register or stands in it, or anything is merged
+       into the buffer.
      - ``refill`` (an odd rank sent in each cycle of the appends, 2591beb):
        pass in the top's sign-off run on 7f86053 (``runs/signoff-7f86053.rst``)
    * - S4

@@ -263,9 +263,16 @@ fewer. An append waits in any cycle in which
 
 * a word or a held join is merged into the buffer,
 * a join waits in the route register and ranks at or below the append bound,
-* a rank that may join (see below) is in the encode stage and ranks at or
-  below the append bound, or
+* a rank that may join (see below) is in the encode stage, ranks at or below
+  the append bound and loads into the route register in that cycle, or
 * an eviction joins the buffer.
+
+A rank that may join but cannot load, because the route register waits for the
+eviction register, holds no append, and the refill may end while it waits. The
+route register can wait there for room that only the split engine makes, and a
+hold would then keep the front empty. Appends that pass the rank make it a
+plain insert of the front, and after the refill it is routed by the lowest
+pivot.
 
 The append bound is the largest entry that the append can take: the fourth
 buffer entry, or the last one when the buffer holds fewer. Without the hold, a
@@ -694,8 +701,11 @@ targets yet.
   from the first append, and compares with the join bound, which starts at
   the refilled pivot.
 * **Refill append race.** An append waits in any cycle in which a rank that may
-  join the buffer is in the encode stage or the route register, or anything is
-  merged into the buffer.
+  join the buffer loads into the route register or stands in it, or anything
+  is merged into the buffer. A rank in the encode stage that cannot load,
+  because the route register waits, holds no append and does not keep the
+  refill from ending. Once appends pass its rank it no longer meets the join
+  rule, and once the refill ends it is routed by the lowest pivot.
 * **Eviction during a refill.** An eviction below the lowest pivot during a
   refill, from a full front or left behind by the grant, joins the refill
   buffer, and the refill's join bound drops to its rank.
