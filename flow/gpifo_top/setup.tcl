@@ -100,17 +100,17 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set partition_clock_pins {clk ring_clk}
 set insertion_slew_index 3    ;# 20 ps on the slew axis of the partition view
 set partition_clock_tolerance 5.0   ;# ps
-# The view's max_clock_tree_path is the partition's latest flop, about 44 ps
-# after its median at the slow corner, and the global-route estimate puts the
-# spine's clk median about 25 ps later than extraction does. The clk pins are
-# aimed 18 ps late, so that the partitions' median clk flops lie near the
-# spine's in flat timing. Aimed 20 ps early, as when the latest flop was 23 ps
-# after the median, they came 38 to 42 ps ahead of the spine. The flat mean, which the port budgets count from, then stays
-# at the spine's registers. The partition's ring_clk flops lie within 2 ps of
-# each other, but the estimate puts its ring_clk pins about 24 ps earlier
-# against the spine than extraction does. The clock report's flat rows show
-# the result.
-set partition_clock_offset {clk 18.0 ring_clk -24.0}
+# The clk pins are aimed so that the partitions' median clk flops lie near
+# the spine's in flat timing, where the port budgets count from the register
+# nearest the flat mean. The view's max_clock_tree_path stood about 44 ps
+# after the partition's median flop in round thirteen, and about 18 ps after
+# it in round fourteen, where the pins aimed 18 ps late put the partitions'
+# median flops 21 to 26 ps after the spine's and the top's scan_out missed
+# hold in flat timing at SS by 8 ps. The pins are now aimed 2 ps early, 20 ps
+# before that. The partition's ring_clk flops lie within 2 ps of each other,
+# but the estimate puts its ring_clk pins about 24 ps earlier against the
+# spine than extraction does. The clock report's flat rows show the result.
+set partition_clock_offset {clk -2.0 ring_clk -24.0}
 set clock_phase_tolerance 10.0   ;# ps
 set clock_phase_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_phase_stages 16
