@@ -371,25 +371,26 @@ traffic with narrow rank windows and a stalling egress found F4 to F7.
        into the eviction register, which waits for the full lowest sublist
        with no ID free. An entry at or above the refill's join bound in the
        route register holds every append until it can take the eviction
-       register. Appends, join, eviction and room wait on one another, and
-       the front runs empty while the port holds entries, for hundreds of
-       cycles or for good. An eviction above the lowest pivot closes the
-       same circle.
+       register, and a rank that may join waits in the encode stage behind
+       that route register. Appends, join, eviction and room wait on one
+       another, and the front runs empty while the port holds entries, for
+       hundreds of cycles or for good. An eviction above the lowest pivot
+       closes the same circle.
      - serious
-     - Partly fixed. No append waits for the eviction register while that
-       register waits. The entry holds the appends, and takes the register,
-       only after a cycle in which the register was empty or its entry left
-       (commit 93358e0). An eviction that waits during a refill may also
-       claim the lowest two sublists (commit 12f311d). A refill whose buffer
-       runs dry below the waiting entry still stays active, because a join
-       that cannot load behind the route register counts as a candidate, and
-       the front then stays empty until the eviction leaves. Counting only a
-       join that loads mends it in a trial that is not in the RTL as built.
-     - ``stop_low`` (``+test=stop_low``, outside the sign-off bench): FAIL
-       on the RTL of a25841f on seeds 11, 35 and 132, each a port stopped
-       for good, and PASS on 93358e0. Over seeds 1 to 192 a port stops on 5
-       seeds on a25841f and on seed 69 alone on 93358e0, for 188 ready
-       cycles.
+     - Fixed. No append waits for the eviction register while that register
+       waits. The entry holds the appends, and takes the register, only
+       after a cycle in which the register was empty or its entry left
+       (commit 93358e0). A rank that may join counts as the refill's
+       candidate, and holds the appends, only in a cycle in which it loads
+       into the route register (commit 3f190b9). An eviction that waits
+       during a refill may also claim the lowest two sublists (commit
+       12f311d).
+     - ``stop_low`` (``+test=stop_low``, outside the sign-off bench): over
+       seeds 1 to 2000 a port stops on 5 seeds on the RTL of 93358e0 (69,
+       527, 703, 1395 and 1654) and on none on 3f190b9. ``stop_low@69`` in
+       the bench's own runs (``make -f tb/bench.mk bench-own``): FAIL on
+       93358e0, port 0 handing out nothing in 128 ready cycles with 876
+       entries held, and PASS on 3f190b9.
    * - F5
      - An insert waits for a full sublist with no ID free while chains of
        moves of about 20 cycles a step run, and the entries behind it in the

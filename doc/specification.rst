@@ -742,7 +742,7 @@ targets yet.
 Rules not met
 -------------
 
-The RTL as built (commit 93358e0) does not meet the rules below. The figures
+The RTL as built (commit 3f190b9) does not meet the rules below. The figures
 come from the bench on that RTL, on seed 1 unless other seeds are named. Runs
 over many seeds start every register and memory from the seed's random
 values, as the bench's makefile does, and sign-off runs seed 1 alone.
@@ -772,6 +772,10 @@ values, as the bench's makefile does, and sign-off runs seed 1 alone.
   - ``reset_ring`` fails on seed 6 of 1 to 32, with ranks 11,681 and 11,586
     of port 3 overtaken nine times.
   - ``capacity`` then ``order_full`` passes on seeds 1 to 32.
+  - ``stop_low`` (``+test=stop_low``, outside the sign-off list: every port
+    filled to 1,000 entries, then arrivals between neighbouring held entries
+    48 to 96 places above the least while the egress stops and starts) fails
+    on order alone on 157 of seeds 1 to 2000.
   - At ``SUBLISTS`` = 176, ``order_fall`` (port 0 offered falling ranks for
     4,000 cycles, then uniform random ranks with the egress always ready)
     fails on seeds 1 to 4 with 1,012 to 2,032 entries held, 18 to 36% of
@@ -799,40 +803,16 @@ values, as the bench's makefile does, and sign-off runs seed 1 alone.
   seeds 1 to 400 (60 and 93), and ``deq_rate_1024`` behind ``reset_ring``
   misses two cycles on port 1 on seed 16. The 47 entries left in the front at
   a refill's request do not cover refills of short sublists one after
-  another. Above 64 sublists the lowest sublists of the sustained workload
+  another, because each refill costs about ten cycles whatever its sublist
+  holds (reads behind inserts while the front holds 32 or more, the read
+  latency, appends only once the whole sublist is loaded, and the next grant
+  only after the last append). Above 64 sublists the lowest sublists of the sustained workload
   can hold 5 to 8 entries each, and refills of them 10 to 28 cycles apart
   bring fewer entries than the port hands out, so the front runs empty with
   over 3,000 entries held. That case was seen in a trace of the sustained
   workload. The ``workload_rate`` part, the workload with the count of
   ``deq_rate``, shows no such cycle at 176 on seeds 1 to 12, so no bench run
   reproduces it.
-* **A port stop near capacity.** The ``stop_low`` run (``+test=stop_low``,
-  outside the sign-off list) fills every port to 1,000 entries with the
-  egress stalled. For 4,000 cycles more each arrival then ranks between two
-  neighbouring held entries, 48 to 96 places above the least, while the
-  egress stops and starts in random phases and most arrivals come while it
-  is stopped. Refills wait behind a full front, their buffers fill and
-  spill, and spills wait for room in a full lowest sublist with no ID free.
-  A port that holds entries and hands out none in 128 ready cycles fails the
-  run. Over seeds 1 to 192 a port stops on seed 69 alone, port 0 for 188
-  ready cycles with 876 entries held. A spill of rank 4,387 waits for room
-  in the lowest sublist and an entry of the same rank waits at the front's
-  input. The appends go on, but the buffer runs dry at rank 4,363, below
-  that entry, and the refill stays active with an empty buffer, so the front
-  is empty from cycle 4,615 until the spill leaves at 5,190. The refill does
-  not end because a rank of 4,382 in the encode stage may join its buffer
-  and raises the join candidate, but cannot load behind the route register,
-  which waits for the eviction register, which waits for an ID that only the
-  next grant frees. Counting a join as a candidate only in a cycle in which
-  the route register is free, so that it loads, mends seed 69 in a trial. It
-  leaves unchanged the logs of the other ``stop_low`` seeds of 1 to 384, of
-  the twelve sign-off runs on seeds 1 to 8 and of the workload on seeds 1 to
-  32. That change
-  is not in the RTL as built, whose layout was signed off before the cause
-  was traced. A trial layout of the partition with it closes at +3.2 ps of
-  setup and +7.8 ps of hold after the eco stage (see layout round thirteen). The run also misses the
-  order window on 13 of those seeds. It is played with ``make -f
-  tb/bench.mk bench BENCH_RUNS=stop_low BENCH_CAPTURE_RUNS= BENCH_SEED=69``.
 * **Equal ranks at the dequeue.** With every arrival at rank 65,535 a port
   goes without handing out in some ready cycles while it holds entries. The
   ``equal_top`` part plays the sustained workload until every port hands out
@@ -1589,6 +1569,13 @@ The freeze stays declared. These changes to ``rtl/`` were made after it:
        (see Front).
      - The ``stop_low`` run, which stopped a port for good on seeds 11, 35
        and 132 on the RTL of a25841f.
+   * - 3f190b9
+     - A rank that may join the refill buffer counts as the refill's
+       candidate, and holds the appends, only in a cycle in which it loads
+       into the route register (see Refill path).
+     - The ``stop_low`` run, which stopped a port for 128 ready cycles or
+       more on 5 of seeds 1 to 2000 on the RTL of 93358e0, seed 69 among
+       them (``stop_low@69`` in the bench's own runs).
    * - 8ddbb9a, 8553bf2, dec46f0
      - Above 64 sublists a sublist of 31 is room for a chain, and a chain step
        fills its neighbour to 32. The waiting sublist's own move still fills a

@@ -73,4 +73,8 @@ layout-round-thirteen (flat)   704bab6   flat timing   +3.2       0         +9.7
 layout-round-thirteen (trial)  trial     eco           +3.2       0         +7.8     --        0      44,790 core
 signoff-23b44ff (part)         23b44ff   sign-off      +8.3       0         +9.1     --        0      44,790 die
 signoff-89475e7-top            89475e7   sign-off      +20.8      0         +7.0     --        0      197,523 die
+layout-round-fourteen (part)   3f190b9   eco           +11.3      0         +6.1     --        0      44,790 core
+layout-round-fourteen (first)  3f190b9   flat timing   +11.3      0         -8.0     --        --     --
+layout-round-fourteen (top)    c65cb70   eco           +13.4      0         +9.3     --        0      197,520 die
+layout-round-fourteen (flat)   c65cb70   flat timing   +11.3      0         +21.5    --        --     --
 =============================  ========  ============  =========  ========  =======  ========  =====  ==================
