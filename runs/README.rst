@@ -77,4 +77,5 @@ layout-round-fourteen (part)   3f190b9   eco           +11.3      0         +6.1
 layout-round-fourteen (first)  3f190b9   flat timing   +11.3      0         -8.0     --        --     --
 layout-round-fourteen (top)    c65cb70   eco           +13.4      0         +9.3     --        0      197,520 die
 layout-round-fourteen (flat)   c65cb70   flat timing   +11.3      0         +21.5    --        --     --
+signoff-739a00f (part)         e75a58e   sign-off      +28.6      0         +5.5     --        0      44,790 die
 =============================  ========  ============  =========  ========  =======  ========  =====  ==================

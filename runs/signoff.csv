@@ -5,19 +5,19 @@ gpifo_part,bench_deq2_empty_cycles,0
 gpifo_part,bench_deq3_empty_cycles,0
 gpifo_part,bench_enq_loss_ppm,4350
 gpifo_part,bench_latency_cycles,10
-gpifo_part,cell_area_um2,17335.6
+gpifo_part,cell_area_um2,17457.2
 gpifo_part,core_area_um2,43880
 gpifo_part,die_area_um2,44789.8
 gpifo_part,excepted_endpoints,28656
 gpifo_part,exceptions,15
-gpifo_part,hold_slack_ns,0.006454
+gpifo_part,hold_slack_ns,0.00552
 gpifo_part,max_delays_ns,0.833
 gpifo_part,period_ns,0.833
-gpifo_part,power_mw,54.5733
-gpifo_part,setup_slack_ns,0.008263
-gpifo_part,synth_cells,103959
+gpifo_part,power_mw,54.6571
+gpifo_part,setup_slack_ns,0.028553
+gpifo_part,synth_cells,102231
 gpifo_part,timed_endpoints,72614
-gpifo_part,wire_length_um,1.45099e+06
+gpifo_part,wire_length_um,1.45738e+06
 gpifo_top,bench_deq0_empty_cycles,0
 gpifo_top,bench_deq1_empty_cycles,0
 gpifo_top,bench_deq2_empty_cycles,0
